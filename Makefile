@@ -8,6 +8,6 @@ THREADS ?= 8
 .PHONY: all
 all: place
 
-include tools/tools.mk
+-include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
