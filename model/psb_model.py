@@ -253,15 +253,15 @@ class Channel:
         at_risk = []
         for index in range(self.settled_at, len(self.log)):
             entry = self.log[index]
-            if entry.command.opcode != RD or reads_at_risk:
+            if entry.group is None and (entry.command.opcode != RD or reads_at_risk):
                 self.log[index] = entry._replace(group=group)
                 at_risk.append(entry.command)
         self.recent = []
         self.epoch += 1
         return at_risk
 
-    def issue(self, opcode, addr=0, op=0, data=0):
-        command = Command(opcode, addr, op, phy_beat(data) if opcode in (WR, PIM) else 0)
+    def issue(self, opcode, addr=0, op=0, data=0, wdata=0):
+        command = Command(opcode, addr, op, wdata)
         self.log.append(Entry(command, self.epoch, None))
         if opcode in (WR, PIM):
             self.recent.append((command, data, False))
@@ -392,13 +392,14 @@ class PsbModel:
                     raise ValueError(f"bank {bank} row {row} is not known when replayed")
                 beats.append(next(iter(values)))
 
+            wdata = [phy_beat(data) for data in beats]
             for ch in self.channels:
                 if not mask >> ch.number & 1:
                     continue
                 for p in range(repeat):
                     for i, data in enumerate(beats):
                         addr = (base + p * length + i) & ADDR_MASK
-                        ch.issue(WR if opcode == DESC_WR else PIM, addr, pim_op, data)
+                        ch.issue(WR if opcode == DESC_WR else PIM, addr, pim_op, data, wdata[i])
         self.quiet = False
 
     # --------------------------------------------------------------------------
@@ -406,6 +407,8 @@ class PsbModel:
     # --------------------------------------------------------------------------
 
     def noc_read(self, addr, arlen, arid=0, arsize=5, arburst=1):
+        if not 0 <= arlen <= 255:
+            raise ValueError("arlen must be 0 to 255")
         count = arlen + 1
         check_4k(addr, count)
         window = decode(addr)
@@ -574,19 +577,9 @@ class PsbModel:
         for reads in (False, True):
             wanted = [(index, entry) for index, entry in enumerate(expected) if (entry.command.opcode == RD) == reads]
             got = [(position, command) for position, command in seen if (command.opcode == RD) == reads]
-            cut = set()
-            k = 0
-            for index, entry in wanted:
-                if k < len(got) and entry.group not in cut and got[k][1] == entry.command:
-                    placed[index] = got[k][0]
-                    k += 1
-                elif entry.group is not None:
-                    cut.add(entry.group)
-                else:
-                    errors.append(f"expected {entry.command} at observed position {got[k][0] if k < len(got) else 'end'}")
-                    break
-            if not errors and k < len(got):
-                errors.append(f"unexpected {got[k][1]} at observed position {got[k][0]}")
+            error = match(wanted, got, placed)
+            if error:
+                errors.append(error)
         if errors:
             return errors
 
@@ -614,6 +607,52 @@ class PsbModel:
             if placed[index] > earliest_younger[index + 1]:
                 errors.append(f"read {entry.command} issued after a younger command")
         return errors
+
+
+# ------------------------------------------------------------------------------
+# Command matching
+# ------------------------------------------------------------------------------
+
+# Commands cut by one reset stop at a single point, so an at-risk group is
+# matched as a block of which any prefix may be present.
+def match(wanted, got, placed):
+    states = {0: None}
+    history = []
+    start = 0
+    while start < len(wanted):
+        group = wanted[start][1].group
+        end = start + 1
+        while group is not None and end < len(wanted) and wanted[end][1].group == group:
+            end += 1
+        block = wanted[start:end]
+
+        following = {}
+        for k in states:
+            if group is not None:
+                following.setdefault(k, (k, 0))
+            for j, (_, entry) in enumerate(block):
+                if k + j >= len(got) or got[k + j][1] != entry.command:
+                    break
+                if group is not None or j == len(block) - 1:
+                    following.setdefault(k + j + 1, (k, j + 1))
+        if not following:
+            k = max(states)
+            where = got[k][0] if k < len(got) else "end"
+            return f"expected {block[0][1].command} at observed position {where}"
+        history.append((block, following))
+        states = following
+        start = end
+
+    if len(got) not in states:
+        k = max(states)
+        return f"unexpected {got[k][1]} at observed position {got[k][0]}"
+
+    k = len(got)
+    for block, following in reversed(history):
+        k, count = following[k]
+        for j in range(count):
+            placed[block[j][0]] = got[k + j][0]
+    return None
 
 
 # ------------------------------------------------------------------------------

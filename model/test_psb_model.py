@@ -150,6 +150,10 @@ class ResetTest(unittest.TestCase):
 
         model.channel_ready(2)
         self.assertEqual(model.noc_read(hbm_addr(2, 0x300), 0)[0].rresp, OKAY)
+        model.noc_write(config_addr(), [pkt_start(0)])
+        later = model.phy_commands(2)[4:]
+        self.assertEqual(model.check_commands(2, commands[:2] + later), [])
+        self.assertNotEqual(model.check_commands(2, commands[:2] + later[1:]), [])
         drops = model.noc_read(config_addr(3), 0)[0].rdata
         self.assertTrue(all(drops.accepts(count) for count in range(4)))
         self.assertFalse(drops.accepts(4))
