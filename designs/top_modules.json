@@ -1,0 +1,6 @@
+[
+  "psb_bank_read",
+  "psb_ch_status",
+  "psb_skid_fifo",
+  "psb_stage_ctrl"
+]
