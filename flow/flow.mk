@@ -1,0 +1,87 @@
+# ------------------------------------------------------------------------------
+# flow.mk : floorplan, power grid, scan swap and placement
+# ------------------------------------------------------------------------------
+
+# tools/tools.mk names the router; this default only serves a checkout
+# that lacks it.
+PNR ?= laypnr
+
+PNR_DIR        := $(BUILD)/pnr
+CHANNEL_DIR    := $(PNR_DIR)/psb_channel
+TOP_DIR        := $(PNR_DIR)/psb_top
+CHANNEL_VIEWS  := $(CHANNEL_DIR)/views
+
+CHANNEL_NETLIST ?= $(BUILD)/syn/psb_channel/synth.v
+TOP_NETLIST     ?= $(BUILD)/syn/psb_top/synth.v
+CHANNEL_SDC     ?= constraints/psb_channel/func.sdc
+TOP_SDC         ?= constraints/psb_top/func.sdc
+
+COMMON_TCL  := $(wildcard flow/common/*.tcl)
+CHANNEL_TCL := flow/psb_channel/setup.tcl $(COMMON_TCL)
+TOP_TCL     := flow/psb_top/setup.tcl $(COMMON_TCL)
+
+# ------------------------------------------------------------------------------
+# Stage runner
+# ------------------------------------------------------------------------------
+
+# $(call run_stage,design,script,netlist,sdc,log)
+define run_stage
+	@mkdir -p $(PNR_DIR)/$(1)/logs
+	@echo "[$(1)] $(notdir $(basename $(2)))"
+	@RESULTS=$(PNR_DIR)/$(1) NETLIST=$(3) SDC=$(4) THREADS=$(THREADS) \
+	    CHANNEL_VIEWS=$(CHANNEL_VIEWS) \
+	    $(PNR) -exit $(2) > $(PNR_DIR)/$(1)/logs/$(5).log 2>&1 \
+	    || { rm -f $$@; tail -n 30 $(PNR_DIR)/$(1)/logs/$(5).log; exit 1; }
+endef
+
+# ------------------------------------------------------------------------------
+# Channel partition
+# ------------------------------------------------------------------------------
+
+$(CHANNEL_DIR)/1_floorplan.odb: flow/psb_channel/floorplan.tcl $(CHANNEL_TCL) $(CHANNEL_NETLIST) $(CHANNEL_SDC)
+	$(call run_stage,psb_channel,$<,$(CHANNEL_NETLIST),$(CHANNEL_SDC),1_floorplan)
+
+$(CHANNEL_DIR)/2_scan.odb: flow/psb_channel/scan_swap.tcl $(CHANNEL_DIR)/1_floorplan.odb $(CHANNEL_TCL) $(CHANNEL_SDC)
+	$(call run_stage,psb_channel,$<,$(CHANNEL_NETLIST),$(CHANNEL_SDC),2_scan)
+
+$(CHANNEL_DIR)/3_pdn.odb: flow/psb_channel/pdn.tcl $(CHANNEL_DIR)/2_scan.odb $(CHANNEL_TCL) $(CHANNEL_SDC)
+	$(call run_stage,psb_channel,$<,$(CHANNEL_NETLIST),$(CHANNEL_SDC),3_pdn)
+
+$(CHANNEL_DIR)/4_place.odb: flow/psb_channel/place.tcl $(CHANNEL_DIR)/3_pdn.odb $(CHANNEL_TCL) $(CHANNEL_SDC)
+	$(call run_stage,psb_channel,$<,$(CHANNEL_NETLIST),$(CHANNEL_SDC),4_place)
+
+$(CHANNEL_VIEWS)/psb_channel.lef: flow/psb_channel/abstract.tcl $(CHANNEL_DIR)/4_place.odb $(CHANNEL_TCL) $(CHANNEL_SDC)
+	$(call run_stage,psb_channel,$<,$(CHANNEL_NETLIST),$(CHANNEL_SDC),5_abstract)
+
+# ------------------------------------------------------------------------------
+# Top level
+# ------------------------------------------------------------------------------
+
+$(TOP_DIR)/1_floorplan.odb: flow/psb_top/floorplan.tcl $(TOP_TCL) $(TOP_NETLIST) $(TOP_SDC) $(CHANNEL_VIEWS)/psb_channel.lef
+	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),1_floorplan)
+
+$(TOP_DIR)/2_scan.odb: flow/psb_top/scan_swap.tcl $(TOP_DIR)/1_floorplan.odb $(TOP_TCL) $(TOP_SDC)
+	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),2_scan)
+
+$(TOP_DIR)/3_pdn.odb: flow/psb_top/pdn.tcl $(TOP_DIR)/2_scan.odb $(TOP_TCL) $(TOP_SDC)
+	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),3_pdn)
+
+$(TOP_DIR)/4_place.odb: flow/psb_top/place.tcl $(TOP_DIR)/3_pdn.odb $(TOP_TCL) $(TOP_SDC)
+	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),4_place)
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+.PHONY: floorplan-psb_channel place-psb_channel abstract-psb_channel
+.PHONY: floorplan-psb_top place-psb_top place check-floorplan
+
+floorplan-psb_channel: $(CHANNEL_DIR)/3_pdn.odb
+place-psb_channel:     $(CHANNEL_DIR)/4_place.odb
+abstract-psb_channel:  $(CHANNEL_VIEWS)/psb_channel.lef
+floorplan-psb_top:     $(TOP_DIR)/3_pdn.odb
+place-psb_top:         $(TOP_DIR)/4_place.odb
+place:                 place-psb_channel place-psb_top
+
+check-floorplan: place
+	python3 scripts/check_floorplan.py --build $(PNR_DIR) psb_channel psb_top
