@@ -6,13 +6,14 @@ module psb_bank_read (
     input  logic        clk,
     input  logic        read_done,
     input  logic [1:0]  read_bank,
-    input  logic        payload_load,
-    input  logic [63:0] payload,
     input  logic [63:0] bank0_data,
     input  logic [63:0] bank1_data,
     input  logic [63:0] bank2_data,
     input  logic [63:0] bank3_data,
-    output logic [63:0] data
+    input  logic        payload_select,
+    input  logic [63:0] payload,
+    output logic [63:0] data,
+    output logic [63:0] bus_data
 );
 
     logic [63:0] bank_data;
@@ -26,14 +27,16 @@ module psb_bank_read (
         endcase
     end
 
-    // The register loads only after a read or for a command payload, so the
-    // broadcast data never picks up the undefined output of an idle SRAM.
+    // The register loads only after a read, so it never takes the undefined
+    // output of an idle SRAM.
     always_ff @(posedge clk) begin
-        if (payload_load) begin
-            data <= payload;
-        end else if (read_done) begin
+        if (read_done) begin
             data <= bank_data;
         end
     end
+
+    // A timing command carries its payload in place of staging data, so that
+    // it never competes with a staging read for the SRAM slot.
+    assign bus_data = payload_select ? payload : data;
 
 endmodule
