@@ -1,0 +1,740 @@
+// ----------------------------------------------------------------------------
+// psb_tb.sv : self-checking top-level testbench of psb_top
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module psb_tb;
+
+  import psb_bench_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Run selection
+  // --------------------------------------------------------------------------
+
+  string   test        = "staging";
+  realtime period_ns   = 1.0;
+  int      test_index  = 0;
+  realtime limit_ns    = 40000.0;
+  int      mark_reached = 0;
+  bit      released [16];
+  int      cycles      = 0;
+  bit      started     = 0;
+  bit      actions_done = 0;
+
+  // --------------------------------------------------------------------------
+  // Design and its surroundings
+  // --------------------------------------------------------------------------
+
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+
+  logic         noc_awvalid;
+  logic         noc_awready;
+  logic [7:0]   noc_awid;
+  logic [39:0]  noc_awaddr;
+  logic [7:0]   noc_awlen;
+  logic [2:0]   noc_awsize;
+  logic [1:0]   noc_awburst;
+  logic         noc_wvalid;
+  logic         noc_wready;
+  logic [255:0] noc_wdata;
+  logic [31:0]  noc_wstrb;
+  logic         noc_wlast;
+  logic         noc_bvalid;
+  logic         noc_bready;
+  logic [7:0]   noc_bid;
+  logic [1:0]   noc_bresp;
+  logic         noc_arvalid;
+  logic         noc_arready;
+  logic [7:0]   noc_arid;
+  logic [39:0]  noc_araddr;
+  logic [7:0]   noc_arlen;
+  logic [2:0]   noc_arsize;
+  logic [1:0]   noc_arburst;
+  logic         noc_rvalid;
+  logic         noc_rready;
+  logic [7:0]   noc_rid;
+  logic [255:0] noc_rdata;
+  logic [1:0]   noc_rresp;
+  logic         noc_rlast;
+
+  logic [7:0]   dfi_clk;
+  logic [7:0]   dfi_rst_n;
+  logic [7:0]   dfi_clk_fwd;
+  logic [287:0] phy_wdata  [8];
+  logic [39:0]  phy_cmd    [8];
+  logic [7:0]   rd_clk;
+  logic [7:0]   rd_rst_n;
+  logic [287:0] phy_rdata  [8];
+  logic [1:0]   phy_rvalid [8];
+
+  logic         scan_clk  = 1'b0;
+  logic         scan_en   = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [24:0]  scan_in   = '0;
+  logic [24:0]  scan_out;
+
+  psb_top dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+
+    .noc_awvalid      (noc_awvalid),
+    .noc_awready      (noc_awready),
+    .noc_awid         (noc_awid),
+    .noc_awaddr       (noc_awaddr),
+    .noc_awlen        (noc_awlen),
+    .noc_awsize       (noc_awsize),
+    .noc_awburst      (noc_awburst),
+    .noc_wvalid       (noc_wvalid),
+    .noc_wready       (noc_wready),
+    .noc_wdata        (noc_wdata),
+    .noc_wstrb        (noc_wstrb),
+    .noc_wlast        (noc_wlast),
+    .noc_bvalid       (noc_bvalid),
+    .noc_bready       (noc_bready),
+    .noc_bid          (noc_bid),
+    .noc_bresp        (noc_bresp),
+    .noc_arvalid      (noc_arvalid),
+    .noc_arready      (noc_arready),
+    .noc_arid         (noc_arid),
+    .noc_araddr       (noc_araddr),
+    .noc_arlen        (noc_arlen),
+    .noc_arsize       (noc_arsize),
+    .noc_arburst      (noc_arburst),
+    .noc_rvalid       (noc_rvalid),
+    .noc_rready       (noc_rready),
+    .noc_rid          (noc_rid),
+    .noc_rdata        (noc_rdata),
+    .noc_rresp        (noc_rresp),
+    .noc_rlast        (noc_rlast),
+
+    .phy0_dfi_clk     (dfi_clk[0]),
+    .phy0_dfi_rst_n   (dfi_rst_n[0]),
+    .phy0_dfi_clk_fwd (dfi_clk_fwd[0]),
+    .phy0_wdata       (phy_wdata[0]),
+    .phy0_cmd         (phy_cmd[0]),
+    .phy0_rd_clk      (rd_clk[0]),
+    .phy0_rd_rst_n    (rd_rst_n[0]),
+    .phy0_rdata       (phy_rdata[0]),
+    .phy0_rvalid      (phy_rvalid[0]),
+
+    .phy1_dfi_clk     (dfi_clk[1]),
+    .phy1_dfi_rst_n   (dfi_rst_n[1]),
+    .phy1_dfi_clk_fwd (dfi_clk_fwd[1]),
+    .phy1_wdata       (phy_wdata[1]),
+    .phy1_cmd         (phy_cmd[1]),
+    .phy1_rd_clk      (rd_clk[1]),
+    .phy1_rd_rst_n    (rd_rst_n[1]),
+    .phy1_rdata       (phy_rdata[1]),
+    .phy1_rvalid      (phy_rvalid[1]),
+
+    .phy2_dfi_clk     (dfi_clk[2]),
+    .phy2_dfi_rst_n   (dfi_rst_n[2]),
+    .phy2_dfi_clk_fwd (dfi_clk_fwd[2]),
+    .phy2_wdata       (phy_wdata[2]),
+    .phy2_cmd         (phy_cmd[2]),
+    .phy2_rd_clk      (rd_clk[2]),
+    .phy2_rd_rst_n    (rd_rst_n[2]),
+    .phy2_rdata       (phy_rdata[2]),
+    .phy2_rvalid      (phy_rvalid[2]),
+
+    .phy3_dfi_clk     (dfi_clk[3]),
+    .phy3_dfi_rst_n   (dfi_rst_n[3]),
+    .phy3_dfi_clk_fwd (dfi_clk_fwd[3]),
+    .phy3_wdata       (phy_wdata[3]),
+    .phy3_cmd         (phy_cmd[3]),
+    .phy3_rd_clk      (rd_clk[3]),
+    .phy3_rd_rst_n    (rd_rst_n[3]),
+    .phy3_rdata       (phy_rdata[3]),
+    .phy3_rvalid      (phy_rvalid[3]),
+
+    .phy4_dfi_clk     (dfi_clk[4]),
+    .phy4_dfi_rst_n   (dfi_rst_n[4]),
+    .phy4_dfi_clk_fwd (dfi_clk_fwd[4]),
+    .phy4_wdata       (phy_wdata[4]),
+    .phy4_cmd         (phy_cmd[4]),
+    .phy4_rd_clk      (rd_clk[4]),
+    .phy4_rd_rst_n    (rd_rst_n[4]),
+    .phy4_rdata       (phy_rdata[4]),
+    .phy4_rvalid      (phy_rvalid[4]),
+
+    .phy5_dfi_clk     (dfi_clk[5]),
+    .phy5_dfi_rst_n   (dfi_rst_n[5]),
+    .phy5_dfi_clk_fwd (dfi_clk_fwd[5]),
+    .phy5_wdata       (phy_wdata[5]),
+    .phy5_cmd         (phy_cmd[5]),
+    .phy5_rd_clk      (rd_clk[5]),
+    .phy5_rd_rst_n    (rd_rst_n[5]),
+    .phy5_rdata       (phy_rdata[5]),
+    .phy5_rvalid      (phy_rvalid[5]),
+
+    .phy6_dfi_clk     (dfi_clk[6]),
+    .phy6_dfi_rst_n   (dfi_rst_n[6]),
+    .phy6_dfi_clk_fwd (dfi_clk_fwd[6]),
+    .phy6_wdata       (phy_wdata[6]),
+    .phy6_cmd         (phy_cmd[6]),
+    .phy6_rd_clk      (rd_clk[6]),
+    .phy6_rd_rst_n    (rd_rst_n[6]),
+    .phy6_rdata       (phy_rdata[6]),
+    .phy6_rvalid      (phy_rvalid[6]),
+
+    .phy7_dfi_clk     (dfi_clk[7]),
+    .phy7_dfi_rst_n   (dfi_rst_n[7]),
+    .phy7_dfi_clk_fwd (dfi_clk_fwd[7]),
+    .phy7_wdata       (phy_wdata[7]),
+    .phy7_cmd         (phy_cmd[7]),
+    .phy7_rd_clk      (rd_clk[7]),
+    .phy7_rd_rst_n    (rd_rst_n[7]),
+    .phy7_rdata       (phy_rdata[7]),
+    .phy7_rvalid      (phy_rvalid[7]),
+
+    .scan_clk         (scan_clk),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_phy
+    psb_phy_model #(.CHANNEL(channel)) u_phy (
+      .dfi_clk     (dfi_clk[channel]),
+      .dfi_rst_n   (dfi_rst_n[channel]),
+      .rd_clk      (rd_clk[channel]),
+      .rd_rst_n    (rd_rst_n[channel]),
+      .dfi_clk_fwd (dfi_clk_fwd[channel]),
+      .wdata       (phy_wdata[channel]),
+      .cmd         (phy_cmd[channel]),
+      .rdata       (phy_rdata[channel]),
+      .rvalid      (phy_rvalid[channel])
+    );
+  end
+
+  psb_noc_manager u_noc (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .awvalid    (noc_awvalid),
+    .awready    (noc_awready),
+    .awid       (noc_awid),
+    .awaddr     (noc_awaddr),
+    .awlen      (noc_awlen),
+    .awsize     (noc_awsize),
+    .awburst    (noc_awburst),
+    .wvalid     (noc_wvalid),
+    .wready     (noc_wready),
+    .wdata      (noc_wdata),
+    .wstrb      (noc_wstrb),
+    .wlast      (noc_wlast),
+    .bvalid     (noc_bvalid),
+    .bready     (noc_bready),
+    .bid        (noc_bid),
+    .bresp      (noc_bresp),
+    .arvalid    (noc_arvalid),
+    .arready    (noc_arready),
+    .arid       (noc_arid),
+    .araddr     (noc_araddr),
+    .arlen      (noc_arlen),
+    .arsize     (noc_arsize),
+    .arburst    (noc_arburst),
+    .rvalid     (noc_rvalid),
+    .rready     (noc_rready),
+    .rid        (noc_rid),
+    .rdata      (noc_rdata),
+    .rresp      (noc_rresp),
+    .rlast      (noc_rlast)
+  );
+
+  // --------------------------------------------------------------------------
+  // Core clock
+  // --------------------------------------------------------------------------
+
+  initial begin
+    #0.02;
+    forever begin
+      #(period_ns / 2.0) core_clk = 1'b1;
+      #(period_ns / 2.0) core_clk = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) cycles++;
+
+  // --------------------------------------------------------------------------
+  // Settings of each run
+  // --------------------------------------------------------------------------
+
+  function automatic realtime fraction(real value);
+    return value - $floor(value);
+  endfunction
+
+  // Every run gets its own dfi and rd phase for each channel, and its own
+  // read latency, launch delay and NoC back-pressure.
+  function automatic void settings();
+    string names [12] = '{"staging", "reads", "fence", "workload", "phase", "stall", "refresh", "partial",
+                          "reset_core", "reset_dfi", "reset_rd", "parity"};
+    int    latency [12] = '{12, 16, 10, 20, 24, 14, 18, 24, 20, 22, 24, 8};
+    real   launch  [12] = '{0.30, 0.45, 0.20, 0.30, 0.52, 0.15, 0.35, 0.30, 0.40, 0.25, 0.50, 0.10};
+    int    ready   [12] = '{100, 60, 100, 100, 100, 100, 100, 100, 85, 100, 100, 75};
+    real   ppm;
+
+    test_index = -1;
+    foreach (names[index])
+      if (names[index] == test)
+        test_index = index;
+    if (test_index < 0) begin
+      fail($sformatf("unknown test %s", test));
+      test_index = 0;
+    end
+
+    ppm = test == "phase" ? 300.0 : 0.0;
+    core_period = period_ns;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      dfi_period[channel]   = period_ns * 1.25 * (1.0 - ppm * 1.0e-6);
+      rd_period[channel]    = period_ns * 1.25;
+      dfi_phase[channel]    = 0.05 + period_ns * 1.25 * fraction(0.11 + 0.137 * channel + 0.291 * test_index);
+      rd_phase[channel]     = 0.05 + period_ns * 1.25 * fraction(0.53 + 0.211 * channel + 0.173 * test_index);
+      rd_launch[channel]    = launch[test_index];
+      read_latency[channel] = latency[test_index];
+      t_ccd[channel] = 2;
+      t_wtr[channel] = 8;
+      t_rtw[channel] = 6;
+      t_pim[channel] = 1;
+      t_rfc[channel] = 280;
+    end
+    u_noc.rready_percent = ready[test_index];
+    u_noc.bready_percent = ready[test_index];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Case files
+  // --------------------------------------------------------------------------
+
+  step_t steps [MAX_STEPS];
+
+  task automatic load_cases();
+    string prefix;
+    prefix = {"tests/cases/", test};
+    foreach (steps[index])
+      steps[index] = '0;
+    foreach (expected_list[index])
+      expected_list[index] = '0;
+    $readmemh({prefix, ".steps"}, steps);
+    $readmemh({prefix, ".phy"}, expected_list);
+
+    if (steps[0].kind != STEP_BEGIN || steps[int'(steps[0].count) - 1].kind != STEP_END)
+      fail($sformatf("%s.steps is missing or cut short", prefix));
+    if (expected_list[0].valid != 8'hA5)
+      fail($sformatf("%s.phy is missing", prefix));
+    expected_count = int'(expected_list[0].addr) + 1;
+    expected_list[0].valid = 8'h00;
+    for (int index = 1; index < expected_count; index++) begin
+      if (expected_list[index].valid != 8'h01)
+        fail($sformatf("%s.phy entry %0d is missing", prefix, index));
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (expected_list[index].channels[channel])
+          segment_total[channel][expected_list[index].segment]++;
+    end
+    expected_loaded = 1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case program
+  // --------------------------------------------------------------------------
+
+  function automatic request_t request_of(step_t step);
+    return '{addr: step.addr, len: step.len, id: step.id, size: step.size[2:0], burst: step.burst[1:0]};
+  endfunction
+
+  task automatic wait_phy(int upto, int limit);
+    int waited;
+    bit open;
+    waited = 0;
+    do begin
+      open = 0;
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int segment = 0; segment <= upto; segment++)
+          if (!excused[channel][segment] && segment_done[channel][segment] < segment_total[channel][segment])
+            open = 1;
+      if (open) begin
+        @(posedge core_clk);
+        waited++;
+      end
+    end while (open && waited < limit);
+    if (open)
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int segment = 0; segment <= upto; segment++)
+          if (!excused[channel][segment] && segment_done[channel][segment] < segment_total[channel][segment])
+            fail($sformatf("ch%0d: %0d of %0d commands of segment %0d after %0d cycles", channel,
+                           segment_done[channel][segment], segment_total[channel][segment], segment, limit));
+  endtask
+
+  task automatic poll(step_t step);
+    request_t   request;
+    read_beat_t beat;
+    int         tries;
+    bit         done;
+    request = '{addr: step.addr, len: 8'd0, id: 8'hFE, size: 3'd5, burst: 2'b01};
+    beat = '{data: '0, mask: '0, resp: OKAY, last: 1'b1, error_ok: 1'b0};
+    tries = 0;
+    done = 0;
+    while (!done && tries < int'(step.count)) begin
+      u_noc.read(request, '{beat});
+      u_noc.wait_reads(2000);
+      done = ((u_noc.last_rdata[8'hFE] ^ step.data) & step.mask) == '0;
+      tries++;
+      if (!done)
+        repeat (20) @(posedge core_clk);
+    end
+    if (!done)
+      fail($sformatf("status row %0d reads %064x, expected %064x under mask %064x", step.addr[12:5],
+                     u_noc.last_rdata[8'hFE], step.data, step.mask));
+  endtask
+
+  task automatic run_program();
+    int             index;
+    step_t          step;
+    logic [255:0]   data [$];
+    logic [31:0]    strb [$];
+    read_beat_t     beats [$];
+    logic [1:0]     resp;
+    bit             lost;
+
+    index = 1;
+    while (index < MAX_STEPS && steps[index].kind != STEP_END) begin
+      step = steps[index];
+      index++;
+      case (step.kind)
+        STEP_WRITE: begin
+          data.delete();
+          strb.delete();
+          for (int beat = 0; beat <= int'(step.len); beat++) begin
+            data.push_back(steps[index].data);
+            strb.push_back(steps[index].strb);
+            index++;
+          end
+          u_noc.write(request_of(step), data, strb, resp, lost);
+          if (lost)
+            fail($sformatf("write to %010x lost", step.addr));
+          else if (step.flags[FLAG_CHECK_RESP] && resp != step.resp[1:0]
+                   && !(step.flags[FLAG_ERROR_OK] && resp == SLVERR))
+            fail($sformatf("write to %010x: bresp %0d, expected %0d", step.addr, resp, step.resp));
+        end
+
+        STEP_READ: begin
+          beats.delete();
+          for (int beat = 0; beat <= int'(step.len); beat++) begin
+            beats.push_back('{data: steps[index].data, mask: steps[index].mask, resp: steps[index].resp[1:0],
+                              last: beat == int'(step.len), error_ok: steps[index].flags[FLAG_ERROR_OK]});
+            index++;
+          end
+          u_noc.read(request_of(step), beats);
+          if (step.flags[FLAG_WAIT])
+            u_noc.wait_reads(int'(step.count));
+        end
+
+        STEP_WAIT:       repeat (step.count) @(posedge core_clk);
+        STEP_SYNC_READS: u_noc.wait_reads(int'(step.count));
+        STEP_SYNC_PHY:   wait_phy(int'(step.aux), int'(step.count));
+        STEP_MARK:       mark_reached = int'(step.id);
+        STEP_POLL:       poll(step);
+
+        STEP_HOLD: begin
+          while (!released[step.id])
+            @(posedge core_clk);
+        end
+
+        STEP_FAULT: begin
+          fault_addr[step.aux] = step.addr[24:0];
+          fault_kind[step.aux] = int'(step.id);
+        end
+
+        default: begin
+          fail($sformatf("step %0d has unknown kind %02x", index - 1, step.kind));
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Timed actions of the runs
+  // --------------------------------------------------------------------------
+
+  task automatic wait_mark(int mark);
+    while (mark_reached < mark)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Reads of HBM beats that no stream of the run writes
+  task automatic read_untouched(int channel, logic [24:0] first, int beats, logic [7:0] id, bit error_ok);
+    request_t   request;
+    read_beat_t expected [$];
+    request = '{addr: hbm_addr(channel, first), len: 8'(beats - 1), id: id, size: 3'd5, burst: 2'b01};
+    for (int beat = 0; beat < beats; beat++)
+      expected.push_back('{data: initial_beat(channel, first + 25'(beat)), mask: '1, resp: OKAY,
+                           last: beat == beats - 1, error_ok: error_ok});
+    u_noc.read(request, expected);
+  endtask
+
+  task automatic measure_workload();
+    realtime earliest;
+    realtime latest;
+    realtime first_latest;
+    int      rate;
+
+    earliest = first_beat[0];
+    latest = last_beat[0];
+    first_latest = first_beat[0];
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (gaps[channel] != 0)
+        fail($sformatf("ch%0d: workload stream has %0d gaps", channel, gaps[channel]));
+      if (beats_seen[channel] != beats_seen[0])
+        fail($sformatf("ch%0d: %0d beats, ch0 has %0d", channel, beats_seen[channel], beats_seen[0]));
+      earliest = first_beat[channel] < earliest ? first_beat[channel] : earliest;
+      first_latest = first_beat[channel] > first_latest ? first_beat[channel] : first_latest;
+      latest = last_beat[channel] > latest ? last_beat[channel] : latest;
+    end
+
+    // Each channel sees its first beat on its own dfi edge, so identical
+    // latency in core cycles shows as a spread below one PHY cycle.
+    if (first_latest - earliest > dfi_period[0] + 0.001)
+      fail($sformatf("first beats spread over %0.3f ns, more than one PHY cycle", first_latest - earliest));
+    if (beats_seen[0] < 2000)
+      fail($sformatf("workload stream of %0d beats, 2000 needed", beats_seen[0]));
+
+    rate = int'($floor(beats_seen[0] * 1000.0 * core_period / (latest - earliest)));
+    $display("FIGURE replay_beats_per_kcycle %0d", rate);
+    $display("FIGURE stream_first_ns %0d", int'($floor(earliest)));
+    $display("FIGURE stream_last_ns %0d", int'($ceil(latest)));
+    if (rate < 800)
+      fail($sformatf("replay rate %0d beats per kcycle, 800 needed", rate));
+  endtask
+
+  task automatic check_phase();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (gaps[channel] != 0)
+        fail($sformatf("ch%0d: stream has %0d gaps at a fast dfi clock", channel, gaps[channel]));
+  endtask
+
+  task automatic stall_channel();
+    localparam int STALLED = 5;
+    wait_mark(1);
+    while (beats_seen[STALLED] < 120)
+      @(posedge core_clk);
+    note($sformatf("ch%0d: dfi_clk stopped for 12 cycles", STALLED));
+    dfi_hold[STALLED] = 1;
+    #(12 * dfi_period[STALLED]);
+    dfi_hold[STALLED] = 0;
+  endtask
+
+  task automatic check_refresh();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (gaps[channel] == 0)
+        fail($sformatf("ch%0d: no refresh fell inside a stream", channel));
+      if (refreshes[channel] == 0)
+        fail($sformatf("ch%0d: no refresh command seen", channel));
+    end
+  endtask
+
+  // Reads to idle channels 4 to 7 while a stream holds channels 0 to 3,
+  // then reads on all channels at the planned PHY latency.
+  task automatic partial_reads();
+    realtime start;
+    realtime finish;
+    int      count;
+    int      rate;
+
+    wait_mark(1);
+    while (beats_seen[0] < 16)
+      @(posedge core_clk);
+    start = $realtime;
+    for (int burst = 0; burst < 8; burst++)
+      for (int channel = 4; channel < 8; channel++)
+        read_untouched(channel, 25'h0004000 + 25'(burst * 8), 8, 8'(channel), 0);
+    read_untouched(0, 25'h0004100, 4, 8'h10, 0);
+    read_untouched(2, 25'h0004100, 4, 8'h12, 0);
+    while (u_noc.beats_by_id[4] + u_noc.beats_by_id[5] + u_noc.beats_by_id[6] + u_noc.beats_by_id[7] < 256)
+      @(posedge core_clk);
+    finish = 0.0;
+    for (int id = 4; id < 8; id++)
+      finish = u_noc.last_by_id[id] > finish ? u_noc.last_by_id[id] : finish;
+    rate = int'($floor(256 * 1000.0 * core_period / (finish - start)));
+    $display("FIGURE idle_read_beats_per_kcycle %0d", rate);
+    if (finish > last_beat[0])
+      fail("the idle-channel reads outlasted the stream, so the rate is not taken during a stream");
+    if (rate < 400)
+      fail($sformatf("idle-channel read rate %0d beats per kcycle, 400 needed", rate));
+    released[1] = 1;
+
+    wait_mark(2);
+    start = $realtime;
+    for (int burst = 0; burst < 6; burst++)
+      for (int channel = 0; channel < CHANNELS; channel++)
+        read_untouched(channel, 25'h0005000 + 25'(burst * 16), 16, 8'(8'h20 + channel), 0);
+    count = 0;
+    while (count < 768) begin
+      @(posedge core_clk);
+      count = 0;
+      for (int channel = 0; channel < CHANNELS; channel++)
+        count += u_noc.beats_by_id[8'h20 + channel];
+    end
+    finish = 0.0;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      finish = u_noc.last_by_id[8'h20 + channel] > finish ? u_noc.last_by_id[8'h20 + channel] : finish;
+    rate = int'($floor(768 * 1000.0 * core_period / (finish - start)));
+    $display("FIGURE read_beats_per_kcycle %0d", rate);
+    if (rate < 900)
+      fail($sformatf("all-channel read rate %0d beats per kcycle, 900 needed", rate));
+    released[2] = 1;
+  endtask
+
+  // One domain is reset while a stream runs and reads wait at the PHY,
+  // then the next core cycle after the reset brings a new access.
+  task automatic reset_one(string domain, int channel);
+    request_t   request;
+    read_beat_t beat;
+
+    wait_mark(1);
+    read_untouched(channel, 25'h0006000, 16, 8'h01, 1);
+    read_untouched((channel + 3) % CHANNELS, 25'h0006000, 16, 8'h02, 1);
+    read_untouched(channel, 25'h0006010, 16, 8'h01, 1);
+    while (beats_seen[channel] < 64 || reads_pending[channel] < 2)
+      @(posedge core_clk);
+    note($sformatf("%s reset with %0d reads at the ch%0d PHY and %0d beats streamed", domain,
+                   reads_pending[channel], channel, beats_seen[channel]));
+
+    if (domain == "core") begin
+      #0.3 core_rst_n = 1'b0;
+      for (int other = 0; other < CHANNELS; other++) begin
+        t_ccd[other] = 2;
+        t_wtr[other] = 8;
+        t_rtw[other] = 6;
+        t_pim[other] = 1;
+        t_rfc[other] = 280;
+      end
+      wait_cycles(5);
+      // Held valid through the reset, so it is taken in the first cycle the
+      // port can take it.
+      request = '{addr: config_addr(9), len: 8'd0, id: 8'h03, size: 3'd5, burst: 2'b01};
+      beat = '{data: 256'h0100, mask: 256'hFF00, resp: OKAY, last: 1'b1, error_ok: 1'b0};
+      u_noc.read(request, '{beat});
+      wait_cycles(15);
+      #0.3 core_rst_n = 1'b1;
+      read_untouched(channel, 25'h0006020, 4, 8'h04, 1);
+    end else begin
+      if (domain == "dfi") begin
+        dfi_reset_request[channel] = 20;
+        wait (!dfi_rst_n[channel]);
+        wait (dfi_rst_n[channel]);
+      end else begin
+        rd_reset_request[channel] = 20;
+        wait (!rd_rst_n[channel]);
+        wait (rd_rst_n[channel]);
+      end
+      read_untouched(channel, 25'h0006020, 4, 8'h04, 1);
+    end
+
+    u_noc.wait_reads(4000);
+    released[1] = 1;
+  endtask
+
+  initial begin : timed_actions
+    wait (started);
+    case (test)
+      "stall":      stall_channel();
+      "partial":    partial_reads();
+      "reset_core": reset_one("core", 2);
+      "reset_dfi":  reset_one("dfi", 2);
+      "reset_rd":   reset_one("rd", 6);
+      default: ;
+    endcase
+    actions_done = 1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Run
+  // --------------------------------------------------------------------------
+
+  task automatic finish_run();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (forwarded[channel] < dfi_edges[channel] - 2 || forwarded[channel] > dfi_edges[channel] + 2)
+        fail($sformatf("ch%0d: %0d forwarded clock cycles against %0d dfi_clk cycles", channel,
+                       forwarded[channel], dfi_edges[channel]));
+      for (int segment = 0; segment < SEGMENTS; segment++)
+        if (!excused[channel][segment] && segment_done[channel][segment] != segment_total[channel][segment])
+          fail($sformatf("ch%0d: %0d of %0d commands of segment %0d seen", channel,
+                         segment_done[channel][segment], segment_total[channel][segment], segment));
+    end
+    if (u_noc.reads_open() != 0)
+      fail($sformatf("%0d read beats never answered", u_noc.reads_open()));
+
+    $display("FIGURE cycles %0d", cycles);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "staging";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    settings();
+    $display("note: test %s, core period %0.3f ns, read latency %0d dfi cycles", test, period_ns,
+             read_latency[0]);
+
+    case (test)
+      "stall": begin
+        by_address[5] = 1;
+        excused[5][1] = 1;
+      end
+      "reset_core":
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          by_address[channel] = 1;
+          excused[channel][1] = 1;
+        end
+      "reset_dfi": begin
+        by_address[2] = 1;
+        excused[2][1] = 1;
+      end
+      "reset_rd": begin
+        by_address[6] = 1;
+        excused[6][1] = 1;
+      end
+      default: ;
+    endcase
+
+    load_cases();
+
+    #0.3;
+    repeat (20) @(posedge core_clk);
+    #0.3 core_rst_n = 1'b1;
+    repeat (40) @(posedge core_clk);
+
+    started = 1;
+    run_program();
+    while (!actions_done)
+      @(posedge core_clk);
+    u_noc.wait_reads(4000);
+    wait_cycles(50);
+    if (test == "workload")
+      measure_workload();
+    if (test == "phase")
+      check_phase();
+    if (test == "refresh")
+      check_refresh();
+    finish_run();
+  end
+
+  initial begin
+    #(limit_ns);
+    fail($sformatf("watchdog: run %s still going after %0.0f ns", test, limit_ns));
+    finish_run();
+  end
+
+endmodule
