@@ -1,0 +1,96 @@
+# ------------------------------------------------------------------------------
+# tools.mk : tool commands, synthesis and equivalence targets
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Tool commands
+# ------------------------------------------------------------------------------
+
+SYN     = gatesyn
+PNR     = laypnr
+SIM     = poppy
+EQCHECK = eqcheck
+STA     = sta
+
+SYN_THREADS ?= 4
+EQ_THREADS  ?= 4
+
+# ------------------------------------------------------------------------------
+# Sources and libraries
+# ------------------------------------------------------------------------------
+
+# Package and wrappers first, then every other module by name
+RTL_FIRST = $(wildcard rtl/psb_pkg.sv rtl/psb_sync.sv rtl/psb_reset_sync.sv \
+                       rtl/psb_clk_mux.sv rtl/psb_clk_gate.sv)
+RTL_FILES = $(RTL_FIRST) $(filter-out $(RTL_FIRST),$(sort $(wildcard rtl/*.sv)))
+
+LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBS  = $(foreach flavour,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+               $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*)))
+SRAM_LIB = $(LIB_DIR)/fakeram_256x64.lib
+
+SYN_DIR = $(BUILD)/syn
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+.PHONY: synth synth-psb_channel synth-psb_top
+synth: synth-psb_channel synth-psb_top
+synth-psb_channel: $(SYN_DIR)/psb_channel/synth.v
+synth-psb_top: $(SYN_DIR)/psb_top/synth.v
+
+$(SYN_DIR)/%/synth.v: tools/synth.tcl constraints/%/func.sdc $(RTL_FILES)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(SYN) tools/synth.tcl $* $(@D) $(SYN_THREADS) $(RTL_FILES) > $(@D)/synth.log 2>&1 \
+	    || { tail -n 30 $(@D)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(@D)/synth.log
+	cat $(@D)/summary.txt
+
+# ------------------------------------------------------------------------------
+# Constraints on the synthesized netlist
+# ------------------------------------------------------------------------------
+
+# make sdc-psb_channel MODE=shift
+MODE ?= func
+
+define sta_check
+LEVEL=$(1) MODE=$(MODE) NETLIST=$(SYN_DIR)/$(1)/synth.v LIBS="$(2)" \
+    $(STA) -no_init -exit constraints/check.tcl > $(SYN_DIR)/$(1)/sdc_$(MODE).rpt 2>&1
+grep -v "Warning 1212" $(SYN_DIR)/$(1)/sdc_$(MODE).rpt
+! grep -E "not found|^Error" $(SYN_DIR)/$(1)/sdc_$(MODE).rpt
+endef
+
+.PHONY: sdc-psb_channel sdc-psb_top
+sdc-psb_channel: $(SYN_DIR)/psb_channel/synth.v
+	$(call sta_check,psb_channel,$(SS_LIBS))
+
+sdc-psb_top: $(SYN_DIR)/psb_top/synth.v
+	$(call sta_check,psb_top,$(SS_LIBS) $(SRAM_LIB))
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# make eqcheck-psb_channel NETLIST=build/pnr/psb_channel/place.v
+# The checker refuses paths through a link and inputs in its own folder, so it
+# runs in the real folder of the build with its inputs in in/.
+NETLIST ?= $(SYN_DIR)/psb_channel/synth.v
+EQ_DIR   = $(SYN_DIR)/psb_channel/eq
+
+.PHONY: eqcheck-psb_channel
+eqcheck-psb_channel: $(SYN_DIR)/psb_channel/synth.v $(NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(SYN) ref --top psb_channel $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
+	    --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+	    || { tail -n 30 $(EQ_DIR)/ref.log; exit 1; }
+	python3 tools/eqcheck/drop_ports.py --top psb_channel --port scan_out $(NETLIST) $(EQ_DIR)/in/net.v
+	cp -r $(SYN_DIR)/psb_channel/stages $(EQ_DIR)/in/stages
+	cp tools/eqcheck/psb_channel.yaml $(EQ_DIR)/job.yaml
+	echo "liberty_files: [$(foreach lib,$(SS_LIBS),'$(lib)',)]" | sed 's/,]/]/' >> $(EQ_DIR)/job.yaml
+	echo "threads: $(EQ_THREADS)" >> $(EQ_DIR)/job.yaml
+	cd "$$(realpath $(EQ_DIR))" && start=$$(date +%s) && \
+	    { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; } ; \
+	    tail -n 20 run.log; echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
