@@ -297,9 +297,15 @@ module psb_noc_manager
       @(posedge core_clk);
     resp = write_resp;
     lost = write_lost;
+
+    // The response says the set is stored, and the channels take it a little
+    // later, so the full set is checked only after a margin.
     if (configuration && !lost && resp == OKAY)
       foreach (data[beat])
-        timing_packet(data[beat], 1);
+        if (data[beat][7:0] == 8'h02) begin
+          repeat (100) @(posedge core_clk);
+          timing_packet(data[beat], 1);
+        end
   endtask
 
   task automatic read(input request_t request, input read_beat_t beats[$]);

@@ -43,6 +43,7 @@ module psb_phy_model
   bit ref_since_beat = 0;
   bit index_built    = 0;
   int by_key [longint][$];
+  int reset_cycles   = 0;
 
   // --------------------------------------------------------------------------
   // Clocks
@@ -226,8 +227,14 @@ module psb_phy_model
     if (opcode != CMD_PIM && opcode != CMD_MRS && op != 8'd0)
       fail($sformatf("ch%0d: operation field %02x with command %0d", CHANNEL, op, opcode));
 
+    if (reset_cycles > 4 && (cmd != '0 || wdata != '0))
+      fail($sformatf("ch%0d: command %0d while dfi_rst_n is low", CHANNEL, opcode));
+
     case (opcode)
-      CMD_NOP: ;
+      CMD_NOP: begin
+        if (cmd != '0)
+          fail($sformatf("ch%0d: NOP with bits set (%010x)", CHANNEL, cmd));
+      end
 
       CMD_RD: begin
         check_spacing("RD after RD", last_rd, t_ccd[CHANNEL]);
@@ -281,6 +288,7 @@ module psb_phy_model
   always @(negedge dfi_clk_fwd) begin
     cycle++;
     forwarded[CHANNEL]++;
+    reset_cycles = dfi_rst_n ? 0 : reset_cycles + 1;
     if (!dfi_rst_n) begin
       // The partition loses its timing counters in a dfi reset, so the
       // spacing checks start afresh.

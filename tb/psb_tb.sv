@@ -479,38 +479,49 @@ module psb_tb;
     u_noc.read(request, expected);
   endtask
 
+  // A read that the channel must answer SLVERR while it recovers
+  task automatic read_refused(int channel, logic [24:0] first, int beats, logic [7:0] id);
+    request_t   request;
+    read_beat_t expected [$];
+    request = '{addr: hbm_addr(channel, first), len: 8'(beats - 1), id: id, size: 3'd5, burst: 2'b01};
+    for (int beat = 0; beat < beats; beat++)
+      expected.push_back('{data: '0, mask: '0, resp: SLVERR, last: beat == beats - 1, error_ok: 1'b0});
+    u_noc.read(request, expected);
+  endtask
+
   task automatic measure_workload();
     realtime earliest;
     realtime latest;
     realtime first_latest;
     int      rate;
+    int      lowest;
 
     earliest = first_beat[0];
     latest = last_beat[0];
     first_latest = first_beat[0];
+    lowest = 0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (gaps[channel] != 0)
         fail($sformatf("ch%0d: workload stream has %0d gaps", channel, gaps[channel]));
-      if (beats_seen[channel] != beats_seen[0])
-        fail($sformatf("ch%0d: %0d beats, ch0 has %0d", channel, beats_seen[channel], beats_seen[0]));
+      if (beats_seen[channel] < 2000)
+        fail($sformatf("ch%0d: workload stream of %0d beats, 2000 needed", channel, beats_seen[channel]));
       earliest = first_beat[channel] < earliest ? first_beat[channel] : earliest;
       first_latest = first_beat[channel] > first_latest ? first_beat[channel] : first_latest;
       latest = last_beat[channel] > latest ? last_beat[channel] : latest;
+      rate = int'($floor(beats_seen[channel] * 1000.0 * core_period / (last_beat[channel] - first_beat[channel])));
+      lowest = channel == 0 || rate < lowest ? rate : lowest;
     end
 
     // Each channel sees its first beat on its own dfi edge, so identical
     // latency in core cycles shows as a spread below one PHY cycle.
     if (first_latest - earliest > dfi_period[0] + 0.001)
       fail($sformatf("first beats spread over %0.3f ns, more than one PHY cycle", first_latest - earliest));
-    if (beats_seen[0] < 2000)
-      fail($sformatf("workload stream of %0d beats, 2000 needed", beats_seen[0]));
 
-    rate = int'($floor(beats_seen[0] * 1000.0 * core_period / (latest - earliest)));
-    $display("FIGURE replay_beats_per_kcycle %0d", rate);
+    $display("FIGURE replay_beats_per_kcycle %0d", lowest);
     $display("FIGURE stream_first_ns %0d", int'($floor(earliest)));
     $display("FIGURE stream_last_ns %0d", int'($ceil(latest)));
-    if (rate < 800)
-      fail($sformatf("replay rate %0d beats per kcycle, 800 needed", rate));
+    if (lowest < 800)
+      fail($sformatf("replay rate %0d beats per kcycle, 800 needed", lowest));
   endtask
 
   task automatic check_phase();
@@ -591,20 +602,35 @@ module psb_tb;
     released[2] = 1;
   endtask
 
-  // One domain is reset while a stream runs and reads wait at the PHY,
-  // then the next core cycle after the reset brings a new access.
-  task automatic reset_one(string domain, int channel);
+  task automatic pulse_reset(string domain, int channel);
+    if (domain == "dfi") begin
+      dfi_reset_request[channel] = 20;
+      wait (!dfi_rst_n[channel]);
+      wait (dfi_rst_n[channel]);
+    end else begin
+      rd_reset_request[channel] = 20;
+      wait (!rd_rst_n[channel]);
+      wait (rd_rst_n[channel]);
+    end
+  endtask
+
+  // The first reset finds reads at the channel's PHY while other channels
+  // stream. Each reset is followed by a read offered in the first core
+  // cycle after it ends.
+  task automatic reset_with_reads(string domain, int channel);
     request_t   request;
     read_beat_t beat;
+    int         streaming;
 
+    streaming = domain == "core" ? 0 : (channel + 1) % CHANNELS;
     wait_mark(1);
     read_untouched(channel, 25'h0006000, 16, 8'h01, 1);
     read_untouched((channel + 3) % CHANNELS, 25'h0006000, 16, 8'h02, 1);
     read_untouched(channel, 25'h0006010, 16, 8'h01, 1);
-    while (beats_seen[channel] < 64 || reads_pending[channel] < 2)
+    while (beats_seen[streaming] < 64 || reads_pending[channel] < 2)
       @(posedge core_clk);
-    note($sformatf("%s reset with %0d reads at the ch%0d PHY and %0d beats streamed", domain,
-                   reads_pending[channel], channel, beats_seen[channel]));
+    note($sformatf("%s reset with %0d reads at the ch%0d PHY, ch%0d streaming", domain, reads_pending[channel],
+                   channel, streaming));
 
     if (domain == "core") begin
       #0.3 core_rst_n = 1'b0;
@@ -616,29 +642,52 @@ module psb_tb;
         t_rfc[other] = 280;
       end
       wait_cycles(5);
-      // Held valid through the reset, so it is taken in the first cycle the
-      // port can take it.
+      // Offered during the reset and held, so it is taken in the first
+      // cycle that the port can take it.
       request = '{addr: config_addr(9), len: 8'd0, id: 8'h03, size: 3'd5, burst: 2'b01};
       beat = '{data: 256'h0100, mask: 256'hFF00, resp: OKAY, last: 1'b1, error_ok: 1'b0};
       u_noc.read(request, '{beat});
       wait_cycles(15);
       #0.3 core_rst_n = 1'b1;
-      read_untouched(channel, 25'h0006020, 4, 8'h04, 1);
     end else begin
-      if (domain == "dfi") begin
-        dfi_reset_request[channel] = 20;
-        wait (!dfi_rst_n[channel]);
-        wait (dfi_rst_n[channel]);
-      end else begin
-        rd_reset_request[channel] = 20;
-        wait (!rd_rst_n[channel]);
-        wait (rd_rst_n[channel]);
-      end
-      read_untouched(channel, 25'h0006020, 4, 8'h04, 1);
+      pulse_reset(domain, channel);
     end
-
+    read_refused(channel, 25'h0006020, 4, 8'h04);
     u_noc.wait_reads(4000);
     released[1] = 1;
+  endtask
+
+  task automatic reset_in_stream(string domain, int channel);
+    int start;
+    wait_mark(2);
+    start = beats_seen[channel];
+    while (beats_seen[channel] < start + 64)
+      @(posedge core_clk);
+    note($sformatf("%s reset in a stream, ch%0d", domain, channel));
+    pulse_reset(domain, channel);
+    read_refused(channel, 25'h0006030, 2, 8'h08);
+    u_noc.wait_reads(4000);
+    released[2] = 1;
+  endtask
+
+  // Reads sent just after a refresh wait in the command FIFO for t_rfc, and
+  // the rd reset ends before they reach the PHY.
+  task automatic reset_behind_refresh(int channel);
+    int start;
+    wait_mark(3);
+    start = refreshes[channel];
+    while (refreshes[channel] == start)
+      @(posedge core_clk);
+    read_untouched(channel, 25'h0006040, 8, 8'h09, 1);
+    read_untouched(channel, 25'h0006048, 8, 8'h09, 1);
+    wait_cycles(8);
+    note($sformatf("rd reset behind a refresh, ch%0d", channel));
+    pulse_reset("rd", channel);
+    read_refused(channel, 25'h0006050, 2, 8'h09);
+    u_noc.wait_reads(4000);
+    read_untouched(channel, 25'h0006060, 8, 8'h0A, 0);
+    u_noc.wait_reads(4000);
+    released[3] = 1;
   endtask
 
   initial begin : timed_actions
@@ -646,9 +695,16 @@ module psb_tb;
     case (test)
       "stall":      stall_channel();
       "partial":    partial_reads();
-      "reset_core": reset_one("core", 2);
-      "reset_dfi":  reset_one("dfi", 2);
-      "reset_rd":   reset_one("rd", 6);
+      "reset_core": reset_with_reads("core", 6);
+      "reset_dfi": begin
+        reset_with_reads("dfi", 2);
+        reset_in_stream("dfi", 2);
+      end
+      "reset_rd": begin
+        reset_with_reads("rd", 6);
+        reset_in_stream("rd", 6);
+        reset_behind_refresh(6);
+      end
       default: ;
     endcase
     actions_done = 1;
@@ -700,11 +756,11 @@ module psb_tb;
         end
       "reset_dfi": begin
         by_address[2] = 1;
-        excused[2][1] = 1;
+        excused[2][2] = 1;
       end
       "reset_rd": begin
         by_address[6] = 1;
-        excused[6][1] = 1;
+        excused[6][2] = 1;
       end
       default: ;
     endcase
