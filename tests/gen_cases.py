@@ -196,8 +196,12 @@ class Case:
                                        opcode=command.opcode, op=command.op, addr=command.addr,
                                        beat=command.wdata))
 
-    def status(self, row):
-        return self.read(m.config_addr(row), 1, arid=0x7D)
+    def status(self, row, ignore=0):
+        """A status row; bits in ignore are left out of the compare."""
+        outcome = self.model.noc_read(m.config_addr(row), 0, 0x7D)
+        data, mask = expectation(outcome[0].rdata)
+        self.step(STEP_READ, addr=m.config_addr(row), id=0x7D, size=5, burst=1, count=4000)
+        self.step(STEP_BEAT, data=data & ~ignore, mask=mask & ~ignore)
 
     # Output ----------------------------------------------------------------------
 
@@ -427,32 +431,60 @@ def partial():
 
 
 def reset(name, channel, domain):
+    """Resets of one domain: with reads at the PHY while other channels
+    stream, in the middle of a stream of the channel, and for the rd domain
+    with reads held in the command FIFO behind a refresh."""
     case = Case(name)
+    others = ALL & ~(1 << channel)
     timing = dict(t_ccd=4, t_wtr=10, t_rtw=8, t_pim=1, t_refi=5000, t_rfc=24)
+    if domain == "rd":
+        timing.update(t_refi=600, t_rfc=100)
     case.packet(m.pkt_timing(ALL, **timing))
     case.poll_ready()
     case.fill(0, 0, 256)
-    case.descriptor(0, 0, 0, 256, ALL, m.DESC_WR, 0x500000, repeat=4)
-    case.start(0)
-    case.mark(1)
-    case.hold(1)
-    case.model.reset_channel(channel, domain)
-    case.model.settle()
+
+    if domain == "core":
+        case.descriptor(0, 0, 0, 256, 0x0F, m.DESC_WR, 0x500000, repeat=4)
+        case.start(0)
+        case.mark(1)
+        case.hold(1)
+        case.model.reset_channel(channel, domain)
+        case.model.settle()
+        case.packet(m.pkt_timing(ALL, **timing))
+    else:
+        case.descriptor(0, 0, 0, 256, others, m.DESC_WR, 0x500000, repeat=3)
+        case.start(0)
+        case.mark(1)
+        case.hold(1)
+        case.model.reset_channel(channel, domain)
+        case.sync_phy(4000)
+        case.poll(0, 0, 0xFF << 16, tries=200)
+
+        case.descriptor(1, 0, 0, 256, ALL, m.DESC_WR, 0x540000, repeat=2)
+        case.start(1)
+        case.mark(2)
+        case.hold(2)
+        case.model.reset_channel(channel, domain)
+        case.model.settle()
+        if domain == "rd":
+            case.poll(0, 0, 0xFF << 16, tries=200)
+            case.mark(3)
+            case.hold(3)
+            case.model.reset_channel(channel, domain)
+            case.model.settle()
 
     # Recovery, then a fresh stream that every channel must take whole
-    if domain == "core":
-        case.packet(m.pkt_timing(ALL, **timing))
     case.poll(0, 0, 0xFF << 16, tries=200)
     case.poll_ready()
     case.fill(3, 0, 64)
-    case.descriptor(1, 3, 0, 64, ALL, m.DESC_WR, 0x600000, repeat=2)
-    case.start(1)
+    case.descriptor(2, 3, 0, 64, ALL, m.DESC_WR, 0x600000, repeat=2)
+    case.start(2)
     case.sync_phy(4000)
     case.read(hbm(channel, 0x7000), 16, arid=0x05)
     case.read(hbm(channel, 0x600000), 8, arid=0x06)
     case.read(hbm((channel + 1) % 8, 0x600000 + 120), 8, arid=0x07)
     case.sync_reads()
-    case.status(0)
+    case.status(0, ignore=1 << (8 + channel) if domain == "rd" else 0)
     case.status(channel + 1)
     case.sync_reads()
     case.save()
@@ -488,7 +520,7 @@ def main():
     stall()
     refresh()
     partial()
-    reset("reset_core", 2, "core")
+    reset("reset_core", 6, "core")
     reset("reset_dfi", 2, "dfi")
     reset("reset_rd", 6, "rd")
     parity()
