@@ -1,0 +1,710 @@
+======================
+Pyrope-PSB Design Plan
+======================
+
+1. Design
+=========
+
+Pyrope-PSB is the processing-in-memory staging buffer and eight-channel HBM3
+data path of an AI training accelerator. The accelerator has four HBM3 stacks
+with near-bank compute and sixteen of these blocks, each serving eight
+pseudo-channels. The block takes operand bursts and BF16 weight tiles from the
+NoC over a 256-bit AXI4 subordinate port, holds them in four staging banks and
+replays them in lockstep over a pipelined 256-bit broadcast bus to eight
+channel partitions. Each partition drives one HBM3 pseudo-channel of the PHY.
+Ordinary reads travel the other way, from the PHY through the partitions to
+the NoC. The design is built in ASAP7 for a 1.0 GHz core clock.
+
+The design has two levels. The top, ``psb_top``, holds the NoC port, the
+staging banks with their 16 SRAMs, the replay sequencer, the broadcast and
+return trees and eight instances of one hardened partition, ``psb_channel``,
+named ``u_ch0`` to ``u_ch7`` in the PHY's channel order. The planned sizes are
+listed below.
+
+=========  ===============  =========  =============  =============
+Level      Module           Instances  Planned cells  Cell ceiling
+=========  ===============  =========  =============  =============
+top        ``psb_top``      1          16,000         32,000
+partition  ``psb_channel``  8          27,000         54,000
+total                                  232,000
+unique                                 43,000
+=========  ===============  =========  =============  =============
+
+The command queue depth ``CMDQ_DEPTH`` moves the size most. It is 16 in this
+plan and may be 12 to 24. It is set once, after the first synthesis, to the
+value that comes nearest 27,000 cells per partition.
+
+What is seen at the ports, packets and status registers is specified in the
+Interface Specification.
+
+2. Function
+===========
+
+2.1 Top Units
+-------------
+
+Each unit of the top is a module in a file of its own, as listed below.
+
+=====================  =======================  ================================================================
+Unit                   Module                   Function
+=====================  =======================  ================================================================
+NoC port               ``psb_axi_sub``          AXI4 subordinate, 256-bit data, 8-bit ID, 40-bit address
+Configuration          ``psb_cfg``              configuration packets, timing sets, status registers
+Staging banks          ``psb_stage_bank`` x4    256 words of 256 bits, four ``fakeram_256x64`` each
+SRAM wrapper           ``psb_sram_256x64``      wraps one ``fakeram_256x64``
+Replay sequencer       ``psb_replay``           eight-entry descriptor table, lockstep streams
+Command dispatch       ``psb_dispatch``         read commands, queue credits, per-ID order
+Broadcast stage        ``psb_bcast_stage``      one register stage of the broadcast tree
+Return tree            ``psb_return``           merges read beats into one R beat per cycle
+=====================  =======================  ================================================================
+
+2.2 Partition Units
+-------------------
+
+Each partition holds the units below, in three clock domains.
+
+=============================  =================================  ==============
+Unit                           Module                             Domain
+=============================  =================================  ==============
+Input and parity generation    ``psb_ch_ingress``                 core
+Command queue                  ``psb_cmd_queue``                  core
+Write FIFO, 6 x 288            ``psb_wr_fifo``                    core to dfi
+Command FIFO, 6 entries        ``psb_cmd_fifo``                   core to dfi
+Timing counters and issue      ``psb_hbm_timing``, ``psb_issue``  dfi
+Write output, forwarded clock  ``psb_wr_out``                     dfi
+Read capture                   ``psb_rd_capture``                 rd
+Read FIFO, 6 x 290             ``psb_rd_fifo``                    rd to core
+Parity check and return        ``psb_ch_egress``                  core
+=============================  =================================  ==============
+
+Synchronizers, reset synchronizers, clock multiplexers, clock gates and SRAMs
+are used only through the wrappers ``psb_sync``, ``psb_reset_sync``,
+``psb_clk_mux``, ``psb_clk_gate`` and ``psb_sram_256x64``.
+
+2.3 Rates
+---------
+
+A channel writes one 288-bit beat per PHY cycle, which is 0.8 beats per core
+cycle. Lockstep replay sends four broadcast beats in each five core cycles,
+which matches the PHY's rate. All eight channels share the NoC's one read beat
+per core cycle.
+
+3. Clocks, Modes and Resets
+===========================
+
+3.1 Clocks
+----------
+
+The clocks are listed below with their SDC names. ``N`` is the channel number
+at the top. Hold uncertainty is 8 ps on every clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 10 10 34
+
+   * - SDC name
+     - Source
+     - Period
+     - Setup uncertainty
+     - Domain contents
+   * - ``core_clk``
+     - port ``core_clk``
+     - 1.000 ns
+     - 30 ps
+     - top logic and SRAMs, partition core side
+   * - ``dfi_clk`` (``phyN_dfi_clk``)
+     - port ``phy_dfi_clk``
+     - 1.250 ns
+     - 40 ps
+     - write FIFO read side, issue, timing counters, write output flops
+   * - ``dfi_clk_fwd`` (``phyN_dfi_clk_fwd``)
+     - generated on output ``phy_dfi_clk_fwd``
+     - 1.250 ns
+     - 0 ps
+     - forwarded clock, reference of the write window
+   * - ``rd_clk`` (``phyN_rd_clk``)
+     - port ``phy_rd_clk``
+     - 1.250 ns
+     - 40 ps
+     - read capture flops, read FIFO write side
+   * - ``scan_clk``
+     - port ``scan_clk``
+     - 10.0 ns
+     - 30 ps
+     - all flops, in shift mode only
+
+core_clk comes from the SoC clock generator. dfi_clk comes from the PHY,
+launches commands and write data and is forwarded back with them. rd_clk is
+forwarded by the PHY with the read data. dfi_clk and rd_clk are asynchronous
+to core_clk and to each other in phase. The plan assumes that the PHY and the
+clock generator share one reference, so the PHY clocks run at 4/5 of core_clk.
+Section 4.3 shows that a rate error of up to 300 ppm is still absorbed.
+
+The forwarded clock carries no uncertainty because the write window compares
+each pin with the dfi_clk edge that launched it, and source jitter is common
+to both. OCV derates still apply to it.
+
+3.2 Modes
+---------
+
+The design has two modes, set by static test inputs.
+
+=========  =============  ===========  =========================================
+Mode       ``test_mode``  ``scan_en``  Clocks
+=========  =============  ===========  =========================================
+func       0              0            core_clk, dfi_clk, dfi_clk_fwd, rd_clk
+shift      1              1            scan_clk alone
+=========  =============  ===========  =========================================
+
+Each domain's clock passes a ``psb_clk_mux`` that selects scan_clk when
+``test_mode`` is 1, so the shift constraints define scan_clk alone. The top has
+one chain in the core domain and each partition one chain per domain, 25 in
+all.
+
+3.3 Resets
+----------
+
+Each domain has its own active-low reset: ``core_rst_n``, and per channel
+``phyN_dfi_rst_n`` and ``phyN_rd_rst_n``. Assertion and release are both
+synchronized by a ``psb_reset_sync`` in each domain that uses the reset, and
+the reset of a domain is the OR of the synchronized resets that must clear it.
+All flops use synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. A reset that reached synchronous-reset flops asynchronously
+could send a corrupt HBM command or leave FIFO pointers half cleared. Every
+clock runs for at least 16 of its cycles while its reset is asserted.
+
+A FIFO resets when either of its domains resets, so both of its sides agree.
+The outcome of a reset of one domain in mid-traffic is specified in the
+Interface Specification, section 12.
+
+4. Broadcast Bus and Replay
+===========================
+
+4.1 Bus Word
+------------
+
+Each bus word carries 256 data bits, a 64-bit command word with the stream
+flags and channel mask, and a separate read lane of 38 bits (valid, channel
+number, 25-bit beat address, ID and last). The read lane lets reads to
+channels outside a stream proceed at full rate without waiting for stream
+slots.
+
+4.2 Pipeline
+------------
+
+The bus is a balanced tree with the same number of stages to every channel.
+The stages are counted below from the core edge on which a staging SRAM
+captures its read address.
+
+====  ====================================================  ====================================================
+Edge  Register                                              Placed
+====  ====================================================  ====================================================
+0     SRAM address and enable                               SRAM row, north center
+1     bank read register after the 4:1 bank multiplexer,    below each slice group
+      one part per 64-bit slice
+2     half-tree register, two copies                        above the boundaries of ``u_ch1``/``u_ch2`` and
+                                                            ``u_ch5``/``u_ch6``
+3     channel tap register, eight copies, gated by the      above each partition's north pin field
+      channel's mask bit
+4     partition input register                              inside the partition, at its north edge
+5     parity register, 288 bits                             partition north band
+6     write FIFO entry                                      partition middle band
+====  ====================================================  ====================================================
+
+The latency is six core cycles on every channel, against the limit of seven.
+The spare cycle is held in reserve and is spent, if at all, on all channels
+alike. The hop lengths that follow from the floorplan are given in section
+7.6.
+
+4.3 Pacing and Write FIFO Level
+-------------------------------
+
+The stream is paced, not credited. A credit loop across the bus and the
+crossing would need about 12 entries at four beats per five cycles, and the
+write FIFO has six. The sequencer sends beats in a fixed pattern of four in
+each five core cycles, which equals the PHY's drain of one beat per 1.25 ns,
+and never skips a slot inside a stream. The dfi side starts to drain one PHY
+cycle after its synchronized write pointer first shows a beat.
+
+With beat 0 written at time 0, beat k is written at w(k) = k + floor(k/4) ns,
+which lies 0 to 0.75 ns before 1.25k ns. The dfi side sees beat 0 1.25 to
+2.5 ns after it is written, because the first dfi edge comes within 1.25 ns
+and the second synchronizer flop one PHY cycle later. A first flop that
+resolves late adds one more PHY cycle. The drain starts one PHY cycle after
+that and reads beat k at r(k) = D + 1.25k ns, with D between 2.5 and 5.0 ns.
+Each beat stays in the FIFO for r(k) - w(k), between D and D + 0.75 ns. At 0.8
+beats per ns the level is between 2.0 and 4.6 beats, so the FIFO holds 2 to 5
+of its 6 entries.
+
+Beats 4, 8, 12 and so on are written a whole number of PHY cycles after beat
+0, and they reach the dfi side with the same phase as beat 0. Without the
+extra PHY cycle of the start rule they would be read in the cycle their
+pointer arrives, with no slack, and jitter or a small rate error would end a
+healthy stream with a false empty error. With it, each read has one PHY cycle
+(1.25 ns) of slack.
+
+A stream lasts at most one refresh interval, 3,120 PHY cycles with the
+default timing set, or about 3,100 beats (3,900 ns). A rate error of 300 ppm
+moves the level by 3,900 ns x 300 ppm / 1.25 ns = 0.93 beats in that time. The
+level stays between 1.07 and 5.53 beats. With a fast dfi_clk the read slack
+shrinks to about 0.1 ns at the end of the longest stream.
+
+4.4 Stream Start and End
+------------------------
+
+A stream starts when every channel in its mask is ready, and
+the first beat reaches all targeted write FIFOs on the same core edge. From
+the start decision until the stream's last command the dispatch sends no read
+to those channels. A stream ends at the end of its chain, where the channel
+mask changes, or when a channel in its mask has a refresh due. The rules are
+in the Interface Specification, section 9.
+
+5. Channel Partition
+====================
+
+5.1 Command Queue
+-----------------
+
+The command queue holds reads, WR and PIM commands, fences, timing updates
+and mode commands. A read may issue ahead of older WR or PIM commands unless a
+fence lies between them. Reads keep their order among themselves, as do WR
+and PIM commands. A WR or PIM command leaves the partition in the same PHY
+cycle as its data beat and the PHY applies the write latency, so no issued
+command can lose its data to a reset. In lockstep mode the sequencer has
+drained the queue first, and reordering never delays a stream.
+
+5.2 Read Reservations
+---------------------
+
+The PHY cannot be stalled, so a read leaves the queue only with a read FIFO
+entry reserved for its beat, and the reservation is held until the beat is
+taken by the top. Six reservations per round trip bound one channel's read
+rate. The round trip is the partition's own stages and crossings, about 15 ns,
+plus the PHY read latency L in PHY cycles:
+
+   T = 15 ns + 1.25 ns x L
+
+At L = 24 the round trip is 45 ns. One channel then reads 6 / 45 = 0.13 beats
+per ns, and eight channels 48 / 45 = 1.07 beats per ns, which fills the NoC's
+one read beat per core cycle. The eight channels fill the NoC while T is at
+most 48 ns, that is for L up to 26. Above that the rate is 48 / T beats per
+core cycle, for example 0.87 at L = 32, where the drain window after a reset
+also reaches its limit.
+
+5.3 Crossings
+-------------
+
+The partition has three domains and two crossings, core to dfi and rd to
+core. FIFO pointers cross in Gray code through ``psb_sync``. HBM timing
+updates cross by a request and acknowledge handshake and are applied only
+while the dfi side is idle. The timing set is kept in ``psb_cfg`` for each
+channel and sent again after every reset, and the partition reports ready
+only after the acknowledge.
+
+6. Ports
+========
+
+Ports are named by interface, as the next table shows. The full list of ports
+is in the Interface Specification, sections 2 and 3.
+
+============================  =========  ==================================================  =======
+Prefix                        Level      Interface                                           Edge
+============================  =========  ==================================================  =======
+``noc_``                      top        AXI4 subordinate                                    north
+``phyN_``                     top        channel N of the PHY, the partition's ``phy_``      south
+``phy_``                      partition  dfi clock, commands, write and read data, resets    south
+``bc_``                       partition  broadcast input                                     north
+``rt_``                       partition  read return                                         north
+``st_``                       partition  status                                              north
+``scan_``, ``test_mode``      both       scan chains and mode                                north
+============================  =========  ==================================================  =======
+
+The PHY pins follow the PHY's lane order, with each 36-bit lane's write and
+read bits side by side and the clock, reset, valid and command pins at the
+middle of the edge.
+
+7. Floorplan
+============
+
+7.1 Partition Outline
+---------------------
+
+The 27,000 planned cells come to about 4,300 um² of cell area. At the starting
+utilization of 58% the partition needs 4,300 / 0.58 = 7,414 um². A 2:1 outline
+of that area has a height of sqrt(7,414 / 2) = 60.9 um, so the partition is
+planned at 122 x 61 um (7,442 um², 57.8%). The first synthesis replaces these
+figures.
+
+Inside the partition, the write output flops and read capture flops lie in a
+south band beside their pins, the FIFOs in a middle band, and the queue,
+ingress and egress in a north band. The partition routes on M1 to M6.
+
+7.2 Partition Pins
+------------------
+
+The pin counts of the two long edges are listed below.
+
+=======  ================================================================  ======
+Edge     Pins                                                              Count
+=======  ================================================================  ======
+south    ``phy_wdata`` 288, ``phy_rdata`` 288, ``phy_cmd`` 40,             623
+         ``phy_rvalid`` 2, three clocks, two resets
+north    ``bc_`` 356, ``rt_`` 268, ``st_`` 11, clocks, reset and test 5,   646
+         scan 6
+=======  ================================================================  ======
+
+On a 122 um edge this is one pin per 0.19 um, or one in four M5 tracks, so
+pin access does not limit the outline.
+
+7.3 North Band
+--------------
+
+The partitions abut the PHY in a row along the south edge, ``u_ch0`` at the
+west end, with 12 um channels between them. The row is 8 x 122 + 7 x 12 = 1,060 um
+long. The partitions block M1 to M6, so all horizontal top wiring runs in the
+north band above them. The band height is set by a track count at every
+vertical cut inside the SRAM span, with at most 70% of the tracks used.
+
+The wires that cross such a cut are counted below.
+
+============================================================  =====
+Group                                                         Wires
+============================================================  =====
+broadcast data, the four slices leaving toward both halves    256
+command word and read lane, both ways, 2 x (64 + 38)          204
+return beat with ID, response, last and valid                 268
+status and control                                            about 20
+total                                                         about 750
+============================================================  =====
+
+The horizontal layers have the pitches below, from the ASAP7 technology LEF.
+
+=====  ========  ============  ==============================================
+Layer  Pitch     Tracks/um     Use at a cut through an SRAM
+=====  ========  ============  ==============================================
+M2     0.036 um  27.8          below the SRAM row, with cell pins and rails
+M4     0.048 um  20.8          below the SRAM row, slice-group wiring
+M6     0.064 um  15.6          whole band height
+=====  ========  ============  ==============================================
+
+The ``fakeram_256x64`` blocks M1 to M4 over its whole area, so a long wire can
+cross an SRAM column only on M6. Below the SRAM row, M2 and M4 carry each
+slice group's own wiring, 4 x 139 signal pins to the bank multiplexer and the
+write fan-out. The long wires are therefore counted on M6 alone:
+
+   750 / 0.7 = 1,071 tracks, and 1,071 x 0.064 um = 68.6 um
+
+The band is 70 um high, which gives 1,093 M6 tracks at 69% use. Below the SRAM
+row and its halo 26 um of cell rows remain, with 26 x (27.8 + 20.8) = 1,264
+M2 and M4 tracks (885 at 70%) for the 556 pins of a slice group. The top's
+16,000 cells need about 2,600 um², under 4% of the band's free area, so the
+band is sized by wiring and not by cells.
+
+7.4 SRAM Row
+------------
+
+The 16 SRAMs stand in one row against the north edge at the center, ordered by
+64-bit slice. Each group of four holds one slice of all four banks, so each
+slice's bank multiplexer and write fan-out stay local. Within a group the
+SRAMs form mirrored pairs whose pin edges face a shared channel. The NoC write
+and read data pins lie on the north edge above their slice group, and the AXI
+and replay control logic on the flanks.
+
+A ``fakeram_256x64`` is 16.72 x 42.0 um with its 139 signal pins on the left
+edge on M4. A pair brings 278 nets into its channel, which turn south on M3
+and M5 at 27.8 + 20.8 = 48.6 tracks per um. At 70% use that needs 8.2 um, and
+the channel is 10 um. The keep-outs are listed below.
+
+==========================================  =======
+Keep-out                                    Width
+==========================================  =======
+pin channel shared by a mirrored pair       10 um
+back edges of neighboring pairs, each       2 um
+below the row                               2 um
+==========================================  =======
+
+The row is 16 x 16.72 + 8 x 10 + 7 x 4 = 375.5 um long. Centered on the top,
+it spans x = 402 to 778 um, and each slice group is about 91 um wide.
+
+7.5 Top Outline
+---------------
+
+The top height is the partition height plus the band, 61 + 70 = 131 um. To
+keep 9:1 the top is about 9 x 131 = 1,180 um wide, and the end margins beyond
+``u_ch0`` and ``u_ch7`` are (1,180 - 1,060) / 2 = 60 um. The 12 um limit
+applies to the channels between partitions. The top routes on M1 to M7. The
+outline joins the limits at RTL freeze, after the first synthesis has
+replaced these figures.
+
+7.6 Bus Hops
+------------
+
+The broadcast hops in this floorplan have the lengths below, measured
+horizontally between register positions.
+
+=======================================================  ==============
+Hop                                                      Length
+=======================================================  ==============
+edge 0 to 1, SRAM to its bank read register              under 60 um
+edge 1 to 2, bank read register to half-tree register    126 to 410 um
+edge 2 to 3, half-tree register to channel tap           67 to 201 um
+edge 3 to 4, channel tap to partition input register     under 80 um
+=======================================================  ==============
+
+From the two slice groups farthest from each half-tree register the hops are
+315 and 410 um, longer than the 300 um aimed for. They must be checked in placed
+timing. If they do not close, the spare cycle is spent on a second register in
+both branches, which keeps the latency equal on all channels.
+
+8. Clock Structure
+==================
+
+core_clk enters at the north center and is distributed by a top-level trunk
+to the eight partition pins and the top's sinks. The SRAMs' clock pins hang on
+the register tree. The insertion limit of 595 ps to any flop is shared as the
+table shows.
+
+===============================================  ==========
+Part                                             Budget
+===============================================  ==========
+port to a partition clock pin                    330 ps
+partition clock pin to its flops                 220 ps
+margin                                           45 ps
+total                                            595 ps
+===============================================  ==========
+
+The skew of at most 100 ps holds over all core_clk flops of both levels, which
+only flat timing shows. The longest trunk runs from the center to ``u_ch0``
+and ``u_ch7``, about 470 um along the band and 70 um down.
+
+dfi_clk and rd_clk enter at the middle of each partition's south edge, so
+their trees are short. Both stay under 350 ps of insertion and 80 ps of skew,
+counted for rd_clk over the capture flops. The write output flops and the
+forwarded clock hang on one dedicated branch of the dfi_clk tree, about 60 ps
+from the pin. The forwarded clock leaves that branch through clock buffers
+alone, with a delay matched to a write flop's clock to output and output
+buffer. No gate or multiplexer carries the clock as data, so the common part
+of the branch earns common-path credit in flat timing.
+
+9. Power Grid
+=============
+
+The grid layers of both levels are listed below.
+
+=========  ========  ==============================================================
+Level      Layers    Use
+=========  ========  ==============================================================
+partition  M1, M2    standard-cell rails
+partition  M5, M6    straps, supply pins on M6
+top        M1, M2    standard-cell rails
+top        M5, M6    straps in the north band
+top        M5        straps over the SRAMs' M4 supply pins
+top        M8, M9    mesh fed at the bump locations on M9, joined to the partitions'
+                     M6 pins through stacked vias
+=========  ========  ==============================================================
+
+The drops of the two levels add along the path from the bumps into a
+partition, so the limit of 2% per rail is shared as 1.5% for the top and 0.5%
+inside a partition. Each SRAM counts 4 mW in the IR analysis, 64 mW for the
+16.
+
+10. Budgets
+===========
+
+10.1 Cell Mix
+-------------
+
+SLVT cells are at most 35% of the cells at each level. LVT is the main
+flavor and is not restricted.
+
+10.2 NoC Port
+-------------
+
+The NoC ports have 450 ps of input delay and 500 ps of output delay, counted
+from the mean core_clk arrival at the port registers. Inside the top this
+leaves 1,000 - 450 - 30 = 520 ps from an input pin to its first register and
+1,000 - 500 - 30 = 470 ps from the last register to an output pin.
+
+10.3 Partition Core-Side Ports
+------------------------------
+
+Every partition port is registered on both sides of the boundary. On the top
+side the channel tap or return register sits above the partition's pin field,
+a hop of at most about 300 um and here under 80 um. About 40% of the period
+is given to the outside and the rest to the inside, as the table shows.
+
+=========================  ====================  ====================  ===========
+Ports                      Outside (SDC)         Inside                Reference
+=========================  ====================  ====================  ===========
+``bc_*``, ``rt_grant``     input -max 400 ps,    570 ps to the input   mean
+                           -min 0                register              core_clk
+``rt_`` outputs, ``st_*``  output -max 400 ps,   570 ps from the       mean
+                           -min 0                output register       core_clk
+=========================  ====================  ====================  ===========
+
+The inside figure is 1,000 - 400 - 30 ps of setup uncertainty.
+
+10.4 Read Capture Window
+------------------------
+
+Read data and valid change 100 to 550 ps after each rd_clk edge at the pins,
+and the capture flop samples on the next edge, 1,250 ps later. Let D be the
+delay from a pin to the capture flop's D input and C the capture flop's clock
+insertion from the rd_clk pin. The two checks are:
+
+   setup: 550 + D(max) + t(setup) + 40 <= 1,250 + C,
+   so D(max) - C <= 660 ps - t(setup)
+
+   hold: 100 + D(min) >= C + t(hold) + 8,
+   so C - D(min) <= 92 ps - t(hold)
+
+The window is lopsided. Setup has about 660 ps of room and hold about 92 ps,
+and the hold check binds at FF. The capture flops therefore sit beside their
+pins on a short branch of the rd_clk tree, and where their clock insertion
+exceeds the input path delay by more than about 90 ps less the flop's hold
+time, delay is added on the data inputs. Setup has ample room for it.
+
+10.5 Write Window
+-----------------
+
+Every write pin must switch within 62 ps of the forwarded clock at the pins,
+at SS and FF. The window is shared as the table shows. At the top the
+partition is timed by its timing model, which earns no common-path credit, so
+the derate is taken on the whole path from the pin, about 220 ps at SS.
+
+=====================================================  =========
+Part of the window                                     SS budget
+=====================================================  =========
+skew of the write branch at the 329 leaves             15 ps
+clock to output spread and output buffer mismatch      10 ps
+offset between forwarded clock and data, as designed   10 ps
+OCV, 5% early and late on about 220 ps                 22 ps
+margin                                                 5 ps
+total                                                  62 ps
+=====================================================  =========
+
+The 329 leaves are the 288 data and 40 command flops and the forwarded clock
+buffer.
+
+11. Known Risks
+===============
+
+The specification names three risks, and this plan answers them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Risk
+     - Answer
+   * - The broadcast bus reaches 2,048 write FIFO inputs along the whole
+       shoreline, with at most seven core cycles from a staging read to every
+       write FIFO and the same latency on all eight channels, because the PHY
+       realigns all-bank commands only within one of its cycles.
+     - A balanced tree of six stages (section 4.2), with one cycle in reserve
+       and hops checked in placed timing (section 7.6).
+   * - The write output flops must hold 62 ps against their own forwarded
+       clock while core_clk stays under its insertion cap.
+     - A dedicated dfi_clk branch with a buffered forwarded clock (section 8)
+       and the budget of section 10.5. The two trees are separate.
+   * - Each small partition carries three domains and two crossings.
+     - Gray-coded FIFOs and a handshake through the wrappers (section 5.3),
+       and reset rules for each domain alone.
+
+12. Targets
+===========
+
+All targets hold at SS, 0.63 V, 100 C with OCV, and hold and the lane windows
+also hold at FF. The table lists them with their measured values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Target
+     - Limit
+     - Measured
+   * - Starting utilization of a partition
+     - 58%
+     - not yet measured
+   * - Top channels between partitions
+     - at most 12 um
+     - not yet measured
+   * - core_clk insertion to any flop, partitions included
+     - at most 595 ps
+     - not yet measured
+   * - core_clk skew over both levels
+     - at most 100 ps
+     - not yet measured
+   * - dfi_clk insertion and skew
+     - 350 ps, 80 ps
+     - not yet measured
+   * - rd_clk insertion and capture-flop skew
+     - 350 ps, 80 ps
+     - not yet measured
+   * - Write pins against the forwarded clock, every lane, SS and FF
+     - within 62 ps
+     - not yet measured
+   * - Read inputs captured from the 100 to 550 ps window, SS and FF
+     - met
+     - not yet measured
+   * - SLVT share of cells, each level
+     - at most 35%
+     - not yet measured
+   * - Static IR drop per rail, top and partition
+     - 1.5% and 0.5%
+     - not yet measured
+   * - Broadcast latency, staging read to write FIFO
+     - at most 7 cycles, equal on all channels
+     - not yet measured
+   * - Replay throughput, ``replay_beats_per_kcycle``
+     - at least 800
+     - not yet measured
+   * - Cells of a partition and of the top
+     - 54,000 and 32,000
+     - not yet measured
+
+The hand-off includes a table of read and write lane skew for all eight placed
+instances at SS and FF, taken from flat timing. The work is done when both
+levels pass sign-off and every lane in that table meets its window.
+
+13. Verification
+================
+
+The specification and a Python reference model come before the RTL. The
+command ordering, fence and lockstep replay rules are model-checked in Murphi
+before the command queue RTL is written, and each counterexample becomes a
+bench test. The self-checking top testbench is written from the Interface
+Specification, independently of the RTL, and runs on the whole design with
+every partition in place. Its runs are listed below.
+
+=====================  =========================================================================
+Run                    Checks
+=====================  =========================================================================
+``test=staging``       staging writes and reads, slice strobes, error responses, status rows
+``test=reads``         reads on every channel, per-ID order across channels, interleaving
+``test=fence``         fence after a start, staging write against a started replay
+``test=workload``      lockstep stream of at least 2,000 beats to all channels, throughput
+``test=phase``         other dfi phases and a 300 ppm fast dfi_clk, no false empty error
+``test=stall``         one channel's drain stopped, its sticky error, others unaffected
+``test=refresh``       refresh due inside a stream, chained descriptors with different masks
+``test=partial``       stream to mask 0x0F with reads to channels 4 to 7, read rate at L = 24
+``test=reset_core``    core reset in mid-traffic, first access after it
+``test=reset_dfi``     dfi reset of one channel in mid-traffic, first access after it
+``test=reset_rd``      rd reset of one channel in mid-traffic, first access after it
+``test=parity``        corrupted read beat and ``phy_rvalid`` fault
+=====================  =========================================================================
+
+The workload run prints ``FIGURE replay_beats_per_kcycle``, which must be at
+least 800, and gives the activity for power. The partial run prints
+``FIGURE idle_read_beats_per_kcycle`` and ``FIGURE read_beats_per_kcycle``.
+
+Sign-off covers the bench on RTL and netlists, coverage, mutants, equivalence,
+clock-domain crossings, timing in every mode at SS and FF with extracted
+parasitics and 5% OCV, port budgets, physical checks, the power grid with
+static IR, DRC and LVS. The project's own scripts add a scan shift simulation
+through every chain, a short four-state simulation in which no control output
+is unknown after reset, flat timing across both levels for the lane skew
+table, and each target above that sign-off does not measure. Figures that rest
+on the typical-only SRAM timing model are estimates. Each finding of the Design
+Review has a test or run that covers it.
