@@ -360,9 +360,9 @@ pin access does not limit the outline.
 --------------
 
 The partitions abut the PHY in a row along the south edge, ``u_ch0`` at the
-west end, with 12 um channels between them. The row is 8 x 122 + 7 x 12 = 1,060 um
-long. The partitions block M1 to M6, so all horizontal top wiring runs in the
-north band above them. The band height is set by a track count at every
+west end, with 12 um channels between them. The row is 8 x 122 + 7 x 12 =
+1,060 um long. The partitions block M1 to M6, so all horizontal top wiring
+runs in the north band above them. The band height is set by a track count at every
 vertical cut inside the SRAM span, with at most 70% of the tracks used.
 
 The wires that cross such a cut are counted below.
@@ -395,10 +395,11 @@ write fan-out. The long wires are therefore counted on M6 alone:
    750 / 0.7 = 1,071 tracks, and 1,071 x 0.064 um = 68.6 um
 
 The band is 70 um high, which gives 1,093 M6 tracks at 69% use. Below the SRAM
-row and its halo 26 um of cell rows remain, with 26 x (27.8 + 20.8) = 1,264
+row and its halo (section 7.4) 26 um of cell rows remain, with 26 x (27.8 + 20.8) = 1,264
 M2 and M4 tracks (885 at 70%) for the 556 pins of a slice group. The top's
 16,000 cells need about 2,600 um², under 4% of the band's free area, so the
-band is sized by wiring and not by cells.
+band is sized by wiring and not by cells. Once the top is placed, the
+floorplan script sizes the band again from the measured worst cut.
 
 7.4 SRAM Row
 ------------
@@ -411,20 +412,22 @@ and read data pins lie on the north edge above their slice group, and the AXI
 and replay control logic on the flanks.
 
 A ``fakeram_256x64`` is 16.72 x 42.0 um with its 139 signal pins on the left
-edge on M4. A pair brings 278 nets into its channel, which turn south on M3
-and M5 at 27.8 + 20.8 = 48.6 tracks per um. At 70% use that needs 8.2 um, and
-the channel is 10 um. The keep-outs are listed below.
+edge on M4. A pair brings 278 nets into its channel, where they turn south on
+M3 and M5 at 27.8 + 20.8 = 48.6 tracks per um. An 8 um channel gives 389
+tracks, about 70% used. The keep-outs are listed below.
 
-==========================================  =======
-Keep-out                                    Width
-==========================================  =======
-pin channel shared by a mirrored pair       10 um
-back edges of neighboring pairs, each       2 um
-below the row                               2 um
-==========================================  =======
+==============================================  =======
+Keep-out                                        Width
+==============================================  =======
+pin channel shared by a mirrored pair           8 um
+between the back edges of the two pairs         2 um
+between slice groups                            4 um
+halo around the row, no cells inside its span   1 um
+==============================================  =======
 
-The row is 16 x 16.72 + 8 x 10 + 7 x 4 = 375.5 um long. Centered on the top,
-it spans x = 402 to 778 um, and each slice group is about 91 um wide.
+A slice group is 4 x 16.72 + 2 x 8 + 2 = 84.9 um wide, and the row is
+4 x 84.9 + 3 x 4 = 351.5 um long. The row with its halo takes 44 um of the
+band's height. Centered on the top, it spans x = 414 to 766 um.
 
 7.5 Top Outline
 ---------------
@@ -445,14 +448,14 @@ horizontally between register positions.
 =======================================================  ==============
 Hop                                                      Length
 =======================================================  ==============
-edge 0 to 1, SRAM to its bank read register              under 60 um
-edge 1 to 2, bank read register to half-tree register    126 to 410 um
+edge 0 to 1, SRAM to its bank read register              under 70 um
+edge 1 to 2, bank read register to half-tree register    135 to 401 um
 edge 2 to 3, half-tree register to channel tap           67 to 201 um
 edge 3 to 4, channel tap to partition input register     under 80 um
 =======================================================  ==============
 
 From the two slice groups farthest from each half-tree register the hops are
-315 and 410 um, longer than the 300 um aimed for. They must be checked in placed
+312 and 401 um, longer than the 300 um aimed for. They must be checked in placed
 timing. If they do not close, the spare cycle is spent on a second register in
 both branches, which keeps the latency equal on all channels.
 
