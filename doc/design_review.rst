@@ -1,0 +1,215 @@
+========================
+Pyrope-PSB Design Review
+========================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by engineers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it, recomputed its budgets and reported only faults that they could
+show. Findings R1 to R11 come from that review, and S1 to S6 from a second
+review of the corrected plan. Severity is high where a requirement was missed
+or the design failed, and medium where a budget or rule was at real risk.
+Results of the bench runs are kept in the Top-Level Testbench document and
+those of the layout runs in runs/.
+
+The findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 31 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Beats enter the write FIFO at core edges 0, 1, 2, 3, 5, 6, 7 and 8.
+       The core side sees the read pointer two synchronizer stages late,
+       reads a level of 5 or 6 in each five-cycle pattern and skips a slot.
+       Each skip costs one beat of lead, and after about three the dfi side
+       sends a stale beat with valid parity. One skip in 256 beats also gives
+       797 beats per kcycle.
+     - high
+     - The slot skip is removed. The PHY clocks are locked to 4/5 of
+       core_clk, a stream lasts at most one refresh interval, and the dfi
+       side checks its synchronized write pointer before each read and ends
+       the stream with a sticky error on underflow or overflow.
+     - Run test=workload: no gap in the stream on any channel, each beat
+       compared. Run test=stall: sticky error on the stalled channel alone.
+   * - R2
+     - A read to channel 3 arrives at beat 100 of a stream to all channels.
+       It enters the queue through the free fifth slot or a stale ready
+       report, issues ahead of the stream's commands and costs two or more
+       PHY cycles of bus turnaround. The paced FIFO overflows and channel 3
+       falls behind the others.
+     - high
+     - From the start decision until the stream's last command the dispatch
+       sends no read to a channel in the mask. The sequencer samples the ready
+       reports only after that hold has lasted the bus and status latency.
+     - Run test=partial: reads to streaming channels are held, and no RD
+       appears between two beats of a stream.
+   * - R3
+     - Channel 5's refresh falls due in the second of three chained
+       descriptors. If the dfi side drains through the pause, the FIFO
+       empties in 5 ns and stale entries leave. If the pause ends the stream,
+       any of eight free-running refresh counters can break it.
+     - high
+     - A stream ends at the end of its chain or when a channel in its mask
+       has a refresh due. The last beat is marked, each masked channel
+       refreshes in the gap, and throughput is measured from the first to the
+       last beat of a stream.
+     - Run test=refresh: each stream gap holds a REF on each masked channel,
+       and no beat is lost or repeated.
+   * - R4
+     - The host writes a descriptor with a PIM write to address A on channel
+       3, a start and a fence, waits for the fence response and reads A. The
+       start waits for channel 3 to become ready, the fence reaches the queue
+       first, and the read returns the old data across the fence.
+     - high
+     - Configuration packets are processed strictly in order. A fence enters
+       the command stream behind all commands of earlier starts, and its
+       response is sent only when it stands in each targeted queue.
+     - Run test=fence: the read after the fence response returns the new
+       data.
+   * - R5
+     - Channel 2 has reads issued to the PHY when phy2_dfi_rst_n asserts.
+       They are answered SLVERR and their reservations freed, but their beats
+       still arrive. The next read takes an old beat with OKAY, and six new
+       reservations plus two stray beats overflow the read FIFO. A short rd
+       reset or a core reset does the same.
+     - high
+     - Reads at the PHY keep their reservations. After the reset the channel
+       stays not ready and discards captured beats for a drain window longer
+       than the longest read latency, then answers those reads SLVERR and
+       clears the read FIFO and reservations together.
+     - Runs test=reset_core, test=reset_dfi and test=reset_rd: reads at the
+       PHY through the reset and a read in the first cycle after it, with
+       data and responses compared.
+   * - R6
+     - ASAP7 has no multiplexer cell, and an AO22 is about 30 ps faster than
+       a flop's clock to output at SS. Where a clock is data, sign-off gives
+       no common-path credit. At 350 ps of insertion the late data path is
+       1.05 x 409 ps and the early clock 0.95 x 378 ps, a 70 ps gap before
+       skew. A 40 ps setup uncertainty on the forwarded clock would leave
+       22 ps of the 62.
+     - high
+     - The write flops and the forwarded clock hang on one dedicated branch
+       about 60 ps from the pin, and the forwarded clock leaves it through
+       delay-matched clock buffers alone. The window is budgeted with the
+       derate on the whole path that the partition's timing model takes at
+       the top. The forwarded clock carries no uncertainty.
+     - Sign-off timing of both levels on the write ports at SS and FF, and
+       the flat-timing lane skew table for all eight instances. Not yet run.
+   * - R7
+     - At a cut just east of bank 0, with each bank's four SRAMs side by
+       side, about 1,260 to 1,420 wires cross. The 59 um band offers about
+       1,275 horizontal tracks, or about 900 at a routable 70%.
+     - high
+     - The SRAM row is ordered by 64-bit slice, the NoC data pins stand above
+       their slices, and the band height is set by a track count at every
+       cut with at most 70% used. This gives about 70 um and a top of about
+       1,180 x 131 um.
+     - Cut-line track count in the top floorplan script, and top global
+       routing with no overflow. Not yet run.
+   * - R8
+     - With a stream to channels 0 to 3 taking four of every five bus words,
+       reads to idle channels 4 to 7 get the fifth word alone, at most 0.2
+       beats per cycle.
+     - medium
+     - Each bus word carries a separate read lane with its own channel
+       number.
+     - Run test=partial: ``idle_read_beats_per_kcycle`` of at least 400.
+   * - R9
+     - With six reservations per channel, eight channels fill one beat per ns
+       only if the round trip is at most 48 ns. The partition's own stages
+       take 12 to 20 ns, and a read latency of 40 ns gives about 0.84 beats
+       per cycle.
+     - medium
+     - The plan assumes a PHY read latency of at most 24 PHY cycles, for a
+       round trip of about 45 ns. The Interface Specification states the
+       read rate bound for longer latency.
+     - Run test=partial: ``read_beats_per_kcycle`` of at least 900 at a
+       latency of 24 PHY cycles.
+   * - R10
+     - Software programs a shorter refresh interval, then channel 2's dfi
+       domain resets alone. The dfi copy returns to its reset values while
+       the configuration unit holds the new set, and the channel issues on
+       the wrong timing with no error. A core reset alone gives the reverse.
+     - medium
+     - The stored set stays in ``psb_cfg`` and is sent again after each
+       reset of either domain. The channel reports ready only after the
+       acknowledge.
+     - Runs test=reset_dfi, test=reset_rd and test=reset_core: command
+       spacing against the programmed set after the reset.
+   * - R11
+     - ``core_rst_n`` asserts during a stream. Write commands already issued
+       by the dfi side need their beats one write latency later, and a reset
+       FIFO pointer returns an older beat with valid parity.
+     - medium
+     - A WR or PIM command leaves the partition in the same PHY cycle as its
+       data beat, and the PHY applies the write latency, so no issued command
+       lacks its data.
+     - Runs test=reset_core and test=reset_dfi: each WR or PIM beat matched
+       to its own address and data, none twice.
+   * - S1
+     - A dfi edge just after beat 0 captures it at once. Beat 4, written four
+       PHY cycles later, is read in the cycle its pointer arrives, with near
+       zero slack. Jitter or a 300 ppm rate error ends a healthy stream with
+       a false empty error.
+     - high
+     - The dfi side starts draining one PHY cycle after the synchronized
+       write pointer first shows a beat, and overflow is detected on the dfi
+       side.
+     - Run test=phase: other dfi phases and a 300 ppm fast dfi_clk, with no
+       gap and no sticky error.
+   * - S2
+     - After an rd reset, reads waiting in the command FIFO behind a refresh
+       are answered at the end of the drain window, then issue and return
+       their beats to new reads.
+     - high
+     - The drain window starts only when the rd reset has ended, no older
+       read remains in the command FIFO or issue stage, and the last such
+       read has gone to the PHY.
+     - Run test=reset_rd: a reset while reads wait behind a refresh, then new
+       reads with their data compared.
+   * - S3
+     - A reset asserted asynchronously into flops with synchronous reset can
+       send a corrupt HBM command or leave FIFO pointers half cleared.
+     - high
+     - Assertion is synchronized as well as release, separately in each
+       domain that uses the reset, and core_clk must run for at least 16
+       cycles in reset.
+     - Runs test=reset_core, test=reset_dfi and test=reset_rd: releases
+       between clock edges, known opcodes and NOP during reset on the PHY
+       pins.
+   * - S4
+     - After a channel reset, error responses to queued reads and new reads
+       overtake older reads of the same ID that are still at the PHY.
+     - high
+     - Queued reads, and new reads with an ID still outstanding at that
+       channel, are answered only after the reads already at the PHY, in
+       request order.
+     - Runs test=reset_dfi and test=reset_rd: per-ID order of all responses
+       through the reset.
+   * - S5
+     - Descriptors with masks 0x0F and 0xFF are chained into one stream.
+       Channels 4 to 7 never passed the start rule, so their FIFOs start
+       mid-stream without a ready check or a read hold, and they underrun or
+       lose writes.
+     - high
+     - Only descriptors with equal masks are chained. Where the mask changes,
+       the last beat is marked and a new stream starts under the start rule.
+     - Run test=refresh: a chain with masks 0xFF, 0x0F and 0xFF, with no beat
+       lost or repeated.
+   * - S6
+     - A staging write can change a row that a started replay has not read
+       yet, and the start's write response says nothing about the bank.
+     - high
+     - A staging write to a bank waits until every descriptor of an earlier
+       start that names the bank has made its last read, repeats included.
+       The Interface Specification states the rule.
+     - Run test=fence: a staging write to a bank that a started replay still
+       reads, then a replay of the new data.
