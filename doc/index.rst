@@ -1,0 +1,22 @@
+====================
+Pyrope-PSB Documents
+====================
+
+1. Documents
+============
+
+The design is described by the documents below.
+
+=================================================  ==============================================================
+Document                                           Subject
+=================================================  ==============================================================
+`Design Plan <plan.rst>`_                          function, clocks, floorplan, power grid, budgets and targets
+`Interface Specification <interface.rst>`_         ports, address map, packets, status rows, ordering and resets
+`Design Review <design_review.rst>`_               review findings with their fixes and covering runs
+`Reference Model <reference_model.rst>`_           Python model of the block at its ports
+`Top-Level Testbench <verification.rst>`_          testbench, its checks and its twelve runs
+=================================================  ==============================================================
+
+The Interface Specification is the normative source for the testbench and
+the reference model. Where the Design Plan and the Interface Specification
+differ, the Interface Specification holds.
