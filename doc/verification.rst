@@ -1,0 +1,208 @@
+Pyrope-PSB Top-Level Testbench
+==============================
+
+1. Testbench
+============
+
+The testbench ``psb_tb`` holds the design once, as ``dut`` (``psb_top`` with
+its eight partitions), and drives it only at its ports. It was written from
+the interface specification, the Architecture Plan and the Design Review of
+the Architecture Plan, not from the RTL. Every check is made in the bench
+itself, and a run ends with ``BENCH PASS`` only when none failed. The bench
+has the following parts.
+
+=======================  ===============================================================
+File                     Content
+=======================  ===============================================================
+``tb/psb_tb.sv``         clocks and resets, the design, case-program runner, timed actions
+``tb/psb_noc_manager.sv``  AXI4 manager of the NoC port and scoreboard of B and R beats
+``tb/psb_phy_model.sv``  one PHY pseudo-channel: clocks, resets, command checks, HBM memory
+``tb/psb_bench_pkg.sv``  record layouts, shared settings and counters, beat format
+``tb/runs.txt``          plusargs of the twelve runs
+``tests/gen_cases.py``   writes the case files from the reference model
+``tests/cases/*``        generated case programs and expected PHY commands
+=======================  ===============================================================
+
+The bench reads case files with ``$readmemh`` and writes none. It uses no DPI,
+overrides no parameter and makes no hierarchical reference into ``dut``.
+
+2. Clocks and Resets
+====================
+
+``core_clk`` has the period given by ``+period_ns`` (1.0 ns in every run).
+Each PHY model drives its own ``phyN_dfi_clk`` and ``phyN_rd_clk`` at 1.25
+times that period, with a phase of its own for each channel and each run, so
+the three domains are asynchronous in phase. The dfi clock edges are placed on
+an absolute schedule, which keeps the mean rate of a period with a fraction of
+a picosecond. ``scan_clk``, ``scan_en``, ``test_mode`` and ``scan_in`` stay at
+0.
+
+``core_rst_n`` is held low for 20 core cycles and each PHY reset for 20 or 22
+cycles of its own clock. Every release falls between clock edges. Read data
+from a PHY model changes at a fixed time after each ``phyN_rd_clk`` rising
+edge, chosen per run between 100 and 550 ps.
+
+3. Checks
+=========
+
+3.1 NoC Port
+------------
+
+The manager sends AW, W and AR requests from queues and holds each request
+valid until it is taken. It keeps one queue of expected beats for each ID,
+filled when the AR handshake takes place, so beats of different IDs may
+interleave while each ID keeps its order. Each R beat is compared for RLAST,
+RRESP and, on OKAY, the data under a compare mask. An R or B beat with no
+open transaction fails. The manager also checks the AXI rule that a response
+held without ready keeps its payload. Where a run allows SLVERR in place of
+an OKAY beat, as after a reset, the data of every OKAY beat is still compared.
+
+While ``core_rst_n`` has been low for four cycles or more, any
+``noc_awready``, ``noc_wready`` or ``noc_arready`` fails the run. When it
+rises, open transactions are forgotten, and a later response to one of them
+fails as unexpected.
+
+3.2 PHY Pins
+------------
+
+Each PHY model samples ``phyN_cmd`` and ``phyN_wdata`` at the falling edge of
+``phyN_dfi_clk_fwd``, so the forwarded clock must run, and its cycle count is
+compared with that of ``phyN_dfi_clk`` at the end of every run. Every command
+is checked as follows:
+
+- the opcode is known, bits 27:25 are 0, a NOP is all zeros, and
+  ``phyN_wdata`` is 0 unless the command is WR or PIM,
+- a WR or PIM beat has correct parity and equals the expected command of the
+  case file (opcode, operation, address and all 288 bits),
+- the spacing from the last RD, WR or PIM, PIM and REF meets the timing set
+  that the bench last wrote to that channel,
+- no command other than NOP appears once ``phyN_dfi_rst_n`` has been low for
+  four cycles,
+- no RD appears between two beats of one stream, and a gap between two beats
+  of one stream contains a REF.
+
+The expected commands of an undisturbed channel are matched in order. For a
+channel that a reset or a stopped clock takes out of a stream, they are
+matched by address, so that each beat must still carry its own data and no
+beat may appear twice. Each PHY model keeps its channel's HBM memory, which
+starts with the reference model's initial contents, applies WR and PIM
+commands as the reference model does and answers each RD with one beat after
+the run's read latency.
+
+3.3 Case Files
+--------------
+
+``tests/gen_cases.py`` drives the reference model through the same sequence
+as the bench and writes, for each run, a program of NoC steps with expected
+responses (``NAME.steps``) and the expected WR, PIM and MRS commands of each
+channel (``NAME.phy``). Where the model allows more than one outcome, the bits
+that differ are left out of the compare. The case files must be written again
+after any change to the generator or the model::
+
+    python3 tests/gen_cases.py
+
+A missing or truncated case file fails the run.
+
+4. Runs
+=======
+
+The table lists the twelve runs. Each covers the review findings named in its
+row (R1 to R11 from the design review, S1 to S6 from the second review).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 14 16
+
+   * - Run
+     - Checks
+     - Covers
+     - Figures
+   * - ``test=staging``
+     - Staging writes and reads with whole beats and slice strobes, bursts up
+       to a 4 KB line, DECERR for the HBM and unmapped windows, SLVERR for a
+       bad size, burst type or packet opcode with no effect, configuration
+       bursts, an MRS to channels 0 and 7, status rows 0 to 10 and 255.
+     - none
+     - none
+   * - ``test=reads``
+     - HBM reads on every channel, two IDs moving across channels, per-ID
+       order, RLAST, interleave between IDs, a whole 4 KB line, high address
+       bits, random R back-pressure.
+     - none
+     - none
+   * - ``test=fence``
+     - A PIM start to channel 3 while reads keep it busy, a fence, and a read
+       after the fence response that must see the new data. A mode change as
+       a fence. A read against a queued PIM without a fence. A staging write
+       to a bank that a started replay still reads, and a replay of the new
+       data.
+     - R4, S6
+     - none
+   * - ``test=workload``
+     - A chained WR and PIM stream of 2,048 beats to all channels with no
+       gap, equal first-beat time on all channels within one PHY cycle, and
+       every beat compared.
+     - R1, R2
+     - ``replay_beats_per_kcycle``, ``stream_first_ns``, ``stream_last_ns``
+   * - ``test=phase``
+     - A stream of 1,024 beats with other dfi phases and a dfi clock 300 ppm
+       fast, with no gap and no sticky error.
+     - R1, S1
+     - none
+   * - ``test=stall``
+     - Channel 5's dfi clock stops for 12 cycles in a stream. Its sticky
+       error is set, its beats stay correct, the other channels finish the
+       stream, and after a clear it rejoins the next stream.
+     - R1
+     - none
+   * - ``test=refresh``
+     - A refresh interval of 400 PHY cycles inside a chain of three
+       descriptors with masks ``0xFF``, ``0x0F`` and ``0xFF``. Every stream
+       gap holds a REF on every masked channel, and no beat is lost or
+       repeated.
+     - R3, S5
+     - none
+   * - ``test=partial``
+     - Reads to channels 4 to 7 during a stream to channels 0 to 3, held
+       reads to channels 0 and 2, then reads on all channels at a latency of
+       24 PHY cycles.
+     - R2, R8, R9
+     - ``idle_read_beats_per_kcycle``, ``read_beats_per_kcycle``
+   * - ``test=reset_core``
+     - A core reset with reads at the PHY of channel 6 and a stream to
+       channels 0 to 3, a status read held through the reset, an HBM read in
+       the first cycle after it, then recovery and a new stream.
+     - R5, R10, R11, S3
+     - none
+   * - ``test=reset_dfi``
+     - A dfi reset of channel 2 with reads at its PHY while the other
+       channels stream, then one in a stream of channel 2, each followed by
+       a read in the first cycle after it. Command spacing under a
+       non-default timing set afterwards.
+     - R5, R10, R11, S3, S4
+     - none
+   * - ``test=reset_rd``
+     - As ``test=reset_dfi`` for the rd domain of channel 6, plus a reset
+       while reads wait in the command FIFO behind a refresh.
+     - R5, R10, S2, S3, S4
+     - none
+   * - ``test=parity``
+     - A read beat with a data bit flipped, one with a parity bit flipped and
+       one with ``phy_rvalid`` at 01 each give SLVERR and one count in the
+       channel's parity error count, which a clear resets.
+     - none
+     - none
+
+The replay rate is the lowest over the channels of 1000 x N / T, with N the
+beats of the stream and T the core cycles from its first to its last beat at
+the PHY pins, and it must be at least 800. ``idle_read_beats_per_kcycle`` must
+be at least 400, which is 6 reservations per 45 ns round trip on four channels
+with a margin for the start. ``read_beats_per_kcycle`` must be at least 900,
+near the NoC's one beat per cycle that eight channels fill at that latency.
+``stream_first_ns`` and ``stream_last_ns`` bound the workload stream for the
+power window.
+
+5. Results
+==========
+
+The runs have not yet been made on the complete RTL.
