@@ -5,6 +5,7 @@
 module psb_axi_sub (
     input  logic         clk,
     input  logic         rst,
+    input  logic         scan_en,
 
     // Write address
     input  logic         noc_awvalid,
@@ -85,6 +86,7 @@ module psb_axi_sub (
     psb_skid_fifo #(.WIDTH(56)) u_aw_fifo (
         .clk       (clk),
         .rst       (rst),
+        .scan_en   (scan_en),
         .in_valid  (noc_awvalid),
         .in_ready  (aw_in_ready),
         .in_data   ({noc_awid, noc_awaddr, noc_awlen, noc_awsize, noc_awburst}),
@@ -109,6 +111,7 @@ module psb_axi_sub (
     psb_skid_fifo #(.WIDTH(261)) u_w_fifo (
         .clk       (clk),
         .rst       (rst),
+        .scan_en   (scan_en),
         .in_valid  (noc_wvalid),
         .in_ready  (w_in_ready),
         .in_data   ({noc_wdata, write_slices, noc_wlast}),
@@ -122,6 +125,7 @@ module psb_axi_sub (
     psb_skid_fifo #(.WIDTH(56)) u_ar_fifo (
         .clk       (clk),
         .rst       (rst),
+        .scan_en   (scan_en),
         .in_valid  (noc_arvalid),
         .in_ready  (ar_in_ready),
         .in_data   ({noc_arid, noc_araddr, noc_arlen, noc_arsize, noc_arburst}),

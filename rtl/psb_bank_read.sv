@@ -4,6 +4,7 @@
 
 module psb_bank_read (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        read_done,
     input  logic [1:0]  read_bank,
     input  logic [63:0] bank0_data,
@@ -29,10 +30,17 @@ module psb_bank_read (
 
     // The register loads only after a read, so it never takes the undefined
     // output of an idle SRAM.
-    always_ff @(posedge clk) begin
-        if (read_done) begin
-            data <= bank_data;
-        end
+    logic clk_read;
+
+    psb_clk_gate u_gate (
+        .clk         (clk),
+        .enable      (read_done),
+        .test_enable (scan_en),
+        .gated_clk   (clk_read)
+    );
+
+    always_ff @(posedge clk_read) begin
+        data <= bank_data;
     end
 
     // A timing command carries its payload in place of staging data, so that

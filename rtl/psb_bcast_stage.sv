@@ -8,6 +8,7 @@ module psb_bcast_stage #(
 ) (
     input  logic         clk,
     input  logic         rst,
+    input  logic         scan_en,
 
     input  logic         in_valid,
     input  logic [63:0]  in_cmd,
@@ -43,6 +44,24 @@ module psb_bcast_stage #(
         assign take_rd = in_rd_valid;
     end
 
+    // Payload clock gates
+    logic clk_word;
+    logic clk_read;
+
+    psb_clk_gate u_gate_word (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (clk_word)
+    );
+
+    psb_clk_gate u_gate_read (
+        .clk         (clk),
+        .enable      (take_rd),
+        .test_enable (scan_en),
+        .gated_clk   (clk_read)
+    );
+
     // Valid flags
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -55,21 +74,17 @@ module psb_bcast_stage #(
     end
 
     // Command lane payload
-    always_ff @(posedge clk) begin
-        if (take) begin
-            out_cmd  <= in_cmd;
-            out_data <= in_data;
-        end
+    always_ff @(posedge clk_word) begin
+        out_cmd  <= in_cmd;
+        out_data <= in_data;
     end
 
     // Read lane payload
-    always_ff @(posedge clk) begin
-        if (take_rd) begin
-            out_rd_chan <= in_rd_chan;
-            out_rd_addr <= in_rd_addr;
-            out_rd_id   <= in_rd_id;
-            out_rd_last <= in_rd_last;
-        end
+    always_ff @(posedge clk_read) begin
+        out_rd_chan <= in_rd_chan;
+        out_rd_addr <= in_rd_addr;
+        out_rd_id   <= in_rd_id;
+        out_rd_last <= in_rd_last;
     end
 
 endmodule

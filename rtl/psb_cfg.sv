@@ -64,10 +64,6 @@ module psb_cfg #(
     localparam logic [7:0] PACKET_START      = 8'h05;
     localparam logic [7:0] PACKET_CLEAR      = 8'h06;
 
-    localparam logic [3:0] OP_FENCE  = 4'd3;
-    localparam logic [3:0] OP_TIMING = 4'd4;
-    localparam logic [3:0] OP_MODE   = 4'd5;
-
     // A fence or mode command stands in the queue at most nine cycles after
     // the sequencer takes it: five top stages, the partition input register
     // and the queue write, with two cycles of margin.
@@ -79,23 +75,13 @@ module psb_cfg #(
     // Packet fields
     // ------------------------------------------------------------------------
 
-    logic [7:0]  packet_op;
-    logic [7:0]  packet_mask;
-    logic [73:0] packet_timing;
+    logic [7:0]       packet_op;
+    logic [7:0]       packet_mask;
+    psb_pkg::timing_t packet_timing;
 
-    assign packet_op   = packet_data[7:0];
-    assign packet_mask = packet_data[15:8];
-
-    // The timing fields keep their packet positions on the broadcast bus.
-    always_comb begin
-        packet_timing        = '0;
-        packet_timing[19:16] = packet_data[19:16];
-        packet_timing[28:24] = packet_data[28:24];
-        packet_timing[36:32] = packet_data[36:32];
-        packet_timing[43:40] = packet_data[43:40];
-        packet_timing[63:48] = packet_data[63:48];
-        packet_timing[73:64] = packet_data[73:64];
-    end
+    assign packet_op     = packet_data[7:0];
+    assign packet_mask   = packet_data[15:8];
+    assign packet_timing = psb_pkg::timing_from_packet({152'd0, packet_data});
 
     assign desc_index     = packet_data[10:8];
     assign desc_bank      = packet_data[17:16];
@@ -192,9 +178,9 @@ module psb_cfg #(
 
     always_comb begin
         case (packet_op)
-            PACKET_TIMING: packet_command = OP_TIMING;
-            PACKET_MODE:   packet_command = OP_MODE;
-            default:       packet_command = OP_FENCE;
+            PACKET_TIMING: packet_command = psb_pkg::BC_TIMING;
+            PACKET_MODE:   packet_command = psb_pkg::BC_MODE;
+            default:       packet_command = psb_pkg::BC_FENCE;
         endcase
     end
 
@@ -215,7 +201,7 @@ module psb_cfg #(
                     end
                 end
                 SEND: begin
-                    if (cmd_taken & (cmd_opcode == OP_TIMING)) begin
+                    if (cmd_taken & (cmd_opcode == psb_pkg::BC_TIMING)) begin
                         state <= RESPOND;
                     end else if (cmd_taken) begin
                         state <= SETTLE;
@@ -257,27 +243,16 @@ module psb_cfg #(
     // Timing master copy and resend
     // ------------------------------------------------------------------------
 
-    logic [7:0][73:0] timing_set;
-    logic [73:0]      timing_default;
-    logic [7:0]       timing_sent;
-    logic [7:0]       resend_wanted;
-    logic [7:0]       resend_pick;
-    logic [73:0]      resend_payload;
-
-    always_comb begin
-        timing_default        = '0;
-        timing_default[19:16] = 4'd2;
-        timing_default[28:24] = 5'd8;
-        timing_default[36:32] = 5'd6;
-        timing_default[43:40] = 4'd1;
-        timing_default[63:48] = 16'd3120;
-        timing_default[73:64] = 10'd280;
-    end
+    psb_pkg::timing_t [7:0] timing_set;
+    logic [7:0]             timing_sent;
+    logic [7:0]             resend_wanted;
+    logic [7:0]             resend_pick;
+    psb_pkg::timing_t       resend_set;
 
     for (genvar channel = 0; channel < 8; channel++) begin : g_timing
         always_ff @(posedge clk) begin
             if (rst) begin
-                timing_set[channel] <= timing_default;
+                timing_set[channel] <= psb_pkg::TIMING_DEFAULT;
             end else if (timing_update & packet_mask[channel]) begin
                 timing_set[channel] <= packet_timing;
             end
@@ -288,10 +263,10 @@ module psb_cfg #(
     assign resend_pick   = resend_wanted & (~resend_wanted + 8'd1);
 
     always_comb begin
-        resend_payload = '0;
+        resend_set = '0;
         for (int channel = 0; channel < 8; channel++) begin
             if (resend_pick[channel]) begin
-                resend_payload = resend_payload | timing_set[channel];
+                resend_set = resend_set | timing_set[channel];
             end
         end
     end
@@ -301,35 +276,47 @@ module psb_cfg #(
     always_ff @(posedge clk) begin
         if (rst) begin
             timing_sent <= '0;
-        end else if (cmd_taken & (cmd_opcode == OP_TIMING)) begin
+        end else if (cmd_taken & (cmd_opcode == psb_pkg::BC_TIMING)) begin
             timing_sent <= (timing_sent | cmd_mask) & ch_need_timing & ~ch_reset;
         end else begin
             timing_sent <= timing_sent & ch_need_timing & ~ch_reset;
         end
     end
 
-    logic [73:0] payload_hold;
+    psb_pkg::timing_t packet_set;
+    psb_pkg::timing_t send_set;
 
     always_ff @(posedge clk) begin
         if (timing_update) begin
-            payload_hold <= packet_timing;
+            packet_set <= packet_timing;
         end
     end
 
     always_comb begin
         if (packet_sending) begin
-            cmd_valid   = 1'b1;
-            cmd_mask    = send_mask;
-            cmd_opcode  = packet_command;
-            cmd_value   = packet_value;
-            cmd_payload = payload_hold;
+            cmd_valid  = 1'b1;
+            cmd_mask   = send_mask;
+            cmd_opcode = packet_command;
+            cmd_value  = packet_value;
+            send_set   = packet_set;
         end else begin
-            cmd_valid   = |resend_pick;
-            cmd_mask    = resend_pick;
-            cmd_opcode  = OP_TIMING;
-            cmd_value   = 8'd0;
-            cmd_payload = resend_payload;
+            cmd_valid  = |resend_pick;
+            cmd_mask   = resend_pick;
+            cmd_opcode = psb_pkg::BC_TIMING;
+            cmd_value  = 8'd0;
+            send_set   = resend_set;
         end
+    end
+
+    // The bus carries the timing fields at their packet positions.
+    always_comb begin
+        cmd_payload        = '0;
+        cmd_payload[19:16] = send_set.t_ccd;
+        cmd_payload[28:24] = send_set.t_wtr;
+        cmd_payload[36:32] = send_set.t_rtw;
+        cmd_payload[43:40] = send_set.t_pim;
+        cmd_payload[63:48] = send_set.t_refi;
+        cmd_payload[73:64] = send_set.t_rfc;
     end
 
     // ------------------------------------------------------------------------

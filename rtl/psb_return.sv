@@ -5,6 +5,7 @@
 module psb_return (
     input  logic                  clk,
     input  logic                  rst,
+    input  logic                  scan_en,
 
     // Channel return ports
     input  logic [7:0]            rt_valid,
@@ -111,13 +112,27 @@ module psb_return (
     end
 
     for (genvar channel = 0; channel < 8; channel++) begin : g_capture
-        always_ff @(posedge clk) begin
-            if (rt_valid[channel] & rt_grant[channel]) begin
-                beat_data[channel] <= rt_data[channel];
-                beat_tag[channel]  <= rt_tag[channel];
-                beat_err[channel]  <= rt_err[channel];
-            end
+        logic         clk_capture;
+        logic [255:0] data;
+        logic [8:0]   tag;
+        logic         err;
+
+        psb_clk_gate u_gate (
+            .clk         (clk),
+            .enable      (rt_valid[channel] & rt_grant[channel]),
+            .test_enable (scan_en),
+            .gated_clk   (clk_capture)
+        );
+
+        always_ff @(posedge clk_capture) begin
+            data <= rt_data[channel];
+            tag  <= rt_tag[channel];
+            err  <= rt_err[channel];
         end
+
+        assign beat_data[channel] = data;
+        assign beat_tag[channel]  = tag;
+        assign beat_err[channel]  = err;
     end
 
     // A grant that found the port empty gives its slot back.
@@ -158,13 +173,27 @@ module psb_return (
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (|taken[4*half +: 4]) begin
-                half_data[half] <= merged_data;
-                half_tag[half]  <= merged_tag;
-                half_err[half]  <= merged_err;
-            end
+        logic         clk_half;
+        logic [255:0] data;
+        logic [8:0]   tag;
+        logic         err;
+
+        psb_clk_gate u_gate (
+            .clk         (clk),
+            .enable      (|taken[4*half +: 4]),
+            .test_enable (scan_en),
+            .gated_clk   (clk_half)
+        );
+
+        always_ff @(posedge clk_half) begin
+            data <= merged_data;
+            tag  <= merged_tag;
+            err  <= merged_err;
         end
+
+        assign half_data[half] = data;
+        assign half_tag[half]  = tag;
+        assign half_err[half]  = err;
     end
 
     // ------------------------------------------------------------------------
@@ -242,10 +271,8 @@ module psb_return (
     // Beat FIFO and output register
     // ------------------------------------------------------------------------
 
-    logic [DEPTH-1:0][255:0] entry_data;
-    logic [DEPTH-1:0][7:0]   entry_id;
-    logic [DEPTH-1:0]        entry_last;
-    logic [DEPTH-1:0][1:0]   entry_resp;
+    logic [DEPTH-1:0][266:0] entry_out;
+    logic [266:0]            head;
     logic [2:0]              write_index;
     logic [2:0]              read_index;
     logic [2:0]              count;
@@ -270,12 +297,28 @@ module psb_return (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (push) begin
-            entry_data[write_index] <= push_data;
-            entry_id[write_index]   <= push_id;
-            entry_last[write_index] <= push_last;
-            entry_resp[write_index] <= push_resp;
+    for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+        logic         clk_entry;
+        logic [266:0] word;
+
+        psb_clk_gate u_gate (
+            .clk         (clk),
+            .enable      (push & (write_index == 3'(index))),
+            .test_enable (scan_en),
+            .gated_clk   (clk_entry)
+        );
+
+        always_ff @(posedge clk_entry) begin
+            word <= {push_data, push_id, push_last, push_resp};
+        end
+
+        assign entry_out[index] = (read_index == 3'(index)) ? word : '0;
+    end
+
+    always_comb begin
+        head = '0;
+        for (int index = 0; index < DEPTH; index++) begin
+            head = head | entry_out[index];
         end
     end
 
@@ -297,13 +340,17 @@ module psb_return (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (pop) begin
-            noc_rdata <= entry_data[read_index];
-            noc_rid   <= entry_id[read_index];
-            noc_rlast <= entry_last[read_index];
-            noc_rresp <= entry_resp[read_index];
-        end
+    logic clk_out;
+
+    psb_clk_gate u_gate_out (
+        .clk         (clk),
+        .enable      (pop),
+        .test_enable (scan_en),
+        .gated_clk   (clk_out)
+    );
+
+    always_ff @(posedge clk_out) begin
+        {noc_rdata, noc_rid, noc_rlast, noc_rresp} <= head;
     end
 
     // No beat is offered while the core reset is asserted.

@@ -7,6 +7,7 @@ module psb_skid_fifo #(
 ) (
     input  logic             clk,
     input  logic             rst,
+    input  logic             scan_en,
 
     input  logic             in_valid,
     output logic             in_ready,
@@ -17,7 +18,8 @@ module psb_skid_fifo #(
     output logic [WIDTH-1:0] out_data
 );
 
-    logic [1:0][WIDTH-1:0] entry;
+    logic [WIDTH-1:0]      entry0;
+    logic [WIDTH-1:0]      entry1;
     logic                  write_index;
     logic                  read_index;
     logic [1:0]            count;
@@ -50,12 +52,31 @@ module psb_skid_fifo #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (push) begin
-            entry[write_index] <= in_data;
-        end
+    logic clk_entry0;
+    logic clk_entry1;
+
+    psb_clk_gate u_gate0 (
+        .clk         (clk),
+        .enable      (push & ~write_index),
+        .test_enable (scan_en),
+        .gated_clk   (clk_entry0)
+    );
+
+    psb_clk_gate u_gate1 (
+        .clk         (clk),
+        .enable      (push & write_index),
+        .test_enable (scan_en),
+        .gated_clk   (clk_entry1)
+    );
+
+    always_ff @(posedge clk_entry0) begin
+        entry0 <= in_data;
     end
 
-    assign out_data = entry[read_index];
+    always_ff @(posedge clk_entry1) begin
+        entry1 <= in_data;
+    end
+
+    assign out_data = read_index ? entry1 : entry0;
 
 endmodule

@@ -5,6 +5,7 @@
 module psb_stage_ctrl (
     input  logic                clk,
     input  logic                rst,
+    input  logic                scan_en,
 
     // Replay read, which always has the port
     input  logic                replay_read,
@@ -86,10 +87,17 @@ module psb_stage_ctrl (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (stage_wr_done) begin
-            sram_write_data <= stage_wr_data;
-        end
+    logic clk_write;
+
+    psb_clk_gate u_gate_write (
+        .clk         (clk),
+        .enable      (stage_wr_done),
+        .test_enable (scan_en),
+        .gated_clk   (clk_write)
+    );
+
+    always_ff @(posedge clk_write) begin
+        sram_write_data <= stage_wr_data;
     end
 
     // ------------------------------------------------------------------------
