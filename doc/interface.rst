@@ -311,7 +311,8 @@ Responses follow these rules:
 - A read burst with an error returns ``noc_arlen`` + 1 beats, each with the
   error code, and ``noc_rlast`` on the last. The data of any beat answered
   with an error is not defined.
-- A write burst gets one response, after all of its beats are accepted.
+- A write burst gets one response, after all of its beats are accepted. A
+  burst whose ``noc_wlast`` disagrees with its length is answered SLVERR.
 - A burst must not cross a 4 KB boundary, as AXI4 requires. The result of one
   that does is not defined.
 
@@ -371,12 +372,12 @@ CLEAR       0x06    [15:8]      channel mask
 ==========  ======  ==========  ============================================  =========
 
 The timing values count dfi_clk cycles, and their use is given in section
-10.3. Each timing value must be at least 1. A descriptor's opcode must be 1 or
-2 and its mask must not be 0, and a START must name only descriptors written
-since the last core reset. The result of breaking these rules is not defined.
-A packet with any other opcode is answered
-SLVERR and has no effect. A packet whose mask is 0 has no effect and is
-answered OKAY.
+10.3. Each timing value must be at least 1. A descriptor's mask must not be 0,
+and a START must name only descriptors written since the last core reset. The
+result of breaking these rules is not defined. A DESCRIPTOR packet with an
+opcode other than 1 or 2 is answered SLVERR and not stored. A packet with an
+unknown packet opcode is answered SLVERR and has no effect. A MODE, TIMING,
+FENCE or CLEAR packet whose mask is 0 has no effect and is answered OKAY.
 
 The configuration unit keeps one timing set for each channel. A TIMING packet
 writes the set of each channel in its mask, and that copy is sent to the
@@ -396,8 +397,8 @@ its SRAM. A FENCE, TIMING or MODE command is sent to the channels only after
 the last command of all earlier STARTs has been sent.
 
 The write response of a burst is sent when each of its packets has met the
-condition below. It is SLVERR if any packet of the burst had an unknown
-opcode, and OKAY otherwise.
+condition below. It is SLVERR if any packet of the burst was refused, and
+OKAY otherwise.
 
 ==========  ===============================================================================
 Packet      Response sent when
@@ -411,7 +412,8 @@ CLEAR       the bits and counts are cleared
 ==========  ===============================================================================
 
 A FENCE or MODE to a channel that is in reset or in its drain window counts as
-standing in that queue. A MODE command is not delivered to such a channel, and
+standing in that queue, and the command is not delivered to that channel. A
+MODE packet that missed a targeted channel in this way is answered SLVERR, and
 software must send it again once the channel is ready.
 
 7. Status Registers
