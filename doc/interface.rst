@@ -258,8 +258,9 @@ Port                   Dir  Width  Description
 
 The top keeps a credit count of each channel's free queue entries, which
 starts at ``CMDQ_DEPTH`` after a core reset. Each ``st_credit`` pulse returns
-one entry, including entries freed by a reset of the dfi or rd domain. ``st_need_timing`` is set after a
-reset of any domain and cleared by the acknowledge of a TIMING command.
+one entry, including entries freed by a reset of the dfi or rd domain.
+``st_need_timing`` is set after a reset of any domain and cleared by the
+acknowledge of a TIMING command.
 
 3.6 PHY
 -------
@@ -326,10 +327,10 @@ whose strobes are 0. A slice with all strobes at 0 is left unchanged. The
 write response is OKAY and is sent when all beats have reached their SRAMs.
 
 A staging write waits while a descriptor of an earlier START that names the
-same bank still has rows to read (section 11). A read of the staging window returns
-the addressed rows with OKAY. It is served in the slot that replay leaves free
-in each five core cycles and does not disturb a stream. SRAM contents are
-not cleared by any reset.
+same bank still has rows to read (section 11). A read of the staging window
+returns the addressed rows with OKAY. It is served in the slot that replay
+leaves free in each five core cycles and does not disturb a stream. SRAM
+contents are not cleared by any reset.
 
 6. Configuration Packets
 ========================
@@ -506,8 +507,8 @@ channel is ready when all of the following hold:
 From the start decision until the stream's last command the dispatch sends no
 read to any channel in the mask. The sequencer reads the ready reports only
 after this hold has lasted the bus latency plus the status latency, to avoid
-starting on a report older than a read already on its way. Reads to channels outside the mask use
-the read lane at full rate during the stream.
+starting on a report older than a read already on its way. Reads to channels
+outside the mask use the read lane at full rate during the stream.
 
 The first beat of a stream reaches the write FIFOs of all channels in the mask
 on the same core_clk edge, six core cycles after the staging SRAM captured its
@@ -679,8 +680,8 @@ or resource, or states that the order is free.
        then sent normally.
    * - A staging write and a started replay of the same bank
      - The write waits until every descriptor of an earlier START that names
-       the bank has made its last read, repeats included. The replay sends the old
-       data, and the write response follows the wait.
+       the bank has made its last read, repeats included. The replay sends the
+       old data, and the write response follows the wait.
    * - A staging read and a replay of the same bank
      - No conflict. The read is served in the free slot and returns the
        stored data.
@@ -832,8 +833,8 @@ newer read.
 A NoC transfer offered in the first cycle after ``core_rst_n`` rises is
 accepted once the release has passed the reset synchronizer, and it is served
 normally. An HBM read at that time is answered SLVERR, because all channels
-are still in their drain windows. After a dfi or rd reset of channel N, a read to
-channel N in the first cycle after the reset ends is answered SLVERR. Once
+are still in their drain windows. After a dfi or rd reset of channel N, a read
+to channel N in the first cycle after the reset ends is answered SLVERR. Once
 ``st_reset`` has fallen reads to the channel are queued normally, and they
 issue after the timing set has been acknowledged. A channel that left a stream
 through a reset or an error rejoins at the next stream start.
