@@ -245,8 +245,8 @@ healthy stream with a false empty error. With it, each read has one PHY cycle
 
 A stream lasts at most one refresh interval, 3,120 PHY cycles with the
 default timing set, or about 3,100 beats (3,900 ns). A rate error of 300 ppm
-moves the level by 3,900 ns x 300 ppm / 1.25 ns = 0.93 beats in that time. The
-level stays between 1.07 and 5.53 beats. With a fast dfi_clk the read slack
+moves the level by 3,900 ns x 300 ppm / 1.25 ns = 0.94 beats in that time. The
+level stays between 1.06 and 5.54 beats. With a fast dfi_clk the read slack
 shrinks to about 0.1 ns at the end of the longest stream.
 
 4.4 Stream Start and End
