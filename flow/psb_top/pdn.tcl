@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl : top-level taps, power mesh and macro connections
+# ----------------------------------------------------------------------------
+
+set stage_input 2_scan
+source [file join [file dirname [info script]] setup.tcl]
+
+# Well taps
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x 1.0 -halo_width_y 1.0
+
+# Supply nets, SRAMs and partitions included
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# Rails on M1 and M2, M5 and M6 straps where the band has rows, and an M8 and
+# M9 mesh over the whole die whose M9 straps are the supply pins. M6 and M8 are
+# both horizontal, so the band's M6 straps reach the mesh through stacked vias
+# under the vertical M9 straps. The M6 straps at 8.64 um take about 9% of the
+# band's M6 tracks, which the band height allows for.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.400 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M9}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Macro grids
+# ----------------------------------------------------------------------------
+
+# The partitions expose horizontal M6 straps. The M9 straps cross them, and
+# stacked vias through M7 and M8 join the two at every crossing.
+define_pdn_grid -name partitions -macro -cells psb_channel -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M9}
+
+# The SRAMs have horizontal M4 supply pins. M5 straps over them pick those up
+# and meet the band's M6 straps.
+define_pdn_grid -name srams -macro -cells fakeram_256x64 -voltage_domains CORE \
+    -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid srams -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 0.54
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+pdngen
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+save_stage 3_pdn
