@@ -70,11 +70,30 @@ $(TOP_DIR)/4_place.odb: flow/psb_top/place.tcl $(TOP_DIR)/3_pdn.odb $(TOP_TCL) $
 	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),4_place)
 
 # ------------------------------------------------------------------------------
+# Layout pictures
+# ------------------------------------------------------------------------------
+
+# The router draws no pictures, so OpenROAD renders the stage DEF.
+OPENROAD    ?= openroad
+IMAGE_WIDTH ?= 1600
+
+$(CHANNEL_DIR)/4_place.png: $(CHANNEL_DIR)/4_place.odb flow/common/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(CHANNEL_DIR)/4_place.def IMAGE_PNG=$@ \
+	    IMAGE_LEFS= IMAGE_GRID=0 IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	    $(OPENROAD) -exit flow/common/image.tcl > $(CHANNEL_DIR)/logs/image.log 2>&1
+
+$(TOP_DIR)/4_place.png: $(TOP_DIR)/4_place.odb flow/common/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_DIR)/4_place.def IMAGE_PNG=$@ \
+	    IMAGE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(CHANNEL_VIEWS)/psb_channel.lef" \
+	    IMAGE_GRID=0 IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	    $(OPENROAD) -exit flow/common/image.tcl > $(TOP_DIR)/logs/image.log 2>&1
+
+# ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
 .PHONY: floorplan-psb_channel place-psb_channel abstract-psb_channel
-.PHONY: floorplan-psb_top place-psb_top place check-floorplan
+.PHONY: floorplan-psb_top place-psb_top place check-floorplan images
 
 floorplan-psb_channel: $(CHANNEL_DIR)/3_pdn.odb
 place-psb_channel:     $(CHANNEL_DIR)/4_place.odb
@@ -82,6 +101,7 @@ abstract-psb_channel:  $(CHANNEL_VIEWS)/psb_channel.lef
 floorplan-psb_top:     $(TOP_DIR)/3_pdn.odb
 place-psb_top:         $(TOP_DIR)/4_place.odb
 place:                 place-psb_channel place-psb_top
+images:                $(CHANNEL_DIR)/4_place.png $(TOP_DIR)/4_place.png
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --build $(PNR_DIR) psb_channel psb_top

@@ -34,6 +34,7 @@ report_cell_usage > $reports/4_place_cells.rpt
 check_routability -report_file $reports/4_place_congestion.rpt
 
 save_stage 4_place
+write_verilog $results/4_place.v
 
 # Checks that fail the stage
 check_stage_gate $reports/4_place_checks.rpt
