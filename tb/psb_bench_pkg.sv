@@ -149,6 +149,37 @@ package psb_bench_pkg;
   realtime     first_beat   [CHANNELS];
   realtime     last_beat    [CHANNELS];
 
+  // Gate-level runs start from random values, so every shared variable is
+  // set here before the clocks start.
+  function automatic void clear_state();
+    expected_count = 0;
+    expected_loaded = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      dfi_hold[channel]          = 0;
+      dfi_reset_request[channel] = 0;
+      rd_reset_request[channel]  = 0;
+      by_address[channel]        = 0;
+      gap_refresh[channel]       = 0;
+      fault_addr[channel]        = '0;
+      fault_kind[channel]        = 0;
+      beats_seen[channel]        = 0;
+      reads_seen[channel]        = 0;
+      refreshes[channel]         = 0;
+      modes_seen[channel]        = 0;
+      gaps[channel]              = 0;
+      reads_pending[channel]     = 0;
+      dfi_edges[channel]         = 0;
+      forwarded[channel]         = 0;
+      first_beat[channel]        = 0.0;
+      last_beat[channel]         = 0.0;
+      for (int segment = 0; segment < SEGMENTS; segment++) begin
+        excused[channel][segment]       = 0;
+        segment_total[channel][segment] = 0;
+        segment_done[channel][segment]  = 0;
+      end
+    end
+  endfunction
+
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------

@@ -86,6 +86,12 @@ module psb_noc_manager
   logic [9:0]  b_held;
 
   initial begin
+    foreach (beats_by_id[id]) begin
+      beats_by_id[id] = 0;
+      last_by_id[id]  = 0.0;
+      last_rdata[id]  = '0;
+      last_rresp[id]  = OKAY;
+    end
     awvalid = 1'b0;
     wvalid  = 1'b0;
     arvalid = 1'b0;
@@ -207,9 +213,9 @@ module psb_noc_manager
       write_done = 1;
       write_open = 0;
     end
-    b_stalled = bvalid && !bready && !in_reset;
+    b_stalled = bvalid && !bready && core_rst_n;
     b_held    = {bid, bresp};
-    bready   <= !in_reset && $urandom_range(99) < bready_percent;
+    bready   <= core_rst_n && $urandom_range(99) < bready_percent;
   end
 
   // --------------------------------------------------------------------------
@@ -242,9 +248,9 @@ module psb_noc_manager
                          wanted.mask));
       end
     end
-    r_stalled = rvalid && !rready && !in_reset;
+    r_stalled = rvalid && !rready && core_rst_n;
     r_held    = {rid, rdata, rresp, rlast};
-    rready   <= !in_reset && $urandom_range(99) < rready_percent;
+    rready   <= core_rst_n && $urandom_range(99) < rready_percent;
   end
 
   // --------------------------------------------------------------------------

@@ -44,6 +44,7 @@ module psb_phy_model
   bit index_built    = 0;
   int by_key [longint][$];
   int reset_cycles   = 0;
+  bit armed          = 0;
 
   // --------------------------------------------------------------------------
   // Clocks
@@ -285,10 +286,12 @@ module psb_phy_model
   endfunction
 
   // The PHY samples each command in the middle of its forwarded clock cycle.
+  // Nothing is judged before the first reset has reached the pins.
   always @(negedge dfi_clk_fwd) begin
     cycle++;
     forwarded[CHANNEL]++;
     reset_cycles = dfi_rst_n ? 0 : reset_cycles + 1;
+    armed = armed || reset_cycles > 4;
     if (!dfi_rst_n) begin
       // The partition loses its timing counters in a dfi reset, so the
       // spacing checks start afresh.
@@ -298,7 +301,8 @@ module psb_phy_model
       last_ref   = LONG_AGO;
       prev_beat  = -1;
     end
-    observe();
+    if (armed)
+      observe();
   end
 
   // --------------------------------------------------------------------------

@@ -740,6 +740,9 @@ module psb_tb;
       test = "staging";
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
+    clear_state();
+    foreach (released[index])
+      released[index] = 0;
     settings();
     $display("note: test %s, core period %0.3f ns, read latency %0d dfi cycles", test, period_ns,
              read_latency[0]);
