@@ -233,7 +233,9 @@ Port               Dir  Width  Description
 
 A beat is taken in a cycle in which ``rt_valid`` and ``rt_grant`` are both 1.
 The partition holds ``rt_valid``, ``rt_data``, ``rt_tag`` and ``rt_err``
-steady until then. Beats are offered in the order of the read commands.
+steady until then. The next beat, or ``rt_valid`` at 0, shows from the second
+cycle after the transfer, so the top must not grant one channel in two
+consecutive cycles. Beats are offered in the order of the read commands.
 ``rt_err`` is set for a parity error, a ``phy_rvalid`` fault and a read
 answered at the end of a drain window (section 12).
 
@@ -248,17 +250,20 @@ Port                   Dir  Width  Description
 ``st_ready``           out  1      the channel can start a stream (section 9.2)
 ``st_reset``           out  1      a domain of the channel is in reset, or the drain window runs
 ``st_level``           out  3      write FIFO level as seen by the core side
-``st_credit``          out  1      pulse for each command queue entry freed
-``st_refresh_due``     out  1      a refresh is due
+``st_credit``          out  1      pulse returning one command credit
+``st_refresh_due``     out  1      a refresh falls due within 32 dfi_clk cycles
 ``st_need_timing``     out  1      the timing set must be sent again
 ``st_error``           out  1      pulse when a stream ends on an underflow or overflow
 ``st_drop``            out  1      pulse for each WR or PIM command dropped for a reset
 ``st_parity_err``      out  1      pulse for each read beat with a parity or valid fault
 =====================  ===  =====  =====================================================
 
-The top keeps a credit count of each channel's free queue entries, which
-starts at ``CMDQ_DEPTH`` after a core reset. Each ``st_credit`` pulse returns
-one entry, including entries freed by a reset of the dfi or rd domain.
+The top keeps a command credit count for each channel, which starts at
+``CMDQ_DEPTH`` after a core reset. Each command on the command lane (opcodes 1
+to 5) and each read on the read lane takes one credit. The partition returns
+one ``st_credit`` pulse for each of them, also for a command that never takes
+a queue entry or is dropped for a reset. Pulses come at most one per cycle and
+can trail their command by a few cycles.
 ``st_need_timing`` is set after a reset of any domain and cleared by the
 acknowledge of a TIMING command.
 
@@ -543,7 +548,7 @@ Before each read of an entry the dfi side checks its synchronized write
 pointer, and it detects a write into a full FIFO on its own side. An empty
 FIFO inside a stream, or an overflow, ends the stream on that channel. The
 channel issues no further command of the stream, discards the remaining beats
-up to the one marked last and pulses ``st_error``, which sets its sticky error
+up to the one marked last without counting them and pulses ``st_error``, which sets its sticky error
 bit in status row 0. The other channels continue. The channel rejoins at the
 next stream start.
 
@@ -618,8 +623,11 @@ t_rfc      REF                                 any command
 =========  ==================================  ===============================
 
 Other pairs may follow in consecutive cycles. A refresh falls due ``t_refi``
-cycles after the previous REF, or after the dfi reset. Outside a stream the
-channel issues REF once its current command has issued. Inside a stream the
+cycles after the previous REF, or after the dfi reset. The channel raises
+``st_refresh_due`` 32 dfi_clk cycles earlier, so that a stream started on an
+older ready report reaches the dfi side before the REF and is not starved by
+``t_rfc``. Outside a stream the channel issues REF when it falls due, once its
+current command has issued. Inside a stream the
 refresh waits for the stream's last beat (section 9.4). An MRS is issued after
 all earlier commands of the channel have issued.
 
@@ -787,13 +795,13 @@ captured.
    * - Beats in the write FIFO
      - Lost.
      - Lost and not counted.
-     - Can still issue, each with its own beat.
+     - Discarded and not counted.
    * - Stream
      - Ends on all channels. The sequencer is reset.
-     - The channel leaves the stream and the others continue. Beats that
-       arrive while ``st_reset`` is 1 are dropped and counted.
-     - As for a dfi reset. The channel's sticky stream error bit may also be
-       set.
+     - The channel leaves the stream and the others continue. The rest of
+       the stream's commands for the channel are dropped and counted. The
+       sticky stream error bit is not set.
+     - As for a dfi reset.
    * - Timing set
      - All sets return to the defaults and are sent to all channels.
      - The dfi copy returns to the defaults. The stored set is sent again.
