@@ -149,7 +149,10 @@ module psb_ch_ctrl
     // ------------------------------------------------------------------------
 
     // Up to three entries can be freed in one cycle, and the port returns
-    // one credit per cycle.
+    // one credit per cycle. The events are registered first to keep the
+    // queue's decisions out of the counter's adder.
+    logic [2:0] freed;
+    logic [1:0] dropped;
     logic [5:0] credit_count;
     logic [5:0] drop_count;
     logic       credit_pulse;
@@ -160,12 +163,16 @@ module psb_ch_ctrl
 
     always_ff @(posedge clk) begin
         if (rst) begin
+            freed        <= '0;
+            dropped      <= '0;
             credit_count <= '0;
             drop_count   <= '0;
         end else begin
-            credit_count <= credit_count + 6'(consumed) + 6'(order_freed) + 6'(read_freed)
+            freed        <= {consumed, order_freed, read_freed};
+            dropped      <= {drop_ingress, drop_queue};
+            credit_count <= credit_count + 6'(freed[2]) + 6'(freed[1]) + 6'(freed[0])
                           - 6'(credit_pulse);
-            drop_count   <= drop_count + 6'(drop_ingress) + 6'(drop_queue) - 6'(drop_pulse);
+            drop_count   <= drop_count + 6'(dropped[1]) + 6'(dropped[0]) - 6'(drop_pulse);
         end
     end
 

@@ -30,12 +30,17 @@ module psb_hbm_timing
     // ------------------------------------------------------------------------
 
     timing_t set;
+    logic    applied;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            set <= TIMING_DEFAULT;
-        end else if (apply) begin
-            set <= set_in;
+            set     <= TIMING_DEFAULT;
+            applied <= 1'b0;
+        end else begin
+            applied <= apply;
+            if (apply) begin
+                set <= set_in;
+            end
         end
     end
 
@@ -146,8 +151,8 @@ module psb_hbm_timing
             refresh_warn <= refresh_warn_next;
             if (issue_ref) begin
                 refresh_count <= set.t_refi;
-            end else if (apply & (set_in.t_refi < refresh_count)) begin
-                refresh_count <= set_in.t_refi;
+            end else if (applied & (set.t_refi < refresh_count)) begin
+                refresh_count <= set.t_refi;
             end else if (refresh_count != 16'd0) begin
                 refresh_count <= refresh_count - 16'd1;
             end
