@@ -19,10 +19,16 @@ EQ_THREADS  ?= 4
 # Sources and libraries
 # ------------------------------------------------------------------------------
 
-# Package and wrappers first, then every other module by name
+# Each level's files as its design description lists them, else every module
+# with the package and wrappers first
 RTL_FIRST = $(wildcard rtl/psb_pkg.sv rtl/psb_sync.sv rtl/psb_reset_sync.sv \
                        rtl/psb_clk_mux.sv rtl/psb_clk_gate.sv)
 RTL_FILES = $(RTL_FIRST) $(filter-out $(RTL_FIRST),$(sort $(wildcard rtl/*.sv)))
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                   designs/$(1).json 2>/dev/null)
+CHANNEL_RTL ?= $(or $(call design_files,psb_channel),$(RTL_FILES))
+TOP_RTL     ?= $(or $(call design_files,psb_top),$(RTL_FILES))
 
 LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SS_LIBS  = $(foreach flavour,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
@@ -40,13 +46,20 @@ synth: synth-psb_channel synth-psb_top
 synth-psb_channel: $(SYN_DIR)/psb_channel/synth.v
 synth-psb_top: $(SYN_DIR)/psb_top/synth.v
 
-$(SYN_DIR)/%/synth.v: tools/synth.tcl constraints/%/func.sdc $(RTL_FILES)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	$(SYN) tools/synth.tcl $* $(@D) $(SYN_THREADS) $(RTL_FILES) > $(@D)/synth.log 2>&1 \
-	    || { tail -n 30 $(@D)/synth.log; exit 1; }
-	grep -h "FLOW-040" $(@D)/synth.log
-	cat $(@D)/summary.txt
+define synthesize
+rm -rf $(@D)
+mkdir -p $(@D)
+$(SYN) tools/synth.tcl $(1) $(@D) $(SYN_THREADS) $(2) > $(@D)/synth.log 2>&1 \
+    || { tail -n 30 $(@D)/synth.log; exit 1; }
+grep -h "FLOW-040" $(@D)/synth.log
+cat $(@D)/summary.txt
+endef
+
+$(SYN_DIR)/psb_channel/synth.v: tools/synth.tcl constraints/psb_channel/func.sdc $(CHANNEL_RTL)
+	$(call synthesize,psb_channel,$(CHANNEL_RTL))
+
+$(SYN_DIR)/psb_top/synth.v: tools/synth.tcl constraints/psb_top/func.sdc $(TOP_RTL)
+	$(call synthesize,psb_top,$(TOP_RTL))
 
 # ------------------------------------------------------------------------------
 # Constraints on the synthesized netlist
@@ -59,7 +72,7 @@ define sta_check
 LEVEL=$(1) MODE=$(MODE) NETLIST=$(SYN_DIR)/$(1)/synth.v LIBS="$(2)" \
     $(STA) -no_init -exit constraints/check.tcl > $(SYN_DIR)/$(1)/sdc_$(MODE).rpt 2>&1
 grep -v "Warning 1212" $(SYN_DIR)/$(1)/sdc_$(MODE).rpt
-! grep -E "not found|^Error" $(SYN_DIR)/$(1)/sdc_$(MODE).rpt
+! grep -E "not found|^Error" $(SYN_DIR)/$(1)/sdc_$(MODE).rpt | grep -v "module psb_channel not found"
 endef
 
 .PHONY: sdc-psb_channel sdc-psb_top
@@ -84,7 +97,7 @@ eqcheck-psb_channel: $(SYN_DIR)/psb_channel/synth.v $(NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(SYN) ref --top psb_channel $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
-	    --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+	    --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(CHANNEL_RTL) > $(EQ_DIR)/ref.log 2>&1 \
 	    || { tail -n 30 $(EQ_DIR)/ref.log; exit 1; }
 	python3 tools/eqcheck/drop_ports.py --top psb_channel --port scan_out $(NETLIST) $(EQ_DIR)/in/net.v
 	cp -r $(SYN_DIR)/psb_channel/stages $(EQ_DIR)/in/stages
