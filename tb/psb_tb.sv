@@ -574,7 +574,9 @@ module psb_tb;
       finish = u_noc.last_by_id[id] > finish ? u_noc.last_by_id[id] : finish;
     rate = int'($floor(256 * 1000.0 * core_period / (finish - start)));
     $display("FIGURE idle_read_beats_per_kcycle %0d", rate);
-    if (finish > last_beat[0])
+    count = beats_seen[0];
+    wait_cycles(10);
+    if (beats_seen[0] == count)
       fail("the idle-channel reads outlasted the stream, so the rate is not taken during a stream");
     if (rate < 400)
       fail($sformatf("idle-channel read rate %0d beats per kcycle, 400 needed", rate));
@@ -685,6 +687,7 @@ module psb_tb;
     pulse_reset("rd", channel);
     read_refused(channel, 25'h0006050, 2, 8'h09);
     u_noc.wait_reads(4000);
+    wait_cycles(100);
     read_untouched(channel, 25'h0006060, 8, 8'h0A, 0);
     u_noc.wait_reads(4000);
     released[3] = 1;
