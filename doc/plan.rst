@@ -142,7 +142,8 @@ Section 4.3 shows that a rate error of up to 300 ppm is still absorbed.
 
 The forwarded clock carries no uncertainty because the write window compares
 each pin with the dfi_clk edge that launched it, and source jitter is common
-to both. OCV derates still apply to it.
+to both. The constraints give it 1 ps, because sign-off requires a value above
+zero on a capturing clock. OCV derates still apply to it.
 
 3.2 Modes
 ---------
