@@ -145,17 +145,27 @@ place_edge $north $die_height $edge_low $edge_high
 
 # Write output and read capture flops sit beside their pins, the FIFOs in the
 # middle, and the queue with ingress and egress under the core pins. The router
-# closes a region to every other cell, so the bands are fences sized for their
-# own cells after the scan swap at 65%, and the rest of the core is left as two
-# open strips between them for the unbanded logic and for repair and clock
-# buffers.
+# closes a region to every other cell, so the bands are fences, and the rest of
+# the core is left as two open strips between them for the unbanded logic and
+# for repair and clock buffers. The scan swap adds a quarter to every flop, so
+# each band is sized for its own cells after the swap at 8 points over the
+# core's utilization after the swap, which leaves the open strips below it.
 set bands {
     south  {u_wr_out.* u_rd_capture.*}
     middle {u_wr_fifo.* u_cmd_fifo.* u_rd_fifo.*}
     north  {u_cmd_queue.* u_ingress.* u_egress.*}
 }
-set band_density 0.65
 set scan_growth  [expr {0.3645 - 0.2916}]
+set flops 0
+foreach inst [$block getInsts] {
+    if {[string match DFFHQN* [[$inst getMaster] getName]]} {
+        incr flops
+    }
+}
+set swapped_utilization [expr {($cell_area + $flops * $scan_growth) / ($core_width * $core_height)}]
+set band_density [expr {min(0.85, $swapped_utilization + 0.08)}]
+puts [format "Utilization after the scan swap %.1f%%, bands at %.1f%%" \
+          [expr {100 * $swapped_utilization}] [expr {100 * $band_density}]]
 
 foreach {band patterns} $bands {
     set members($band) {}
