@@ -31,7 +31,7 @@ define run_stage
 	@RESULTS=$(PNR_DIR)/$(1) NETLIST=$(3) SDC=$(4) THREADS=$(THREADS) \
 	    CHANNEL_VIEWS=$(CHANNEL_VIEWS) \
 	    $(PNR) -exit $(2) > $(PNR_DIR)/$(1)/logs/$(5).log 2>&1 \
-	    || { rm -f $$@; tail -n 30 $(PNR_DIR)/$(1)/logs/$(5).log; exit 1; }
+	    || { rm -f $@; tail -n 30 $(PNR_DIR)/$(1)/logs/$(5).log; exit 1; }
 endef
 
 # ------------------------------------------------------------------------------
