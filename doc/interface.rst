@@ -417,10 +417,10 @@ START       the sequencer has accepted the chain, which may wait for earlier STA
 CLEAR       the bits and counts are cleared
 ==========  ===============================================================================
 
-A FENCE or MODE to a channel that is in reset or in its drain window counts as
-standing in that queue, and the command is not delivered to that channel. A
-MODE packet that missed a targeted channel in this way is answered SLVERR, and
-software must send it again once the channel is ready.
+A FENCE to a channel that is in reset or in its drain window waits until the
+channel's ``st_reset`` falls and is then delivered, so no fence is dropped. A
+MODE to such a channel is not delivered there. The MODE packet is then
+answered SLVERR, and software must send it again once the channel is ready.
 
 7. Status Registers
 ===================
@@ -461,7 +461,8 @@ together.
 Each read command returns one beat. The partition returns beats in command
 order, drops the parity bits and reports a parity error or a ``phy_rvalid``
 fault on the beat, which is then answered SLVERR. The beats of one burst
-leave on the R channel in order, with ``noc_rlast`` on the last.
+leave on the R channel in order, with ``noc_rlast`` on the last. A burst can
+mix OKAY and SLVERR beats when a reset of its channel falls between them.
 
 Reads with the same ARID are returned in the order of their requests, across
 all windows. The dispatch keeps an ID table of 16 entries, each with an ID, a
@@ -629,7 +630,8 @@ older ready report reaches the dfi side before the REF and is not starved by
 ``t_rfc``. Outside a stream the channel issues REF when it falls due, once its
 current command has issued. Inside a stream the
 refresh waits for the stream's last beat (section 9.4). An MRS is issued after
-all earlier commands of the channel have issued.
+all earlier commands of the channel have issued and the beats of all earlier
+reads have been captured.
 
 Because a stream issues one command per PHY cycle, ``t_pim`` must be 1 while
 PIM streams are started. The result of a larger value with a PIM stream is not
@@ -719,6 +721,16 @@ or resource, or states that the order is free.
    * - A request and a reset of one domain
      - As section 12 states.
 
+The dispatch, command queue, fence, stream start and reset rules of sections
+8, 9.2, 11 and 12 were model-checked in Murphi at the smallest size at which
+requests collide, with one model of the messages between the units and one of
+the queue's issue stage cycle by cycle. The models leave out pacing, FIFO
+levels, stream errors, refresh, parity, chained descriptors with different
+masks, a full ID table and a PHY that drops reads at its own reset. The
+testbench covers pacing, stream errors, refresh, parity and chained
+descriptors, and sees FIFO levels only through status rows 1 to 8. A full ID
+table and a PHY that drops reads are not tested.
+
 12. Resets
 ==========
 
@@ -769,7 +781,7 @@ captured.
      - Answered SLVERR in request order, after the reads at the PHY.
      - Answered SLVERR in request order, after the reads at the PHY.
    * - Reads in the command FIFO or issue stage
-     - Lost.
+     - Lost. A read in the dfi issue stage still goes to the PHY.
      - Cleared with the FIFO and answered SLVERR in request order.
      - Still issued to the PHY, then treated as reads at the PHY.
    * - Reads at the PHY
@@ -780,8 +792,8 @@ captured.
      - As for a dfi reset.
    * - Beats captured before the reset
      - Lost.
-     - Returned with OKAY and their data, or answered SLVERR. Either is
-       allowed.
+     - Not returned. The reads are answered SLVERR at the end of the drain
+       window.
      - Lost with the read FIFO. The reads are answered SLVERR.
    * - New reads to the channel
      - Not accepted during the reset. Answered SLVERR during the drain window.
@@ -811,7 +823,8 @@ captured.
      - After the drain window and the timing acknowledge.
      - After the drain window and the timing acknowledge.
    * - Drain window starts
-     - When the core reset ends.
+     - When the core reset has ended and no read remains in the dfi issue
+       stage, which a core reset does not clear.
      - When the dfi reset ends.
      - When the rd reset has ended and no read from before the reset remains
        in the command FIFO or issue stage.
@@ -825,15 +838,18 @@ once, except for the transactions that a core reset loses.
 12.3 Drain Window
 -----------------
 
-The drain window lasts 48 core_clk cycles, longer than 32 PHY cycles of read
-latency plus the capture and crossing. During the window the channel discards
-each beat it captures. At its end the reads that still hold reservations are
-answered SLVERR, together with the reads cleared from the command FIFO and the
-queued reads, all in request order. The read FIFO and the reservations are then
-cleared together, and ``st_reset`` falls. The drain window of an rd reset
-starts only after the last older read has gone to the PHY, so a read delayed
-in the command FIFO, for example by a refresh, cannot return its beat to a
-newer read.
+The drain window opens once all domains of the channel are out of reset and
+no read remains in the command FIFO or the dfi issue stage. It lasts 48
+core_clk cycles, longer than 32 PHY cycles of read latency plus the capture
+and crossing. From the start of the reset until the window closes, the
+channel discards each beat it captures and returns no data beat. When the
+window closes the read FIFO is cleared, and the reads that hold reservations
+are answered SLVERR, followed by the queued reads and the reads that arrived
+during the reset, all in request order. ``st_reset`` falls only after the last
+of these answers, so no new read can be queued ahead of an older read's
+error. Because the window waits for the last older read to go to the PHY, a
+read delayed in the command FIFO, for example by a refresh, cannot return its
+beat to a newer read.
 
 12.4 First Access After a Reset
 -------------------------------
