@@ -96,7 +96,7 @@ per core cycle.
 ----------
 
 The clocks are listed below with their SDC names. ``N`` is the channel number
-at the top. Hold uncertainty is 8 ps on every clock.
+at the top. Hold uncertainty is 8 ps on all clocks.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +171,7 @@ synchronized by a ``psb_reset_sync`` in each domain that uses the reset, and
 the reset of a domain is the OR of the synchronized resets that must clear it.
 All flops use synchronous reset, because no ASAP7 scan flop has an
 asynchronous one. A reset that reached synchronous-reset flops asynchronously
-could send a corrupt HBM command or leave FIFO pointers half cleared. Every
+could send a corrupt HBM command or leave FIFO pointers half cleared. Each
 clock runs for at least 16 of its cycles while its reset is asserted.
 
 A FIFO resets when either of its domains resets, so both of its sides agree.
@@ -193,7 +193,7 @@ slots.
 4.2 Pipeline
 ------------
 
-The bus is a balanced tree with the same number of stages to every channel.
+The bus is a balanced tree with the same number of stages to each channel.
 The stages are counted below from the core edge on which a staging SRAM
 captures its read address.
 
@@ -212,7 +212,7 @@ Edge  Register                                              Placed
 6     write FIFO entry                                      partition middle band
 ====  ====================================================  ====================================================
 
-The latency is six core cycles on every channel, against the limit of seven.
+The latency is six core cycles on all channels, against the limit of seven.
 The spare cycle is held in reserve and is spent, if at all, on all channels
 alike. The hop lengths that follow from the floorplan are given in section
 7.6.
@@ -299,7 +299,7 @@ The partition has three domains and two crossings, core to dfi and rd to
 core. FIFO pointers cross in Gray code through ``psb_sync``. HBM timing
 updates cross by a request and acknowledge handshake and are applied only
 while the dfi side is idle. The timing set is kept in ``psb_cfg`` for each
-channel and sent again after every reset, and the partition reports ready
+channel and sent again after each reset, and the partition reports ready
 only after the acknowledge.
 
 6. Ports
@@ -363,8 +363,9 @@ pin access does not limit the outline.
 The partitions abut the PHY in a row along the south edge, ``u_ch0`` at the
 west end, with 12 um channels between them. The row is 8 x 122 + 7 x 12 =
 1,060 um long. The partitions block M1 to M6, so all horizontal top wiring
-runs in the north band above them. The band height is set by a track count at every
-vertical cut inside the SRAM span, with at most 70% of the tracks used.
+runs in the north band above them. The band height is set by a track count
+at every vertical cut inside the SRAM span, with at most 70% of the tracks
+used.
 
 The wires that cross such a cut are counted below.
 
@@ -532,7 +533,7 @@ leaves 1,000 - 450 - 30 = 520 ps from an input pin to its first register and
 10.3 Partition Core-Side Ports
 ------------------------------
 
-Every partition port is registered on both sides of the boundary. On the top
+All partition ports are registered on both sides of the boundary. On the top
 side the channel tap or return register sits above the partition's pin field,
 a hop of at most about 300 um and here under 80 um. About 40% of the period
 is given to the outside and the rest to the inside, as the table shows.
@@ -571,7 +572,7 @@ time, delay is added on the data inputs. Setup has ample room for it.
 10.5 Write Window
 -----------------
 
-Every write pin must switch within 62 ps of the forwarded clock at the pins,
+Each write pin must switch within 62 ps of the forwarded clock at the pins,
 at SS and FF. The window is shared as the table shows. At the top the
 partition is timed by its timing model, which earns no common-path credit, so
 the derate is taken on the whole path from the pin, about 220 ps at SS.
@@ -680,13 +681,13 @@ command ordering, fence and lockstep replay rules are model-checked in Murphi
 before the command queue RTL is written, and each counterexample becomes a
 bench test. The self-checking top testbench is written from the Interface
 Specification, independently of the RTL, and runs on the whole design with
-every partition in place. Its runs are listed below.
+all partitions in place. Its runs are listed below.
 
 =====================  =========================================================================
 Run                    Checks
 =====================  =========================================================================
 ``test=staging``       staging writes and reads, slice strobes, error responses, status rows
-``test=reads``         reads on every channel, per-ID order across channels, interleaving
+``test=reads``         reads on all channels,  per-ID order across channels, interleaving
 ``test=fence``         fence after a start, staging write against a started replay
 ``test=workload``      lockstep stream of at least 2,000 beats to all channels, throughput
 ``test=phase``         other dfi phases and a 300 ppm fast dfi_clk, no false empty error
@@ -704,10 +705,10 @@ least 800, and gives the activity for power. The partial run prints
 ``FIGURE idle_read_beats_per_kcycle`` and ``FIGURE read_beats_per_kcycle``.
 
 Sign-off covers the bench on RTL and netlists, coverage, mutants, equivalence,
-clock-domain crossings, timing in every mode at SS and FF with extracted
+clock-domain crossings, timing in both modes at SS and FF with extracted
 parasitics and 5% OCV, port budgets, physical checks, the power grid with
 static IR, DRC and LVS. The project's own scripts add a scan shift simulation
-through every chain, a short four-state simulation in which no control output
+through each chain, a short four-state simulation in which no control output
 is unknown after reset, flat timing across both levels for the lane skew
 table, and each target above that sign-off does not measure. Figures that rest
 on the typical-only SRAM timing model are estimates. Each finding of the Design
