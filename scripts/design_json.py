@@ -8,6 +8,7 @@ Run from the repository root: python3 scripts/design_json.py
 """
 
 import json
+import re
 import pathlib
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -64,13 +65,24 @@ def more_resets():
     return entries
 
 
+def instantiated(name, sources):
+    """Modules under NAME, by the psb_ instantiations in each module's file."""
+    found = {name}
+    pending = [name]
+    while pending:
+        text = sources.get(pending.pop(), "")
+        for child in re.findall(r"^\s*(psb_\w+)\s*(?:#|\w+\s*\()", text, re.M):
+            if child in sources and child not in found:
+                found.add(child)
+                pending.append(child)
+    return found
+
+
 def channel_files():
-    """The partition's own RTL: its modules and the wrappers."""
-    top_only = {"psb_top", "psb_axi_sub", "psb_cfg", "psb_stage_bank", "psb_sram_256x64",
-                "psb_replay", "psb_dispatch", "psb_bcast_stage", "psb_return"}
-    top_only |= set(json.loads((ROOT / "designs" / "top_modules.json").read_text())) \
-        if (ROOT / "designs" / "top_modules.json").exists() else set()
-    return [f for f in rtl_files() if pathlib.Path(f).stem not in top_only]
+    """The partition's own RTL: the modules under psb_channel, with the package."""
+    sources = {p.stem: p.read_text() for p in (ROOT / "rtl").glob("*.sv")}
+    own = instantiated(CHANNEL_TOP, sources) | {"psb_pkg"}
+    return [f for f in rtl_files() if pathlib.Path(f).stem in own]
 
 
 def main():

@@ -1,0 +1,123 @@
+{
+  "top": "psb_channel",
+  "files": [
+    "rtl/psb_pkg.sv",
+    "rtl/psb_sync.sv",
+    "rtl/psb_reset_sync.sv",
+    "rtl/psb_clk_mux.sv",
+    "rtl/psb_clk_gate.sv",
+    "rtl/psb_async_fifo.sv",
+    "rtl/psb_ch_ctrl.sv",
+    "rtl/psb_ch_egress.sv",
+    "rtl/psb_ch_ingress.sv",
+    "rtl/psb_channel.sv",
+    "rtl/psb_cmd_fifo.sv",
+    "rtl/psb_gap_timer.sv",
+    "rtl/psb_hbm_timing.sv",
+    "rtl/psb_issue.sv",
+    "rtl/psb_rd_capture.sv",
+    "rtl/psb_rd_fifo.sv",
+    "rtl/psb_timing_xfer.sv",
+    "rtl/psb_wr_fifo.sv",
+    "rtl/psb_wr_out.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "phy_dfi_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "phy_rd_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "phy_dfi_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy_rd_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "psb_tb",
+    "files": [
+      "rtl/psb_axi_sub.sv",
+      "rtl/psb_bank_read.sv",
+      "rtl/psb_bcast_stage.sv",
+      "rtl/psb_cfg.sv",
+      "rtl/psb_ch_status.sv",
+      "rtl/psb_return.sv",
+      "rtl/psb_skid_fifo.sv",
+      "rtl/psb_sram_256x64.sv",
+      "rtl/psb_stage_bank.sv",
+      "rtl/psb_stage_ctrl.sv",
+      "rtl/psb_top.sv",
+      "tb/psb_bench_pkg.sv",
+      "tb/psb_noc_manager.sv",
+      "tb/psb_phy_model.sv",
+      "tb/psb_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=staging",
+      "+test=reads",
+      "+test=fence",
+      "+test=workload",
+      "+test=phase",
+      "+test=stall",
+      "+test=refresh",
+      "+test=partial",
+      "+test=reset_core",
+      "+test=reset_dfi",
+      "+test=reset_rd",
+      "+test=parity"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_ch0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/psb_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/psb_channel/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
