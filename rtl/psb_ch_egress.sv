@@ -12,6 +12,7 @@ module psb_ch_egress
     input  logic                     reserve,
     input  logic [8:0]               reserve_tag,
     output logic                     reserve_ok,
+    output logic                     reads_idle,
 
     input  logic                     beat_ready,
     input  logic [1:0]               beat_rvalid,
@@ -98,6 +99,7 @@ module psb_ch_egress
     end
 
     assign reserve_ok = reserved_count != 3'(RESERVATIONS);
+    assign reads_idle = reserved_count == 3'd0;
 
     // ------------------------------------------------------------------------
     // Return handshake
