@@ -15,6 +15,7 @@ Document                                           Subject
 `Design Review <design_review.rst>`_               review findings with their fixes and covering runs
 `Reference Model <reference_model.rst>`_           Python model of the block at its ports
 `Top-Level Testbench <verification.rst>`_          testbench, its checks and its twelve runs
+`Model Check <model_check.rst>`_                   Murphi models of the ordering, fence and reset rules
 =================================================  ==============================================================
 
 The Interface Specification is the normative source for the testbench and
