@@ -38,8 +38,10 @@ proc report_clock_slack {report} {
                 incr failing
             }
         }
+        # A clock whose paths all end inside a hardened block captures nothing here.
         if {[llength $paths] == 0} {
-            error "clock $name has no timed path"
+            puts $channel [format "%-20s %10s %12s %8s" $name - - -]
+            continue
         }
         puts $channel [format "%-20s %10.1f %12.1f %8d" $name $wns $tns $failing]
     }
