@@ -59,7 +59,11 @@ module psb_ch_egress
             if (tag_pop) begin
                 tag_read_slot <= {tag_read_slot[RESERVATIONS-2:0], tag_read_slot[RESERVATIONS-1]};
             end
-            tag_count <= tag_count + 3'(reserve) - 3'(tag_pop);
+            if (reserve & !tag_pop) begin
+                tag_count <= tag_count + 3'd1;
+            end else if (tag_pop & !reserve) begin
+                tag_count <= tag_count - 3'd1;
+            end
         end
     end
 
@@ -89,12 +93,19 @@ module psb_ch_egress
     logic [2:0] reserved_count;
     logic       taken;
     logic       rt_reserved;
+    logic       released;
+
+    assign released = taken & rt_reserved;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             reserved_count <= '0;
         end else begin
-            reserved_count <= reserved_count + 3'(reserve) - 3'(taken & rt_reserved);
+            if (reserve & !released) begin
+                reserved_count <= reserved_count + 3'd1;
+            end else if (released & !reserve) begin
+                reserved_count <= reserved_count - 3'd1;
+            end
         end
     end
 

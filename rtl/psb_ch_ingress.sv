@@ -64,9 +64,20 @@ module psb_ch_ingress
         .gated_clk   (command_clk)
     );
 
+    // The opcode is decoded on its way in, which keeps the decode out of
+    // the queue's push decision in the next cycle.
+    logic is_beat;
+    logic is_fence;
+    logic is_timing;
+    logic is_mode;
+
     always_ff @(posedge command_clk) begin
-        command <= bc_cmd;
-        data    <= bc_data;
+        command   <= bc_cmd;
+        data      <= bc_data;
+        is_beat   <= (bc_cmd[3:0] == BC_WR) | (bc_cmd[3:0] == BC_PIM);
+        is_fence  <= bc_cmd[3:0] == BC_FENCE;
+        is_timing <= bc_cmd[3:0] == BC_TIMING;
+        is_mode   <= bc_cmd[3:0] == BC_MODE;
     end
 
     psb_clk_gate u_read_gate (
@@ -91,7 +102,6 @@ module psb_ch_ingress
     logic        last;
     logic [24:0] addr;
     logic [7:0]  op;
-    logic        is_beat;
     logic        is_known;
 
     assign opcode   = command[3:0];
@@ -99,8 +109,7 @@ module psb_ch_ingress
     assign last     = command[5];
     assign addr     = command[30:6];
     assign op       = command[38:31];
-    assign is_beat  = (opcode == BC_WR) | (opcode == BC_PIM);
-    assign is_known = (opcode != BC_NONE) & (opcode <= BC_MODE);
+    assign is_known = is_beat | is_fence | is_timing | is_mode;
 
     // ------------------------------------------------------------------------
     // Stream membership
@@ -143,15 +152,12 @@ module psb_ch_ingress
     // A timing set that arrives while the channel waits for one is applied at
     // once. Queued behind older reads it would wait for them, and they wait
     // for the set.
-    logic          is_timing;
     logic          bypass;
     logic          queue_other;
     beat_command_t beat_command;
 
-    assign is_timing   = opcode == BC_TIMING;
     assign bypass      = command_valid & is_timing & need_timing & timing_idle;
-    assign queue_other = command_valid & !flush & !bypass
-                       & ((opcode == BC_FENCE) | (opcode == BC_MODE) | is_timing);
+    assign queue_other = command_valid & !flush & !bypass & (is_fence | is_mode | is_timing);
 
     assign beat_command.op   = (opcode == BC_WR) ? 8'd0 : op;
     assign beat_command.last = is_beat & last;

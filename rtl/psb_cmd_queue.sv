@@ -72,11 +72,14 @@ module psb_cmd_queue
     logic   order_pop;
     logic   head_barrier;
     logic   barrier_pop;
+    count_t read_barriers_in;
 
     // A command and a read that arrive together count the command as older,
     // so a read never passes a barrier of the same cycle.
     assign order_barrier = order_push & is_barrier(order.kind);
     assign barrier_pop   = order_pop & head_barrier;
+
+    assign read_barriers_in = barriers_in + count_t'(order_barrier);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -85,10 +88,18 @@ module psb_cmd_queue
             barriers_in  <= '0;
             barriers_out <= '0;
         end else begin
-            reads_in     <= reads_in + count_t'(read_push);
-            reads_out    <= reads_out + count_t'(read_pop);
-            barriers_in  <= barriers_in + count_t'(order_barrier);
-            barriers_out <= barriers_out + count_t'(barrier_pop);
+            if (read_push) begin
+                reads_in <= reads_in + count_t'(1);
+            end
+            if (read_pop) begin
+                reads_out <= reads_out + count_t'(1);
+            end
+            if (order_barrier) begin
+                barriers_in <= barriers_in + count_t'(1);
+            end
+            if (barrier_pop) begin
+                barriers_out <= barriers_out + count_t'(1);
+            end
         end
     end
 
@@ -112,9 +123,13 @@ module psb_cmd_queue
                 read_tail <= {read_tail[DEPTH-2:0], read_tail[DEPTH-1]};
             end
             if (read_pop) begin
-                read_head <= {read_head[DEPTH-2:0], read_head[DEPTH-1]};
+                read_head <= read_next;
             end
-            read_count <= read_count + count_t'(read_push) - count_t'(read_pop);
+            if (read_push & !read_pop) begin
+                read_count <= read_count + count_t'(1);
+            end else if (read_pop & !read_push) begin
+                read_count <= read_count - count_t'(1);
+            end
         end
     end
 
@@ -132,22 +147,28 @@ module psb_cmd_queue
 
         always_ff @(posedge entry_clk) begin
             entry    <= read;
-            barriers <= barriers_in + count_t'(order_barrier);
+            barriers <= read_barriers_in;
         end
 
         assign read_entry[slot]    = entry;
         assign read_barriers[slot] = barriers;
     end
 
-    read_t  read_first;
-    count_t read_first_barriers;
+    logic [DEPTH-1:0] read_next;
+    read_t            read_first;
+    count_t           read_first_barriers;
+    count_t           read_second_barriers;
+
+    assign read_next = {read_head[DEPTH-2:0], read_head[DEPTH-1]};
 
     always_comb begin
-        read_first          = '0;
-        read_first_barriers = '0;
+        read_first           = '0;
+        read_first_barriers  = '0;
+        read_second_barriers = '0;
         for (int slot = 0; slot < DEPTH; slot++) begin
-            read_first          = read_first | (read_entry[slot] & {$bits(read_t){read_head[slot]}});
-            read_first_barriers = read_first_barriers | (read_barriers[slot] & {COUNT_BITS{read_head[slot]}});
+            read_first           = read_first | (read_entry[slot] & {$bits(read_t){read_head[slot]}});
+            read_first_barriers  = read_first_barriers | (read_barriers[slot] & {COUNT_BITS{read_head[slot]}});
+            read_second_barriers = read_second_barriers | (read_barriers[slot] & {COUNT_BITS{read_next[slot]}});
         end
     end
 
@@ -171,9 +192,13 @@ module psb_cmd_queue
                 order_tail <= {order_tail[DEPTH-2:0], order_tail[DEPTH-1]};
             end
             if (order_pop) begin
-                order_head <= {order_head[DEPTH-2:0], order_head[DEPTH-1]};
+                order_head <= order_next;
             end
-            order_count <= order_count + count_t'(order_push) - count_t'(order_pop);
+            if (order_push & !order_pop) begin
+                order_count <= order_count + count_t'(1);
+            end else if (order_pop & !order_push) begin
+                order_count <= order_count - count_t'(1);
+            end
         end
     end
 
@@ -198,15 +223,21 @@ module psb_cmd_queue
         assign order_reads[slot] = reads;
     end
 
-    order_t order_first;
-    count_t order_first_reads;
+    logic [DEPTH-1:0] order_next;
+    order_t           order_first;
+    count_t           order_first_reads;
+    count_t           order_second_reads;
+
+    assign order_next = {order_head[DEPTH-2:0], order_head[DEPTH-1]};
 
     always_comb begin
-        order_first       = '0;
-        order_first_reads = '0;
+        order_first        = '0;
+        order_first_reads  = '0;
+        order_second_reads = '0;
         for (int slot = 0; slot < DEPTH; slot++) begin
-            order_first       = order_first | (order_entry[slot] & {$bits(order_t){order_head[slot]}});
-            order_first_reads = order_first_reads | (order_reads[slot] & {COUNT_BITS{order_head[slot]}});
+            order_first        = order_first | (order_entry[slot] & {$bits(order_t){order_head[slot]}});
+            order_first_reads  = order_first_reads | (order_reads[slot] & {COUNT_BITS{order_head[slot]}});
+            order_second_reads = order_second_reads | (order_reads[slot] & {COUNT_BITS{order_next[slot]}});
         end
     end
 
@@ -227,9 +258,51 @@ module psb_cmd_queue
     assign read_valid  = read_count != '0;
     assign order_valid = order_count != '0;
 
-    // No barrier older than the read, and no read older than the entry
-    assign read_clear  = read_first_barriers == barriers_out;
-    assign order_clear = order_first_reads == reads_out;
+    // ------------------------------------------------------------------------
+    // Head clearance
+    // ------------------------------------------------------------------------
+
+    // read_clear: no barrier older than the head read is left. order_clear:
+    // no read older than the head entry is left. Both are registered and
+    // worked out a cycle ahead for each way the heads and counts can move,
+    // so the issue decision starts from flops. A head that is written in
+    // this cycle takes the count that is being written with it.
+    count_t read_stay;
+    count_t read_advance;
+    count_t order_stay;
+    count_t order_advance;
+    logic   read_clear_next;
+    logic   order_clear_next;
+
+    assign read_stay     = (read_count == count_t'(0)) ? read_barriers_in : read_first_barriers;
+    assign read_advance  = (read_count == count_t'(1)) ? read_barriers_in : read_second_barriers;
+    assign order_stay    = (order_count == count_t'(0)) ? reads_in : order_first_reads;
+    assign order_advance = (order_count == count_t'(1)) ? reads_in : order_second_reads;
+
+    always_comb begin
+        case ({read_pop, barrier_pop})
+            2'b00:   read_clear_next = read_stay == barriers_out;
+            2'b01:   read_clear_next = read_stay == barriers_out + count_t'(1);
+            2'b10:   read_clear_next = read_advance == barriers_out;
+            default: read_clear_next = read_advance == barriers_out + count_t'(1);
+        endcase
+        case ({order_pop, read_pop})
+            2'b00:   order_clear_next = order_stay == reads_out;
+            2'b01:   order_clear_next = order_stay == reads_out + count_t'(1);
+            2'b10:   order_clear_next = order_advance == reads_out;
+            default: order_clear_next = order_advance == reads_out + count_t'(1);
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            read_clear  <= 1'b1;
+            order_clear <= 1'b1;
+        end else begin
+            read_clear  <= read_clear_next;
+            order_clear <= order_clear_next;
+        end
+    end
 
     assign head_beat    = (order_first.kind == BC_WR[2:0]) | (order_first.kind == BC_PIM[2:0]);
     assign head_fence   = order_first.kind == BC_FENCE[2:0];
