@@ -7,7 +7,7 @@
 proc read_sdc_strict {path} {
     tee -variable sdc_log [list read_sdc $path]
     set unmatched [regexp -all -inline -line \
-        {^\[WARNING STA-[0-9]+\].*(not found|does nothing|matches no|empty).*$} $sdc_log]
+        {^\[WARNING STA-[0-9]+\].*(?:not found|does nothing|matches no|empty).*$} $sdc_log]
     if {[llength $unmatched] > 0} {
         error "SDC $path names objects that do not exist:\n[join $unmatched \n]"
     }
