@@ -109,9 +109,12 @@ module psb_cmd_queue
 
     logic [DEPTH-1:0] read_tail;
     logic [DEPTH-1:0] read_head;
+    logic [DEPTH-1:0] read_next;
     count_t           read_count;
     read_t            read_entry [DEPTH];
     count_t           read_barriers [DEPTH];
+
+    assign read_next = {read_head[DEPTH-2:0], read_head[DEPTH-1]};
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -154,12 +157,9 @@ module psb_cmd_queue
         assign read_barriers[slot] = barriers;
     end
 
-    logic [DEPTH-1:0] read_next;
     read_t            read_first;
     count_t           read_first_barriers;
     count_t           read_second_barriers;
-
-    assign read_next = {read_head[DEPTH-2:0], read_head[DEPTH-1]};
 
     always_comb begin
         read_first           = '0;
@@ -178,9 +178,12 @@ module psb_cmd_queue
 
     logic [DEPTH-1:0] order_tail;
     logic [DEPTH-1:0] order_head;
+    logic [DEPTH-1:0] order_next;
     count_t           order_count;
     order_t           order_entry [DEPTH];
     count_t           order_reads [DEPTH];
+
+    assign order_next = {order_head[DEPTH-2:0], order_head[DEPTH-1]};
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -223,12 +226,9 @@ module psb_cmd_queue
         assign order_reads[slot] = reads;
     end
 
-    logic [DEPTH-1:0] order_next;
     order_t           order_first;
     count_t           order_first_reads;
     count_t           order_second_reads;
-
-    assign order_next = {order_head[DEPTH-2:0], order_head[DEPTH-1]};
 
     always_comb begin
         order_first        = '0;
