@@ -49,9 +49,11 @@ set sram_span     [expr {4 * $group_width + 3 * $group_gap}]
 # the SRAM span uses at most 70% of its horizontal tracks. Tracks per um of
 # height: M6 1/0.064 = 15.6, less 9% for the band's M6 straps, gives 14.2;
 # M4 1/0.048 = 20.8; M2 is counted at half of 27.8 for rails and cell pins,
-# 13.9. The crossing count comes from the placed top (runs/README.rst, the
-# cut-line line of the top's placement report): 750 wires is the plan's
-# estimate until it is replaced by the measured worst cut.
+# 13.9. The crossing count is measured by the top's placement stage at every
+# 1 um cut (reports/4_place_cuts.rpt). Until the first top netlist has been
+# placed it is the plan's estimate of 750 wires: 750 / 0.7 = 1,071 tracks,
+# of which the 42 um under the SRAMs give 596, so the open part needs 9.7 um
+# more, and the band is 42 + 2 + 9.7 = 53.7 um, or 54 um with its minimum.
 set cut_wires      750
 set track_use      0.70
 set tracks_sram    14.2
