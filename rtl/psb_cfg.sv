@@ -124,9 +124,10 @@ module psb_cfg #(
     logic [3:0] settle_count;
     logic       packet_sending;
 
-    // Commands reach only channels out of reset. A channel in reset gets its
-    // timing set again when it recovers, and a mode value that missed a
-    // channel fails the packet.
+    // A fence waits until every targeted channel is out of reset, so none is
+    // dropped. Timing and mode commands go only to channels out of reset. A
+    // channel in reset gets its timing set again when it recovers, and a mode
+    // value that missed a channel fails the packet.
     assign command_mask = packet_mask & ~ch_reset;
 
     always_comb begin
@@ -162,7 +163,7 @@ module psb_cfg #(
                     begin_command = seq_idle;
                 end
                 PACKET_FENCE: begin
-                    begin_command = seq_idle;
+                    begin_command = seq_idle & (command_mask == packet_mask);
                 end
                 PACKET_MODE: begin
                     begin_command = seq_idle;
