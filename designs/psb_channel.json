@@ -12,6 +12,7 @@
     "rtl/psb_ch_ingress.sv",
     "rtl/psb_channel.sv",
     "rtl/psb_cmd_fifo.sv",
+    "rtl/psb_cmd_queue.sv",
     "rtl/psb_gap_timer.sv",
     "rtl/psb_hbm_timing.sv",
     "rtl/psb_issue.sv",
@@ -69,6 +70,8 @@
       "rtl/psb_bcast_stage.sv",
       "rtl/psb_cfg.sv",
       "rtl/psb_ch_status.sv",
+      "rtl/psb_dispatch.sv",
+      "rtl/psb_replay.sv",
       "rtl/psb_return.sv",
       "rtl/psb_skid_fifo.sv",
       "rtl/psb_sram_256x64.sv",
