@@ -247,7 +247,8 @@
   "spec": "doc/interface.rst",
   "model": "model/psb_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "psb_channel"
   ],
   "platform": "asap7",
   "flow": {

@@ -98,7 +98,7 @@ def main():
         "bench": bench,
         "spec": "doc/interface.rst",
         "model": "model/psb_model.py",
-        "macros": ["fakeram_256x64"],
+        "macros": ["fakeram_256x64", "psb_channel"],
         "platform": "asap7",
         "flow": {"config": "flow/flow.mk",
                  "sdc": ["constraints/psb_top/func.sdc"]},
