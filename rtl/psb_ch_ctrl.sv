@@ -17,6 +17,7 @@ module psb_ch_ctrl
 
     input  logic       wr_empty,
     input  logic [2:0] wr_level,
+    input  logic       wr_overflow,
     input  logic       cmd_empty,
     input  logic       queue_empty,
     input  logic       queue_reads_empty,
@@ -72,8 +73,8 @@ module psb_ch_ctrl
     // Control state
     // ------------------------------------------------------------------------
 
-    // A reset of the dfi or rd domain, or a stream error, raises the abort
-    // request. The dfi side then discards stream commands and beats until
+    // A reset of the dfi or rd domain, or a stream error seen on either
+    // side, raises the abort request. The dfi side then discards stream commands and beats until
     // both FIFOs are empty. After a reset the drain window runs, and the
     // reads that still hold reservations are answered after it.
     always_comb begin
@@ -83,7 +84,7 @@ module psb_ch_ctrl
         end else begin
             case (state)
                 RUN: begin
-                    if (stream_error) begin
+                    if (stream_error | wr_overflow) begin
                         state_next = ABORT;
                     end
                 end

@@ -253,6 +253,7 @@ module psb_channel
     logic       tags_empty;
     logic       parity_event;
     logic       wr_empty;
+    logic       wr_overflow;
     logic [2:0] wr_level;
 
     psb_cmd_queue #(
@@ -301,6 +302,7 @@ module psb_channel
         .refresh_warn      (refresh_warn),
         .wr_empty          (wr_empty),
         .wr_level          (wr_level),
+        .wr_overflow       (wr_overflow),
         .cmd_empty         (cmd_empty),
         .queue_empty       (queue_empty),
         .queue_reads_empty (queue_reads_empty),
@@ -347,19 +349,20 @@ module psb_channel
     timing_t                  timing_set_dfi;
 
     psb_wr_fifo u_wr_fifo (
-        .test_enable (scan_en),
-        .core_clk    (clk_core),
-        .core_rst    (core_dfi_reset_core),
-        .push        (beat_push),
-        .beat_in     (beat),
-        .core_level  (wr_level),
-        .core_empty  (wr_empty),
-        .dfi_clk     (clk_dfi),
-        .dfi_rst     (core_dfi_reset_dfi),
-        .pop         (beat_pop),
-        .beat_ready  (beat_ready),
-        .beat_out    (beat_out),
-        .overflow    (overflow)
+        .test_enable   (scan_en),
+        .core_clk      (clk_core),
+        .core_rst      (core_dfi_reset_core),
+        .push          (beat_push),
+        .beat_in       (beat),
+        .core_level    (wr_level),
+        .core_empty    (wr_empty),
+        .core_overflow (wr_overflow),
+        .dfi_clk       (clk_dfi),
+        .dfi_rst       (core_dfi_reset_dfi),
+        .pop           (beat_pop),
+        .beat_ready    (beat_ready),
+        .beat_out      (beat_out),
+        .overflow      (overflow)
     );
 
     psb_cmd_fifo u_cmd_fifo (

@@ -22,6 +22,12 @@ module psb_cmd_fifo
 );
 
     logic [3:0] write_level;
+    logic       accepted;
+
+    // Stream commands are pushed without a space check, like their beats.
+    // Pushes stop at a level of ten, as in the write FIFO, so a stopped dfi
+    // clock cannot let the pointers go round the ring.
+    assign accepted = push & (write_level < 4'd10);
 
     psb_async_fifo #(
         .WIDTH       (COMMAND_BITS),
@@ -31,7 +37,7 @@ module psb_cmd_fifo
         .test_enable (test_enable),
         .write_clk   (core_clk),
         .write_rst   (core_rst),
-        .push        (push),
+        .push        (accepted),
         .write_data  (command_in),
         .write_level (write_level),
         .read_clk    (dfi_clk),

@@ -13,6 +13,7 @@ module psb_wr_fifo
     input  logic [PHY_BEAT_BITS-1:0] beat_in,
     output logic [2:0]               core_level,
     output logic                     core_empty,
+    output logic                     core_overflow,
 
     input  logic                     dfi_clk,
     input  logic                     dfi_rst,
@@ -27,6 +28,8 @@ module psb_wr_fifo
 
     // Paced stream: the core side never waits for space, and a write into a
     // full FIFO shows on the dfi side as a level above six.
+    logic accepted;
+
     psb_async_fifo #(
         .WIDTH       (PHY_BEAT_BITS),
         .WRITE_LEVEL (1'b1),
@@ -35,7 +38,7 @@ module psb_wr_fifo
         .test_enable (test_enable),
         .write_clk   (core_clk),
         .write_rst   (core_rst),
-        .push        (push),
+        .push        (accepted),
         .write_data  (beat_in),
         .write_level (write_level),
         .read_clk    (dfi_clk),
@@ -46,8 +49,15 @@ module psb_wr_fifo
         .read_level  (read_level)
     );
 
-    assign core_level = (write_level > 4'd7) ? 3'd7 : write_level[2:0];
-    assign core_empty = write_level == 4'd0;
-    assign overflow   = read_level > 4'(FIFO_DEPTH);
+    // A dfi side whose clock stops sees nothing until it runs again, and by
+    // then the pointer may have gone round the ring. The core side sees the
+    // read pointer at most three pops late and a level of eight at most in a
+    // stream, so a level of nine is an overflow. Writes stop at ten, which
+    // keeps the pointers less than a ring apart for the dfi side's own check.
+    assign accepted      = push & (write_level < 4'd10);
+    assign core_level    = (write_level > 4'd7) ? 3'd7 : write_level[2:0];
+    assign core_empty    = write_level == 4'd0;
+    assign core_overflow = write_level >= 4'd9;
+    assign overflow      = read_level > 4'(FIFO_DEPTH);
 
 endmodule
