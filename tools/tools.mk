@@ -19,7 +19,8 @@ EQ_THREADS  ?= 4
 # Sources and libraries
 # ------------------------------------------------------------------------------
 
-# Each level's files as its design description lists them, else every module
+# Each level's files as its design description lists them, with any newer
+# file that neither description knows yet; without descriptions, every module
 # with the package and wrappers first
 RTL_FIRST = $(wildcard rtl/psb_pkg.sv rtl/psb_sync.sv rtl/psb_reset_sync.sv \
                        rtl/psb_clk_mux.sv rtl/psb_clk_gate.sv)
@@ -27,8 +28,11 @@ RTL_FILES = $(RTL_FIRST) $(filter-out $(RTL_FIRST),$(sort $(wildcard rtl/*.sv)))
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                    designs/$(1).json 2>/dev/null)
-CHANNEL_RTL ?= $(or $(call design_files,psb_channel),$(RTL_FILES))
-TOP_RTL     ?= $(or $(call design_files,psb_top),$(RTL_FILES))
+RTL_KNOWN   = $(call design_files,psb_channel) $(call design_files,psb_top)
+RTL_NEW     = $(filter-out $(RTL_KNOWN),$(RTL_FILES))
+level_rtl   = $(if $(call design_files,$(1)),$(call design_files,$(1)) $(RTL_NEW),$(RTL_FILES))
+CHANNEL_RTL ?= $(call level_rtl,psb_channel)
+TOP_RTL     ?= $(call level_rtl,psb_top)
 
 LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SS_LIBS  = $(foreach flavour,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
@@ -88,9 +92,10 @@ sdc-psb_top: $(SYN_DIR)/psb_top/synth.v
 
 # make eqcheck-psb_channel NETLIST=build/pnr/psb_channel/place.v
 # The checker refuses paths through a link and inputs in its own folder, so it
-# runs in the real folder of the build with its inputs in in/.
+# runs in the real folder of the build with its inputs in in/. That folder lies
+# outside the synthesis output, which a new synthesis removes.
 NETLIST ?= $(SYN_DIR)/psb_channel/synth.v
-EQ_DIR   = $(SYN_DIR)/psb_channel/eq
+EQ_DIR   = $(SYN_DIR)/eq/psb_channel
 
 .PHONY: eqcheck-psb_channel
 eqcheck-psb_channel: $(SYN_DIR)/psb_channel/synth.v $(NETLIST)
