@@ -39,6 +39,10 @@ SS_LIBS  = $(foreach flavour,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
                $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*)))
 SRAM_LIB = $(LIB_DIR)/fakeram_256x64.lib
 
+# The layout may swap cells to RVT, so checks of its netlists read every flavour.
+ALL_LIBS = $(SS_LIBS) $(foreach group,AO INVBUF OA SEQ SIMPLE, \
+               $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_RVT_SS_nldm_*.lib*))
+
 SYN_DIR = $(BUILD)/syn
 
 # ------------------------------------------------------------------------------
@@ -81,10 +85,10 @@ endef
 
 .PHONY: sdc-psb_channel sdc-psb_top
 sdc-psb_channel: $(SYN_DIR)/psb_channel/synth.v
-	$(call sta_check,psb_channel,$(SS_LIBS))
+	$(call sta_check,psb_channel,$(ALL_LIBS))
 
 sdc-psb_top: $(SYN_DIR)/psb_top/synth.v
-	$(call sta_check,psb_top,$(SS_LIBS) $(SRAM_LIB))
+	$(call sta_check,psb_top,$(ALL_LIBS) $(SRAM_LIB))
 
 # ------------------------------------------------------------------------------
 # Equivalence
@@ -101,13 +105,13 @@ EQ_DIR   = $(SYN_DIR)/eq/psb_channel
 eqcheck-psb_channel: $(SYN_DIR)/psb_channel/synth.v $(NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	$(SYN) ref --top psb_channel $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
+	$(SYN) ref --top psb_channel $(addprefix --lib ,$(ALL_LIBS)) --remove-port scan_out \
 	    --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(CHANNEL_RTL) > $(EQ_DIR)/ref.log 2>&1 \
 	    || { tail -n 30 $(EQ_DIR)/ref.log; exit 1; }
 	python3 tools/eqcheck/drop_ports.py --top psb_channel --port scan_out $(NETLIST) $(EQ_DIR)/in/net.v
 	cp -r $(SYN_DIR)/psb_channel/stages $(EQ_DIR)/in/stages
 	cp tools/eqcheck/psb_channel.yaml $(EQ_DIR)/job.yaml
-	echo "liberty_files: [$(foreach lib,$(SS_LIBS),'$(lib)',)]" | sed 's/,]/]/' >> $(EQ_DIR)/job.yaml
+	echo "liberty_files: [$(foreach lib,$(ALL_LIBS),'$(lib)',)]" | sed 's/,]/]/' >> $(EQ_DIR)/job.yaml
 	echo "threads: $(EQ_THREADS)" >> $(EQ_DIR)/job.yaml
 	cd "$$(realpath $(EQ_DIR))" && start=$$(date +%s) && \
 	    { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; } ; \

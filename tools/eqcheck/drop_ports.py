@@ -7,7 +7,9 @@
     drop_ports.py --top psb_channel --port scan_out IN.v OUT.v
 
 Each named port leaves the module's port list, and its declaration becomes a
-wire of the same range, so the cells that drive it stay connected.
+wire of the same range, so the cells that drive it stay connected. Instances
+without a single connection (tap cells, which have no timing view) are left
+out as well.
 """
 
 import argparse
@@ -33,6 +35,7 @@ def drop(text, top, ports):
         body, count = declaration.subn(lambda match: f"{match.group(1)}wire{match.group(3) or ''} {port};", body)
         if count != 1:
             sys.exit(f"drop_ports: found {count} declarations of output {port} in {top}")
+    body = re.sub(r"^\s*\S+\s+\\?\S+\s*\(\s*\)\s*;\n", "", body, flags=re.M)
     return text[:header.start()] + body + text[end:]
 
 
