@@ -247,6 +247,7 @@ module psb_cfg #(
     psb_pkg::timing_t [7:0] timing_set;
     logic [7:0]             timing_sent;
     logic [7:0]             resend_wanted;
+    logic [7:0]             resend_next;
     logic [7:0]             resend_pick;
     psb_pkg::timing_t       resend_set;
 
@@ -261,7 +262,18 @@ module psb_cfg #(
     end
 
     assign resend_wanted = ch_need_timing & ~ch_reset & ~timing_sent;
-    assign resend_pick   = resend_wanted & (~resend_wanted + 8'd1);
+    assign resend_next   = resend_wanted & (~resend_wanted + 8'd1);
+
+    // The pick is registered to keep the status decode off the command
+    // lane's decision. It is cleared for a cycle after any take, so a
+    // channel is never picked again before its sent flag is set.
+    always_ff @(posedge clk) begin
+        if (rst | cmd_taken) begin
+            resend_pick <= '0;
+        end else begin
+            resend_pick <= resend_next;
+        end
+    end
 
     always_comb begin
         resend_set = '0;

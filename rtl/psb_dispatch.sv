@@ -110,14 +110,18 @@ module psb_dispatch #(
     // ------------------------------------------------------------------------
 
     // A read to a channel in reset is answered SLVERR here, as a local beat,
-    // so it still waits behind the outstanding reads of its ID.
+    // so it still waits behind the outstanding reads of its ID. The reset
+    // flag of the burst's channel is registered, so it lags the status by a
+    // cycle, which the partition covers by answering a read that finds it in
+    // reset.
+    logic       channel_reset;
     logic       to_local;
     logic [3:0] target;
     logic [1:0] beat_kind;
     logic [1:0] beat_resp;
     logic       last_beat;
 
-    assign to_local  = ~burst_hbm | ch_reset[burst_chan];
+    assign to_local  = ~burst_hbm | channel_reset;
     assign target    = to_local ? TARGET_LOCAL : {1'b0, burst_chan};
     assign beat_kind = burst_hbm ? KIND_ERROR : burst_kind;
     assign beat_resp = burst_hbm ? RESP_SLVERR : burst_resp;
@@ -131,65 +135,96 @@ module psb_dispatch #(
     logic [ENTRIES-1:0][7:0] entry_id;
     logic [ENTRIES-1:0][3:0] entry_target;
     logic [ENTRIES-1:0][5:0] entry_count;
+    logic [ENTRIES-1:0]      entry_full;
+    logic [ENTRIES-1:0]      entry_add;
+    logic [ENTRIES-1:0]      entry_freed;
 
-    logic [ENTRIES-1:0] hit;
-    logic [ENTRIES-1:0] done_hit;
-    logic [ENTRIES-1:0] free;
-    logic [ENTRIES-1:0] free_pick;
-    logic [ENTRIES-1:0] use_entry;
-    logic [3:0]         hit_target;
-    logic               hit_full;
-    logic               table_ok;
+    // Beats that entered the return FIFO count down one cycle late, which
+    // only delays a waiting read.
+    logic       done_valid;
+    logic [7:0] done_id;
 
-    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_match
-        assign hit[entry]      = entry_valid[entry] & (entry_id[entry] == burst_id);
-        assign done_hit[entry] = entry_valid[entry] & (entry_id[entry] == landed_id);
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            done_valid <= 1'b0;
+        end else begin
+            done_valid <= landed;
+        end
     end
 
-    assign free      = ~entry_valid;
-    assign free_pick = free & (~free + 16'd1);
+    always_ff @(posedge clk) begin
+        done_id <= landed_id;
+    end
+
+    // The burst's own entry is found once, when the burst is taken, and is
+    // then followed by index. This keeps the ID compare off the issue path.
+    logic [ENTRIES-1:0] burst_entry;
+    logic               burst_indexed;
+    logic [ENTRIES-1:0] free_pick;
+    logic [ENTRIES-1:0] use_entry;
+    logic [3:0]         indexed_target;
+    logic               indexed_full;
+    logic               table_ok;
+
+    assign free_pick = ~entry_valid & (entry_valid + 16'd1);
 
     always_comb begin
-        hit_target = '0;
-        hit_full   = 1'b0;
+        indexed_target = '0;
+        indexed_full   = 1'b0;
         for (int entry = 0; entry < ENTRIES; entry++) begin
-            if (hit[entry]) begin
-                hit_target = hit_target | entry_target[entry];
-                hit_full   = hit_full | (entry_count[entry] == COUNT_MAX);
+            if (burst_entry[entry]) begin
+                indexed_target = indexed_target | entry_target[entry];
+                indexed_full   = indexed_full | entry_full[entry];
             end
         end
     end
 
     // A beat joins its ID's entry when the ID is outstanding at the same
     // target, and takes a free entry when the ID is not outstanding at all.
-    assign table_ok  = (|hit) ? ((hit_target == target) & ~hit_full) : (|free);
-    assign use_entry = (|hit) ? hit : free_pick;
+    assign table_ok  = burst_indexed ? ((indexed_target == target) & ~indexed_full) : ~(&entry_valid);
+    assign use_entry = burst_indexed ? burst_entry : free_pick;
 
     // ------------------------------------------------------------------------
     // Channel credits
     // ------------------------------------------------------------------------
 
     // Every command the top sends takes a queue entry, and every st_credit
-    // pulse returns one. A read needs two credits, so that a configuration
-    // command in the same cycle always finds one.
+    // pulse returns one. Lane commands are counted a cycle late, so each
+    // threshold carries one credit for a lane command not yet counted. A
+    // read also leaves one for a configuration command in the same cycle.
+    logic [7:0] lane_seen;
     logic [7:0] credit_two;
     logic [7:0] read_sent;
 
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            lane_seen <= '0;
+        end else begin
+            lane_seen <= lane_mask;
+        end
+    end
+
     for (genvar channel = 0; channel < 8; channel++) begin : g_credit
         logic signed [5:0] credit;
-        logic signed [5:0] credit_next;
+        logic signed [5:0] base;
+        logic signed [5:0] base_less;
 
-        assign credit_next = credit + 6'(ch_credit[channel]) - 6'(read_sent[channel]) - 6'(lane_mask[channel]);
+        assign base      = credit + 6'(ch_credit[channel]) - 6'(lane_seen[channel]);
+        assign base_less = base - 6'sd1;
 
         always_ff @(posedge clk) begin
             if (rst) begin
                 credit              <= 6'(CMDQ_DEPTH);
                 credit_ok[channel]  <= 1'b1;
                 credit_two[channel] <= 1'b1;
+            end else if (read_sent[channel]) begin
+                credit              <= base_less;
+                credit_ok[channel]  <= base >= 6'sd3;
+                credit_two[channel] <= base >= 6'sd4;
             end else begin
-                credit              <= credit_next;
-                credit_ok[channel]  <= credit_next >= 6'sd1;
-                credit_two[channel] <= credit_next >= 6'sd2;
+                credit              <= base;
+                credit_ok[channel]  <= base >= 6'sd2;
+                credit_two[channel] <= base >= 6'sd3;
             end
         end
     end
@@ -198,15 +233,18 @@ module psb_dispatch #(
     // Beat issue
     // ------------------------------------------------------------------------
 
+    logic local_ready;
     logic send_read;
     logic send_local;
     logic issue;
 
     assign send_read  = burst_valid & ~to_local & table_ok & ~hold_mask[burst_chan] & credit_two[burst_chan];
-    assign send_local = burst_valid & to_local & table_ok & (~local_valid | local_grant);
+    assign send_local = burst_valid & to_local & table_ok & local_ready;
     assign issue      = send_read | send_local;
 
-    assign read_sent = send_read ? (8'd1 << burst_chan) : 8'd0;
+    for (genvar channel = 0; channel < 8; channel++) begin : g_sent
+        assign read_sent[channel] = send_read & (burst_chan == 3'(channel));
+    end
 
     assign ar_take = ar_valid & (~burst_valid | (issue & last_beat));
 
@@ -242,35 +280,88 @@ module psb_dispatch #(
         end
     end
 
+    logic reset_same;
+    logic reset_head;
+
+    assign reset_same = ch_reset[burst_chan];
+    assign reset_head = ch_reset[ar_addr[14:12]];
+
+    always_ff @(posedge clk) begin
+        if (ar_take) begin
+            channel_reset <= reset_head;
+        end else begin
+            channel_reset <= reset_same;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Burst entry
+    // ------------------------------------------------------------------------
+
+    // A new burst looks its ID up in the table, and takes the entry that the
+    // last beat of the previous burst fills in the same cycle if the IDs are
+    // equal.
+    logic [ENTRIES-1:0] head_hit;
+    logic               head_same;
+    logic [ENTRIES-1:0] head_entry;
+
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_head
+        assign head_hit[entry] = entry_valid[entry] & (entry_id[entry] == ar_id) & ~entry_freed[entry];
+    end
+
+    assign head_same  = issue & (burst_id == ar_id);
+    assign head_entry = head_same ? use_entry : head_hit;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            burst_indexed <= 1'b0;
+        end else if (ar_take) begin
+            burst_indexed <= |head_entry;
+        end else if (issue) begin
+            burst_indexed <= 1'b1;
+        end else if (|(burst_entry & entry_freed)) begin
+            burst_indexed <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (ar_take) begin
+            burst_entry <= head_entry;
+        end else if (issue) begin
+            burst_entry <= use_entry;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Table update
     // ------------------------------------------------------------------------
 
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-        logic add;
         logic remove;
 
-        assign add    = issue & use_entry[entry];
-        assign remove = landed & done_hit[entry];
+        assign entry_add[entry]   = issue & use_entry[entry];
+        assign remove             = done_valid & entry_valid[entry] & (entry_id[entry] == done_id);
+        assign entry_freed[entry] = remove & (entry_count[entry] == 6'd1) & ~entry_add[entry];
+        assign entry_full[entry]  = entry_count[entry] == COUNT_MAX;
 
         always_ff @(posedge clk) begin
             if (rst) begin
                 entry_valid[entry] <= 1'b0;
-            end else if (add) begin
+            end else if (entry_add[entry]) begin
                 entry_valid[entry] <= 1'b1;
-            end else if (remove & (entry_count[entry] == 6'd1)) begin
+            end else if (entry_freed[entry]) begin
                 entry_valid[entry] <= 1'b0;
             end
         end
 
         always_ff @(posedge clk) begin
-            if (add & ~entry_valid[entry]) begin
+            if (entry_add[entry] & ~entry_valid[entry]) begin
                 entry_id[entry]     <= burst_id;
                 entry_target[entry] <= target;
                 entry_count[entry]  <= 6'd1;
-            end else if (add & ~remove) begin
+            end else if (entry_add[entry] & ~remove) begin
                 entry_count[entry] <= entry_count[entry] + 6'd1;
-            end else if (remove & ~add) begin
+            end else if (remove & ~entry_add[entry]) begin
                 entry_count[entry] <= entry_count[entry] - 6'd1;
             end
         end
@@ -305,28 +396,20 @@ module psb_dispatch #(
     end
 
     // ------------------------------------------------------------------------
-    // Local beat offer
+    // Local beats
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            local_valid <= 1'b0;
-        end else if (send_local) begin
-            local_valid <= 1'b1;
-        end else if (local_grant) begin
-            local_valid <= 1'b0;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (send_local) begin
-            local_kind <= beat_kind;
-            local_id   <= burst_id;
-            local_last <= last_beat;
-            local_resp <= beat_resp;
-            local_bank <= burst_bank;
-            local_row  <= burst_addr[7:0];
-        end
-    end
+    // The FIFO keeps the return merge's grant out of the issue decision.
+    psb_skid_fifo #(.WIDTH(23)) u_local_fifo (
+        .clk       (clk),
+        .rst       (rst),
+        .scan_en   (scan_en),
+        .in_valid  (send_local),
+        .in_ready  (local_ready),
+        .in_data   ({beat_kind, burst_id, last_beat, beat_resp, burst_bank, burst_addr[7:0]}),
+        .out_valid (local_valid),
+        .out_ready (local_grant),
+        .out_data  ({local_kind, local_id, local_last, local_resp, local_bank, local_row})
+    );
 
 endmodule

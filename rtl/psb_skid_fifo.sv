@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// psb_skid_fifo.sv : two-entry FIFO with registered ready
+// psb_skid_fifo.sv : two-entry FIFO with registered ready and output
 // ----------------------------------------------------------------------------
 
 module psb_skid_fifo #(
@@ -18,65 +18,60 @@ module psb_skid_fifo #(
     output logic [WIDTH-1:0] out_data
 );
 
-    logic [WIDTH-1:0]      entry0;
-    logic [WIDTH-1:0]      entry1;
-    logic                  write_index;
-    logic                  read_index;
-    logic [1:0]            count;
-    logic [1:0]            count_next;
-    logic                  push;
-    logic                  pop;
+    // The head register drives the output straight, and the spare register
+    // takes a word while the head is held.
+    logic             spare_valid;
+    logic [WIDTH-1:0] spare;
+    logic             push;
+    logic             pop;
+    logic             head_free;
+    logic             load_head;
+    logic             load_spare;
 
-    assign push = in_valid & in_ready;
-    assign pop  = out_valid & out_ready;
-
-    assign count_next = count + {1'b0, push} - {1'b0, pop};
+    assign in_ready   = ~spare_valid;
+    assign push       = in_valid & in_ready;
+    assign pop        = out_valid & out_ready;
+    assign head_free  = pop | ~out_valid;
+    assign load_head  = head_free & (spare_valid | push);
+    assign load_spare = push & ~head_free;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            write_index <= 1'b0;
-            read_index  <= 1'b0;
-            count       <= 2'd0;
-            in_ready    <= 1'b0;
             out_valid   <= 1'b0;
+            spare_valid <= 1'b0;
         end else begin
-            if (push) begin
-                write_index <= ~write_index;
+            if (head_free) begin
+                out_valid   <= spare_valid | push;
+                spare_valid <= 1'b0;
+            end else if (push) begin
+                spare_valid <= 1'b1;
             end
-            if (pop) begin
-                read_index <= ~read_index;
-            end
-            count     <= count_next;
-            in_ready  <= count_next != 2'd2;
-            out_valid <= count_next != 2'd0;
         end
     end
 
-    logic clk_entry0;
-    logic clk_entry1;
+    logic clk_head;
+    logic clk_spare;
 
-    psb_clk_gate u_gate0 (
+    psb_clk_gate u_gate_head (
         .clk         (clk),
-        .enable      (push & ~write_index),
+        .enable      (load_head),
         .test_enable (scan_en),
-        .gated_clk   (clk_entry0)
+        .gated_clk   (clk_head)
     );
 
-    psb_clk_gate u_gate1 (
+    psb_clk_gate u_gate_spare (
         .clk         (clk),
-        .enable      (push & write_index),
+        .enable      (load_spare),
         .test_enable (scan_en),
-        .gated_clk   (clk_entry1)
+        .gated_clk   (clk_spare)
     );
 
-    always_ff @(posedge clk_entry0) begin
-        entry0 <= in_data;
+    always_ff @(posedge clk_head) begin
+        out_data <= spare_valid ? spare : in_data;
     end
 
-    always_ff @(posedge clk_entry1) begin
-        entry1 <= in_data;
+    always_ff @(posedge clk_spare) begin
+        spare <= in_data;
     end
-
-    assign out_data = read_index ? entry1 : entry0;
 
 endmodule
