@@ -97,6 +97,20 @@ output_ns = [0.0, 3.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10
 
+# Scan ports in func mode are timed against their chain's clock.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+# Every tester pin in shift mode is timed against scan_clk.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
@@ -111,3 +125,17 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["phy_cmd[39]", "phy_cmd[27]", "phy_cmd[26]", "phy_cmd[25]"]
+reason = "opcode bit 39 and the bits 27 to 25 of the PHY command format are always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["bc_cmd[39]", "bc_cmd[40]", "bc_cmd[41]", "bc_cmd[42]", "bc_cmd[43]", "bc_cmd[44]", "bc_cmd[45]", "bc_cmd[46]", "bc_cmd[47]", "bc_cmd[48]", "bc_cmd[49]", "bc_cmd[50]", "bc_cmd[51]", "bc_cmd[52]", "bc_cmd[53]", "bc_cmd[54]", "bc_cmd[55]", "bc_cmd[56]", "bc_cmd[57]", "bc_cmd[58]", "bc_cmd[59]", "bc_cmd[60]", "bc_cmd[61]", "bc_cmd[62]", "bc_cmd[63]"]
+reason = "reserved bits and the channel mask of the bus command, which the tap registers use at the top"
