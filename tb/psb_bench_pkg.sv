@@ -27,23 +27,25 @@ package psb_bench_pkg;
   localparam logic [3:0] CMD_MRS = 4'd5;
 
   // Step kinds of a case program
-  localparam logic [7:0] STEP_END        = 8'h00;
-  localparam logic [7:0] STEP_WRITE      = 8'h01;
-  localparam logic [7:0] STEP_BEAT       = 8'h02;
-  localparam logic [7:0] STEP_READ       = 8'h03;
-  localparam logic [7:0] STEP_WAIT       = 8'h04;
-  localparam logic [7:0] STEP_SYNC_READS = 8'h05;
-  localparam logic [7:0] STEP_SYNC_PHY   = 8'h06;
-  localparam logic [7:0] STEP_MARK       = 8'h07;
-  localparam logic [7:0] STEP_HOLD       = 8'h08;
-  localparam logic [7:0] STEP_POLL       = 8'h09;
-  localparam logic [7:0] STEP_FAULT      = 8'h0A;
-  localparam logic [7:0] STEP_BEGIN      = 8'hA5;
+  localparam logic [7:0] STEP_END          = 8'h00;
+  localparam logic [7:0] STEP_WRITE        = 8'h01;
+  localparam logic [7:0] STEP_BEAT         = 8'h02;
+  localparam logic [7:0] STEP_READ         = 8'h03;
+  localparam logic [7:0] STEP_WAIT         = 8'h04;
+  localparam logic [7:0] STEP_SYNC_READS   = 8'h05;
+  localparam logic [7:0] STEP_SYNC_PHY     = 8'h06;
+  localparam logic [7:0] STEP_MARK         = 8'h07;
+  localparam logic [7:0] STEP_HOLD         = 8'h08;
+  localparam logic [7:0] STEP_POLL         = 8'h09;
+  localparam logic [7:0] STEP_FAULT        = 8'h0A;
+  localparam logic [7:0] STEP_CHECK_TIMING = 8'h0B;
+  localparam logic [7:0] STEP_BEGIN        = 8'hA5;
 
   // Step flags
   localparam int FLAG_CHECK_RESP = 0;
   localparam int FLAG_WAIT       = 1;
   localparam int FLAG_ERROR_OK   = 2;
+  localparam int FLAG_NO_WAIT    = 3;
 
   // PHY read faults
   localparam int FAULT_DATA   = 1;

@@ -63,11 +63,26 @@ module psb_noc_manager
   int          reset_cycles    = 0;
   bit          in_reset        = 0;
 
-  bit          write_open      = 0;
-  bit          write_done      = 0;
-  bit          write_lost      = 0;
-  logic [7:0]  write_id;
-  logic [1:0]  write_resp;
+  typedef struct {
+    logic [7:0]   id;
+    logic [1:0]   resp;
+    bit           check;
+    bit           error_ok;
+    logic [255:0] packet;
+    bit           configuration;
+  } response_t;
+
+  typedef struct {
+    logic [255:0] packet;
+    int           due;
+  } timing_t;
+
+  response_t   b_queue [$];
+  timing_t     timing_queue [$];
+  int          writes_issued   = 0;
+  int          writes_done     = 0;
+  int          reset_count     = 0;
+  int          cycle           = 0;
 
   // Read traffic counters for the rate figures
   int          r_beats         = 0;
@@ -136,13 +151,20 @@ module psb_noc_manager
     for (int id = 0; id < 256; id++)
       expect_q[id].delete();
     open_beats = ar_beats.size();
-    if (write_open) begin
-      write_open = 0;
-      write_lost = 1;
-    end
+    writes_done += b_queue.size();
+    b_queue.delete();
+    timing_queue.delete();
+    reset_count++;
     r_stalled = 0;
     b_stalled = 0;
   endfunction
+
+  // Timing sets reach the PHY checks a margin after their response
+  always @(posedge core_clk) begin
+    cycle++;
+    while (timing_queue.size() > 0 && timing_queue[0].due <= cycle)
+      timing_packet(timing_queue.pop_front().packet, 1);
+  end
 
   // --------------------------------------------------------------------------
   // Request channels
@@ -202,16 +224,23 @@ module psb_noc_manager
   // --------------------------------------------------------------------------
 
   always @(posedge core_clk) begin
+    response_t wanted;
     if (b_stalled && !(bvalid && {bid, bresp} == b_held))
       fail("B channel dropped or changed a beat before bready");
     if (bvalid && bready) begin
-      if (!write_open)
+      if (b_queue.size() == 0) begin
         fail($sformatf("write response with no write open (bid %02x)", bid));
-      else if (bid != write_id)
-        fail($sformatf("write response bid %02x, expected %02x", bid, write_id));
-      write_resp = bresp;
-      write_done = 1;
-      write_open = 0;
+      end else begin
+        wanted = b_queue.pop_front();
+        writes_done++;
+        if (bid != wanted.id)
+          fail($sformatf("write response bid %02x, expected %02x", bid, wanted.id));
+        else if (wanted.check && bresp != wanted.resp && !(wanted.error_ok && bresp == SLVERR))
+          fail($sformatf("write bid %02x: bresp %0d, expected %0d%s", bid, bresp, wanted.resp,
+                         wanted.error_ok ? " or SLVERR" : ""));
+        if (wanted.configuration && bresp == OKAY && wanted.packet[7:0] == 8'h02)
+          timing_queue.push_back('{packet: wanted.packet, due: cycle + 100});
+      end
     end
     b_stalled = bvalid && !bready && core_rst_n;
     b_held    = {bid, bresp};
@@ -283,35 +312,43 @@ module psb_noc_manager
   // Tasks for the bench
   // --------------------------------------------------------------------------
 
+  // The response is checked when it arrives, in burst order. A TIMING
+  // packet is taken as one-beat burst for the PHY checks.
   task automatic write(input request_t request, input logic [255:0] data[$], input logic [31:0] strb[$],
-                       output logic [1:0] resp, output bit lost);
+                       input logic [1:0] resp, input bit check, input bit error_ok, input bit wait_response,
+                       output bit lost);
     bit configuration;
+    int ticket;
+    int epoch;
     configuration = request.addr[39:16] == 24'h000001;
-    while (write_open)
-      @(posedge core_clk);
-    write_open = 1;
-    write_done = 0;
-    write_lost = 0;
-    write_id   = request.id;
     if (configuration)
       foreach (data[beat])
         timing_packet(data[beat], 0);
+    b_queue.push_back('{id: request.id, resp: resp, check: check, error_ok: error_ok, packet: data[0],
+                        configuration: configuration && data.size() == 1});
+    ticket = writes_issued;
+    writes_issued++;
+    epoch = reset_count;
     aw_queue.push_back(request);
     foreach (data[beat])
       w_queue.push_back('{data: data[beat], strb: strb[beat], last: beat == data.size() - 1});
-    while (!write_done && !write_lost)
-      @(posedge core_clk);
-    resp = write_resp;
-    lost = write_lost;
+    lost = 0;
+    if (wait_response) begin
+      while (writes_done <= ticket && reset_count == epoch)
+        @(posedge core_clk);
+      lost = reset_count != epoch;
+    end
+  endtask
 
-    // The response says the set is stored, and the channels take it a little
-    // later, so the full set is checked only after a margin.
-    if (configuration && !lost && resp == OKAY)
-      foreach (data[beat])
-        if (data[beat][7:0] == 8'h02) begin
-          repeat (100) @(posedge core_clk);
-          timing_packet(data[beat], 1);
-        end
+  task automatic wait_writes(input int limit);
+    int waited;
+    waited = 0;
+    while (writes_done < writes_issued && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (writes_done < writes_issued)
+      fail($sformatf("%0d write responses still open after %0d cycles", writes_issued - writes_done, limit));
   endtask
 
   task automatic read(input request_t request, input read_beat_t beats[$]);

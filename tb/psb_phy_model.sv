@@ -22,14 +22,12 @@ module psb_phy_model
 
   localparam int LONG_AGO = -100000;
 
-  typedef struct {
-    realtime      due;
-    logic [24:0]  addr;
-    logic [255:0] data;
-  } pending_t;
-
   logic [255:0] memory [int];
-  pending_t     pending [$];
+
+  // Reads at the PHY, oldest first
+  realtime      pending_due  [$];
+  logic [24:0]  pending_addr [$];
+  logic [255:0] pending_data [$];
 
   int cycle          = 0;
   int last_rd        = LONG_AGO;
@@ -208,6 +206,13 @@ module psb_phy_model
     ref_since_beat = 0;
   endfunction
 
+  // An if, not a conditional operator: reading a missing key would add it.
+  function automatic logic [255:0] stored(logic [24:0] addr);
+    if (memory.exists(int'(addr)))
+      return memory[int'(addr)];
+    return initial_beat(CHANNEL, addr);
+  endfunction
+
   function automatic void observe();
     logic [3:0]   opcode;
     logic [7:0]   op;
@@ -245,9 +250,13 @@ module psb_phy_model
         rd_since_beat = 1;
         reads_seen[CHANNEL]++;
         reads_pending[CHANNEL]++;
-        pending.push_back('{due: $realtime - dfi_period[CHANNEL] / 2.0 + read_latency[CHANNEL] * dfi_period[CHANNEL],
-                            addr: addr,
-                            data: memory.exists(int'(addr)) ? memory[int'(addr)] : initial_beat(CHANNEL, addr)});
+        if (reads_pending[CHANNEL] > 6)
+          fail($sformatf("ch%0d: %0d reads at the PHY, more than the six read FIFO entries", CHANNEL,
+                         reads_pending[CHANNEL]));
+        old = stored(addr);
+        pending_due.push_back($realtime - dfi_period[CHANNEL] / 2.0 + read_latency[CHANNEL] * dfi_period[CHANNEL]);
+        pending_addr.push_back(addr);
+        pending_data.push_back(old);
       end
 
       CMD_WR, CMD_PIM: begin
@@ -261,7 +270,7 @@ module psb_phy_model
         end
         last_write = cycle;
         segment = match(opcode, op, addr, wdata);
-        old = memory.exists(int'(addr)) ? memory[int'(addr)] : initial_beat(CHANNEL, addr);
+        old = stored(addr);
         memory[int'(addr)] = apply_command(old, opcode, op, data);
         track_stream(segment);
       end
@@ -315,26 +324,27 @@ module psb_phy_model
   end
 
   always @(posedge rd_clk) begin
-    pending_t     head;
+    logic [24:0]  addr;
     logic [287:0] beat;
     logic [1:0]   valid;
 
     beat  = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(),
              $urandom()};
     valid = 2'b00;
-    if (pending.size() > 0 && pending[0].due <= $realtime + 0.001) begin
-      head = pending.pop_front();
-      reads_pending[CHANNEL]--;
-      beat  = phy_beat(head.data);
+    if (pending_due.size() > 0 && pending_due[0] <= $realtime + 0.001) begin
+      void'(pending_due.pop_front());
+      addr  = pending_addr.pop_front();
+      beat  = phy_beat(pending_data.pop_front());
       valid = 2'b11;
-      if (fault_kind[CHANNEL] != 0 && fault_addr[CHANNEL] == head.addr) begin
+      reads_pending[CHANNEL]--;
+      if (fault_kind[CHANNEL] != 0 && fault_addr[CHANNEL] == addr) begin
         case (fault_kind[CHANNEL])
           FAULT_DATA:   beat[36 * 2 + 3] = !beat[36 * 2 + 3];
           FAULT_PARITY: beat[36 * 5 + 33] = !beat[36 * 5 + 33];
           default:      valid = 2'b01;
         endcase
         fault_kind[CHANNEL] = 0;
-        note($sformatf("ch%0d: read fault injected at %07x", CHANNEL, head.addr));
+        note($sformatf("ch%0d: read fault injected at %07x", CHANNEL, addr));
       end
     end
     #(rd_launch[CHANNEL]);

@@ -20,6 +20,7 @@ module psb_tb;
   bit      released [16];
   int      cycles      = 0;
   bit      started     = 0;
+  bit      verbose     = 0;
   bit      actions_done = 0;
 
   // --------------------------------------------------------------------------
@@ -382,7 +383,7 @@ module psb_tb;
       done = ((u_noc.last_rdata[8'hFE] ^ step.data) & step.mask) == '0;
       tries++;
       if (!done)
-        repeat (20) @(posedge core_clk);
+        repeat (step.aux) @(posedge core_clk);
     end
     if (!done)
       fail($sformatf("status row %0d reads %064x, expected %064x under mask %064x", step.addr[12:5],
@@ -395,12 +396,14 @@ module psb_tb;
     logic [255:0]   data [$];
     logic [31:0]    strb [$];
     read_beat_t     beats [$];
-    logic [1:0]     resp;
     bit             lost;
 
     index = 1;
     while (index < MAX_STEPS && steps[index].kind != STEP_END) begin
       step = steps[index];
+      if (verbose)
+        note($sformatf("step %0d kind %02x addr %010x len %0d id %02x", index, step.kind, step.addr, step.len,
+                       step.id));
       index++;
       case (step.kind)
         STEP_WRITE: begin
@@ -411,12 +414,10 @@ module psb_tb;
             strb.push_back(steps[index].strb);
             index++;
           end
-          u_noc.write(request_of(step), data, strb, resp, lost);
+          u_noc.write(request_of(step), data, strb, step.resp[1:0], step.flags[FLAG_CHECK_RESP],
+                      step.flags[FLAG_ERROR_OK], !step.flags[FLAG_NO_WAIT], lost);
           if (lost)
             fail($sformatf("write to %010x lost", step.addr));
-          else if (step.flags[FLAG_CHECK_RESP] && resp != step.resp[1:0]
-                   && !(step.flags[FLAG_ERROR_OK] && resp == SLVERR))
-            fail($sformatf("write to %010x: bresp %0d, expected %0d", step.addr, resp, step.resp));
         end
 
         STEP_READ: begin
@@ -441,6 +442,8 @@ module psb_tb;
           while (!released[step.id])
             @(posedge core_clk);
         end
+
+        STEP_CHECK_TIMING: u_noc.timing_packet(step.data, 1);
 
         STEP_FAULT: begin
           fault_addr[step.aux] = step.addr[24:0];
@@ -555,6 +558,7 @@ module psb_tb;
   task automatic partial_reads();
     realtime start;
     realtime finish;
+    realtime first_r;
     int      count;
     int      rate;
 
@@ -588,8 +592,11 @@ module psb_tb;
       for (int channel = 0; channel < CHANNELS; channel++)
         read_untouched(channel, 25'h0005000 + 25'(burst * 16), 16, 8'(8'h20 + channel), 0);
     count = 0;
+    first_r = 0.0;
     while (count < 768) begin
       @(posedge core_clk);
+      if (first_r == 0.0 && u_noc.beats_by_id[8'h20] > 0)
+        first_r = $realtime;
       count = 0;
       for (int channel = 0; channel < CHANNELS; channel++)
         count += u_noc.beats_by_id[8'h20 + channel];
@@ -599,21 +606,62 @@ module psb_tb;
       finish = u_noc.last_by_id[8'h20 + channel] > finish ? u_noc.last_by_id[8'h20 + channel] : finish;
     rate = int'($floor(768 * 1000.0 * core_period / (finish - start)));
     $display("FIGURE read_beats_per_kcycle %0d", rate);
+    note($sformatf("all-channel reads: %0d AR taken, first R beat %0.1f ns after the first AR, %0d beats", u_noc.ar_accepted,
+                   first_r - start, count));
     if (rate < 900)
       fail($sformatf("all-channel read rate %0d beats per kcycle, 900 needed", rate));
     released[2] = 1;
   endtask
 
-  task automatic pulse_reset(string domain, int channel);
+  task automatic reset_begin(string domain, int channel);
     if (domain == "dfi") begin
       dfi_reset_request[channel] = 20;
       wait (!dfi_rst_n[channel]);
-      wait (dfi_rst_n[channel]);
     end else begin
       rd_reset_request[channel] = 20;
       wait (!rd_rst_n[channel]);
-      wait (rd_rst_n[channel]);
     end
+  endtask
+
+  task automatic reset_end(string domain, int channel);
+    if (domain == "dfi")
+      wait (dfi_rst_n[channel]);
+    else
+      wait (rd_rst_n[channel]);
+  endtask
+
+  task automatic pulse_reset(string domain, int channel);
+    reset_begin(domain, channel);
+    reset_end(domain, channel);
+  endtask
+
+  // The master copy of the timing set returns to its defaults, and the dfi
+  // side keeps the old set until the defaults arrive, so either may apply.
+  function automatic void core_timing_defaults();
+    for (int other = 0; other < CHANNELS; other++) begin
+      t_ccd[other] = t_ccd[other] < 2 ? t_ccd[other] : 2;
+      t_wtr[other] = t_wtr[other] < 8 ? t_wtr[other] : 8;
+      t_rtw[other] = t_rtw[other] < 6 ? t_rtw[other] : 6;
+      t_pim[other] = t_pim[other] < 1 ? t_pim[other] : 1;
+      t_rfc[other] = t_rfc[other] < 280 ? t_rfc[other] : 280;
+    end
+  endfunction
+
+  task automatic core_reset_pulse();
+    #0.3 core_rst_n = 1'b0;
+    core_timing_defaults();
+    wait_cycles(20);
+    #0.3 core_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_reset_clear(int channel);
+    step_t step;
+    step = '0;
+    step.addr = config_addr(0);
+    step.mask = 256'd1 << (16 + channel);
+    step.count = 400;
+    step.aux = 5;
+    poll(step);
   endtask
 
   // The first reset finds reads at the channel's PHY while other channels
@@ -626,33 +674,37 @@ module psb_tb;
 
     streaming = domain == "core" ? 0 : (channel + 1) % CHANNELS;
     wait_mark(1);
-    read_untouched(channel, 25'h0006000, 16, 8'h01, 1);
-    read_untouched((channel + 3) % CHANNELS, 25'h0006000, 16, 8'h02, 1);
-    read_untouched(channel, 25'h0006010, 16, 8'h01, 1);
-    while (beats_seen[streaming] < 64 || reads_pending[channel] < 2)
+    while (beats_seen[streaming] < 64)
+      @(posedge core_clk);
+
+    // Within the channel's queue credits, so that no burst is left at the
+    // head of the dispatch when the reset comes.
+    read_untouched(channel, 25'h0006000, 12, 8'h01, 1);
+    read_untouched((channel + 3) % CHANNELS, 25'h0006000, 4, 8'h0E, 1);
+    wait_cycles(30);
+    while (reads_pending[channel] < 2)
       @(posedge core_clk);
     note($sformatf("%s reset with %0d reads at the ch%0d PHY, ch%0d streaming", domain, reads_pending[channel],
                    channel, streaming));
 
     if (domain == "core") begin
-      #0.3 core_rst_n = 1'b0;
-      for (int other = 0; other < CHANNELS; other++) begin
-        t_ccd[other] = 2;
-        t_wtr[other] = 8;
-        t_rtw[other] = 6;
-        t_pim[other] = 1;
-        t_rfc[other] = 280;
-      end
-      wait_cycles(5);
       // Offered during the reset and held, so it is taken in the first
       // cycle that the port can take it.
+      #0.3 core_rst_n = 1'b0;
+      core_timing_defaults();
+      wait_cycles(5);
       request = '{addr: config_addr(9), len: 8'd0, id: 8'h03, size: 3'd5, burst: 2'b01};
       beat = '{data: 256'h0100, mask: 256'hFF00, resp: OKAY, last: 1'b1, error_ok: 1'b0};
       u_noc.read(request, '{beat});
       wait_cycles(15);
       #0.3 core_rst_n = 1'b1;
     end else begin
-      pulse_reset(domain, channel);
+      // murphi_dispatch_error_early: a read of an ID still open at another
+      // channel waits for it, then gets its SLVERR
+      read_untouched((channel + 3) % CHANNELS, 25'h0006080, 2, 8'h02, 1);
+      reset_begin(domain, channel);
+      read_refused(channel, 25'h0006090, 2, 8'h02);
+      reset_end(domain, channel);
     end
     read_refused(channel, 25'h0006020, 4, 8'h04);
     u_noc.wait_reads(4000);
@@ -673,24 +725,27 @@ module psb_tb;
   endtask
 
   // Reads sent just after a refresh wait in the command FIFO for t_rfc, and
-  // the rd reset ends before they reach the PHY.
-  task automatic reset_behind_refresh(int channel);
+  // the reset ends before they reach the PHY.
+  task automatic reset_behind_refresh(string domain, int channel, int mark);
     int start;
-    wait_mark(3);
+    wait_mark(mark);
     start = refreshes[channel];
     while (refreshes[channel] == start)
       @(posedge core_clk);
     read_untouched(channel, 25'h0006040, 8, 8'h09, 1);
     read_untouched(channel, 25'h0006048, 8, 8'h09, 1);
-    wait_cycles(8);
-    note($sformatf("rd reset behind a refresh, ch%0d", channel));
-    pulse_reset("rd", channel);
-    read_refused(channel, 25'h0006050, 2, 8'h09);
+    wait_cycles(24);
+    note($sformatf("%s reset behind a refresh, ch%0d", domain, channel));
+    if (domain == "core")
+      core_reset_pulse();
+    else
+      pulse_reset(domain, channel);
+    read_refused(channel, 25'h0006050, 2, 8'h0D);
     u_noc.wait_reads(4000);
-    wait_cycles(100);
+    wait_reset_clear(channel);
     read_untouched(channel, 25'h0006060, 8, 8'h0A, 0);
     u_noc.wait_reads(4000);
-    released[3] = 1;
+    released[mark] = 1;
   endtask
 
   initial begin : timed_actions
@@ -698,7 +753,10 @@ module psb_tb;
     case (test)
       "stall":      stall_channel();
       "partial":    partial_reads();
-      "reset_core": reset_with_reads("core", 6);
+      "reset_core": begin
+        reset_with_reads("core", 6);
+        reset_behind_refresh("core", 6, 2);
+      end
       "reset_dfi": begin
         reset_with_reads("dfi", 2);
         reset_in_stream("dfi", 2);
@@ -706,7 +764,7 @@ module psb_tb;
       "reset_rd": begin
         reset_with_reads("rd", 6);
         reset_in_stream("rd", 6);
-        reset_behind_refresh(6);
+        reset_behind_refresh("rd", 6, 3);
       end
       default: ;
     endcase
@@ -743,6 +801,7 @@ module psb_tb;
       test = "staging";
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
+    verbose = $test$plusargs("verbose");
     clear_state();
     foreach (released[index])
       released[index] = 0;
@@ -783,6 +842,7 @@ module psb_tb;
     while (!actions_done)
       @(posedge core_clk);
     u_noc.wait_reads(4000);
+    u_noc.wait_writes(4000);
     wait_cycles(50);
     if (test == "workload")
       measure_workload();

@@ -31,11 +31,13 @@ PHY_FIELDS = (("valid", 8), ("channels", 8), ("segment", 8), ("opcode", 8), ("op
 
 STEP_END, STEP_WRITE, STEP_BEAT, STEP_READ = 0x00, 0x01, 0x02, 0x03
 STEP_WAIT, STEP_SYNC_READS, STEP_SYNC_PHY, STEP_MARK = 0x04, 0x05, 0x06, 0x07
-STEP_HOLD, STEP_POLL, STEP_FAULT, STEP_BEGIN = 0x08, 0x09, 0x0A, 0xA5
+STEP_HOLD, STEP_POLL, STEP_FAULT, STEP_CHECK_TIMING = 0x08, 0x09, 0x0A, 0x0B
+STEP_BEGIN = 0xA5
 
 FLAG_CHECK_RESP = 1 << 0
 FLAG_WAIT = 1 << 1
 FLAG_ERROR_OK = 1 << 2
+FLAG_NO_WAIT = 1 << 3
 
 FAULT_DATA, FAULT_PARITY, FAULT_RVALID = 1, 2, 3
 
@@ -96,10 +98,10 @@ class Case:
     def step(self, kind, **values):
         self.steps.append(record(STEP_FIELDS, kind=kind, **values))
 
-    def write(self, addr, beats, strb=None, awid=0, awsize=5, awburst=1):
+    def write(self, addr, beats, strb=None, awid=0, awsize=5, awburst=1, wait=True):
         strb = strb if strb is not None else [0xFFFFFFFF] * len(beats)
         bresp, error_ok = response(self.model.noc_write(addr, beats, strb, awid, awsize, awburst))
-        flags = FLAG_CHECK_RESP | (FLAG_ERROR_OK if error_ok else 0)
+        flags = FLAG_CHECK_RESP | (FLAG_ERROR_OK if error_ok else 0) | (0 if wait else FLAG_NO_WAIT)
         self.step(STEP_WRITE, flags=flags, addr=addr, len=len(beats) - 1, id=awid, size=awsize, burst=awburst,
                   resp=bresp)
         for data, strobes in zip(beats, strb):
@@ -115,8 +117,8 @@ class Case:
             self.step(STEP_BEAT, flags=FLAG_ERROR_OK if error_ok else 0, resp=rresp, data=data, mask=mask)
         return outcome
 
-    def packet(self, packet, awid=0x7C):
-        self.write(m.config_addr(), [packet], awid=awid)
+    def packet(self, packet, awid=0x7C, wait=True):
+        self.write(m.config_addr(), [packet], awid=awid, wait=wait)
 
     def wait(self, cycles):
         self.step(STEP_WAIT, count=cycles)
@@ -134,8 +136,12 @@ class Case:
     def hold(self, number):
         self.step(STEP_HOLD, id=number)
 
-    def poll(self, row, data, mask, tries=100):
-        self.step(STEP_POLL, addr=m.config_addr(row), data=data, mask=mask, count=tries)
+    def poll(self, row, data, mask, tries=100, gap=20):
+        self.step(STEP_POLL, aux=gap, addr=m.config_addr(row), data=data, mask=mask, count=tries)
+
+    def check_timing(self, packet):
+        """Hold the PHY checks to this set from here on."""
+        self.step(STEP_CHECK_TIMING, data=packet)
 
     def poll_ready(self, channels=ALL):
         self.poll(0, channels, channels)
@@ -149,22 +155,26 @@ class Case:
     def fill(self, bank, first_row, rows, awid=0x10):
         """Random whole-beat data, written in bursts that keep to 4 KB lines."""
         data = [self.random.getrandbits(256) for _ in range(rows)]
+        self.fill_with(bank, first_row, data, awid)
+        return data
+
+    def fill_with(self, bank, first_row, data, awid=0x10):
+        rows = len(data)
         done = 0
         while done < rows:
             row = first_row + done
             count = min(rows - done, 128 - row % 128)
             self.write(m.staging_addr(bank, row), data[done:done + count], awid=awid)
             done += count
-        return data
 
     def descriptor(self, index, bank, start_row, length, mask, opcode, base, repeat=1, pim_op=0):
         self.descriptors[index] = (length * repeat, mask)
         self.packet(m.pkt_descriptor(index, bank, start_row, length, mask, opcode, pim_op, base, repeat))
 
-    def start(self, first, count=1):
+    def start(self, first, count=1, wait=True):
         """Start a chain; a mask change inside the chain starts a new stream,
         so it also starts a new segment of the PHY expectation."""
-        self.packet(m.pkt_start(first, count))
+        self.packet(m.pkt_start(first, count), wait=wait)
         previous = None
         for k in range(count):
             beats, mask = self.descriptors[(first + k) % 8]
@@ -200,7 +210,7 @@ class Case:
         """A status row; bits in ignore are left out of the compare."""
         outcome = self.model.noc_read(m.config_addr(row), 0, 0x7D)
         data, mask = expectation(outcome[0].rdata)
-        self.step(STEP_READ, addr=m.config_addr(row), id=0x7D, size=5, burst=1, count=4000)
+        self.step(STEP_READ, flags=FLAG_WAIT, addr=m.config_addr(row), id=0x7D, size=5, burst=1, count=4000)
         self.step(STEP_BEAT, data=data & ~ignore, mask=mask & ~ignore)
 
     # Output ----------------------------------------------------------------------
@@ -291,6 +301,28 @@ def reads():
         for channel in range(m.CHANNELS):
             case.read(hbm(channel, 0x400 + lap), 1, arid=0x50)
     case.sync_reads()
+
+    # murphi_reserve_at_push: three reads in consecutive cycles meet one free
+    # reservation, and the PHY model counts the reads at the PHY
+    for k in range(7):
+        case.read(hbm(2, 0x500 + k), 1, arid=0x51 + k)
+    case.sync_reads()
+
+    # murphi_sample_early: the start decision swept across a read on the lane
+    case.fill(0, 0, 4)
+    case.descriptor(0, 0, 0, 4, 0x02, m.DESC_WR, 0x3000)
+    for offset in range(-6, 9):
+        if offset < 0:
+            case.start(0, wait=False)
+            case.wait(-offset)
+            case.read(hbm(1, 0x600 + offset + 6), 1, arid=0x60)
+        else:
+            case.read(hbm(1, 0x600 + offset + 6), 1, arid=0x60)
+            if offset > 0:
+                case.wait(offset)
+            case.start(0, wait=False)
+        case.sync_phy(2000)
+        case.sync_reads()
     case.save()
 
 
@@ -324,6 +356,35 @@ def fence():
     case.read(hbm(6, 0x280), 2, arid=0x36)
     case.sync_reads()
     case.sync_phy()
+
+    # murphi_fence_early: START and FENCE back to back while channel 0 is busy
+    case.fill(0, 0, 2)
+    for k in range(3):
+        case.read(hbm(0, 0x900 + 16 * k), 16, arid=0x45)
+    case.descriptor(5, 0, 0, 2, 0x03, m.DESC_PIM, 0x2C0, pim_op=0x44)
+    case.start(5, wait=False)
+    case.packet(m.pkt_fence(0x03))
+    case.read(hbm(0, 0x2C1), 1, arid=0x46)
+    case.sync_reads()
+    case.sync_phy()
+
+    # murphi_staging_early: a staging write right after a START that waits
+    for k in range(3):
+        case.read(hbm(1, 0x940 + 16 * k), 16, arid=0x47)
+    case.descriptor(6, 0, 0, 2, 0x02, m.DESC_WR, 0x2E0)
+    case.start(6, wait=False)
+    case.fill(0, 0, 2, awid=0x48)
+    case.sync_reads()
+    case.sync_phy()
+
+    # murphi_timing_no_ack: reads behind a TIMING command use the new set
+    slow = m.pkt_timing(0x01, t_ccd=7)
+    case.packet(slow, wait=False)
+    case.packet(m.pkt_fence(0x01))
+    case.check_timing(slow)
+    case.read(hbm(0, 0x980), 4, arid=0x49)
+    case.sync_reads()
+    case.packet(m.pkt_timing(0x01))
 
     # A staging write to a bank that a started replay still reads
     case.fill(1, 0, 256)
@@ -433,9 +494,10 @@ def partial():
 def reset(name, channel, domain):
     """Resets of one domain: with reads at the PHY while other channels
     stream, in the middle of a stream of the channel, and for the rd domain
-    with reads held in the command FIFO behind a refresh."""
+    with reads held in the command FIFO behind a refresh. Channel + 3 stays
+    out of the first stream, so that its reads are not held."""
     case = Case(name)
-    others = ALL & ~(1 << channel)
+    others = ALL & ~(1 << channel) & ~(1 << (channel + 3) % 8)
     timing = dict(t_ccd=4, t_wtr=10, t_rtw=8, t_pim=1, t_refi=5000, t_rfc=24)
     if domain == "rd":
         timing.update(t_refi=600, t_rfc=100)
@@ -450,6 +512,17 @@ def reset(name, channel, domain):
         case.hold(1)
         case.model.reset_channel(channel, domain)
         case.model.settle()
+        first_reads(case, channel, 0x6100)
+
+        # murphi_drain_early: a core reset while reads wait behind a refresh
+        timing.update(t_refi=600, t_rfc=100)
+        case.packet(m.pkt_timing(ALL, **timing))
+        case.poll_ready()
+        case.mark(2)
+        case.hold(2)
+        case.model.reset_channel(channel, domain)
+        case.model.settle()
+        first_reads(case, channel, 0x6200)
         case.packet(m.pkt_timing(ALL, **timing))
     else:
         case.descriptor(0, 0, 0, 256, others, m.DESC_WR, 0x500000, repeat=3)
@@ -458,7 +531,8 @@ def reset(name, channel, domain):
         case.hold(1)
         case.model.reset_channel(channel, domain)
         case.sync_phy(4000)
-        case.poll(0, 0, 0xFF << 16, tries=200)
+        case.model.settle()
+        first_reads(case, channel, 0x6100)
 
         case.descriptor(1, 0, 0, 256, ALL, m.DESC_WR, 0x540000, repeat=2)
         case.start(1)
@@ -466,8 +540,8 @@ def reset(name, channel, domain):
         case.hold(2)
         case.model.reset_channel(channel, domain)
         case.model.settle()
+        first_reads(case, channel, 0x6200)
         if domain == "rd":
-            case.poll(0, 0, 0xFF << 16, tries=200)
             case.mark(3)
             case.hold(3)
             case.model.reset_channel(channel, domain)
@@ -488,6 +562,15 @@ def reset(name, channel, domain):
     case.status(channel + 1)
     case.sync_reads()
     case.save()
+
+
+def first_reads(case, channel, beat):
+    """murphi_timing_waits_fifo and murphi_errors_early: reads of two IDs as
+    soon as st_reset falls, before the timing acknowledge, answered OKAY."""
+    case.poll(0, 0, 1 << (16 + channel), tries=400, gap=0)
+    case.read(hbm(channel, beat), 2, arid=0x0B)
+    case.read(hbm(channel, beat + 2), 2, arid=0x0C)
+    case.sync_reads()
 
 
 def parity():
