@@ -24,6 +24,7 @@ CUT_USE_MAX         = 70.0
 SIGNAL_TOP_LAYER    = {"psb_channel": "M6", "psb_top": "M7"}
 PLAIN_FLOP          = re.compile(r"^DFFHQN")
 PARTITION_NAME      = re.compile(r"^u_ch([0-7])$")
+SYNCHRONIZER        = re.compile(r"\.stage\[\d+\]|_reset_[a-z]+\.chain\[")
 SRAM_NAME           = re.compile(r"g_bank\\?\[([0-3])\\?\].*g_slice\\?\[([0-3])\\?\]")
 
 
@@ -185,7 +186,37 @@ def check_scan(report, design):
                 f"{scan} scan flops, {len(plain)} plain" + (f", first {plain[:2]}" if plain else ""))
 
 
-def check_channel(build, sizes):
+def check_chains(report, design, path):
+    """Three chains, one per domain, holding every scan flop once."""
+    chains = {}
+    with open(path) as order:
+        for line in order:
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.split()
+            if len(words) != 5:
+                raise Failure(f"{path}: unreadable line '{line.strip()}'")
+            chain, domain, position, instance = int(words[0]), words[1], int(words[2]), words[3]
+            chains.setdefault(chain, {"domain": domain, "flops": []})
+            if chains[chain]["domain"] != domain or position != len(chains[chain]["flops"]) + 1:
+                raise Failure(f"{path}: chain {chain} breaks at position {position}")
+            chains[chain]["flops"].append(instance)
+
+    scan = {name.replace("\\", "") for name, c in design["components"].items() if c["master"].startswith("SDFH")}
+    listed = [flop for chain in chains.values() for flop in chain["flops"]]
+    domains = sorted(chain["domain"] for chain in chains.values())
+    report.item("chains", sorted(chains) == [0, 1, 2] and domains == ["core", "dfi", "rd"],
+                ", ".join(f"{index} {chains[index]['domain']} {len(chains[index]['flops'])}" for index in sorted(chains)))
+    missing = scan - set(listed)
+    report.item("chain members", not missing and len(listed) == len(set(listed)) == len(scan),
+                f"{len(listed)} listed, {len(scan)} scan flops, {len(missing)} in no chain")
+    ends = [chain["flops"][-1] for chain in chains.values() if chain["flops"]]
+    synchronizer_ends = [flop for flop in ends if SYNCHRONIZER.search(flop)]
+    report.item("chain ends", not synchronizer_ends,
+                f"last flops {', '.join(ends)}" if not synchronizer_ends else f"on synchronizers {synchronizer_ends}")
+
+
+def check_channel(build, sizes, chains=None):
     report = Report("psb_channel")
     folder = os.path.join(build, "psb_channel")
 
@@ -228,6 +259,7 @@ def check_channel(build, sizes):
     unplaced = [n for n, c in placed["components"].items() if c["status"] == "UNPLACED"]
     report.item("all cells placed", not unplaced, f"{len(unplaced)} unplaced")
     check_scan(report, placed)
+    check_chains(report, placed, chains or os.path.join(folder, "scan_chains.txt"))
     return report.failures
 
 
@@ -361,6 +393,7 @@ def pin_offsets(lef_path):
 def main():
     parser = argparse.ArgumentParser(description="Hold the placed layouts to the floorplan targets.")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "pnr"), help="place-and-route build folder")
+    parser.add_argument("--chains", help="scan chain order file in place of the partition's own")
     parser.add_argument("levels", nargs="*", default=["psb_channel", "psb_top"])
     args = parser.parse_args()
 
@@ -374,7 +407,7 @@ def main():
         sizes = read_lef_sizes(lefs)
         for level in args.levels:
             if level == "psb_channel":
-                failures += check_channel(args.build, sizes)
+                failures += check_channel(args.build, sizes, args.chains)
             elif level == "psb_top":
                 failures += check_top(args.build, sizes)
             else:
@@ -382,7 +415,6 @@ def main():
     except (Failure, OSError, KeyError, ValueError) as error:
         print(f"FAIL: the check could not run: {error}")
         return 1
-    print("chains: not checked, because the scan chains are not stitched at placement yet")
     print(f"{'FAIL' if failures else 'PASS'}: {failures} failed items")
     return 1 if failures else 0
 

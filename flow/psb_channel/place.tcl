@@ -14,7 +14,22 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # Global placement
 global_placement -timing_driven -density 0.70
 
+# Scan chains by location
+# One chain per clock domain, so that every chain shifts on one tree and needs
+# no lockup latch. The order file feeds the scan shift simulation.
+source $flow_common/scan.tcl
+set clock_muxes {
+    u_core_clk_mux.u_select core
+    u_dfi_clk_mux.u_select  dfi
+    u_rd_clk_mux.u_select   rd
+}
+set synchronizers {\.stage\\?\[[0-9]+\\?\]|_reset_[a-z]+\.chain\\?\[}
+stitch_scan_chains {core dfi rd} $clock_muxes $synchronizers $results/scan_chains.txt
+
 # Buffering and legalization
+# Every input gets a buffer of its own at the pin, which sign-off asks of a
+# port that meets logic. Outputs already leave through buffers or inverters.
+buffer_ports -inputs
 estimate_parasitics -placement
 repair_design
 detailed_placement
