@@ -143,17 +143,16 @@ place_edge $north $die_height $edge_low $edge_high
 # Placement bands
 # ----------------------------------------------------------------------------
 
-# Write output and read capture flops sit beside their pins, the FIFOs in the
-# middle, and the queue with ingress and egress under the core pins. The router
-# closes a region to every other cell, so the bands are fences, and the rest of
-# the core is left as two open strips between them for the unbanded logic and
-# for repair and clock buffers. The scan swap adds a quarter to every flop, so
-# each band is sized for its own cells after the swap at 8 points over the
-# core's utilization after the swap, which leaves the open strips below it.
+# The write output and read capture flops are fenced into a band along the
+# PHY pins, which keeps their output and input wires short and equal. The
+# FIFOs, queue, ingress and egress are left to the placer, which draws them
+# towards their own pin edges. Fencing them too put the whole FIFO read and
+# write traffic through one band edge, whose rows overflowed at global route.
+# The band is sized at the core's utilization after the scan swap, less ten
+# points for the output buffers and the hold cells of the read inputs, which
+# join the band.
 set bands {
-    south  {u_wr_out.* u_rd_capture.*}
-    middle {u_wr_fifo.* u_cmd_fifo.* u_rd_fifo.*}
-    north  {u_cmd_queue.* u_ingress.* u_egress.*}
+    south {u_wr_out.* u_rd_capture.*}
 }
 set scan_growth  [expr {0.3645 - 0.2916}]
 set flops 0
@@ -163,7 +162,7 @@ foreach inst [$block getInsts] {
     }
 }
 set swapped_utilization [expr {($cell_area + $flops * $scan_growth) / ($core_width * $core_height)}]
-set band_density [expr {min(0.85, $swapped_utilization + 0.08)}]
+set band_density [expr {$swapped_utilization - 0.10}]
 puts [format "Utilization after the scan swap %.1f%%, bands at %.1f%%" \
           [expr {100 * $swapped_utilization}] [expr {100 * $band_density}]]
 
@@ -202,11 +201,8 @@ if {$open_rows < 8} {
     error "placement bands leave only $open_rows open rows"
 }
 
-# South to north: band, open strip, band, open strip, band
+# The band stands on the south edge, and the open rows fill the rest.
 set row_base 0
-set strip(south)  [expr {$open_rows / 2}]
-set strip(middle) [expr {$open_rows - $open_rows / 2}]
-set strip(north)  0
 foreach {band patterns} $bands {
     set low  [expr {$margin + $row_base * $row_height}]
     set high [expr {$low + $band_rows($band) * $row_height}]
@@ -220,7 +216,7 @@ foreach {band patterns} $bands {
     }
     puts [format "Band %-6s %6d cells %8.1f um2  y %.2f to %.2f um" \
               $band [llength $members($band)] $area($band) $low $high]
-    set row_base [expr {$row_base + $band_rows($band) + $strip($band)}]
+    set row_base [expr {$row_base + $band_rows($band)}]
 }
 
 save_stage 1_floorplan
