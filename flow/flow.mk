@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# flow.mk : floorplan, power grid, scan swap and placement
+# flow.mk : layout stages, views and pictures of both levels
 # ------------------------------------------------------------------------------
 
 # tools/tools.mk names the router; this default only serves a checkout
@@ -14,6 +14,7 @@ CHANNEL_VIEWS  := $(CHANNEL_DIR)/views
 CHANNEL_NETLIST ?= $(BUILD)/syn/psb_channel/synth.v
 TOP_NETLIST     ?= $(BUILD)/syn/psb_top/synth.v
 CHANNEL_SDC     ?= constraints/psb_channel/func.sdc
+CHANNEL_SHIFT   ?= constraints/psb_channel/shift.sdc
 TOP_SDC         ?= constraints/psb_top/func.sdc
 
 COMMON_TCL  := $(wildcard flow/common/*.tcl)
@@ -24,11 +25,11 @@ TOP_TCL     := flow/psb_top/setup.tcl $(COMMON_TCL)
 # Stage runner
 # ------------------------------------------------------------------------------
 
-# $(call run_stage,design,script,netlist,sdc,log)
+# $(call run_stage,design,script,netlist,sdc,log[,shift sdc])
 define run_stage
 	@mkdir -p $(PNR_DIR)/$(1)/logs
 	@echo "[$(1)] $(notdir $(basename $(2)))"
-	@RESULTS=$(PNR_DIR)/$(1) NETLIST=$(3) SDC=$(4) THREADS=$(THREADS) \
+	@RESULTS=$(PNR_DIR)/$(1) NETLIST=$(3) SDC=$(4) SHIFT_SDC=$(6) THREADS=$(THREADS) \
 	    CHANNEL_VIEWS=$(CHANNEL_VIEWS) \
 	    $(PNR) -exit $(2) > $(PNR_DIR)/$(1)/logs/$(5).log 2>&1 \
 	    || { rm -f $@; tail -n 30 $(PNR_DIR)/$(1)/logs/$(5).log; exit 1; }
@@ -50,6 +51,41 @@ $(CHANNEL_DIR)/3_pdn.odb: flow/psb_channel/pdn.tcl $(CHANNEL_DIR)/2_scan.odb $(C
 $(CHANNEL_DIR)/4_place.odb: flow/psb_channel/place.tcl $(CHANNEL_DIR)/3_pdn.odb $(CHANNEL_TCL) $(CHANNEL_SDC)
 	$(call run_stage,psb_channel,$<,$(CHANNEL_NETLIST),$(CHANNEL_SDC),4_place)
 
+$(CHANNEL_DIR)/5_cts.odb: flow/psb_channel/cts.tcl $(CHANNEL_DIR)/4_place.odb $(CHANNEL_TCL) $(CHANNEL_SDC) $(CHANNEL_SHIFT)
+	$(call run_stage,psb_channel,$<,$(CHANNEL_NETLIST),$(CHANNEL_SDC),5_cts,$(CHANNEL_SHIFT))
+
+$(CHANNEL_DIR)/6_groute.odb: flow/psb_channel/groute.tcl $(CHANNEL_DIR)/5_cts.odb $(CHANNEL_TCL) $(CHANNEL_SDC) $(CHANNEL_SHIFT)
+	$(call run_stage,psb_channel,$<,$(CHANNEL_NETLIST),$(CHANNEL_SDC),6_groute,$(CHANNEL_SHIFT))
+
+$(CHANNEL_DIR)/7_route.odb: flow/psb_channel/route.tcl $(CHANNEL_DIR)/6_groute.odb $(CHANNEL_TCL) $(CHANNEL_SDC)
+	$(call run_stage,psb_channel,$<,$(CHANNEL_NETLIST),$(CHANNEL_SDC),7_route)
+
+$(CHANNEL_DIR)/8_final.odb: flow/psb_channel/final.tcl $(CHANNEL_DIR)/7_route.odb $(CHANNEL_TCL) $(CHANNEL_SDC)
+	$(call run_stage,psb_channel,$<,$(CHANNEL_NETLIST),$(CHANNEL_SDC),8_final)
+
+# KLayout streams the final DEF with the platform's layer map.
+PYTHON_EXE ?= python3
+ASAP7_DIR  := $(FLOW_HOME)/platforms/asap7
+
+$(CHANNEL_DIR)/final.gds: $(CHANNEL_DIR)/8_final.odb flow/common/gds_merge.py
+	$(PYTHON_EXE) flow/common/gds_merge.py --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
+	    --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,L R SL,--lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
+	                        --gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    --def $(CHANNEL_DIR)/final.def --top psb_channel $@ > $(CHANNEL_DIR)/logs/8_gds.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(CHANNEL_DIR)/logs/8_gds.log; exit 1; }
+
+# Views of the routed partition for the top's sign-off, one corner a session
+$(CHANNEL_DIR)/psb_channel_slow.lib:    export VIEW_CORNER = SS
+$(CHANNEL_DIR)/psb_channel_typical.lib: export VIEW_CORNER = TT
+$(CHANNEL_DIR)/psb_channel_fast.lib:    export VIEW_CORNER = FF
+
+$(CHANNEL_DIR)/psb_channel_%.lib: flow/psb_channel/views.tcl $(CHANNEL_DIR)/8_final.odb $(CHANNEL_TCL) $(CHANNEL_SDC)
+	$(call run_stage,psb_channel,$<,$(CHANNEL_NETLIST),$(CHANNEL_SDC),9_views_$*)
+
+$(CHANNEL_DIR)/psb_channel.lef: $(CHANNEL_DIR)/psb_channel_slow.lib
+
+# Early abstract of the placed partition, so that the top can start
 $(CHANNEL_VIEWS)/psb_channel.lef: flow/psb_channel/abstract.tcl $(CHANNEL_DIR)/4_place.odb $(CHANNEL_TCL) $(CHANNEL_SDC)
 	$(call run_stage,psb_channel,$<,$(CHANNEL_NETLIST),$(CHANNEL_SDC),5_abstract)
 
@@ -92,11 +128,16 @@ $(TOP_DIR)/4_place.png: $(TOP_DIR)/4_place.odb flow/common/image.tcl
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: floorplan-psb_channel place-psb_channel abstract-psb_channel
+.PHONY: floorplan-psb_channel place-psb_channel cts-psb_channel route-psb_channel
+.PHONY: final-psb_channel views-psb_channel abstract-psb_channel
 .PHONY: floorplan-psb_top place-psb_top place check-floorplan images
 
 floorplan-psb_channel: $(CHANNEL_DIR)/3_pdn.odb
 place-psb_channel:     $(CHANNEL_DIR)/4_place.odb
+cts-psb_channel:       $(CHANNEL_DIR)/5_cts.odb
+route-psb_channel:     $(CHANNEL_DIR)/7_route.odb
+final-psb_channel:     $(CHANNEL_DIR)/final.gds
+views-psb_channel:     $(foreach role,slow typical fast,$(CHANNEL_DIR)/psb_channel_$(role).lib)
 abstract-psb_channel:  $(CHANNEL_VIEWS)/psb_channel.lef
 floorplan-psb_top:     $(TOP_DIR)/3_pdn.odb
 place-psb_top:         $(TOP_DIR)/4_place.odb

@@ -4,8 +4,9 @@
 
 # A constraint that matches nothing is fatal, because the path it was meant
 # for would otherwise be timed by default rules without notice.
-proc read_sdc_strict {path} {
-    tee -variable sdc_log [list read_sdc $path]
+proc read_sdc_strict {path {mode ""}} {
+    set mode_args [expr {$mode eq "" ? {} : [list -mode $mode]}]
+    tee -variable sdc_log [list read_sdc {*}$mode_args $path]
     set unmatched [regexp -all -inline -line \
         {^\[WARNING STA-[0-9]+\].*(?:not found|does nothing|matches no|empty).*$} $sdc_log]
     if {[llength $unmatched] > 0} {

@@ -19,9 +19,27 @@ if {[info exists stage_input]} {
 set_dont_use $dont_use_cells
 
 # Constraints, with the 5% OCV derates
+# Stages that repair hold read the shift constraints too, as a mode of their
+# own. In shift, scan_clk runs through every domain's tree at once, so the
+# crossings, the reset inputs and the chains are timed for hold there.
 if {![info exists sdc_file]} {
     set sdc_file $::env(SDC)
 }
-read_sdc_strict $sdc_file
+if {![info exists timing_modes]} {
+    set timing_modes func
+}
+proc read_constraints {} {
+    global sdc_file timing_modes timing_scenes
+    if {[llength $timing_modes] == 1} {
+        read_sdc_strict $sdc_file
+    } else {
+        read_sdc_strict $sdc_file func
+        read_sdc_strict $::env(SHIFT_SDC) shift
+    }
+    if {![info exists timing_scenes]} {
+        define_scenes $timing_modes
+    }
+}
+read_constraints
 
 source $flow_common/rc.tcl

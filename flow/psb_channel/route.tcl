@@ -1,0 +1,21 @@
+# ----------------------------------------------------------------------------
+# route.tcl : channel partition detailed routing
+# ----------------------------------------------------------------------------
+
+set stage_input      6_groute
+set clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+set reports $results/reports
+file mkdir $reports
+
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# The router needs the guides of its own global route in this session.
+global_route
+detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
+
+# ASAP7's LEF carries no antenna rules, so this finds nothing there; it stays
+# for a kit that has them.
+check_antennas -report_file $reports/7_route_antenna.rpt
+
+save_stage 7_route
