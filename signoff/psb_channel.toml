@@ -111,10 +111,38 @@ modes     = ["shift"]
 input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# In func mode the scan ports keep the core-side budget against their own
+# chain's clock, and in shift mode the tester drives and strobes every pin
+# with 3 ns of the scan_clk cycle on its side.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The partition holds no SRAM, but its power run uses the top's testbench,
+# which instantiates the staging SRAMs.
+[[macro]]
+name = "fakeram_256x64"
 
 # ------------------------------------------------------------------------------
 # Scan
