@@ -11,6 +11,7 @@ all: place
 -include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
+-include scripts/checks.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
