@@ -116,3 +116,42 @@ eqcheck-psb_channel: $(SYN_DIR)/psb_channel/synth.v $(NETLIST)
 	cd "$$(realpath $(EQ_DIR))" && start=$$(date +%s) && \
 	    { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; } ; \
 	    tail -n 20 run.log; echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+# ------------------------------------------------------------------------------
+# Scan shift and four-state checks
+# ------------------------------------------------------------------------------
+
+# make scan-psb_top, make xcheck
+CHECK_DIR  ?= $(BUILD)/checks
+SIM_LIBS    = $(ALL_LIBS) $(SRAM_LIB)
+SRAM_MODEL  = $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
+CHANNEL_PNR = $(BUILD)/pnr/psb_channel
+TOP_PNR     = $(BUILD)/pnr/psb_top
+
+# $(call scan_shift,level,generate arguments)
+define scan_shift
+@rm -rf $(CHECK_DIR)/scan_$(1)
+@python3 scripts/scan_shift.py generate --top $(1) $(2) --liberty $(SIM_LIBS) --out $(CHECK_DIR)/scan_$(1)
+@( cd $(CHECK_DIR)/scan_$(1) && $(SIM) sim -f files.f --top psb_scan_tb -nospecify > sim.log 2>&1 ); \
+    python3 scripts/scan_shift.py report --top $(1) --status $$? $(CHECK_DIR)/scan_$(1)/sim.log
+endef
+
+.PHONY: scan-psb_channel scan-psb_top xcheck
+scan-psb_channel:
+	$(call scan_shift,psb_channel,--netlist $(CHANNEL_PNR)/final.v --chains $(CHANNEL_PNR)/scan_chains.txt)
+
+scan-psb_top:
+	$(call scan_shift,psb_top,--netlist $(TOP_PNR)/final.v --chains $(TOP_PNR)/scan_chains.txt \
+	    --partition-netlist $(CHANNEL_PNR)/final.v --partition-chains $(CHANNEL_PNR)/scan_chains.txt)
+
+# The kit's SRAM model gives an unknown word while the SRAM is not enabled,
+# which suits a search for unknowns.
+xcheck:
+	@rm -rf $(CHECK_DIR)/xcheck
+	@mkdir -p $(CHECK_DIR)/xcheck
+	@python3 scripts/cell_models.py --liberty $(ALL_LIBS) --out $(CHECK_DIR)/xcheck/cells.v $(TOP_RTL)
+	@$(SIM) sim $(TOP_RTL) $(CHECK_DIR)/xcheck/cells.v $(SRAM_MODEL) tb/psb_xcheck_tb.sv --top psb_xcheck_tb \
+	    > $(CHECK_DIR)/xcheck/sim.log 2>&1; \
+	    status=$$?; \
+	    grep -E "unknown|^XCHECK" $(CHECK_DIR)/xcheck/sim.log || echo "xcheck: FAIL (cannot run: no result in $(CHECK_DIR)/xcheck/sim.log)"; \
+	    test $$status -eq 0 && grep -q "^XCHECK PASS" $(CHECK_DIR)/xcheck/sim.log
