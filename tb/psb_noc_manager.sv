@@ -90,6 +90,7 @@ module psb_noc_manager
   realtime     last_r_time     = 0.0;
   realtime     last_ar_time    = 0.0;
   int          beats_by_id [256];
+  realtime     first_by_id [256];
   realtime     last_by_id  [256];
   logic [255:0] last_rdata [256];
   logic [1:0]  last_rresp  [256];
@@ -103,6 +104,7 @@ module psb_noc_manager
   initial begin
     foreach (beats_by_id[id]) begin
       beats_by_id[id] = 0;
+      first_by_id[id] = 0.0;
       last_by_id[id]  = 0.0;
       last_rdata[id]  = '0;
       last_rresp[id]  = OKAY;
@@ -258,6 +260,8 @@ module psb_noc_manager
     if (rvalid && rready) begin
       r_beats++;
       last_r_time = $realtime;
+      if (beats_by_id[rid] == 0)
+        first_by_id[rid] = $realtime;
       beats_by_id[rid]++;
       last_by_id[rid] = $realtime;
       last_rdata[rid] = rdata;

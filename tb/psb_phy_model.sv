@@ -328,8 +328,7 @@ module psb_phy_model
     logic [287:0] beat;
     logic [1:0]   valid;
 
-    beat  = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(),
-             $urandom()};
+    beat  = rdata;
     valid = 2'b00;
     if (pending_due.size() > 0 && pending_due[0] <= $realtime + 0.001) begin
       void'(pending_due.pop_front());
@@ -347,9 +346,15 @@ module psb_phy_model
         note($sformatf("ch%0d: read fault injected at %07x", CHANNEL, addr));
       end
     end
-    #(rd_launch[CHANNEL]);
-    rdata  = beat;
-    rvalid = valid;
+    // A slot without a beat leaves the pins as they are, to save simulation
+    // events, except that the data of a beat never stays on after it.
+    if (valid != 2'b00 || rvalid != 2'b00) begin
+      if (valid == 2'b00)
+        beat = ~rdata;
+      #(rd_launch[CHANNEL]);
+      rdata  = beat;
+      rvalid = valid;
+    end
   end
 
 endmodule

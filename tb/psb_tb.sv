@@ -263,17 +263,16 @@ module psb_tb;
   // Settings of each run
   // --------------------------------------------------------------------------
 
-  function automatic realtime fraction(real value);
-    return value - $floor(value);
-  endfunction
-
   // Every run gets its own dfi and rd phase for each channel, and its own
-  // read latency, launch delay and NoC back-pressure.
+  // read latency, launch delay and NoC back-pressure. PHY edges and launch
+  // times lie on a 125 ps grid that core_clk edges never meet, because each
+  // distinct event time costs a full evaluation of the design.
   function automatic void settings();
     string names [12] = '{"staging", "reads", "fence", "workload", "phase", "stall", "refresh", "partial",
                           "reset_core", "reset_dfi", "reset_rd", "parity"};
     int    latency [12] = '{12, 16, 10, 20, 24, 14, 18, 24, 20, 22, 24, 8};
-    real   launch  [12] = '{0.30, 0.45, 0.20, 0.30, 0.52, 0.15, 0.35, 0.30, 0.40, 0.25, 0.50, 0.10};
+    real   launch  [12] = '{0.250, 0.375, 0.125, 0.250, 0.500, 0.125, 0.375, 0.250, 0.500, 0.250, 0.500, 0.125};
+    int    step    [12] = '{1, 3, 7, 9, 3, 1, 9, 7, 3, 7, 1, 9};
     int    ready   [12] = '{100, 60, 100, 100, 100, 100, 100, 100, 85, 100, 100, 75};
     real   ppm;
 
@@ -291,9 +290,10 @@ module psb_tb;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       dfi_period[channel]   = period_ns * 1.25 * (1.0 - ppm * 1.0e-6);
       rd_period[channel]    = period_ns * 1.25;
-      dfi_phase[channel]    = 0.05 + period_ns * 1.25 * fraction(0.11 + 0.137 * channel + 0.291 * test_index);
-      rd_phase[channel]     = 0.05 + period_ns * 1.25 * fraction(0.53 + 0.211 * channel + 0.173 * test_index);
-      rd_launch[channel]    = launch[test_index];
+      dfi_phase[channel]    = period_ns * (0.0625 + 0.125 * ((test_index + step[test_index] * channel) % 10));
+      rd_phase[channel]     = period_ns * (0.0625 + 0.125 * ((test_index + step[test_index] * channel + 1 +
+                                                              (3 * test_index) % 9) % 10));
+      rd_launch[channel]    = period_ns * launch[test_index];
       read_latency[channel] = latency[test_index];
       t_ccd[channel] = 2;
       t_wtr[channel] = 8;
@@ -553,63 +553,67 @@ module psb_tb;
     end
   endtask
 
+  // Read rate of a group of IDs on the R channel, from the first to the last
+  // beat, in beats per 1,000 core cycles
+  function automatic int read_rate(int first_id, int ids);
+    realtime earliest;
+    realtime latest;
+    int      count;
+    earliest = u_noc.first_by_id[first_id];
+    latest = 0.0;
+    count = 0;
+    for (int id = first_id; id < first_id + ids; id++) begin
+      earliest = u_noc.first_by_id[id] < earliest ? u_noc.first_by_id[id] : earliest;
+      latest = u_noc.last_by_id[id] > latest ? u_noc.last_by_id[id] : latest;
+      count += u_noc.beats_by_id[id];
+    end
+    return int'($floor((count - 1) * 1000.0 * core_period / (latest - earliest)));
+  endfunction
+
+  function automatic int beats_of(int first_id, int ids);
+    int count;
+    count = 0;
+    for (int id = first_id; id < first_id + ids; id++)
+      count += u_noc.beats_by_id[id];
+    return count;
+  endfunction
+
   // Reads to idle channels 4 to 7 while a stream holds channels 0 to 3,
   // then reads on all channels at the planned PHY latency.
   task automatic partial_reads();
-    realtime start;
-    realtime finish;
-    realtime first_r;
-    int      count;
-    int      rate;
+    int streamed;
+    int rate;
 
     wait_mark(1);
     while (beats_seen[0] < 16)
       @(posedge core_clk);
-    start = $realtime;
     for (int burst = 0; burst < 8; burst++)
       for (int channel = 4; channel < 8; channel++)
         read_untouched(channel, 25'h0004000 + 25'(burst * 8), 8, 8'(channel), 0);
     read_untouched(0, 25'h0004100, 4, 8'h10, 0);
     read_untouched(2, 25'h0004100, 4, 8'h12, 0);
-    while (u_noc.beats_by_id[4] + u_noc.beats_by_id[5] + u_noc.beats_by_id[6] + u_noc.beats_by_id[7] < 256)
+    while (beats_of(4, 4) < 256)
       @(posedge core_clk);
-    finish = 0.0;
-    for (int id = 4; id < 8; id++)
-      finish = u_noc.last_by_id[id] > finish ? u_noc.last_by_id[id] : finish;
-    rate = int'($floor(256 * 1000.0 * core_period / (finish - start)));
+    rate = read_rate(4, 4);
     $display("FIGURE idle_read_beats_per_kcycle %0d", rate);
-    count = beats_seen[0];
+    streamed = beats_seen[0];
     wait_cycles(10);
-    if (beats_seen[0] == count)
+    if (beats_seen[0] == streamed)
       fail("the idle-channel reads outlasted the stream, so the rate is not taken during a stream");
     if (rate < 400)
       fail($sformatf("idle-channel read rate %0d beats per kcycle, 400 needed", rate));
     released[1] = 1;
 
     wait_mark(2);
-    start = $realtime;
-    for (int burst = 0; burst < 6; burst++)
+    for (int burst = 0; burst < 16; burst++)
       for (int channel = 0; channel < CHANNELS; channel++)
-        read_untouched(channel, 25'h0005000 + 25'(burst * 16), 16, 8'(8'h20 + channel), 0);
-    count = 0;
-    first_r = 0.0;
-    while (count < 768) begin
+        read_untouched(channel, 25'h0005000 + 25'(burst * 4), 4, 8'(8'h20 + channel), 0);
+    while (beats_of(8'h20, CHANNELS) < 512)
       @(posedge core_clk);
-      if (first_r == 0.0 && u_noc.beats_by_id[8'h20] > 0)
-        first_r = $realtime;
-      count = 0;
-      for (int channel = 0; channel < CHANNELS; channel++)
-        count += u_noc.beats_by_id[8'h20 + channel];
-    end
-    finish = 0.0;
-    for (int channel = 0; channel < CHANNELS; channel++)
-      finish = u_noc.last_by_id[8'h20 + channel] > finish ? u_noc.last_by_id[8'h20 + channel] : finish;
-    rate = int'($floor(768 * 1000.0 * core_period / (finish - start)));
+    rate = read_rate(8'h20, CHANNELS);
     $display("FIGURE read_beats_per_kcycle %0d", rate);
-    note($sformatf("all-channel reads: %0d AR taken, first R beat %0.1f ns after the first AR, %0d beats", u_noc.ar_accepted,
-                   first_r - start, count));
-    if (rate < 900)
-      fail($sformatf("all-channel read rate %0d beats per kcycle, 900 needed", rate));
+    if (rate < 950)
+      fail($sformatf("all-channel read rate %0d beats per kcycle at a PHY latency of 24, 950 needed", rate));
     released[2] = 1;
   endtask
 

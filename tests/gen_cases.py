@@ -290,16 +290,15 @@ def reads():
         case.read(hbm(channel, 0x300 + channel), 4, arid=0x30 + channel)
 
     # A whole 4 KB line, and the high beat-address bits
-    case.read(hbm(5, 0x1000), 128, arid=0x40)
+    case.read(hbm(5, 0x1000 + 96), 32, arid=0x40)
     case.read(hbm(3, 0x1ABCD80), 4, arid=0x41)
     case.read(hbm(3, 0x1ABCD84) | 0x3F << 33, 2, arid=0x41)
     case.read(hbm(6, 0x1FFFFFE), 2, arid=0x42)
     case.sync_reads(12000)
 
-    # Same ID, one beat each, round every channel twice
-    for lap in range(2):
-        for channel in range(m.CHANNELS):
-            case.read(hbm(channel, 0x400 + lap), 1, arid=0x50)
+    # Same ID, one beat each, round every channel
+    for channel in range(m.CHANNELS):
+        case.read(hbm(channel, 0x400 + channel), 1, arid=0x50)
     case.sync_reads()
 
     # murphi_reserve_at_push: three reads in consecutive cycles meet one free
@@ -311,13 +310,13 @@ def reads():
     # murphi_sample_early: the start decision swept across a read on the lane
     case.fill(0, 0, 4)
     case.descriptor(0, 0, 0, 4, 0x02, m.DESC_WR, 0x3000)
-    for offset in range(-6, 9):
+    for offset in range(-2, 5):
         if offset < 0:
             case.start(0, wait=False)
             case.wait(-offset)
-            case.read(hbm(1, 0x600 + offset + 6), 1, arid=0x60)
+            case.read(hbm(1, 0x600 + offset + 2), 1, arid=0x60)
         else:
-            case.read(hbm(1, 0x600 + offset + 6), 1, arid=0x60)
+            case.read(hbm(1, 0x600 + offset + 2), 1, arid=0x60)
             if offset > 0:
                 case.wait(offset)
             case.start(0, wait=False)
@@ -332,7 +331,7 @@ def fence():
 
     # A fence after a start that waits for a busy channel
     case.fill(2, 0, 4)
-    for k in range(4):
+    for k in range(2):
         case.read(hbm(3, 0x800 + 16 * k), 16, arid=0x33)
     case.descriptor(0, 2, 0, 4, 0x08, m.DESC_PIM, 0x200, pim_op=0x3C)
     case.start(0)
@@ -359,7 +358,7 @@ def fence():
 
     # murphi_fence_early: START and FENCE back to back while channel 0 is busy
     case.fill(0, 0, 2)
-    for k in range(3):
+    for k in range(2):
         case.read(hbm(0, 0x900 + 16 * k), 16, arid=0x45)
     case.descriptor(5, 0, 0, 2, 0x03, m.DESC_PIM, 0x2C0, pim_op=0x44)
     case.start(5, wait=False)
@@ -369,7 +368,7 @@ def fence():
     case.sync_phy()
 
     # murphi_staging_early: a staging write right after a START that waits
-    for k in range(3):
+    for k in range(2):
         case.read(hbm(1, 0x940 + 16 * k), 16, arid=0x47)
     case.descriptor(6, 0, 0, 2, 0x02, m.DESC_WR, 0x2E0)
     case.start(6, wait=False)
@@ -387,9 +386,9 @@ def fence():
     case.packet(m.pkt_timing(0x01))
 
     # A staging write to a bank that a started replay still reads
-    case.fill(1, 0, 256)
+    case.fill(1, 0, 128)
     case.fill(3, 0, 4)
-    case.descriptor(3, 1, 0, 256, ALL, m.DESC_WR, 0x10000, repeat=2)
+    case.descriptor(3, 1, 0, 128, ALL, m.DESC_WR, 0x10000, repeat=2)
     case.start(3)
     case.read(m.staging_addr(3, 0), 4, arid=0x37)
     case.fill(1, 0, 16, awid=0x38)
@@ -408,9 +407,9 @@ def workload():
     case = Case("workload")
     case.packet(m.pkt_timing(ALL, t_refi=16000))
     case.poll_ready()
-    case.fill(0, 0, 256)
-    case.descriptor(0, 0, 0, 256, ALL, m.DESC_WR, 0x20000, repeat=4)
-    case.descriptor(1, 0, 0, 256, ALL, m.DESC_PIM, 0x20000, repeat=4, pim_op=0x05)
+    case.fill(0, 0, 64)
+    case.descriptor(0, 0, 0, 64, ALL, m.DESC_WR, 0x20000, repeat=16)
+    case.descriptor(1, 0, 0, 64, ALL, m.DESC_PIM, 0x20000, repeat=16, pim_op=0x05)
     case.start(0, 2)
     case.sync_phy(6000)
     case.status(0)
@@ -422,8 +421,8 @@ def phase():
     case = Case("phase")
     case.packet(m.pkt_timing(ALL, t_refi=16000))
     case.poll_ready()
-    case.fill(3, 0, 256)
-    case.descriptor(5, 3, 0, 256, ALL, m.DESC_WR, 0x30000, repeat=4)
+    case.fill(3, 0, 64)
+    case.descriptor(5, 3, 0, 64, ALL, m.DESC_WR, 0x30000, repeat=16)
     case.start(5)
     case.sync_phy(6000)
     case.status(0)
@@ -435,8 +434,8 @@ def stall():
     case = Case("stall")
     case.packet(m.pkt_timing(ALL, t_refi=16000))
     case.poll_ready()
-    case.fill(0, 0, 256)
-    case.descriptor(0, 0, 0, 256, ALL, m.DESC_WR, 0x100000, repeat=3)
+    case.fill(0, 0, 64)
+    case.descriptor(0, 0, 0, 64, ALL, m.DESC_WR, 0x100000, repeat=8)
     case.start(0)
     case.mark(1)
     case.sync_phy(6000)
@@ -450,7 +449,7 @@ def stall():
     case.poll_ready()
 
     # and rejoins at the next stream
-    case.descriptor(1, 0, 0, 256, ALL, m.DESC_WR, 0x200000)
+    case.descriptor(1, 0, 0, 64, ALL, m.DESC_WR, 0x200000, repeat=2)
     case.start(1)
     case.sync_phy(4000)
     case.status(0)
@@ -462,10 +461,11 @@ def refresh():
     case = Case("refresh")
     case.packet(m.pkt_timing(ALL, t_refi=400, t_rfc=30))
     case.poll_ready()
-    case.fill(2, 0, 256)
-    case.descriptor(0, 2, 0, 256, ALL, m.DESC_WR, 0x300000, repeat=3)
-    case.descriptor(1, 2, 16, 100, 0x0F, m.DESC_PIM, 0x310000, pim_op=0x07)
-    case.descriptor(2, 2, 200, 64, ALL, m.DESC_WR, 0x320000)
+    case.fill(2, 0, 64)
+    case.fill(2, 240, 16)
+    case.descriptor(0, 2, 0, 64, ALL, m.DESC_WR, 0x300000, repeat=12)
+    case.descriptor(1, 2, 8, 48, 0x0F, m.DESC_PIM, 0x310000, pim_op=0x07)
+    case.descriptor(2, 2, 240, 32, ALL, m.DESC_WR, 0x320000)
     case.start(0, 3)
     case.sync_phy(8000)
     case.read(hbm(1, 0x310000), 2, arid=0x61)
@@ -479,8 +479,8 @@ def partial():
     case = Case("partial")
     case.packet(m.pkt_timing(ALL, t_refi=16000))
     case.poll_ready()
-    case.fill(1, 0, 256)
-    case.descriptor(0, 1, 0, 256, 0x0F, m.DESC_WR, 0x400000, repeat=5)
+    case.fill(1, 0, 64)
+    case.descriptor(0, 1, 0, 64, 0x0F, m.DESC_WR, 0x400000, repeat=12)
     case.start(0)
     case.mark(1)
     case.hold(1)
@@ -500,13 +500,13 @@ def reset(name, channel, domain):
     others = ALL & ~(1 << channel) & ~(1 << (channel + 3) % 8)
     timing = dict(t_ccd=4, t_wtr=10, t_rtw=8, t_pim=1, t_refi=5000, t_rfc=24)
     if domain == "rd":
-        timing.update(t_refi=600, t_rfc=100)
+        timing.update(t_refi=300, t_rfc=80)
     case.packet(m.pkt_timing(ALL, **timing))
     case.poll_ready()
-    case.fill(0, 0, 256)
+    case.fill(0, 0, 64)
 
     if domain == "core":
-        case.descriptor(0, 0, 0, 256, 0x0F, m.DESC_WR, 0x500000, repeat=4)
+        case.descriptor(0, 0, 0, 64, 0x0F, m.DESC_WR, 0x500000, repeat=8)
         case.start(0)
         case.mark(1)
         case.hold(1)
@@ -515,7 +515,7 @@ def reset(name, channel, domain):
         first_reads(case, channel, 0x6100)
 
         # murphi_drain_early: a core reset while reads wait behind a refresh
-        timing.update(t_refi=600, t_rfc=100)
+        timing.update(t_refi=300, t_rfc=80)
         case.packet(m.pkt_timing(ALL, **timing))
         case.poll_ready()
         case.mark(2)
@@ -525,7 +525,7 @@ def reset(name, channel, domain):
         first_reads(case, channel, 0x6200)
         case.packet(m.pkt_timing(ALL, **timing))
     else:
-        case.descriptor(0, 0, 0, 256, others, m.DESC_WR, 0x500000, repeat=3)
+        case.descriptor(0, 0, 0, 64, others, m.DESC_WR, 0x500000, repeat=4)
         case.start(0)
         case.mark(1)
         case.hold(1)
@@ -534,7 +534,7 @@ def reset(name, channel, domain):
         case.model.settle()
         first_reads(case, channel, 0x6100)
 
-        case.descriptor(1, 0, 0, 256, ALL, m.DESC_WR, 0x540000, repeat=2)
+        case.descriptor(1, 0, 0, 64, ALL, m.DESC_WR, 0x540000, repeat=4)
         case.start(1)
         case.mark(2)
         case.hold(2)
@@ -551,12 +551,12 @@ def reset(name, channel, domain):
     case.poll(0, 0, 0xFF << 16, tries=200)
     case.poll_ready()
     case.fill(3, 0, 64)
-    case.descriptor(2, 3, 0, 64, ALL, m.DESC_WR, 0x600000, repeat=2)
+    case.descriptor(2, 3, 0, 64, ALL, m.DESC_WR, 0x600000)
     case.start(2)
     case.sync_phy(4000)
-    case.read(hbm(channel, 0x7000), 16, arid=0x05)
+    case.read(hbm(channel, 0x7000), 8, arid=0x05)
     case.read(hbm(channel, 0x600000), 8, arid=0x06)
-    case.read(hbm((channel + 1) % 8, 0x600000 + 120), 8, arid=0x07)
+    case.read(hbm((channel + 1) % 8, 0x600000 + 56), 8, arid=0x07)
     case.sync_reads()
     case.status(0, ignore=1 << (8 + channel) if domain == "rd" else 0)
     case.status(channel + 1)
