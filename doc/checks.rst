@@ -1,0 +1,193 @@
+======================
+Pyrope-PSB Own Checks
+======================
+
+1. Checks
+=========
+
+The sign-off command judges timing, layout and function at each level but
+does not trace scan chains, time the hierarchy flat or count threshold
+flavours. Six short checks of the project cover those targets. Each prints a
+result line ending in PASS or FAIL with its figure and exits non-zero on
+failure. A check that cannot run (a missing file, an unparsed line, a missing
+report section or a simulator error) prints FAIL with the cause.
+
+The following table lists the checks, their make targets and their limits.
+
+=====================  ========================================  ========================================
+Check                  Target                                    Limit
+=====================  ========================================  ========================================
+Scan shift             ``scan-psb_channel``, ``scan-psb_top``    every chain shifts with its own length
+Four-state outputs     ``xcheck``                                no control output unknown after reset
+SLVT share             ``check-vt``                              at most 35% of the cells at each level
+Clock insertion, skew  ``clock-report``                          see section 5
+Lane windows           ``lane-skew``                             see section 6
+All of the above       ``checks``                                every check passes
+=====================  ========================================  ========================================
+
+The flat timing checks read ``build/pnr/LEVEL/final.v`` and extract
+``build/checks/spef/LEVEL.spef`` from ``build/pnr/LEVEL/final.odb`` with
+``scripts/extract_spef.tcl``. They run at ``psb_top`` by default, with every
+partition instance reading the partition netlist and SPEF under its own path
+(``read_spef -path u_chN``). ``CHECK_LEVEL=psb_channel`` times the partition
+alone. Reports and logs go to ``build/checks/``.
+
+2. Scan Shift Simulation
+========================
+
+``scripts/scan_shift.py`` writes a testbench, a file list and cell models for
+the final netlist of a level, and the simulator runs them. The chain lengths
+come from the chain order files that the layout writes next to each netlist
+(``scan_chains.txt``). At the top, ``scan_in[0]`` is the top's own chain and
+``scan_in[3N+1]`` to ``scan_in[3N+3]`` are the core, dfi and rd chains of
+``u_chN``, each as long as the partition's chain.
+
+The cell models are written from the SS Liberty of all three flavours by
+``scripts/cell_models.py``. Gates have no delay, and every flop and latch
+output changes 10 ps after its edge. The clock trees settle before any data
+moves, so a flop behind a deeper branch cannot take its neighbour's new value
+in the same step. Fill and tap cells are empty modules, and the staging SRAM
+drives unknown outputs.
+
+The testbench holds ``test_mode`` and ``scan_en`` at 1, every functional clock
+at 0 and every reset released. It clocks ``scan_clk`` at 100 MHz and drives a
+pseudo-random stream of its own into each chain for the longest chain length
+plus 128 cycles. A chain passes when every bit that leaves ``scan_out`` equals
+the bit that entered exactly one chain length earlier. Because the ASAP7 scan
+flop has only QN, each flop inverts, and the bit is expected inverted when the
+length is odd. On a mismatch the testbench searches other delays and reports
+the one that the output follows, if any.
+
+The following table gives the bad inputs on which the check was seen to fail.
+
+===========================================================  ==============================================
+Bad input                                                    Result
+===========================================================  ==============================================
+Partition netlist, SI of chain 1 position 200 tied to 0      chain 1 FAIL, chains 0 and 2 PASS
+Partition chain file with 491 of the 492 flops of chain 1    chain 1 FAIL, output follows after 492 cycles
+Top synthesized netlist, own chain not stitched              chain 0 FAIL, chains 1 to 24 PASS
+===========================================================  ==============================================
+
+The check does not cover capture mode, shift timing, the clock multiplexers in
+functional mode or any fault inside a flop.
+
+3. Four-State Check After Reset
+===============================
+
+``tb/psb_xcheck_tb.sv`` runs ``psb_top`` as RTL in the simulator, in four
+states, with every register starting unknown. The staging SRAM is the kit's
+model, which returns an unknown word while the SRAM is not enabled, and the
+kit cells in the RTL use the models of section 2. Every reset is asserted
+from time 0. Each channel's PHY clocks run with a phase of their own. After
+24 core cycles the check starts, and four cycles later the resets are released
+between edges, in a different order on each channel. The run ends 400 core
+cycles later. The NoC inputs stay idle, with ``noc_bready`` and ``noc_rready``
+at 1.
+
+Every control output is sampled on both core clock edges and must never be
+unknown. The following table lists the outputs under check.
+
+==========================================================  ===========================
+Outputs                                                     Count
+==========================================================  ===========================
+``noc_awready``, ``noc_wready``, ``noc_arready``            3
+``noc_bvalid``, ``noc_bid``, ``noc_bresp``                  3
+``noc_rvalid``, ``noc_rid``, ``noc_rresp``, ``noc_rlast``   4
+``scan_out``                                                1
+``phyN_dfi_clk_fwd``, ``phyN_cmd`` for N = 0 to 7           16
+==========================================================  ===========================
+
+Two data buses are left out. ``noc_rdata`` counts only while ``noc_rvalid`` is
+asserted, and ``phyN_wdata`` counts only with a WR or PIM opcode on
+``phyN_cmd``. Both carry staging SRAM words, which are unknown until written.
+
+The RTL fails the check, because the registers behind ``noc_bid`` and
+``noc_bresp`` have no reset and stay unknown until the first write response.
+A copy of ``psb_axi_sub.sv`` that resets both registers passes, with all 27
+outputs known in 807 samples. The check does not cover outputs while traffic
+flows, registers whose unknown value no idle output shows, or netlists.
+
+4. SLVT Share
+=============
+
+``scripts/check_vt.py`` counts the standard cells of one level in its final
+netlist or DEF by the flavour suffix of the cell name (``_L``, ``_R``,
+``_SL``). Fill and tap cells, the staging SRAMs and the partition instances are
+not counted, and each partition is counted at its own level. The SLVT share
+must be at most 35%. An unparsed netlist statement or a DEF whose component
+count differs from its header fails. The check was seen to fail on a copy of
+the partition netlist with every RVT cell renamed to SLVT (94.4%).
+
+5. Clock Insertion and Skew
+===========================
+
+``scripts/clock_report.tcl`` times the level at SS with propagated clocks and
+the functional constraints. Insertion is the late arrival at the clock pin of
+a flop, and skew is the spread of those late arrivals over the clock's flops,
+so OCV is not counted twice. Macros and clock gates are not sinks. The
+following table gives the limits.
+
+==================  ==============  =========  ====================================
+Clock               Insertion (ps)  Skew (ps)  Skew taken over
+==================  ==============  =========  ====================================
+``core_clk``        595             100        every flop of both levels
+``phyN_dfi_clk``    350             80         every flop of ``u_chN``'s dfi domain
+``phyN_rd_clk``     350             80         capture flops of ``phyN_rdata``, ``phyN_rvalid``
+==================  ==============  =========  ====================================
+
+The capture flops are found as the endpoints that the read ports reach. The
+check was seen to fail on a copy of the partition constraints with 450 ps of
+source latency on ``core_clk`` (insertion 639 ps). It does not cover the FF
+corner, scan_clk or the SRAM clock pins.
+
+6. Lane Windows
+===============
+
+``scripts/lane_skew.tcl`` gives a table of the write and read lanes of every
+channel at SS and at FF, one session a corner, so that the forwarded clocks
+never mix corners. For each 36-bit lane, and for ``phyN_cmd`` and
+``phyN_rvalid`` as rows of their own, it gives the following figures.
+
+===============  ==================================================================
+Column           Figure
+===============  ==================================================================
+Write early      worst hold slack against the window, less 62 ps
+Write late       62 ps less the worst setup slack against the window
+Read setup       worst setup slack of the capture flops
+Read hold        worst hold slack of the capture flops
+===============  ==================================================================
+
+The write window is the constraints' own, 62 ps on each side of
+``phyN_dfi_clk_fwd`` with common-path credit, so a row passes when both write
+figures lie within ±62 ps. The read margins come from the constraints' input
+delays of 100 ps and 550 ps after ``phyN_rd_clk`` and pass at 0 ps or more. A
+port without a timing check fails the check. The extraction rules have one
+corner, so the same SPEF serves SS and FF.
+
+The check was seen to fail on a copy of the partition SPEF in which the net of
+``phy_wdata[5]`` carries 1,500 ohm and 30 fF more at the pin, as a pin moved
+away from its flop would add (lane 0 late by 93.0 ps).
+
+7. Results
+==========
+
+The following table gives the results on the routed partition alone, from
+``make clock-report lane-skew CHECK_LEVEL=psb_channel``, ``make
+scan-psb_channel`` and ``scripts/check_vt.py``.
+
+======================================  ==========================================  ======
+Check                                   Figure                                      Result
+======================================  ==========================================  ======
+Scan shift, 3 chains                    7,469 flops (4,927, 492, 2,050)             PASS
+SLVT share                              6.1% of 17,476 cells                        PASS
+``core_clk`` (partition part)           189.0 ps insertion, 12.3 ps skew            PASS
+``dfi_clk``                             131.2 ps insertion, 10.0 ps skew            PASS
+``rd_clk``                              177.3 ps insertion, 5.6 ps capture skew     PASS
+Write lanes at SS                       -43.1 to 38.7 ps                            PASS
+Write lanes at FF                       -17.0 to 26.4 ps                            PASS
+Read margins at SS                      617.5 ps setup, 17.6 ps hold                PASS
+Four-state outputs (RTL)                ``noc_bid``, ``noc_bresp`` unknown          FAIL
+======================================  ==========================================  ======
+
+The flat figures of the top, its own scan chain and its SLVT share wait for
+the routed top.
