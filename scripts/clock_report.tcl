@@ -78,7 +78,10 @@ if {[catch {
         set scope ""
         if {$capture_ports ne ""} {
             set capture {}
-            foreach pin [get_fanout -from [get_ports $capture_ports] -endpoints_only] {
+            # The walk starts at the ports' nets, since it stops at a port
+            # that feeds a partition instance.
+            set nets [get_nets -of_objects [get_ports $capture_ports]]
+            foreach pin [get_fanout -from $nets -endpoints_only] {
                 dict set capture [get_full_name [get_cells -of_objects $pin]] 1
             }
             set spread {}
@@ -87,7 +90,7 @@ if {[catch {
                     lappend spread $arrival
                 }
             }
-            if {[llength $spread] != [dict size $capture]} {
+            if {[llength $spread] == 0 || [llength $spread] != [dict size $capture]} {
                 error "$clock: [dict size $capture] capture flops, [llength $spread] of them clocked"
             }
             set scope " (capture flops: [llength $spread])"
