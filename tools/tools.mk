@@ -128,6 +128,9 @@ SRAM_MODEL  = $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
 CHANNEL_PNR = $(BUILD)/pnr/psb_channel
 TOP_PNR     = $(BUILD)/pnr/psb_top
 
+CHANNEL_CHAINS ?= $(CHANNEL_PNR)/scan_chains.txt
+TOP_CHAINS     ?= $(TOP_PNR)/scan_chains.txt
+
 # $(call scan_shift,level,generate arguments)
 define scan_shift
 @rm -rf $(CHECK_DIR)/scan_$(1)
@@ -138,11 +141,11 @@ endef
 
 .PHONY: scan-psb_channel scan-psb_top xcheck
 scan-psb_channel:
-	$(call scan_shift,psb_channel,--netlist $(CHANNEL_PNR)/final.v --chains $(CHANNEL_PNR)/scan_chains.txt)
+	$(call scan_shift,psb_channel,--netlist $(CHANNEL_PNR)/final.v --chains $(CHANNEL_CHAINS))
 
 scan-psb_top:
-	$(call scan_shift,psb_top,--netlist $(TOP_PNR)/final.v --chains $(TOP_PNR)/scan_chains.txt \
-	    --partition-netlist $(CHANNEL_PNR)/final.v --partition-chains $(CHANNEL_PNR)/scan_chains.txt)
+	$(call scan_shift,psb_top,--netlist $(TOP_PNR)/final.v --chains $(TOP_CHAINS) \
+	    --partition-netlist $(CHANNEL_PNR)/final.v --partition-chains $(CHANNEL_CHAINS))
 
 # The kit's SRAM model gives an unknown word while the SRAM is not enabled,
 # which suits a search for unknowns.
