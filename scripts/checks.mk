@@ -19,6 +19,10 @@ $(CHECK_DIR)/spef/%.spef: $(BUILD)/pnr/%/final.odb scripts/extract_spef.tcl
 	ODB=$< SPEF=$@ $(PNR) -exit -threads $(CHECK_THREADS) scripts/extract_spef.tcl > $(@D)/$*.log 2>&1 \
 	    || { rm -f $@; tail -n 20 $(@D)/$*.log; exit 1; }
 
+# A level that the flow has not routed yet fails here by name.
+$(BUILD)/pnr/%/final.odb:
+	@echo "$*: FAIL (cannot run: no routed database $@)"; exit 1
+
 CHECK_SPEFS = $(CHECK_DIR)/spef/psb_channel.spef \
               $(if $(filter psb_top,$(CHECK_LEVEL)),$(CHECK_DIR)/spef/psb_top.spef)
 
