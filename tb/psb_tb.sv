@@ -321,7 +321,8 @@ module psb_tb;
     $readmemh({prefix, ".steps"}, steps);
     $readmemh({prefix, ".phy"}, expected_list);
 
-    if (steps[0].kind != STEP_BEGIN || steps[int'(steps[0].count) - 1].kind != STEP_END)
+    if (steps[0].kind != STEP_BEGIN || steps[int'(steps[0].count) - 1].kind != STEP_END
+        || steps[int'(steps[0].count) - 1].id != 8'hA5)
       fail($sformatf("%s.steps is missing or cut short", prefix));
     if (expected_list[0].valid != 8'hA5)
       fail($sformatf("%s.phy is missing", prefix));

@@ -216,7 +216,7 @@ class Case:
     # Output ----------------------------------------------------------------------
 
     def save(self):
-        self.step(STEP_END)
+        self.step(STEP_END, id=0xA5)
         begin = record(STEP_FIELDS, kind=STEP_BEGIN, count=len(self.steps) + 1)
         (CASES / f"{self.name}.steps").write_text("\n".join([HEADER, begin] + self.steps) + "\n")
         header = record(PHY_FIELDS, valid=0xA5, addr=len(self.phy))
