@@ -371,15 +371,6 @@ module psb_dispatch #(
     // Read lane register
     // ------------------------------------------------------------------------
 
-    logic clk_lane;
-
-    psb_clk_gate u_gate_lane (
-        .clk         (clk),
-        .enable      (send_read),
-        .test_enable (scan_en),
-        .gated_clk   (clk_lane)
-    );
-
     always_ff @(posedge clk) begin
         if (rst) begin
             rd_valid <= 1'b0;
@@ -388,11 +379,13 @@ module psb_dispatch #(
         end
     end
 
-    always_ff @(posedge clk_lane) begin
-        rd_chan <= burst_chan;
-        rd_addr <= burst_addr;
-        rd_id   <= burst_id;
-        rd_last <= last_beat;
+    always_ff @(posedge clk) begin
+        if (send_read) begin
+            rd_chan <= burst_chan;
+            rd_addr <= burst_addr;
+            rd_id   <= burst_id;
+            rd_last <= last_beat;
+        end
     end
 
     // ------------------------------------------------------------------------

@@ -117,9 +117,11 @@ module psb_return (
         logic [8:0]   tag;
         logic         err;
 
+        // The register loads on every grant, found or not, so the clock gate
+        // sees no partition output. Only a taken beat is used.
         psb_clk_gate u_gate (
             .clk         (clk),
-            .enable      (rt_valid[channel] & rt_grant[channel]),
+            .enable      (rt_grant[channel]),
             .test_enable (scan_en),
             .gated_clk   (clk_capture)
         );

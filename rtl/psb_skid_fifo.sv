@@ -19,7 +19,9 @@ module psb_skid_fifo #(
 );
 
     // The head register drives the output straight, and the spare register
-    // takes a word while the head is held.
+    // takes a word while the head is held. The head loads through a plain
+    // enable and the spare takes every word pushed behind a valid head, so
+    // the consumer's pop, which can be late, never reaches a clock gate.
     logic             spare_valid;
     logic [WIDTH-1:0] spare;
     logic             push;
@@ -33,7 +35,7 @@ module psb_skid_fifo #(
     assign pop        = out_valid & out_ready;
     assign head_free  = pop | ~out_valid;
     assign load_head  = head_free & (spare_valid | push);
-    assign load_spare = push & ~head_free;
+    assign load_spare = push & out_valid;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -49,15 +51,7 @@ module psb_skid_fifo #(
         end
     end
 
-    logic clk_head;
     logic clk_spare;
-
-    psb_clk_gate u_gate_head (
-        .clk         (clk),
-        .enable      (load_head),
-        .test_enable (scan_en),
-        .gated_clk   (clk_head)
-    );
 
     psb_clk_gate u_gate_spare (
         .clk         (clk),
@@ -66,8 +60,10 @@ module psb_skid_fifo #(
         .gated_clk   (clk_spare)
     );
 
-    always_ff @(posedge clk_head) begin
-        out_data <= spare_valid ? spare : in_data;
+    always_ff @(posedge clk) begin
+        if (load_head) begin
+            out_data <= spare_valid ? spare : in_data;
+        end
     end
 
     always_ff @(posedge clk_spare) begin
