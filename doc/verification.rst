@@ -11,17 +11,17 @@ the Architecture Plan, not from the RTL. Every check is made in the bench
 itself, and a run ends with ``BENCH PASS`` only when none failed. The bench
 has the following parts.
 
-=======================  ===============================================================
-File                     Content
-=======================  ===============================================================
-``tb/psb_tb.sv``         clocks and resets, the design, case-program runner, timed actions
-``tb/psb_noc_manager.sv``  AXI4 manager of the NoC port and scoreboard of B and R beats
-``tb/psb_phy_model.sv``  one PHY pseudo-channel: clocks, resets, command checks, HBM memory
-``tb/psb_bench_pkg.sv``  record layouts, shared settings and counters, beat format
-``tb/runs.txt``          plusargs of the twelve runs
-``tests/gen_cases.py``   writes the case files from the reference model
-``tests/cases/*``        generated case programs and expected PHY commands
-=======================  ===============================================================
+===========================  ===============================================================
+File                         Content
+===========================  ===============================================================
+``tb/psb_tb.sv``             clocks and resets, the design, case-program runner, timed actions
+``tb/psb_noc_manager.sv``    AXI4 manager of the NoC port and scoreboard of B and R beats
+``tb/psb_phy_model.sv``      one PHY pseudo-channel: clocks, resets, command checks, HBM memory
+``tb/psb_bench_pkg.sv``      record layouts, shared settings and counters, beat format
+``tb/runs.txt``              plusargs of the twelve runs
+``tests/gen_cases.py``       writes the case files from the reference model
+``tests/cases/*``            generated case programs and expected PHY commands
+===========================  ===============================================================
 
 The bench reads case files with ``$readmemh`` and writes none. It uses no DPI,
 overrides no parameter and makes no hierarchical reference into ``dut``.
@@ -31,16 +31,20 @@ overrides no parameter and makes no hierarchical reference into ``dut``.
 
 ``core_clk`` has the period given by ``+period_ns`` (1.0 ns in every run).
 Each PHY model drives its own ``phyN_dfi_clk`` and ``phyN_rd_clk`` at 1.25
-times that period, with a phase of its own for each channel and each run, so
-the three domains are asynchronous in phase. The dfi clock edges are placed on
-an absolute schedule, which keeps the mean rate of a period with a fraction of
-a picosecond. ``scan_clk``, ``scan_en``, ``test_mode`` and ``scan_in`` stay at
-0.
+times that period. Every channel has its own dfi phase and its own rd phase,
+and both change from run to run, so the three domains of a channel meet in a
+different phase relation in each run. The phases, and the launch time of read
+data, lie on a grid of 125 ps offset by 62.5 ps, which ``core_clk`` edges
+never meet. The grid keeps the number of distinct event times low, because
+each one costs a full evaluation of the design. It made the runs three times
+faster. In ``test=phase`` the dfi clocks run 300 ppm fast and leave the grid.
+``scan_clk``, ``scan_en``, ``test_mode`` and ``scan_in`` stay at 0.
 
 ``core_rst_n`` is held low for 20 core cycles and each PHY reset for 20 or 22
 cycles of its own clock. Every release falls between clock edges. Read data
-from a PHY model changes at a fixed time after each ``phyN_rd_clk`` rising
-edge, chosen per run between 100 and 550 ps.
+from a PHY model changes 125 to 500 ps after each ``phyN_rd_clk`` rising edge,
+at a time chosen per run, and a PHY answers each RD after the run's read
+latency of 8 to 24 PHY cycles.
 
 3. Checks
 =========
@@ -164,8 +168,8 @@ row (R1 to R11 from the design review, S1 to S6 from the second review).
      - none
    * - ``test=partial``
      - Reads to channels 4 to 7 during a stream to channels 0 to 3, held
-       reads to channels 0 and 2, then reads on all channels at a latency of
-       24 PHY cycles.
+       reads to channels 0 and 2, then reads of four beats in turn on all
+       channels at a latency of 24 PHY cycles.
      - R2, R8, R9
      - ``idle_read_beats_per_kcycle``, ``read_beats_per_kcycle``
    * - ``test=reset_core``
@@ -195,14 +199,105 @@ row (R1 to R11 from the design review, S1 to S6 from the second review).
 
 The replay rate is the lowest over the channels of 1000 x N / T, with N the
 beats of the stream and T the core cycles from its first to its last beat at
-the PHY pins, and it must be at least 800. ``idle_read_beats_per_kcycle`` must
-be at least 400, which is 6 reservations per 45 ns round trip on four channels
-with a margin for the start. ``read_beats_per_kcycle`` must be at least 900,
-near the NoC's one beat per cycle that eight channels fill at that latency.
-``stream_first_ns`` and ``stream_last_ns`` bound the workload stream for the
-power window.
+the PHY pins, and it must be at least 800. The read rates count the beats of
+the run's own IDs on the R channel, from the first beat to the last.
+``idle_read_beats_per_kcycle`` must be at least 400, against 533 for six
+reservations per 45 ns round trip on four channels and 200 for the free slot
+alone. ``read_beats_per_kcycle`` must be at least 950, because eight channels
+fill the NoC's one beat per cycle at that latency. ``stream_first_ns`` and
+``stream_last_ns`` bound the workload stream for the power window.
 
-5. Results
+5. Murphi Counterexamples
+=========================
+
+Each counterexample of the protocol models is a step sequence in one of the
+runs, as the next table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Counterexample
+     - Run
+     - Step
+   * - ``murphi_dispatch_error_early``
+     - ``test=reset_dfi``, ``test=reset_rd``
+     - A read of an ID still open at another channel, sent during the reset.
+   * - ``murphi_drain_early``
+     - ``test=reset_core``, ``test=reset_rd``
+     - A reset while reads wait behind a REF with a t_rfc of 80 cycles.
+   * - ``murphi_errors_early``
+     - ``test=reset_dfi``
+     - A burst split between the PHY and the queue, then reads once ``st_reset`` falls.
+   * - ``murphi_fence_early``
+     - ``test=fence``
+     - START and FENCE sent back to back while channel 0 is busy.
+   * - ``murphi_no_id_wait``
+     - ``test=reads``
+     - One ID moving over channels 0, 3, 0, 7 and 5, and over all eight.
+   * - ``murphi_pim_passes_read``
+     - none
+     - Not reachable from the ports of ``psb_top``.
+   * - ``murphi_reserve_at_push``
+     - ``test=reads``
+     - Seven single-beat reads to channel 2, with the reads at the PHY held to six.
+   * - ``murphi_sample_early``
+     - ``test=reads``
+     - A read and a START to channel 1, at offsets of -2 to 4 cycles.
+   * - ``murphi_staging_early``
+     - ``test=fence``
+     - A staging write right after a START that waits for a busy channel.
+   * - ``murphi_timing_no_ack``
+     - ``test=fence``
+     - TIMING with a t_ccd of 7, FENCE, then reads held to the new spacing.
+   * - ``murphi_timing_waits_fifo``
+     - ``test=reset_core``, ``test=reset_dfi``, ``test=reset_rd``
+     - Reads of two IDs as soon as ``st_reset`` falls.
+
+``murphi_pim_passes_read`` needs a PIM entry younger than a queued read, which
+the ports of ``psb_top`` cannot produce, because a stream starts only on an
+empty queue. It is covered by no run of this bench.
+
+6. Results
 ==========
 
-The runs have not yet been made on the complete RTL.
+The runs were made with Verilator 5.046 on the RTL as committed, from the
+repository root. The three kit cells of the clock wrappers and
+``fakeram_256x64`` were simulated from behavioural models kept outside the
+repository, with the clock gate's latch written as the sign-off command
+writes it. The sign-off command's ``design`` and ``bench`` checks, which use
+their own models, also passed with all twelve runs, in 90 s including the
+build. The next table gives the result of each run.
+
+====================  ======  ===========  ======================================================================
+Run                   Result  Core cycles  Figures
+====================  ======  ===========  ======================================================================
+``test=staging``      pass    632
+``test=reads``        pass    2,062
+``test=fence``        pass    1,694
+``test=workload``     pass    2,866        ``replay_beats_per_kcycle`` 800
+``test=phase``        pass    1,579
+``test=stall``        pass    1,183
+``test=refresh``      pass    1,652
+``test=partial``      pass    1,889        ``idle_read_beats_per_kcycle`` 530, ``read_beats_per_kcycle`` 977
+``test=reset_core``   pass    1,686
+``test=reset_dfi``    pass    1,482
+``test=reset_rd``     pass    2,629
+``test=parity``       pass    346
+====================  ======  ===========  ======================================================================
+
+The twelve runs take about 18 s together. The workload stream lasts from
+245 ns to 2,806 ns. With 2,048 beats its rate is 800 x 2048 / 2047, which
+rounds down to 800.
+
+The bench was seen to fail on bad input. A flipped bit in one expected beat
+of ``workload.phy`` failed ``test=workload`` on every channel at that beat. A
+``staging.steps`` cut after 100 lines failed ``test=staging`` as truncated.
+A copy of the RTL whose input stage inverts one parity bit failed
+``test=workload`` at its first beat on the parity and beat checks.
+
+The all-channel read rate depends on the traffic. Reads of 16 beats sent to
+the channels in turn gave 850 beats per kcycle, because a burst that waits
+for queue credits holds every later burst at the dispatch. Reads of four
+beats in turn, as the run sends them, gave 977. Coverage, mutants and the
+gate-level runs of sign-off were not run here.
