@@ -130,9 +130,9 @@ row (R1 to R11 from the design review, S1 to S6 from the second review).
      - none
    * - ``test=reads``
      - HBM reads on every channel, two IDs moving across channels, per-ID
-       order, RLAST, interleave between IDs, a whole 4 KB line, high address
-       bits, random R back-pressure.
-     - none
+       order, RLAST, interleave between IDs, high address bits, random R
+       back-pressure, and a START swept across a read on the read lane.
+     - R2
      - none
    * - ``test=fence``
      - A PIM start to channel 3 while reads keep it busy, a fence, and a read
@@ -146,7 +146,7 @@ row (R1 to R11 from the design review, S1 to S6 from the second review).
      - A chained WR and PIM stream of 2,048 beats to all channels with no
        gap, equal first-beat time on all channels within one PHY cycle, and
        every beat compared.
-     - R1, R2
+     - R1
      - ``replay_beats_per_kcycle``, ``stream_first_ns``, ``stream_last_ns``
    * - ``test=phase``
      - A stream of 1,024 beats with other dfi phases and a dfi clock 300 ppm
