@@ -221,6 +221,7 @@
       "tb/psb_bench_pkg.sv",
       "tb/psb_noc_manager.sv",
       "tb/psb_phy_model.sv",
+      "tb/psb_xcheck_tb.sv",
       "tb/psb_tb.sv"
     ],
     "inc": [],
