@@ -25,7 +25,7 @@ The following sizes hold at both levels.
 =====================  ============  ==================================================
 Item                   Value         Note
 =====================  ============  ==================================================
-``CMDQ_DEPTH``         16            queue entries per channel, 12 to 24 accepted
+``CMDQ_DEPTH``         24            queue entries per channel, 12 to 24 accepted
 NoC beat               256 bits      32 bytes
 PHY beat               288 bits      8 lanes of 36 bits (section 10.2)
 HBM beat address       25 bits       32-byte beats within one channel
@@ -39,8 +39,9 @@ ID table               16 entries    outstanding read IDs in the dispatch
 Drain window           48 cycles     core_clk, after a reset (section 12.3)
 =====================  ============  ==================================================
 
-``CMDQ_DEPTH`` is set once after the first synthesis and is read back in status
-row 9. The top never overrides it.
+``CMDQ_DEPTH`` was set to 24 after the first synthesis, as the Design Plan,
+section 1.1, derives. It is read back in status row 9, and the top never
+overrides it.
 
 2. Top-Level Ports
 ==================
@@ -248,7 +249,7 @@ The status outputs are in the core_clk domain and have the following meaning.
 Port                   Dir  Width  Description
 =====================  ===  =====  =====================================================
 ``st_ready``           out  1      the channel can start a stream (section 9.2)
-``st_reset``           out  1      a domain of the channel is in reset, or the drain window runs
+``st_reset``           out  1      a domain is in reset, or the drain and its answers are unfinished
 ``st_level``           out  3      write FIFO level as seen by the core side
 ``st_credit``          out  1      pulse returning one command credit
 ``st_refresh_due``     out  1      a refresh falls due within 32 dfi_clk cycles
@@ -470,13 +471,22 @@ channel and a count of outstanding beats. A read whose ID is outstanding at
 another channel waits in the dispatch until all beats of those reads have
 left on the R channel. A staging, status or error read whose ID has HBM reads
 outstanding is answered after them. A read with a new ID waits while the
-table is full. Whether reads of other IDs pass a waiting read is not
-specified. Beats of different IDs can interleave on the R channel.
+table is full. Beats of different IDs can interleave on the R channel.
 
-A read to a channel that reports ``st_reset`` is answered SLVERR by the
-dispatch without being sent, after all outstanding reads of the same ID
-(section 12). A read to a channel inside a stream is held in the dispatch
-until the stream's last command has been sent (section 9.2).
+The dispatch takes read bursts one at a time, in arrival order, and sends
+each burst beat by beat. A beat waits at the head of the dispatch while its ID
+must wait, while the ID table is full, while its channel is held for a stream,
+and until the dispatch holds a queue credit for its channel. A waiting beat
+holds every later read burst, whatever its ID, window or channel. A burst to a
+channel whose queue is full therefore holds later bursts to channels that
+have credits.
+
+A beat to a channel that reports ``st_reset`` is answered SLVERR by the
+dispatch without being sent (section 12). If its ID still has reads
+outstanding, the beat first waits at the head until they have left, and it is
+sent to the channel normally if ``st_reset`` has fallen by then. A read to a
+channel inside a stream is held in the dispatch until the stream's last
+command has been sent (section 9.2).
 
 9. Replay Streams
 =================
@@ -549,9 +559,14 @@ Before each read of an entry the dfi side checks its synchronized write
 pointer, and it detects a write into a full FIFO on its own side. An empty
 FIFO inside a stream, or an overflow, ends the stream on that channel. The
 channel issues no further command of the stream, discards the remaining beats
-up to the one marked last without counting them and pulses ``st_error``, which sets its sticky error
-bit in status row 0. The other channels continue. The channel rejoins at the
-next stream start.
+up to the one marked last without counting them and pulses ``st_error``,
+which sets its sticky error bit in status row 0. The other channels continue.
+The channel rejoins at the next stream start.
+
+The core side also ends the stream on the channel when its own view of the
+write FIFO level reaches nine. Its view lags the reads by up to three beats,
+so a paced stream shows eight at most. This catches a dfi clock that stops,
+whose side cannot see a write pointer that has gone round the ring.
 
 9.6 Replay Throughput
 ---------------------
@@ -644,9 +659,9 @@ in the queue. It is applied on the dfi side only while that side is idle.
 The PHY answers each RD with one beat, in order, a fixed read latency after
 the command. The beat is launched 100 to 550 ps after a ``phy_rd_clk`` rising
 edge and is captured on the next one. The design assumes a read latency of at
-most 24 PHY cycles, at which the eight channels together fill the NoC's one
-read beat per core cycle. The drain window after a reset covers a latency of
-up to 32 PHY cycles, and a PHY with a longer latency is not supported.
+most 24 PHY cycles, at which the eight channels together can fill the NoC's
+one read beat per core cycle. The drain window after a reset covers a latency
+of up to 32 PHY cycles, and a PHY with a longer latency is not supported.
 
 A read holds one of the channel's six reservations from the time it leaves
 the command queue until its beat is taken by the top. With a read latency of
@@ -655,6 +670,12 @@ which is 45 ns at L = 24. The read rate is at most 6 / T beats per ns for one
 channel and min(1, 48 / T) beats per core cycle for all eight. Above a latency
 of 26 PHY cycles the eight channels no longer fill the NoC, and at 32 PHY
 cycles the bound is 0.87 beats per core cycle.
+
+The all-channel bound is reached only while no beat waits for queue credits
+at the dispatch head (section 8), for example with bursts of four beats sent
+to the channels in turn. A burst with more beats than its channel's queue has
+free entries waits at the head and holds the bursts behind it, so the rate
+with long bursts is lower.
 
 11. Ordering
 ============
@@ -685,6 +706,9 @@ or resource, or states that the order is free.
        left on the R channel. Responses keep per-ID order.
    * - Reads of different IDs
      - Free. Their beats can interleave on the R channel.
+   * - A read burst behind an earlier burst that waits at the dispatch head
+     - Held until every beat of the earlier burst has been sent or answered,
+       whatever the IDs, windows and channels (section 8).
    * - A read to a channel inside a stream
      - Held in the dispatch until the stream's last command has been sent,
        then sent normally.
@@ -797,8 +821,8 @@ captured.
      - Lost with the read FIFO. The reads are answered SLVERR.
    * - New reads to the channel
      - Not accepted during the reset. Answered SLVERR during the drain window.
-     - Answered SLVERR by the dispatch, after all outstanding reads of the
-       same ID, until ``st_reset`` falls.
+     - Answered SLVERR by the dispatch until ``st_reset`` falls. A read whose
+       ID is still outstanding first waits at the dispatch head (section 8).
      - As for a dfi reset.
    * - Queued WR and PIM commands
      - Lost. The counts are cleared.
@@ -838,18 +862,20 @@ once, except for the transactions that a core reset loses.
 12.3 Drain Window
 -----------------
 
-The drain window opens once all domains of the channel are out of reset and
-no read remains in the command FIFO or the dfi issue stage. It lasts 48
-core_clk cycles, longer than 32 PHY cycles of read latency plus the capture
-and crossing. From the start of the reset until the window closes, the
-channel discards each beat it captures and returns no data beat. When the
-window closes the read FIFO is cleared, and the reads that hold reservations
-are answered SLVERR, followed by the queued reads and the reads that arrived
-during the reset, all in request order. ``st_reset`` falls only after the last
-of these answers, so no new read can be queued ahead of an older read's
-error. Because the window waits for the last older read to go to the PHY, a
-read delayed in the command FIFO, for example by a refresh, cannot return its
-beat to a newer read.
+The drain window opens once all domains of the channel are out of reset and no
+read remains in the command FIFO or the dfi issue stage. It lasts 48 core_clk
+cycles, longer than 32 PHY cycles of read latency plus the capture and
+crossing. From the start of the reset until the window closes, the channel
+discards each beat it captures and returns no data beat. When the window
+closes the read FIFO is cleared, and the reads that hold reservations are
+answered SLVERR, followed by the queued reads and the reads that arrived
+during the reset, all in request order. ``st_reset`` falls when the last of
+these answers has entered the partition's return registers, ahead of any later
+beat, so no new read can be queued ahead of an older read's error. The answers
+can still be offered on ``rt_`` for a few cycles after it falls. Because the
+window waits for the last older read to go to the PHY, a read delayed in the
+command FIFO, for example by a refresh, cannot return its beat to a newer
+read.
 
 12.4 First Access After a Reset
 -------------------------------
@@ -858,7 +884,11 @@ A NoC transfer offered in the first cycle after ``core_rst_n`` rises is
 accepted once the release has passed the reset synchronizer, and it is served
 normally. An HBM read at that time is answered SLVERR, because all channels
 are still in their drain windows. After a dfi or rd reset of channel N, a read
-to channel N in the first cycle after the reset ends is answered SLVERR. Once
-``st_reset`` has fallen reads to the channel are queued normally, and they
-issue after the timing set has been acknowledged. A channel that left a stream
-through a reset or an error rejoins at the next stream start.
+to channel N in the first cycle after the reset ends is answered SLVERR when
+no earlier read waits at the dispatch. An earlier burst whose ID still has
+reads at the channel waits at the dispatch head (section 8) and holds the
+later reads, and those that leave the head after ``st_reset`` has fallen are
+queued and answered OKAY. Once ``st_reset`` has fallen reads to the channel
+are queued normally, and they issue after the timing set has been
+acknowledged. A channel that left a stream through a reset or an error rejoins
+at the next stream start.
