@@ -30,12 +30,37 @@ total                                  232,000
 unique                                 43,000
 =========  ===============  =========  =============  =============
 
-The command queue depth ``CMDQ_DEPTH`` moves the size most. It is 16 in this
-plan and may be 12 to 24. It is set once, after the first synthesis, to the
-value that comes nearest 27,000 cells per partition.
-
 What is seen at the ports, packets and status registers is specified in the
 Interface Specification.
+
+1.1 Size and Queue Depth
+------------------------
+
+The command queue depth ``CMDQ_DEPTH`` moves the size most. Depths of 12 to
+24 entries are accepted, and the depth is set once, after the first
+synthesis, to the value that comes nearest 27,000 cells per partition. The
+first synthesis at SS gave the partition sizes below.
+
+==============  ===================  ==================
+``CMDQ_DEPTH``  Cells per partition  Share of the plan
+==============  ===================  ==================
+12              about 13,800         51%
+16              about 14,600         54%
+24              about 15,700         58%
+==============  ===================  ==================
+
+Every accepted depth leaves the partition well below the planned 27,000
+cells. A depth of 24 comes nearest, so ``CMDQ_DEPTH`` is 24. No logic is added
+to reach the planned size.
+
+The top gave 27,626 cells at synthesis with the partition as a black box,
+against 16,000 planned and a ceiling of 32,000. The whole design then comes to
+8 x 15,700 + 27,626 = about 153,000 cells against the 232,000 estimated, and
+to about 43,300 unique cells against 43,000. These are synthesis counts,
+before scan swap, well taps and repair buffers. At 16 entries placement took
+the partition from 14,313 to 16,111 cells (run p2). If the top grows by the
+same 13%, it reaches about 31,100 cells, close to its ceiling, so the top's
+placed count must be watched.
 
 2. Function
 ===========
@@ -667,7 +692,7 @@ also hold at FF. The table lists them with their measured values.
      - not yet measured
    * - Cells of a partition and of the top
      - 54,000 and 32,000
-     - not yet measured
+     - about 15,700 and 27,626 at synthesis
 
 The hand-off includes a table of read and write lane skew for all eight placed
 instances at SS and FF, taken from flat timing. The work is done when both
