@@ -133,6 +133,8 @@ module psb_top (
     output logic [24:0]  scan_out
 );
 
+    // The credit count must match the partition's queue, so this value must
+    // follow the default of psb_channel, which the top never overrides.
     localparam int CMDQ_DEPTH = 16;
 
     // ------------------------------------------------------------------------
