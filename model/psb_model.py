@@ -277,7 +277,7 @@ class Channel:
 
 class PsbModel:
 
-    def __init__(self, cmdq_depth=16):
+    def __init__(self, cmdq_depth=24):
         if not 12 <= cmdq_depth <= 24:
             raise ValueError("cmdq_depth must be 12 to 24")
         self.cmdq_depth = cmdq_depth

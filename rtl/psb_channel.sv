@@ -5,7 +5,7 @@
 module psb_channel
     import psb_pkg::*;
 #(
-    parameter int CMDQ_DEPTH = 16
+    parameter int CMDQ_DEPTH = 24
 ) (
     input  logic                     core_clk,
     input  logic                     core_rst_n,

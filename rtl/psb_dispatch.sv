@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module psb_dispatch #(
-    parameter int CMDQ_DEPTH = 16
+    parameter int CMDQ_DEPTH = 24
 ) (
     input  logic            clk,
     input  logic            rst,

@@ -135,7 +135,7 @@ module psb_top (
 
     // The credit count must match the partition's queue, so this value must
     // follow the default of psb_channel, which the top never overrides.
-    localparam int CMDQ_DEPTH = 16;
+    localparam int CMDQ_DEPTH = 24;
 
     // ------------------------------------------------------------------------
     // Clock and reset
