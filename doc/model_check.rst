@@ -47,7 +47,7 @@ Channels                    2             1           8
 ARIDs                       2             none        256
 Outstanding bursts          2             none        16 IDs
 Beats per burst             1 or 2        none        1 to 256
-Command queue entries       3             4           16
+Command queue entries       3             4           24
 Read FIFO reservations      2             2           6
 Command FIFO entries        1             2           6
 dfi issue stage             1             none        1
