@@ -31,7 +31,7 @@ addresses and data beats are 256-bit integers.
 =========================================  =============================================================
 Method                                     Result
 =========================================  =============================================================
-``PsbModel(cmdq_depth=16)``                model with empty staging banks and the default timing set
+``PsbModel(cmdq_depth=24)``                model with empty staging banks and the default timing set
 ``noc_write(addr, beats, strb, awid)``     BRESP of the burst (staging writes and packets)
 ``noc_read(addr, arlen, arid)``            list of ``ReadBeat(rdata, rresp, rlast)``, one per beat
 ``phy_commands(channel)``                  list of ``Command(opcode, addr, op, wdata)`` in queue order
