@@ -9,22 +9,29 @@ The plan was reviewed before design work by engineers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it, recomputed its budgets and reported only faults that they could
 show. Findings R1 to R11 come from that review, and S1 to S6 from a second
-review of the corrected plan. Severity is high where a requirement was missed
-or the design failed, and medium where a budget or rule was at real risk.
+review of the corrected plan. Items O1 and O2 were found later, in the
+testbench runs and the RTL, where the design misses a rule of the Interface
+Specification or a rate of the plan. Severity is high where a requirement was
+missed or the design failed, and medium where a budget or rule was at real
+risk.
+
 Results of the bench runs are kept in the Top-Level Testbench document and
-those of the layout runs in runs/.
+those of the layout runs in runs/. The bench runs named below passed on the
+RTL with 16 queue entries, before ``CMDQ_DEPTH`` was set to 24, and have not
+yet been repeated at 24.
 
 The findings are listed in the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 31 7 31 26
+   :widths: 5 28 7 26 22 12
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Outcome
    * - R1
      - Beats enter the write FIFO at core edges 0, 1, 2, 3, 5, 6, 7 and 8.
        The core side sees the read pointer two synchronizer stages late,
@@ -37,8 +44,9 @@ The findings are listed in the table below.
        core_clk, a stream lasts at most one refresh interval, and the dfi
        side checks its synchronized write pointer before each read and ends
        the stream with a sticky error on underflow or overflow.
-     - Run test=workload: no gap in the stream on any channel, each beat
-       compared. Run test=stall: sticky error on the stalled channel alone.
+     - Runs test=workload (no gap on any channel, each beat compared),
+       test=phase and test=stall (sticky error on the stalled channel alone).
+     - Fixed. All three runs pass.
    * - R2
      - A read to channel 3 arrives at beat 100 of a stream to all channels.
        It enters the queue through the free fifth slot or a stale ready
@@ -49,8 +57,10 @@ The findings are listed in the table below.
      - From the start decision until the stream's last command the dispatch
        sends no read to a channel in the mask. The sequencer samples the ready
        reports only after that hold has lasted the bus and status latency.
-     - Run test=partial: reads to streaming channels are held, and no RD
-       appears between two beats of a stream.
+     - Run test=reads (a START swept across a read on the read lane) and run
+       test=partial (reads to streaming channels held, no RD between two
+       beats of a stream).
+     - Fixed. Both runs pass.
    * - R3
      - Channel 5's refresh falls due in the second of three chained
        descriptors. If the dfi side drains through the pause, the FIFO
@@ -63,6 +73,7 @@ The findings are listed in the table below.
        last beat of a stream.
      - Run test=refresh: each stream gap holds a REF on each masked channel,
        and no beat is lost or repeated.
+     - Fixed. The run passes.
    * - R4
      - The host writes a descriptor with a PIM write to address A on channel
        3, a start and a fence, waits for the fence response and reads A. The
@@ -74,6 +85,7 @@ The findings are listed in the table below.
        response is sent only when it stands in each targeted queue.
      - Run test=fence: the read after the fence response returns the new
        data.
+     - Fixed. The run passes.
    * - R5
      - Channel 2 has reads issued to the PHY when phy2_dfi_rst_n asserts.
        They are answered SLVERR and their reservations freed, but their beats
@@ -88,6 +100,7 @@ The findings are listed in the table below.
      - Runs test=reset_core, test=reset_dfi and test=reset_rd: reads at the
        PHY through the reset and a read in the first cycle after it, with
        data and responses compared.
+     - Fixed. All three runs pass.
    * - R6
      - ASAP7 has no multiplexer cell, and an AO22 is about 30 ps faster than
        a flop's clock to output at SS. Where a clock is data, sign-off gives
@@ -101,8 +114,11 @@ The findings are listed in the table below.
        delay-matched clock buffers alone. The window is budgeted with the
        derate on the whole path that the partition's timing model takes at
        the top. The forwarded clock carries no uncertainty.
-     - Sign-off timing of both levels on the write ports at SS and FF, and
-       the flat-timing lane skew table for all eight instances. Not yet run.
+     - Partition: run r3, in which all 328 write pins meet the window at SS
+       and FF, with a worst slack of +23.9 ps for setup and +19.0 ps for
+       hold at SS. Top: sign-off timing of the top on the write ports and
+       the lane skew table (make lane-skew), not yet run.
+     - Met at the partition. Open at the top.
    * - R7
      - At a cut just east of bank 0, with each bank's four SRAMs side by
        side, about 1,260 to 1,420 wires cross. The 59 um band offers about
@@ -114,6 +130,7 @@ The findings are listed in the table below.
        1,180 x 131 um.
      - Cut-line track count in the top floorplan script, and top global
        routing with no overflow. Not yet run.
+     - Open.
    * - R8
      - With a stream to channels 0 to 3 taking four of every five bus words,
        reads to idle channels 4 to 7 get the fifth word alone, at most 0.2
@@ -121,7 +138,9 @@ The findings are listed in the table below.
      - medium
      - Each bus word carries a separate read lane with its own channel
        number.
-     - Run test=partial: ``idle_read_beats_per_kcycle`` of at least 400.
+     - Run test=partial: ``idle_read_beats_per_kcycle`` of at least 400 (530
+       measured).
+     - Fixed. The run passes. See O1.
    * - R9
      - With six reservations per channel, eight channels fill one beat per ns
        only if the round trip is at most 48 ns. The partition's own stages
@@ -131,8 +150,11 @@ The findings are listed in the table below.
      - The plan assumes a PHY read latency of at most 24 PHY cycles, for a
        round trip of about 45 ns. The Interface Specification states the
        read rate bound for longer latency.
-     - Run test=partial: ``read_beats_per_kcycle`` of at least 900 at a
-       latency of 24 PHY cycles.
+     - Run test=partial: ``read_beats_per_kcycle`` of at least 950 at a
+       latency of 24 PHY cycles, with bursts of four beats sent to the
+       channels in turn (977 measured).
+     - Fixed for the traffic that the Interface Specification, section 10.4,
+       names. See O2.
    * - R10
      - Software programs a shorter refresh interval, then channel 2's dfi
        domain resets alone. The dfi copy returns to its reset values while
@@ -144,6 +166,7 @@ The findings are listed in the table below.
        acknowledge.
      - Runs test=reset_dfi, test=reset_rd and test=reset_core: command
        spacing against the programmed set after the reset.
+     - Fixed. All three runs pass.
    * - R11
      - ``core_rst_n`` asserts during a stream. Write commands already issued
        by the dfi side need their beats one write latency later, and a reset
@@ -154,6 +177,7 @@ The findings are listed in the table below.
        lacks its data.
      - Runs test=reset_core and test=reset_dfi: each WR or PIM beat matched
        to its own address and data, none twice.
+     - Fixed. Both runs pass.
    * - S1
      - A dfi edge just after beat 0 captures it at once. Beat 4, written four
        PHY cycles later, is read in the cycle its pointer arrives, with near
@@ -165,6 +189,7 @@ The findings are listed in the table below.
        side.
      - Run test=phase: other dfi phases and a 300 ppm fast dfi_clk, with no
        gap and no sticky error.
+     - Fixed. The run passes.
    * - S2
      - After an rd reset, reads waiting in the command FIFO behind a refresh
        are answered at the end of the drain window, then issue and return
@@ -175,6 +200,7 @@ The findings are listed in the table below.
        read has gone to the PHY.
      - Run test=reset_rd: a reset while reads wait behind a refresh, then new
        reads with their data compared.
+     - Fixed. The run passes.
    * - S3
      - A reset asserted asynchronously into flops with synchronous reset can
        send a corrupt HBM command or leave FIFO pointers half cleared.
@@ -185,6 +211,7 @@ The findings are listed in the table below.
      - Runs test=reset_core, test=reset_dfi and test=reset_rd: releases
        between clock edges, known opcodes and NOP during reset on the PHY
        pins.
+     - Fixed. All three runs pass.
    * - S4
      - After a channel reset, error responses to queued reads and new reads
        overtake older reads of the same ID that are still at the PHY.
@@ -194,6 +221,7 @@ The findings are listed in the table below.
        request order.
      - Runs test=reset_dfi and test=reset_rd: per-ID order of all responses
        through the reset.
+     - Fixed. Both runs pass.
    * - S5
      - Descriptors with masks 0x0F and 0xFF are chained into one stream.
        Channels 4 to 7 never passed the start rule, so their FIFOs start
@@ -204,6 +232,7 @@ The findings are listed in the table below.
        the last beat is marked and a new stream starts under the start rule.
      - Run test=refresh: a chain with masks 0xFF, 0x0F and 0xFF, with no beat
        lost or repeated.
+     - Fixed. The run passes.
    * - S6
      - A staging write can change a row that a started replay has not read
        yet, and the start's write response says nothing about the bank.
@@ -213,3 +242,31 @@ The findings are listed in the table below.
        The Interface Specification states the rule.
      - Run test=fence: a staging write to a bank that a started replay still
        reads, then a replay of the new data.
+     - Fixed. The run passes.
+   * - O1
+     - A stream runs to channels 0 to 3 when a read burst to channel 0
+       reaches the head of the dispatch, where it is held for the stream.
+       Read bursts to channels 4 to 7 that arrive after it wait behind it
+       until the stream's last command, up to one refresh interval, although
+       the Interface Specification, section 9.2, lets them use the read lane
+       at full rate. Seen in the dispatch RTL, which takes a new burst only
+       when the last beat of the current one has been sent.
+     - medium
+     - None yet. The dispatch takes bursts one at a time in arrival order
+       (Interface Specification, section 8).
+     - No run. Run test=partial sends its held reads after the idle-channel
+       reads, so it does not show the case.
+     - Open.
+   * - O2
+     - Reads of 16 beats sent to the eight channels in turn, at a latency of
+       24 PHY cycles and with 16 queue entries, gave 850 beats per kcycle,
+       where the plan expects the NoC to be filled. A burst that waits for
+       its channel's queue credits holds every later burst at the dispatch
+       head.
+     - medium
+     - The Interface Specification, section 10.4, now names the traffic
+       behind the rate bound. With 24 queue entries a 16-beat burst fits the
+       queue, but that has not been measured.
+     - Run test=partial covers four-beat bursts only. The 16-beat case was
+       run once with 16 entries and is not a run of the bench.
+     - Open.
