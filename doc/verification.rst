@@ -262,12 +262,14 @@ empty queue. It is covered by no run of this bench.
 ==========
 
 The runs were made with Verilator 5.046 on the RTL as committed, from the
-repository root. The three kit cells of the clock wrappers and
+repository root, with ``CMDQ_DEPTH`` at 16. When the depth was set to 24, the
+expected status row 9 of ``test=staging`` changed with it, and the runs have
+not yet been repeated at 24. The three kit cells of the clock wrappers and
 ``fakeram_256x64`` were simulated from behavioural models kept outside the
-repository, with the clock gate's latch written as the sign-off command
-writes it. The sign-off command's ``design`` and ``bench`` checks, which use
-their own models, also passed with all twelve runs, in 90 s including the
-build. The next table gives the result of each run.
+repository, with the clock gate's latch written as the sign-off command writes
+it. The sign-off command's ``design`` and ``bench`` checks, which use their
+own models, also passed with all twelve runs, in 90 s including the build. The
+next table gives the result of each run.
 
 ====================  ======  ===========  ======================================================================
 Run                   Result  Core cycles  Figures
@@ -299,5 +301,8 @@ A copy of the RTL whose input stage inverts one parity bit failed
 The all-channel read rate depends on the traffic. Reads of 16 beats sent to
 the channels in turn gave 850 beats per kcycle, because a burst that waits
 for queue credits holds every later burst at the dispatch. Reads of four
-beats in turn, as the run sends them, gave 977. Coverage, mutants and the
+beats in turn, as the run sends them, gave 977. The Design Review keeps the
+16-beat case as open item O2. In ``test=partial`` the held reads to channels 0
+and 2 are sent after the idle-channel reads, because a held read at the
+dispatch head would stop them (open item O1). Coverage, mutants and the
 gate-level runs of sign-off were not run here.
