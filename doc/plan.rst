@@ -656,7 +656,7 @@ also hold at FF. The table lists them with their measured values.
      - Measured
    * - Starting utilization of a partition
      - 58%
-     - not yet measured
+     - 58.0% (run p1)
    * - Top channels between partitions
      - at most 12 um
      - not yet measured
@@ -674,13 +674,13 @@ also hold at FF. The table lists them with their measured values.
      - not yet measured
    * - Write pins against the forwarded clock, every lane, SS and FF
      - within 62 ps
-     - not yet measured
+     - met in the partition alone (run r3), not yet measured at the top
    * - Read inputs captured from the 100 to 550 ps window, SS and FF
      - met
      - not yet measured
    * - SLVT share of cells, each level
      - at most 35%
-     - not yet measured
+     - 7.4% in the placed partition (run p2), not yet measured at the top
    * - Static IR drop per rail, top and partition
      - 1.5% and 0.5%
      - not yet measured
@@ -689,7 +689,7 @@ also hold at FF. The table lists them with their measured values.
      - not yet measured
    * - Replay throughput, ``replay_beats_per_kcycle``
      - at least 800
-     - not yet measured
+     - 800 (run test=workload)
    * - Cells of a partition and of the top
      - 54,000 and 32,000
      - about 15,700 and 27,626 at synthesis
@@ -712,7 +712,7 @@ all partitions in place. Its runs are listed below.
 Run                    Checks
 =====================  =========================================================================
 ``test=staging``       staging writes and reads, slice strobes, error responses, status rows
-``test=reads``         reads on all channels,  per-ID order across channels, interleaving
+``test=reads``         reads on all channels, per-ID order across channels, interleaving
 ``test=fence``         fence after a start, staging write against a started replay
 ``test=workload``      lockstep stream of at least 2,000 beats to all channels, throughput
 ``test=phase``         other dfi phases and a 300 ppm fast dfi_clk, no false empty error
