@@ -238,7 +238,8 @@ steady until then. The next beat, or ``rt_valid`` at 0, shows from the second
 cycle after the transfer, so the top must not grant one channel in two
 consecutive cycles. Beats are offered in the order of the read commands.
 ``rt_err`` is set for a parity error, a ``phy_rvalid`` fault and a read
-answered at the end of a drain window (section 12).
+answered at the end of a drain window (section 12). ``rt_data`` is not reset
+and is unknown in a four-state simulation until the first beat is offered.
 
 3.5 Status
 ----------
