@@ -88,3 +88,19 @@ proc check_stage_gate {report} {
         check_power_grid -net $net
     }
 }
+
+# A net that bears a port's name must be that port's own net, or a reader of
+# the netlist or DEF joins the two.
+proc check_port_net_names {} {
+    set block [ord::get_db_block]
+    set wrong {}
+    foreach bterm [$block getBTerms] {
+        set net [$block findNet [$bterm getName]]
+        if {$net ne "NULL" && $net ne [$bterm getNet]} {
+            lappend wrong [$bterm getName]
+        }
+    }
+    if {[llength $wrong] > 0} {
+        error "nets named after ports they are not on: [join $wrong {, }]"
+    }
+}

@@ -23,10 +23,15 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # forwarded clock share short, and the capture branch clocks the flops before
 # the read data can change at the pins (100 ps after the edge). The tree
 # builder leaves both alone because every cell and net on them is dont_touch.
-proc hand_branch {name mux_name pattern leaves} {
+proc hand_branch {name mux_name source pattern leaves} {
     set block [ord::get_db_block]
     set mux [$block findInst $mux_name]
     set net [[$mux findITerm Y] getNet]
+
+    # The multiplexer's output took the forwarded clock port's name in
+    # synthesis. Once the port leaves for the chain, a net of the port's name
+    # that is not the port's net is read as the port by netlist readers.
+    $net rename $source
 
     # The multiplexer drives both roots, so it gets the strongest AO22.
     $mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
@@ -93,8 +98,8 @@ foreach port {core_clk phy_dfi_clk phy_rd_clk} {
     [[$block findBTerm $port] getNet] setDoNotTouch 1
 }
 
-set branch_net [hand_branch dfi_write u_dfi_clk_mux.u_select u_wr_out.* 8]
-hand_branch rd_capture u_rd_clk_mux.u_select u_rd_capture.* 8
+set branch_net [hand_branch dfi_write u_dfi_clk_mux.u_select clk_dfi u_wr_out.* 8]
+hand_branch rd_capture u_rd_clk_mux.u_select clk_rd u_rd_capture.* 8
 lassign [inst_centre [$block findInst u_dfi_clk_mux.u_select]] mux_x mux_y
 
 # Forwarded clock: a chain of buffers from the branch to the port, rebuilt

@@ -16,6 +16,7 @@ file mkdir $reports
 filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 global_connect
 check_placement
+check_port_net_names
 
 # Database before extraction, which drops the router's patches
 save_stage 8_final
