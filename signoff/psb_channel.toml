@@ -111,25 +111,6 @@ modes     = ["shift"]
 input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
-# In func mode the scan ports keep the core-side budget against their own
-# chain's clock, and in shift mode the tester drives and strobes every pin
-# with 3 ns of the scan_clk cycle on its side.
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.400]
-output_ns = [0.0, 0.400]
-driver    = "BUFx4_ASAP7_75t_L"
-load_ff   = 10
-
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-driver    = "BUFx4_ASAP7_75t_L"
-load_ff   = 10
-
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
@@ -159,11 +140,64 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # ------------------------------------------------------------------------------
 
 [[allow]]
-what   = "constant_output"
-names  = ["phy_cmd[39]", "phy_cmd[27]", "phy_cmd[26]", "phy_cmd[25]"]
-reason = "opcode bit 39 and the bits 27 to 25 of the PHY command format are always 0"
-
-[[allow]]
 what   = "unread_input"
 names  = ["bc_cmd[39]", "bc_cmd[40]", "bc_cmd[41]", "bc_cmd[42]", "bc_cmd[43]", "bc_cmd[44]", "bc_cmd[45]", "bc_cmd[46]", "bc_cmd[47]", "bc_cmd[48]", "bc_cmd[49]", "bc_cmd[50]", "bc_cmd[51]", "bc_cmd[52]", "bc_cmd[53]", "bc_cmd[54]", "bc_cmd[55]", "bc_cmd[56]", "bc_cmd[57]", "bc_cmd[58]", "bc_cmd[59]", "bc_cmd[60]", "bc_cmd[61]", "bc_cmd[62]", "bc_cmd[63]"]
 reason = "reserved bits and the channel mask of the bus command, which the tap registers use at the top"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cmd_fifo.u_fifo.read_gray", "u_cmd_fifo.u_fifo.write_gray",
+          "u_wr_fifo.u_fifo.read_gray", "u_wr_fifo.u_fifo.write_gray",
+          "u_rd_fifo.u_fifo.write_gray", "u_timing_xfer.request", "u_timing_xfer.ack",
+          "u_issue.abort_ack", "u_issue.ready", "u_issue.stream_error", "u_hbm_timing.refresh_warn"]
+reason = "Gray-coded FIFO pointers, the timing-set handshake and single-bit dfi status levels, each registered in its own domain and taken through a two-flop psb_sync"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_reset_core.chain", "u_core_reset_dfi.chain", "u_core_reset_rd.chain"]
+reason = "asynchronous reset pin, synchronised in assertion and release by a psb_reset_sync in each domain that it clears"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["phy_dfi_rst_n"]
+to     = ["u_dfi_reset_core.chain", "u_dfi_reset_dfi.chain"]
+reason = "asynchronous reset pin, synchronised in assertion and release by a psb_reset_sync in each domain that it clears"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["phy_rd_rst_n"]
+to     = ["u_rd_reset_core.chain", "u_rd_reset_rd.chain"]
+reason = "asynchronous reset pin, synchronised in assertion and release by a psb_reset_sync in each domain that it clears"
+
+# FIFO entries and the held timing set are read only once a synchronised
+# pointer or request shows that they are written and steady.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_wr_fifo.u_fifo.g_entry[*].word"]
+to     = ["u_wr_out.phy_wdata"]
+reason = "write FIFO entries, read by the dfi side only where its synchronised Gray write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cmd_fifo.u_fifo.g_entry[*].word"]
+reason = "command FIFO entries, read by the dfi side only where its synchronised Gray write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rd_fifo.u_fifo.g_entry[*].word"]
+to     = ["u_egress.check_data", "u_egress.check_fault", "u_egress.check_lanes"]
+reason = "read FIFO entries, read by the core side only where its synchronised Gray write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_timing_xfer.hold"]
+to     = ["u_hbm_timing.set"]
+reason = "timing set held in core_clk from the request until the acknowledge, taken by the dfi side on the synchronised request"
