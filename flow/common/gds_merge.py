@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import re
 import sys
 
 import klayout.db as db
@@ -16,6 +17,7 @@ def main():
     parser.add_argument("--gds", action="append", required=True, help="GDS files that hold the cells")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--top", required=True)
+    parser.add_argument("--allow-empty", default=None, help="regular expression of cells that may have no layout")
     parser.add_argument("output")
     args = parser.parse_args()
 
@@ -43,7 +45,8 @@ def main():
     for path in args.gds:
         layout.read(path)
     empty = sorted(name for name in placeholders
-                   if layout.cell(name) is None or layout.cell(name).is_empty())
+                   if (layout.cell(name) is None or layout.cell(name).is_empty())
+                   and not (args.allow_empty and re.fullmatch(args.allow_empty, name)))
     if empty:
         sys.exit(f"{len(empty)} cells have no layout, first {empty[:5]}")
 
