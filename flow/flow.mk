@@ -93,7 +93,19 @@ $(CHANNEL_VIEWS)/psb_channel.lef: flow/psb_channel/abstract.tcl $(CHANNEL_DIR)/4
 # Top level
 # ------------------------------------------------------------------------------
 
-$(TOP_DIR)/1_floorplan.odb: flow/psb_top/floorplan.tcl $(TOP_TCL) $(TOP_NETLIST) $(TOP_SDC) $(CHANNEL_VIEWS)/psb_channel.lef
+# The top reads the partition's final views, a Liberty file for each corner.
+# PARTITION_VIEWS may name a copy of them, so that the top can go on while
+# the partition is rebuilt.
+PARTITION_VIEWS ?= $(CHANNEL_DIR)
+TOP_SHIFT       ?= constraints/psb_top/shift.sdc
+TOP_THREADS     ?= 6
+TOP_VIEW_FILES  := $(PARTITION_VIEWS)/psb_channel.lef \
+                   $(foreach role,slow fast,$(PARTITION_VIEWS)/psb_channel_$(role).lib)
+export PARTITION_VIEWS
+
+$(TOP_DIR)/%.odb: THREADS = $(TOP_THREADS)
+
+$(TOP_DIR)/1_floorplan.odb: flow/psb_top/floorplan.tcl $(TOP_TCL) $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEW_FILES)
 	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),1_floorplan)
 
 $(TOP_DIR)/2_scan.odb: flow/psb_top/scan_swap.tcl $(TOP_DIR)/1_floorplan.odb $(TOP_TCL) $(TOP_SDC)
@@ -104,6 +116,30 @@ $(TOP_DIR)/3_pdn.odb: flow/psb_top/pdn.tcl $(TOP_DIR)/2_scan.odb $(TOP_TCL) $(TO
 
 $(TOP_DIR)/4_place.odb: flow/psb_top/place.tcl $(TOP_DIR)/3_pdn.odb $(TOP_TCL) $(TOP_SDC)
 	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),4_place)
+
+$(TOP_DIR)/5_cts.odb: flow/psb_top/cts.tcl $(TOP_DIR)/4_place.odb $(TOP_TCL) $(TOP_SDC) $(TOP_SHIFT)
+	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),5_cts,$(TOP_SHIFT))
+
+$(TOP_DIR)/6_groute.odb: flow/psb_top/groute.tcl $(TOP_DIR)/5_cts.odb $(TOP_TCL) $(TOP_SDC) $(TOP_SHIFT)
+	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),6_groute,$(TOP_SHIFT))
+
+$(TOP_DIR)/7_route.odb: flow/psb_top/route.tcl $(TOP_DIR)/6_groute.odb $(TOP_TCL) $(TOP_SDC)
+	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),7_route)
+
+$(TOP_DIR)/8_final.odb: flow/psb_top/final.tcl $(TOP_DIR)/7_route.odb $(TOP_TCL) $(TOP_SDC)
+	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),8_final)
+
+# The partitions come in from their own GDS. The staging SRAM has no layout
+# in the platform and stays an empty cell, as at sign-off.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/8_final.odb $(PARTITION_VIEWS)/final.gds flow/common/gds_merge.py
+	$(PYTHON_EXE) flow/common/gds_merge.py --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
+	    --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,L R SL,--lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
+	                        --gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    --lef $(ASAP7_DIR)/lef/fakeram_256x64.lef --lef $(PARTITION_VIEWS)/psb_channel.lef \
+	    --gds $(PARTITION_VIEWS)/final.gds --allow-empty fakeram_256x64 \
+	    --def $(TOP_DIR)/final.def --top psb_top $@ > $(TOP_DIR)/logs/8_gds.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(TOP_DIR)/logs/8_gds.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Layout pictures
@@ -120,7 +156,7 @@ $(CHANNEL_DIR)/4_place.png: $(CHANNEL_DIR)/4_place.odb flow/common/image.tcl
 
 $(TOP_DIR)/4_place.png: $(TOP_DIR)/4_place.odb flow/common/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_DIR)/4_place.def IMAGE_PNG=$@ \
-	    IMAGE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(CHANNEL_VIEWS)/psb_channel.lef" \
+	    IMAGE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(PARTITION_VIEWS)/psb_channel.lef" \
 	    IMAGE_GRID=0 IMAGE_WIDTH=$(IMAGE_WIDTH) \
 	    $(OPENROAD) -exit flow/common/image.tcl > $(TOP_DIR)/logs/image.log 2>&1
 
@@ -130,7 +166,8 @@ $(TOP_DIR)/4_place.png: $(TOP_DIR)/4_place.odb flow/common/image.tcl
 
 .PHONY: floorplan-psb_channel place-psb_channel cts-psb_channel route-psb_channel
 .PHONY: final-psb_channel views-psb_channel abstract-psb_channel
-.PHONY: floorplan-psb_top place-psb_top place check-floorplan images
+.PHONY: floorplan-psb_top place-psb_top cts-psb_top route-psb_top final-psb_top
+.PHONY: place check-floorplan images
 
 floorplan-psb_channel: $(CHANNEL_DIR)/3_pdn.odb
 place-psb_channel:     $(CHANNEL_DIR)/4_place.odb
@@ -141,6 +178,9 @@ views-psb_channel:     $(foreach role,slow typical fast,$(CHANNEL_DIR)/psb_chann
 abstract-psb_channel:  $(CHANNEL_VIEWS)/psb_channel.lef
 floorplan-psb_top:     $(TOP_DIR)/3_pdn.odb
 place-psb_top:         $(TOP_DIR)/4_place.odb
+cts-psb_top:           $(TOP_DIR)/5_cts.odb
+route-psb_top:         $(TOP_DIR)/7_route.odb
+final-psb_top:         $(TOP_DIR)/final.gds
 place:                 place-psb_channel place-psb_top
 images:                $(CHANNEL_DIR)/4_place.png $(TOP_DIR)/4_place.png
 

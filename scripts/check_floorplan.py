@@ -263,7 +263,7 @@ def check_channel(build, sizes, chains=None):
     return report.failures
 
 
-def check_top(build, sizes):
+def check_top(build, sizes, channel_lef):
     report = Report("psb_top")
     folder = os.path.join(build, "psb_top")
     placed = read_def(os.path.join(folder, "4_place.def"))
@@ -333,7 +333,6 @@ def check_top(build, sizes):
 
     # PHY pins south, under their partition's own pins; the rest north
     check_pins_on_edges(report, placed, lambda name: re.match(r"phy\d_", name) is not None)
-    channel_lef = os.path.join(build, "psb_channel", "views", "psb_channel.lef")
     local = pin_offsets(channel_lef)
     misaligned = []
     for name, pin in placed["pins"].items():
@@ -394,12 +393,14 @@ def main():
     parser = argparse.ArgumentParser(description="Hold the placed layouts to the floorplan targets.")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "pnr"), help="place-and-route build folder")
     parser.add_argument("--chains", help="scan chain order file in place of the partition's own")
+    parser.add_argument("--partition-views", help="folder of the partition LEF that the top was placed with")
     parser.add_argument("levels", nargs="*", default=["psb_channel", "psb_top"])
     args = parser.parse_args()
 
     lefs = glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
     lefs.append(os.path.join(PLATFORM, "lef", "fakeram_256x64.lef"))
-    channel_lef = os.path.join(args.build, "psb_channel", "views", "psb_channel.lef")
+    views = args.partition_views or os.path.join(args.build, "psb_channel")
+    channel_lef = os.path.join(views, "psb_channel.lef")
     if "psb_top" in args.levels:
         lefs.append(channel_lef)
     failures = 0
@@ -409,7 +410,7 @@ def main():
             if level == "psb_channel":
                 failures += check_channel(args.build, sizes, args.chains)
             elif level == "psb_top":
-                failures += check_top(args.build, sizes)
+                failures += check_top(args.build, sizes, channel_lef)
             else:
                 raise Failure(f"unknown level {level}")
     except (Failure, OSError, KeyError, ValueError) as error:

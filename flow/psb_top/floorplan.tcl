@@ -40,6 +40,88 @@ set group_width   [expr {4 * $sram_width + 2 * $pin_channel + $pair_gap}]
 set sram_span     [expr {4 * $group_width + 3 * $group_gap}]
 
 # ----------------------------------------------------------------------------
+# Band contents
+# ----------------------------------------------------------------------------
+
+# Expression for the cells under one generate block, whose brackets the
+# netlist escapes
+proc generate_name {block index {child ""}} {
+    set expression [string map [list BLOCK $block INDEX $index] {^BLOCK\\?\[INDEX\\?\]\.}]
+    if {$child ne ""} {
+        append expression "$child\\."
+    }
+    return $expression
+}
+
+# Cells whose names match, and their area once the flops are swapped for
+# scan flops
+set scan_growth [expr {0.3645 - 0.2916}]
+proc fence_area {pattern} {
+    global dbu scan_growth
+    set members {}
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $pattern [$inst getName]]} {
+            set master [$inst getMaster]
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+            if {[string match DFFHQN* [$master getName]]} {
+                set area [expr {$area + $scan_growth}]
+            }
+            lappend members $inst
+        }
+    }
+    if {[llength $members] == 0} {
+        error "fence $pattern matches no instance"
+    }
+    return [list $members $area]
+}
+
+# Rows that a fence of this width needs for its cells at the fence density
+set fence_density 0.45
+proc fence_rows {pattern width} {
+    global fence_density row_height
+    lassign [fence_area $pattern] members area
+    return [expr {int(ceil($area / $fence_density / $width / $row_height))}]
+}
+
+# Every fixed point of the broadcast and return trees has a fence, and the
+# control units share one under the SRAM row. The return tree's merge gates
+# carry no name of their stage, so they stay free and settle between the
+# capture and half-tree registers that they join. Above each partition's pin
+# field stand its channel tap and its return capture register, above the
+# u_ch1/u_ch2 and u_ch5/u_ch6 boundaries the two half-tree stages of both
+# trees, and under each slice group its bank read register.
+set port_width  [expr {$channel_width - 20.0}]
+set half_width  80.0
+set port_fence  {^(g_tap\\?\[INDEX\\?\]\.|u_return\.g_capture\\?\[INDEX\\?\]\.)}
+set half_fence  {^(g_half\\?\[INDEX\\?\]\.|u_return\.g_half\\?\[INDEX\\?\]\.)}
+set control_fence {^(u_cfg|u_replay|u_dispatch|u_stage_ctrl|u_ch_status|u_rst_sync|u_clk_mux|u_return\.g_entry)}
+set port_rows 0
+for {set channel 0} {$channel < 8} {incr channel} {
+    set rows [fence_rows [string map [list INDEX $channel] $port_fence] $port_width]
+    set port_rows [expr {max($port_rows, $rows)}]
+}
+set half_rows 0
+foreach half {0 1} {
+    set rows [fence_rows [string map [list INDEX $half] $half_fence] $half_width]
+    set half_rows [expr {max($half_rows, $rows)}]
+}
+set read_rows 0
+for {set slice 0} {$slice < 4} {incr slice} {
+    set rows [fence_rows [generate_name g_slice $slice u_bank_read] $group_width]
+    set read_rows [expr {max($read_rows, $rows)}]
+}
+set control_rows [fence_rows $control_fence $sram_span]
+
+# Under the SRAM row the band holds, from the south: one free row, the port
+# fences, two free rows, the control fence, two free rows, the read fences,
+# one free row and the SRAM halo. Two more rows cover the snapping of the
+# SRAM row to its grid.
+set sram_halo  1.0
+set stack_rows [expr {1 + $port_rows + 2 + $control_rows + 2 + $read_rows + 1 + 2}]
+set stack_height [expr {$stack_rows * $row_height + 2 * $sram_halo + $sram_height}]
+
+# ----------------------------------------------------------------------------
 # North band height
 # ----------------------------------------------------------------------------
 
@@ -50,19 +132,25 @@ set sram_span     [expr {4 * $group_width + 3 * $group_gap}]
 # height: M6 1/0.064 = 15.6, less 9% for the band's M6 straps, gives 14.2;
 # M4 1/0.048 = 20.8; M2 is counted at half of 27.8 for rails and cell pins,
 # 13.9. The crossing count is measured by the top's placement stage at every
-# 1 um cut (reports/4_place_cuts.rpt). Until the first top netlist has been
-# placed it is the plan's estimate of 750 wires: 750 / 0.7 = 1,071 tracks,
-# of which the 42 um under the SRAMs give 596, so the open part needs 9.7 um
-# more, and the band is 42 + 2 + 9.7 = 53.7 um, or 54 um with its minimum.
-set cut_wires      750
+# 1 um cut (reports/4_place_cuts.rpt). The plan estimated 750 wires. On the
+# placed netlist the worst cut lies near either end of the span, where the
+# half-tree stages fan out to the partitions under the SRAM row and their
+# return beats come back. In a 67 um band the crowded placement crossed 3,642
+# wires; the band was then sized down from 138 um as the count settled, and
+# at 90.4 um, with the scan chain stitched, the worst cut crosses 2,005. The
+# computation: 2,004 / 0.7 = 2,863 tracks, of which the 42 um under the SRAMs
+# give 596, so the open part needs 2,267 / 48.9 = 46.4 um, and the band is
+# 42 + 2 + 46.4 = 90.4 um.
+set cut_wires      2004
 set track_use      0.70
 set tracks_sram    14.2
 set tracks_open    [expr {14.2 + 20.8 + 13.9}]
-set sram_halo      1.0
 set band_tracks    [expr {$cut_wires / $track_use}]
-set band_height    [expr {$sram_height + 2 * $sram_halo + \
+set track_height   [expr {$sram_height + 2 * $sram_halo + \
                           ($band_tracks - $sram_height * $tracks_sram) / $tracks_open}]
-set band_height    [expr {max($band_height, $sram_height + 2 * $sram_halo + 10.0)}]
+set band_height    [expr {max($track_height, $stack_height)}]
+puts [format "Band: %.2f um for %d wires, %.2f um for the cells under the SRAM row" \
+          $track_height $cut_wires $stack_height]
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -265,9 +353,11 @@ for {set chain 0} {$chain < [llength $scan_in]} {incr chain} {
     set side [expr {$chain <= 12 ? "west" : "east"}]
     lappend $side [lindex $scan_in $chain] [lindex $scan_out $chain]
 }
-set flank_low  [expr {$margin + 2.0}]
-incr north_pins [place_north $west $flank_low [expr {$span_start - 2.0}]]
-incr north_pins [place_north $east [expr {$span_end + 2.0}] [expr {$die_width - $flank_low}]]
+# The flank pins keep close to the SRAM span, since the control fence that
+# serves them lies under it.
+set flank_width 80.0
+incr north_pins [place_north $west [expr {$span_start - 2.0 - $flank_width}] [expr {$span_start - 2.0}]]
+incr north_pins [place_north $east [expr {$span_end + 2.0}] [expr {$span_end + 2.0 + $flank_width}]]
 
 set ports [llength [$block getBTerms]]
 if {$phy_pins + $north_pins != $ports} {
@@ -275,50 +365,12 @@ if {$phy_pins + $north_pins != $ports} {
 }
 
 # ----------------------------------------------------------------------------
-# Broadcast and read register regions
+# Fences
 # ----------------------------------------------------------------------------
 
-# Fences for the fixed points of the broadcast tree: channel taps above each
-# partition's north pin field, half-tree registers above the u_ch1/u_ch2 and
-# u_ch5/u_ch6 boundaries, bank read registers under their slice group. Each
-# is sized for its own cells at 60% and stays clear of the others.
-set fence_density 0.60
-set scan_growth   [expr {0.3645 - 0.2916}]
-
-# Expression for the cells under one generate block, whose brackets the
-# netlist escapes
-proc generate_name {block index {child ""}} {
-    set expression [string map [list BLOCK $block INDEX $index] {^BLOCK\\?\[INDEX\\?\]\.}]
-    if {$child ne ""} {
-        append expression "$child\\."
-    }
-    return $expression
-}
-
-proc fence_area {pattern} {
-    global block dbu scan_growth
-    set members {}
-    set area 0.0
-    foreach inst [$block getInsts] {
-        if {[regexp $pattern [$inst getName]]} {
-            set master [$inst getMaster]
-            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-            if {[string match DFFHQN* [$master getName]]} {
-                set area [expr {$area + $scan_growth}]
-            }
-            lappend members $inst
-        }
-    }
-    if {[llength $members] == 0} {
-        error "fence $pattern matches no instance"
-    }
-    return [list $members $area]
-}
-
-proc make_fence {name pattern x_low x_high y_low} {
-    global block fence_density row_height
+proc make_fence {name pattern x_low x_high y_low rows} {
+    global block row_height
     lassign [fence_area $pattern] members area
-    set rows [expr {int(ceil($area / $fence_density / ($x_high - $x_low) / $row_height))}]
     set y_high [expr {$y_low + $rows * $row_height}]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
@@ -326,34 +378,40 @@ proc make_fence {name pattern x_low x_high y_low} {
     foreach inst $members {
         $region addInst $inst
     }
-    puts [format "Fence %-12s %5d cells %8.1f um2  x %.1f to %.1f  y %.2f to %.2f" \
-              $name [llength $members] $area $x_low $x_high $y_low $y_high]
+    puts [format "Fence %-8s %5d cells %8.1f um2  x %6.1f to %6.1f  y %6.2f to %6.2f  %3.0f%%" \
+              $name [llength $members] $area $x_low $x_high $y_low $y_high \
+              [expr {100.0 * $area / (($x_high - $x_low) * ($y_high - $y_low))}]]
     return $y_high
 }
 
-# Taps sit one row above the partitions, over the middle of each pin field.
-set tap_base [expr {$partition_top + $row_height}]
+# Channel taps and return capture registers over the middle of each pin field
+set port_base [expr {$partition_top + $row_height}]
 for {set channel 0} {$channel < 8} {incr channel} {
-    set tap_top [make_fence tap$channel [generate_name g_tap $channel] \
-                     [expr {$x($channel) + 10.0}] [expr {$x($channel) + $channel_width - 10.0}] $tap_base]
+    set x_low [expr {$x($channel) + ($channel_width - $port_width) / 2.0}]
+    set port_top [make_fence port$channel [string map [list INDEX $channel] $port_fence] \
+                      $x_low [expr {$x_low + $port_width}] $port_base $port_rows]
 }
 
-# Half-tree registers above the taps, centred on their partition boundary
-set half_base [expr {$tap_top + 2 * $row_height}]
+# Half-tree stages above the port fences, centred on their partition boundary
+set upper_base [expr {$port_top + 2 * $row_height}]
 foreach {half left} {0 1 1 5} {
     set centre [expr {$x($left) + $channel_width + $channel_gap / 2.0}]
-    make_fence half$half [generate_name g_half $half] \
-        [expr {$centre - 40.0}] [expr {$centre + 40.0}] $half_base
+    make_fence half$half [string map [list INDEX $half] $half_fence] \
+        [expr {$centre - $half_width / 2.0}] [expr {$centre + $half_width / 2.0}] $upper_base $half_rows
 }
 
+# Control units across the SRAM span, between the port and read fences
+make_fence control $control_fence $span_start $span_end $upper_base $control_rows
+
 # Bank read registers just under their slice group
+set read_base [expr {$sram_y - $sram_halo - ($read_rows + 1) * $row_height}]
+set read_base [expr {$margin + [snap [expr {$read_base - $margin}] $row_height]}]
+if {$read_base < $upper_base + ($control_rows + 2) * $row_height} {
+    error "the control fence does not fit under the read fences"
+}
 for {set slice 0} {$slice < 4} {incr slice} {
     lassign $slice_span($slice) low high
-    lassign [fence_area [generate_name g_slice $slice u_bank_read]] members area
-    set rows [expr {int(ceil($area / $fence_density / ($high - $low) / $row_height))}]
-    set read_base [expr {$sram_y - $sram_halo - ($rows + 1) * $row_height}]
-    set read_base [expr {$margin + [snap [expr {$read_base - $margin}] $row_height]}]
-    make_fence read$slice [generate_name g_slice $slice u_bank_read] $low $high $read_base
+    make_fence read$slice [generate_name g_slice $slice u_bank_read] $low $high $read_base $read_rows
 }
 
 save_stage 1_floorplan

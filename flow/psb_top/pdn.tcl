@@ -6,8 +6,11 @@ set stage_input 2_scan
 source [file join [file dirname [info script]] setup.tcl]
 
 # Well taps
+# Rows are cut 6 um clear of the macros' sides, which drops them from the
+# channels between partitions and between SRAMs. The end caps would otherwise
+# stand under the floorplan's keep-outs there.
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x 1.0 -halo_width_y 1.0
+    -halo_width_x 6.0 -halo_width_y 1.0
 
 # Supply nets, SRAMs and partitions included
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

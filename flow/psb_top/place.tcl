@@ -14,9 +14,21 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Global placement
 global_placement -timing_driven -density 0.60
 
-# Buffering and legalization
+# Scan chain by location
+# The top's own flops form chain 0, all on core_clk. The reset synchronizer
+# never ends the chain.
+source $flow_common/scan.tcl
+stitch_scan_chains {core} {u_clk_mux.u_select core} {u_rst_sync\.chain\\?\[} $results/scan_chains.txt
+
+# Buffering, timing repair and legalization
+# Every input gets a buffer of its own at the pin, which sign-off asks of a
+# port that meets logic.
+buffer_ports -inputs
 estimate_parasitics -placement
 repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 improve_placement
 estimate_parasitics -placement

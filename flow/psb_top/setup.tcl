@@ -10,10 +10,18 @@ source $flow_common/corners.tcl
 source $flow_common/checks.tcl
 
 # Macros: the staging SRAMs and the hardened channel partition
+# The partition has a timing view for each corner. The SRAM has a typical
+# view alone, which serves every corner with the wider derate of the SDC.
+set partition_views $::env(PARTITION_VIEWS)
+set sram_lib        $lib_dir/fakeram_256x64.lib
 read_lef $platform_dir/lef/fakeram_256x64.lef
-read_lef $::env(CHANNEL_VIEWS)/psb_channel.lef
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $::env(CHANNEL_VIEWS)/psb_channel_ss.lib
+read_lef $partition_views/psb_channel.lef
+read_liberty $sram_lib
+foreach corner $timing_corners {
+    set view $partition_views/psb_channel_[dict get {SS slow TT typical FF fast} $corner].lib
+    read_liberty $view
+    lappend libs($corner) $sram_lib $view
+}
 
 # Design
 if {[info exists stage_input]} {
@@ -25,9 +33,26 @@ if {[info exists stage_input]} {
 set_dont_use $dont_use_cells
 
 # Constraints, with the 5% OCV derates
+# Stages that repair hold read the shift constraints as a mode of their own,
+# because scan_clk then clocks every domain and the chains need hold repair.
 if {![info exists sdc_file]} {
     set sdc_file $::env(SDC)
 }
-read_sdc_strict $sdc_file
+if {![info exists timing_modes]} {
+    set timing_modes func
+}
+proc read_constraints {} {
+    global sdc_file timing_modes timing_scenes
+    if {[llength $timing_modes] == 1} {
+        read_sdc_strict $sdc_file
+    } else {
+        read_sdc_strict $sdc_file func
+        read_sdc_strict $::env(SHIFT_SDC) shift
+    }
+    if {![info exists timing_scenes]} {
+        define_scenes $timing_modes
+    }
+}
+read_constraints
 
 source $flow_common/rc.tcl
