@@ -128,8 +128,11 @@ SRAM_MODEL  = $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
 CHANNEL_PNR = $(BUILD)/pnr/psb_channel
 TOP_PNR     = $(BUILD)/pnr/psb_top
 
-CHANNEL_CHAINS ?= $(CHANNEL_PNR)/scan_chains.txt
-TOP_CHAINS     ?= $(TOP_PNR)/scan_chains.txt
+# make scan-psb_top TOP_SCAN_NETLIST=build/pnr/psb_top/4_place.v
+CHANNEL_SCAN_NETLIST ?= $(CHANNEL_PNR)/final.v
+TOP_SCAN_NETLIST     ?= $(TOP_PNR)/final.v
+CHANNEL_CHAINS       ?= $(CHANNEL_PNR)/scan_chains.txt
+TOP_CHAINS           ?= $(TOP_PNR)/scan_chains.txt
 
 # $(call scan_shift,level,generate arguments)
 define scan_shift
@@ -141,11 +144,11 @@ endef
 
 .PHONY: scan-psb_channel scan-psb_top xcheck
 scan-psb_channel:
-	$(call scan_shift,psb_channel,--netlist $(CHANNEL_PNR)/final.v --chains $(CHANNEL_CHAINS))
+	$(call scan_shift,psb_channel,--netlist $(CHANNEL_SCAN_NETLIST) --chains $(CHANNEL_CHAINS))
 
 scan-psb_top:
-	$(call scan_shift,psb_top,--netlist $(TOP_PNR)/final.v --chains $(TOP_CHAINS) \
-	    --partition-netlist $(CHANNEL_PNR)/final.v --partition-chains $(CHANNEL_CHAINS))
+	$(call scan_shift,psb_top,--netlist $(TOP_SCAN_NETLIST) --chains $(TOP_CHAINS) \
+	    --partition-netlist $(CHANNEL_SCAN_NETLIST) --partition-chains $(CHANNEL_CHAINS))
 
 # The kit's SRAM model gives an unknown word while the SRAM is not enabled,
 # which suits a search for unknowns.
