@@ -119,11 +119,16 @@ module psb_ch_ctrl
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            state       <= RESET;
-            drain_count <= 6'(DRAIN_CYCLES - 1);
-            need_timing <= 1'b1;
+            state         <= RESET;
+            abort_request <= 1'b1;
+            drain_count   <= 6'(DRAIN_CYCLES - 1);
+            need_timing   <= 1'b1;
         end else begin
-            state <= state_next;
+            state         <= state_next;
+
+            // Registered, because it crosses into the dfi domain and a state
+            // decode could glitch at the synchronizer's first stage.
+            abort_request <= (state_next == ABORT) | (state_next == RESET);
 
             if (state == DRAIN) begin
                 drain_count <= drain_count - 6'd1;
@@ -142,7 +147,6 @@ module psb_ch_ctrl
     assign flush         = (state == RESET) | (state == DRAIN) | (state == ANSWER);
     assign aborting      = (state == ABORT) | (state == ABORT_END);
     assign answer        = state == ANSWER;
-    assign abort_request = (state == ABORT) | (state == RESET);
     assign run           = (state == RUN) & !need_timing;
 
     // ------------------------------------------------------------------------
