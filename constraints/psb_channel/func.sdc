@@ -124,6 +124,14 @@ set resets [get_ports {core_rst_n phy_dfi_rst_n phy_rd_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
+# The timer starts no path at an input without a delay, which would leave the
+# bound above unapplied and the first stages unconstrained. Each reset gets a
+# zero delay on the clock of the domain that it resets. The bound ignores
+# clock latency, so the mean arrival is not needed here.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock dfi_clk  [get_ports phy_dfi_rst_n]
+set_input_delay 0 -clock rd_clk   [get_ports phy_rd_rst_n]
+
 # ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
