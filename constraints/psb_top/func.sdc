@@ -125,6 +125,9 @@ for {set channel 0} {$channel < 8} {incr channel} {
 
     # The PHY samples each pin on the same edge as the forwarded clock that was
     # launched with it, so setup and hold are both checked against that edge.
+    # The testbench's PHY model holds the design to this: it samples every
+    # command and data pin at the falling edge of the forwarded clock, half a
+    # cycle after the edge that launched them, and checks each beat.
     set_multicycle_path  0 -setup -from [get_clocks phy${channel}_dfi_clk] -to $write_outputs
     set_multicycle_path -1 -hold  -from [get_clocks phy${channel}_dfi_clk] -to $write_outputs
 }
