@@ -130,8 +130,10 @@ module psb_phy_model
     return (longint'(opcode) << 32) | longint'(addr);
   endfunction
 
+  // Entries already matched in order stay out of the index, so a channel
+  // can change to matching by address in the middle of a run.
   function automatic void build_index();
-    for (int index = 0; index < expected_count; index++)
+    for (int index = pointer; index < expected_count; index++)
       if (mine(index))
         by_key[key_of(expected_list[index].opcode[3:0], expected_list[index].addr[24:0])].push_back(index);
     index_built = 1;
@@ -188,7 +190,7 @@ module psb_phy_model
       first_beat[CHANNEL] = $realtime;
     last_beat[CHANNEL] = $realtime;
     beats_seen[CHANNEL]++;
-    if (by_address[CHANNEL])
+    if (by_address[CHANNEL] && excused[CHANNEL][segment])
       return;
 
     if (prev_beat >= 0 && segment == prev_segment) begin

@@ -266,7 +266,8 @@ module psb_tb;
   // Every run gets its own dfi and rd phase for each channel, and its own
   // read latency, launch delay and NoC back-pressure. PHY edges and launch
   // times lie on a 125 ps grid that core_clk edges never meet, because each
-  // distinct event time costs a full evaluation of the design.
+  // distinct event time costs a full evaluation of the design. The watchdog
+  // budget, in core cycles, is about a quarter above the run's length.
   function automatic void settings();
     string names [12] = '{"staging", "reads", "fence", "workload", "phase", "stall", "refresh", "partial",
                           "reset_core", "reset_dfi", "reset_rd", "parity"};
@@ -274,6 +275,7 @@ module psb_tb;
     real   launch  [12] = '{0.250, 0.375, 0.125, 0.250, 0.500, 0.125, 0.375, 0.250, 0.500, 0.250, 0.500, 0.125};
     int    step    [12] = '{1, 3, 7, 9, 3, 1, 9, 7, 3, 7, 1, 9};
     int    ready   [12] = '{100, 60, 100, 100, 100, 100, 100, 100, 85, 100, 100, 75};
+    int    budget  [12] = '{1000, 3300, 2300, 3700, 2100, 2500, 4300, 2500, 2200, 2000, 3400, 600};
     real   ppm;
 
     test_index = -1;
@@ -285,6 +287,7 @@ module psb_tb;
       test_index = 0;
     end
 
+    limit_ns = budget[test_index] * period_ns;
     ppm = test == "phase" ? 300.0 : 0.0;
     core_period = period_ns;
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -534,8 +537,13 @@ module psb_tb;
         fail($sformatf("ch%0d: stream has %0d gaps at a fast dfi clock", channel, gaps[channel]));
   endtask
 
+  // Channel 5 stalls alone in the first stream, and the other seven stall
+  // together in the second, so every channel sets its own sticky error and
+  // drops the rest of a stream.
   task automatic stall_channel();
     localparam int STALLED = 5;
+    int start;
+
     wait_mark(1);
     while (beats_seen[STALLED] < 120)
       @(posedge core_clk);
@@ -543,6 +551,22 @@ module psb_tb;
     dfi_hold[STALLED] = 1;
     #(12 * dfi_period[STALLED]);
     dfi_hold[STALLED] = 0;
+
+    // About 40 beats of the 128-beat stream are left to drop at each
+    // stalled channel's input, more than its queue credits, so a dropped
+    // beat that returned no credit would stop the next stream.
+    wait_mark(2);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      by_address[channel] = 1;
+    start = beats_seen[0];
+    while (beats_seen[0] < start + 80)
+      @(posedge core_clk);
+    note($sformatf("dfi_clk of every channel but ch%0d stopped for 12 cycles", STALLED));
+    for (int channel = 0; channel < CHANNELS; channel++)
+      dfi_hold[channel] = channel != STALLED;
+    #(12 * dfi_period[0]);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      dfi_hold[channel] = 0;
   endtask
 
   task automatic check_refresh();
@@ -616,6 +640,45 @@ module psb_tb;
     if (rate < 950)
       fail($sformatf("all-channel read rate %0d beats per kcycle at a PHY latency of 24, 950 needed", rate));
     released[2] = 1;
+  endtask
+
+  // The R channel is held and a long first burst fills the return path, so
+  // no later read can retire. Fifteen more IDs then fill the ID table, and
+  // each of their reads must reach its PHY, while the read of a seventeenth
+  // ID must wait for a free entry. Once R runs again, every ID reads at
+  // another channel, which it can do only after its own entry has retired.
+  task automatic fill_id_table();
+    int ready;
+    int issued [CHANNELS];
+    int wanted [CHANNELS];
+
+    wait_mark(1);
+    ready = u_noc.rready_percent;
+    u_noc.rready_percent = 0;
+    read_untouched(0, 25'h0007000, 16, 8'h6F, 0);
+    wait_cycles(150);
+
+    foreach (issued[channel]) begin
+      issued[channel] = reads_seen[channel];
+      wanted[channel] = 0;
+    end
+    for (int id = 0; id < 15; id++) begin
+      read_untouched(1 + id % 7, 25'h0007020 + 25'(id), 1, 8'(8'h70 + id), 0);
+      wanted[1 + id % 7]++;
+    end
+    read_untouched(1, 25'h0007030, 1, 8'h7F, 0);
+    wait_cycles(150);
+    for (int channel = 1; channel < CHANNELS; channel++)
+      if (reads_seen[channel] - issued[channel] != wanted[channel])
+        fail($sformatf("ch%0d: %0d reads issued with the ID table filled, expected %0d", channel,
+                       reads_seen[channel] - issued[channel], wanted[channel]));
+    u_noc.rready_percent = ready;
+
+    for (int id = 0; id < 16; id++)
+      read_untouched((id + 4) % CHANNELS, 25'h0007040 + 25'(id), 1, 8'(8'h70 + id), 0);
+    read_untouched(5, 25'h0007060, 2, 8'h6F, 0);
+    u_noc.wait_reads(1500);
+    released[1] = 1;
   endtask
 
   task automatic reset_begin(string domain, int channel);
@@ -757,6 +820,7 @@ module psb_tb;
     wait (started);
     case (test)
       "stall":      stall_channel();
+      "reads":      fill_id_table();
       "partial":    partial_reads();
       "reset_core": begin
         reset_with_reads("core", 6);
@@ -817,7 +881,8 @@ module psb_tb;
     case (test)
       "stall": begin
         by_address[5] = 1;
-        excused[5][1] = 1;
+        for (int channel = 0; channel < CHANNELS; channel++)
+          excused[channel][channel == 5 ? 1 : 2] = 1;
       end
       "reset_core":
         for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -858,8 +923,11 @@ module psb_tb;
     finish_run();
   end
 
+  // A hung run ends a little after its normal length, so the runs of a
+  // mutant that stops the design cost little time.
   initial begin
-    #(limit_ns);
+    wait (started);
+    #(limit_ns - $realtime);
     fail($sformatf("watchdog: run %s still going after %0.0f ns", test, limit_ns));
     finish_run();
   end

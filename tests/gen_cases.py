@@ -322,6 +322,11 @@ def reads():
             case.start(0, wait=False)
         case.sync_phy(2000)
         case.sync_reads()
+
+    # ID table filled while R is held, driven by the bench
+    case.mark(1)
+    case.hold(1)
+    case.sync_reads()
     case.save()
 
 
@@ -438,20 +443,37 @@ def stall():
     case.descriptor(0, 0, 0, 64, ALL, m.DESC_WR, 0x100000, repeat=8)
     case.start(0)
     case.mark(1)
-    case.sync_phy(6000)
 
     # Channel 5 ends the stream with its sticky error
     case.model.stream_error(5)
+    case.sync_phy(6000)
     case.poll(0, 0x20 << 8, 0xFF << 8)
     case.status(0)
     case.packet(m.pkt_clear(0x20))
     case.poll(0, 0, 0xFF << 8)
     case.poll_ready()
 
-    # and rejoins at the next stream
-    case.descriptor(1, 0, 0, 64, ALL, m.DESC_WR, 0x200000, repeat=2)
+    # The other seven channels stall together, and channel 5 finishes
+    stalled = ALL & ~0x20
+    case.descriptor(1, 0, 0, 64, ALL, m.DESC_WR, 0x180000, repeat=2)
+    case.mark(2)
     case.start(1)
+    for channel in range(m.CHANNELS):
+        if stalled >> channel & 1:
+            case.model.stream_error(channel)
     case.sync_phy(4000)
+    case.poll(0, stalled << 8, 0xFF << 8)
+    case.status(0)
+    case.packet(m.pkt_clear(stalled))
+    case.poll(0, 0, 0xFF << 8)
+    case.poll_ready()
+
+    # Every channel rejoins at the next stream with all its queue credits
+    case.descriptor(2, 0, 0, 64, ALL, m.DESC_WR, 0x200000, repeat=2)
+    case.start(2)
+    case.sync_phy(4000)
+    for channel in range(m.CHANNELS):
+        case.read(hbm(channel, 0x200000 + 8 * channel), 30, arid=0x40 + channel)
     case.status(0)
     case.sync_reads()
     case.save()
@@ -470,6 +492,18 @@ def refresh():
     case.sync_phy(8000)
     case.read(hbm(1, 0x310000), 2, arid=0x61)
     case.read(hbm(5, 0x300000 + 767), 1, arid=0x62)
+    case.status(0)
+    case.sync_reads()
+
+    # A stream to one channel, started as its refresh falls due, must wait
+    # for t_rfc after the REF
+    case.packet(m.pkt_timing(ALL, t_refi=160, t_rfc=64))
+    for channel in range(m.CHANNELS):
+        due = 1 << (24 + channel)
+        case.descriptor(3, 2, 0, 4, 1 << channel, m.DESC_WR, 0x330000 + 4 * channel)
+        case.poll(0, due, due, tries=80, gap=0)
+        case.start(3)
+        case.sync_phy(1000)
     case.status(0)
     case.sync_reads()
     case.save()
