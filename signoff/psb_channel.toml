@@ -153,8 +153,9 @@ scheme = "synchroniser"
 from   = ["u_cmd_fifo.u_fifo.read_gray", "u_cmd_fifo.u_fifo.write_gray",
           "u_wr_fifo.u_fifo.read_gray", "u_wr_fifo.u_fifo.write_gray",
           "u_rd_fifo.u_fifo.write_gray", "u_timing_xfer.request", "u_timing_xfer.ack",
-          "u_issue.abort_ack", "u_issue.ready", "u_issue.stream_error", "u_hbm_timing.refresh_warn"]
-reason = "Gray-coded FIFO pointers, the timing-set handshake and single-bit dfi status levels, each registered in its own domain and taken through a two-flop psb_sync"
+          "u_ctrl.abort_request", "u_issue.abort_ack", "u_issue.ready", "u_issue.stream_error",
+          "u_hbm_timing.refresh_warn"]
+reason = "Gray-coded FIFO pointers, the timing-set handshake, the abort request and single-bit dfi status levels, each registered in its own domain and taken through a two-flop psb_sync"
 
 [[crossing]]
 scheme = "reset"
