@@ -753,8 +753,8 @@ the queue's issue stage cycle by cycle. The models leave out pacing, FIFO
 levels, stream errors, refresh, parity, chained descriptors with different
 masks, a full ID table and a PHY that drops reads at its own reset. The
 testbench covers pacing, stream errors, refresh, parity and chained
-descriptors, and sees FIFO levels only through status rows 1 to 8. A full ID
-table and a PHY that drops reads are not tested.
+descriptors, and sees FIFO levels only through status rows 1 to 8. It also
+fills the ID table. A PHY that drops reads is not tested.
 
 12. Resets
 ==========
