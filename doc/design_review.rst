@@ -17,8 +17,7 @@ risk.
 
 Results of the bench runs are kept in the Top-Level Testbench document and
 those of the layout runs in runs/. The bench runs named below passed on the
-RTL with 16 queue entries, before ``CMDQ_DEPTH`` was set to 24, and have not
-yet been repeated at 24.
+RTL with ``CMDQ_DEPTH`` at 16 and again at 24.
 
 The findings are listed in the table below.
 
