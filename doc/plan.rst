@@ -358,8 +358,10 @@ middle of the edge.
 The 27,000 planned cells come to about 4,300 um² of cell area. At the starting
 utilization of 58% the partition needs 4,300 / 0.58 = 7,414 um². A 2:1 outline
 of that area has a height of sqrt(7,414 / 2) = 60.9 um, so the partition is
-planned at 122 x 61 um (7,442 um², 57.8%). The first synthesis replaces these
-figures.
+planned at 122 x 61 um (7,442 um², 57.8%). The floorplan script sizes the
+outline in the same way from the synthesized cell area. The netlist with 16
+queue entries gave 100.872 x 51.03 um, and the outline at 24 entries is not
+yet measured.
 
 Inside the partition, the write output flops and read capture flops lie in a
 south band beside their pins, the FIFOs in a middle band, and the queue,
@@ -379,20 +381,18 @@ north    ``bc_`` 356, ``rt_`` 268, ``st_`` 11, clocks, reset and test 5,   646
          scan 6
 =======  ================================================================  ======
 
-On a 122 um edge this is one pin per 0.19 um, or one in four M5 tracks, so
-pin access does not limit the outline.
+On the 100.9 um edge this is one pin per 0.15 um, or about one in three M5
+tracks, so pin access does not limit the outline.
 
 7.3 North Band
 --------------
 
 The partitions abut the PHY in a row along the south edge, ``u_ch0`` at the
-west end, with 12 um channels between them. The row is 8 x 122 + 7 x 12 =
-1,060 um long. The partitions block M1 to M6, so all horizontal top wiring
-runs in the north band above them. The band height is set by a track count
-at every vertical cut inside the SRAM span, with at most 70% of the tracks
-used.
+west end. They block M1 to M6, so all horizontal top wiring runs in the north
+band above them. The band height is set by a track count at the worst
+vertical cut inside the SRAM span, with at most 70% of the tracks used.
 
-The wires that cross such a cut are counted below.
+The plan first estimated the wires that cross such a cut, as listed below.
 
 ============================================================  =====
 Group                                                         Wires
@@ -404,29 +404,38 @@ status and control                                            about 20
 total                                                         about 750
 ============================================================  =====
 
-The horizontal layers have the pitches below, from the ASAP7 technology LEF.
+The placement stage of the top counts the wires that cross every vertical
+cut, 1 um apart, and the floorplan script sizes the band from the worst
+count. On the placed netlist the worst cut lies near either end of the SRAM
+span, where the half-tree stages fan out to the partitions under the SRAM row
+and their return beats come back. It crosses 2,005 wires, 2.7 times the
+estimate. The count depends on the band, because a crowded band spreads the
+trees' cells along it. In a 67 um band the placement crossed 3,642 wires, and
+the band was then sized down from 138 um as the count settled.
 
-=====  ========  ============  ==============================================
-Layer  Pitch     Tracks/um     Use at a cut through an SRAM
-=====  ========  ============  ==============================================
-M2     0.036 um  27.8          below the SRAM row, with cell pins and rails
-M4     0.048 um  20.8          below the SRAM row, slice-group wiring
-M6     0.064 um  15.6          whole band height
-=====  ========  ============  ==============================================
+The horizontal layers give the tracks below for each um of band height.
 
-The ``fakeram_256x64`` blocks M1 to M4 over its whole area, so a long wire can
-cross an SRAM column only on M6. Below the SRAM row, M2 and M4 carry each
-slice group's own wiring, 4 x 139 signal pins to the bank multiplexer and the
-write fan-out. The long wires are therefore counted on M6 alone:
+=====  ========  ==========  ========  ==============================================
+Layer  Pitch     Tracks/um   Counted   Use
+=====  ========  ==========  ========  ==============================================
+M2     0.036 um  27.8        13.9      below the SRAM row, half left to rails and pins
+M4     0.048 um  20.8        20.8      below the SRAM row
+M6     0.064 um  15.6        14.2      whole band height, less 9% for the M6 straps
+=====  ========  ==========  ========  ==============================================
 
-   750 / 0.7 = 1,071 tracks, and 1,071 x 0.064 um = 68.6 um
+The ``fakeram_256x64`` blocks M1 to M4 over its whole area, so over the SRAM
+row only M6 is free. The 42 um of the row give 42 x 14.2 = 596 tracks, and
+each um below the row and its 1 um halo gives 13.9 + 20.8 + 14.2 = 48.9. The
+script takes 2,004 wires at 70% use:
 
-The band is 70 um high, which gives 1,093 M6 tracks at 69% use. Below the SRAM
-row and its halo (section 7.4) 26 um of cell rows remain, with 26 x (27.8 + 20.8) = 1,264
-M2 and M4 tracks (885 at 70%) for the 556 pins of a slice group. The top's
-16,000 cells need about 2,600 um², under 4% of the band's free area, so the
-band is sized by wiring and not by cells. Once the top is placed, the
-floorplan script sizes the band again from the measured worst cut.
+   2,004 / 0.7 = 2,863 tracks, (2,863 - 596) / 48.9 = 46.4 um,
+   and 42 + 2 x 1 + 46.4 = 90.4 um
+
+Rounded to whole rows the band is 90.45 um. In that band the worst cut, at
+x = 517 um, crosses 2,005 wires on 2,868 tracks, a use of 69.9%. The cells
+under the SRAM row (channel taps with return capture, half-tree stages,
+control units and bank read registers, fenced at 45% density) need 66.95 um,
+so the band is sized by wiring and not by cells.
 
 7.4 SRAM Row
 ------------
@@ -454,37 +463,41 @@ halo around the row, no cells inside its span   1 um
 
 A slice group is 4 x 16.72 + 2 x 8 + 2 = 84.9 um wide, and the row is
 4 x 84.9 + 3 x 4 = 351.5 um long. The row with its halo takes 44 um of the
-band's height. Centered on the top, it spans x = 414 to 766 um.
+band's height. Centered on the top, it spans x = 470.0 to 821.5 um.
 
 7.5 Top Outline
 ---------------
 
-The top height is the partition height plus the band, 61 + 70 = 131 um. To
-keep 9:1 the top is about 9 x 131 = 1,180 um wide, and the end margins beyond
-``u_ch0`` and ``u_ch7`` are (1,180 - 1,060) / 2 = 60 um. The 12 um limit
-applies to the channels between partitions. The top routes on M1 to M7. The
-outline joins the limits at RTL freeze, after the first synthesis has
-replaced these figures.
+The floorplan script derives the outline from the partition abstract and the
+band. With the partition at 100.872 x 51.03 um and four rows (1.08 um) of
+margin at each edge, the top is 1.08 + 51.03 + 90.45 + 1.08 = 143.64 um high.
+To keep 9:1 it is 1,291.896 um wide (8.99:1). The partitions stand at a pitch
+of 112.752 um, the largest multiple of the 0.432 um macro grid that keeps
+the channels between them within 12 um. The channels are 11.88 um wide, the
+row is 7 x 112.752 + 100.872 = 890.1 um long, and the end margins beyond
+``u_ch0`` and ``u_ch7`` are (1,291.9 - 890.1) / 2 = 200.9 um. The top routes
+on M1 to M7. These figures change when the partition is rebuilt with 24
+queue entries.
 
 7.6 Bus Hops
 ------------
 
 The broadcast hops in this floorplan have the lengths below, measured
-horizontally between register positions.
+horizontally between the centers of the register fences.
 
 =======================================================  ==============
 Hop                                                      Length
 =======================================================  ==============
 edge 0 to 1, SRAM to its bank read register              under 70 um
-edge 1 to 2, bank read register to half-tree register    135 to 401 um
-edge 2 to 3, half-tree register to channel tap           67 to 201 um
+edge 1 to 2, bank read register to half-tree register    92 to 359 um
+edge 2 to 3, half-tree register to channel tap           56 to 169 um
 edge 3 to 4, channel tap to partition input register     under 80 um
 =======================================================  ==============
 
-From the two slice groups farthest from each half-tree register the hops are
-312 and 401 um, longer than the 300 um aimed for. They must be checked in placed
-timing. If they do not close, the spare cycle is spent on a second register in
-both branches, which keeps the latency equal on all channels.
+The hop from the slice group farthest from each half-tree register is
+359 um, longer than the 300 um aimed for. It must be checked in routed
+timing. If it does not close, the spare cycle is spent on a second register
+in both branches, which keeps the latency equal on all channels.
 
 8. Clock Structure
 ==================
@@ -505,7 +518,7 @@ total                                            595 ps
 
 The skew of at most 100 ps holds over all core_clk flops of both levels, which
 only flat timing shows. The longest trunk runs from the center to ``u_ch0``
-and ``u_ch7``, about 470 um along the band and 70 um down.
+and ``u_ch7``, about 395 um along the band and 90 um down.
 
 dfi_clk and rd_clk enter at the middle of each partition's south edge, so
 their trees are short. Both stay under 350 ps of insertion and 80 ps of skew,
@@ -632,7 +645,7 @@ The specification names three risks, and this plan answers them as follows.
        write FIFO and the same latency on all eight channels, because the PHY
        realigns all-bank commands only within one of its cycles.
      - A balanced tree of six stages (section 4.2), with one cycle in reserve
-       and hops checked in placed timing (section 7.6).
+       and hops checked in timing (section 7.6).
    * - The write output flops must hold 62 ps against their own forwarded
        clock while core_clk stays under its insertion cap.
      - A dedicated dfi_clk branch with a buffered forwarded clock (section 8)
@@ -659,7 +672,7 @@ also hold at FF. The table lists them with their measured values.
      - 58.0% (run p1)
    * - Top channels between partitions
      - at most 12 um
-     - not yet measured
+     - 11.88 um (top floorplan)
    * - core_clk insertion to any flop, partitions included
      - at most 595 ps
      - not yet measured
