@@ -47,8 +47,8 @@ sign-off command's SDC helper, which is installed with that command.
 
 The partition's GDS, netlist, LEF and three Liberty views have been built
 from the routed partition with 16 queue entries. They have not yet been
-rebuilt at 24 entries. The top has been taken through placement only, and
-none of its hand-off views exists yet. The make flow has no target yet for a
+rebuilt at 24 entries. The top has been routed to its final database, GDS and
+netlist, which are not yet signed off. The make flow has no target yet for a
 LEF abstract or Liberty view of the top, and no single target that collects
 the views of both levels.
 
@@ -56,8 +56,8 @@ the views of both levels.
 ------------------
 
 Neither level is signed off. The partition passes the timing and layout
-groups of sign-off apart from power and IR drop (run r3). The top has not yet
-been routed. The open items of the design are listed in the Design Review.
+groups of sign-off apart from power and IR drop (run r3). Sign-off has not
+yet been run on the routed top. The open items of the design are listed in the Design Review.
 
 3. Outline and Pins
 ===================
@@ -74,11 +74,11 @@ band that carries the top's horizontal wiring.
 Level                  Outline                      Basis
 =====================  ===========================  ==============================
 ``psb_channel``        100.872 x 51.03 um           LEF abstract, 16 queue entries
-``psb_top``            about 1,180 x 131 um         Design Plan, section 7.5
+``psb_top``            1,291.896 x 143.64 um        Design Plan, section 7.5
 =====================  ===========================  ==============================
 
-The top outline is not yet measured on a routed top, and the partition
-outline at 24 entries is not yet measured.
+Both outlines were built with the partition at 16 queue entries. They grow
+when the partition is rebuilt at 24 entries.
 
 3.2 Pin Sides
 -------------
