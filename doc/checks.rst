@@ -172,22 +172,30 @@ away from its flop would add (lane 0 late by 93.0 ps).
 ==========
 
 The following table gives the results on the routed partition alone, from
-``make clock-report lane-skew CHECK_LEVEL=psb_channel``, ``make
-scan-psb_channel`` and ``scripts/check_vt.py``.
+``make clock-report lane-skew CHECK_LEVEL=psb_channel``, and on the final
+netlists of both levels, from ``make check-vt``, ``make scan-psb_channel``,
+``make scan-psb_top`` and ``make xcheck``. The partition timing figures are
+from its layout with 7,469 scan flops and were not repeated on the later
+layout with the deeper command queue.
 
 ======================================  ==========================================  ======
 Check                                   Figure                                      Result
 ======================================  ==========================================  ======
-Scan shift, 3 chains                    7,469 flops (4,927, 492, 2,050)             PASS
-SLVT share                              6.1% of 17,476 cells                        PASS
+Partition scan shift, 3 chains          7,469 flops (4,927, 492, 2,050)             PASS
+Top scan shift, 25 chains               77,644 flops on the routed top netlist      PASS
+SLVT share, partition                   5.7% of 19,496 cells                        PASS
+SLVT share, top                         1.5% of 56,988 cells                        PASS
 ``core_clk`` (partition part)           189.0 ps insertion, 12.3 ps skew            PASS
-``dfi_clk``                             131.2 ps insertion, 10.0 ps skew            PASS
+``dfi_clk``                             133.2 ps insertion, 10.0 ps skew            PASS
 ``rd_clk``                              177.3 ps insertion, 5.6 ps capture skew     PASS
-Write lanes at SS                       -43.1 to 38.7 ps                            PASS
-Write lanes at FF                       -17.0 to 26.4 ps                            PASS
-Read margins at SS                      617.5 ps setup, 17.6 ps hold                PASS
+Write lanes at SS (partition)           -42.8 to 38.9 ps                            PASS
+Write lanes at FF (partition)           -16.8 to 26.5 ps                            PASS
+Read margins at SS (partition)          617.5 ps setup, 17.6 ps hold                PASS
 Four-state outputs (RTL)                ``noc_bid``, ``noc_bresp`` unknown          FAIL
+Flat clocks and lanes of the top        extraction refused the top layout           FAIL
 ======================================  ==========================================  ======
 
-The flat figures of the top, its own scan chain and its SLVT share wait for
-the routed top.
+The flat checks of the top could not run. Extraction of ``final.odb`` of the
+top reported 660 layout faults (nets whose metal touches another net, and an
+open net) and kept no parasitics, so the flat clock figures and the lane
+table of the eight instances are still missing.
