@@ -181,7 +181,7 @@ layout with the deeper command queue.
 ======================================  ==========================================  ======
 Check                                   Figure                                      Result
 ======================================  ==========================================  ======
-Partition scan shift, 3 chains          7,469 flops (4,927, 492, 2,050)             PASS
+Partition scan shift, 3 chains          8,230 flops on the final partition netlist  PASS
 Top scan shift, 25 chains               77,644 flops on the routed top netlist      PASS
 SLVT share, partition                   5.7% of 19,496 cells                        PASS
 SLVT share, top                         1.5% of 56,988 cells                        PASS
