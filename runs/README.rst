@@ -1,15 +1,21 @@
-Placement runs
-==============
+Layout runs
+===========
 
 1. Runs
 -------
 
-Every placement run that decided something is listed below, failed ones
-included. WNS and TNS are setup figures at SS (0.63 V, 100 C) with 5% OCV and
-ideal clocks, for the worst clock other than the forwarded one, whose window
-closes only after the clock tree (see each record). Hold is the worst hold slack
-before any hold repair. Overflow and DRC count stay empty until the design is
-routed. Area is the placed cell area, taps and repair buffers included.
+Every layout run that decided something is listed below, failed ones
+included. For the placement runs p1 and p2, WNS and TNS are setup figures at SS
+(0.63 V, 100 C) with 5% OCV and ideal clocks, for the worst clock other than
+the forwarded one, whose window closes only after the clock tree (see each
+record), and hold is the worst hold slack before any hold repair. Run r1 gives
+the flow's own figures after the clock tree, with propagated clocks. From r2
+on, WNS, TNS and hold are sign-off's worst slack over both modes and all three
+corners, on extracted parasitics. Overflow counts the gcell edges short of
+tracks after global routing, and DRC counts the router's markers (from r4 on
+also the KLayout deck's, outside the rules that stock blocks break). Area is
+the placed cell area, with taps and repair buffers for p1 and p2 and without
+taps and fill from r2 on.
 
 The following table lists the runs.
 
@@ -19,10 +25,21 @@ Run   Date       Level       Stage reached      WNS (ps)  TNS (ps)  Hold (ps) Ov
 p1    2026-12-22 psb_channel placement, gate    +206.9    0         -6.9      not routed --    3,580
                              failed
 p2    2026-12-22 psb_channel placement          +214.7    0         -6.9      not routed --    3,580
+r1    2026-12-22 psb_channel global route,      +190.5    0         --        1,010      --    4,195
+                             gate failed
+r2    2026-12-22 psb_channel routed, timing     +32.7     0         -41.6     0          0     3,769
+                             and layout signed
+r3    2026-12-22 psb_channel routed, timing     +23.9     0         +3.1      0          0     3,811
+                             and layout signed
+r4    2026-12-22 psb_channel whole sign-off     +23.9     0         +3.1      0          0     3,811
+r5    2026-12-22 psb_channel whole sign-off     +41.7     0         +4.7      0          0     4,199
+r6    2026-12-22 psb_channel whole sign-off     +31.9     0         +5.6      0          0     4,179
+r7    2026-12-22 psb_channel timing signed      +31.9     0         +5.6      0          0     4,179
 ===== ========== =========== ================== ========= ========= ========= ========== ===== ===========
 
 2. Records
 ----------
 
-The records are ``p1_psb_channel_place.rst`` and ``p2_psb_channel_place.rst``.
-Their pictures are rendered from the stage DEF by ``flow/common/image.tcl``.
+The records are ``p1_psb_channel_place.rst``, ``p2_psb_channel_place.rst``
+and ``rN_psb_channel_*.rst`` for the routed runs. Their pictures are rendered
+from the stage DEF by ``flow/common/image.tcl``.
