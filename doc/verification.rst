@@ -46,6 +46,10 @@ from a PHY model changes 125 to 500 ps after each ``phyN_rd_clk`` rising edge,
 at a time chosen per run, and a PHY answers each RD after the run's read
 latency of 8 to 24 PHY cycles.
 
+Each run has a watchdog budget in core cycles, about a quarter above the
+run's length (section 6.1). A run that reaches it fails. The budgets keep a
+hung mutant from holding the mutant check for long.
+
 3. Checks
 =========
 
@@ -85,13 +89,20 @@ is checked as follows:
 - no RD appears between two beats of one stream, and a gap between two beats
   of one stream contains a REF.
 
+The interface specification gives the timing values as minimum spacings
+(section 10.3) and does not promise that a waiting command issues at the
+minimum, so the spacing checks are minimums only. What the specification does
+promise at the ports, the read rates of section 10.4, is measured in
+``test=partial``.
+
 The expected commands of an undisturbed channel are matched in order. For a
 channel that a reset or a stopped clock takes out of a stream, they are
 matched by address, so that each beat must still carry its own data and no
-beat may appear twice. Each PHY model keeps its channel's HBM memory, which
-starts with the reference model's initial contents, applies WR and PIM
-commands as the reference model does and answers each RD with one beat after
-the run's read latency.
+beat may appear twice. The gap checks still apply to the streams that such a
+channel is expected to take whole. Each PHY model keeps its channel's HBM
+memory, which starts with the reference model's initial contents, applies WR
+and PIM commands as the reference model does and answers each RD with one beat
+after the run's read latency.
 
 3.3 Case Files
 --------------
@@ -132,6 +143,10 @@ row (R1 to R11 from the design review, S1 to S6 from the second review).
      - HBM reads on every channel, two IDs moving across channels, per-ID
        order, RLAST, interleave between IDs, high address bits, random R
        back-pressure, and a START swept across a read on the read lane.
+       Then, with R held, a 16-beat burst fills the return path and fifteen
+       single-beat reads of new IDs fill the ID table. Each of them must
+       reach its PHY, and the read of a seventeenth ID must not. Once R runs
+       again every ID reads at another channel.
      - R2
      - none
    * - ``test=fence``
@@ -154,16 +169,23 @@ row (R1 to R11 from the design review, S1 to S6 from the second review).
      - R1, S1
      - none
    * - ``test=stall``
-     - Channel 5's dfi clock stops for 12 cycles in a stream. Its sticky
-       error is set, its beats stay correct, the other channels finish the
-       stream, and after a clear it rejoins the next stream.
+     - Channel 5's dfi clock stops for 12 cycles in a stream. In a second
+       stream of 128 beats the dfi clocks of the other seven channels stop
+       together for 12 cycles, 80 beats in, so each of them drops about 40
+       beats, more than its queue credits. Each stalled channel sets its own
+       sticky error bit, its beats stay correct and the unstalled channels
+       finish the stream. After a clear, every channel rejoins a third
+       stream and then serves a read of 30 beats, more than its credits.
      - R1
      - none
    * - ``test=refresh``
      - A refresh interval of 400 PHY cycles inside a chain of three
        descriptors with masks ``0xFF``, ``0x0F`` and ``0xFF``. Every stream
        gap holds a REF on every masked channel, and no beat is lost or
-       repeated.
+       repeated. Then, with ``t_refi`` at 160 and ``t_rfc`` at 64, a
+       four-beat stream to each channel alone is started as soon as status
+       row 0 shows that channel's refresh due. Its first WR must follow the
+       REF by at least ``t_rfc``, and the stream must end without an error.
      - R3, S5
      - none
    * - ``test=partial``
@@ -261,42 +283,46 @@ empty queue. It is covered by no run of this bench.
 6. Results
 ==========
 
-The runs were made with Verilator 5.046 on the RTL as committed, from the
-repository root, with ``CMDQ_DEPTH`` at 16. When the depth was set to 24, the
-expected status row 9 of ``test=staging`` changed with it, and the runs have
-not yet been repeated at 24. The three kit cells of the clock wrappers and
-``fakeram_256x64`` were simulated from behavioural models kept outside the
-repository, with the clock gate's latch written as the sign-off command writes
-it. The sign-off command's ``design`` and ``bench`` checks, which use their
-own models, also passed with all twelve runs, in 90 s including the build. The
-next table gives the result of each run.
+6.1 Runs
+--------
 
-====================  ======  ===========  ======================================================================
-Run                   Result  Core cycles  Figures
-====================  ======  ===========  ======================================================================
-``test=staging``      pass    632
-``test=reads``        pass    2,062
-``test=fence``        pass    1,694
-``test=workload``     pass    2,866        ``replay_beats_per_kcycle`` 800
-``test=phase``        pass    1,579
-``test=stall``        pass    1,183
-``test=refresh``      pass    1,652
-``test=partial``      pass    1,889        ``idle_read_beats_per_kcycle`` 530, ``read_beats_per_kcycle`` 977
-``test=reset_core``   pass    1,686
-``test=reset_dfi``    pass    1,482
-``test=reset_rd``     pass    2,629
-``test=parity``       pass    346
-====================  ======  ===========  ======================================================================
+The runs were made by the sign-off command's ``design`` and ``bench`` checks
+(Verilator 5.046) on the RTL as committed, with ``CMDQ_DEPTH`` at 24. Both
+checks passed with all twelve runs, in 85 s including the build. The runs
+also passed in a local build with the cell models that the sign-off command
+writes. The next table gives the result of each run in the sign-off check,
+with its length, its wall time and its watchdog budget.
 
-The twelve runs take about 18 s together. The workload stream lasts from
-245 ns to 2,806 ns. With 2,048 beats its rate is 800 x 2048 / 2047, which
-rounds down to 800.
+====================  ======  ===========  ========  ======  ======================================================================
+Run                   Result  Core cycles  Time (s)  Budget  Figures
+====================  ======  ===========  ========  ======  ======================================================================
+``test=staging``      pass    632          0.12      1,000
+``test=reads``        pass    2,471        0.64      3,300
+``test=fence``        pass    1,694        0.34      2,300
+``test=workload``     pass    2,866        0.95      3,700   ``replay_beats_per_kcycle`` 800
+``test=phase``        pass    1,579        0.72      2,100
+``test=stall``        pass    1,923        0.74      2,500
+``test=refresh``      pass    3,388        1.01      4,300
+``test=partial``      pass    1,889        0.46      2,500   ``idle_read_beats_per_kcycle`` 530, ``read_beats_per_kcycle`` 977
+``test=reset_core``   pass    1,686        0.42      2,200
+``test=reset_dfi``    pass    1,482        0.44      2,000
+``test=reset_rd``     pass    2,629        0.63      3,400
+``test=parity``       pass    349          0.09      600
+====================  ======  ===========  ========  ======  ======================================================================
+
+The twelve runs take 6.5 s together, against the sign-off command's limit of
+40 s. The workload stream lasts from 245 ns to 2,806 ns. With 2,048 beats its
+rate is 800 x 2048 / 2047, which rounds down to 800.
 
 The bench was seen to fail on bad input. A flipped bit in one expected beat
 of ``workload.phy`` failed ``test=workload`` on every channel at that beat. A
 ``staging.steps`` cut after 100 lines failed ``test=staging`` as truncated.
 A copy of the RTL whose input stage inverts one parity bit failed
-``test=workload`` at its first beat on the parity and beat checks.
+``test=workload`` at its first beat on the parity and beat checks. Each
+check added for the mutants of section 6.3 was seen to fail on the mutant that
+it answers: the ID table count on mutants 12 and 105, the sticky error compare
+on mutant 20, the stall after dropped beats on mutant 5 and the refresh start
+on mutant 16.
 
 The all-channel read rate depends on the traffic. Reads of 16 beats sent to
 the channels in turn gave 850 beats per kcycle, because a burst that waits
@@ -304,5 +330,80 @@ for queue credits holds every later burst at the dispatch. Reads of four
 beats in turn, as the run sends them, gave 977. The Design Review keeps the
 16-beat case as open item O2. In ``test=partial`` the held reads to channels 0
 and 2 are sent after the idle-channel reads, because a held read at the
-dispatch head would stop them (open item O1). Coverage, mutants and the
-gate-level runs of sign-off were not run here.
+dispatch head would stop them (open item O1). The gate-level runs of
+sign-off were not made.
+
+6.2 Coverage
+------------
+
+The sign-off command's ``coverage`` check passed in 73 s, with 98.6% of the
+lines (1,121 of 1,137) and 96.9% of the branches (473 of 488) reached, against
+90% for each. The lines not reached include the two arms of the queue's head
+clearance in which both heads leave in one cycle (``psb_cmd_queue.sv:287`` and
+``293``) and the HOLD and ERROR states of ``psb_issue``, because in every stall
+of the runs the core side's level limit ends the stream before the dfi side
+sees the FIFO run dry.
+
+6.3 Mutants
+-----------
+
+The sign-off command's ``mutants`` check passed with four jobs in 628 s. It
+caught 26 of the 30 mutants drawn over all modules, where 26 are needed, and
+17 of the 20 drawn in control logic, where 14 are needed. No run hung, because
+each watchdog ends a stopped run soon after its normal length. The next table
+compares it with the first run of the check on the same RTL and draw, which
+was made while the new tests were being written and still had the 40 us
+watchdog in every run.
+
+====================================  ========  ========
+Item                                  Before    After
+====================================  ========  ========
+Caught, draw over all modules         24 of 30  26 of 30
+Caught, control logic                 15 of 20  17 of 20
+Mutants caught by hanging             12        0
+Time of the check                     865 s     628 s
+====================================  ========  ========
+
+Mutants 5, 12, 16 and 20 of the draw over all modules are caught by the
+tests added to ``test=stall``, ``test=reads`` and ``test=refresh`` (section
+4). The four survivors below cannot be reached from the ports under the
+interface specification, for the reasons given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 37 55
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 2
+     - ``psb_cmd_queue.sv:287``, the case in which a read and a barrier
+       leave the queue in the same cycle, in ``u_ch7``
+     - The case never occurs. FENCE and MODE leave only in a cycle in which
+       no read leaves, a TIMING holds every younger read until it has been
+       applied, and a reset drops the barriers in its first cycles, long
+       before the queued reads are answered after the drain window.
+       Coverage shows the line unreached (section 6.2).
+   * - 15
+     - ``psb_gap_timer.sv:35``, the t_ccd counter of ``u_ch1`` loads the gap
+       instead of the gap minus one, so RD follows RD one cycle late
+     - The specification gives minimum spacings only (section 3.2), and the
+       read rates that it promises are not reduced by one cycle of t_ccd.
+   * - 25
+     - ``psb_clk_mux.sv:18``, ``test_mode`` seen as 0 by the rd clock
+       multiplexer of ``u_ch7``
+     - The change shows only with ``test_mode`` at 1, which every run of this
+       functional bench holds at 0. The scan shift check of the Own Checks
+       document shifts every chain with ``test_mode`` at 1 on the netlist.
+   * - 28
+     - ``psb_cmd_fifo.sv:30``, the command FIFO of ``u_ch6`` takes pushes up
+       to a level of 11 instead of 10
+     - Only stream commands are pushed without a space check, and the write
+       FIFO limit of nine has already aborted their stream when the level
+       passes ten. The extra entry still fits the ring and is discarded with
+       the rest of the aborted stream.
+
+The control draw leaves mutants 94, 96 and 97 in the command queue and the
+dispatch ID table. They were not analysed further, because the control bar
+is met.
+
