@@ -5,6 +5,11 @@
 include = "signoff/psb_top.limits.toml"
 design  = "designs/psb_top.json"
 
+# Folder of the partition views that the top was laid out with. The default
+# is the partition's own build; -D partition_views=DIR names a saved copy.
+[vars]
+partition_views = "build/pnr/psb_channel"
+
 [files]
 synth = "build/syn/psb_top/synth.v"
 def   = "build/pnr/psb_top/final.def"
@@ -49,9 +54,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "psb_channel"
-lef  = "build/pnr/psb_channel/psb_channel.lef"
-gds  = "build/pnr/psb_channel/final.gds"
-lib  = { slow = "build/pnr/psb_channel/psb_channel_slow.lib", typical = "build/pnr/psb_channel/psb_channel_typical.lib", fast = "build/pnr/psb_channel/psb_channel_fast.lib" }
+lef  = "$partition_views/psb_channel.lef"
+gds  = "$partition_views/final.gds"
+lib  = { slow = "$partition_views/psb_channel_slow.lib", typical = "$partition_views/psb_channel_typical.lib", fast = "$partition_views/psb_channel_fast.lib" }
 
 # ------------------------------------------------------------------------------
 # Scan
