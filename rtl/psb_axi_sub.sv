@@ -265,8 +265,13 @@ module psb_axi_sub (
         end
     end
 
+    // The response ID and code are reset, so that no response output is
+    // unknown after reset (four-state check of the top).
     always_ff @(posedge clk) begin
-        if (beat_done & last_beat) begin
+        if (rst) begin
+            noc_bid   <= 8'd0;
+            noc_bresp <= 2'b00;
+        end else if (beat_done & last_beat) begin
             noc_bid   <= burst_id;
             noc_bresp <= final_resp;
         end
