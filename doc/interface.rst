@@ -640,7 +640,9 @@ t_rfc      REF                                 any command
 =========  ==================================  ===============================
 
 Other pairs may follow in consecutive cycles. A refresh falls due ``t_refi``
-cycles after the previous REF, or after the dfi reset. The channel raises
+cycles after the previous REF, or after the dfi reset, and an idle channel
+issues the REF in the following cycle, so that REFs stand ``t_refi`` + 1
+cycles apart. The channel raises
 ``st_refresh_due`` 32 dfi_clk cycles earlier, so that a stream started on an
 older ready report reaches the dfi side before the REF and is not starved by
 ``t_rfc``. Outside a stream the channel issues REF when it falls due, once its

@@ -38,6 +38,9 @@ data, lie on a grid of 125 ps offset by 62.5 ps, which ``core_clk`` edges
 never meet. The grid keeps the number of distinct event times low, because
 each one costs a full evaluation of the design. It made the runs three times
 faster. In ``test=phase`` the dfi clocks run 300 ppm fast and leave the grid.
+Channel 0's dfi clock is disturbed in two runs. In ``test=stall`` it runs at
+the core period for 24 cycles, and in ``test=phase`` one of its cycles is
+stretched by 1.0 ns.
 ``scan_clk``, ``scan_en``, ``test_mode`` and ``scan_in`` stay at 0.
 
 ``core_rst_n`` is held low for 20 core cycles and each PHY reset for 20 or 22
@@ -152,9 +155,13 @@ row (R1 to R11 from the design review, S1 to S6 from the second review).
    * - ``test=fence``
      - A PIM start to channel 3 while reads keep it busy, a fence, and a read
        after the fence response that must see the new data. A mode change as
-       a fence. A read against a queued PIM without a fence. A staging write
-       to a bank that a started replay still reads, and a replay of the new
-       data.
+       a fence. A read against a queued PIM without a fence. Two TIMING
+       packets to channel 0 in one burst, the second with a t_ccd of 15, and
+       reads held to the second set. A start to channel 0 while six of its
+       reads wait out that t_ccd in the command FIFO, which the stream must
+       not overtake. A FENCE in each of the 24 queue slots of channel 0, each
+       behind a read that waits for it. A staging write to a bank that a
+       started replay still reads, and a replay of the new data.
      - R4, S6
      - none
    * - ``test=workload``
@@ -165,13 +172,17 @@ row (R1 to R11 from the design review, S1 to S6 from the second review).
      - ``replay_beats_per_kcycle``, ``stream_first_ns``, ``stream_last_ns``
    * - ``test=phase``
      - A stream of 1,024 beats with other dfi phases and a dfi clock 300 ppm
-       fast, with no gap and no sticky error.
+       fast, with no gap and no sticky error. Halfway through, one dfi clock
+       cycle of channel 0 is stretched by 1.0 ns. This is the level drift of a
+       300 ppm slow clock over the longest stream (0.94 beats, Design Plan,
+       section 4.3), taken at once, and the stream must absorb it.
      - R1, S1
      - none
    * - ``test=stall``
-     - Channel 5's dfi clock stops for 12 cycles in a stream. In a second
-       stream of 128 beats the dfi clocks of the other seven channels stop
-       together for 12 cycles, 80 beats in, so each of them drops about 40
+     - Channel 5's dfi clock stops for 12 cycles in a stream, and in the same
+       stream channel 0's runs at the core period for 24 cycles, so its write
+       FIFO runs dry. In a second stream of 128 beats the dfi clocks of the
+       other seven channels stop together for 12 cycles, 80 beats in, so each of them drops about 40
        beats, more than its queue credits. Each stalled channel sets its own
        sticky error bit, its beats stay correct and the unstalled channels
        finish the stream. After a clear, every channel rejoins a third
@@ -286,33 +297,38 @@ empty queue. It is covered by no run of this bench.
 6.1 Runs
 --------
 
-The runs were made by the sign-off command's ``design`` and ``bench`` checks
-(Verilator 5.046) on the RTL as committed, with ``CMDQ_DEPTH`` at 24. Both
-checks passed with all twelve runs, in 85 s including the build. The runs
-also passed in a local build with the cell models that the sign-off command
-writes. The next table gives the result of each run in the sign-off check,
-with its length, its wall time and its watchdog budget.
+The runs were made by the sign-off command's ``bench`` check (Verilator
+5.046) on 2026-12-22, into ``/var/cache/psb/so/v_bench``, on the RTL with the
+reset of ``noc_bid`` and ``noc_bresp`` in ``psb_axi_sub`` and with
+``CMDQ_DEPTH`` at 24. The check passed with all twelve runs, in 117 s
+including the build. The runs also passed in the simulator, with the cell
+models that the sign-off command writes. The next table gives the result of
+each run in the sign-off check, with its length, the wall time that the run
+reports and its watchdog budget.
 
 ====================  ======  ===========  ========  ======  ======================================================================
 Run                   Result  Core cycles  Time (s)  Budget  Figures
 ====================  ======  ===========  ========  ======  ======================================================================
-``test=staging``      pass    632          0.12      1,000
-``test=reads``        pass    2,471        0.64      3,300
-``test=fence``        pass    1,694        0.34      2,300
-``test=workload``     pass    2,866        0.95      3,700   ``replay_beats_per_kcycle`` 800
-``test=phase``        pass    1,579        0.72      2,100
-``test=stall``        pass    1,923        0.74      2,500
-``test=refresh``      pass    3,388        1.01      4,300
-``test=partial``      pass    1,889        0.46      2,500   ``idle_read_beats_per_kcycle`` 530, ``read_beats_per_kcycle`` 977
-``test=reset_core``   pass    1,686        0.42      2,200
-``test=reset_dfi``    pass    1,482        0.44      2,000
-``test=reset_rd``     pass    2,629        0.63      3,400
-``test=parity``       pass    349          0.09      600
+``test=staging``      pass    632          0.06      1,000
+``test=reads``        pass    2,471        0.22      3,300
+``test=fence``        pass    2,489        0.25      3,100
+``test=workload``     pass    2,866        0.32      3,700   ``replay_beats_per_kcycle`` 800
+``test=phase``        pass    1,580        0.26      2,100
+``test=stall``        pass    1,923        0.20      2,500
+``test=refresh``      pass    3,388        0.32      4,300
+``test=partial``      pass    1,889        0.25      2,500   ``idle_read_beats_per_kcycle`` 530, ``read_beats_per_kcycle`` 977
+``test=reset_core``   pass    1,686        0.17      2,200
+``test=reset_dfi``    pass    1,482        0.14      2,000
+``test=reset_rd``     pass    2,629        0.26      3,400
+``test=parity``       pass    349          0.03      600
 ====================  ======  ===========  ========  ======  ======================================================================
 
-The twelve runs take 6.5 s together, against the sign-off command's limit of
-40 s. The workload stream lasts from 245 ns to 2,806 ns. With 2,048 beats its
-rate is 800 x 2048 / 2047, which rounds down to 800.
+The twelve runs take 2.5 s together in this check, against the sign-off
+command's limit of 40 s. The previous record of this table gave 6.5 s for the
+runs before the new tests, so the wall time varies between runs of the check.
+The new tests add 795 core cycles to ``test=fence`` and one to
+``test=phase``. The workload stream lasts from 245 ns to 2,806 ns. With 2,048
+beats its rate is 800 x 2048 / 2047, which rounds down to 800.
 
 The bench was seen to fail on bad input. A flipped bit in one expected beat
 of ``workload.phy`` failed ``test=workload`` on every channel at that beat. A
@@ -323,6 +339,27 @@ check added for the mutants of section 6.3 was seen to fail on the mutant that
 it answers: the ID table count on mutants 12 and 105, the sticky error compare
 on mutant 20, the stall after dropped beats on mutant 5 and the refresh start
 on mutant 16.
+
+The checks added for the partition's mutants were seen to fail in the same
+way. For each, a copy of the RTL outside the repository had the mutant written
+in by hand, in ``u_ch0`` alone, and its run was made in the simulator. The
+next table gives the first failure of each copy. The same runs pass on the
+RTL, as section 6.1 shows.
+
+======  ===================  ===============================================================
+Mutant  Run                  First failure on the copy
+======  ===================  ===============================================================
+4       ``test=stall``       watchdog at 2,500 ns, channel 0 reports no error and never ready
+18      ``test=fence``       ``ch0: 0 of 2 commands of segment 6 after 600 cycles``
+28      ``test=fence``       ``ch0: 0 of 2 commands of segment 6 after 600 cycles``
+29      ``test=phase``       watchdog at 2,100 ns, ``ch0: 525 of 1024 commands of segment 1``
+======  ===================  ===============================================================
+
+With mutant 18 the stream to channel 0 starts while two reads still wait in
+its command FIFO, and its two WR commands never appear on the pins. With
+mutant 28 the second RD never issues, so the channel never becomes ready for
+the stream. With mutant 29 the slip of ``test=phase`` shows as an overflow at
+the dfi side 13 beats later, and the stream ends there.
 
 The all-channel read rate depends on the traffic. Reads of 16 beats sent to
 the channels in turn gave 850 beats per kcycle, because a burst that waits
@@ -336,38 +373,141 @@ sign-off were not made.
 6.2 Coverage
 ------------
 
-The sign-off command's ``coverage`` check passed in 73 s, with 98.6% of the
-lines (1,121 of 1,137) and 96.9% of the branches (473 of 488) reached, against
-90% for each. The lines not reached include the two arms of the queue's head
-clearance in which both heads leave in one cycle (``psb_cmd_queue.sv:287`` and
-``293``) and the HOLD and ERROR states of ``psb_issue``, because in every stall
-of the runs the core side's level limit ends the stream before the dfi side
-sees the FIFO run dry.
+The sign-off command's ``coverage`` check was run on 2026-12-22 into
+``/var/cache/psb/so/v_cov_top``, with the new tests. It passed in 128 s, with
+99.4% of the lines (1,133 of 1,140) and 98.2% of the branches (480 of 489)
+reached, against 90% for each. The previous run reached 1,121 of 1,137 lines
+and 473 of 488 branches. The HOLD and ERROR states of ``psb_issue`` are now
+reached, because channel 0's write FIFO runs dry in ``test=stall``. The lines
+not reached include the two arms of the queue's head clearance in which both
+heads leave in one cycle (``psb_cmd_queue.sv:287`` and ``293``), and the arm
+of the timing handshake in which the dfi side sees a request while it is busy
+(``psb_timing_xfer.sv:101``).
 
 6.3 Mutants
 -----------
 
-The sign-off command's ``mutants`` check passed with four jobs in 628 s. It
-caught 26 of the 30 mutants drawn over all modules, where 26 are needed, and
-17 of the 20 drawn in control logic, where 14 are needed. No run hung, because
-each watchdog ends a stopped run soon after its normal length. The next table
-compares it with the first run of the check on the same RTL and draw, which
-was made while the new tests were being written and still had the 40 us
-watchdog in every run.
+The sign-off command's ``mutants`` check was run for both levels on
+2026-12-22 with four jobs, after the new tests of ``test=fence``,
+``test=stall`` and ``test=phase`` were added. The partition's check ran into
+``/var/cache/psb/so/v_mut_channel`` and the top's into
+``/var/cache/psb/so/v_mut_top``. The next table compares them with the
+previous runs of the check on the same draws. The partition's earlier figures
+come from its whole sign-off run on the same RTL, before the new tests.
 
-====================================  ========  ========
-Item                                  Before    After
-====================================  ========  ========
-Caught, draw over all modules         24 of 30  26 of 30
-Caught, control logic                 15 of 20  17 of 20
-Mutants caught by hanging             12        0
-Time of the check                     865 s     628 s
-====================================  ========  ========
+==========================================  ========  ========  ======
+Item                                        Before    After     Needed
+==========================================  ========  ========  ======
+Partition, draw over all modules            24 of 30  28 of 30  26
+Partition, control logic                    17 of 20  17 of 20  14
+Top, draw over all modules                  26 of 30  26 of 30  26
+Top, control logic                          17 of 20  17 of 20  14
+Time of the partition's check               634 s     141 s
+Time of the top's check                     628 s     641 s
+==========================================  ========  ========  ======
 
-Mutants 5, 12, 16 and 20 of the draw over all modules are caught by the
-tests added to ``test=stall``, ``test=reads`` and ``test=refresh`` (section
-4). The four survivors below cannot be reached from the ports under the
-interface specification, for the reasons given.
+Both checks meet their bars. The partition's check still reports FAIL,
+because its open-item row for the mutants now has nothing failing under it
+and must be removed from the pending list.
+
+6.3.1 Partition
+^^^^^^^^^^^^^^^
+
+The partition's check draws its mutants inside ``psb_channel`` and applies
+each to ``u_ch0`` of the top-level testbench. Before the tests of section 4
+for ``test=fence``, ``test=stall`` and ``test=phase`` were added it caught 24
+of the 30 mutants drawn over all modules. Mutants 4, 18, 28 and 29 are now
+caught by those tests, as the next table shows.
+
+======  ==========================================================  ===============
+Mutant  Change                                                      Caught by
+======  ==========================================================  ===============
+4       ``psb_issue.sv:146``, an empty FIFO in a stream never       ``test=stall``
+        becomes a stream error, so the channel never recovers
+18      ``psb_cmd_fifo.sv:53``, the command FIFO looks empty at a    ``test=fence``
+        level of two, so a stream can start while reads wait
+28      ``psb_gap_timer.sv:36``, the t_ccd counter stops at 8, so   ``test=fence``
+        no RD follows another at a t_ccd of 9 or more
+29      ``psb_pkg.sv:145``, the dfi side's FIFO level after a pop   ``test=phase``
+        reads 7 instead of 3 when the pointers have wrapped
+======  ==========================================================  ===============
+
+The survivors below remain in the partition's check, for the reasons given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 37 55
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 10
+     - ``psb_timing_xfer.sv:60``, the core side of the timing handshake
+       does not wait for the acknowledge to fall before it takes the next
+       set
+     - The case occurs in ``test=fence``, where the second TIMING of a burst
+       starts two core cycles after the first is acknowledged. The core
+       side then counts the second set done at once and raises its request
+       for one core cycle only. The dfi side still applies the set, because
+       the request has been low for two core cycles, which drops the dfi
+       acknowledge, and the one-cycle request always contains the dfi edge
+       that follows the first acknowledge by four PHY cycles. The set is
+       applied about 2 ns after the queue releases the commands behind it,
+       and they need two PHY cycles to cross the command FIFO. A copy of
+       the RTL with the mutant applied the second set in every run of this
+       step, with the burst moved by zero to five core cycles, which covers
+       every phase of the PHY clock against the core clock. The set would
+       be lost only if the dfi side were busy or its clock stopped during
+       that request. A TIMING starts only when the command FIFO is empty,
+       so the dfi side is never busy then (section 6.2), and a clock stop
+       cannot be aimed at a window of 5 ns that the ports do not show.
+   * - 26
+     - ``psb_cmd_queue.sv:239``, bit 0 of the read count of the entry in
+       queue slot 14 is read as 0, so a barrier there may leave with one
+       older read still queued
+     - A FENCE or MODE that leaves early changes nothing at the ports,
+       because reads leave the queue in order and a MODE also waits until no
+       read holds a reservation. A TIMING that leaves early is applied before
+       the last older read issues. That read keeps the spacing from the
+       command before it, and only the spacing to the next command follows
+       the new set, which the interface specification allows for a command
+       behind the TIMING (section 10.3). The fence sweep of ``test=fence``
+       puts a waiting FENCE into every slot. A copy of the RTL that clears
+       all five bits of the count of slot 14 hangs there, but the drawn
+       mutant does not.
+   * - 97 (control)
+     - ``psb_hbm_timing.sv:139``, a refresh falls due one PHY cycle late
+     - An idle channel refreshes every t_refi + 2 PHY cycles instead of
+       t_refi + 1. The bench checks the spacing after a REF and the REF in
+       every stream gap, but it does not time the REF to the cycle, so a
+       check of the REF spacing of an idle channel is still missing. The
+       interface specification (section 10.3) now states the spacing that
+       the RTL gives, t_refi + 1 PHY cycles.
+   * - 98 (control)
+     - ``psb_gap_timer.sv:24``, the t_pim counter opens one cycle late
+     - With t_pim at 1, which the interface specification requires while
+       PIM streams are started (section 10.3), the counter never leaves 0
+       and the change has no effect. With a larger t_pim only a PIM stream
+       would show it, and the result of that is not defined.
+   * - 102 (control)
+     - ``psb_cmd_queue.sv:286``, a read behind a barrier is cleared to
+       leave as soon as the read ahead of it leaves
+     - The read then passes a barrier that is still queued. For a FENCE
+       there is nothing left for it to pass, because a stream's WR and PIM
+       commands leave the queue in the cycle after they arrive and no read
+       reaches a channel during its stream. For a MODE the read issues
+       ahead of the MRS, which the interface specification does not order.
+
+6.3.2 Top
+^^^^^^^^^
+
+The top's check draws its mutants over all modules of ``psb_top``, the
+partitions included. Mutants 5, 12, 16 and 20 of its draw over all modules
+are caught by checks added earlier to ``test=stall``, ``test=reads`` and
+``test=refresh`` (section 4). The new tests leave its figures as they were,
+with the same survivors. The four survivors below
+cannot be reached from the ports under the interface specification, for the
+reasons given.
 
 .. list-table::
    :header-rows: 1

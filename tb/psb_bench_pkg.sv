@@ -118,6 +118,7 @@ package psb_bench_pkg;
   realtime     rd_launch   [CHANNELS];
   int          read_latency[CHANNELS];
   bit          dfi_hold    [CHANNELS];
+  realtime     dfi_slip    [CHANNELS];
   int          dfi_reset_request[CHANNELS];
   int          rd_reset_request [CHANNELS];
 
@@ -158,6 +159,7 @@ package psb_bench_pkg;
     expected_loaded = 0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       dfi_hold[channel]          = 0;
+      dfi_slip[channel]          = 0.0;
       dfi_reset_request[channel] = 0;
       rd_reset_request[channel]  = 0;
       by_address[channel]        = 0;

@@ -61,7 +61,8 @@ module psb_phy_model
       edge_time += dfi_period[CHANNEL] / 2.0;
       #(edge_time - $realtime);
       dfi_clk = 1'b0;
-      edge_time += dfi_period[CHANNEL] / 2.0;
+      edge_time += dfi_period[CHANNEL] / 2.0 + dfi_slip[CHANNEL];
+      dfi_slip[CHANNEL] = 0.0;
     end
   end
 

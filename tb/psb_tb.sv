@@ -275,7 +275,7 @@ module psb_tb;
     real   launch  [12] = '{0.250, 0.375, 0.125, 0.250, 0.500, 0.125, 0.375, 0.250, 0.500, 0.250, 0.500, 0.125};
     int    step    [12] = '{1, 3, 7, 9, 3, 1, 9, 7, 3, 7, 1, 9};
     int    ready   [12] = '{100, 60, 100, 100, 100, 100, 100, 100, 85, 100, 100, 75};
-    int    budget  [12] = '{1000, 3300, 2300, 3700, 2100, 2500, 4300, 2500, 2200, 2000, 3400, 600};
+    int    budget  [12] = '{1000, 3300, 3100, 3700, 2100, 2500, 4300, 2500, 2200, 2000, 3400, 600};
     real   ppm;
 
     test_index = -1;
@@ -531,6 +531,16 @@ module psb_tb;
       fail($sformatf("replay rate %0d beats per kcycle, 800 needed", lowest));
   endtask
 
+  // A 300 ppm slow dfi_clk adds 0.94 beats to the write FIFO level over the
+  // longest stream. Channel 0 takes that drift at once, as one dfi_clk cycle
+  // stretched by 1.0 ns in the middle of the stream.
+  task automatic slip_channel();
+    while (beats_seen[0] < 512)
+      @(posedge core_clk);
+    note("ch0: one dfi_clk cycle stretched by 1.0 ns");
+    dfi_slip[0] = core_period;
+  endtask
+
   task automatic check_phase();
     for (int channel = 0; channel < CHANNELS; channel++)
       if (gaps[channel] != 0)
@@ -539,9 +549,11 @@ module psb_tb;
 
   // Channel 5 stalls alone in the first stream, and the other seven stall
   // together in the second, so every channel sets its own sticky error and
-  // drops the rest of a stream.
+  // drops the rest of a stream. In the first stream channel 0's dfi_clk also
+  // runs at the core rate for a while, so its write FIFO runs dry.
   task automatic stall_channel();
     localparam int STALLED = 5;
+    localparam int DRAINED = 0;
     int start;
 
     wait_mark(1);
@@ -551,6 +563,13 @@ module psb_tb;
     dfi_hold[STALLED] = 1;
     #(12 * dfi_period[STALLED]);
     dfi_hold[STALLED] = 0;
+
+    while (beats_seen[DRAINED] < 200)
+      @(posedge core_clk);
+    note($sformatf("ch%0d: dfi_clk at the core rate for 24 cycles", DRAINED));
+    dfi_period[DRAINED] = core_period;
+    #(24 * core_period);
+    dfi_period[DRAINED] = 1.25 * core_period;
 
     // About 40 beats of the 128-beat stream are left to drop at each
     // stalled channel's input, more than its queue credits, so a dropped
@@ -820,6 +839,7 @@ module psb_tb;
     wait (started);
     case (test)
       "stall":      stall_channel();
+      "phase":      slip_channel();
       "reads":      fill_id_table();
       "partial":    partial_reads();
       "reset_core": begin
@@ -880,7 +900,9 @@ module psb_tb;
 
     case (test)
       "stall": begin
+        by_address[0] = 1;
         by_address[5] = 1;
+        excused[0][1] = 1;
         for (int channel = 0; channel < CHANNELS; channel++)
           excused[channel][channel == 5 ? 1 : 2] = 1;
       end

@@ -388,6 +388,28 @@ def fence():
     case.check_timing(slow)
     case.read(hbm(0, 0x980), 4, arid=0x49)
     case.sync_reads()
+
+    # Two timing sets in one burst, so the second arrives while the first is
+    # still being acknowledged. The second has the longest t_ccd, and its
+    # t_rtw of 1 lets the timing counters allow a WR between two of its RDs.
+    longest = m.pkt_timing(0x01, t_ccd=15, t_rtw=1)
+    case.write(m.config_addr(), [m.pkt_timing(0x01, t_ccd=5), longest], awid=0x7C, wait=False)
+    case.packet(m.pkt_fence(0x01))
+    case.check_timing(longest)
+
+    # A start to channel 0 while its reads wait out t_ccd in the command FIFO
+    case.descriptor(7, 0, 0, 2, 0x01, m.DESC_WR, 0x2F0)
+    case.read(hbm(0, 0x9A0), 6, arid=0x4A)
+    case.start(7)
+    case.sync_phy(600)
+    case.sync_reads()
+
+    # A fence in every queue slot of channel 0, each behind a read that waits
+    case.read(hbm(0, 0x9C0), 8, arid=0x4B)
+    for k in range(case.model.cmdq_depth):
+        case.read(hbm(0, 0x9D0 + k), 1, arid=0x4B)
+        case.packet(m.pkt_fence(0x01))
+    case.sync_reads(1500)
     case.packet(m.pkt_timing(0x01))
 
     # A staging write to a bank that a started replay still reads
@@ -444,12 +466,13 @@ def stall():
     case.start(0)
     case.mark(1)
 
-    # Channel 5 ends the stream with its sticky error
+    # Channels 5 and 0 end the stream with their sticky errors
     case.model.stream_error(5)
+    case.model.stream_error(0)
     case.sync_phy(6000)
-    case.poll(0, 0x20 << 8, 0xFF << 8)
+    case.poll(0, 0x21 << 8, 0xFF << 8)
     case.status(0)
-    case.packet(m.pkt_clear(0x20))
+    case.packet(m.pkt_clear(0x21))
     case.poll(0, 0, 0xFF << 8)
     case.poll_ready()
 
