@@ -41,3 +41,43 @@ ci-flow: place-psb_channel
 ci-early: ci-flow synth-psb_top
 	signoff run signoff/psb_channel.toml --early $(BUILD)/pnr/psb_channel/4_place.def --out $(CI_OUT)/channel_early
 	signoff run signoff/psb_top.toml --early $(BUILD)/syn/psb_top/synth.v --out $(CI_OUT)/top_early
+
+# ------------------------------------------------------------------------------
+# Sign-off and hand-off
+# ------------------------------------------------------------------------------
+
+# Both levels are rebuilt to GDS, then each has one whole sign-off run, the
+# partition first since the top's levels check reads its result, and then the
+# project's own checks. Every step runs even when an earlier one fails, and
+# the target fails if any did.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff layouts
+layouts:
+	$(MAKE) final-psb_channel views-psb_channel
+	$(MAKE) final-psb_top
+
+signoff: layouts
+	@status=0; \
+	signoff run signoff/psb_channel.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/psb_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	python3 scripts/check_floorplan.py --build $(PNR_DIR) psb_channel psb_top || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# Hand-off views of both levels: GDS, DEF, netlist, parasitics and
+# constraints, and the partition's abstract and timing views
+HANDOFF_DIR ?= $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: layouts $(CHECK_DIR)/spef/psb_channel.spef $(CHECK_DIR)/spef/psb_top.spef
+	@rm -rf $(HANDOFF_DIR)
+	@for level in psb_channel psb_top; do \
+	    mkdir -p $(HANDOFF_DIR)/$$level; \
+	    cp $(PNR_DIR)/$$level/final.gds $(PNR_DIR)/$$level/final.def $(PNR_DIR)/$$level/final.v \
+	       $(CHECK_DIR)/spef/$$level.spef constraints/$$level/func.sdc constraints/$$level/shift.sdc \
+	       $(HANDOFF_DIR)/$$level/ || exit 1; \
+	done
+	cp $(CHANNEL_DIR)/psb_channel.lef $(foreach role,slow typical fast,$(CHANNEL_DIR)/psb_channel_$(role).lib) \
+	   $(HANDOFF_DIR)/psb_channel/
+	@ls -l $(HANDOFF_DIR)/*

@@ -76,13 +76,26 @@ proc fence_area {pattern} {
     return [list $members $area]
 }
 
-# Rows that a fence of this width needs for its cells at the fence density
-set fence_density 0.45
-proc fence_rows {pattern width} {
-    global fence_density row_height
+# Rows that a fence of this width needs for its cells at a density
+proc fence_rows {pattern width density} {
+    global row_height
     lassign [fence_area $pattern] members area
-    return [expr {int(ceil($area / $fence_density / $width / $row_height))}]
+    return [expr {int(ceil($area / $density / $width / $row_height))}]
 }
+
+# Fence densities. At 45% throughout, the fences filled only the lowest 20 um
+# of the band, and the first global route of this RTL overflowed by about
+# 500,000 tracks there: every wire between the fences ran at their height,
+# and the routes that cleared it took detours that cost core_clk 600 ps. The
+# broadcast and return fences are therefore held at a low density, and the control
+# fence takes every row between the half-tree stages' base and the read
+# fences, so that the pins, and with them the horizontal wires, spread over
+# the band's height. At 25% the port and half-tree fences were still only
+# 11 um tall, and the wires between them, about 900 at the boundary of u_ch2
+# and u_ch3, overflowed there by up to 160% after repair. At 12% the two
+# tiers span about 50 um.
+set dense_fence 0.45
+set tree_fence  0.12
 
 # Every fixed point of the broadcast and return trees has a fence, and the
 # control units share one under the SRAM row. The return tree's merge gates
@@ -98,20 +111,20 @@ set half_fence  {^(g_half\\?\[INDEX\\?\]\.|u_return\.g_half\\?\[INDEX\\?\]\.)}
 set control_fence {^(u_cfg|u_replay|u_dispatch|u_stage_ctrl|u_ch_status|u_rst_sync|u_clk_mux|u_return\.g_entry)}
 set port_rows 0
 for {set channel 0} {$channel < 8} {incr channel} {
-    set rows [fence_rows [string map [list INDEX $channel] $port_fence] $port_width]
+    set rows [fence_rows [string map [list INDEX $channel] $port_fence] $port_width $tree_fence]
     set port_rows [expr {max($port_rows, $rows)}]
 }
 set half_rows 0
 foreach half {0 1} {
-    set rows [fence_rows [string map [list INDEX $half] $half_fence] $half_width]
+    set rows [fence_rows [string map [list INDEX $half] $half_fence] $half_width $tree_fence]
     set half_rows [expr {max($half_rows, $rows)}]
 }
 set read_rows 0
 for {set slice 0} {$slice < 4} {incr slice} {
-    set rows [fence_rows [generate_name g_slice $slice u_bank_read] $group_width]
+    set rows [fence_rows [generate_name g_slice $slice u_bank_read] $group_width $dense_fence]
     set read_rows [expr {max($read_rows, $rows)}]
 }
-set control_rows [fence_rows $control_fence $sram_span]
+set control_rows [fence_rows $control_fence $sram_span $dense_fence]
 
 # Under the SRAM row the band holds, from the south: one free row, the port
 # fences, two free rows, the control fence, two free rows, the read fences,
@@ -127,22 +140,22 @@ set stack_height [expr {$stack_rows * $row_height + 2 * $sram_halo + $sram_heigh
 
 # The partitions block M1 to M6, so every horizontal top wire runs in the band
 # between them and the north edge. Over the SRAMs only M6 is free; below them
-# M2, M4 and M6 are. The band is sized so that the worst vertical cut inside
-# the SRAM span uses at most 70% of its horizontal tracks. Tracks per um of
-# height: M6 1/0.064 = 15.6, less 9% for the band's M6 straps, gives 14.2;
-# M4 1/0.048 = 20.8; M2 is counted at half of 27.8 for rails and cell pins,
-# 13.9. The crossing count is measured by the top's placement stage at every
-# 1 um cut (reports/4_place_cuts.rpt). The plan estimated 750 wires. On the
-# placed netlist the worst cut lies near either end of the span, where the
-# half-tree stages fan out to the partitions under the SRAM row and their
-# return beats come back. In a 67 um band the crowded placement crossed 3,642
-# wires; the band was then sized down from 138 um as the count settled, and
-# at 90.4 um, with the scan chain stitched, the worst cut crosses 2,005. The
-# computation: 2,004 / 0.7 = 2,863 tracks, of which the 42 um under the SRAMs
-# give 596, so the open part needs 2,267 / 48.9 = 46.4 um, and the band is
-# 42 + 2 + 46.4 = 90.4 um.
-set cut_wires      2004
-set track_use      0.70
+# M2, M4 and M6 are. Tracks per um of height: M6 1/0.064 = 15.6, less 9% for
+# the band's M6 straps, gives 14.2; M4 1/0.048 = 20.8; M2 is counted at half
+# of 27.8 for rails and cell pins, 13.9. The crossing count is measured by the
+# top's placement stage at every 1 um cut inside the SRAM span
+# (reports/4_place_cuts.rpt); the worst cut lies near either end of the span,
+# where the half-tree stages meet the control fence.
+#
+# A band sized for 70% at the worst cut (90.4 um for 2,004 wires) overflowed
+# at the first global route by some 370,000 tracks, because the pins, and so
+# the wires, gather in the lower part of the band; the routes that cleared it
+# detoured far enough to cost core_clk 600 ps. The band is now sized for 50%
+# of the tracks at the worst cut of that layout, 2,374 wires: 4,748 tracks, of
+# which the 42 um under the SRAMs give 596, so the open part needs
+# 4,152 / 48.9 = 84.9 um, and the band is 42 + 2 + 84.9 = 128.9 um.
+set cut_wires      2374
+set track_use      0.50
 set tracks_sram    14.2
 set tracks_open    [expr {14.2 + 20.8 + 13.9}]
 set band_tracks    [expr {$cut_wires / $track_use}]
@@ -156,7 +169,7 @@ puts [format "Band: %.2f um for %d wires, %.2f um for the cells under the SRAM r
 # Outline
 # ----------------------------------------------------------------------------
 
-# Partitions stand on the core's south edge with channels of at most 12 um,
+# Partitions stand in a row over the PHY buffer strip with channels of at most 12 um,
 # and the outline is held near 9:1. Four rows of margin keep the edge pins
 # clear of the rows.
 set margin        [expr {4 * $row_height}]
@@ -166,7 +179,16 @@ set end_minimum   20.0
 set partition_pitch [snap [expr {$channel_width + $channel_gap}] $macro_grid]
 set row_width     [expr {7 * $partition_pitch + $channel_width}]
 
-set height [expr {2 * $margin + $channel_height + $band_height}]
+# Under the partitions a strip of rows holds the buffers of the PHY ports,
+# right between each die pin and the partition pin above it. Without it those
+# buffers stood in the band, and some 4,700 wires ran over the partitions and
+# back (the congestion report of the global route in the first top layout of
+# this RTL). Of the eight rows, the taps' 1 um halo keeps the upper four free
+# of cells; the lower four hold about 620 buffers a partition at about 35%.
+set phy_rows      8
+set phy_strip     [expr {$phy_rows * $row_height}]
+
+set height [expr {2 * $margin + $phy_strip + $channel_height + $band_height}]
 set width  [expr {max(9.0 * $height, $row_width + 2 * $end_minimum + 2 * $margin)}]
 set height [expr {max($height, $width / 9.0)}]
 
@@ -176,7 +198,7 @@ set core_width [expr {$core_sites * $site_width}]
 set core_top   [expr {$margin + $core_rows * $row_height}]
 set die_width  [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_top + $margin}]
-set band_height [expr {$core_top - $margin - $channel_height}]
+set band_height [expr {$core_top - $margin - $phy_strip - $channel_height}]
 
 puts [format "Outline: die %.3f x %.3f um (%.2f:1), band %.2f um, SRAM span %.2f um" \
           $die_width $die_height [expr {$die_width / $die_height}] $band_height $sram_span]
@@ -195,11 +217,12 @@ source $platform_dir/openRoad/make_tracks.tcl
 set row_start [snap [expr {($die_width - $row_width) / 2.0}] $macro_grid]
 for {set channel 0} {$channel < 8} {incr channel} {
     set x($channel) [expr {$row_start + $channel * $partition_pitch}]
-    place_macro -macro_name u_ch$channel -location [list $x($channel) $margin] \
+    place_macro -macro_name u_ch$channel -location [list $x($channel) [expr {$margin + $phy_strip}]] \
         -orientation R0 -exact
     [$block findInst u_ch$channel] setPlacementStatus FIRM
 }
-set partition_top [expr {$margin + $channel_height}]
+set partition_base [expr {$margin + $phy_strip}]
+set partition_top  [expr {$partition_base + $channel_height}]
 
 # ----------------------------------------------------------------------------
 # SRAMs
@@ -247,7 +270,7 @@ set span_end [expr {$span_start + $sram_span}]
 create_blockage -region [list [expr {$span_start - $sram_halo}] [expr {$sram_y - $sram_halo}] \
                              [expr {$span_end + $sram_halo}] $core_top]
 for {set channel 0} {$channel < 7} {incr channel} {
-    create_blockage -region [list [expr {$x($channel) + $channel_width}] $margin \
+    create_blockage -region [list [expr {$x($channel) + $channel_width}] $partition_base \
                                  $x([expr {$channel + 1}]) $partition_top]
 }
 
@@ -400,15 +423,18 @@ foreach {half left} {0 1 1 5} {
         [expr {$centre - $half_width / 2.0}] [expr {$centre + $half_width / 2.0}] $upper_base $half_rows
 }
 
-# Control units across the SRAM span, between the port and read fences
-make_fence control $control_fence $span_start $span_end $upper_base $control_rows
-
 # Bank read registers just under their slice group
 set read_base [expr {$sram_y - $sram_halo - ($read_rows + 1) * $row_height}]
 set read_base [expr {$margin + [snap [expr {$read_base - $margin}] $row_height]}]
 if {$read_base < $upper_base + ($control_rows + 2) * $row_height} {
     error "the control fence does not fit under the read fences"
 }
+
+# Control units across the SRAM span, from the half-tree stages' base to two
+# rows under the read fences
+set control_rows [expr {int(round(($read_base - $upper_base) / $row_height)) - 2}]
+make_fence control $control_fence $span_start $span_end $upper_base $control_rows
+
 for {set slice 0} {$slice < 4} {incr slice} {
     lassign $slice_span($slice) low high
     make_fence read$slice [generate_name g_slice $slice u_bank_read] $low $high $read_base $read_rows

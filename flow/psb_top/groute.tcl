@@ -20,6 +20,9 @@ global_route -verbose -congestion_report_file $reports/6_groute_congestion.rpt
 estimate_parasitics -global_routing
 
 # Repair on routed wires
+# Slew is mended first, since the routes run longer and on other layers than
+# the placement estimate assumed.
+repair_design
 repair_timing -setup
 hold_repair 5
 detailed_placement

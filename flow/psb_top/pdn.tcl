@@ -22,32 +22,39 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
-# Rails on M1 and M2, M5 and M6 straps where the band has rows, and an M8 and
-# M9 mesh over the whole die whose M9 straps are the supply pins. M6 and M8 are
-# both horizontal, so the band's M6 straps reach the mesh through stacked vias
-# under the vertical M9 straps. The M6 straps at 8.64 um take about 9% of the
-# band's M6 tracks, which the band height allows for.
+# Rails on M1 and M2, M5 and M6 straps where the band has rows, and an M7, M8
+# and M9 mesh over the whole die whose M9 straps are the supply pins. The M7
+# straps stand under the M9 straps, so that each layer meets the next at a
+# strap crossing: stacked vias from M6 to M9 left M7 and M8 landing pads off
+# the routing grid, where the router shorted M7 wires against them. The
+# band's M6 straps at 8.64 um take about 9% of its M6 tracks, and the M7
+# straps about 6% of M7, which the band height allows for. The cut pitches
+# keep the V6 and V8 arrays at the spacing that the layout rules ask for, and
+# the 1.6 um M8 and M9 straps of the two nets stand 1.0 um apart, the spacing
+# of wide wires on those layers.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.400 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.480 -pitch 21.6 -offset 5.928
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
 # Macro grids
 # ----------------------------------------------------------------------------
 
-# The partitions expose horizontal M6 straps. The M9 straps cross them, and
-# stacked vias through M7 and M8 join the two at every crossing.
+# The partitions expose horizontal M6 straps, which the core grid's M7 straps
+# cross.
 define_pdn_grid -name partitions -macro -cells psb_channel -voltage_domains CORE
-add_pdn_connect -grid partitions -layers {M6 M9}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # The SRAMs have horizontal M4 supply pins. M5 straps over them pick those up
 # and meet the band's M6 straps.

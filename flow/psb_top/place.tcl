@@ -12,7 +12,21 @@ file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Global placement
-global_placement -timing_driven -density 0.60
+# The strip under the partitions is kept for the PHY port buffers. Band cells
+# that the placer spread into it reached the band again only over the
+# partitions, on M7, and overflowed there.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set strip_top [[[$block findInst u_ch0] getBBox] yMin]
+set strip [create_blockage -region [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+                                         [expr {[$core xMax] / double($dbu)}] [expr {$strip_top / double($dbu)}]]]
+# Routability-driven placement swells cells where the first routes crowd.
+# Without it, the return entry registers and their repeaters packed the
+# control fence's lower corners next to the half-tree stages, and the global
+# route overflowed there by up to 400%.
+global_placement -timing_driven -routability_driven -density 0.45
+odb::dbBlockage_destroy $strip
 
 # Scan chain by location
 # The top's own flops form chain 0, all on core_clk. The reset synchronizer
@@ -40,8 +54,6 @@ estimate_parasitics -placement
 # Every signal net whose pins lie on both sides of a vertical cut inside the
 # SRAM span crosses it in the north band. The worst cut is held against the
 # band's horizontal tracks at 70%, with the track densities of the floorplan.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set span_low  1e9
 set span_high -1e9
 set sram_height 0.0
