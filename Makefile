@@ -29,10 +29,10 @@ ci-model:
 	python3 -m unittest model.test_psb_model
 
 ci-function-top:
-	signoff run signoff/psb_top.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/top
+	signoff run signoff/psb_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/top
 
 ci-function-channel:
-	signoff run signoff/psb_channel.toml --only lock,design,bench -j 2 --out $(CI_OUT)/channel
+	signoff run signoff/psb_channel.toml --only lock,design,bench,coverage -j 2 --out $(CI_OUT)/channel
 
 ci-flow: place-psb_channel
 	$(MAKE) eqcheck-psb_channel NETLIST=$(BUILD)/pnr/psb_channel/4_place.v
