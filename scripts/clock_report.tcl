@@ -18,7 +18,7 @@ if {[catch {
         set checks [list [list core_clk 595 100 {}]]
         foreach channel $channels {
             lappend checks [list phy${channel}_dfi_clk 350 80 {}]
-            lappend checks [list phy${channel}_rd_clk 350 80 "phy${channel}_rdata\[*\] phy${channel}_rvalid\[*\]"]
+            lappend checks [list phy${channel}_rd_clk 350 80 "u_ch${channel}/phy_rdata\[*\] u_ch${channel}/phy_rvalid\[*\]"]
         }
     } else {
         set checks [list [list core_clk 595 100 {}] [list dfi_clk 350 80 {}] \
@@ -78,9 +78,14 @@ if {[catch {
         set scope ""
         if {$capture_ports ne ""} {
             set capture {}
-            # The walk starts at the ports' nets, since it stops at a port
-            # that feeds a partition instance.
-            set nets [get_nets -of_objects [get_ports $capture_ports]]
+            # The walk starts at the nets of the partition pins (of the
+            # ports in the partition alone), since it stops at a buffer
+            # output that feeds a partition instance.
+            if {$level eq "psb_top"} {
+                set nets [get_nets -of_objects [get_pins $capture_ports]]
+            } else {
+                set nets [get_nets -of_objects [get_ports $capture_ports]]
+            }
             foreach pin [get_fanout -from $nets -endpoints_only] {
                 dict set capture [get_full_name [get_cells -of_objects $pin]] 1
             }
