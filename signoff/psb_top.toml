@@ -67,3 +67,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["noc_araddr[0]", "noc_araddr[1]", "noc_araddr[2]", "noc_araddr[3]", "noc_araddr[4]", "noc_awaddr[0]", "noc_awaddr[1]", "noc_awaddr[2]", "noc_awaddr[3]", "noc_awaddr[4]"]
+reason = "one beat is 32 bytes, and the interface specification has address bits [4:0] ignored (section 4)"
