@@ -37,10 +37,13 @@ puts "SRAM clock pins taken off: [llength $srams]"
 # One trunk from the north-centre port feeds the eight partition pins and the
 # top's clock multiplexer. The partitions' models carry their own insertion
 # (about 180 ps at SS), which the builder counts, so the partition pins are
-# reached that much before the top's flops.
+# reached that much before the top's flops. The skew limit of 72 ps is the
+# one the builder asks for (CTS-0911): at 40 ps its reserve for routing took
+# the whole limit, and the top's register arrivals at global route spread
+# over 287 ps, against 161 ps at 72 (run t8).
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -max_skew 40
+    -max_skew 72
 
 # ----------------------------------------------------------------------------
 # SRAM clocks on the register tree
