@@ -76,3 +76,23 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 what   = "unread_input"
 names  = ["noc_araddr[0]", "noc_araddr[1]", "noc_araddr[2]", "noc_araddr[3]", "noc_araddr[4]", "noc_awaddr[0]", "noc_awaddr[1]", "noc_awaddr[2]", "noc_awaddr[3]", "noc_awaddr[4]"]
 reason = "one beat is 32 bytes, and the interface specification has address bits [4:0] ignored (section 4)"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_rst_sync.chain"]
+reason = "asynchronous reset pin, synchronised in assertion and release by the top's psb_reset_sync"
+
+# Inside the partition each reset pin meets a psb_reset_sync in every domain
+# that it clears, which the partition's own sign-off checks.
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["core_rst_n", "phy*_dfi_rst_n", "phy*_rd_rst_n"]
+to     = ["u_ch*.core_rst_n", "u_ch*.phy_dfi_rst_n", "u_ch*.phy_rd_rst_n"]
+reason = "asynchronous reset pins of the partitions, each synchronised inside the partition in every domain that it clears"
