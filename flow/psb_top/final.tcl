@@ -14,6 +14,65 @@ file mkdir $reports
 # spacing to the wires. A gap takes the implant of the cells beside it, so
 # every threshold flavour has its own.
 filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+
+# Fill only where cells stand
+# The die is sized by the band's wiring and most rows are empty, so full rows
+# gave about 8 million fillers, under which the sign-off run ran out of
+# memory. In each row the fill is kept from the tap at or before its first
+# cell to the tap at or after its last one, so that every gap beside a cell
+# stays filled, and rows without cells keep only their taps.
+set block [ord::get_db_block]
+array set first {}
+array set last {}
+array set taps {}
+set fillers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set y [$box yMin]
+    set name [$master getName]
+    if {[string match FILLER* $name]} {
+        lappend fillers $inst
+    } elseif {[string match TAPCELL* $name]} {
+        lappend taps($y) [list [$box xMin] [$box xMax]]
+    } else {
+        if {![info exists first($y)] || [$box xMin] < $first($y)} {
+            set first($y) [$box xMin]
+        }
+        if {![info exists last($y)] || [$box xMax] > $last($y)} {
+            set last($y) [$box xMax]
+        }
+    }
+}
+foreach y [array names first] {
+    set left($y) $first($y)
+    set right($y) $last($y)
+    if {[info exists taps($y)]} {
+        foreach tap $taps($y) {
+            lassign $tap tap_low tap_high
+            if {$tap_low <= $first($y) && ($left($y) == $first($y) || $tap_low > $left($y))} {
+                set left($y) $tap_low
+            }
+            if {$tap_high >= $last($y) && ($right($y) == $last($y) || $tap_high < $right($y))} {
+                set right($y) $tap_high
+            }
+        }
+    }
+}
+set removed 0
+foreach inst $fillers {
+    set box [$inst getBBox]
+    set y [$box yMin]
+    if {![info exists left($y)] || [$box xMax] <= $left($y) || [$box xMin] >= $right($y)} {
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+puts [format "Fill: %d fillers placed, %d removed outside the cells' spans" [llength $fillers] $removed]
+unset fillers
 global_connect
 check_placement
 
