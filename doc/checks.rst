@@ -101,11 +101,12 @@ Two data buses are left out. ``noc_rdata`` counts only while ``noc_rvalid`` is
 asserted, and ``phyN_wdata`` counts only with a WR or PIM opcode on
 ``phyN_cmd``. Both carry staging SRAM words, which are unknown until written.
 
-The RTL fails the check, because the registers behind ``noc_bid`` and
-``noc_bresp`` have no reset and stay unknown until the first write response.
-A copy of ``psb_axi_sub.sv`` that resets both registers passes, with all 27
-outputs known in 807 samples. The check does not cover outputs while traffic
-flows, registers whose unknown value no idle output shows, or netlists.
+The check was seen to fail on the RTL before the freeze, whose registers
+behind ``noc_bid`` and ``noc_bresp`` had no reset and stayed unknown until
+the first write response. With those registers reset (commit 354f92e) it
+passes, with all 27 outputs known in 807 samples. The check does not cover
+outputs while traffic flows, registers whose unknown value no idle output
+shows, or netlists.
 
 4. SLVT Share
 =============
@@ -135,8 +136,10 @@ Clock               Insertion (ps)  Skew (ps)  Skew taken over
 ``phyN_rd_clk``     350             80         capture flops of ``phyN_rdata``, ``phyN_rvalid``
 ==================  ==============  =========  ====================================
 
-The capture flops are found as the endpoints that the read ports reach. The
-check was seen to fail on a copy of the partition constraints with 450 ps of
+The capture flops are found as the endpoints that the read ports reach. At
+the top the walk starts from the nets of the partition pins, since it stops
+at the PHY port buffers that feed the partition instances. The check was
+seen to fail on a copy of the partition constraints with 450 ps of
 source latency on ``core_clk`` (insertion 639 ps). It does not cover the FF
 corner, scan_clk or the SRAM clock pins.
 
@@ -171,12 +174,10 @@ away from its flop would add (lane 0 late by 93.0 ps).
 7. Results
 ==========
 
-The following table gives the results on the routed partition alone, from
-``make clock-report lane-skew CHECK_LEVEL=psb_channel``, and on the final
-netlists of both levels, from ``make check-vt``, ``make scan-psb_channel``,
-``make scan-psb_top`` and ``make xcheck``. The partition timing figures are
-from its layout with 7,469 scan flops and were not repeated on the later
-layout with the deeper command queue.
+The following table gives the results of ``make checks`` on the routed
+partition of run r8 and the routed top of run t8. The flat figures time both
+levels together, each partition instance with the partition's own netlist
+and SPEF under its instance path.
 
 ======================================  ==========================================  ======
 Check                                   Figure                                      Result
@@ -184,18 +185,22 @@ Check                                   Figure                                  
 Partition scan shift, 3 chains          8,230 flops on the final partition netlist  PASS
 Top scan shift, 25 chains               77,644 flops on the routed top netlist      PASS
 SLVT share, partition                   5.7% of 19,496 cells                        PASS
-SLVT share, top                         1.5% of 56,988 cells                        PASS
-``core_clk`` (partition part)           189.0 ps insertion, 12.3 ps skew            PASS
-``dfi_clk``                             133.2 ps insertion, 10.0 ps skew            PASS
-``rd_clk``                              177.3 ps insertion, 5.6 ps capture skew     PASS
-Write lanes at SS (partition)           -42.8 to 38.9 ps                            PASS
-Write lanes at FF (partition)           -16.8 to 26.5 ps                            PASS
-Read margins at SS (partition)          617.5 ps setup, 17.6 ps hold                PASS
-Four-state outputs (RTL)                ``noc_bid``, ``noc_bresp`` unknown          FAIL
-Flat clocks and lanes of the top        extraction refused the top layout           FAIL
+SLVT share, top                         8.0% of 60,077 cells                        PASS
+Four-state outputs (RTL)                27 outputs known in 807 samples             PASS
+``core_clk``, partition alone           199.2 ps insertion, 26.0 ps skew            PASS
+``core_clk``, flat over both levels     637.9 ps insertion, 123.6 ps skew           FAIL
+``phyN_dfi_clk``, flat                  149.9 ps insertion, 9.3 ps skew             PASS
+``phyN_rd_clk``, flat                   196.9 ps insertion, 7.5 ps capture skew     PASS
+Write lanes at SS, eight instances      -34.1 to +29.3 ps                           PASS
+Write lanes at FF, eight instances      -15.0 to +24.9 ps                           PASS
+Read lanes at SS and FF                 every setup and hold margin at 0 or more    PASS
 ======================================  ==========================================  ======
 
-The flat checks of the top could not run. Extraction of ``final.odb`` of the
-top reported 660 layout faults (nets whose metal touches another net, and an
-open net) and kept no parasitics, so the flat clock figures and the lane
-table of the eight instances are still missing.
+Flat, the partitions' core_clk flops lie between 517 and 565 ps and the
+partition clock pins between 333 and 360 ps, so the partitions' share is
+about 205 ps. The top's own flops lie between 514 and 638 ps, with 90% of them
+by 597 ps. The late tail lies in the control fence (``u_cfg``, the return
+entry and capture registers and the replay stages), which the top's tree
+reaches through 14 buffer levels after the clock multiplexer, some of them
+BUFx8 cells on long wires. The figures of run t7, before the skew limit of
+the tree was raised, were 713.0 ps and 215.6 ps.
