@@ -359,9 +359,8 @@ The 27,000 planned cells come to about 4,300 um² of cell area. At the starting
 utilization of 58% the partition needs 4,300 / 0.58 = 7,414 um². A 2:1 outline
 of that area has a height of sqrt(7,414 / 2) = 60.9 um, so the partition is
 planned at 122 x 61 um (7,442 um², 57.8%). The floorplan script sizes the
-outline in the same way from the synthesized cell area. The netlist with 16
-queue entries gave 100.872 x 51.03 um, and the outline at 24 entries is not
-yet measured.
+outline in the same way from the synthesized cell area. The netlist with 24
+queue entries (15,679 cells) gives 105.462 x 53.46 um at 58.0%.
 
 Inside the partition, the write output flops and read capture flops lie in a
 south band beside their pins, the FIFOs in a middle band, and the queue,
@@ -381,7 +380,7 @@ north    ``bc_`` 356, ``rt_`` 268, ``st_`` 11, clocks, reset and test 5,   646
          scan 6
 =======  ================================================================  ======
 
-On the 100.9 um edge this is one pin per 0.15 um, or about one in three M5
+On the 105.5 um edge this is one pin per 0.16 um, or about one in three M5
 tracks, so pin access does not limit the outline.
 
 7.3 North Band
@@ -407,11 +406,9 @@ total                                                         about 750
 The placement stage of the top counts the wires that cross every vertical
 cut, 1 um apart, and the floorplan script sizes the band from the worst
 count. On the placed netlist the worst cut lies near either end of the SRAM
-span, where the half-tree stages fan out to the partitions under the SRAM row
-and their return beats come back. It crosses 2,005 wires, 2.7 times the
-estimate. The count depends on the band, because a crowded band spreads the
-trees' cells along it. In a 67 um band the placement crossed 3,642 wires, and
-the band was then sized down from 138 um as the count settled.
+span, where the half-tree stages meet the control units, and it crosses
+about three times the estimate. The count depends on how far the cells
+spread in the band.
 
 The horizontal layers give the tracks below for each um of band height.
 
@@ -425,17 +422,29 @@ M6     0.064 um  15.6        14.2      whole band height, less 9% for the M6 str
 
 The ``fakeram_256x64`` blocks M1 to M4 over its whole area, so over the SRAM
 row only M6 is free. The 42 um of the row give 42 x 14.2 = 596 tracks, and
-each um below the row and its 1 um halo gives 13.9 + 20.8 + 14.2 = 48.9. The
-script takes 2,004 wires at 70% use:
+each um below the row and its 1 um halo gives 13.9 + 20.8 + 14.2 = 48.9.
 
-   2,004 / 0.7 = 2,863 tracks, (2,863 - 596) / 48.9 = 46.4 um,
-   and 42 + 2 x 1 + 46.4 = 90.4 um
+A band sized for 70% of the tracks at the worst cut (90.4 um for 2,004
+wires) overflowed at the first global route, because the pins, and with them
+the wires, gathered in the band's lower part (runs t1 to t5). The band is
+now sized for 50% of the tracks at the worst cut of run t4, 2,374 wires:
 
-Rounded to whole rows the band is 90.45 um. In that band the worst cut, at
-x = 517 um, crosses 2,005 wires on 2,868 tracks, a use of 69.9%. The cells
-under the SRAM row (channel taps with return capture, half-tree stages,
-control units and bank read registers, fenced at 45% density) need 66.95 um,
-so the band is sized by wiring and not by cells.
+   2,374 / 0.5 = 4,748 tracks, (4,748 - 596) / 48.9 = 84.9 um,
+   and 42 + 2 x 1 + 84.9 = 128.9 um
+
+Rounded to whole rows the band is 129.06 um. The trees' cells are fenced as
+the table shows, so that their pins spread over the band's height. In run
+t7 the worst cut, at x = 1,015 um, crosses 2,977 wires on 4,756 tracks, a
+use of 62.6%.
+
+=================================================  ==========  ===============================
+Fence                                              Density     Place
+=================================================  ==========  ===============================
+channel tap and return capture, one per partition  12%         over the partition's pin field
+half-tree stages of both trees, two                12%         over the u_ch1/u_ch2 and u_ch5/u_ch6 boundaries
+control units                                      10%         SRAM span, up to the read fences
+bank read register, one per slice group            45%         under its slice group
+=================================================  ==========  ===============================
 
 7.4 SRAM Row
 ------------
@@ -463,21 +472,22 @@ halo around the row, no cells inside its span   1 um
 
 A slice group is 4 x 16.72 + 2 x 8 + 2 = 84.9 um wide, and the row is
 4 x 84.9 + 3 x 4 = 351.5 um long. The row with its halo takes 44 um of the
-band's height. Centered on the top, it spans x = 470.0 to 821.5 um.
+band's height. Centered on the top, it spans x = 664.0 to 1,015.5 um.
 
 7.5 Top Outline
 ---------------
 
 The floorplan script derives the outline from the partition abstract and the
-band. With the partition at 100.872 x 51.03 um and four rows (1.08 um) of
-margin at each edge, the top is 1.08 + 51.03 + 90.45 + 1.08 = 143.64 um high.
-To keep 9:1 it is 1,291.896 um wide (8.99:1). The partitions stand at a pitch
-of 112.752 um, the largest multiple of the 0.432 um macro grid that keeps
-the channels between them within 12 um. The channels are 11.88 um wide, the
-row is 7 x 112.752 + 100.872 = 890.1 um long, and the end margins beyond
-``u_ch0`` and ``u_ch7`` are (1,291.9 - 890.1) / 2 = 200.9 um. The top routes
-on M1 to M7. These figures change when the partition is rebuilt with 24
-queue entries.
+band. Under the partitions a strip of eight rows (2.16 um) holds the buffers
+of the PHY ports, right between each die pin and the partition pin above it;
+the upper four rows stay empty inside the taps' halo. With the partition at
+105.462 x 53.46 um and four rows (1.08 um) of margin at each edge, the top is
+1.08 + 2.16 + 53.46 + 129.06 + 1.08 = 186.84 um high. To keep 9:1 it is
+1,680.156 um wide (8.99:1). The partitions stand at a pitch of 117.072 um, the
+largest multiple of the 0.432 um macro grid that keeps the channels between
+them within 12 um. The channels are 11.61 um wide, the row is
+7 x 117.072 + 105.462 = 925.0 um long, and the end margins beyond ``u_ch0``
+and ``u_ch7`` are 377.6 um. The top routes on M1 to M7.
 
 7.6 Bus Hops
 ------------
@@ -542,8 +552,8 @@ partition  M5, M6    straps, supply pins on M6
 top        M1, M2    standard-cell rails
 top        M5, M6    straps in the north band
 top        M5        straps over the SRAMs' M4 supply pins
-top        M8, M9    mesh fed at the bump locations on M9, joined to the partitions'
-                     M6 pins through stacked vias
+top        M7        straps under the M9 straps, crossing the partitions' M6 pins
+top        M8, M9    mesh fed at the bump locations on M9
 =========  ========  ==============================================================
 
 The drops of the two levels add along the path from the bumps into a
@@ -672,31 +682,32 @@ also hold at FF. The table lists them with their measured values.
      - 58.0% (run p1)
    * - Top channels between partitions
      - at most 12 um
-     - 11.88 um (top floorplan)
+     - 11.61 um (run t8)
    * - core_clk insertion to any flop, partitions included
      - at most 595 ps
-     - not yet measured
+     - 637.9 ps, missed (flat, run t8)
    * - core_clk skew over both levels
      - at most 100 ps
-     - not yet measured
+     - 123.6 ps, missed (flat, run t8)
    * - dfi_clk insertion and skew
      - 350 ps, 80 ps
-     - not yet measured
+     - 149.9 ps, 9.3 ps (flat, run t8)
    * - rd_clk insertion and capture-flop skew
      - 350 ps, 80 ps
-     - not yet measured
+     - 196.9 ps, 7.5 ps (flat, run t8)
    * - Write pins against the forwarded clock, every lane, SS and FF
      - within 62 ps
-     - met in the partition alone (run r3), not yet measured at the top
+     - -34.1 to +29.3 ps at SS, -15.0 to +24.9 ps at FF, all eight
+       instances (flat, run t8)
    * - Read inputs captured from the 100 to 550 ps window, SS and FF
      - met
-     - not yet measured
+     - met on every lane of all eight instances (flat, run t8)
    * - SLVT share of cells, each level
      - at most 35%
-     - 7.4% in the placed partition (run p2), not yet measured at the top
+     - 5.7% in the partition (run r8), 8.0% at the top (run t8)
    * - Static IR drop per rail, top and partition
      - 1.5% and 0.5%
-     - not yet measured
+     - not measured at the top, 0.30% in the partition (run r8)
    * - Broadcast latency, staging read to write FIFO
      - at most 7 cycles, equal on all channels
      - not yet measured
@@ -705,7 +716,7 @@ also hold at FF. The table lists them with their measured values.
      - 800 (run test=workload)
    * - Cells of a partition and of the top
      - 54,000 and 32,000
-     - about 15,700 and 27,626 at synthesis
+     - 15,679 and 28,083 at synthesis
 
 The hand-off includes a table of read and write lane skew for all eight placed
 instances at SS and FF, taken from flat timing. The work is done when both
@@ -751,3 +762,21 @@ is unknown after reset, flat timing across both levels for the lane skew
 table, and each target above that sign-off does not measure. Figures that rest
 on the typical-only SRAM timing model are estimates. Each finding of the Design
 Review has a test or run that covers it.
+
+14. RTL Freeze
+==============
+
+The RTL is frozen from commit 354f92e on. The last change before the freeze
+reset the AXI subordinate's write response ID and code, because the
+four-state check of the top found them unknown after reset. Any later change
+to rtl/ needs a reason from a report, a review or a failing test, given in
+its commit.
+
+The frozen outlines are listed below.
+
+===============  =====================  ============
+Level            Die, width x height    Area
+===============  =====================  ============
+``psb_channel``  105.462 x 53.46 um     5,638.0 um²
+``psb_top``      1,680.156 x 186.84 um  313,920.3 um²
+===============  =====================  ============

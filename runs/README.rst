@@ -17,6 +17,12 @@ also the KLayout deck's, outside the rules that stock blocks break). Area is
 the placed cell area, with taps and repair buffers for p1 and p2 and without
 taps and fill from r2 on.
 
+The top runs t1 to t7 had no sign-off run to the end. Their WNS and TNS are
+the flow's own figures for core_clk at the last stage reached, SS with 5% OCV,
+on estimated parasitics at global route and on extracted ones after routing.
+Their overflow is the gcell overflow left at the end of the global route
+stage, and their area the design area that the flow reports, taps included.
+
 The following table lists the runs.
 
 ===== ========== =========== ================== ========= ========= ========= ========== ===== ===========
@@ -35,11 +41,25 @@ r4    2026-12-22 psb_channel whole sign-off     +23.9     0         +3.1      0 
 r5    2026-12-22 psb_channel whole sign-off     +41.7     0         +4.7      0          0     4,199
 r6    2026-12-22 psb_channel whole sign-off     +31.9     0         +5.6      0          0     4,179
 r7    2026-12-22 psb_channel timing signed      +31.9     0         +5.6      0          0     4,179
+r8    2026-12-22 psb_channel whole sign-off,    +31.9     0         +5.6      0          0     4,179
+                             passes
+t1    2026-12-22 psb_top     routed, GDS        -803.3    -232,042  --        0          1,299 --
+t2    2026-12-22 psb_top     global route       -599.8    -85,242   --        0          --    --
+t3    2026-12-22 psb_top     global route,      --        --        --        11         --    --
+                             failed
+t4    2026-12-22 psb_top     global route,      --        --        --        16,566     --    --
+                             failed
+t5    2026-12-22 psb_top     global route,      --        --        --        350        --    --
+                             failed
+t6    2026-12-22 psb_top     routed, GDS        -35.2     -172.7    -57.0     0          87    --
+t7    2026-12-22 psb_top     routed ECO, GDS    -72.5     -733.2    +5.0      0          0     65,833
+t8    2026-12-22 psb_top     whole sign-off     -15.2     -181.2    -1.2      0          0     65,298
 ===== ========== =========== ================== ========= ========= ========= ========== ===== ===========
 
 2. Records
 ----------
 
 The records are ``p1_psb_channel_place.rst``, ``p2_psb_channel_place.rst``
-and ``rN_psb_channel_*.rst`` for the routed runs. Their pictures are rendered
+and ``rN_psb_channel_*.rst`` for the routed partition runs, and
+``tN_psb_top_*.rst`` for the top. Their pictures are rendered
 from the stage DEF by ``flow/common/image.tcl``.
