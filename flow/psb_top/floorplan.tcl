@@ -352,22 +352,29 @@ for {set slice 0} {$slice < 4} {incr slice} {
     incr north_pins [place_north $pins [expr {$low + 1.0}] [expr {$high - 1.0}]]
 }
 
-# Clock, reset and mode pins at the centre, in the gap between slices 1 and 2
+# Clock, reset and mode pins at the centre, in the gap between slices 1 and 2.
+# noc_wvalid and noc_rready stand there too. The first enables the 261 data
+# registers of the write skid buffer, which lie under the write data pins of
+# all four slices; from the west flank its wire ran the whole SRAM span, and
+# 23 of those registers missed setup at SS by up to 15.2 ps (run t8). The
+# second enables the clock gate of the read data output registers, which the
+# clock tree reaches about 250 ps before the registers; from the east flank
+# it missed setup by 21 ps (trial on run t9's database).
 set centre_low  [expr {[lindex $slice_span(1) 1] + 0.5}]
 set centre_high [expr {[lindex $slice_span(2) 0] - 0.5}]
-incr north_pins [place_north {core_rst_n core_clk scan_clk} $centre_low $centre_high]
+incr north_pins [place_north {core_rst_n core_clk scan_clk noc_wvalid noc_rready} $centre_low $centre_high]
 
 # Write address, write control and response on the west flank, read address
 # and read control on the east, each with the scan ports of its own half
 set west {}
 foreach bus {noc_awvalid noc_awready noc_awid noc_awaddr noc_awlen noc_awsize noc_awburst
-             noc_wvalid noc_wready noc_wstrb noc_wlast noc_bvalid noc_bready noc_bid noc_bresp
+             noc_wready noc_wstrb noc_wlast noc_bvalid noc_bready noc_bid noc_bresp
              scan_en test_mode} {
     lappend west {*}[bus_bits $bus]
 }
 set east {}
 foreach bus {noc_arvalid noc_arready noc_arid noc_araddr noc_arlen noc_arsize noc_arburst
-             noc_rvalid noc_rready noc_rid noc_rresp noc_rlast} {
+             noc_rvalid noc_rid noc_rresp noc_rlast} {
     lappend east {*}[bus_bits $bus]
 }
 set scan_in  [bus_bits scan_in]
