@@ -16,12 +16,20 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The clock arrivals move once the tree is routed, so input ports and scan
 # hops that met hold at global route miss it by up to 57 ps here. The repair
 # times on extracted wires, and only the nets that it touches are routed
-# again.
+# again. Slew is mended first, on the test nets too. The hold margin of 8 ps
+# covers the gap to sign-off's own extraction: at 5 ps two scan hops missed
+# hold at FF by 1.2 ps there (run t8).
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
 extract_parasitics {*}$extraction -for_timing
 global_route -start_incremental
-hold_repair 5
+repair_design_test_nets
+hold_repair 8
 repair_timing -setup
+# Setup misses that the repair leaves are mended by sizing their slowest
+# stages, up to 10 ps of slack, as long as hold keeps 5 ps, or what it had
+# if less.
+source [file join [file dirname [info script]] upsize.tcl]
+upsize_failing_paths [expr {min([sta::worst_slack_cmd min], 5.0)}] 500 10.0
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1

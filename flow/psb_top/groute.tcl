@@ -22,7 +22,7 @@ estimate_parasitics -global_routing
 # Repair on routed wires
 # Slew is mended first, since the routes run longer and on other layers than
 # the placement estimate assumed.
-repair_design
+repair_design_test_nets
 repair_timing -setup
 hold_repair 5
 detailed_placement

@@ -35,11 +35,17 @@ source $flow_common/scan.tcl
 stitch_scan_chains {core} {u_clk_mux.u_select core} {u_rst_sync\.chain\\?\[} $results/scan_chains.txt
 
 # Buffering, timing repair and legalization
-# Every input gets a buffer of its own at the pin, which sign-off asks of a
-# port that meets logic.
-buffer_ports -inputs
+# Every port gets a buffer of its own at the pin, which sign-off asks of a
+# port that meets logic. The output buffers of the PHY ports stand in the
+# strip under their partition, beside the input buffers; without them 2,636
+# outputs, most driven straight from partition pins, failed that check (run
+# t8). Each write lane and its forwarded clock get the same buffer, so the
+# write window keeps its balance.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+# The margin covers the routed wires of scan_en and test_mode, which later
+# repairs see only on extracted parasitics.
+repair_design_test_nets -slew_margin 20
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
