@@ -92,11 +92,12 @@ Level        Edge   Layer  Pins
 psb_top      south  M5     ``phyN_*`` of channel N, each exactly under the partition pin it
                            feeds, 623 per channel
 psb_top      north  M7     ``noc_wdata`` and ``noc_rdata`` above their 64-bit slice group,
-                           ``core_clk``, ``core_rst_n`` and ``scan_clk`` at the center
-psb_top      north  M7     west flank: write address, write data control and response,
-                           ``scan_en``, ``test_mode``, scan chains 0 to 12
-psb_top      north  M7     east flank: read address and read data control, scan chains 13
-                           to 24
+                           ``core_clk``, ``core_rst_n``, ``scan_clk``, ``noc_wvalid`` and
+                           ``noc_rready`` at the center
+psb_top      north  M7     west flank: write address, the rest of write data control, write
+                           response, ``scan_en``, ``test_mode``, scan chains 0 to 12
+psb_top      north  M7     east flank: read address, the rest of read data control, scan
+                           chains 13 to 24
 psb_channel  south  M5     ``phy_*`` in the PHY's lane order, each lane's write and read bits
                            side by side, clocks, resets, ``phy_rvalid`` and ``phy_cmd`` at
                            the middle

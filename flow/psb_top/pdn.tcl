@@ -57,12 +57,24 @@ define_pdn_grid -name partitions -macro -cells psb_channel -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # The SRAMs have horizontal M4 supply pins. M5 straps over them pick those up
-# and meet the band's M6 straps.
+# and meet the band's M6 straps. Each SRAM draws 4 mW on a small area, and with
+# the core grid's M7 and M8 straps 21.6 um apart its current ran up to 11 um
+# along the M6 straps: the SRAMs' pins dropped 2.36% (sign-off of run t8,
+# against 1.5% for the top). M7 straps every 5.4 um and M8 straps every 7.2 um
+# over the SRAMs bring the worst drop of that layout to 1.26%, now in the
+# rows under the SRAM row (the same sign-off analysis repeated on the
+# changed grid). They take about a fifth of the M7 tracks over the SRAMs,
+# which carry only the NoC data pins' wires, and none of M6.
 define_pdn_grid -name srams -macro -cells fakeram_256x64 -voltage_domains CORE \
     -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid srams -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.480 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid srams -layer M8 -width 1.600 -spacing 1.000 -pitch 7.2 -offset 1.8
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid srams -layers {M7 M8}
+add_pdn_connect -grid srams -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
