@@ -26,10 +26,11 @@ repair_design_test_nets
 hold_repair 8
 repair_timing -setup
 # Setup misses that the repair leaves are mended by sizing their slowest
-# stages, up to 10 ps of slack, as long as hold keeps 5 ps, or what it had
-# if less.
+# stages, up to 10 ps of slack, as long as the worst hold slack stays at
+# least what it is before the sizing. The timer's own call gives that slack
+# in seconds, the unit in which the procedure compares it.
 source [file join [file dirname [info script]] upsize.tcl]
-upsize_failing_paths [expr {min([sta::worst_slack_cmd min], 5.0)}] 500 10.0
+upsize_failing_paths [sta::worst_slack_cmd min] 500 10.0
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1

@@ -11,7 +11,8 @@
 # This procedure does that for each failing endpoint: it takes the stage
 # with the largest delay on the worst path, tries the larger drives of the
 # same cell and threshold, keeps the one that gives the endpoint the most
-# slack if the design's worst hold slack stays at or above the margin, and
+# slack if the design's worst hold slack (sta::worst_slack_cmd, in seconds)
+# stays at or above the floor that the caller gives in that unit, and
 # goes on until the endpoint has the target slack or no stage gains. The
 # target covers the change that detailed routing makes afterwards: at a
 # target of 0, two endpoints that met it missed by up to 3.5 ps once routed.
