@@ -175,32 +175,44 @@ away from its flop would add (lane 0 late by 93.0 ps).
 ==========
 
 The following table gives the results of ``make checks`` on the routed
-partition of run r8 and the routed top of run t8. The flat figures time both
-levels together, each partition instance with the partition's own netlist
-and SPEF under its instance path.
+partition of run r8 and the routed top of run t9, with the figures of run t8
+beside them where they differ. The flat figures time both levels together,
+each partition instance with the partition's own netlist and SPEF under its
+instance path.
 
 ======================================  ==========================================  ======
-Check                                   Figure                                      Result
+Check                                   Figure, run t9 (run t8)                     Result
 ======================================  ==========================================  ======
 Partition scan shift, 3 chains          8,230 flops on the final partition netlist  PASS
 Top scan shift, 25 chains               77,644 flops on the routed top netlist      PASS
 SLVT share, partition                   5.7% of 19,496 cells                        PASS
-SLVT share, top                         8.0% of 60,077 cells                        PASS
+SLVT share, top                         9.1% of 67,754 cells (8.0% of 60,077)       PASS
 Four-state outputs (RTL)                27 outputs known in 807 samples             PASS
 ``core_clk``, partition alone           199.2 ps insertion, 26.0 ps skew            PASS
-``core_clk``, flat over both levels     637.9 ps insertion, 123.6 ps skew           FAIL
-``phyN_dfi_clk``, flat                  149.9 ps insertion, 9.3 ps skew             PASS
-``phyN_rd_clk``, flat                   196.9 ps insertion, 7.5 ps capture skew     PASS
-Write lanes at SS, eight instances      -34.1 to +29.3 ps                           PASS
-Write lanes at FF, eight instances      -15.0 to +24.9 ps                           PASS
+``core_clk``, flat over both levels     692.5 ps insertion, 205.4 ps skew           FAIL
+                                        (637.9 ps, 123.6 ps)
+``phyN_dfi_clk``, flat                  150.0 ps insertion, 9.3 ps skew             PASS
+``phyN_rd_clk``, flat                   197.2 ps insertion, 7.5 ps capture skew     PASS
+Write lanes at SS, eight instances      -35.3 to +41.4 ps (-34.1 to +29.3)         PASS
+Write lanes at FF, eight instances      -13.7 to +25.4 ps (-15.0 to +24.9)         PASS
 Read lanes at SS and FF                 every setup and hold margin at 0 or more    PASS
+Floorplan check, both levels            north band cut at 62.1% of its tracks       PASS
 ======================================  ==========================================  ======
 
-Flat, the partitions' core_clk flops lie between 517 and 565 ps and the
-partition clock pins between 333 and 360 ps, so the partitions' share is
+Flat in run t8, the partitions' core_clk flops lie between 517 and 565 ps and
+the partition clock pins between 333 and 360 ps, so the partitions' share is
 about 205 ps. The top's own flops lie between 514 and 638 ps, with 90% of them
 by 597 ps. The late tail lies in the control fence (``u_cfg``, the return
 entry and capture registers and the replay stages), which the top's tree
 reaches through 14 buffer levels after the clock multiplexer, some of them
 BUFx8 cells on long wires. The figures of run t7, before the skew limit of
 the tree was raised, were 713.0 ps and 215.6 ps.
+
+In run t9 the top's own flops lie between 495 and 693 ps (top-level timing
+with the partition views, which gives the same latest flop as the flat
+check), and 2,175 of 11,732 lie beyond 595 ps; the latest are the return
+entry registers (582 to 693 ps), behind their clock gates. The tree builder's
+own estimate at the clock tree stage was 303 to 554 ps, partition pins
+included, with a skew of 62.1 ps among its sinks, so the routed tree ends
+about 140 ps later than the builder planned. The write lanes now pass a
+buffer at the top pin, the forwarded clock too, and still stay inside their 62 ps window.

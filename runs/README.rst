@@ -12,7 +12,9 @@ record), and hold is the worst hold slack before any hold repair. Run r1 gives
 the flow's own figures after the clock tree, with propagated clocks. From r2
 on, WNS, TNS and hold are sign-off's worst slack over both modes and all three
 corners, on extracted parasitics. Overflow counts the gcell edges short of
-tracks after global routing, and DRC counts the router's markers (from r4 on
+tracks after global routing; the top runs t7 to t9 went on to detailed
+routing with one or two gcell edges a track short, which detailed routing
+cleared. DRC counts the router's markers (from r4 on
 also the KLayout deck's, outside the rules that stock blocks break). Area is
 the placed cell area, with taps and repair buffers for p1 and p2 and without
 taps and fill from r2 on.
@@ -22,6 +24,8 @@ the flow's own figures for core_clk at the last stage reached, SS with 5% OCV,
 on estimated parasitics at global route and on extracted ones after routing.
 Their overflow is the gcell overflow left at the end of the global route
 stage, and their area the design area that the flow reports, taps included.
+Runs t8 and t9 give sign-off's worst slack over both modes and all three
+corners, with the overflow and area counted as for t1 to t7.
 
 The following table lists the runs.
 
@@ -52,8 +56,9 @@ t4    2026-12-22 psb_top     global route,      --        --        --        16
 t5    2026-12-22 psb_top     global route,      --        --        --        350        --    --
                              failed
 t6    2026-12-22 psb_top     routed, GDS        -35.2     -172.7    -57.0     0          87    --
-t7    2026-12-22 psb_top     routed ECO, GDS    -72.5     -733.2    +5.0      0          0     65,833
-t8    2026-12-22 psb_top     whole sign-off     -15.2     -181.2    -1.2      0          0     65,298
+t7    2026-12-22 psb_top     routed ECO, GDS    -72.5     -733.2    +5.0      1          0     65,833
+t8    2026-12-22 psb_top     whole sign-off     -15.2     -181.2    -1.2      2          0     65,298
+t9    2026-12-22 psb_top     whole sign-off     +9.6      0         +0.2      1          0     66,255
 ===== ========== =========== ================== ========= ========= ========= ========== ===== ===========
 
 2. Records

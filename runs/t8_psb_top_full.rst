@@ -5,8 +5,9 @@ t8: clock tree at the builder's skew limit, first whole top sign-off
 ---------
 
 Run t7 was repeated from its placement with the clock tree built at a skew
-limit of 72 ps. Global route ended without overflow at -23.0 ps, detailed
-routing and the routed ECO left no violation, and the flow's report after the
+limit of 72 ps. Global route ended at -23.0 ps with two gcell edges each one
+track short (its log; an earlier version of this record said no overflow).
+Detailed routing and the routed ECO left no violation, and the flow's report after the
 ECO read core_clk at -0.2 ps with hold met. The whole sign-off of the top was
 run on this layout, on commit 048434a (layout from e99fb79, fill from 048434a). The pictures show the routed top and
 its centre with the signal wires hidden: the control fence under the SRAM
