@@ -682,32 +682,32 @@ also hold at FF. The table lists them with their measured values.
      - 58.0% (run p1)
    * - Top channels between partitions
      - at most 12 um
-     - 11.61 um (run t8)
+     - 11.61 um (run t9)
    * - core_clk insertion to any flop, partitions included
      - at most 595 ps
-     - 637.9 ps, missed (flat, run t8)
+     - 692.5 ps, missed (flat, run t9); 637.9 ps in run t8
    * - core_clk skew over both levels
      - at most 100 ps
-     - 123.6 ps, missed (flat, run t8)
+     - 205.4 ps, missed (flat, run t9); 123.6 ps in run t8
    * - dfi_clk insertion and skew
      - 350 ps, 80 ps
-     - 149.9 ps, 9.3 ps (flat, run t8)
+     - 150.6 ps, 9.3 ps (flat, run t9)
    * - rd_clk insertion and capture-flop skew
      - 350 ps, 80 ps
-     - 196.9 ps, 7.5 ps (flat, run t8)
+     - 197.2 ps, 7.5 ps (flat, run t9)
    * - Write pins against the forwarded clock, every lane, SS and FF
      - within 62 ps
-     - -34.1 to +29.3 ps at SS, -15.0 to +24.9 ps at FF, all eight
-       instances (flat, run t8)
+     - -35.3 to +41.4 ps at SS, -13.7 to +25.4 ps at FF, all eight
+       instances (flat, run t9)
    * - Read inputs captured from the 100 to 550 ps window, SS and FF
      - met
-     - met on every lane of all eight instances (flat, run t8)
+     - met on every lane of all eight instances (flat, run t9)
    * - SLVT share of cells, each level
      - at most 35%
-     - 5.7% in the partition (run r8), 8.0% at the top (run t8)
+     - 5.7% in the partition (run r8), 9.1% at the top (run t9)
    * - Static IR drop per rail, top and partition
      - 1.5% and 0.5%
-     - not measured at the top, 0.30% in the partition (run r8)
+     - 1.15% at the top (run t9), 0.30% in the partition (run r8)
    * - Broadcast latency, staging read to write FIFO
      - at most 7 cycles, equal on all channels
      - not yet measured
