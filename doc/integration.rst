@@ -55,9 +55,10 @@ the views of both levels.
 2.2 Sign-off State
 ------------------
 
-Neither level is signed off. The partition passes the timing and layout
-groups of sign-off apart from power and IR drop (run r3). Sign-off has not
-yet been run on the routed top. The open items of the design are listed in the Design Review.
+The partition passes its whole sign-off (run r8, SIGNOFF PASS). The top does
+not: its whole sign-off (run t9) meets setup, hold and IR drop and fails
+electrical, clocks and constrained, as ``signoff/pending`` lists. The open
+items of the design are listed in the Design Review.
 
 3. Outline and Pins
 ===================
