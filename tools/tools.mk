@@ -94,15 +94,15 @@ sdc-psb_top: $(SYN_DIR)/psb_top/synth.v
 # Equivalence
 # ------------------------------------------------------------------------------
 
-# make eqcheck-psb_channel NETLIST=build/pnr/psb_channel/place.v
+# make equiv-psb_channel NETLIST=build/pnr/psb_channel/place.v
 # The checker refuses paths through a link and inputs in its own folder, so it
 # runs in the real folder of the build with its inputs in in/. That folder lies
 # outside the synthesis output, which a new synthesis removes.
 NETLIST ?= $(SYN_DIR)/psb_channel/synth.v
 EQ_DIR   = $(SYN_DIR)/eq/psb_channel
 
-.PHONY: eqcheck-psb_channel
-eqcheck-psb_channel: $(SYN_DIR)/psb_channel/synth.v $(NETLIST)
+.PHONY: equiv-psb_channel
+equiv-psb_channel: $(SYN_DIR)/psb_channel/synth.v $(NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(SYN) ref --top psb_channel $(addprefix --lib ,$(ALL_LIBS)) --remove-port scan_out \
