@@ -8,7 +8,7 @@ THREADS ?= 8
 .PHONY: all
 all: place
 
--include tools/tools.mk
+include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
 -include scripts/checks.mk
@@ -35,7 +35,7 @@ ci-function-channel:
 	signoff run signoff/psb_channel.toml --only lock,design,bench,coverage -j 2 --out $(CI_OUT)/channel
 
 ci-flow: place-psb_channel
-	$(MAKE) eqcheck-psb_channel NETLIST=$(BUILD)/pnr/psb_channel/4_place.v
+	$(MAKE) equiv-psb_channel NETLIST=$(BUILD)/pnr/psb_channel/4_place.v
 	python3 scripts/check_floorplan.py psb_channel
 
 ci-early: ci-flow synth-psb_top

@@ -2,10 +2,6 @@
 # flow.mk : layout stages, views and pictures of both levels
 # ------------------------------------------------------------------------------
 
-# tools/tools.mk names the router; this default only serves a checkout
-# that lacks it.
-PNR ?= laypnr
-
 PNR_DIR        := $(BUILD)/pnr
 CHANNEL_DIR    := $(PNR_DIR)/psb_channel
 TOP_DIR        := $(PNR_DIR)/psb_top
