@@ -9,7 +9,9 @@ The plan was reviewed before design work by engineers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it, recomputed its budgets and reported only faults that they could
 show. Findings R1 to R11 come from that review, and S1 to S6 from a second
-review of the corrected plan. Items O1 and O2 were found later, in the
+review of the corrected plan. C1 and C2 come from a review of the read
+return chain (Design Plan, section 2.4), which replaced the star-shaped
+return of the first layouts. Items O1 and O2 were found later, in the
 testbench runs and the RTL, where the design misses a rule of the Interface
 Specification or a rate of the plan. Severity is high where a requirement was
 missed or the design failed, and medium where a budget or rule was at real
@@ -242,6 +244,38 @@ The findings are listed in the table below.
      - Run test=fence: a staging write to a bank that a started replay still
        reads, then a replay of the new data.
      - Fixed. The run passes.
+   * - C1
+     - The root's single output register is loaded by a registered pick.
+       A beat picked in t is loaded at the end of t + 1, so the R channel
+       carries one beat in two. Picking again in t + 1 on the guess that the
+       beat leaves in t + 2 loses a beat, already counted as landed, when
+       ``noc_rready`` is 0 in t + 2. Picking on ``noc_rready`` in the same
+       cycle keeps the rate but drives the output gate, the credits of both
+       halves and the ID table from the pin within about 520 ps.
+     - high
+     - A three-entry output FIFO with a registered pick and a registered
+       count of used entries. ``noc_rready`` only advances the read
+       pointer. The loop of pick, write and pop is three cycles, so three
+       entries carry one beat per cycle.
+     - Run test=rready: every source busy, ``noc_rready`` patterns 1; 1,0;
+       1,1,0 and a long run of 0, with no loss, no repeat, per-ID order and
+       the rate while ``noc_rready`` is 1.
+     - Fixed in the plan.
+   * - C2
+     - A local SLVERR answer for beat 0 of a burst to a channel at the end
+       of its drain window waits in the root's local buffer while
+       ``noc_rready`` is 0. The ID table does not count it, so beat 1 goes
+       to the channel, returns through the west half and is picked first,
+       and RLAST leaves ahead of beat 0. A staging read of ID x followed by
+       a read of ID x to ``u_ch4`` does the same.
+     - high
+     - Local beats count in the ID table as a ninth source from their grant
+       to their pick. The Interface Specification, section 8, states the
+       rule.
+     - Runs with ``noc_rready`` held at 0 for 80 cycles: a staging read of
+       ID x, then a read of ID x to channel 4, and a burst across the end of
+       a drain window, each checking ID order and RLAST.
+     - Fixed in the plan.
    * - O1
      - A stream runs to channels 0 to 3 when a read burst to channel 0
        reaches the head of the dispatch, where it is held for the stream.

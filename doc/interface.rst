@@ -470,7 +470,9 @@ Reads with the same ARID are returned in the order of their requests, across
 all windows. The dispatch keeps an ID table of 16 entries, each with an ID, a
 channel and a count of outstanding beats. A read whose ID is outstanding at
 another channel waits in the dispatch until all beats of those reads have
-left on the R channel. A staging, status or error read whose ID has HBM reads
+their place on the R channel. Staging, status and error answers of the
+dispatch count as a source of their own in the table, so a read of an ID
+that such an answer still waits to return waits for it in the same way. A staging, status or error read whose ID has HBM reads
 outstanding is answered after them. A read with a new ID waits while the
 table is full. Beats of different IDs can interleave on the R channel.
 

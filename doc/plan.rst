@@ -80,7 +80,8 @@ SRAM wrapper           ``psb_sram_256x64``      wraps one ``fakeram_256x64``
 Replay sequencer       ``psb_replay``           eight-entry descriptor table, lockstep streams
 Command dispatch       ``psb_dispatch``         read commands, queue credits, per-ID order
 Broadcast stage        ``psb_bcast_stage``      one register stage of the broadcast tree
-Return tree            ``psb_return``           merges read beats into one R beat per cycle
+Return root            ``psb_return``           merges both chain halves and local beats into the R channel
+Return hop             ``psb_return_hop`` x8    one stage of the return chain, over a partition's pin field
 =====================  =======================  ================================================================
 
 2.2 Partition Units
@@ -113,6 +114,115 @@ A channel writes one 288-bit beat per PHY cycle, which is 0.8 beats per core
 cycle. Lockstep replay sends four broadcast beats in each five core cycles,
 which matches the PHY's rate. All eight channels share the NoC's one read beat
 per core cycle.
+
+2.4 Read Return Chain
+---------------------
+
+Read beats return to the NoC through a registered chain along the partition
+row, not through wires from every partition to the center. The chain has a
+west half, ``u_ch0`` to ``u_ch3``, and an east half, ``u_ch7`` to ``u_ch4``.
+One hop, ``psb_return_hop``, stands over each partition's north pin field. The
+halves end at the root, ``psb_return``, at the center of the band, which also
+takes the dispatch's local beats (staging, status and error reads) and drives
+the R channel. A hop's position p counts from the outer end of its half, so
+``u_ch0`` and ``u_ch7`` are at p = 0 and ``u_ch3`` and ``u_ch4`` at p = 3.
+
+Each hop holds the registers below. A beat is 266 bits: 256 data bits, the
+9-bit tag and the error flag.
+
+==============  ============================================================
+Register        Contents
+==============  ============================================================
+port            ``rt_valid`` registered, and the registered ``rt_grant``
+capture         one beat, the partition's, loaded in the cycle of the grant
+link buffer     two beats from the upstream hop, absent at p = 0
+send            the registered send decision, its source and the credit count
+==============  ============================================================
+
+Every link, from a hop to the next one and from the innermost hops to the
+root, works the same way. In cycle t the sender decides to send one beat, if
+it holds a credit. The decision is registered at the end of t, both at the
+sender (``send``) and at the receiver (``arrive``). In cycle t + 1 the chosen
+register drives the link, and at the end of t + 1 the beat is written into the
+receiver's link buffer and leaves the sender's register. The receiver may
+decide on that beat in t + 1 already, so each hop adds one cycle. A credit
+stands for one entry of the receiver's link buffer. The receiver returns it
+with its own send decision, into a credit register at the sender, so the
+credit loop is two cycles long and two entries carry one beat per cycle. No
+decision, credit or stall crosses more than one hop in a cycle.
+
+The hop grants its partition (``rt_grant`` at 1 for one cycle) when the
+registered ``rt_valid`` is 1, the capture register is empty or is being sent,
+and no grant is pending. A grant never follows a grant in the next cycle, as
+the port rules require. A grant that finds ``rt_valid`` at 0 loads nothing,
+and the capture register is marked full only by a grant in which
+``rt_valid`` was 1.
+
+Every clock gate of the chain stands beside the registers that it drives and
+is enabled by a flop of the same hop: the capture register by ``rt_grant``,
+each link buffer entry by ``arrive`` and the write pointer, and the root's
+output FIFO entries by its registered pick.
+
+2.4.1 Arbitration
+^^^^^^^^^^^^^^^^^
+
+Where a hop has both a captured beat and a beat in its link buffer, it sends
+them by weighted round robin: the captured beat goes after at most p beats
+from the link since its own last send. Each of the four channels of a half
+then gets one quarter of the half's beats when all of them are busy. The root
+picks among the west half, the east half and the local beats, with weights
+4, 4 and 1, so that under full load each channel and the local source get one
+R beat in nine. A source with no beat is skipped, so a single busy source gets
+every cycle. The order of beats from one channel never changes, because a
+channel enters the chain only at its own hop and every link buffer is a FIFO.
+
+2.4.2 Root and Flow Control
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The root holds a link buffer of two beats for each half, a local buffer of
+four beats and an output FIFO of three beats whose head drives the R channel.
+The root's pick is registered like a hop's send decision. A pick needs a free
+output entry, counted by a registered occupancy, and ``noc_rready`` only
+advances the FIFO's read pointer. A pick in cycle t is written at the end of
+t + 1 and can leave in t + 2, and its entry is free for a pick in t + 3, so
+three entries carry one beat per cycle while ``noc_rready`` is 1. No path
+runs from ``noc_rready`` to a clock gate's enable, a credit or a hop. When
+``noc_rready`` is 0 the FIFO fills, the root stops picking, the credits of
+both halves run out within two cycles, and every hop holds its beats. No
+beat is dropped and no partition is granted without room.
+
+The dispatch's local grant needs a credit for the local buffer, because a
+staging read returns its data three cycles after the grant. The root may pick
+a local beat in the cycle that its data arrives, so four entries carry one
+local beat per cycle.
+
+A beat lands when the root picks it. The dispatch's ID table counts a beat as
+returned at that point. Local beats (staging, status and error answers of
+the dispatch) count in the ID table as a ninth source from their grant until
+their pick, so that a later read of the same ID to a channel waits for them
+as it waits for beats at another channel. Each channel's beats keep their
+order in the chain, and the output FIFO keeps the order of the picks, so the
+per-ID order and the order of error responses after a channel reset hold as
+the Interface Specification states them (sections 8, 11 and 12).
+
+2.4.3 Latency and Wait Bound
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A beat granted at p = 0 reaches the output FIFO after about eight cycles,
+and one granted at p = 3 after about five. The latency does not
+matter for the read rate, because a partition frees its read reservation when
+the hop takes the beat.
+
+While ``noc_rready`` stays 1, a beat offered on a partition's ``rt_`` port is
+granted within 16 core cycles, whatever the other channels do. The bound
+follows from the weights: the root serves each half at least four times in
+nine cycles, each hop passes at most p beats from the link before its own,
+and a hop grants again as soon as its captured beat has been sent. The worst
+case, from full buffers with the root just past its turn for the half and
+every hop's captured beat due, takes 13 cycles to the grant at p = 0. A
+reset of the core domain clears the whole chain. A reset of one channel's
+domains clears nothing in the chain, because beats already taken by a hop are
+answers to reads that the partition has released.
 
 3. Clocks, Modes and Resets
 ===========================
@@ -313,7 +423,9 @@ plus the PHY read latency L in PHY cycles:
 At L = 24 the round trip is 45 ns. One channel then reads 6 / 45 = 0.13 beats
 per ns, and eight channels 48 / 45 = 1.07 beats per ns, which fills the NoC's
 one read beat per core cycle. The eight channels fill the NoC while T is at
-most 48 ns, that is for L up to 26. Above that the rate is 48 / T beats per
+most 48 ns. A beat also waits one to four cycles at its port for the return
+chain's grant, while it still holds its reservation, so the NoC stays full
+for L up to about 25. Above that the rate is 48 / T beats per
 core cycle, for example 0.87 at L = 32, where the drain window after a reset
 also reaches its limit.
 
