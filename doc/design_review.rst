@@ -11,7 +11,7 @@ through it, recomputed its budgets and reported only faults that they could
 show. Findings R1 to R11 come from that review, and S1 to S6 from a second
 review of the corrected plan. C1 and C2 come from a review of the read
 return chain (Design Plan, section 2.4), which replaced the star-shaped
-return of the first layouts. Items O1 and O2 were found later, in the
+return of the first layouts. Items O1 to O3 were found later, in the
 testbench runs and the RTL, where the design misses a rule of the Interface
 Specification or a rate of the plan. Severity is high where a requirement was
 missed or the design failed, and medium where a budget or rule was at real
@@ -303,3 +303,18 @@ The findings are listed in the table below.
      - Run test=partial covers four-beat bursts only. The 16-beat case was
        run once with 16 entries and is not a run of the bench.
      - Open.
+   * - O3
+     - Channel 2 has reads of one ID at the PHY while ``noc_rready`` is 0.
+       One beat is offered on ``rt_``, and the next has already passed the
+       parity check into the check register, when ``phy2_dfi_rst_n`` (or
+       ``phy2_rd_rst_n``) falls. The discard acts five core cycles later, on
+       the read FIFO only, so the check register's beat is returned with
+       OKAY, where the Interface Specification, section 12.2, says that
+       beats captured before the reset are not returned.
+     - high
+     - The check register's data beat is turned into an SLVERR answer when
+       the discard starts. The beat on the port is held by the port rules
+       and returned, and section 12.2 now states that exception.
+     - Run test=reset_return of the read return bench (dfi and rd reset,
+       OKAY and SLVERR counts and per-ID order).
+     - Fixed. The run passes; it failed on the partition before the fix.

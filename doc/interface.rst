@@ -72,6 +72,12 @@ func       0              0
 shift      1              1
 =========  =============  ===========
 
+In shift, ``scan_clk`` clocks every flop at both levels, and each
+``phyN_dfi_clk_fwd`` carries ``scan_clk``. The SoC may keep ``core_clk``
+running or stop it, and the PHY may do the same with ``phyN_dfi_clk`` and
+``phyN_rd_clk``. The clock multiplexers block all three in this mode, so the
+scan chains do not depend on them.
+
 The scan chains are numbered as the next table shows, with N the channel
 number. ``scan_out`` is 0 in RTL simulation because the chains are stitched
 in the layout.
@@ -170,6 +176,10 @@ Port               Dir  Width  Description
 ``scan_in``        in   3      bit 0 core chain, bit 1 dfi chain, bit 2 rd chain
 ``scan_out``       out  3      same order as ``scan_in``, 0 in RTL
 =================  ===  =====  =====================================================
+
+In shift, the partition's clock multiplexers select ``scan_clk`` in all three
+domains. ``core_clk``, ``phy_dfi_clk`` and ``phy_rd_clk`` may run or stop, as
+at the top (section 2.1).
 
 3.2 Broadcast Input
 -------------------
@@ -857,6 +867,13 @@ captured.
      - When the dfi reset ends.
      - When the rd reset has ended and no read from before the reset remains
        in the command FIFO or issue stage.
+
+A beat that is already offered on ``rt_`` when the reset reaches the
+channel's core side, a few core cycles after the pin, is held there by the
+port rules (section 3.4) and returned with its data and OKAY. A data beat
+behind it, in the partition's check register, is answered SLVERR in its
+place, and every later beat of a read from before the reset is discarded as
+the table states.
 
 A WR or PIM command leaves the partition in the same PHY cycle as its data
 beat, so a command issued before any reset always carries its own beat. The

@@ -179,11 +179,15 @@ module psb_ch_egress
         end
     end
 
+    // A data beat still in the check register when a reset of the channel
+    // is seen is answered as an error, like the beats discarded after it.
     always_ff @(posedge clk) begin
         if (check_load) begin
             check_forced   <= !load_beat;
             check_reserved <= !load_queue_error;
             check_tag      <= load_queue_error ? answer_tag : tag_head;
+        end else if (discard) begin
+            check_forced   <= 1'b1;
         end
     end
 
