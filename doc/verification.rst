@@ -26,6 +26,15 @@ File                         Content
 The bench reads case files with ``$readmemh`` and writes none. It uses no DPI,
 overrides no parameter and makes no hierarchical reference into ``dut``.
 
+The read return bench is the same top compiled with ``RETURN_RUNS`` defined.
+It adds the three runs of section 3.4 and watches the ``rt_`` pins of the
+eight partitions, which are its only references into ``dut``. The partitions
+are hardened, so these pins keep their names in the top's netlists. It stands
+as an extra bench in the top's sign-off configuration, so the main bench
+keeps its twelve runs and no reference into ``dut``. The sign-off command
+runs an extra bench in its coverage and mutants checks, and not in its bench
+check.
+
 2. Clocks and Resets
 ====================
 
@@ -121,11 +130,37 @@ after any change to the generator or the model::
 
 A missing or truncated case file fails the run.
 
+3.4 Partition Return Ports
+--------------------------
+
+The bench watches ``rt_valid`` and ``rt_grant`` at the pins of ``u_ch0`` to
+``u_ch7`` (Interface Specification, section 3.4) in every run of the read
+return bench and checks the following:
+
+- ``rt_grant`` of a channel is never 1 in two consecutive cycles,
+- each transfer (``rt_valid`` and ``rt_grant`` both 1) is counted per channel,
+- the wait of each beat is timed, from the first cycle in which it stands
+  offered to the cycle of its grant.
+
+A beat stands offered from the cycle in which ``rt_valid`` rises, or from the
+second cycle after the previous transfer while ``rt_valid`` stays 1, because
+the port still shows the old beat in the cycle after a transfer. A wait is
+counted only if ``noc_rready`` was 1 in each of its cycles. The Design Plan
+(section 2.4.3) bounds it at 32 core cycles, and ``test=return_wait`` fails
+above that bound. Counted from the cycle of the previous transfer instead, a
+wait is two cycles longer.
+
+The NoC manager can also drive ``noc_rready`` in fixed patterns (alternating,
+runs of given length at 0 and 1, and a random pattern at a given percentage
+from its own xorshift register with a fixed seed), so that these runs see the
+same pattern in every simulator.
+
 4. Runs
 =======
 
-The table lists the twelve runs. Each covers the review findings named in its
-row (R1 to R11 from the design review, S1 to S6 from the second review).
+The table lists the twelve runs of the main bench, followed by the three of
+the read return bench. Each covers the review findings named in its row (R1 to R11 from the design review, S1 to S6 from the second review, C1
+and C2 from the review of the read return chain).
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +264,38 @@ row (R1 to R11 from the design review, S1 to S6 from the second review).
        channel's parity error count, which a clear resets.
      - none
      - none
+   * - ``test=rready``
+     - All eight channels read their own IDs in bursts of four, while four
+       more IDs move over channels of both halves and over staging and
+       status reads. ``noc_rready`` follows the patterns 1,0; 1,1,0; 48
+       cycles at 0 and 12 at 1; and random at 50%. Then ``noc_rready`` is
+       held at 0 for 80 cycles after a staging read of one ID and a read of
+       the same ID to channel 4. Every beat is compared for data, RRESP,
+       RLAST and per-ID order, and R must hold its payload while
+       ``noc_rready`` is 0. Last, 512 beats on all channels with
+       ``noc_rready`` held at 1 give the R rate.
+     - C1, C2
+     - ``r_beats_per_kcycle``
+   * - ``test=return_wait``
+     - Bursts of four beats to all eight channels at full rate, with a
+       status read after every second round and ``noc_rready`` at 1. The
+       longest wait of a beat at each channel's ``rt_`` port must be within
+       32 core cycles, with at least 90 beats timed per channel.
+     - none
+     - ``return_wait_cycles``
+   * - ``test=reset_return``
+     - One ID moves over channel 2, channel 5, status and staging reads,
+       with ``noc_rready`` random at 60%. A last burst of 16 beats goes to
+       channel 2. R is held until a beat of that burst has been taken into
+       the return path, and a dfi reset of channel 2 follows, later an rd
+       reset. The burst must be answered OKAY for every beat taken before
+       the reset, SLVERR from the first beat not yet offered, and with no
+       OKAY after a SLVERR. Reads to channel 2 during the reset and in the
+       first cycle after it get SLVERR. The ID then reads channel 5 and a
+       status row, which must follow the error answers, and channel 2 again
+       after recovery.
+     - R5
+     - none
 
 The replay rate is the lowest over the channels of 1000 x N / T, with N the
 beats of the stream and T the core cycles from its first to its last beat at
@@ -239,6 +306,17 @@ reservations per 45 ns round trip on four channels and 200 for the free slot
 alone. ``read_beats_per_kcycle`` must be at least 950, because eight channels
 fill the NoC's one beat per cycle at that latency. ``stream_first_ns`` and
 ``stream_last_ns`` bound the workload stream for the power window.
+``r_beats_per_kcycle`` counts the beats of the last 512 reads of
+``test=rready`` in the same way and must be at least 950, as for
+``read_beats_per_kcycle``. ``return_wait_cycles`` is the longest wait of
+section 3.4 over all channels of ``test=return_wait``.
+
+In ``test=reset_return`` the beat that stands on the ``rt_`` port of channel 2
+when the reset comes may be answered either way. The port must hold it until
+it is taken (Interface Specification, section 3.4), while a reset discards
+captured beats (section 12.2). Every later beat of the burst must be SLVERR,
+because the channel returns no data beat from the start of the reset to the
+end of its drain window (section 12.3).
 
 5. Murphi Counterexamples
 =========================
@@ -329,6 +407,77 @@ runs before the new tests, so the wall time varies between runs of the check.
 The new tests add 795 core cycles to ``test=fence`` and one to
 ``test=phase``. The workload stream lasts from 245 ns to 2,806 ns. With 2,048
 beats its rate is 800 x 2048 / 2047, which rounds down to 800.
+
+The three read return runs were added later, for the return chain of the
+Design Plan, section 2.4. They were run on the RTL of commit ``b689cc1``,
+whose return is still the star-shaped ``psb_return``, by the sign-off
+command's ``bench`` check, with the design description written again from ``tb/runs.txt`` so that it lists all fifteen
+runs. The check ran the fifteen runs in 60 s including the build, and the
+twelve earlier runs passed with the lengths of the table above. The
+simulator gave the same results and figures. The next table gives the new
+runs.
+
+========================  ======  ===========  ======  ===============================
+Run                       Result  Core cycles  Budget  Figures
+========================  ======  ===========  ======  ===============================
+``test=rready``           pass    3,479        4,400   ``r_beats_per_kcycle`` 988
+``test=return_wait``      pass    1,006        1,300   ``return_wait_cycles`` 4
+``test=reset_return``     fail    2,019        2,600
+========================  ======  ===========  ======  ===============================
+
+On the star return the longest wait at an ``rt_`` port is 3 or 4 cycles on
+every channel, with 96 beats timed per channel, against the bound of 32.
+``test=reset_return`` fails on both resets with the same outcome. Two beats
+of the burst had been taken when the reset began and one more stood on the
+port, but four were answered OKAY and twelve SLVERR::
+
+    note 646.863 ns: dfi reset of ch2 with R held, 2 beats of the burst taken, 1 reads at its PHY
+    note 947.520 ns: dfi reset: burst answered with 4 OKAY, then 12 SLVERR
+    BENCH FAIL 947.520 ns: dfi reset: 4 beats of the burst OKAY, 2 to 3 expected
+    BENCH FAIL 1862.520 ns: rd reset: 4 beats of the burst OKAY, 2 to 3 expected
+
+The fourth beat was offered on channel 2's ``rt_`` port 18 cycles after
+``phy2_dfi_rst_n`` fell, and it carried correct data. The partition returns a
+beat that was captured before the reset and had already passed its read FIFO,
+where the Interface Specification (sections 12.2 and 12.3) has it discarded
+and answered SLVERR. The beat was loaded into the check register of
+``psb_ch_egress`` 4.3 ns before the pin fell and waited there behind the beat
+on the port. ``flush`` rose at the fourth core edge after the fall, which is
+the latency of ``psb_reset_sync`` and the control state, and it stops only
+loads into the check register, which no beat made in those cycles. The
+reset synchronizer's latency therefore plays no part. The rd reset gives the
+same sequence. Order, data and the count of answers are correct. The
+run stays in the read return bench as a listed miss until the RTL or the
+specification is changed.
+
+The new checks were seen to fail on bad input, each on a copy of the RTL or
+of the bench outside the repository, in the simulator, as the next table
+shows.
+
+====================================================  =====================  =============================================================
+Change in the copy                                    Run                    First failure
+====================================================  =====================  =============================================================
+``psb_return`` may grant a channel in the next cycle  ``test=return_wait``   ``ch0: rt_grant at 1 in two consecutive cycles``
+``psb_return`` reloads its output while R is held     ``test=rready``        ``R channel dropped or changed a beat before rready``
+``psb_return`` flips data bit 0 of every last beat    ``test=rready``        ``status row 0 reads ...fe``, then ``rid 32: rdata ...``
+``psb_return`` reloads its output only when empty     ``test=rready``        ``R rate 500 beats per kcycle with noc_rready at 1``
+Wait bound set to 3 in the bench                      ``test=return_wait``   ``a beat waited 4 cycles for rt_grant, the bound is 3``
+One SLVERR of the burst logged as OKAY in the bench   ``test=reset_return``  ``dfi reset: beat 14 of the burst answered 0 after an error``
+====================================================  =====================  =============================================================
+
+The check of the number of OKAY beats in ``test=reset_return`` fails on the
+RTL itself, as shown above. The burst across the end of a drain window that
+the Design Review names for C2 is not yet in any run.
+
+The three runs were then moved out of ``tb/runs.txt`` into the read return
+bench (section 1), because the main bench may have at most twelve runs and no
+reference into ``dut``. Without ``RETURN_RUNS`` the preprocessed bench top is
+the same as before the runs were added. On the RTL of commit ``b689cc1`` the
+sign-off command's ``design`` check passed with 12 runs and no reference into
+``dut``, and its ``bench`` check ran the twelve runs, all passing. The
+``design`` check reads only the main bench, and the extra bench's references
+to the ``rt_`` pins were not reported. The read return bench, built in the
+simulator with ``RETURN_RUNS``, gave the results of the table above.
 
 The bench was seen to fail on bad input. A flipped bit in one expected beat
 of ``workload.phy`` failed ``test=workload`` on every channel at that beat. A

@@ -52,6 +52,12 @@ package psb_bench_pkg;
   localparam int FAULT_PARITY = 2;
   localparam int FAULT_RVALID = 3;
 
+  // R back-pressure patterns of the NoC manager
+  localparam int READY_PERCENT   = 0;
+  localparam int READY_ALTERNATE = 1;
+  localparam int READY_RUNS      = 2;
+  localparam int READY_RANDOM    = 3;
+
   // --------------------------------------------------------------------------
   // File records
   // --------------------------------------------------------------------------

@@ -59,6 +59,11 @@ module psb_noc_manager
 
   int          open_beats      = 0;
   int          rready_percent  = 100;
+  int          rready_mode     = READY_PERCENT;
+  int          rready_low      = 1;
+  int          rready_high     = 1;
+  int          rready_phase    = 0;
+  int unsigned rready_state    = 32'h2F6E2B1D;
   int          bready_percent  = 100;
   int          reset_cycles    = 0;
   bit          in_reset        = 0;
@@ -283,8 +288,30 @@ module psb_noc_manager
     end
     r_stalled = rvalid && !rready && core_rst_n;
     r_held    = {rid, rdata, rresp, rlast};
-    rready   <= core_rst_n && $urandom_range(99) < rready_percent;
+    rready   <= core_rst_n && ready_next();
   end
+
+  // The random pattern comes from its own xorshift register, so that it is
+  // the same in every simulator.
+  function automatic bit ready_next();
+    case (rready_mode)
+      READY_ALTERNATE: begin
+        rready_phase = 1 - rready_phase;
+        return rready_phase == 1;
+      end
+      READY_RUNS: begin
+        rready_phase = (rready_phase + 1) % (rready_low + rready_high);
+        return rready_phase >= rready_low;
+      end
+      READY_RANDOM: begin
+        rready_state ^= rready_state << 13;
+        rready_state ^= rready_state >> 17;
+        rready_state ^= rready_state << 5;
+        return rready_state % 100 < rready_percent;
+      end
+      default: return $urandom_range(99) < rready_percent;
+    endcase
+  endfunction
 
   // --------------------------------------------------------------------------
   // Timing sets seen on the way

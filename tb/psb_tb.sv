@@ -259,6 +259,76 @@ module psb_tb;
 
   always @(posedge core_clk) cycles++;
 
+`ifdef RETURN_RUNS
+  // --------------------------------------------------------------------------
+  // Partition return ports
+  // --------------------------------------------------------------------------
+
+  // The rt_ ports are pins of the hardened partitions, so these names stand
+  // in the RTL and in the top's netlists alike.
+  localparam int RETURN_WAIT_BOUND = 32;
+
+  logic [7:0] rt_valid;
+  logic [7:0] rt_grant;
+
+  assign rt_valid = {dut.u_ch7.rt_valid, dut.u_ch6.rt_valid, dut.u_ch5.rt_valid, dut.u_ch4.rt_valid,
+                     dut.u_ch3.rt_valid, dut.u_ch2.rt_valid, dut.u_ch1.rt_valid, dut.u_ch0.rt_valid};
+  assign rt_grant = {dut.u_ch7.rt_grant, dut.u_ch6.rt_grant, dut.u_ch5.rt_grant, dut.u_ch4.rt_grant,
+                     dut.u_ch3.rt_grant, dut.u_ch2.rt_grant, dut.u_ch1.rt_grant, dut.u_ch0.rt_grant};
+
+  int         return_cycle = 0;
+  logic [7:0] grant_before = '0;
+  logic [7:0] taken_before = '0;
+  int         rt_taken     [CHANNELS];
+  int         offer_start  [CHANNELS];
+  bit         offer_ready  [CHANNELS];
+  int         wait_worst   [CHANNELS];
+  int         wait_samples [CHANNELS];
+
+  initial
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      rt_taken[channel]     = 0;
+      offer_start[channel]  = -1;
+      offer_ready[channel]  = 0;
+      wait_worst[channel]   = 0;
+      wait_samples[channel] = 0;
+    end
+
+  // A beat stands offered from the first cycle in which rt_valid is 1,
+  // except the cycle after a transfer, which still shows the old beat. Its
+  // wait counts only while noc_rready stays 1.
+  always @(posedge core_clk) begin
+    return_cycle++;
+    if (started) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (rt_grant[channel] && grant_before[channel])
+          fail($sformatf("ch%0d: rt_grant at 1 in two consecutive cycles", channel));
+
+        if (rt_valid[channel] && !taken_before[channel] && offer_start[channel] < 0) begin
+          offer_start[channel] = return_cycle;
+          offer_ready[channel] = 1;
+        end
+        if (noc_rready !== 1'b1)
+          offer_ready[channel] = 0;
+
+        if (rt_valid[channel] && rt_grant[channel]) begin
+          rt_taken[channel]++;
+          if (offer_start[channel] >= 0 && offer_ready[channel]) begin
+            wait_samples[channel]++;
+            if (return_cycle - offer_start[channel] > wait_worst[channel])
+              wait_worst[channel] = return_cycle - offer_start[channel];
+          end
+          offer_start[channel] = -1;
+        end else if (!rt_valid[channel]) begin
+          offer_start[channel] = -1;
+        end
+      end
+    end
+    grant_before = rt_grant;
+    taken_before = rt_valid & rt_grant;
+  end
+`endif
+
   // --------------------------------------------------------------------------
   // Settings of each run
   // --------------------------------------------------------------------------
@@ -269,6 +339,18 @@ module psb_tb;
   // distinct event time costs a full evaluation of the design. The watchdog
   // budget, in core cycles, is about a quarter above the run's length.
   function automatic void settings();
+`ifdef RETURN_RUNS
+    string names [15] = '{"staging", "reads", "fence", "workload", "phase", "stall", "refresh", "partial",
+                          "reset_core", "reset_dfi", "reset_rd", "parity", "rready", "return_wait",
+                          "reset_return"};
+    int    latency [15] = '{12, 16, 10, 20, 24, 14, 18, 24, 20, 22, 24, 8, 16, 12, 20};
+    real   launch  [15] = '{0.250, 0.375, 0.125, 0.250, 0.500, 0.125, 0.375, 0.250, 0.500, 0.250, 0.500, 0.125,
+                            0.375, 0.125, 0.500};
+    int    step    [15] = '{1, 3, 7, 9, 3, 1, 9, 7, 3, 7, 1, 9, 3, 7, 9};
+    int    ready   [15] = '{100, 60, 100, 100, 100, 100, 100, 100, 85, 100, 100, 75, 100, 100, 100};
+    int    budget  [15] = '{1000, 3300, 3100, 3700, 2100, 2500, 4300, 2500, 2200, 2000, 3400, 600, 4400, 1300,
+                            2600};
+`else
     string names [12] = '{"staging", "reads", "fence", "workload", "phase", "stall", "refresh", "partial",
                           "reset_core", "reset_dfi", "reset_rd", "parity"};
     int    latency [12] = '{12, 16, 10, 20, 24, 14, 18, 24, 20, 22, 24, 8};
@@ -276,6 +358,7 @@ module psb_tb;
     int    step    [12] = '{1, 3, 7, 9, 3, 1, 9, 7, 3, 7, 1, 9};
     int    ready   [12] = '{100, 60, 100, 100, 100, 100, 100, 100, 85, 100, 100, 75};
     int    budget  [12] = '{1000, 3300, 3100, 3700, 2100, 2500, 4300, 2500, 2200, 2000, 3400, 600};
+`endif
     real   ppm;
 
     test_index = -1;
@@ -835,6 +918,262 @@ module psb_tb;
     released[mark] = 1;
   endtask
 
+`ifdef RETURN_RUNS
+  // --------------------------------------------------------------------------
+  // Read return runs
+  // --------------------------------------------------------------------------
+
+  function automatic logic [255:0] staging_beat(int bank, int row);
+    logic [255:0] data;
+    for (int word = 0; word < 8; word++)
+      data[32 * word +: 32] = 32'h5A000000 | (32'(bank) << 16) | (32'(row) << 8) | 32'(word);
+    return data;
+  endfunction
+
+  function automatic logic [39:0] staging_addr(int bank, int row);
+    return (40'(bank) << 13) | (40'(row) << 5);
+  endfunction
+
+  task automatic fill_staging(int bank, int rows);
+    request_t     request;
+    logic [255:0] data [$];
+    logic [31:0]  strb [$];
+    bit           lost;
+    for (int row = 0; row < rows; row++) begin
+      data.push_back(staging_beat(bank, row));
+      strb.push_back('1);
+    end
+    request = '{addr: staging_addr(bank, 0), len: 8'(rows - 1), id: 8'h11, size: 3'd5, burst: 2'b01};
+    u_noc.write(request, data, strb, OKAY, 1, 0, 1, lost);
+  endtask
+
+  task automatic read_staging(int bank, int row, int beats, logic [7:0] id);
+    request_t   request;
+    read_beat_t expected [$];
+    request = '{addr: staging_addr(bank, row), len: 8'(beats - 1), id: id, size: 3'd5, burst: 2'b01};
+    for (int beat = 0; beat < beats; beat++)
+      expected.push_back('{data: staging_beat(bank, row + beat), mask: '1, resp: OKAY, last: beat == beats - 1,
+                           error_ok: 1'b0});
+    u_noc.read(request, expected);
+  endtask
+
+  // Status row 9 holds CMDQ_DEPTH (24) and the build identifier
+  task automatic read_depth(logic [7:0] id);
+    request_t   request;
+    read_beat_t beat;
+    request = '{addr: config_addr(9), len: 8'd0, id: id, size: 3'd5, burst: 2'b01};
+    beat = '{data: 256'h0118, mask: '1, resp: OKAY, last: 1'b1, error_ok: 1'b0};
+    u_noc.read(request, '{beat});
+  endtask
+
+  // Every channel reads its own ID in bursts of four. Four more IDs move
+  // over channels of both halves and over staging and status reads.
+  task automatic busy_reads(int rounds, int base, int offset);
+    for (int round = 0; round < rounds; round++) begin
+      for (int channel = 0; channel < CHANNELS; channel++)
+        read_untouched(channel, 25'(base + round * 4), 4, 8'(8'h20 + channel), 0);
+      read_untouched((3 * round + offset) % CHANNELS, 25'(base + 25'h800 + round * 4), 4,
+                     8'(8'h30 + round % 4), 0);
+      read_untouched((3 * round + offset + 4) % CHANNELS, 25'(base + 25'h900 + round * 2), 2,
+                     8'(8'h30 + (round + 1) % 4), 0);
+      read_staging(2, (round * 2) % 32, 2, 8'(8'h30 + (round + 2) % 4));
+      read_depth(8'(8'h30 + (round + 3) % 4));
+    end
+  endtask
+
+  // Three R back-pressure patterns with all channels and local reads busy,
+  // then the R rate with noc_rready held at 1
+  task automatic rready_patterns();
+    int rate;
+
+    wait_mark(1);
+    fill_staging(2, 32);
+
+    note("R pattern: alternating");
+    u_noc.rready_mode = READY_ALTERNATE;
+    busy_reads(6, 25'h0010000, 0);
+    u_noc.wait_reads(6000);
+
+    note("R pattern: 1, 1, 0");
+    u_noc.rready_mode = READY_RUNS;
+    u_noc.rready_low = 1;
+    u_noc.rready_high = 2;
+    busy_reads(4, 25'h0010800, 3);
+    u_noc.wait_reads(6000);
+
+    note("R pattern: 48 cycles low, 12 high");
+    u_noc.rready_mode = READY_RUNS;
+    u_noc.rready_low = 48;
+    u_noc.rready_high = 12;
+    busy_reads(6, 25'h0011000, 1);
+    u_noc.wait_reads(6000);
+
+    note("R pattern: random, 50 percent");
+    u_noc.rready_mode = READY_RANDOM;
+    u_noc.rready_percent = 50;
+    busy_reads(6, 25'h0012000, 2);
+    u_noc.wait_reads(6000);
+
+    // A local answer of an ID waits while R is held, and a read of the same
+    // ID to channel 4 must not overtake it.
+    note("R held at 0 for 80 cycles");
+    u_noc.rready_mode = READY_PERCENT;
+    u_noc.rready_percent = 0;
+    read_staging(2, 8, 2, 8'h70);
+    read_untouched(4, 25'h0012800, 4, 8'h70, 0);
+    read_depth(8'h71);
+    read_untouched(3, 25'h0012800, 4, 8'h71, 0);
+    wait_cycles(80);
+    u_noc.rready_percent = 100;
+    u_noc.wait_reads(2000);
+
+    note("R held at 1");
+    u_noc.rready_mode = READY_PERCENT;
+    u_noc.rready_percent = 100;
+    for (int burst = 0; burst < 16; burst++)
+      for (int channel = 0; channel < CHANNELS; channel++)
+        read_untouched(channel, 25'h0013000 + 25'(burst * 4), 4, 8'(8'h60 + channel), 0);
+    while (beats_of(8'h60, CHANNELS) < 512)
+      @(posedge core_clk);
+    rate = read_rate(8'h60, CHANNELS);
+    $display("FIGURE r_beats_per_kcycle %0d", rate);
+    if (rate < 950)
+      fail($sformatf("R rate %0d beats per kcycle with noc_rready at 1, 950 needed", rate));
+    released[1] = 1;
+  endtask
+
+  // All channels read at full rate with a status read between rounds, and
+  // noc_rready stays at 1 throughout.
+  task automatic return_load();
+    wait_mark(1);
+    for (int round = 0; round < 24; round++) begin
+      for (int channel = 0; channel < CHANNELS; channel++)
+        read_untouched(channel, 25'h0014000 + 25'(round * 4), 4, 8'(8'h20 + channel), 0);
+      if (round % 2 == 1)
+        read_depth(8'h41);
+    end
+    u_noc.wait_reads(6000);
+    released[1] = 1;
+  endtask
+
+  task automatic check_return_wait();
+    int worst;
+    worst = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      note($sformatf("ch%0d: %0d beats, longest wait for rt_grant %0d cycles", channel, wait_samples[channel],
+                     wait_worst[channel]));
+      if (wait_samples[channel] < 90)
+        fail($sformatf("ch%0d: only %0d beats timed at its rt_ port", channel, wait_samples[channel]));
+      worst = wait_worst[channel] > worst ? wait_worst[channel] : worst;
+    end
+    $display("FIGURE return_wait_cycles %0d", worst);
+    if (worst > RETURN_WAIT_BOUND)
+      fail($sformatf("a beat waited %0d cycles for rt_grant, the bound is %0d", worst, RETURN_WAIT_BOUND));
+  endtask
+
+  // Responses of the ID that moves over channels 2 and 5 and local reads
+  localparam logic [7:0] MOVING_ID = 8'h50;
+  logic [1:0] moving_resp [$];
+
+  always @(posedge core_clk)
+    if (noc_rvalid && noc_rready && noc_rid == MOVING_ID)
+      moving_resp.push_back(noc_rresp);
+
+  // A reset of one domain of channel 2 while R is held, with a beat of the
+  // moving ID from channel 2 taken into the return path and more of its
+  // reads at the PHY and in the queue. Beats taken before the reset must
+  // arrive OKAY and every later read of the burst SLVERR. The beat offered
+  // on rt_ when the reset comes may go either way, because the port holds it
+  // until it is taken.
+  task automatic reset_in_return(string domain, int mark, int base, logic [7:0] refused_id);
+    localparam int CHANNEL = 2;
+    localparam int OTHER   = 5;
+    localparam int WARM    = 16;
+    localparam int BURST   = 16;
+    int first_taken;
+    int first_seen;
+    int answered;
+    int ahead;
+    int held;
+    int taken_at_reset;
+    int taken_after;
+    int okay;
+
+    wait_mark(mark);
+    u_noc.wait_reads(4000);
+    first_taken = rt_taken[CHANNEL];
+    first_seen = reads_seen[CHANNEL];
+    answered = moving_resp.size();
+    u_noc.rready_mode = READY_RANDOM;
+    u_noc.rready_percent = 60;
+
+    ahead = 0;
+    for (int round = 0; round < WARM / 4; round++) begin
+      read_untouched(CHANNEL, 25'(base + round * 4), 4, MOVING_ID, 0);
+      read_untouched(OTHER, 25'(base + round * 4), 4, 8'h55, 0);
+      read_untouched(OTHER, 25'(base + 25'h100 + round * 4), 4, MOVING_ID, 0);
+      read_depth(MOVING_ID);
+      read_staging(2, round * 4, 2, MOVING_ID);
+      read_untouched(OTHER, 25'(base + 25'h200 + round * 4), 4, 8'h55, 0);
+      ahead += 4 + 4 + 1 + 2;
+    end
+    read_untouched(CHANNEL, 25'(base + 25'h300), BURST, MOVING_ID, 1);
+    while (reads_seen[CHANNEL] < first_seen + WARM + 2)
+      @(posedge core_clk);
+
+    // R is held until a beat of the burst has been taken from channel 2
+    u_noc.rready_mode = READY_PERCENT;
+    u_noc.rready_percent = 0;
+    wait_cycles(2);
+    held = rt_taken[CHANNEL];
+    for (int waited = 0; waited < 200 && rt_taken[CHANNEL] == held; waited++)
+      @(posedge core_clk);
+    if (rt_taken[CHANNEL] == held)
+      fail($sformatf("ch%0d: no beat entered the return path while R was held", CHANNEL));
+    wait_cycles(6);
+
+    reset_begin(domain, CHANNEL);
+    taken_at_reset = rt_taken[CHANNEL] - first_taken - WARM;
+    note($sformatf("%s reset of ch%0d with R held, %0d beats of the burst taken, %0d reads at its PHY", domain,
+                   CHANNEL, taken_at_reset, reads_pending[CHANNEL]));
+    wait_cycles(10);
+    taken_after = rt_taken[CHANNEL] - first_taken - WARM;
+    u_noc.rready_mode = READY_RANDOM;
+    u_noc.rready_percent = 60;
+    read_refused(CHANNEL, 25'(base + 25'h400), 2, refused_id);
+    reset_end(domain, CHANNEL);
+
+    // First cycle after the reset, then the moving ID at channel 5 and a
+    // local read, which must wait for the error answers of channel 2
+    read_refused(CHANNEL, 25'(base + 25'h410), 2, refused_id + 8'd1);
+    read_untouched(OTHER, 25'(base + 25'h500), 4, MOVING_ID, 0);
+    read_depth(MOVING_ID);
+    for (int round = 0; round < 4; round++) begin
+      read_untouched(OTHER, 25'(base + 25'h600 + round * 4), 4, 8'h55, 0);
+      read_staging(2, 16 + round * 2, 2, 8'h40);
+    end
+    u_noc.wait_reads(4000);
+
+    okay = 0;
+    while (okay < BURST && moving_resp[answered + ahead + okay] == OKAY)
+      okay++;
+    for (int beat = okay; beat < BURST; beat++)
+      if (moving_resp[answered + ahead + beat] != SLVERR)
+        fail($sformatf("%s reset: beat %0d of the burst answered %0d after an error", domain, beat,
+                       moving_resp[answered + ahead + beat]));
+    note($sformatf("%s reset: burst answered with %0d OKAY, then %0d SLVERR", domain, okay, BURST - okay));
+    if (okay < taken_at_reset || okay > taken_after + 1)
+      fail($sformatf("%s reset: %0d beats of the burst OKAY, %0d to %0d expected", domain, okay, taken_at_reset,
+                     taken_after + 1));
+
+    wait_reset_clear(CHANNEL);
+    read_untouched(CHANNEL, 25'(base + 25'h700), 4, MOVING_ID, 0);
+    read_untouched(CHANNEL, 25'(base + 25'h710), 4, 8'h52, 0);
+    u_noc.wait_reads(4000);
+    released[mark] = 1;
+  endtask
+`endif
+
   initial begin : timed_actions
     wait (started);
     case (test)
@@ -855,6 +1194,15 @@ module psb_tb;
         reset_in_stream("rd", 6);
         reset_behind_refresh("rd", 6, 3);
       end
+`ifdef RETURN_RUNS
+      "rready":       rready_patterns();
+      "return_wait":  return_load();
+      "reset_return": begin
+        fill_staging(2, 32);
+        reset_in_return("dfi", 1, 25'h0020000, 8'h5A);
+        reset_in_return("rd", 2, 25'h0021000, 8'h6A);
+      end
+`endif
       default: ;
     endcase
     actions_done = 1;
@@ -942,6 +1290,10 @@ module psb_tb;
       check_phase();
     if (test == "refresh")
       check_refresh();
+`ifdef RETURN_RUNS
+    if (test == "return_wait")
+      check_return_wait();
+`endif
     finish_run();
   end
 

@@ -650,6 +650,17 @@ def parity():
     case.save()
 
 
+def return_path(name, marks):
+    """Reads that the bench sends itself, between marks."""
+    case = Case(name)
+    case.poll_ready()
+    for number in range(1, marks + 1):
+        case.mark(number)
+        case.hold(number)
+    case.sync_reads()
+    case.save()
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     staging()
@@ -664,6 +675,9 @@ def main():
     reset("reset_dfi", 2, "dfi")
     reset("reset_rd", 6, "rd")
     parity()
+    return_path("rready", 1)
+    return_path("return_wait", 1)
+    return_path("reset_return", 2)
 
 
 if __name__ == "__main__":
