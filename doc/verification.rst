@@ -426,7 +426,7 @@ Run                       Result  Core cycles  Budget  Figures
 ========================  ======  ===========  ======  ===============================
 
 On the star return the longest wait at an ``rt_`` port is 3 or 4 cycles on
-every channel, with 96 beats timed per channel, against the bound of 32.
+every channel, with 96 beats timed per channel, against the bound of 16 of the Design Plan, section 2.4.3.
 ``test=reset_return`` fails on both resets with the same outcome. Two beats
 of the burst had been taken when the reset began and one more stood on the
 port, but four were answered OKAY and twelve SLVERR::

@@ -266,7 +266,7 @@ module psb_tb;
 
   // The rt_ ports are pins of the hardened partitions, so these names stand
   // in the RTL and in the top's netlists alike.
-  localparam int RETURN_WAIT_BOUND = 32;
+  localparam int RETURN_WAIT_BOUND = 16;
 
   logic [7:0] rt_valid;
   logic [7:0] rt_grant;
