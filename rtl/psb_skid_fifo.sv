@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 
 module psb_skid_fifo #(
-    parameter int WIDTH = 8
+    parameter int WIDTH     = 8,
+    parameter int GATE_BITS = WIDTH
 ) (
     input  logic             clk,
     input  logic             rst,
@@ -51,23 +52,34 @@ module psb_skid_fifo #(
         end
     end
 
-    logic clk_spare;
-
-    psb_clk_gate u_gate_spare (
-        .clk         (clk),
-        .enable      (load_spare),
-        .test_enable (scan_en),
-        .gated_clk   (clk_spare)
-    );
-
     always_ff @(posedge clk) begin
         if (load_head) begin
             out_data <= spare_valid ? spare : in_data;
         end
     end
 
-    always_ff @(posedge clk_spare) begin
-        spare <= in_data;
+    // The spare register has one clock gate for each GATE_BITS bits from the
+    // top, so that each gate stands with the bits that it clocks where a wide
+    // word spreads over many pins. The low bits that are left over go with
+    // the lowest part.
+    localparam int GATES = WIDTH / GATE_BITS;
+
+    for (genvar part = 0; part < GATES; part++) begin : g_spare
+        localparam int HIGH = WIDTH - 1 - part * GATE_BITS;
+        localparam int LOW  = (part == GATES - 1) ? 0 : HIGH - GATE_BITS + 1;
+
+        logic clk_spare;
+
+        psb_clk_gate u_gate_spare (
+            .clk         (clk),
+            .enable      (load_spare),
+            .test_enable (scan_en),
+            .gated_clk   (clk_spare)
+        );
+
+        always_ff @(posedge clk_spare) begin
+            spare[HIGH:LOW] <= in_data[HIGH:LOW];
+        end
     end
 
 endmodule

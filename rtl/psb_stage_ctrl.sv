@@ -87,17 +87,20 @@ module psb_stage_ctrl (
         end
     end
 
-    logic clk_write;
+    // One clock gate for each 64-bit slice, beside that slice's SRAMs
+    for (genvar slice = 0; slice < 4; slice++) begin : g_write
+        logic clk_write;
 
-    psb_clk_gate u_gate_write (
-        .clk         (clk),
-        .enable      (stage_wr_done),
-        .test_enable (scan_en),
-        .gated_clk   (clk_write)
-    );
+        psb_clk_gate u_gate_write (
+            .clk         (clk),
+            .enable      (stage_wr_done),
+            .test_enable (scan_en),
+            .gated_clk   (clk_write)
+        );
 
-    always_ff @(posedge clk_write) begin
-        sram_write_data <= stage_wr_data;
+        always_ff @(posedge clk_write) begin
+            sram_write_data[64*slice +: 64] <= stage_wr_data[64*slice +: 64];
+        end
     end
 
     // ------------------------------------------------------------------------
