@@ -26,6 +26,7 @@
     "rtl/psb_rd_fifo.sv",
     "rtl/psb_replay.sv",
     "rtl/psb_return.sv",
+    "rtl/psb_return_hop.sv",
     "rtl/psb_skid_fifo.sv",
     "rtl/psb_sram_256x64.sv",
     "rtl/psb_stage_bank.sv",

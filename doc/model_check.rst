@@ -232,4 +232,8 @@ before it has landed. A write command and its beat travel as one entry, as the
 rule that they leave the partition in one PHY cycle ensures. The liveness
 check is of the form that a quiet state can always be reached, so it finds
 deadlocks and livelocks that no fair schedule escapes, but not starvation under
-an unfair schedule.
+an unfair schedule. Both models carry a beat from the partition's return
+register, or an answer from the dispatch, to the R channel in one step, so the
+return chain with its hops, root and local buffer (Design Plan, section 2.4)
+lies outside them, and so does the count of the dispatch's own answers in the
+ID table until the root picks them.

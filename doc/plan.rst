@@ -151,12 +151,15 @@ with its own send decision, into a credit register at the sender, so the
 credit loop is two cycles long and two entries carry one beat per cycle. No
 decision, credit or stall crosses more than one hop in a cycle.
 
-The hop grants its partition (``rt_grant`` at 1 for one cycle) when the
-registered ``rt_valid`` is 1, the capture register is empty or is being sent,
-and no grant is pending. A grant never follows a grant in the next cycle, as
-the port rules require. A grant that finds ``rt_valid`` at 0 loads nothing,
-and the capture register is marked full only by a grant in which
-``rt_valid`` was 1.
+The hop grants its partition (``rt_grant`` at 1 for one cycle) in every
+other cycle while the capture register is empty or is being sent, whether or
+not a beat is offered. A grant never follows a grant in the next cycle, as the
+port rules require. A grant that finds ``rt_valid`` at 0 loads nothing, and
+the capture register is marked full only by a grant in which ``rt_valid`` was
+1. A new beat is therefore taken in the first or second cycle after it
+shows, one cycle sooner than a grant that waits for a registered
+``rt_valid``, and the partition's read reservation comes back that much
+sooner.
 
 Every clock gate of the chain stands beside the registers that it drives and
 is enabled by a flop of the same hop: the capture register by ``rt_grant``,

@@ -32,7 +32,7 @@ module psb_dispatch #(
     output logic [7:0]      rd_id,
     output logic            rd_last,
 
-    // Local beat offered to the return merge
+    // Local beat offered to the return root
     output logic            local_valid,
     output logic [1:0]      local_kind,
     output logic [7:0]      local_id,
@@ -42,7 +42,7 @@ module psb_dispatch #(
     output logic [7:0]      local_row,
     input  logic            local_grant,
 
-    // Beats entering the return FIFO
+    // Beats picked at the return root
     input  logic            landed,
     input  logic [7:0]      landed_id
 );
@@ -139,8 +139,9 @@ module psb_dispatch #(
     logic [ENTRIES-1:0]      entry_add;
     logic [ENTRIES-1:0]      entry_freed;
 
-    // Beats that entered the return FIFO count down one cycle late, which
-    // only delays a waiting read.
+    // A beat counts down two cycles after the return root picks it, which
+    // only delays a waiting read. Local answers hold their entry under
+    // TARGET_LOCAL until then, so a read of their ID to a channel waits.
     logic       done_valid;
     logic [7:0] done_id;
 
@@ -392,7 +393,7 @@ module psb_dispatch #(
     // Local beats
     // ------------------------------------------------------------------------
 
-    // The FIFO keeps the return merge's grant out of the issue decision.
+    // The FIFO keeps the return root's grant out of the issue decision.
     psb_skid_fifo #(.WIDTH(23)) u_local_fifo (
         .clk       (clk),
         .rst       (rst),

@@ -622,18 +622,69 @@ module psb_top (
     end
 
     // ------------------------------------------------------------------------
-    // Read return
+    // Read return chain
     // ------------------------------------------------------------------------
+
+    // West hops run u_ch0 to u_ch3 and east hops u_ch7 to u_ch4, each
+    // half ending at the root. A hop's position counts from the outer end.
+    logic [7:0]        hop_send;
+    logic [7:0][265:0] hop_beat;
+    logic [7:0]        hop_credit;
+    logic [1:0]        root_credit;
+
+    for (genvar channel = 0; channel < 8; channel++) begin : g_hop
+        localparam int POSITION   = (channel < 4) ? channel : 7 - channel;
+        localparam int UPSTREAM   = (channel < 4) ? channel - 1 : channel + 1;
+        localparam int DOWNSTREAM = (channel < 4) ? channel + 1 : channel - 1;
+
+        logic         up_send;
+        logic [265:0] up_beat;
+        logic         down_credit;
+
+        if (POSITION == 0) begin : g_outer
+            assign up_send = 1'b0;
+            assign up_beat = '0;
+        end else begin : g_inner
+            assign up_send = hop_send[UPSTREAM];
+            assign up_beat = hop_beat[UPSTREAM];
+        end
+
+        if (POSITION == 3) begin : g_root
+            assign down_credit = root_credit[channel / 4];
+        end else begin : g_next
+            assign down_credit = hop_credit[DOWNSTREAM];
+        end
+
+        psb_return_hop #(
+            .POSITION (POSITION)
+        ) u_hop (
+            .clk         (clk),
+            .rst         (rst),
+            .scan_en     (scan_en),
+            .rt_valid    (rt_valid[channel]),
+            .rt_data     (rt_data[channel]),
+            .rt_tag      (rt_tag[channel]),
+            .rt_err      (rt_err[channel]),
+            .rt_grant    (rt_grant[channel]),
+            .up_send     (up_send),
+            .up_beat     (up_beat),
+            .up_credit   (hop_credit[channel]),
+            .down_send   (hop_send[channel]),
+            .down_beat   (hop_beat[channel]),
+            .down_credit (down_credit)
+        );
+    end
 
     psb_return u_return (
         .clk         (clk),
         .rst         (rst),
         .scan_en     (scan_en),
-        .rt_valid    (rt_valid),
-        .rt_data     (rt_data),
-        .rt_tag      (rt_tag),
-        .rt_err      (rt_err),
-        .rt_grant    (rt_grant),
+        .west_send   (hop_send[3]),
+        .west_beat   (hop_beat[3]),
+        .west_credit (root_credit[0]),
+        .east_send   (hop_send[4]),
+        .east_beat   (hop_beat[4]),
+        .east_credit (root_credit[1]),
         .local_valid (local_valid),
         .local_kind  (local_kind),
         .local_id    (local_id),
@@ -657,8 +708,11 @@ module psb_top (
     // Channel partitions, in PHY order
     // ------------------------------------------------------------------------
 
+    // The partitions take the multiplexed clock, so that one trunk feeds
+    // them and the top's flops. In shift each partition selects its own
+    // scan_clk pin and ignores this one.
     psb_channel u_ch0 (
-        .core_clk        (core_clk),
+        .core_clk        (clk),
         .core_rst_n      (core_rst_n),
         .scan_clk        (scan_clk),
         .scan_en         (scan_en),
@@ -698,7 +752,7 @@ module psb_top (
     );
 
     psb_channel u_ch1 (
-        .core_clk        (core_clk),
+        .core_clk        (clk),
         .core_rst_n      (core_rst_n),
         .scan_clk        (scan_clk),
         .scan_en         (scan_en),
@@ -738,7 +792,7 @@ module psb_top (
     );
 
     psb_channel u_ch2 (
-        .core_clk        (core_clk),
+        .core_clk        (clk),
         .core_rst_n      (core_rst_n),
         .scan_clk        (scan_clk),
         .scan_en         (scan_en),
@@ -778,7 +832,7 @@ module psb_top (
     );
 
     psb_channel u_ch3 (
-        .core_clk        (core_clk),
+        .core_clk        (clk),
         .core_rst_n      (core_rst_n),
         .scan_clk        (scan_clk),
         .scan_en         (scan_en),
@@ -818,7 +872,7 @@ module psb_top (
     );
 
     psb_channel u_ch4 (
-        .core_clk        (core_clk),
+        .core_clk        (clk),
         .core_rst_n      (core_rst_n),
         .scan_clk        (scan_clk),
         .scan_en         (scan_en),
@@ -858,7 +912,7 @@ module psb_top (
     );
 
     psb_channel u_ch5 (
-        .core_clk        (core_clk),
+        .core_clk        (clk),
         .core_rst_n      (core_rst_n),
         .scan_clk        (scan_clk),
         .scan_en         (scan_en),
@@ -898,7 +952,7 @@ module psb_top (
     );
 
     psb_channel u_ch6 (
-        .core_clk        (core_clk),
+        .core_clk        (clk),
         .core_rst_n      (core_rst_n),
         .scan_clk        (scan_clk),
         .scan_en         (scan_en),
@@ -938,7 +992,7 @@ module psb_top (
     );
 
     psb_channel u_ch7 (
-        .core_clk        (core_clk),
+        .core_clk        (clk),
         .core_rst_n      (core_rst_n),
         .scan_clk        (scan_clk),
         .scan_en         (scan_en),
