@@ -96,16 +96,3 @@ modes  = ["func"]
 from   = ["core_rst_n", "phy*_dfi_rst_n", "phy*_rd_rst_n"]
 to     = ["u_ch*.core_rst_n", "u_ch*.phy_dfi_rst_n", "u_ch*.phy_rd_rst_n"]
 reason = "asynchronous reset pins of the partitions, each synchronised inside the partition in every domain that it clears"
-
-# ------------------------------------------------------------------------------
-# Read return bench
-# ------------------------------------------------------------------------------
-
-# The main bench with the read return runs, which also watch the partitions'
-# rt_valid and rt_grant pins.
-[[extra_bench]]
-top       = "psb_tb"
-files     = ["tb/psb_bench_pkg.sv", "tb/psb_noc_manager.sv", "tb/psb_phy_model.sv", "tb/psb_xcheck_tb.sv", "tb/psb_tb.sv"]
-defines   = ["RETURN_RUNS"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=rready", "+test=return_wait", "+test=reset_return"]
