@@ -142,6 +142,32 @@ define scan_shift
     python3 scripts/scan_shift.py report --top $(1) --status $$? $(CHECK_DIR)/scan_$(1)/sim.log
 endef
 
+# The read return runs watch the partitions' rt_ pins, which the sign-off
+# bench may not reach, so they run here on the RTL, each in its own process.
+# make return-bench
+RETURN_RUNS  ?= rready return_wait reset_return
+BENCH_FILES   = tb/psb_bench_pkg.sv tb/psb_noc_manager.sv tb/psb_phy_model.sv tb/psb_xcheck_tb.sv tb/psb_tb.sv
+
+.PHONY: return-bench
+return-bench:
+	@rm -rf $(CHECK_DIR)/return_bench
+	@mkdir -p $(CHECK_DIR)/return_bench
+	@python3 scripts/cell_models.py --liberty $(ALL_LIBS) --out $(CHECK_DIR)/return_bench/cells.v $(TOP_RTL)
+	@status=0; \
+	for run in $(RETURN_RUNS); do \
+	    log=$(CHECK_DIR)/return_bench/$$run.log; \
+	    $(SIM) sim -DRETURN_RUNS --timescale 1ns/1ps $(TOP_RTL) $(CHECK_DIR)/return_bench/cells.v $(SRAM_MODEL) \
+	        $(BENCH_FILES) --top psb_tb \
+	        +test=$$run +period_ns=1.0 > $$log 2>&1; rc=$$?; \
+	    grep -h "^FIGURE" $$log | sed "s/^/return-bench $$run: /"; \
+	    if [ $$rc -eq 0 ] && tail -n 5 $$log | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" $$log; then \
+	        echo "return-bench $$run: PASS"; \
+	    else \
+	        echo "return-bench $$run: FAIL (exit $$rc, see $$log)"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
 .PHONY: scan-psb_channel scan-psb_top xcheck
 scan-psb_channel:
 	$(call scan_shift,psb_channel,--netlist $(CHANNEL_SCAN_NETLIST) --chains $(CHANNEL_CHAINS))
