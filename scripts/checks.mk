@@ -67,11 +67,11 @@ lane-skew: $(CHECK_SPEFS)
 lane-skew-SS lane-skew-FF: lane-skew-%: $(CHECK_SPEFS)
 	$(call flat_check,lane_skew,lane_skew_$(CHECK_LEVEL)_$*,$*)
 
-# The simulator's checks (scan-psb_channel, scan-psb_top, xcheck) stand in
+# The simulator's checks (scan-psb_channel, scan-psb_top, xcheck, return-bench) stand in
 # tools/tools.mk.
 checks:
 	@status=0; \
-	for target in check-vt scan-psb_channel scan-psb_top xcheck clock-report lane-skew; do \
+	for target in check-vt scan-psb_channel scan-psb_top xcheck return-bench clock-report lane-skew; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
