@@ -191,18 +191,32 @@ module psb_return (
         end
     end
 
+    // One clock gate for each 64-bit slice of an entry, as at the output
+    // FIFO. The ID, last and response bits go with slice 2, beside the root.
+    logic [266:0] local_word;
+
+    assign local_word = {local_data, local_stage_id[2], local_stage_last[2], local_stage_resp[2]};
+
     for (genvar index = 0; index < LOCAL_ENTRIES; index++) begin : g_local
-        logic clk_entry;
+        for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+            logic clk_entry;
 
-        psb_clk_gate u_gate (
-            .clk         (clk),
-            .enable      (local_arrive & (local_write == 2'(index))),
-            .test_enable (scan_en),
-            .gated_clk   (clk_entry)
-        );
+            psb_clk_gate u_gate (
+                .clk         (clk),
+                .enable      (local_arrive & (local_write == 2'(index))),
+                .test_enable (scan_en),
+                .gated_clk   (clk_entry)
+            );
 
-        always_ff @(posedge clk_entry) begin
-            local_entry[index] <= {local_data, local_stage_id[2], local_stage_last[2], local_stage_resp[2]};
+            always_ff @(posedge clk_entry) begin
+                local_entry[index][11+64*slice +: 64] <= local_word[11+64*slice +: 64];
+            end
+
+            if (slice == 2) begin : g_control
+                always_ff @(posedge clk_entry) begin
+                    local_entry[index][10:0] <= local_word[10:0];
+                end
+            end
         end
     end
 

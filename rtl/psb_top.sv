@@ -709,12 +709,25 @@ module psb_top (
     // ------------------------------------------------------------------------
 
     // The partitions take the multiplexed clock, so that one trunk feeds
-    // them and the top's flops. In shift each partition selects its own
-    // scan_clk pin and ignores this one.
+    // them and the top's flops in both modes. Their scan_clk pins take it
+    // through a clock gate that opens in test mode, so in shift scan_clk
+    // reaches the partitions' flops through the same trunk as the top's, and
+    // in functional mode the pin stays low.
+    logic [7:0] partition_scan_clk;
+
+    for (genvar channel = 0; channel < 8; channel++) begin : g_scan_gate
+        psb_clk_gate u_gate (
+            .clk         (clk),
+            .enable      (test_mode),
+            .test_enable (scan_en),
+            .gated_clk   (partition_scan_clk[channel])
+        );
+    end
+
     psb_channel u_ch0 (
         .core_clk        (clk),
         .core_rst_n      (core_rst_n),
-        .scan_clk        (scan_clk),
+        .scan_clk        (partition_scan_clk[0]),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .scan_in         (scan_in[3:1]),
@@ -754,7 +767,7 @@ module psb_top (
     psb_channel u_ch1 (
         .core_clk        (clk),
         .core_rst_n      (core_rst_n),
-        .scan_clk        (scan_clk),
+        .scan_clk        (partition_scan_clk[1]),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .scan_in         (scan_in[6:4]),
@@ -794,7 +807,7 @@ module psb_top (
     psb_channel u_ch2 (
         .core_clk        (clk),
         .core_rst_n      (core_rst_n),
-        .scan_clk        (scan_clk),
+        .scan_clk        (partition_scan_clk[2]),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .scan_in         (scan_in[9:7]),
@@ -834,7 +847,7 @@ module psb_top (
     psb_channel u_ch3 (
         .core_clk        (clk),
         .core_rst_n      (core_rst_n),
-        .scan_clk        (scan_clk),
+        .scan_clk        (partition_scan_clk[3]),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .scan_in         (scan_in[12:10]),
@@ -874,7 +887,7 @@ module psb_top (
     psb_channel u_ch4 (
         .core_clk        (clk),
         .core_rst_n      (core_rst_n),
-        .scan_clk        (scan_clk),
+        .scan_clk        (partition_scan_clk[4]),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .scan_in         (scan_in[15:13]),
@@ -914,7 +927,7 @@ module psb_top (
     psb_channel u_ch5 (
         .core_clk        (clk),
         .core_rst_n      (core_rst_n),
-        .scan_clk        (scan_clk),
+        .scan_clk        (partition_scan_clk[5]),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .scan_in         (scan_in[18:16]),
@@ -954,7 +967,7 @@ module psb_top (
     psb_channel u_ch6 (
         .core_clk        (clk),
         .core_rst_n      (core_rst_n),
-        .scan_clk        (scan_clk),
+        .scan_clk        (partition_scan_clk[6]),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .scan_in         (scan_in[21:19]),
@@ -994,7 +1007,7 @@ module psb_top (
     psb_channel u_ch7 (
         .core_clk        (clk),
         .core_rst_n      (core_rst_n),
-        .scan_clk        (scan_clk),
+        .scan_clk        (partition_scan_clk[7]),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .scan_in         (scan_in[24:22]),
