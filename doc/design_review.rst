@@ -260,7 +260,8 @@ The findings are listed in the table below.
      - Run test=rready: every source busy, ``noc_rready`` patterns 1; 1,0;
        1,1,0 and a long run of 0, with no loss, no repeat, per-ID order and
        the rate while ``noc_rready`` is 1.
-     - Fixed in the plan.
+     - Fixed. The run passes on the chain, with 994 beats per kcycle while
+       ``noc_rready`` is 1 (``make return-bench``).
    * - C2
      - A local SLVERR answer for beat 0 of a burst to a channel at the end
        of its drain window waits in the root's local buffer while
@@ -272,10 +273,13 @@ The findings are listed in the table below.
      - Local beats count in the ID table as a ninth source from their grant
        to their pick. The Interface Specification, section 8, states the
        rule.
-     - Runs with ``noc_rready`` held at 0 for 80 cycles: a staging read of
+     - Run test=rready of the read return bench, with ``noc_rready`` held at 0
+       for 80 cycles: a staging read of
        ID x, then a read of ID x to channel 4, and a burst across the end of
        a drain window, each checking ID order and RLAST.
-     - Fixed in the plan.
+     - Fixed in the dispatch's ID table. Test=rready's 80-cycle hold with a
+       staging read and a read of the same ID to channel 4 passes. The burst
+       across the end of a drain window is in no run yet.
    * - O1
      - A stream runs to channels 0 to 3 when a read burst to channel 0
        reaches the head of the dispatch, where it is held for the stream.

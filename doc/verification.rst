@@ -28,12 +28,12 @@ overrides no parameter and makes no hierarchical reference into ``dut``.
 
 The read return bench is the same top compiled with ``RETURN_RUNS`` defined.
 It adds the three runs of section 3.4 and watches the ``rt_`` pins of the
-eight partitions, which are its only references into ``dut``. The partitions
-are hardened, so these pins keep their names in the top's netlists. It stands
-as an extra bench in the top's sign-off configuration, so the main bench
-keeps its twelve runs and no reference into ``dut``. The sign-off command
-runs an extra bench in its coverage and mutants checks, and not in its bench
-check.
+eight partitions, which are its only references into ``dut``. It is not a
+sign-off bench: the main bench may have twelve runs and no reference into
+``dut``, and the sign-off command's mutant build flattens the partitions, so
+their pins have no name there. ``make return-bench`` runs it in the
+simulator on the RTL, one process a run, and fails unless each run ends with
+``BENCH PASS``. It is part of ``make checks`` and of continuous integration.
 
 2. Clocks and Resets
 ====================
@@ -408,47 +408,36 @@ The new tests add 795 core cycles to ``test=fence`` and one to
 ``test=phase``. The workload stream lasts from 245 ns to 2,806 ns. With 2,048
 beats its rate is 800 x 2048 / 2047, which rounds down to 800.
 
-The three read return runs were added later, for the return chain of the
-Design Plan, section 2.4. They were run on the RTL of commit ``b689cc1``,
-whose return is still the star-shaped ``psb_return``, by the sign-off
-command's ``bench`` check, with the design description written again from ``tb/runs.txt`` so that it lists all fifteen
-runs. The check ran the fifteen runs in 60 s including the build, and the
-twelve earlier runs passed with the lengths of the table above. The
-simulator gave the same results and figures. The next table gives the new
-runs.
+The three read return runs were added for the return chain of the Design
+Plan, section 2.4. They were first run on the star-shaped return (commit
+``b689cc1``), then on the chain (commit ``611c1cb`` and later), as the next
+table shows. On the chain the runs are made by ``make return-bench``.
 
-========================  ======  ===========  ======  ===============================
-Run                       Result  Core cycles  Budget  Figures
-========================  ======  ===========  ======  ===============================
-``test=rready``           pass    3,479        4,400   ``r_beats_per_kcycle`` 988
-``test=return_wait``      pass    1,006        1,300   ``return_wait_cycles`` 4
-``test=reset_return``     fail    2,019        2,600
-========================  ======  ===========  ======  ===============================
+========================  =============  ==========  ===============================
+Run                       Star return    Chain       Figures on the chain
+========================  =============  ==========  ===============================
+``test=rready``           pass           pass        ``r_beats_per_kcycle`` 994
+``test=return_wait``      pass           pass        ``return_wait_cycles`` 5
+``test=reset_return``     fail           pass
+========================  =============  ==========  ===============================
 
-On the star return the longest wait at an ``rt_`` port is 3 or 4 cycles on
-every channel, with 96 beats timed per channel, against the bound of 16 of the Design Plan, section 2.4.3.
-``test=reset_return`` fails on both resets with the same outcome. Two beats
-of the burst had been taken when the reset began and one more stood on the
-port, but four were answered OKAY and twelve SLVERR::
+On the star return the longest wait at an ``rt_`` port was 3 or 4 cycles on
+every channel, with 96 beats timed per channel; on the chain it is 5, against
+the bound of 16 of the Design Plan, section 2.4.3. ``test=reset_return``
+failed on both resets with the same outcome. Two beats of the burst had been
+taken when the reset began and one more stood on the port, but four were
+answered OKAY and twelve SLVERR::
 
     note 646.863 ns: dfi reset of ch2 with R held, 2 beats of the burst taken, 1 reads at its PHY
     note 947.520 ns: dfi reset: burst answered with 4 OKAY, then 12 SLVERR
     BENCH FAIL 947.520 ns: dfi reset: 4 beats of the burst OKAY, 2 to 3 expected
     BENCH FAIL 1862.520 ns: rd reset: 4 beats of the burst OKAY, 2 to 3 expected
 
-The fourth beat was offered on channel 2's ``rt_`` port 18 cycles after
-``phy2_dfi_rst_n`` fell, and it carried correct data. The partition returns a
-beat that was captured before the reset and had already passed its read FIFO,
-where the Interface Specification (sections 12.2 and 12.3) has it discarded
-and answered SLVERR. The beat was loaded into the check register of
-``psb_ch_egress`` 4.3 ns before the pin fell and waited there behind the beat
-on the port. ``flush`` rose at the fourth core edge after the fall, which is
-the latency of ``psb_reset_sync`` and the control state, and it stops only
-loads into the check register, which no beat made in those cycles. The
-reset synchronizer's latency therefore plays no part. The rd reset gives the
-same sequence. Order, data and the count of answers are correct. The
-run stays in the read return bench as a listed miss until the RTL or the
-specification is changed.
+The fourth beat had been loaded into the check register of ``psb_ch_egress``
+4.3 ns before the pin fell and waited there behind the beat on the port. The
+discard stopped only loads into the check register. The partition now turns a
+data beat in its check register into an SLVERR answer when the discard
+starts (Design Review, item O3), and the run passes on both resets.
 
 The new checks were seen to fail on bad input, each on a copy of the RTL or
 of the bench outside the repository, in the simulator, as the next table
@@ -465,19 +454,8 @@ Wait bound set to 3 in the bench                      ``test=return_wait``   ``a
 One SLVERR of the burst logged as OKAY in the bench   ``test=reset_return``  ``dfi reset: beat 14 of the burst answered 0 after an error``
 ====================================================  =====================  =============================================================
 
-The check of the number of OKAY beats in ``test=reset_return`` fails on the
-RTL itself, as shown above. The burst across the end of a drain window that
-the Design Review names for C2 is not yet in any run.
-
-The three runs were then moved out of ``tb/runs.txt`` into the read return
-bench (section 1), because the main bench may have at most twelve runs and no
-reference into ``dut``. Without ``RETURN_RUNS`` the preprocessed bench top is
-the same as before the runs were added. On the RTL of commit ``b689cc1`` the
-sign-off command's ``design`` check passed with 12 runs and no reference into
-``dut``, and its ``bench`` check ran the twelve runs, all passing. The
-``design`` check reads only the main bench, and the extra bench's references
-to the ``rt_`` pins were not reported. The read return bench, built in the
-simulator with ``RETURN_RUNS``, gave the results of the table above.
+The burst across the end of a drain window that the Design Review names for
+C2 is not yet in any run.
 
 The bench was seen to fail on bad input. A flipped bit in one expected beat
 of ``workload.phy`` failed ``test=workload`` on every channel at that beat. A
