@@ -65,19 +65,43 @@ signoff: layouts
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
-# Hand-off views of both levels: GDS, DEF, netlist, parasitics and
-# constraints, and the partition's abstract and timing views
-HANDOFF_DIR ?= $(BUILD)/handoff
+# Hand-off views of both levels, built from the final databases into
+# HANDOFF_DIR and each read back once (flow/flow.mk). HANDOFF_LAYOUTS brings
+# the layouts up to date first. When it is empty, the views are taken from
+# the layouts as they stand in PNR_DIR. Every view is attempted, and the
+# target fails when one is not built or not read back.
+HANDOFF_LAYOUTS ?= layouts
+HANDOFF_JOBS    ?= 4
 
 .PHONY: handoff
-handoff: layouts $(CHECK_DIR)/spef/psb_channel.spef $(CHECK_DIR)/spef/psb_top.spef
+handoff: $(HANDOFF_LAYOUTS)
 	@rm -rf $(HANDOFF_DIR)
-	@for level in psb_channel psb_top; do \
-	    mkdir -p $(HANDOFF_DIR)/$$level; \
-	    cp $(PNR_DIR)/$$level/final.gds $(PNR_DIR)/$$level/final.def $(PNR_DIR)/$$level/final.v \
-	       $(CHECK_DIR)/spef/$$level.spef constraints/$$level/func.sdc constraints/$$level/shift.sdc \
-	       $(HANDOFF_DIR)/$$level/ || exit 1; \
-	done
-	cp $(CHANNEL_DIR)/psb_channel.lef $(foreach role,slow typical fast,$(CHANNEL_DIR)/psb_channel_$(role).lib) \
-	   $(HANDOFF_DIR)/psb_channel/
-	@ls -l $(HANDOFF_DIR)/*
+	@mkdir -p $(HANDOFF_LOGS)
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) handoff-views || status=1; \
+	echo; echo "Hand-off views in $(HANDOFF_DIR)"; \
+	for view in $(HANDOFF_VIEWS); do \
+	    name=$$(basename $$view); \
+	    if [ ! -f $$view ]; then \
+	        level=$$(basename $$(dirname $$view)); \
+	        reason=$$(cat $(HANDOFF_LOGS)/$$name.reason 2>/dev/null || cat $(HANDOFF_LOGS)/$$level.reason 2>/dev/null \
+	                  || echo "a view that it needs was not built"); \
+	        printf "  %-42s %12s  not built: %s\n" "$${view#$(HANDOFF_DIR)/}" - "$$reason"; status=1; \
+	        continue; \
+	    fi; \
+	    check=$(HANDOFF_LOGS)/$$name.check; \
+	    case $$name in \
+	        *.v|*.spef|*.sdc) result="read back with the timing check below" ;; \
+	        *) result=$$(cat $$check 2>/dev/null || echo "FAIL $$name: not read back"); \
+	           case $$result in PASS*) ;; *) status=1 ;; esac ;; \
+	    esac; \
+	    printf "  %-42s %12s  %s\n" "$${view#$(HANDOFF_DIR)/}" $$(stat -c %s $$view) "$$result"; \
+	done; \
+	echo "Timer read-back of netlist, parasitics and constraints"; \
+	for check in $(filter %.timing.check,$(HANDOFF_CHECKS)); do \
+	    result=$$(cat $$check 2>/dev/null || echo "FAIL $$(basename $$check .timing.check): not read back"); \
+	    case $$result in PASS*) ;; *) status=1 ;; esac; \
+	    echo "  $$result"; \
+	done; \
+	echo "Hand-off: $$([ $$status -eq 0 ] && echo PASS || echo FAIL) after $$(( $$(date +%s) - start )) s"; \
+	exit $$status

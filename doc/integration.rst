@@ -22,35 +22,73 @@ the floorplan, clocking and budgets are derived in the Design Plan.
 2.1 Views
 ---------
 
-Each level is handed over with the views below. ``LEVEL`` is ``psb_channel``
-or ``psb_top``, and all build paths lie under ``build/``.
+``make handoff`` builds the views of both levels from their final routed
+databases into one folder, ``build/handoff/LEVEL/``, and reads each view back
+once with the tool that uses it. ``LEVEL`` is ``psb_channel`` or ``psb_top``,
+and ``ROLE`` is ``slow`` (SS), ``typical`` (TT) or ``fast`` (FF). The views
+and their read-back checks are listed below.
 
-=================  ============================================  ==============================
-View               File                                          Make target
-=================  ============================================  ==============================
-GDS                ``pnr/LEVEL/final.gds``                       ``final-LEVEL``
-Netlist            ``pnr/LEVEL/final.v``                         ``final-LEVEL``
-LEF abstract       ``pnr/psb_channel/psb_channel.lef``           ``views-psb_channel``
-Liberty, SS        ``pnr/psb_channel/psb_channel_slow.lib``      ``views-psb_channel``
-Liberty, TT        ``pnr/psb_channel/psb_channel_typical.lib``   ``views-psb_channel``
-Liberty, FF        ``pnr/psb_channel/psb_channel_fast.lib``      ``views-psb_channel``
-SPEF               ``checks/spef/LEVEL.spef``                    ``build/checks/spef/LEVEL.spef``
-SDC, func mode     ``constraints/LEVEL/func.sdc`` (source)
-SDC, shift mode    ``constraints/LEVEL/shift.sdc`` (source)
-=================  ============================================  ==============================
+=================  ===================================  ================================================
+View               File                                 Read back
+=================  ===================================  ================================================
+GDS                ``LEVEL.gds``                        KLayout finds the top cell, and at the top each
+                                                        partition cell with its layout
+LEF abstract       ``LEVEL.lef``                        OpenROAD reads a block with signal pins, supply
+                                                        pins and blocked routing layers
+Liberty, func      ``LEVEL_ROLE.lib``                   OpenSTA links the cell in a wrapper and times a
+                                                        path through an input and an output
+Liberty, shift     ``LEVEL_shift_ROLE.lib``             as the func views
+Netlist            ``LEVEL.v``                          OpenSTA links it with a timing view for every
+                                                        cell but the tap cells
+SPEF               ``LEVEL.spef``                       OpenSTA annotates every driver that has a load
+SDC                ``LEVEL_func.sdc``,                  OpenSTA reads each on the netlist and SPEF with
+                   ``LEVEL_shift.sdc``                  no unmatched object
+=================  ===================================  ================================================
 
-The Liberty views are timing models of the routed partition, one corner per
-file, written from the func constraints without their ``set_driving_cell``
-lines. The user of a view adds its own drivers. The LEF abstract does not
-depend on the corner. The constraints call ``at_mean_arrival`` from the
-sign-off command's SDC helper, which is installed with that command.
+The GDS is the flow's merged stream with the standard cells and, at the top,
+the partitions' own GDS. The staging SRAM has no layout in the platform and
+stays an empty cell. Each LEF abstract blocks the routing layers that its
+level uses over the whole outline and carries the supply straps of section 4
+as its VDD and VSS pins.
 
-The partition's GDS, netlist, LEF and three Liberty views have been built
-from the routed partition with 16 queue entries. They have not yet been
-rebuilt at 24 entries. The top has been routed to its final database, GDS and
-netlist, which are not yet signed off. The make flow has no target yet for a
-LEF abstract or Liberty view of the top, and no single target that collects
-the views of both levels.
+Each Liberty view is a timing model of one corner and one mode, written in a
+session of its own, because with several corners loaded the fast model takes
+the slow clock to output. The constraints lose their ``set_driving_cell``
+lines first, so the user of a view adds its own drivers. The top's views read
+the partition's view of the same corner and mode. The netlist holds the
+stitched scan chains and leaves out the fill cells. It keeps the tap cells,
+which LVS compares with the layout and which have no timing view. The kit has
+one set of extraction rules, so one SPEF of each level serves all corners.
+
+The constraints in ``constraints/LEVEL/`` take their port budgets from
+``at_mean_arrival`` in the sign-off command's SDC helper, which names a
+register near the mean clock arrival of the routed layout. The hand-off SDC
+files are these constraints read at SS on the hand-off SPEF and written out
+again by the timer, so they name that register as ``-reference_pin`` and need
+no helper. Sign-off at FF can choose another register of the same tree.
+
+The last hand-off run was made before the top had a final database. The
+following table gives the state of each view in that run.
+
+=================  =========================  ==========================================
+View               ``psb_channel``            ``psb_top``
+=================  =========================  ==========================================
+GDS                built and read back        not built, no final GDS
+LEF abstract       built and read back        not built, no final database
+Liberty, func      3 built and read back      not built, no final database
+Liberty, shift     3 built and read back      not built, no final database
+Netlist            built and read back        not built, no final database
+SPEF               built and read back        not built, no final database
+SDC                2 built and read back      not built, no final database
+=================  =========================  ==========================================
+
+The partition's views took 21 s with four jobs. Its shift views were written
+by its own view script outside the make flow and named in
+``CHANNEL_SHIFT_VIEWS``, because the flow had not written them yet. The top's
+views other than the GDS were also built and read back once from its routed
+database before the ECO (``7_route.odb``) in place of the final one, which
+took 207 s with four jobs. The read-back times the views but judges no slack,
+which is the sign-off's task.
 
 2.2 Sign-off State
 ------------------
