@@ -16,16 +16,40 @@ def   = "build/pnr/psb_top/final.def"
 gds   = "build/pnr/psb_top/final.gds"
 
 # ------------------------------------------------------------------------------
-# Modes
+# Corners and modes
 # ------------------------------------------------------------------------------
 
-[[mode]]
-name = "func"
-sdc  = ["constraints/psb_top/func.sdc"]
+# A macro's Liberty is chosen by corner, never by mode, and the partition's
+# functional view cannot show its clock multiplexers selecting scan_clk. So
+# shift is timed at WC, TC and BC, the kit's other names for the SS, TT and FF
+# libraries, where the partition has its shift views.
+[[corner]]
+name = "SS"
+
+[[corner]]
+name = "TT"
+
+[[corner]]
+name = "FF"
+
+[[corner]]
+name = "WC"
+
+[[corner]]
+name = "TC"
+
+[[corner]]
+name = "BC"
 
 [[mode]]
-name = "shift"
-sdc  = ["constraints/psb_top/shift.sdc"]
+name    = "func"
+sdc     = ["constraints/psb_top/func.sdc"]
+corners = ["SS", "TT", "FF"]
+
+[[mode]]
+name    = "shift"
+sdc     = ["constraints/psb_top/shift.sdc"]
+corners = ["WC", "TC", "BC"]
 
 # ------------------------------------------------------------------------------
 # Port budgets
@@ -56,7 +80,7 @@ name = "fakeram_256x64"
 name = "psb_channel"
 lef  = "$partition_views/psb_channel.lef"
 gds  = "$partition_views/final.gds"
-lib  = { slow = "$partition_views/psb_channel_slow.lib", typical = "$partition_views/psb_channel_typical.lib", fast = "$partition_views/psb_channel_fast.lib" }
+lib  = { SS = "$partition_views/psb_channel_slow.lib", TT = "$partition_views/psb_channel_typical.lib", FF = "$partition_views/psb_channel_fast.lib", WC = "$partition_views/psb_channel_shift_slow.lib", TC = "$partition_views/psb_channel_shift_typical.lib", BC = "$partition_views/psb_channel_shift_fast.lib" }
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -17,6 +17,12 @@ set_case_analysis 1 [get_ports scan_en]
 # Clocks
 # ------------------------------------------------------------------------------
 
+# scan_clk clocks every flop of both levels through the top's multiplexer
+# and the core_clk trunk, which also feeds the partitions' scan_clk pins. The
+# SoC and the PHY may keep core_clk and the PHY clocks running or stop them
+# (Interface Specification, section 2.1). The multiplexers block them in this
+# mode, so they clock no register and are not defined here, and no case
+# analysis is set on them.
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
 set_clock_uncertainty -hold   8 [get_clocks scan_clk]
