@@ -71,13 +71,25 @@ $(CHANNEL_DIR)/final.gds: $(CHANNEL_DIR)/8_final.odb flow/common/gds_merge.py
 	    --def $(CHANNEL_DIR)/final.def --top psb_channel $@ > $(CHANNEL_DIR)/logs/8_gds.log 2>&1 \
 	    || { rm -f $@; tail -n 20 $(CHANNEL_DIR)/logs/8_gds.log; exit 1; }
 
-# Views of the routed partition for the top's sign-off, one corner a session
-$(CHANNEL_DIR)/psb_channel_slow.lib:    export VIEW_CORNER = SS
-$(CHANNEL_DIR)/psb_channel_typical.lib: export VIEW_CORNER = TT
-$(CHANNEL_DIR)/psb_channel_fast.lib:    export VIEW_CORNER = FF
+# Views of the routed partition for the top's sign-off, one corner and one
+# mode a session
+CHANNEL_ROLES      := slow typical fast
+CHANNEL_FUNC_LIBS  := $(foreach role,$(CHANNEL_ROLES),$(CHANNEL_DIR)/psb_channel_$(role).lib)
+CHANNEL_SHIFT_LIBS := $(foreach role,$(CHANNEL_ROLES),$(CHANNEL_DIR)/psb_channel_shift_$(role).lib)
 
-$(CHANNEL_DIR)/psb_channel_%.lib: flow/psb_channel/views.tcl $(CHANNEL_DIR)/8_final.odb $(CHANNEL_TCL) $(CHANNEL_SDC)
+$(CHANNEL_DIR)/psb_channel_slow.lib    $(CHANNEL_DIR)/psb_channel_shift_slow.lib:    export VIEW_CORNER = SS
+$(CHANNEL_DIR)/psb_channel_typical.lib $(CHANNEL_DIR)/psb_channel_shift_typical.lib: export VIEW_CORNER = TT
+$(CHANNEL_DIR)/psb_channel_fast.lib    $(CHANNEL_DIR)/psb_channel_shift_fast.lib:    export VIEW_CORNER = FF
+$(CHANNEL_FUNC_LIBS):  export VIEW_MODE = func
+$(CHANNEL_SHIFT_LIBS): export VIEW_MODE = shift
+
+# The shift views show the partition's clock multiplexers selecting scan_clk,
+# which the top needs to time its shift mode.
+$(CHANNEL_FUNC_LIBS): $(CHANNEL_DIR)/psb_channel_%.lib: flow/psb_channel/views.tcl $(CHANNEL_DIR)/8_final.odb $(CHANNEL_TCL) $(CHANNEL_SDC)
 	$(call run_stage,psb_channel,$<,$(CHANNEL_NETLIST),$(CHANNEL_SDC),9_views_$*)
+
+$(CHANNEL_SHIFT_LIBS): $(CHANNEL_DIR)/psb_channel_shift_%.lib: flow/psb_channel/views.tcl $(CHANNEL_DIR)/8_final.odb $(CHANNEL_TCL) $(CHANNEL_SHIFT)
+	$(call run_stage,psb_channel,$<,$(CHANNEL_NETLIST),$(CHANNEL_SHIFT),9_views_shift_$*)
 
 $(CHANNEL_DIR)/psb_channel.lef: $(CHANNEL_DIR)/psb_channel_slow.lib
 
@@ -113,7 +125,10 @@ $(TOP_DIR)/3_pdn.odb: flow/psb_top/pdn.tcl $(TOP_DIR)/2_scan.odb $(TOP_TCL) $(TO
 $(TOP_DIR)/4_place.odb: flow/psb_top/place.tcl $(TOP_DIR)/3_pdn.odb $(TOP_TCL) $(TOP_SDC)
 	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),4_place)
 
-$(TOP_DIR)/5_cts.odb: flow/psb_top/cts.tcl $(TOP_DIR)/4_place.odb $(TOP_TCL) $(TOP_SDC) $(TOP_SHIFT)
+$(TOP_DIR)/5_1_trunk.odb: flow/psb_top/clock_trunk.tcl $(TOP_DIR)/4_place.odb $(TOP_TCL) $(TOP_SDC)
+	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),5_1_trunk)
+
+$(TOP_DIR)/5_cts.odb: flow/psb_top/cts.tcl $(TOP_DIR)/5_1_trunk.odb $(TOP_TCL) $(TOP_SDC) $(TOP_SHIFT)
 	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),5_cts,$(TOP_SHIFT))
 
 $(TOP_DIR)/6_groute.odb: flow/psb_top/groute.tcl $(TOP_DIR)/5_cts.odb $(TOP_TCL) $(TOP_SDC) $(TOP_SHIFT)
@@ -160,6 +175,176 @@ $(TOP_DIR)/4_place.png: $(TOP_DIR)/4_place.odb flow/common/image.tcl
 	    $(OPENROAD) -exit flow/common/image.tcl > $(TOP_DIR)/logs/image.log 2>&1
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Views of both routed levels for chip integration, built from the final
+# databases into one folder. Logs, read-back reports and work files stand in
+# its logs folder. CHANNEL_SHIFT_VIEWS lists the partition's shift views, one
+# for each corner that has one.
+HANDOFF_DIR         ?= $(BUILD)/handoff
+HANDOFF_THREADS     ?= 1
+HANDOFF_LOGS        := $(HANDOFF_DIR)/logs
+HANDOFF_CHANNEL     := $(HANDOFF_DIR)/psb_channel
+HANDOFF_TOP         := $(HANDOFF_DIR)/psb_top
+HANDOFF_ROLES       := slow typical fast
+CHANNEL_SHIFT_VIEWS ?= $(wildcard $(CHANNEL_DIR)/psb_channel_shift_*.lib $(CHANNEL_DIR)/psb_channel_*_shift.lib)
+SRAM_VIEW           := $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib
+
+role_corner        = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
+channel_shift_view = $(firstword $(filter %_$(1).lib %_$(1)_shift.lib,$(CHANNEL_SHIFT_VIEWS)))
+
+# $(call handoff_step,log,command)
+# A step that fails leaves its reason beside its log for the summary.
+define handoff_step
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@echo "[handoff] $(notdir $@)"
+	@$(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 \
+	    || { rm -f $@; \
+	         reason=$$(grep -m1 -E '\[ERROR|^Error|^FAIL' $(HANDOFF_LOGS)/$(1).log || tail -n 1 $(HANDOFF_LOGS)/$(1).log); \
+	         echo "$$reason (log $(HANDOFF_LOGS)/$(1).log)" > $(HANDOFF_LOGS)/$(notdir $@).reason; \
+	         echo "$(notdir $@): not built: $$reason"; exit 1; }
+endef
+
+# Copies of the flow's views
+# They name no prerequisite, so that a hand-off never starts the flow. The
+# handoff target brings the layouts up to date first and starts from an
+# empty folder.
+define handoff_copy
+$(1):
+	$$(call handoff_step,copy_$(notdir $(1)),cp $(2) $$@)
+endef
+$(eval $(call handoff_copy,$(HANDOFF_CHANNEL)/psb_channel.gds,$(CHANNEL_DIR)/final.gds))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/psb_top.gds,$(TOP_DIR)/final.gds))
+$(eval $(call handoff_copy,$(HANDOFF_CHANNEL)/psb_channel.lef,$(CHANNEL_DIR)/psb_channel.lef))
+$(foreach view,$(foreach role,$(HANDOFF_ROLES),$(CHANNEL_DIR)/psb_channel_$(role).lib) $(CHANNEL_SHIFT_VIEWS), \
+    $(eval $(call handoff_copy,$(HANDOFF_CHANNEL)/$(notdir $(view)),$(view))))
+
+# A level that has no routed database fails by name.
+$(PNR_DIR)/%/final.odb:
+	@mkdir -p $(HANDOFF_LOGS)
+	@echo "no routed database $@" | tee $(HANDOFF_LOGS)/$*.reason; exit 1
+
+# Netlists, parasitics and constraints of each level
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+$(HANDOFF_CHANNEL)/psb_channel.v: $(CHANNEL_DIR)/final.odb scripts/handoff_netlist.tcl
+	$(call handoff_step,psb_channel_netlist,ODB=$< NETLIST=$@ $(PNR) -exit -threads $(HANDOFF_THREADS) scripts/handoff_netlist.tcl)
+
+$(HANDOFF_TOP)/psb_top.v: $(TOP_DIR)/final.odb scripts/handoff_netlist.tcl
+	$(call handoff_step,psb_top_netlist,ODB=$< NETLIST=$@ $(PNR) -exit -threads $(HANDOFF_THREADS) scripts/handoff_netlist.tcl)
+
+$(HANDOFF_CHANNEL)/psb_channel.spef: $(CHANNEL_DIR)/final.odb scripts/extract_spef.tcl
+	$(call handoff_step,psb_channel_spef,ODB=$< SPEF=$@ $(PNR) -exit -threads $(HANDOFF_THREADS) scripts/extract_spef.tcl)
+
+$(HANDOFF_TOP)/psb_top.spef: $(TOP_DIR)/final.odb scripts/extract_spef.tcl
+	$(call handoff_step,psb_top_spef,ODB=$< SPEF=$@ $(PNR) -exit -threads $(HANDOFF_THREADS) scripts/extract_spef.tcl)
+
+$(HANDOFF_CHANNEL)/psb_channel_%.sdc: constraints/psb_channel/%.sdc $(CHANNEL_DIR)/final.odb \
+                                      $(HANDOFF_CHANNEL)/psb_channel.spef scripts/handoff_sdc.tcl
+	$(call handoff_step,psb_channel_$*_sdc,SDC=$< ODB=$(CHANNEL_DIR)/final.odb SPEF=$(HANDOFF_CHANNEL)/psb_channel.spef \
+	    MACRO_LIBS= OUT=$@ THREADS=$(HANDOFF_THREADS) $(PNR) -exit scripts/handoff_sdc.tcl)
+
+$(HANDOFF_TOP)/psb_top_%.sdc: constraints/psb_top/%.sdc $(TOP_DIR)/final.odb $(HANDOFF_TOP)/psb_top.spef \
+                              $(HANDOFF_CHANNEL)/psb_channel_slow.lib scripts/handoff_sdc.tcl
+	$(call handoff_step,psb_top_$*_sdc,SDC=$< ODB=$(TOP_DIR)/final.odb SPEF=$(HANDOFF_TOP)/psb_top.spef \
+	    MACRO_LIBS="$(SRAM_VIEW) $(HANDOFF_CHANNEL)/psb_channel_slow.lib" OUT=$@ THREADS=$(HANDOFF_THREADS) \
+	    $(PNR) -exit scripts/handoff_sdc.tcl)
+
+# Top-level abstract and timing views, one corner and mode a session
+# A top shift view needs the partition's shift view of its corner; where that
+# is missing, the view is not built and the reason is given.
+TOP_VIEWS_WORK := $(HANDOFF_LOGS)/psb_top_views
+
+# $(call top_view,role,mode,file,partition view)
+define top_view
+$(HANDOFF_TOP)/$(3): flow/psb_top/views.tcl $(TOP_DIR)/final.odb constraints/psb_top/$(2).sdc \
+                     $(HANDOFF_CHANNEL)/psb_channel.lef $(or $(strip $(4)),handoff-missing-$(2)-$(1))
+	$$(call handoff_step,psb_top_$(2)_$(1),RESULTS=$(TOP_VIEWS_WORK) VIEWS_DIR=$(TOP_VIEWS_WORK) \
+	    THREADS=$(HANDOFF_THREADS) VIEW_CORNER=$(call role_corner,$(1)) VIEW_MODE=$(2) \
+	    SDC=constraints/psb_top/$(2).sdc VIEW_DB=$(TOP_DIR)/final.odb \
+	    PARTITION_LEF=$(HANDOFF_CHANNEL)/psb_channel.lef PARTITION_LIB=$(strip $(4)) \
+	    $(PNR) -exit flow/psb_top/views.tcl)
+	@mv $(TOP_VIEWS_WORK)/$(3) $$@
+endef
+$(foreach role,$(HANDOFF_ROLES), \
+    $(eval $(call top_view,$(role),func,psb_top_$(role).lib,$(HANDOFF_CHANNEL)/psb_channel_$(role).lib)) \
+    $(eval $(call top_view,$(role),shift,psb_top_shift_$(role).lib, \
+        $(if $(call channel_shift_view,$(role)),$(HANDOFF_CHANNEL)/$(notdir $(call channel_shift_view,$(role)))))))
+
+$(HANDOFF_TOP)/psb_top.lef: $(HANDOFF_TOP)/psb_top_slow.lib
+	@cp $(TOP_VIEWS_WORK)/psb_top.lef $@ || { echo "psb_top.lef: not built: the slow session wrote no abstract"; exit 1; }
+
+$(foreach role,$(HANDOFF_ROLES),$(if $(call channel_shift_view,$(role)),, \
+    $(eval $(HANDOFF_CHANNEL)/psb_channel_shift_$(role).lib: handoff-missing-shift-$(role))))
+
+.PHONY: $(foreach role,$(HANDOFF_ROLES),handoff-missing-shift-$(role))
+$(foreach role,$(HANDOFF_ROLES),handoff-missing-shift-$(role)):
+	@mkdir -p $(HANDOFF_LOGS)
+	@role=$(patsubst handoff-missing-shift-%,%,$@); \
+	    echo "no partition shift view of the $$role corner in CHANNEL_SHIFT_VIEWS" \
+	        | tee $(HANDOFF_LOGS)/psb_channel_shift_$$role.lib.reason > $(HANDOFF_LOGS)/psb_top_shift_$$role.lib.reason; \
+	    echo "psb_channel_shift_$$role.lib, psb_top_shift_$$role.lib: not built: no partition shift view of the $$role corner in CHANNEL_SHIFT_VIEWS"; \
+	    exit 1
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_CHANNEL)/,psb_channel.gds psb_channel.lef \
+                     $(foreach role,$(HANDOFF_ROLES),psb_channel_$(role).lib \
+                         $(notdir $(or $(call channel_shift_view,$(role)),psb_channel_shift_$(role).lib))) \
+                     psb_channel.v psb_channel.spef psb_channel_func.sdc psb_channel_shift.sdc) \
+                 $(addprefix $(HANDOFF_TOP)/,psb_top.gds psb_top.lef \
+                     $(foreach role,$(HANDOFF_ROLES),psb_top_$(role).lib psb_top_shift_$(role).lib) \
+                     psb_top.v psb_top.spef psb_top_func.sdc psb_top_shift.sdc)
+
+# ------------------------------------------------------------------------------
+# Hand-off read-back
+# ------------------------------------------------------------------------------
+
+# Each view is read once by the tool that uses it: the GDS by KLayout, the
+# abstracts by OpenROAD, and the timing views, netlists, parasitics and
+# constraints by the timer.
+$(HANDOFF_LOGS)/psb_channel.gds.check: $(HANDOFF_CHANNEL)/psb_channel.gds scripts/check_gds.py
+	$(call handoff_step,check_psb_channel_gds,$(PYTHON_EXE) scripts/check_gds.py $< --top psb_channel --report $@)
+
+$(HANDOFF_LOGS)/psb_top.gds.check: $(HANDOFF_TOP)/psb_top.gds scripts/check_gds.py
+	$(call handoff_step,check_psb_top_gds,$(PYTHON_EXE) scripts/check_gds.py $< --top psb_top --block psb_channel --report $@)
+
+$(HANDOFF_LOGS)/psb_channel.lef.check: $(HANDOFF_CHANNEL)/psb_channel.lef scripts/check_lef.tcl
+	$(call handoff_step,check_psb_channel_lef,LEF=$< CELL=psb_channel CHECK_REPORT=$@ $(OPENROAD) -exit scripts/check_lef.tcl)
+
+$(HANDOFF_LOGS)/psb_top.lef.check: $(HANDOFF_TOP)/psb_top.lef scripts/check_lef.tcl
+	$(call handoff_step,check_psb_top_lef,LEF=$< CELL=psb_top CHECK_REPORT=$@ $(OPENROAD) -exit scripts/check_lef.tcl)
+
+# $(call liberty_check,level,file)
+define liberty_check
+$(HANDOFF_LOGS)/$(2).check: $(HANDOFF_DIR)/$(1)/$(2) scripts/check_liberty.tcl
+	$$(call handoff_step,check_$(basename $(2)),LIBERTY=$$< CELL=$(1) CHECK_REPORT=$$@ $(STA) -no_init -exit scripts/check_liberty.tcl)
+endef
+$(foreach view,$(filter %.lib,$(HANDOFF_VIEWS)), \
+    $(eval $(call liberty_check,$(notdir $(patsubst %/,%,$(dir $(view)))),$(notdir $(view)))))
+
+$(HANDOFF_LOGS)/psb_channel_%.timing.check: $(HANDOFF_CHANNEL)/psb_channel.v $(HANDOFF_CHANNEL)/psb_channel.spef \
+                                            $(HANDOFF_CHANNEL)/psb_channel_%.sdc scripts/check_netlist.tcl
+	$(call handoff_step,check_psb_channel_$*_timing,LEVEL=psb_channel NETLIST=$< SPEF=$(word 2,$^) SDC=$(word 3,$^) \
+	    MACRO_LIBS= CHECK_REPORT=$@ $(STA) -no_init -exit scripts/check_netlist.tcl)
+
+# The top's netlist links the partition's slow view of the same mode, or the
+# functional one where the partition has no shift view.
+# $(call top_timing_check,mode,partition view)
+define top_timing_check
+$(HANDOFF_LOGS)/psb_top_$(1).timing.check: $(HANDOFF_TOP)/psb_top.v $(HANDOFF_TOP)/psb_top.spef \
+                                           $(HANDOFF_TOP)/psb_top_$(1).sdc $(2) scripts/check_netlist.tcl
+	$$(call handoff_step,check_psb_top_$(1)_timing,LEVEL=psb_top NETLIST=$$< SPEF=$$(word 2,$$^) SDC=$$(word 3,$$^) \
+	    MACRO_LIBS="$(SRAM_VIEW) $(2)" CHECK_REPORT=$$@ $(STA) -no_init -exit scripts/check_netlist.tcl)
+endef
+$(eval $(call top_timing_check,func,$(HANDOFF_CHANNEL)/psb_channel_slow.lib))
+$(eval $(call top_timing_check,shift,$(HANDOFF_CHANNEL)/$(notdir $(or $(call channel_shift_view,slow),psb_channel_slow.lib))))
+
+HANDOFF_CHECKS := $(foreach view,$(filter %.gds %.lef %.lib,$(HANDOFF_VIEWS)),$(HANDOFF_LOGS)/$(notdir $(view)).check) \
+                  $(foreach level,psb_channel psb_top,$(foreach mode,func shift,$(HANDOFF_LOGS)/$(level)_$(mode).timing.check))
+
+.PHONY: handoff-views
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+
+# ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
@@ -173,7 +358,7 @@ place-psb_channel:     $(CHANNEL_DIR)/4_place.odb
 cts-psb_channel:       $(CHANNEL_DIR)/5_cts.odb
 route-psb_channel:     $(CHANNEL_DIR)/7_route.odb
 final-psb_channel:     $(CHANNEL_DIR)/final.gds
-views-psb_channel:     $(foreach role,slow typical fast,$(CHANNEL_DIR)/psb_channel_$(role).lib)
+views-psb_channel:     $(CHANNEL_FUNC_LIBS) $(CHANNEL_SHIFT_LIBS)
 abstract-psb_channel:  $(CHANNEL_VIEWS)/psb_channel.lef
 floorplan-psb_top:     $(TOP_DIR)/3_pdn.odb
 place-psb_top:         $(TOP_DIR)/4_place.odb

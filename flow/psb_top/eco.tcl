@@ -23,7 +23,7 @@ set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
 extract_parasitics {*}$extraction -for_timing
 global_route -start_incremental
 repair_design_test_nets
-hold_repair 8
+hold_repair_at_loads 8
 repair_timing -setup
 # Setup misses that the repair leaves are mended by sizing their slowest
 # stages, up to 10 ps of slack, as long as the worst hold slack stays at
@@ -31,20 +31,121 @@ repair_timing -setup
 # in seconds, the unit in which the procedure compares it.
 source [file join [file dirname [info script]] upsize.tcl]
 upsize_failing_paths [sta::worst_slack_cmd min] 500 10.0
+
+# ----------------------------------------------------------------------------
+# Design rules last
+# ----------------------------------------------------------------------------
+
+# Slew and load limits over every scene, with the test nets free
+proc design_rule_misses {} {
+    free_test_nets {
+        expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+    }
+}
+
+# Worst slack of one scene and side in ps
+proc scene_slack {scene side} {
+    set path [lindex [find_timing_paths -scenes $scene -path_delay $side \
+                          -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+        return inf
+    }
+    return [get_property $path slack]
+}
+
+proc worst_slacks {} {
+    global timing_scenes
+    set setup inf
+    set hold inf
+    foreach scene $timing_scenes {
+        set setup [expr {min($setup, [scene_slack $scene max])}]
+        set hold  [expr {min($hold,  [scene_slack $scene min])}]
+    }
+    list $setup $hold
+}
+
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+extract_parasitics {*}$extraction -for_timing
+
+# The sizing and hold cells above come after the first slew repair, and t9's
+# sign-off found 55 slew and 3 load misses behind such hold cells. Each round
+# judges the routed and extracted design, and where it misses, mends slew and
+# load first and then the hold or setup that this broke, and routes again.
+# The timer sees the wires of changed nets only once they are routed, which
+# is why every round routes: judged before routing, a round that met
+# everything left 54 slew misses and 73 ps of setup after it. For the same
+# reason only the first round buffers for slew. Later rounds make the
+# drivers of the remaining pins larger, which adds no wire: buffers added on
+# estimated wires left up to 417 ps at their inputs once routed, and each
+# round that buffered again cost up to 120 ps of setup.
+set eco_rounds 4
+set eco_met 0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    lassign [worst_slacks] setup hold
+    set misses [design_rule_misses]
+    puts [format "ECO round %d: setup %.1f ps, hold %.1f ps, %d slew or load misses" \
+              $round $setup $hold $misses]
+    if {$misses == 0 && $setup >= 0.0 && $hold >= 0.0} {
+        set eco_met 1
+        break
+    }
+    if {$round == $eco_rounds} {
+        break
+    }
+    global_route -start_incremental
+    if {$round == 1} {
+        repair_design_test_nets
+    } else {
+        free_test_nets strengthen_violating_drivers
+    }
+    lassign [worst_slacks] setup hold
+    if {$hold < 0.0} {
+        hold_repair_at_loads 8 -hold_missed_only
+    }
+    if {$setup < 0.0} {
+        repair_timing -setup
+        upsize_failing_paths [sta::worst_slack_cmd min] 500 10.0
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+    extract_parasitics {*}$extraction -for_timing
+}
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
-extract_parasitics {*}$extraction -for_timing
 report_clock_slack $reports/7_eco_clocks.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $reports/7_eco_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
     -digits 1 > $reports/7_eco_hold.rpt
+free_test_nets {
+    report_check_types -max_slew -max_capacitance -violators > $reports/7_eco_limits.rpt
+}
 report_design_area
 
+# Routed result by scene
+set channel [open $reports/7_eco_scenes.rpt w]
+puts $channel [format "%-10s %10s %10s" scene setup_ps hold_ps]
+set failing {}
+foreach scene $timing_scenes {
+    set setup [scene_slack $scene max]
+    set hold  [scene_slack $scene min]
+    puts $channel [format "%-10s %10.1f %10.1f" $scene $setup $hold]
+    if {$setup < 0.0 || $hold < 0.0} {
+        lappend failing $scene
+    }
+}
+set misses [design_rule_misses]
+puts $channel "Slew or load misses: $misses"
+close $channel
+
+# The database is kept for inspection even when the check below fails.
 save_stage 7_eco
+if {[llength $failing] > 0 || $misses > 0} {
+    error "routed ECO: timing missed in {$failing}, $misses slew or load misses (see $reports/7_eco_scenes.rpt)"
+}

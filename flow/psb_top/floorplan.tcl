@@ -83,32 +83,26 @@ proc fence_rows {pattern width density} {
     return [expr {int(ceil($area / $density / $width / $row_height))}]
 }
 
-# Fence densities. At 45% throughout, the fences filled only the lowest 20 um
-# of the band, and the first global route of this RTL overflowed by about
-# 500,000 tracks there: every wire between the fences ran at their height,
-# and the routes that cleared it took detours that cost core_clk 600 ps. The
-# broadcast and return fences are therefore held at a low density, and the control
-# fence takes every row between the half-tree stages' base and the read
-# fences, so that the pins, and with them the horizontal wires, spread over
-# the band's height. At 25% the port and half-tree fences were still only
-# 11 um tall, and the wires between them, about 900 at the boundary of u_ch2
-# and u_ch3, overflowed there by up to 160% after repair. At 12% the two
-# tiers span about 50 um.
+# Fence densities. With the return as a star, the port and half-tree fences
+# had to be held at 12% so that their pins, and the four return buses between
+# them, spread over the band's height. The chain carries one return beat past
+# each cut, and its hops sit at 20%, which still leaves room for the repair
+# and hold buffers of the wires that enter them. The control fence takes
+# every row between the half-tree stages' base and the read fences.
 set dense_fence 0.45
-set tree_fence  0.12
+set tree_fence  0.20
 
-# Every fixed point of the broadcast and return trees has a fence, and the
-# control units share one under the SRAM row. The return tree's merge gates
-# carry no name of their stage, so they stay free and settle between the
-# capture and half-tree registers that they join. Above each partition's pin
-# field stand its channel tap and its return capture register, above the
-# u_ch1/u_ch2 and u_ch5/u_ch6 boundaries the two half-tree stages of both
-# trees, and under each slice group its bank read register.
+# Every fixed point of the broadcast tree and the return chain has a fence,
+# and the control units, with the return chain's root, share one under the
+# SRAM row. Above each partition's pin field stand its channel tap and its
+# return hop, above the u_ch1/u_ch2 and u_ch5/u_ch6 boundaries the two
+# half-tree stages of the broadcast tree, and under each slice group its bank
+# read register.
 set port_width  [expr {$channel_width - 20.0}]
 set half_width  80.0
-set port_fence  {^(g_tap\\?\[INDEX\\?\]\.|u_return\.g_capture\\?\[INDEX\\?\]\.)}
-set half_fence  {^(g_half\\?\[INDEX\\?\]\.|u_return\.g_half\\?\[INDEX\\?\]\.)}
-set control_fence {^(u_cfg|u_replay|u_dispatch|u_stage_ctrl|u_ch_status|u_rst_sync|u_clk_mux|u_return\.g_entry)}
+set port_fence  {^(g_tap\\?\[INDEX\\?\]\.|g_hop\\?\[INDEX\\?\]\.)}
+set half_fence  {^(g_half\\?\[INDEX\\?\]\.)}
+set control_fence {^(u_cfg|u_replay|u_dispatch|u_stage_ctrl|u_ch_status|u_rst_sync|u_clk_mux|u_return\.)}
 set port_rows 0
 for {set channel 0} {$channel < 8} {incr channel} {
     set rows [fence_rows [string map [list INDEX $channel] $port_fence] $port_width $tree_fence]
@@ -144,18 +138,19 @@ set stack_height [expr {$stack_rows * $row_height + 2 * $sram_halo + $sram_heigh
 # the band's M6 straps, gives 14.2; M4 1/0.048 = 20.8; M2 is counted at half
 # of 27.8 for rails and cell pins, 13.9. The crossing count is measured by the
 # top's placement stage at every 1 um cut inside the SRAM span
-# (reports/4_place_cuts.rpt); the worst cut lies near either end of the span,
-# where the half-tree stages meet the control fence.
+# (reports/4_place_cuts.rpt).
 #
-# A band sized for 70% at the worst cut (90.4 um for 2,004 wires) overflowed
-# at the first global route by some 370,000 tracks, because the pins, and so
-# the wires, gather in the lower part of the band; the routes that cleared it
-# detoured far enough to cost core_clk 600 ps. The band is now sized for 50%
-# of the tracks at the worst cut of that layout, 2,374 wires: 4,748 tracks, of
-# which the 42 um under the SRAMs give 596, so the open part needs
-# 4,152 / 48.9 = 84.9 um, and the band is 42 + 2 + 84.9 = 128.9 um.
-set cut_wires      2374
-set track_use      0.50
+# The band is sized for 62% of the tracks at the worst cut of the placed
+# design. Bands at 60% (2,895 wires on 4,809 tracks, the chain with a 130 um
+# band) and 62% (2,951 on 4,756, run t9) closed global routing with at most
+# one gcell edge short; at 96% (110 um) 8% of the die was over what detailed
+# routing can fill, and at 129% (87 um) 15,000 edges were short. The worst
+# cut of the chain lies where a hop and a tap fence straddle an end of the
+# SRAM span, so it counts their local wiring as well as the band's through
+# traffic: the cut between u_ch3 and u_ch4, clear of any fence, crosses about
+# 1,000 wires.
+set cut_wires      2895
+set track_use      0.62
 set tracks_sram    14.2
 set tracks_open    [expr {14.2 + 20.8 + 13.9}]
 set band_tracks    [expr {$cut_wires / $track_use}]
@@ -169,9 +164,11 @@ puts [format "Band: %.2f um for %d wires, %.2f um for the cells under the SRAM r
 # Outline
 # ----------------------------------------------------------------------------
 
-# Partitions stand in a row over the PHY buffer strip with channels of at most 12 um,
-# and the outline is held near 9:1. Four rows of margin keep the edge pins
-# clear of the rows.
+# Partitions stand in a row over the PHY buffer strip with channels of at
+# most 12 um, and the outline is held near 9:1, as the specification asks.
+# With the band that the worst cut needs, 9:1 leaves end margins of about
+# 370 um beyond u_ch0 and u_ch7. Four rows of margin keep the edge pins clear
+# of the rows.
 set margin        [expr {4 * $row_height}]
 set channel_gap   12.0
 set macro_grid    0.432

@@ -59,7 +59,7 @@ estimate_parasitics -placement
 
 # Every signal net whose pins lie on both sides of a vertical cut inside the
 # SRAM span crosses it in the north band. The worst cut is held against the
-# band's horizontal tracks at 70%, with the track densities of the floorplan.
+# band's horizontal tracks, with the track densities of the floorplan.
 set span_low  1e9
 set span_high -1e9
 set sram_height 0.0

@@ -10,8 +10,11 @@ source $flow_common/corners.tcl
 source $flow_common/checks.tcl
 
 # Macros: the staging SRAMs and the hardened channel partition
-# The partition has a timing view for each corner. The SRAM has a typical
-# view alone, which serves every corner with the wider derate of the SDC.
+# The partition has a timing view for each corner. The router's timer binds
+# the partition to one view in every scene, so the shift scenes time it with
+# its functional view too; sign-off times shift with the partition's shift
+# views. The SRAM has a typical view alone, which serves every corner with
+# the wider derate of the SDC.
 set partition_views $::env(PARTITION_VIEWS)
 set sram_lib        $lib_dir/fakeram_256x64.lib
 read_lef $platform_dir/lef/fakeram_256x64.lef
@@ -63,9 +66,10 @@ source $flow_common/rc.tcl
 # although each mode holds them at a constant, and the timer gives a constant
 # net no slew: with plain repair_design, scan_en reached 373 scan flops with
 # up to 500 ps at SS, against a limit of 320 (run t8). The case analysis on
-# the two ports is lifted for the repair and set again after it, with the
-# values that the modes' constraints give them.
-proc repair_design_test_nets {args} {
+# the two ports is lifted for the repair, and for the ECO's count of slew and
+# load misses, and set again after it, with the values that the modes'
+# constraints give them.
+proc free_test_nets {script} {
     global timing_modes
     set ports  [get_ports {scan_en test_mode}]
     set values [dict create func 0 shift 1]
@@ -75,7 +79,7 @@ proc repair_design_test_nets {args} {
         }
         unset_case_analysis $ports
     }
-    repair_design {*}$args
+    set result [uplevel 1 $script]
     # The first mode is set last, since later commands that name no scene
     # take the current mode's first one.
     foreach mode [lreverse $timing_modes] {
@@ -84,4 +88,9 @@ proc repair_design_test_nets {args} {
         }
         set_case_analysis [dict get $values $mode] $ports
     }
+    return $result
+}
+
+proc repair_design_test_nets {args} {
+    free_test_nets [list repair_design {*}$args]
 }

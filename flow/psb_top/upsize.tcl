@@ -87,8 +87,10 @@ proc upsize_failing_paths {hold_margin max_endpoints setup_target} {
     set paths [find_timing_paths -path_delay max -group_path_count $max_endpoints \
                    -endpoint_path_count 1 -slack_max $setup_target]
     puts "Upsizing: [llength $paths] endpoints under $setup_target ps of setup slack"
-    foreach path $paths {
-        set pin [get_property $path endpoint]
+    # Path objects go stale once a cell is swapped, so the endpoints are
+    # kept by name.
+    set endpoints [lmap path $paths {get_full_name [get_property $path endpoint]}]
+    foreach pin $endpoints {
         set tried {}
         for {set step 0} {$step < 12} {incr step} {
             set slack [endpoint_slack $pin]
@@ -106,8 +108,7 @@ proc upsize_failing_paths {hold_margin max_endpoints setup_target} {
                 break
             }
             lappend tried $stage
-            set inst [get_cells $stage]
-            set original [get_name [get_lib_cells -of_objects $inst]]
+            set original [get_name [get_lib_cells -of_objects [get_cells $stage]]]
             set best $original
             set best_slack $slack
             set larger [larger_drives $original]
@@ -115,14 +116,14 @@ proc upsize_failing_paths {hold_margin max_endpoints setup_target} {
                 continue
             }
             foreach cell $larger {
-                replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+                replace_cell [get_cells $stage] [lindex [get_lib_cells */$cell] 0]
                 set trial [endpoint_slack $pin]
                 if {$trial > $best_slack + 0.5 && [sta::worst_slack_cmd min] >= $hold_margin} {
                     set best $cell
                     set best_slack $trial
                 }
             }
-            replace_cell $inst [lindex [get_lib_cells */$best] 0]
+            replace_cell [get_cells $stage] [lindex [get_lib_cells */$best] 0]
             if {$best ne $original} {
                 incr sized
                 puts [format "  %-40s %-24s -> %-24s %7.1f -> %7.1f ps" \
@@ -131,5 +132,50 @@ proc upsize_failing_paths {hold_margin max_endpoints setup_target} {
         }
     }
     puts "Upsizing: $sized cells made larger"
+    return $sized
+}
+
+# Drivers of the pins that still break a slew or load limit, each made
+# larger until its net meets the limits or no larger drive is left. Sizing
+# adds no net, so routed wires stay as they are and the result is known.
+proc strengthen_violating_drivers {} {
+    tee -variable limits -quiet {report_check_types -max_slew -max_capacitance -violators}
+    set nets {}
+    foreach line [split $limits \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] == 1} {
+                lappend nets [get_full_name [get_nets -of_objects $pin]]
+            }
+        }
+    }
+    set sized 0
+    foreach net [lsort -unique $nets] {
+        set driver ""
+        foreach pin [get_pins -of_objects [get_nets $net]] {
+            set inst [get_cells -of_objects $pin]
+            if {[get_property $pin direction] eq "output" && ![get_property $inst is_hierarchical]} {
+                set driver [get_full_name $inst]
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        set original [get_name [get_lib_cells -of_objects [get_cells $driver]]]
+        foreach cell [larger_drives $original] {
+            replace_cell [get_cells $driver] [lindex [get_lib_cells */$cell] 0]
+            tee -variable net_limits -quiet \
+                [list report_check_types -max_slew -max_capacitance -violators -net $net]
+            if {![string match *VIOLATED* $net_limits]} {
+                break
+            }
+        }
+        set final [get_name [get_lib_cells -of_objects [get_cells $driver]]]
+        if {$final ne $original} {
+            incr sized
+            puts [format "  %-40s %-24s -> %s" $driver $original $final]
+        }
+    }
+    puts "Drivers made larger for slew and load: $sized"
     return $sized
 }
