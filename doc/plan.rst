@@ -292,13 +292,19 @@ The design has two modes, set by static test inputs.
 Mode       ``test_mode``  ``scan_en``  Clocks
 =========  =============  ===========  =========================================
 func       0              0            core_clk, dfi_clk, dfi_clk_fwd, rd_clk
-shift      1              1            scan_clk alone
+shift      1              1            scan_clk clocks every flop
 =========  =============  ===========  =========================================
 
 Each domain's clock passes a ``psb_clk_mux`` that selects scan_clk when
-``test_mode`` is 1, so the shift constraints define scan_clk alone. The top has
-one chain in the core domain and each partition one chain per domain, 25 in
-all.
+``test_mode`` is 1. The SoC and the PHY may keep core_clk and the PHY clocks
+running in shift, so the shift constraints define them too, and the
+multiplexers block them; no case analysis is set on a clock. Both clock pins
+of each partition take the top's multiplexed clock, so in shift scan_clk
+reaches the partitions' flops through the same trunk as the top's, with the
+same insertion. The partition is timed at the top with a timing view for
+each mode, the shift view showing its multiplexers selecting scan_clk. The
+top has one chain in the core domain and each partition one chain per
+domain, 25 in all.
 
 3.3 Resets
 ----------
@@ -520,10 +526,14 @@ total                                                         about 750
 
 The placement stage of the top counts the wires that cross every vertical
 cut, 1 um apart, and the floorplan script sizes the band from the worst
-count. On the placed netlist the worst cut lies near either end of the SRAM
-span, where the half-tree stages meet the control units, and it crosses
-about three times the estimate. The count depends on how far the cells
-spread in the band.
+count. The table's estimate holds only at a cut clear of any fence: with the
+return as a chain, the cut between ``u_ch3`` and ``u_ch4`` crosses about
+1,000 wires. The worst cut lies where a hop and a tap fence, or an SRAM pin
+channel, straddles an end of the SRAM span, and there the local wiring of
+those cells adds about 2,000 wires to the band's through traffic. With the
+star return the worst cut crossed 2,977 wires (run t7) and with the chain
+2,895 (trial with a 130 um band), so the chain does not lower the count that
+sizes the band.
 
 The horizontal layers give the tracks below for each um of band height.
 
@@ -539,25 +549,34 @@ The ``fakeram_256x64`` blocks M1 to M4 over its whole area, so over the SRAM
 row only M6 is free. The 42 um of the row give 42 x 14.2 = 596 tracks, and
 each um below the row and its 1 um halo gives 13.9 + 20.8 + 14.2 = 48.9.
 
-A band sized for 70% of the tracks at the worst cut (90.4 um for 2,004
-wires) overflowed at the first global route, because the pins, and with them
-the wires, gathered in the band's lower part (runs t1 to t5). The band is
-now sized for 50% of the tracks at the worst cut of run t4, 2,374 wires:
+The band is sized for 62% of the tracks at the worst cut, the use at which
+global routing closed with at most one gcell edge one track short in run t9
+(62.1%) and in a trial of the chain with a 130 um band (60.2%). Trials of the
+chain with smaller bands, all on the same netlist, show the limit:
 
-   2,374 / 0.5 = 4,748 tracks, (4,748 - 596) / 48.9 = 84.9 um,
-   and 42 + 2 x 1 + 84.9 = 128.9 um
+=========  ==========  =========  ============================================
+Band       Worst cut   Use        First global route
+=========  ==========  =========  ============================================
+87.2 um    3,502       129%       15,000 gcell edges short
+109.6 um   3,654       96%        1 edge short, 8% of the die over what
+                                  detailed routing can fill, up to 147%
+130.1 um   2,895       60%        1 edge short, 3.4% of the die over, up to 120%
+=========  ==========  =========  ============================================
 
-Rounded to whole rows the band is 129.06 um. The trees' cells are fenced as
-the table shows, so that their pins spread over the band's height. In run
-t7 the worst cut, at x = 1,015 um, crosses 2,977 wires on 4,756 tracks, a
-use of 62.6%.
+With the worst cut of the 130 um trial:
+
+   2,895 / 0.62 = 4,669 tracks, (4,669 - 596) / 48.9 = 83.3 um,
+   and 42 + 2 x 1 + 83.3 = 127.3 um
+
+Rounded to whole rows the band is 127.44 um. The trees' cells are fenced as
+the table shows, so that their pins spread over the band's height.
 
 =================================================  ==========  ===============================
 Fence                                              Density     Place
 =================================================  ==========  ===============================
-channel tap and return capture, one per partition  12%         over the partition's pin field
-half-tree stages of both trees, two                12%         over the u_ch1/u_ch2 and u_ch5/u_ch6 boundaries
-control units                                      10%         SRAM span, up to the read fences
+channel tap and return hop, one per partition      20%         over the partition's pin field
+half-tree stages of the broadcast tree, two        20%         over the u_ch1/u_ch2 and u_ch5/u_ch6 boundaries
+control units and the return root                  10% to 45%  SRAM span, up to the read fences
 bank read register, one per slice group            45%         under its slice group
 =================================================  ==========  ===============================
 
@@ -597,12 +616,19 @@ band. Under the partitions a strip of eight rows (2.16 um) holds the buffers
 of the PHY ports, right between each die pin and the partition pin above it;
 the upper four rows stay empty inside the taps' halo. With the partition at
 105.462 x 53.46 um and four rows (1.08 um) of margin at each edge, the top is
-1.08 + 2.16 + 53.46 + 129.06 + 1.08 = 186.84 um high. To keep 9:1 it is
-1,680.156 um wide (8.99:1). The partitions stand at a pitch of 117.072 um, the
-largest multiple of the 0.432 um macro grid that keeps the channels between
-them within 12 um. The channels are 11.61 um wide, the row is
-7 x 117.072 + 105.462 = 925.0 um long, and the end margins beyond ``u_ch0``
-and ``u_ch7`` are 377.6 um. The top routes on M1 to M7.
+1.08 + 2.16 + 53.46 + 127.44 + 1.08 = 185.22 um high. To keep the
+specification's 9:1 it is 1,665.684 um wide (8.99:1), 308,518 um\ :sup:`2`.
+The partitions stand at a pitch of 117.072 um, the largest multiple of the
+0.432 um macro grid that keeps the channels between them within 12 um. The
+channels are 11.61 um wide, the row is 7 x 117.072 + 105.462 = 925.0 um long,
+and the end margins beyond ``u_ch0`` and ``u_ch7`` are 370.3 um. The top
+routes on M1 to M7.
+
+A row that spans the south edge, with end margins of a few tens of um, would
+need a band of about 50 um at 9:1, which holds the SRAM row and nothing
+under it. With end margins of 80 um and the band above, the outline is
+1,087 x 188 um, or 5.8:1, which misses the specification's 9:1. The outline
+therefore keeps 9:1 and the end margins stay.
 
 7.6 Bus Hops
 ------------
@@ -627,23 +653,87 @@ in both branches, which keeps the latency equal on all channels.
 8. Clock Structure
 ==================
 
-core_clk enters at the north center and is distributed by a top-level trunk
-to the eight partition pins and the top's sinks. The SRAMs' clock pins hang on
-the register tree. The insertion limit of 595 ps to any flop is shared as the
-table shows.
+8.1 core_clk Trunk
+------------------
+
+core_clk enters at the north center. The clock multiplexer stands at the port
+and drives a trunk cell beside it, so that the whole trunk carries the
+selected clock, core_clk in func and scan_clk in shift. Both clock pins of
+every partition and every top register hang on that trunk, so in both modes
+one structure clocks all flops of both levels.
+
+The trunk drops from the port to a horizontal spine 4 um above the partitions'
+north pin fields and branches there as a binary tree over eight taps, one
+above each partition's clock pins. Each branch point stands halfway between
+the two points that it feeds, so the two wires out of it have the same
+length at every level, as listed below for the partition pitch p of
+117.072 um.
+
+========================================  ==========================  ==========
+Stage                                     Place                       Wire out
+========================================  ==========================  ==========
+root                                      between the taps of u_ch3   2 p
+                                          and u_ch4
+first branch points, two                  between the taps of u_ch1   p
+                                          and u_ch2, u_ch5 and u_ch6
+second branch points, four                between the taps of a pair  p / 2
+tap, eight                                above the partition's pins  short drop
+========================================  ==========================  ==========
+
+Every trunk cell is a BUFx16f, and the trunk's nets route at twice the
+width and spacing. The scripts find the port, the multiplexer and the
+partition pins by query and place the cells at these points.
+
+8.2 Taps and Local Trees
+------------------------
+
+Each tap drives three cells: a buffer at its partition's core_clk and
+scan_clk pins, the root of a local tree for the top registers nearest to it,
+and a feed for the clock gates among those registers. The gates get a feed
+of their own so that every gate sits near the root of its branch; built with
+the registers, a gate became a leaf five buffers deep, and its registers came
+350 ps after the ungated ones. The NoC port registers share one local tree,
+fed from the trunk's first cell near the north pins, so that they are timed
+against one mean arrival. Every clock gate on the top's tree is the
+three-times cell. Each local root is built by the tree builder as a clock of
+its own, with a slew aim of 80 ps at SS, which keeps the registers' clock
+pins under 60 ps at TT.
+
+Wide registers have one clock gate for each 64-bit slice, beside that
+slice's SRAMs or NoC data pins: the NoC write skid buffer, the SRAM write
+data register and the return root's output FIFO. A single gate for each
+spanned 350 um, and its branch came about 290 ps deep.
+
+8.3 Arrival Window
+------------------
+
+All core_clk flops of both levels are aimed at one arrival. The partition's
+own tree, from its core_clk pin to its flops, is 157 to 193 ps at SS by its
+timing view, so its flops arrive at the pin's arrival plus 157 to 193 ps. The
+top's registers are aimed at the centre of that window, the pin's arrival plus
+175 ps. The script measures the mean arrival of each local tree, gate feed
+and partition pin after the trees are built. A tree that would end later than
+the aim from its tap is fed from an earlier point of the trunk instead, and
+every branch is then delayed by buffers in front of it until its mean meets
+the aim.
 
 ===============================================  ==========
-Part                                             Budget
+Part of the insertion at SS                      Budget
 ===============================================  ==========
-port to a partition clock pin                    330 ps
-partition clock pin to its flops                 220 ps
-margin                                           45 ps
+port to a partition clock pin                    380 ps
+partition clock pin to its flops                 193 ps
+margin                                           22 ps
 total                                            595 ps
 ===============================================  ==========
 
-The skew of at most 100 ps holds over all core_clk flops of both levels, which
-only flat timing shows. The longest trunk runs from the center to ``u_ch0``
-and ``u_ch7``, about 395 um along the band and 90 um down.
+The skew of at most 100 ps holds over all core_clk flops of both levels,
+which only flat timing shows. It is shared as the partitions' own 36 ps, a few
+ps between the partition pins, and the spread of each top tree about its
+mean. The SRAMs' clock pins hang on the register tree, about one buffer
+before the median register.
+
+8.4 PHY Clocks
+--------------
 
 dfi_clk and rd_clk enter at the middle of each partition's south edge, so
 their trees are short. Both stay under 350 ps of insertion and 80 ps of skew,
