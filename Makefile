@@ -24,6 +24,7 @@ CI_OUT = $(BUILD)/ci
 .PHONY: ci ci-model ci-function-top ci-function-channel ci-flow ci-early
 ci: ci-model
 	$(MAKE) -j 3 ci-function-top ci-function-channel ci-early
+	$(MAKE) return-bench
 
 ci-model:
 	python3 -m unittest model.test_psb_model
