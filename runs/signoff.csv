@@ -1,24 +1,24 @@
 name,figure,value
 psb_channel,bench_cycles,2866
-psb_channel,bench_idle_read_beats_per_kcycle,530
-psb_channel,bench_read_beats_per_kcycle,977
+psb_channel,bench_idle_read_beats_per_kcycle,543
+psb_channel,bench_read_beats_per_kcycle,975
 psb_channel,bench_replay_beats_per_kcycle,800
 psb_channel,bench_stream_first_ns,245
 psb_channel,bench_stream_last_ns,2806
-psb_channel,cell_area_um2,4178.63
+psb_channel,cell_area_um2,4179.02
 psb_channel,core_area_um2,5467.53
 psb_channel,die_area_um2,5638
 psb_channel,excepted_endpoints,2170
 psb_channel,exceptions,15
-psb_channel,hold_slack_ns,0.005599
+psb_channel,hold_slack_ns,0.005082
 psb_channel,max_delays_ns,1
 psb_channel,multicycles,-1
 psb_channel,period_ns,1
-psb_channel,power_mw,6.47857
-psb_channel,setup_slack_ns,0.031909
-psb_channel,synth_cells,15679
+psb_channel,power_mw,6.4896
+psb_channel,setup_slack_ns,0.020786
+psb_channel,synth_cells,15736
 psb_channel,timed_endpoints,34274
-psb_channel,wire_length_um,123368
+psb_channel,wire_length_um,121591
 psb_top,bench_cycles,2866
 psb_top,bench_idle_read_beats_per_kcycle,530
 psb_top,bench_read_beats_per_kcycle,977
