@@ -27,7 +27,8 @@ Power (workload)           not taken    6.49 mW
 =========================  ===========  ===========
 
 The read rates come from the top's bench, which tests the partition where it
-stands, so they move with the top's read return chain. The partition's scan
-chains, DRC and the remaining checks are as in r8. DRC ran on the deck's
-windows as in r8; the sign-off command's note on the windows drawn is not
-repeated here.
+stands, so they move with the top's read return chain. DRC passed, but the
+deck ran on 36 of the die's 66 windows, as the check's note says, so the
+other 30 windows were not checked. The mutants check caught 26 of 30 and
+the control draw as before; its survivors are listed in the Top-Level
+Testbench document, section 6.3.
