@@ -29,6 +29,7 @@ Power (workload)           not taken    6.49 mW
 The read rates come from the top's bench, which tests the partition where it
 stands, so they move with the top's read return chain. DRC passed, but the
 deck ran on 36 of the die's 66 windows, as the check's note says, so the
-other 30 windows were not checked. The mutants check caught 26 of 30 and
-the control draw as before; its survivors are listed in the Top-Level
-Testbench document, section 6.3.
+other 30 windows were not checked. The mutants check caught 28 of 30 and
+17 of 20 of the control draw, with the same survivors as in r8 (10 and 26;
+97, 98 and 102 of the control draw), which the Top-Level Testbench document,
+section 6.3, lists with their reasons.
