@@ -248,16 +248,17 @@ as listed below.
 ===========  ===========================  ==========================
 Chain        Domain                       Length
 ===========  ===========================  ==========================
-0            top, core_clk                not yet measured
-3N + 1       channel N, core_clk          4,927 flops
+0            top, core_clk                16,141 flops
+3N + 1       channel N, core_clk          5,688 flops
 3N + 2       channel N, dfi_clk           492 flops
 3N + 3       channel N, rd_clk            2,050 flops
 ===========  ===========================  ==========================
 
-The partition lengths were read from the routed partition with 16 queue
-entries and grow with the queue. The chains are stitched in the layout by
-location after global placement, so ``scan_out`` is 0 in RTL simulation. At
-100 MHz the longest partition chain takes about 49 us to load.
+The lengths were read from the stitching files of the layouts of run t10
+(top) and run r9 (partition, 24 queue entries). The chains are stitched in
+the layout by location after global placement, so ``scan_out`` is 0 in RTL
+simulation. At 100 MHz the top's chain takes about 161 us to load, and the
+longest partition chain about 57 us.
 
 6.2 Port Budgets and Windows
 ----------------------------

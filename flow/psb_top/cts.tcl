@@ -288,8 +288,11 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 
+# Hold waits for the routed wires of the next stage. Repaired here, on the
+# placement estimate, the NoC write data paths took up to 600 ps of delay
+# cells for gated port registers that the estimate put 140 to 300 ps later
+# than the routed tree did, and then missed setup by up to 88 ps.
 repair_timing -setup
-hold_repair 5
 detailed_placement
 check_placement
 estimate_parasitics -placement
