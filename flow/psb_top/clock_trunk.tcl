@@ -44,6 +44,7 @@ if {$root_driver eq ""} {
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+
 # The multiplexer's AND-OR cell is the strongest of its kind, since it
 # drives the trunk's first wire with the full clock slew.
 set mux_master [[ord::get_db] findMaster AO22x2_ASAP7_75t_L]
@@ -51,9 +52,23 @@ if {[[$root_driver getMaster] getName] ne "AO22x1_ASAP7_75t_L" || $mux_master eq
     error "clock root [$root_driver getName] is not the expected AO22 cell"
 }
 $root_driver swapMaster $mux_master
+
+# The port lies above the SRAM row, whose rows carry no cells, so the
+# multiplexer stands in the first rows under the lowest macro beneath the
+# port, where the legalizer puts it on a row.
+set root_y [expr {$core_top - 3 * 0.27}]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getType] eq "BLOCK"
+        && [$box xMin] / double($dbu) < $port_x + 10.0
+        && [$box xMax] / double($dbu) > $port_x - 10.0
+        && [$box yMax] / double($dbu) > $core_top - 60.0} {
+        set root_y [expr {min($root_y, [$box yMin] / double($dbu) - 2.0 - 3 * 0.27)}]
+    }
+}
 $root_driver setLocation [expr {round($port_x * $dbu) - [$mux_master getWidth] / 2}] \
-    [expr {round(($core_top - 3 * 0.27) * $dbu)}]
-$root_driver setPlacementStatus FIRM
+    [expr {round($root_y * $dbu)}]
+$root_driver setPlacementStatus PLACED
 puts "Clock root [$root_driver getName] at the core_clk port, x = [format %.2f $port_x] um"
 
 # SRAM clock pins come off for now and join the register trees in the next
@@ -112,7 +127,7 @@ set trunk_nets {}
 
 # The multiplexer's own cell is small, so a trunk cell beside it drives the
 # drop from the north edge to the trunk.
-set drive [clock_buffer clock_trunk_drive $trunk_cell $port_x [expr {$core_top - 5 * 0.27}] $root_net]
+set drive [clock_buffer clock_trunk_drive $trunk_cell $port_x [expr {$root_y - 2 * 0.27}] $root_net]
 set drive_net [[$drive findITerm Y] getNet]
 set root [clock_buffer clock_trunk_root $trunk_cell $level0 $trunk_y $drive_net]
 lappend trunk_nets [$drive_net getName] [[[$root findITerm Y] getNet] getName]
