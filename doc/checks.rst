@@ -216,3 +216,23 @@ own estimate at the clock tree stage was 303 to 554 ps, partition pins
 included, with a skew of 62.1 ps among its sinks, so the routed tree ends
 about 140 ps later than the builder planned. The write lanes now pass a
 buffer at the top pin, the forwarded clock too, and still stay inside their 62 ps window.
+
+The routed top of run t10 (partition r9) gave the results below. Its layout
+has 12 shorts that the routed ECO left, and the extraction of the flat checks
+refuses a layout with faults (22 nets touch another net's metal), so the
+flat clock and lane checks did not run on it and count as failed; their last
+figures are those of run t9 above.
+
+======================================  ==========================================  ======
+Check                                   Figure, run t10 (partition r9)              Result
+======================================  ==========================================  ======
+Partition scan shift, 3 chains          8,230 flops on the final partition netlist  PASS
+Top scan shift, 25 chains               81,981 flops on the routed top netlist      PASS
+SLVT share, partition                   5.6% of 19,664 cells                        PASS
+SLVT share, top                         10.7% of 72,190 cells                       PASS
+Four-state outputs (RTL)                27 outputs known in 807 samples             PASS
+Read return runs (RTL)                  rready, return_wait (5 cycles),             PASS
+                                        reset_return
+``core_clk`` and lanes, flat            extraction refused, 22 layout faults        FAIL
+Floorplan check, both levels            north band cut at 59.6% of its tracks       PASS
+======================================  ==========================================  ======
