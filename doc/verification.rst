@@ -632,7 +632,10 @@ The top's check draws its mutants over all modules of ``psb_top``, the
 partitions included. Mutants 5, 12, 16 and 20 of its draw over all modules
 are caught by checks added earlier to ``test=stall``, ``test=reads`` and
 ``test=refresh`` (section 4). The new tests leave its figures as they were,
-with the same survivors. The four survivors below
+with the same survivors. On the RTL of the read return chain (sign-off of run
+t10) the draw caught 26 of 30 and 17 of 20 of the control draw; the draw
+numbers moved by one with the new RTL, and the survivors are the same four
+changes. The four survivors below
 cannot be reached from the ports under the interface specification, for the
 reasons given.
 
@@ -651,18 +654,19 @@ reasons given.
        applied, and a reset drops the barriers in its first cycles, long
        before the queued reads are answered after the drain window.
        Coverage shows the line unreached (section 6.2).
-   * - 15
+   * - 16 (15 before the chain)
      - ``psb_gap_timer.sv:35``, the t_ccd counter of ``u_ch1`` loads the gap
        instead of the gap minus one, so RD follows RD one cycle late
      - The specification gives minimum spacings only (section 3.2), and the
        read rates that it promises are not reduced by one cycle of t_ccd.
-   * - 25
+   * - 26 (25 before the chain)
      - ``psb_clk_mux.sv:18``, ``test_mode`` seen as 0 by the rd clock
-       multiplexer of ``u_ch7``
+       multiplexer of ``u_ch7`` (on the chain's RTL, through the top's
+       clock gate of the partition's scan clock)
      - The change shows only with ``test_mode`` at 1, which every run of this
        functional bench holds at 0. The scan shift check of the Own Checks
        document shifts every chain with ``test_mode`` at 1 on the netlist.
-   * - 28
+   * - 29 (28 before the chain)
      - ``psb_cmd_fifo.sv:30``, the command FIFO of ``u_ch6`` takes pushes up
        to a level of 11 instead of 10
      - Only stream commands are pushed without a space check, and the write
@@ -671,6 +675,7 @@ reasons given.
        the rest of the aborted stream.
 
 The control draw leaves mutants 94, 96 and 97 in the command queue and the
-dispatch ID table. They were not analysed further, because the control bar
-is met.
+dispatch ID table. They were not analysed further and no test was added for
+them, because the control bar is met; they stay listed as misses of the
+bench.
 
