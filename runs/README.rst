@@ -24,8 +24,11 @@ the flow's own figures for core_clk at the last stage reached, SS with 5% OCV,
 on estimated parasitics at global route and on extracted ones after routing.
 Their overflow is the gcell overflow left at the end of the global route
 stage, and their area the design area that the flow reports, taps included.
-Runs t8 and t9 give sign-off's worst slack over both modes and all three
-corners, with the overflow and area counted as for t1 to t7.
+Runs t8, t9 and t10 give sign-off's worst slack over both modes and all three
+corners, with the overflow and area counted as for t1 to t7. The trials
+t10a to t10c ran the chain's netlist to global route with three band
+heights (run record t10, section 1); t10c's WNS is the flow's own figure
+at global route, with the first version of the trunk.
 
 The following table lists the runs.
 
@@ -59,6 +62,15 @@ t6    2026-12-22 psb_top     routed, GDS        -35.2     -172.7    -57.0     0 
 t7    2026-12-22 psb_top     routed ECO, GDS    -72.5     -733.2    +5.0      1          0     65,833
 t8    2026-12-22 psb_top     whole sign-off     -15.2     -181.2    -1.2      2          0     65,298
 t9    2026-12-22 psb_top     whole sign-off     +9.6      0         +0.2      1          0     66,255
+r9    2026-12-23 psb_channel whole sign-off,    +20.8     0         +5.1      0          0     4,179
+                             passes
+t10a  2026-12-23 psb_top     global route,      --        --        --        14,977     --    --
+                             87 um band, failed
+t10b  2026-12-23 psb_top     global route,      --        --        --        1          --    --
+                             110 um band
+t10c  2026-12-23 psb_top     global route,      -340.0    -96,926   --        1          --    --
+                             130 um band
+t10   2026-12-23 psb_top     whole sign-off     -46.8     -849.3    -124.3    1          15    67,820
 ===== ========== =========== ================== ========= ========= ========= ========== ===== ===========
 
 2. Records
