@@ -145,18 +145,24 @@ the mean needs the difference, and the staging SRAM's view asks for about
 4. Sign-off
 ===========
 
-The whole sign-off ran with ``-j 10`` from 08:24. The checks that had
-finished at the time of writing are listed below with the report lines.
+The whole sign-off ran with ``-j 10`` from 08:24 and ended after 12,056 s
+with ``SIGNOFF FAIL psb_top (not signed off): 23 passed; failed: routing, ir,
+lvs, slack; open: clocks, electrical``. It wrote its figures to
+``runs/signoff.csv`` (``--record``). The report lines:
 
 ::
 
    PASS  lock, size, structure, design, bench (32 of 32), equiv (6 of 6),
          coverage, rtl, gatesim (24 of 24), mutants, crossings, grid,
-         placement, parasitics, corners, power
+         placement, parasitics, corners, power, exceptions, constrained,
+         sdc (37 of 37), macros, levels, goals
    PASS  drc          3 of 3 items passed, 3154 s
          note: the deck ran on 635 of the die's 3173 windows
    FAIL  lvs          6 of 7 items passed, 2294 s
          fail shorts: 10 shorts: net5571 to net9313, _02398_ to _07807_, ...
+   FAIL  routing      4 of 9 items passed, 12056 s
+         fail rules/Short/M2: 11; rules/Short/M6: 1; Lef58EolKeepOut/M2: 3;
+              Lef58SpacingEndOfLine/M2: 1, all at x = 732 um, y = 61 to 70 um
    FAIL  slack        30 of 36 items passed, 3022 s
          fail setup/func/SS: -0.030887 ns, noc_wvalid to
               u_axi_sub.u_w_fifo.out_data[256]$_DFFE_PP_/D; 82 endpoints
@@ -166,6 +172,35 @@ finished at the time of writing are listed below with the report lines.
               to u_dispatch.u_local_fifo.out_data[15]; 144 endpoints
          fail hold/shift/WC: -0.12431 ns, phy3_rdata[247] to
               u_ch3/phy_rdata[247]; 2336 endpoints (TC 2347, BC 2623)
+   FAIL  ir           0 of 2 items passed, 9241 s
+         fail drop/VDD: 5.0857 % (at most 1.5), at
+              g_bank[0].u_bank.g_slice[1].u_sram.u_ram
+         fail drop/VSS: 2.1296 % (at most 1.5)
+   OPEN  clocks       5 of 10 items passed, 8200 s
+         fail port_skew/func/SS/core_clk: 0.11443 ns (at most 0.05),
+              u_axi_sub.u_w_fifo.spare[123] at 0.6539, mean 0.5395;
+              904 of 1040 port registers over (TT 849, FF 843)
+         fail slew/func/TT: 79.383 ps (at most 60),
+              u_return.g_link[0].entry[414]; 75 of 16141 pins over
+   OPEN  electrical
+         fail slew/func/SS and capacitance at SS, TT and FF: hold90015/Y
+              23.93 fF (at most 23.04), 0.5555 ns at WC; 1 load and up to
+              35 slew misses behind two hold cells of the ECO's last round
+
+Causes, read from the reports and the layout after the run:
+
+- IR drop: the four SRAMs with the worst drop (5.09%, 4.5%, 2.9% and 2.2%
+  of VDD) are the four that no M9 strap crosses. With the M9 pairs 21.6 um
+  apart and the SRAMs 16.7 um wide, their current ran over M6 and M5 to
+  the next pair; the other twelve, each under a pair, stayed near 1%.
+  Run t9, on a die 1,680 um wide, read 1.15%; where its SRAMs stood
+  against the pairs was not looked at.
+- Port skew: the port registers stand against the mean arrival of all the
+  top's registers, midway between early and late, at every corner. The
+  ungated port registers and the read data output registers arrived 20 to
+  80 ps before it, and one slice of the NoC write skid buffer, whose 64
+  registers lay partly under the west and partly under the east end of the
+  SRAM span, came 150 ps after it behind its one clock gate.
 
 The shorts are the 12 that the ECO's last detailed route left. Routing that
 round again on the saved database, and again after taking off the wires of
