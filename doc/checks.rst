@@ -58,6 +58,19 @@ flop has only QN, each flop inverts, and the bit is expected inverted when the
 length is odd. On a mismatch the testbench searches other delays and reports
 the one that the output follows, if any.
 
+The testbench also holds the claim of the shift constraints that no flop
+loads the PHY's read data, read valid and reset pins in shift (the top's
+shift constraints, section PHY inputs in shift, whose hold checks are false
+paths for that reason). With ``--toggle`` it gives the inputs whose names
+match a pattern new pseudo-random values at every rising and falling edge of
+``scan_clk``, in the same time step as the edge, and the chains must still
+shift exactly what ``scan_in`` gave them. ``make scan-psb_top`` toggles
+``phyN_rdata``, ``phyN_rvalid``, ``phyN_dfi_rst_n`` and ``phyN_rd_rst_n``
+(2,336 bits on the netlist of run t10, PASS), and ``make scan-psb_channel``
+the partition's same pins (292 bits, PASS). The check was seen to fail on a
+bad input: with ``scan_en`` toggled as well, all three chains of the
+partition failed.
+
 The following table gives the bad inputs on which the check was seen to fail.
 
 ===========================================================  ==============================================

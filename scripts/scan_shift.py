@@ -63,10 +63,21 @@ def read_chains(path):
 # Harness
 # ----------------------------------------------------------------------------
 
-def harness(top, ports, lengths, scan_width):
+def harness(top, ports, lengths, scan_width, toggle=None):
     cycles = max(lengths.values()) + PATTERN_BITS
     chains = sorted(lengths)
     lines = ["`timescale 1ns/1ps", "", "module psb_scan_tb;", ""]
+
+    # Inputs that the shift mode claims are never loaded get new pseudo-random
+    # values at every scan_clk edge, in the same time step as the edge, and
+    # every chain must still shift exactly what scan_in gave it.
+    toggled = []
+    if toggle is not None:
+        pattern = re.compile(toggle)
+        toggled = [(port, bounds) for port, direction, bounds in ports
+                   if direction == "input" and pattern.fullmatch(port)]
+        if not toggled:
+            raise Unreadable(f"--toggle '{toggle}' matches no input of {top}")
 
     lines.append("    // Ports")
     connections = []
@@ -83,6 +94,20 @@ def harness(top, ports, lengths, scan_width):
     lines.append("    // Chains")
     lines.append(f"    localparam int CYCLES = {cycles};")
     lines.append(f"    localparam int LENGTH [{scan_width}] = '{{{', '.join(str(lengths.get(k, 0)) for k in range(scan_width))}}};")
+    lines += ["    // Inputs driven with new values at every edge (--toggle)",
+              f"    int toggled_bits = {sum(abs(b[0] - b[1]) + 1 if b else 1 for _, b in toggled)};",
+              "    logic [31:0] noise = 32'h6b8b4567;",
+              "    task automatic toggle();"]
+    for port, bounds in toggled:
+        width = abs(bounds[0] - bounds[1]) + 1 if bounds else 1
+        lines.append(f"        for (int bit_index = 0; bit_index < {width}; bit_index++) begin")
+        lines.append("            noise = {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};")
+        if bounds:
+            lines.append(f"            {port}[bit_index + {min(bounds)}] = noise[0];")
+        else:
+            lines.append(f"            {port} = noise[0];")
+        lines.append("        end")
+    lines += ["    endtask", ""]
     lines += [
         f"    logic stimulus [{scan_width}][CYCLES];",
         f"    logic observed [{scan_width}][CYCLES];",
@@ -114,15 +139,18 @@ def harness(top, ports, lengths, scan_width):
         "",
         "        // Shift",
         "        scan_in = '0;",
+        "        toggle();",
         f"        #{SCAN_PERIOD};",
         "        for (int cycle = 0; cycle < CYCLES; cycle++) begin",
         f"            for (int chain = 0; chain < {scan_width}; chain++)",
         "                scan_in[chain] = stimulus[chain][cycle];",
         f"            #{SCAN_PERIOD / 2} scan_clk = 1'b1;",
+        "            toggle();",
         f"            #{SCAN_PERIOD * 0.4};",
         f"            for (int chain = 0; chain < {scan_width}; chain++)",
         "                observed[chain][cycle] = scan_out[chain];",
         f"            #{SCAN_PERIOD * 0.1} scan_clk = 1'b0;",
+        "            toggle();",
         "        end",
         "",
         "        // Compare after exactly the chain length, one inversion a flop",
@@ -147,6 +175,8 @@ def harness(top, ports, lengths, scan_width):
         "                                 invert != delay % 2 ? \", with the wrong polarity\" : \"\");",
         "        end",
         "",
+        "        if (toggled_bits > 0)",
+        f"            $display(\"toggled at every edge: %0d input bits of {len(toggled)} ports\", toggled_bits);",
         "        if (failures == 0)",
         f"            $display(\"SCAN PASS: {len(chains)} chains, %0d flops\", flops);",
         "        else begin",
@@ -194,7 +224,7 @@ def generate(args):
     count = write_models(os.path.join(out, "cells.v"), used - set(modules), args.liberty)
 
     with open(os.path.join(out, "psb_scan_tb.sv"), "w") as output:
-        output.write("\n".join(harness(args.top, ports, lengths, scan_width)) + "\n")
+        output.write("\n".join(harness(args.top, ports, lengths, scan_width, args.toggle)) + "\n")
     with open(os.path.join(out, "files.f"), "w") as output:
         for path in [os.path.join(out, "cells.v")] + netlists + [os.path.join(out, "psb_scan_tb.sv")]:
             output.write(os.path.abspath(path) + "\n")
@@ -210,7 +240,7 @@ def report(args):
         print(f"scan_shift {args.top}: FAIL (cannot run: {error})")
         return 1
     for line in text.splitlines():
-        if line.startswith("chain "):
+        if line.startswith("chain ") or line.startswith("toggled "):
             print(line)
     summary = re.search(r"^SCAN (PASS|FAIL): (.*)$", text, flags=re.M)
     if summary is None:
@@ -233,6 +263,7 @@ def main():
     make.add_argument("--partition-netlist", help="final netlist of the partition, for the top")
     make.add_argument("--partition-chains", help="chain order file of the partition, for the top")
     make.add_argument("--copies", type=int, default=8, help="partition instances on scan_in[1..]")
+    make.add_argument("--toggle", help="regular expression of inputs that get new values at every edge")
     make.add_argument("--liberty", nargs="+", required=True)
     make.add_argument("--out", required=True)
 

@@ -72,3 +72,22 @@ set_input_delay  {*}$outside -max 3000 $tester_inputs
 set_input_delay  {*}$outside -min    0 $tester_inputs
 set_output_delay {*}$outside -max 3000 $tester_outputs
 set_output_delay {*}$outside -min    0 $tester_outputs
+
+# ------------------------------------------------------------------------------
+# PHY inputs in shift
+# ------------------------------------------------------------------------------
+
+# The PHY's read data, read valid and reset pins of each channel run straight
+# to its partition, where they reach only the D inputs of scan flops: the read
+# capture registers and the first stages of the reset synchronizers. In shift
+# scan_en is 1 (case analysis above), every one of those flops loads its SI
+# input, and no value on these pins is loaded, whatever the PHY or the tester
+# does with them. Their hold checks against scan_clk, about 125 ps behind the
+# top's mean arrival inside the partition, therefore guard no transfer: in
+# run t10 they missed by up to 124 ps on 2,336 endpoints, and meeting them
+# would take some 7,000 delay cells on the functional read path. Setup stays
+# timed. The scan shift simulation of the top (make scan-psb_top) holds the
+# claim: it drives these pins with new pseudo-random values at every scan_clk
+# edge, and every chain must still shift exactly what scan_in gave it.
+set shift_unloaded [get_ports {phy*_rdata[*] phy*_rvalid[*] phy*_dfi_rst_n phy*_rd_rst_n}]
+set_false_path -hold -from $shift_unloaded
