@@ -134,6 +134,11 @@ TOP_SCAN_NETLIST     ?= $(TOP_PNR)/final.v
 CHANNEL_CHAINS       ?= $(CHANNEL_PNR)/scan_chains.txt
 TOP_CHAINS           ?= $(TOP_PNR)/scan_chains.txt
 
+# The PHY inputs that no flop loads in shift (shift constraints of the top):
+# the harness gives them new values at every scan_clk edge.
+CHANNEL_SCAN_TOGGLE  ?= phy_(rdata|rvalid|dfi_rst_n|rd_rst_n)
+TOP_SCAN_TOGGLE      ?= phy[0-7]_(rdata|rvalid|dfi_rst_n|rd_rst_n)
+
 # $(call scan_shift,level,generate arguments)
 define scan_shift
 @rm -rf $(CHECK_DIR)/scan_$(1)
@@ -170,11 +175,13 @@ return-bench:
 
 .PHONY: scan-psb_channel scan-psb_top xcheck
 scan-psb_channel:
-	$(call scan_shift,psb_channel,--netlist $(CHANNEL_SCAN_NETLIST) --chains $(CHANNEL_CHAINS))
+	$(call scan_shift,psb_channel,--netlist $(CHANNEL_SCAN_NETLIST) --chains $(CHANNEL_CHAINS) \
+	    --toggle '$(CHANNEL_SCAN_TOGGLE)')
 
 scan-psb_top:
 	$(call scan_shift,psb_top,--netlist $(TOP_SCAN_NETLIST) --chains $(TOP_CHAINS) \
-	    --partition-netlist $(CHANNEL_SCAN_NETLIST) --partition-chains $(CHANNEL_CHAINS))
+	    --partition-netlist $(CHANNEL_SCAN_NETLIST) --partition-chains $(CHANNEL_CHAINS) \
+	    --toggle '$(TOP_SCAN_TOGGLE)')
 
 # The kit's SRAM model gives an unknown word while the SRAM is not enabled,
 # which suits a search for unknowns.
