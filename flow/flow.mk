@@ -137,7 +137,7 @@ $(TOP_DIR)/6_groute.odb: flow/psb_top/groute.tcl $(TOP_DIR)/5_cts.odb $(TOP_TCL)
 $(TOP_DIR)/7_route.odb: flow/psb_top/route.tcl $(TOP_DIR)/6_groute.odb $(TOP_TCL) $(TOP_SDC)
 	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),7_route)
 
-$(TOP_DIR)/7_eco.odb: flow/psb_top/eco.tcl flow/psb_top/upsize.tcl $(TOP_DIR)/7_route.odb $(TOP_TCL) $(TOP_SDC) $(TOP_SHIFT)
+$(TOP_DIR)/7_eco.odb: flow/psb_top/eco.tcl flow/psb_top/upsize.tcl flow/psb_top/port_clock.tcl $(TOP_DIR)/7_route.odb $(TOP_TCL) $(TOP_SDC) $(TOP_SHIFT)
 	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),7_eco,$(TOP_SHIFT))
 
 $(TOP_DIR)/8_final.odb: flow/psb_top/final.tcl $(TOP_DIR)/7_eco.odb $(TOP_TCL) $(TOP_SDC)

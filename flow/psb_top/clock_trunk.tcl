@@ -293,6 +293,94 @@ foreach inst [$block getInsts] {
 }
 puts "Clock gates resized: $resized"
 
+# A gate whose registers lie in groups far apart is cloned, one gate for each
+# group, all with the same clock, enable and test pins. The NoC write skid
+# buffer's slice of bits 64 to 127 lay partly under the west end of the SRAM
+# span and partly under the east end, 370 um apart, and the tree behind its
+# one gate brought those registers 150 ps after the other port registers
+# (run t10, 670 to 698 ps at SS against a mean of 566). The registers are
+# sorted by x and cut wherever the next one lies more than 30 um beyond the
+# last or the group would grow wider than 60 um.
+proc gate_groups {gate} {
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [iterm_centre $iterm] x y
+            lappend sinks [list $x $iterm]
+        }
+    }
+    set groups {}
+    set group {}
+    foreach sink [lsort -real -index 0 $sinks] {
+        set x [lindex $sink 0]
+        if {[llength $group] > 0 && ($x - [lindex $group end 0] > 30.0 || $x - [lindex $group 0 0] > 60.0)} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $sink
+    }
+    if {[llength $group] > 0} {
+        lappend groups $group
+    }
+    return $groups
+}
+set cloned_gates 0
+set clone_count 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst isFixed]} {
+        continue
+    }
+    set to_block 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+            set to_block 1
+        }
+    }
+    if {$to_block} {
+        continue
+    }
+    set groups [gate_groups $inst]
+    if {[llength $groups] < 2} {
+        continue
+    }
+    # The original gate keeps the largest group.
+    set largest 0
+    for {set index 1} {$index < [llength $groups]} {incr index} {
+        if {[llength [lindex $groups $index]] > [llength [lindex $groups $largest]]} {
+            set largest $index
+        }
+    }
+    set number 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        if {$index == $largest} {
+            continue
+        }
+        incr number
+        set name "[$inst getName]_clone$number"
+        set clone [odb::dbInst_create $block [$inst getMaster] $name]
+        foreach pin {CLK ENA SE} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net ne "NULL"} {
+                [$clone findITerm $pin] connect $net
+            }
+        }
+        set gclk [odb::dbNet_create $block "${name}_gclk"]
+        $gclk setSigType CLOCK
+        [$clone findITerm GCLK] connect $gclk
+        foreach sink [lindex $groups $index] {
+            set iterm [lindex $sink 1]
+            $iterm disconnect
+            $iterm connect $gclk
+        }
+        $clone setLocation {*}[$inst getLocation]
+        $clone setPlacementStatus PLACED
+        incr clone_count
+    }
+    incr cloned_gates
+}
+global_connect
+puts "Clock gates cloned by register group: $cloned_gates gates, $clone_count clones"
+
 # Placement leaves a gate near the logic of its enable, and the registers
 # that it clocks can lie 100 um away, which the branch behind the gate then
 # crosses with a chain of buffers. Every gate moves to the centre of its
@@ -415,10 +503,13 @@ foreach feed $gate_feeds {
 puts "Local trees: [llength $local_clocks] roots and $gate_count gated branches"
 set_propagated_clock [all_clocks]
 
-# The sink slew aim keeps the register clock pins under 60 ps at TT.
+# The sink slew aim keeps the register clock pins under 60 ps at TT. Aimed at
+# 80 ps on the placement estimate, 75 clock pins of the return links came to
+# 79.4 ps at TT once routed (sign-off of run t10): the routed wires are slower
+# than the estimate, so the aim is 55 ps at SS.
 clock_tree_synthesis -root_buf $local_cell \
     -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_sink_slew 80 -max_skew 40
+    -max_sink_slew 55 -max_skew 40
 detailed_placement
 estimate_parasitics -placement
 

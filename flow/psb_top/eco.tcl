@@ -7,6 +7,8 @@ set timing_corners   {SS FF}
 set timing_modes     {func shift}
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_common/clock.tcl
+source [file join [file dirname [info script]] port_clock.tcl]
 set reports $results/reports
 file mkdir $reports
 
@@ -22,6 +24,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
 extract_parasitics {*}$extraction -for_timing
 global_route -start_incremental
+# The NoC port registers go to the mean clock arrival first, since the port
+# budgets, and so the hold and setup repair at the ports, count from it.
+align_port_clocks $reports/7_eco_port_clocks.rpt
 repair_design_test_nets
 hold_repair 8
 repair_timing -setup
@@ -112,6 +117,22 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_route -end_incremental
     detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
     extract_parasitics {*}$extraction -for_timing
+}
+
+# The rounds end on a judgement. Where slew or load misses remain after it,
+# the drivers of those pins are made larger, which adds no wire and moves no
+# clock, and the changed cells are routed once more: in run t10 the last
+# round's hold cells left one load and two slew misses that no round mended.
+if {!$eco_met && [design_rule_misses] > 0} {
+    global_route -start_incremental
+    free_test_nets strengthen_violating_drivers
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+    extract_parasitics {*}$extraction -for_timing
+    lassign [worst_slacks] setup hold
+    puts [format "ECO design rules: setup %.1f ps, hold %.1f ps, %d slew or load misses" \
+              $setup $hold [design_rule_misses]]
 }
 
 # ----------------------------------------------------------------------------

@@ -32,6 +32,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # keep the V6 and V8 arrays at the spacing that the layout rules ask for, and
 # the 1.6 um M8 and M9 straps of the two nets stand 1.0 um apart, the spacing
 # of wide wires on those layers.
+#
+# The M9 straps stand every 10.8 um, twice as dense as M7 and M8, so that every
+# SRAM, 16.7 um wide, has a VDD and a VSS strap of M9 right over it. At 21.6 um
+# the four SRAMs that fell between two M9 pairs fed their 6.8 mW over M6 and
+# M5 and dropped 5.09% (sign-off of run t10, against 1.5%); the twelve under
+# a pair stayed near 1%. The extra straps meet only M8, and M9 carries no
+# signal.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -39,7 +46,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 4.32 -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.480 -pitch 21.6 -offset 5.928
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
