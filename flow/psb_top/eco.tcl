@@ -26,7 +26,7 @@ extract_parasitics {*}$extraction -for_timing
 global_route -start_incremental
 # The NoC port registers go to the mean clock arrival first, since the port
 # budgets, and so the hold and setup repair at the ports, count from it.
-align_port_clocks $reports/7_eco_port_clocks.rpt
+align_port_clocks $reports/7_eco_port_clocks.rpt 10.0
 repair_design_test_nets
 hold_repair 8
 repair_timing -setup
@@ -100,6 +100,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         break
     }
     global_route -start_incremental
+    align_port_clocks $reports/7_eco_port_clocks_$round.rpt 25.0
     if {$round == 1} {
         repair_design_test_nets
     } else {
@@ -123,8 +124,58 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # the drivers of those pins are made larger, which adds no wire and moves no
 # clock, and the changed cells are routed once more: in run t10 the last
 # round's hold cells left one load and two slew misses that no round mended.
+# A delay cell of the hold repair has the drive of the smallest cell, and
+# none drives more, so sizing cannot mend one that breaks the slew limit: in
+# run t11 the 24 misses left were delay cells on the partitions' broadcast
+# write data pins. Each such cell moves to its loads and gets a buffer behind
+# it there, which drives the pins.
+proc buffer_delay_cells {} {
+    set block [ord::get_db_block]
+    tee -variable limits -quiet {report_check_types -max_slew -max_capacitance -violators}
+    set cells {}
+    foreach line [split $limits \n] {
+        if {[regexp {^(\S+)/Y\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+            set inst [$block findInst $name]
+            if {$inst ne "NULL" && [string match HB* [[$inst getMaster] getName]]} {
+                lappend cells $inst
+            }
+        }
+    }
+    set buffered 0
+    foreach inst [lsort -unique $cells] {
+        set net [[$inst findITerm Y] getNet]
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set box [$iterm getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        if {$count == 0} {
+            continue
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        set x [expr {$sum_x / $count / $dbu}]
+        set y [expr {$sum_y / $count / $dbu}]
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        set name [$inst getName]
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets [$net getName]] \
+            -location [list $x [expr {$y + 0.27}]] -buffer_name ${name}_drive -net_name ${name}_drive_net
+        incr buffered
+    }
+    puts "Delay cells moved to their loads and buffered: $buffered"
+    return $buffered
+}
+
 if {!$eco_met && [design_rule_misses] > 0} {
     global_route -start_incremental
+    buffer_delay_cells
     free_test_nets strengthen_violating_drivers
     detailed_placement
     global_route -end_incremental
