@@ -696,13 +696,25 @@ the registers, a gate became a leaf five buffers deep, and its registers came
 fed from the trunk's first cell near the north pins, so that they are timed
 against one mean arrival. Every clock gate on the top's tree is the
 three-times cell. Each local root is built by the tree builder as a clock of
-its own, with a slew aim of 80 ps at SS, which keeps the registers' clock
-pins under 60 ps at TT.
+its own, with a slew aim of 55 ps at SS: the routed wires are slower than
+the placement estimate, and an aim of 80 ps left register clock pins at
+79 ps at TT (run t10), against 60.
 
 Wide registers have one clock gate for each 64-bit slice, beside that
 slice's SRAMs or NoC data pins: the NoC write skid buffer, the SRAM write
 data register and the return root's output FIFO. A single gate for each
-spanned 350 um, and its branch came about 290 ps deep.
+spanned 350 um, and its branch came about 290 ps deep. A gate whose
+registers still lie in groups apart (more than 30 um from the next, or more
+than 60 um wide) is cloned, one gate for each group, with the same clock,
+enable and test pins.
+
+The port budgets count from the mean arrival of all the top's registers, and
+each register on a NoC port path must lie within 50 ps of it. The routed
+wires move the branches apart from what the placement estimate gave, so the
+routed ECO measures the extracted layout and brings the port registers back
+to the mean: an early group moves onto a driver of its own with delay
+buffers in front of it, and a late gate takes its clock from a net further
+up its feed.
 
 8.3 Arrival Window
 ------------------
