@@ -249,3 +249,33 @@ Read return runs (RTL)                  rready, return_wait (5 cycles),         
 ``core_clk`` and lanes, flat            extraction refused, 22 layout faults        FAIL
 Floorplan check, both levels            north band cut at 59.6% of its tracks       PASS
 ======================================  ==========================================  ======
+
+The routed top of run t11 (partition r9, rebuilt unchanged) gave the results
+below. The extraction left 2,227 drivers without parasitics, which the flat
+checks time with no wire. The flat clock check counts 81,997 flops under
+``core_clk``, every flop of both levels: 20,336 of them, exactly the dfi and
+rd domain flops of the eight partitions, arrive from 119 ps, and they set the
+reported skew of 624.4 ps. Over the 61,661 ``core_clk`` flops alone, taken
+from a dump of the same run, the arrivals lie between 456.2 and 743.8 ps, a
+skew of 287.6 ps. Why the flat timing reaches the other domains' flops from
+``core_clk`` was not found, so the check's skew figure is not trusted until
+it is.
+
+======================================  ==========================================  ======
+Check                                   Figure, run t11 (partition r9)              Result
+======================================  ==========================================  ======
+Partition scan shift, 3 chains          8,230 flops, 292 input bits toggled         PASS
+Top scan shift, 25 chains               81,981 flops, 2,336 input bits toggled      PASS
+SLVT share, partition                   5.6% of 19,664 cells                        PASS
+SLVT share, top                         10.6% of 72,652 cells                       PASS
+Four-state outputs (RTL)                27 outputs known in 807 samples             PASS
+Read return runs (RTL)                  rready (994 beats per kcycle),              PASS
+                                        return_wait (5 cycles), reset_return
+``core_clk``, flat over both levels     743.8 ps insertion, 624.4 ps skew as        FAIL
+                                        reported (287.6 ps over core_clk flops)
+``phyN_dfi_clk``, flat                  130.9 ps insertion, 7.0 ps skew             PASS
+``phyN_rd_clk``, flat                   179.3 ps insertion, 7.8 ps capture skew     PASS
+Write lanes at SS, eight instances      -34.5 to +42.9 ps                           PASS
+Write lanes at FF, eight instances      -16.8 to +26.8 ps                           PASS
+Read lanes at SS and FF                 every setup and hold margin at 0 or more    PASS
+======================================  ==========================================  ======

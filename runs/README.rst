@@ -29,6 +29,9 @@ corners, with the overflow and area counted as for t1 to t7. The trials
 t10a to t10c ran the chain's netlist to global route with three band
 heights (run record t10, section 1); t10c's WNS is the flow's own figure
 at global route, with the first version of the trunk.
+Run t11 ran only part of sign-off (slack, electrical, clocks, IR drop, LVS
+and routing): its WNS and hold are sign-off's over both modes and all six
+corners, and no setup endpoint failed.
 
 The following table lists the runs.
 
@@ -71,6 +74,8 @@ t10b  2026-12-23 psb_top     global route,      --        --        --        1 
 t10c  2026-12-23 psb_top     global route,      -340.0    -96,926   --        1          --    --
                              130 um band
 t10   2026-12-23 psb_top     whole sign-off     -46.8     -849.3    -124.3    1          15    67,820
+t11   2026-12-23 psb_top     routed ECO, part   +4.1      0         -65.2     1          0     68,200
+                             of sign-off
 ===== ========== =========== ================== ========= ========= ========= ========== ===== ===========
 
 2. Records
