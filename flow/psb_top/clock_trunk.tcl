@@ -164,7 +164,12 @@ for {set channel 0} {$channel < 8} {incr channel} {
     $partition_pin connect $pin_net
 
     # The clock gate that passes the trunk to the partition's scan_clk pin in
-    # test mode stands beside the pin buffer and hangs on its net.
+    # test mode stands beside the pin buffer and hangs on the tap's net, as
+    # the pin buffer does. Behind the pin buffer, as in run t11, the gate's
+    # own delay put the scan_clk pin about 30 ps after the core_clk pin at
+    # FF, on top of the 27 ps by which the partition's shift view clocks its
+    # inputs later than its functional view (hold arcs of bc_data), and the
+    # partitions' inputs missed hold in shift by up to 65 ps at BC.
     set scan_gate ""
     foreach iterm [[[[lindex $partitions $channel] findITerm scan_clk] getNet] getITerms] {
         if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
@@ -177,7 +182,7 @@ for {set channel 0} {$channel < 8} {incr channel} {
     $scan_gate setLocation [expr {round(($x + 1.5) * $dbu)}] [expr {round(($pin_y + 1.0) * $dbu)}]
     $scan_gate setPlacementStatus PLACED
     [$scan_gate findITerm CLK] disconnect
-    [$scan_gate findITerm CLK] connect $pin_net
+    [$scan_gate findITerm CLK] connect $tap_net
     set local_root($channel) [clock_buffer clock_local_$channel $local_cell $x [expr {$trunk_y + 2.0}] $tap_net]
 }
 

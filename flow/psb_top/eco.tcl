@@ -128,7 +128,36 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # none drives more, so sizing cannot mend one that breaks the slew limit: in
 # run t11 the 24 misses left were delay cells on the partitions' broadcast
 # write data pins. Each such cell moves to its loads and gets a buffer behind
-# it there, which drives the pins.
+# it there, which drives the pins. The delay cells ahead of it in its chain,
+# each with this one load, move with it: in run t11 only the last cell
+# moved, and the wire that it left behind it broke the slew limit at the
+# cell before it in 6 of 25 chains.
+proc delay_chain {inst} {
+    set chain [list $inst]
+    while 1 {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$driver eq "" || $loads != 1 || [llength [$net getBTerms]] > 0
+            || ![string match HB* [[$driver getMaster] getName]]} {
+            break
+        }
+        set chain [linsert $chain 0 $driver]
+        set inst $driver
+    }
+    return $chain
+}
+
 proc buffer_delay_cells {} {
     set block [ord::get_db_block]
     tee -variable limits -quiet {report_check_types -max_slew -max_capacitance -violators}
@@ -142,6 +171,8 @@ proc buffer_delay_cells {} {
         }
     }
     set buffered 0
+    set moved 0
+    set dbu [$block getDbUnitsPerMicron]
     foreach inst [lsort -unique $cells] {
         set net [[$inst findITerm Y] getNet]
         set sum_x 0.0
@@ -160,16 +191,18 @@ proc buffer_delay_cells {} {
         if {$count == 0} {
             continue
         }
-        set dbu [$block getDbUnitsPerMicron]
         set x [expr {$sum_x / $count / $dbu}]
         set y [expr {$sum_y / $count / $dbu}]
-        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        foreach cell [delay_chain $inst] {
+            $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            incr moved
+        }
         set name [$inst getName]
         insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets [$net getName]] \
             -location [list $x [expr {$y + 0.27}]] -buffer_name ${name}_drive -net_name ${name}_drive_net
         incr buffered
     }
-    puts "Delay cells moved to their loads and buffered: $buffered"
+    puts "Delay cells moved to their loads: $moved; buffered: $buffered"
     return $buffered
 }
 
@@ -183,6 +216,26 @@ if {!$eco_met && [design_rule_misses] > 0} {
     extract_parasitics {*}$extraction -for_timing
     lassign [worst_slacks] setup hold
     puts [format "ECO design rules: setup %.1f ps, hold %.1f ps, %d slew or load misses" \
+              $setup $hold [design_rule_misses]]
+}
+
+# Hold after the design rules
+# Moving delay cells to their loads shortens the wires ahead of the paths
+# that they delay, and in run t11 the last pass left 54 SRAM write data pins
+# short of hold at FF by up to 16.3 ps and 26 NoC write data paths at SS by
+# 9.7 ps. A last hold repair mends only the misses, with plain buffers: the
+# delay cells stay out of it, since none can drive a long wire, and a buffer
+# of the repair, however small, drives what it is placed on.
+lassign [worst_slacks] setup hold
+if {$hold < 0.0} {
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 8 -hold_missed_only
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+    extract_parasitics {*}$extraction -for_timing
+    lassign [worst_slacks] setup hold
+    puts [format "ECO hold after design rules: setup %.1f ps, hold %.1f ps, %d slew or load misses" \
               $setup $hold [design_rule_misses]]
 }
 

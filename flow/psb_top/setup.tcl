@@ -20,8 +20,14 @@ set sram_lib        $lib_dir/fakeram_256x64.lib
 read_lef $platform_dir/lef/fakeram_256x64.lef
 read_lef $partition_views/psb_channel.lef
 read_liberty $sram_lib
+# A session that sets partition_mode to shift binds the shift views instead,
+# and times the shift mode alone.
+if {![info exists partition_mode]} {
+    set partition_mode func
+}
+set view_prefix [expr {$partition_mode eq "func" ? "psb_channel_" : "psb_channel_${partition_mode}_"}]
 foreach corner $timing_corners {
-    set view $partition_views/psb_channel_[dict get {SS slow TT typical FF fast} $corner].lib
+    set view $partition_views/$view_prefix[dict get {SS slow TT typical FF fast} $corner].lib
     read_liberty $view
     lappend libs($corner) $sram_lib $view
 }

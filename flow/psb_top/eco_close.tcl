@@ -1,0 +1,114 @@
+# ----------------------------------------------------------------------------
+# eco_close.tcl : last functional setup, hold and slew repair, routed
+# ----------------------------------------------------------------------------
+
+# The routed ECO's last steps (delay cells moved to their loads and buffered,
+# the hold repair after them) and the shift session each change cells after
+# the last setup repair. In run t12 they left setup at -37.2 ps at SS on the
+# write FIFO's output registers and two pins 1.4 ps over the slew limit. This
+# session times the functional views again, mends setup by repair and by
+# sizing under a hold floor, hold with plain buffers on the misses alone, and
+# slew by larger drivers, and routes the changed nets. Each round ends on the
+# extracted result.
+set stage_input      7_eco_shift
+set timing_corners   {SS FF}
+set timing_modes     {func shift}
+set clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] upsize.tcl]
+set reports $results/reports
+file mkdir $reports
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+proc scene_slack {scene side} {
+    set path [lindex [find_timing_paths -scenes $scene -path_delay $side \
+                          -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+        return inf
+    }
+    return [get_property $path slack]
+}
+
+proc worst_slacks {} {
+    global timing_scenes
+    set setup inf
+    set hold inf
+    foreach scene $timing_scenes {
+        set setup [expr {min($setup, [scene_slack $scene max])}]
+        set hold  [expr {min($hold,  [scene_slack $scene min])}]
+    }
+    list $setup $hold
+}
+
+proc design_rule_misses {} {
+    free_test_nets {
+        expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+    }
+}
+
+set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
+extract_parasitics {*}$extraction -for_timing
+
+set close_rounds 3
+for {set round 1} {$round <= $close_rounds} {incr round} {
+    lassign [worst_slacks] setup hold
+    set misses [design_rule_misses]
+    puts [format "Closing round %d: setup %.1f ps, hold %.1f ps, %d slew or load misses" \
+              $round $setup $hold $misses]
+    if {$misses == 0 && $setup >= 0.0 && $hold >= 0.0} {
+        break
+    }
+    if {$round == $close_rounds} {
+        break
+    }
+    global_route -start_incremental
+    if {$setup < 0.0} {
+        repair_timing -setup -skip_buffering
+        upsize_failing_paths [sta::worst_slack_cmd min] 500 10.0
+    }
+    if {$misses > 0} {
+        free_test_nets strengthen_violating_drivers
+    }
+    lassign [worst_slacks] setup hold
+    if {$hold < 0.0} {
+        repair_timing -hold -hold_margin 8 -hold_missed_only
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports/7_eco_close_drc.rpt -verbose 1
+    extract_parasitics {*}$extraction -for_timing
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/7_eco_close_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -digits 1 > $reports/7_eco_close_hold.rpt
+free_test_nets {
+    report_check_types -max_slew -max_capacitance -violators > $reports/7_eco_close_limits.rpt
+}
+report_design_area
+
+set channel [open $reports/7_eco_close_scenes.rpt w]
+puts $channel [format "%-10s %10s %10s" scene setup_ps hold_ps]
+set failing {}
+foreach scene $timing_scenes {
+    set setup [scene_slack $scene max]
+    set hold  [scene_slack $scene min]
+    puts $channel [format "%-10s %10.1f %10.1f" $scene $setup $hold]
+    if {$setup < 0.0 || $hold < 0.0} {
+        lappend failing $scene
+    }
+}
+set misses [design_rule_misses]
+puts $channel "Slew or load misses: $misses"
+close $channel
+
+save_stage 7_eco_close
+if {[llength $failing] > 0 || $misses > 0} {
+    puts "ECO MISSED: timing in {$failing}, $misses slew or load misses (see $reports/7_eco_close_scenes.rpt)"
+}
