@@ -9,6 +9,7 @@ set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_common/clock.tcl
 source [file join [file dirname [info script]] port_clock.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 set reports $results/reports
 file mkdir $reports
 
@@ -21,8 +22,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # again. Slew is mended first, on the test nets too. The hold margin of 8 ps
 # covers the gap to sign-off's own extraction: at 5 ps two scan hops missed
 # hold at FF by 1.2 ps there (run t8).
-set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
-extract_parasitics {*}$extraction -for_timing
+time_extracted
 global_route -start_incremental
 # The NoC port registers go to the mean clock arrival first, since the port
 # budgets, and so the hold and setup repair at the ports, count from it.
@@ -72,7 +72,7 @@ proc worst_slacks {} {
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
-extract_parasitics {*}$extraction -for_timing
+time_extracted
 
 # The sizing and hold cells above come after the first slew repair, and t9's
 # sign-off found 55 slew and 3 load misses behind such hold cells. Each round
@@ -117,7 +117,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
-    extract_parasitics {*}$extraction -for_timing
+    time_extracted
 }
 
 # The rounds end on a judgement. Where slew or load misses remain after it,
@@ -213,7 +213,7 @@ if {!$eco_met && [design_rule_misses] > 0} {
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
-    extract_parasitics {*}$extraction -for_timing
+    time_extracted
     lassign [worst_slacks] setup hold
     puts [format "ECO design rules: setup %.1f ps, hold %.1f ps, %d slew or load misses" \
               $setup $hold [design_rule_misses]]
@@ -233,11 +233,14 @@ if {$hold < 0.0} {
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
-    extract_parasitics {*}$extraction -for_timing
+    time_extracted
     lassign [worst_slacks] setup hold
     puts [format "ECO hold after design rules: setup %.1f ps, hold %.1f ps, %d slew or load misses" \
               $setup $hold [design_rule_misses]]
 }
+
+reroute_markers $reports/7_eco_drc.rpt 3
+time_extracted
 
 # ----------------------------------------------------------------------------
 # Reports

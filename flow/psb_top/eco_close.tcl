@@ -16,6 +16,7 @@ set timing_modes     {func shift}
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] upsize.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 set reports $results/reports
 file mkdir $reports
 
@@ -47,8 +48,7 @@ proc design_rule_misses {} {
     }
 }
 
-set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
-extract_parasitics {*}$extraction -for_timing
+time_extracted
 
 set close_rounds 3
 for {set round 1} {$round <= $close_rounds} {incr round} {
@@ -77,7 +77,8 @@ for {set round 1} {$round <= $close_rounds} {incr round} {
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $reports/7_eco_close_drc.rpt -verbose 1
-    extract_parasitics {*}$extraction -for_timing
+    reroute_markers $reports/7_eco_close_drc.rpt 3
+    time_extracted
 }
 
 # ----------------------------------------------------------------------------

@@ -19,6 +19,7 @@ set partition_mode   shift
 set sdc_file         $::env(SHIFT_SDC)
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 set reports $results/reports
 file mkdir $reports
 
@@ -50,8 +51,7 @@ proc report_shift {label} {
               [free_test_nets {expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}}]]
 }
 
-set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
-extract_parasitics {*}$extraction -for_timing
+time_extracted
 report_shift before
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
     -digits 1 > $reports/7_eco_shift_hold_before.rpt
@@ -62,13 +62,17 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
 # the delay cells and every end under the margin, a first trial on run t12
 # put 2,641 cells on 629 ends, the NoC read data outputs among them, and
 # left 77 pins over the slew limit (up to 737 ps), where delay cells drove
-# the wires to the north pins and to the partitions' broadcast pins.
+# the wires to the north pins and to the partitions' broadcast pins. The
+# repair sizes no cell down either: this session cannot see functional
+# setup, and in run t12 the 401 cells that it resized took functional setup
+# at SS from -37.2 to -59.0 ps.
 global_route -start_incremental
-repair_timing -hold -hold_margin 8 -hold_missed_only
+repair_timing -hold -hold_margin 8 -hold_missed_only -skip_size_down
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/7_eco_shift_drc.rpt -verbose 1
-extract_parasitics {*}$extraction -for_timing
+reroute_markers $reports/7_eco_shift_drc.rpt 3
+time_extracted
 report_shift after
 
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \

@@ -1,0 +1,78 @@
+# ----------------------------------------------------------------------------
+# eco_common.tcl : extraction and marker rerouting of the ECO stages
+# ----------------------------------------------------------------------------
+
+# Timing on extracted wires
+# The constraints choose the register nearest the mean clock arrival as the
+# reference of the NoC port budgets when they are read, which is before any
+# extraction, so the choice rested on estimated wires. In run t12 that
+# register came 55 ps after the mean once extracted, and the routed sessions
+# repaired the port paths against it (setup -50.2 ps at the write FIFO's
+# output registers, -35.1 ps at noc_rdata with the constraints read again).
+# The constraints are read again after every extraction, as sign-off reads
+# them on its own parasitics.
+proc time_extracted {} {
+    global platform_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    read_constraints
+}
+
+# Marker rerouting
+
+# An incremental detailed route repairs the nets that the session changed,
+# and leaves a marker between two nets that it did not touch. In run t12 the
+# shift and closing sessions left 53 and 42 markers, 15 of them shorts,
+# above the west end of u_ch3 (x = 732 um, y = 61 to 85 um), where their
+# hold buffers crowd the broadcast pins. The wires of every signal net named
+# in the report are destroyed and the nets are routed again, globally and in
+# detail, up to the given number of times or until the report is empty.
+
+# Signal nets named by the markers of a detailed route report
+proc marker_nets {report} {
+    set block [ord::get_db_block]
+    set nets {}
+    if {![file exists $report]} {
+        error "no detailed route report $report"
+    }
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets $name $net
+            }
+        }
+    }
+    close $channel
+    return [dict values $nets]
+}
+
+proc marker_count {report} {
+    set channel [open $report]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+proc reroute_markers {report passes} {
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set markers [marker_count $report]
+        if {$markers == 0} {
+            break
+        }
+        set nets [marker_nets $report]
+        puts "Reroute pass $pass: $markers markers on [llength $nets] signal nets"
+        global_route -start_incremental
+        foreach net $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $report -verbose 1
+    }
+    set markers [marker_count $report]
+    puts "Reroute: $markers markers left"
+    return $markers
+}
