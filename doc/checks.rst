@@ -156,6 +156,19 @@ seen to fail on a copy of the partition constraints with 450 ps of
 source latency on ``core_clk`` (insertion 639 ps). It does not cover the FF
 corner, scan_clk or the SRAM clock pins.
 
+At the top, each partition's ``scan_clk`` pin hangs on a clock gate of the
+core_clk trunk. The timer carries a clock through that gate and through the
+AO22 of the partition's clock multiplexers whatever ``test_mode`` holds, and
+a case value on the multiplexer's scan input did not stop it. Until run t12
+the check therefore counted every dfi and rd flop of the eight partitions
+under core_clk (81,997 flops, where 61,661 are core_clk flops), and took the
+core flops' arrival through the scan tree as well. The flat design now
+disables the scan_clk arc of the 24 partition multiplexers in the functional
+mode, which is what ``test_mode`` at 0 does, and fails if it does not find
+exactly 25 multiplexers. On the netlists of run t12 this left 61,661 flops
+under core_clk and none of them under a PHY clock. The flat core_clk figures
+of runs t8 to t11 include the scan tree and are not comparable.
+
 6. Lane Windows
 ===============
 

@@ -60,6 +60,27 @@ set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints
 read_sdc [need_file $sdc]
 set_propagated_clock [all_clocks]
 
+# Partitions' clock multiplexers in the functional mode
+# At the top each partition's scan_clk pin hangs on a clock gate of the
+# core_clk trunk. With test_mode at 0 neither that gate nor the partition's
+# multiplexers pass it, but the timer carries a clock through a gate and an
+# AO22 whatever their other inputs hold, and a case value on the
+# multiplexer's scan input did not stop it. core_clk then reached every dfi
+# and rd flop and reached the core flops a second time through the scan
+# tree (run t12: 81,997 flops under core_clk, 492 of them also under
+# phy0_dfi_clk). The multiplexers' scan_clk arcs are disabled instead.
+if {$level eq "psb_top" && [string match *func.sdc $sdc]} {
+    set muxes [get_cells -hierarchical *_clk_mux.u_select]
+    if {[llength $muxes] != 3 * [llength $channels] + 1} {
+        error "found [llength $muxes] clock multiplexers, expected [expr {3 * [llength $channels] + 1}]"
+    }
+    foreach mux $muxes {
+        if {[string match u_ch* [get_full_name $mux]]} {
+            set_disable_timing $mux -from A2 -to Y
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------

@@ -16,7 +16,7 @@ import sys
 
 ROW = re.compile(r"^(\S+)\s+(\S+)\s+(-|-?\d+\.\d)\s+(-|-?\d+\.\d)\s+(-|-?\d+\.\d)\s+(-|-?\d+\.\d)\s+(PASS|FAIL)\s*$")
 VERDICT = re.compile(r"^lane_skew \S+ (\S+): .*: (PASS|FAIL)\s*$")
-HEADER = re.compile(r"^(Lane windows|Channel\s+Lane)")
+HEADER = re.compile(r"^(Lane windows|Channel\s+Lane|Parasitics: \d+ drivers without)")
 
 
 def read_report(path):
