@@ -219,8 +219,8 @@ Four-state outputs (RTL)                27 outputs known in 807 samples         
                                         (637.9 ps, 123.6 ps)
 ``phyN_dfi_clk``, flat                  150.0 ps insertion, 9.3 ps skew             PASS
 ``phyN_rd_clk``, flat                   197.2 ps insertion, 7.5 ps capture skew     PASS
-Write lanes at SS, eight instances      -35.3 to +41.4 ps (-34.1 to +29.3)         PASS
-Write lanes at FF, eight instances      -13.7 to +25.4 ps (-15.0 to +24.9)         PASS
+Write lanes at SS, eight instances      -35.3 to +41.4 ps (-34.1 to +29.3)          PASS
+Write lanes at FF, eight instances      -13.7 to +25.4 ps (-15.0 to +24.9)          PASS
 Read lanes at SS and FF                 every setup and hold margin at 0 or more    PASS
 Floorplan check, both levels            north band cut at 62.1% of its tracks       PASS
 ======================================  ==========================================  ======
@@ -291,4 +291,33 @@ Read return runs (RTL)                  rready (994 beats per kcycle),          
 Write lanes at SS, eight instances      -34.5 to +42.9 ps                           PASS
 Write lanes at FF, eight instances      -16.8 to +26.8 ps                           PASS
 Read lanes at SS and FF                 every setup and hold margin at 0 or more    PASS
+======================================  ==========================================  ======
+
+The routed top of run t12 could not be extracted: the extraction found 29
+nets touching another net, the shorts that the router left (run record t12,
+section 3), and kept no parasitics. The flat checks therefore ran on trial
+t13, which reran the routed sessions of t12 and left no marker, with the
+multiplexer arcs disabled as section 5 describes. The other checks ran on
+t12.
+
+======================================  ==========================================  ======
+Check                                   Figure, run t12 or trial t13                Result
+======================================  ==========================================  ======
+Partition scan shift, 3 chains          8,230 flops, 292 input bits toggled (r9)    PASS
+Top scan shift, 25 chains               81,981 flops, 2,336 input bits toggled      PASS
+                                        (t12)
+SLVT share, partition                   5.6% of 19,664 cells (r9)                   PASS
+SLVT share, top                         10.6% of 74,316 cells (t12)                 PASS
+Four-state outputs (RTL)                27 outputs known in 807 samples             PASS
+Read return runs (RTL)                  rready (994 beats per kcycle),              PASS
+                                        return_wait (5 cycles), reset_return
+``core_clk``, flat over both levels     751.9 ps insertion, 299.2 ps skew over      FAIL
+                                        61,661 flops (t13)
+``phyN_dfi_clk``, flat                  130.9 ps insertion, 7.0 ps skew (t13)       PASS
+``phyN_rd_clk``, flat                   179.3 ps insertion, 7.8 ps capture skew     PASS
+                                        (t13)
+Write lanes at SS, eight instances      -34.9 to +34.1 ps (t13)                     PASS
+Write lanes at FF, eight instances      -16.7 to +25.3 ps (t13)                     PASS
+Read lanes at SS and FF                 every setup and hold margin at 0 or more    PASS
+                                        (t13)
 ======================================  ==========================================  ======

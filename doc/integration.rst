@@ -7,8 +7,8 @@ Pyrope-PSB Integration Notes
 
 ``psb_top`` is one hard block of the accelerator, built in ASAP7 for a 1.0 GHz
 core clock. It holds the NoC port, the staging banks with their 16
-``fakeram_256x64`` SRAMs, the replay sequencer and the broadcast and return
-trees, and eight copies of one hardened partition, ``psb_channel``, named
+``fakeram_256x64`` SRAMs, the replay sequencer, the broadcast tree, the
+registered read return chain, and eight copies of one hardened partition, ``psb_channel``, named
 ``u_ch0`` to ``u_ch7``. Each partition drives one HBM3 pseudo-channel of the
 PHY. The block is placed with its south edge against the PHY, channel 0 at the
 west end, and its north edge towards the NoC.
@@ -67,36 +67,37 @@ files are these constraints read at SS on the hand-off SPEF and written out
 again by the timer, so they name that register as ``-reference_pin`` and need
 no helper. Sign-off at FF can choose another register of the same tree.
 
-The last hand-off run was made before the top had a final database. The
-following table gives the state of each view in that run.
+The last hand-off run (``make handoff`` with four jobs, 439 s) took both
+levels from trial t13 (run record t12, section 5) and run r9. Every view was
+built and read back, as the table shows. Trial t13 is not signed off, and the
+views of run t12, which was signed off, could not be built, because its
+layout could not be extracted (run record t12, section 3).
 
-=================  =========================  ==========================================
-View               ``psb_channel``            ``psb_top``
-=================  =========================  ==========================================
-GDS                built and read back        not built, no final GDS
-LEF abstract       built and read back        not built, no final database
-Liberty, func      3 built and read back      not built, no final database
-Liberty, shift     3 built and read back      not built, no final database
-Netlist            built and read back        not built, no final database
-SPEF               built and read back        not built, no final database
-SDC                2 built and read back      not built, no final database
-=================  =========================  ==========================================
+=================  ===================================  ===================================
+View               ``psb_channel``                      ``psb_top``
+=================  ===================================  ===================================
+GDS                built and read back                  built and read back, partitions
+                                                        with layout
+LEF abstract       1,269 signal pins, VDD and VSS,      5,737 signal pins, VDD and VSS,
+                   obstructions M1 to M6                obstructions M1 to M9
+Liberty, func      3 built and read back, 3 clocks      3 built and read back, 17 clocks
+Liberty, shift     3 built and read back, scan_clk      3 built and read back, scan_clk
+Netlist, SPEF,     read back, worst setup +20.2 ps      read back, worst setup -55.3 ps
+SDC (func)         and hold +17.7 ps at SS              and hold +9.8 ps at SS
+Netlist, SPEF,     read back                            read back
+SDC (shift)
+=================  ===================================  ===================================
 
-The partition's views took 21 s with four jobs. Its shift views were written
-by its own view script outside the make flow and named in
-``CHANNEL_SHIFT_VIEWS``, because the flow had not written them yet. The top's
-views other than the GDS were also built and read back once from its routed
-database before the ECO (``7_route.odb``) in place of the final one, which
-took 207 s with four jobs. The read-back times the views but judges no slack,
-which is the sign-off's task.
+The read-back times the views with the timer but is no sign-off. The
+top's functional setup figure is that of trial t13 (section 9).
 
 2.2 Sign-off State
 ------------------
 
-The partition passes its whole sign-off (run r8, SIGNOFF PASS). The top does
-not: its whole sign-off (run t9) meets setup, hold and IR drop and fails
-electrical, clocks and constrained, as ``signoff/pending`` lists. The open
-items of the design are listed in the Design Review.
+The partition passes its whole sign-off (run r9, SIGNOFF PASS). The top does
+not: its last whole sign-off (run t12) fails on the items of section 9, which
+``signoff/pending`` also lists. The open items of the design are listed in
+the Design Review.
 
 3. Outline and Pins
 ===================
@@ -104,20 +105,22 @@ items of the design are listed in the Design Review.
 3.1 Outline
 -----------
 
-The partition's outline follows its netlist. The floorplan script sizes the
-core for 58% utilization at 2:1 and adds two rows of margin. The top is a
-rectangle near 9:1, and its height is the partition height plus the north
-band that carries the top's horizontal wiring.
+The partition's outline follows its netlist at 24 queue entries. The
+floorplan script sizes the core for 58% utilization at 2:1 and adds two rows
+of margin. The top is a rectangle near 9:1, and its height is the partition
+height plus the north band that carries the top's horizontal wiring. Both
+outlines are given below.
 
-=====================  ===========================  ==============================
-Level                  Outline                      Basis
-=====================  ===========================  ==============================
-``psb_channel``        100.872 x 51.03 um           LEF abstract, 16 queue entries
-``psb_top``            1,291.896 x 143.64 um        Design Plan, section 7.5
-=====================  ===========================  ==============================
+=====================  ===========================  =============  ==============================
+Level                  Outline                      Area           Basis
+=====================  ===========================  =============  ==============================
+``psb_channel``        105.462 x 53.46 um           5,638 um2      Design Plan, section 7.1
+``psb_top``            1,665.684 x 185.22 um        308,518 um2    Design Plan, section 7.5
+=====================  ===========================  =============  ==============================
 
-Both outlines were built with the partition at 16 queue entries. They grow
-when the partition is rebuilt at 24 entries.
+The partition row spans 925 um of the top's south edge, centred, with 370 um
+of die beyond ``u_ch0`` and beyond ``u_ch7``. The PHY abuts the partition
+row, and the ends of the south edge carry no pin.
 
 3.2 Pin Sides
 -------------
@@ -144,6 +147,22 @@ psb_channel  north  M5     ``bc_*``, ``rt_*``, ``st_*``, ``core_clk``, ``core_rs
                            test pins
 ===========  =====  =====  =====================================================================
 
+The next table counts the signal pins of each level by edge and layer, from
+the final DEF of the partition (run r9) and of the top (run t12). It was
+written by ``scripts/pin_table.py``; the port groups and their counts are in
+its output.
+
+===========  =====  =====  =====  ==================================================================
+Level        Edge   Layer  Pins   Ports
+===========  =====  =====  =====  ==================================================================
+psb_channel  north  M5     646    ``bc_*``, ``rt_*``, ``st_*``, ``core_clk``, ``core_rst_n``, test pins
+psb_channel  south  M5     623    ``phy_*``: 288 ``phy_wdata``, 288 ``phy_rdata``, 40 ``phy_cmd``,
+                                  2 ``phy_rvalid``, clocks and resets
+psb_top      north  M7     753    ``noc_*``, ``core_clk``, ``core_rst_n``, ``scan_clk``,
+                                  ``scan_en``, ``test_mode``, 25 ``scan_in`` and 25 ``scan_out``
+psb_top      south  M5     4,984  ``phyN_*`` of the eight channels, 623 each
+===========  =====  =====  =====  ==================================================================
+
 3.3 Routing Layers
 ------------------
 
@@ -160,16 +179,36 @@ power switch. The supply pins of each level are listed below.
 =================  ==========  =====  ======================================================
 Level              Nets        Layer  Pins
 =================  ==========  =====  ======================================================
-``psb_top``        VDD, VSS    M9     vertical straps 1.6 um wide at a 21.6 um pitch over
-                                      the whole die, on an M8 mesh of the same pitch
+``psb_top``        VDD, VSS    M9     vertical straps 1.6 um wide, each net every 10.8 um
+                                      over the whole die, on an M8 mesh at 21.6 um
 ``psb_channel``    VDD, VSS    M6     horizontal straps 0.288 um wide at a 4.32 um pitch
 =================  ==========  =====  ======================================================
 
 The top joins each partition's M6 pins from its M9 straps through stacked
 vias, and the SRAMs' M4 pins through M5 straps. The limit of 2% static IR drop
 per rail is shared as 1.5% in the top and 0.5% inside a partition, counted
-from the M9 pins. Each SRAM is counted at 4 mW. The IR drop and power of the
-block are not yet measured.
+from the M9 pins. Each SRAM is counted at 4 mW.
+
+4.1 Power and IR Drop
+---------------------
+
+The sign-off command's power check takes the final netlist of each level
+with its parasitics and the activity of the testbench's sustained workload
+(``test=workload``, a lockstep stream of at least 2,000 beats to all
+channels) at 1.0 GHz and the typical corner. The static IR drop follows
+from that power. The figures are the following.
+
+=================  ==========  ====================  ============================
+Level              Power       IR drop, worst rail   Run
+=================  ==========  ====================  ============================
+``psb_channel``    6.49 mW     0.32%                 r9, whole sign-off
+``psb_top``        143 mW      1.31% (VDD)           t12, whole sign-off
+=================  ==========  ====================  ============================
+
+The top's power counts the eight partitions at their own run's figure and
+the 16 SRAMs at 4 mW each; it is the total that the top's IR check of VDD
+used. The top's VSS drop had not been computed when the sign-off run of
+t12 was stopped at the end of the session (run record t12, section 4).
 
 5. Clocks, Resets and Modes
 ===========================
@@ -195,28 +234,45 @@ The core_clk insertion of 595 ps is counted from the ``core_clk`` port to any
 flop of both levels and matches the NoC and the neighboring controllers, so
 their clock must arrive with the same delay. ``phyN_dfi_clk`` and
 ``phyN_rd_clk`` are asynchronous to ``core_clk`` and to each other. The
-insertion and skew of the top are not yet measured. In the routed partition
-the mean arrivals at SS are 166 ps for core_clk, 117 ps for dfi_clk and
-151 ps for rd_clk (run r3).
+insertion that the SoC must balance against is the measured one in the next
+table, taken from flat timing of both levels at SS (``make clock-report``).
+
+====================  ==============  ==============  ================================
+Clock                 Insertion       Skew            Layout
+====================  ==============  ==============  ================================
+``core_clk``          751.9 ps        299.2 ps        trial t13
+``phyN_dfi_clk``      130.9 ps        7.0 ps          trial t13
+``phyN_rd_clk``       179.3 ps        7.8 ps          trial t13, capture flops
+====================  ==============  ==============  ================================
+
+The core_clk figures miss the limits of 595 ps and 100 ps (section 9).
 
 5.2 Resets
 ----------
 
 Each domain has its own active-low reset. A reset can be asserted and
 released at any time, because each domain that uses it synchronizes both
-edges.
+edges. The next table gives what each reset does alone, in mid-traffic; the
+Interface Specification, section 12, gives every case.
 
-=====================  =====================================  ================================
-Port                   Domain                                 Held asserted for at least
-=====================  =====================================  ================================
-``core_rst_n``         top and every partition's core side    16 cycles of ``core_clk``
-``phyN_dfi_rst_n``     dfi domain of channel N                16 cycles of ``phyN_dfi_clk``
-``phyN_rd_rst_n``      rd domain of channel N                 16 cycles of ``phyN_rd_clk``
-=====================  =====================================  ================================
+=====================  ==========================  ===============================================
+Port                   Held asserted for at least  Effect alone
+=====================  ==========================  ===============================================
+``core_rst_n``         16 cycles of ``core_clk``   the top and the core side of every partition
+                                                   are reset, NoC transactions outstanding at the
+                                                   reset are lost without a response
+``phyN_dfi_rst_n``     16 cycles of                the dfi domain of channel N is reset, its reads
+                       ``phyN_dfi_clk``            are answered SLVERR in request order, its
+                                                   queued writes are dropped and counted, other
+                                                   channels go on
+``phyN_rd_rst_n``      16 cycles of                the rd domain of channel N is reset, captured
+                       ``phyN_rd_clk``             beats are discarded and their reads answered
+                                                   SLVERR, other channels go on
+=====================  ==========================  ===============================================
 
-The clock of a domain must run while its reset is asserted. What a reset of
-one domain does in mid-traffic is specified in the Interface Specification,
-section 12.
+The clock of a domain must run while its reset is asserted. A channel
+reports ``st_reset`` until its drain window has closed and its error answers
+have entered the return registers.
 
 5.3 Modes
 ---------
@@ -233,7 +289,31 @@ shift      1              1            100 MHz       scan_clk
 Each domain's clock passes a multiplexer that selects ``scan_clk`` when
 ``test_mode`` is 1. ``test_mode`` and ``scan_en`` must not change while a mode
 lasts. A capture cycle with ``test_mode`` at 1 and ``scan_en`` at 0 is not a
-constrained mode.
+constrained mode. In shift the SoC and the PHY may keep ``core_clk`` and the
+PHY clocks running or stop them, since the multiplexers block them.
+
+The constraints of each mode stand in ``constraints/LEVEL/MODE.sdc``, and
+the hand-off SDC files are the same constraints written out by the timer.
+Their clocks, case analysis and exceptions are summarized below. Each
+exception carries its reason in the SDC.
+
+=======  ==============================  ===========================  =========================================
+Mode     Clocks                          Case analysis                Exceptions
+=======  ==============================  ===========================  =========================================
+func     ``core_clk`` 1,000 ps,          ``test_mode`` 0,             reset pins: max delay 1,000 ps without
+         ``phyN_dfi_clk`` and            ``scan_en`` 0,               latency, no hold check; write outputs:
+         ``phyN_rd_clk`` 1,250 ps,       ``scan_clk`` 0               zero-cycle multicycle against the
+         ``phyN_dfi_clk_fwd``                                         forwarded clock; inside the partition,
+         generated from dfi_clk                                       domain crossings at max delay 1,000 ps
+                                                                      without hold
+shift    ``scan_clk`` 10,000 ps,         ``test_mode`` 1,             PHY read data, read valid and reset pins:
+         ``phyN_dfi_clk_fwd``            ``scan_en`` 1                no hold check, since no flop loads them
+         generated from scan_clk                                      while ``scan_en`` is 1
+=======  ==============================  ===========================  =========================================
+
+In func the NoC ports are timed against the mean core_clk arrival of the
+top's registers, and in shift every tester pin gets 3,000 ps of the
+10,000 ps scan_clk cycle (section 6.2).
 
 6. Interfaces
 =============
@@ -254,8 +334,9 @@ Chain        Domain                       Length
 3N + 3       channel N, rd_clk            2,050 flops
 ===========  ===========================  ==========================
 
-The lengths were read from the stitching files of the layouts of run t10
-(top) and run r9 (partition, 24 queue entries). The chains are stitched in
+The lengths were read from the stitching files of the layouts of run t12
+(top) and run r9 (partition, 24 queue entries), and ``make scan-psb_top``
+shifted every chain through at those lengths on the netlist of run t12. The chains are stitched in
 the layout by location after global placement, so ``scan_out`` is 0 in RTL
 simulation. At 100 MHz the top's chain takes about 161 us to load, and the
 longest partition chain about 57 us.
@@ -283,10 +364,8 @@ every pin, shift                       ``scan_clk``            3,000 ps of the 1
 The NoC delays are counted from the mean core_clk arrival at the port
 registers, not from the ``core_clk`` port. The PHY samples each write lane at
 eye center and deskews only 62 ps either way, so the wires from the block's
-pins to the PHY must add no skew of their own. The read and write lane skew of
-all eight placed channels at SS and FF, taken from flat timing, is not yet
-measured. In the routed partition alone the write pins meet the window with at
-least 23.9 ps of setup slack and 19.0 ps of hold slack at SS (run r3).
+pins to the PHY must add no skew of their own. The read and write lane windows of all eight placed channels at SS and FF,
+taken from flat timing, are given in section 6.4.
 
 6.3 NoC Read Rate
 -----------------
@@ -296,6 +375,132 @@ at a PHY read latency of up to 24 PHY cycles when the reads keep every
 channel's queue below full, for example in bursts of four beats sent to the
 channels in turn. The rate bound and the traffic behind it are given in the
 Interface Specification, section 10.4.
+
+6.4 Lane Table
+--------------
+
+The table below gives each lane of the eight placed channels, from flat
+timing of both levels (``make lane-skew``) on the layouts of trial t13
+(run record t12, section 5) and run r9, since the layout of run t12 could
+not be extracted. A write lane's figures are the earliest and latest switching of its
+36 pins against the forwarded clock edge, in ps, which must lie within
+-62 to +62. A read lane's figures are the setup and hold slack of its capture
+flops, in ps, for data that changes 100 to 550 ps after ``phyN_rd_clk``, and
+must not be negative. Lane ``cmd`` is the 40 command pins, and lane ``valid``
+the two ``phyN_rvalid`` pins. The table was written by
+``scripts/lane_table.py`` from the SS and FF reports.
+
+=======  =====  =============  ============  =============  ============  ======
+Channel  Lane   SS write       SS read       FF write       FF read       Result
+=======  =====  =============  ============  =============  ============  ======
+0        0      -31.3 to 33.7  586.7 / 58.8  -12.8 to 25.2  643.7 / 54.7  PASS
+0        1      -32.1 to 31.3  594.1 / 57.8  -13.7 to 23.5  646.3 / 53.9  PASS
+0        2      -33.2 to 33.9  596.5 / 50.9  -14.5 to 24.1  646.7 / 51.5  PASS
+0        3      -34.9 to 30.7  594.8 / 52.3  -16.2 to 23.0  644.8 / 52.9  PASS
+0        4      -34.8 to 28.8  584.8 / 48.9  -16.7 to 20.7  643.1 / 52.3  PASS
+0        5      -34.4 to 30.6  602.3 / 51.4  -15.8 to 22.6  647.4 / 52.7  PASS
+0        6      -34.1 to 30.1  603.7 / 48.5  -15.0 to 22.4  648.3 / 50.6  PASS
+0        7      -33.7 to 28.7  599.9 / 48.4  -14.8 to 21.8  647.1 / 50.7  PASS
+0        cmd    -34.7 to 31.0  -             -16.6 to 19.1  -             PASS
+0        valid  -              607.6 / 49.7  -              652.5 / 53.3  PASS
+1        0      -31.2 to 33.6  586.8 / 58.8  -12.8 to 25.1  643.8 / 54.7  PASS
+1        1      -32.1 to 31.4  594.2 / 57.8  -13.7 to 23.5  646.4 / 53.9  PASS
+1        2      -33.1 to 34.1  596.6 / 50.9  -14.4 to 24.3  646.7 / 51.5  PASS
+1        3      -34.8 to 30.7  594.7 / 52.4  -16.2 to 23.1  644.7 / 52.9  PASS
+1        4      -34.7 to 28.9  584.7 / 48.7  -16.7 to 20.7  643.1 / 52.2  PASS
+1        5      -34.3 to 30.6  602.3 / 51.5  -15.8 to 22.7  647.5 / 52.7  PASS
+1        6      -34.0 to 30.1  603.5 / 48.6  -14.9 to 22.5  648.2 / 50.6  PASS
+1        7      -33.7 to 28.8  599.8 / 48.4  -14.8 to 21.9  647.0 / 50.7  PASS
+1        cmd    -34.6 to 31.0  -             -16.6 to 19.1  -             PASS
+1        valid  -              607.7 / 49.6  -              652.5 / 53.3  PASS
+2        0      -31.2 to 33.8  586.8 / 58.8  -12.7 to 25.3  643.7 / 54.7  PASS
+2        1      -32.1 to 31.4  594.1 / 57.8  -13.7 to 23.5  646.3 / 53.9  PASS
+2        2      -33.1 to 34.0  596.6 / 50.8  -14.4 to 24.2  646.7 / 51.5  PASS
+2        3      -34.9 to 30.8  594.9 / 52.2  -16.2 to 23.1  644.8 / 52.8  PASS
+2        4      -34.7 to 28.9  584.8 / 48.7  -16.6 to 20.7  643.1 / 52.2  PASS
+2        5      -34.3 to 30.6  602.2 / 51.4  -15.8 to 22.6  647.5 / 52.7  PASS
+2        6      -34.0 to 30.1  603.6 / 48.5  -14.9 to 22.5  648.2 / 50.6  PASS
+2        7      -33.7 to 28.8  600.0 / 48.5  -14.8 to 21.9  647.1 / 50.7  PASS
+2        cmd    -34.6 to 31.0  -             -16.6 to 19.1  -             PASS
+2        valid  -              607.7 / 49.6  -              652.5 / 53.3  PASS
+3        0      -31.2 to 33.7  586.9 / 58.8  -12.8 to 25.2  643.7 / 54.8  PASS
+3        1      -32.1 to 31.3  594.0 / 57.7  -13.7 to 23.5  646.3 / 53.9  PASS
+3        2      -33.1 to 34.0  596.5 / 50.9  -14.4 to 24.2  646.7 / 51.5  PASS
+3        3      -34.8 to 30.8  594.7 / 52.3  -16.2 to 23.1  644.8 / 52.8  PASS
+3        4      -34.7 to 28.9  584.7 / 48.9  -16.7 to 20.7  643.1 / 52.3  PASS
+3        5      -34.3 to 30.6  602.2 / 51.4  -15.8 to 22.6  647.4 / 52.7  PASS
+3        6      -34.0 to 30.2  603.6 / 48.5  -14.9 to 22.5  648.2 / 50.6  PASS
+3        7      -33.7 to 28.8  599.8 / 48.6  -14.8 to 21.9  647.0 / 50.8  PASS
+3        cmd    -34.7 to 31.1  -             -16.6 to 19.1  -             PASS
+3        valid  -              607.6 / 49.5  -              652.4 / 53.3  PASS
+4        0      -31.2 to 33.7  586.9 / 58.8  -12.7 to 25.2  643.8 / 54.7  PASS
+4        1      -32.1 to 31.4  594.2 / 57.7  -13.7 to 23.5  646.4 / 53.8  PASS
+4        2      -33.1 to 32.8  596.7 / 50.9  -14.4 to 24.4  646.8 / 51.5  PASS
+4        3      -34.8 to 30.8  594.9 / 52.2  -16.1 to 23.1  644.8 / 52.8  PASS
+4        4      -34.7 to 28.9  584.7 / 48.7  -16.6 to 20.7  643.1 / 52.2  PASS
+4        5      -34.3 to 30.6  602.3 / 51.3  -15.8 to 22.7  647.5 / 52.7  PASS
+4        6      -34.0 to 30.2  603.5 / 48.5  -14.9 to 22.5  648.3 / 50.6  PASS
+4        7      -33.6 to 28.8  600.1 / 48.6  -14.7 to 21.9  647.1 / 50.8  PASS
+4        cmd    -34.6 to 31.1  -             -16.6 to 19.1  -             PASS
+4        valid  -              607.6 / 49.7  -              652.4 / 53.3  PASS
+5        0      -31.2 to 33.6  586.8 / 58.9  -12.8 to 25.1  643.8 / 54.7  PASS
+5        1      -32.1 to 31.3  594.2 / 57.7  -13.7 to 23.5  646.4 / 53.8  PASS
+5        2      -33.2 to 34.1  596.6 / 50.9  -14.5 to 24.3  646.7 / 51.6  PASS
+5        3      -34.9 to 30.7  594.9 / 52.4  -16.2 to 23.0  644.8 / 52.9  PASS
+5        4      -34.7 to 28.8  584.8 / 48.7  -16.7 to 20.6  643.1 / 52.2  PASS
+5        5      -34.4 to 30.6  602.3 / 51.3  -15.8 to 22.6  647.5 / 52.7  PASS
+5        6      -34.0 to 30.1  603.5 / 48.4  -14.9 to 22.5  648.2 / 50.6  PASS
+5        7      -33.7 to 28.8  600.0 / 48.5  -14.8 to 21.9  647.1 / 50.7  PASS
+5        cmd    -34.7 to 30.9  -             -16.6 to 19.1  -             PASS
+5        valid  -              607.2 / 49.5  -              652.3 / 53.2  PASS
+6        0      -31.3 to 33.7  587.1 / 58.6  -12.8 to 25.2  643.9 / 54.5  PASS
+6        1      -32.2 to 31.3  594.2 / 57.6  -13.8 to 23.4  646.4 / 53.8  PASS
+6        2      -33.2 to 33.9  596.9 / 50.6  -14.5 to 24.1  646.8 / 51.4  PASS
+6        3      -34.9 to 30.6  595.0 / 52.0  -16.3 to 23.0  644.9 / 52.7  PASS
+6        4      -34.8 to 28.7  585.0 / 48.6  -16.7 to 20.6  643.2 / 52.1  PASS
+6        5      -34.5 to 30.5  602.3 / 51.2  -15.9 to 22.6  647.6 / 52.6  PASS
+6        6      -34.1 to 30.1  603.9 / 48.3  -15.0 to 22.4  648.4 / 50.5  PASS
+6        7      -33.8 to 28.7  599.8 / 48.3  -14.8 to 21.8  647.1 / 50.6  PASS
+6        cmd    -34.8 to 31.0  -             -16.7 to 19.0  -             PASS
+6        valid  -              608.0 / 49.4  -              652.7 / 53.2  PASS
+7        0      -31.2 to 33.7  586.8 / 58.9  -12.7 to 25.2  643.8 / 54.7  PASS
+7        1      -32.1 to 31.4  593.9 / 57.7  -13.7 to 23.5  646.3 / 53.8  PASS
+7        2      -33.1 to 34.0  596.4 / 50.8  -14.4 to 24.2  646.7 / 51.5  PASS
+7        3      -34.8 to 30.7  594.9 / 52.3  -16.2 to 23.1  644.8 / 52.8  PASS
+7        4      -34.7 to 28.9  584.8 / 48.7  -16.6 to 20.7  643.1 / 52.2  PASS
+7        5      -34.3 to 30.6  602.3 / 51.4  -15.8 to 22.7  647.5 / 52.7  PASS
+7        6      -34.0 to 30.1  603.6 / 48.4  -14.9 to 22.5  648.2 / 50.6  PASS
+7        7      -33.7 to 28.8  600.0 / 48.6  -14.8 to 21.9  647.1 / 50.7  PASS
+7        cmd    -34.7 to 30.8  -             -16.6 to 19.1  -             PASS
+7        valid  -              607.8 / 49.6  -              652.5 / 53.3  PASS
+=======  =====  =============  ============  =============  ============  ======
+
+80 of 80 rows pass at both corners (SS report PASS, FF report PASS).
+
+6.5 PHY Rules
+-------------
+
+The PHY must follow the rules below, which the Interface Specification,
+section 10, gives in full.
+
+====================  ==================================================================
+Rule                  Value
+====================  ==================================================================
+Clock rate            ``phyN_dfi_clk`` and ``phyN_rd_clk`` at 800 MHz, 4/5 of core_clk
+                      from one shared reference, at most 300 ppm apart over one refresh
+                      interval
+Commands              one command on ``phyN_cmd`` in each dfi_clk cycle, with its write
+                      beat on ``phyN_wdata`` in the same cycle
+Write window          each ``phyN_wdata`` and ``phyN_cmd`` pin within 62 ps of the
+                      forwarded clock edge at the block's pins
+Read data             one beat for each RD, in order, launched 100 to 550 ps after a
+                      ``phyN_rd_clk`` rising edge and captured on the next one
+Read latency          at most 24 PHY cycles for the full read rate, at most 32 supported
+Beat format           eight lanes of 36 bits, lane k with data bytes 4k to 4k + 3 and
+                      their even parity, ``phyN_rvalid`` 11 for a beat
+Pin order             the PHY's lane order along the south edge, each lane's write and
+                      read bits side by side, channel 0 at the west end
+====================  ==================================================================
 
 7. Queue Depth
 ==============
@@ -330,3 +535,28 @@ The integrator must meet the following rules.
 - Use a PHY read latency of at most 32 PHY cycles, which is what the drain
   window after a reset covers. The full read rate needs the latency of
   section 6.3.
+
+9. Not Signed Off
+=================
+
+The top is not signed off. The next table lists each item that is open, with
+its figure and the run that gave it. ``signoff/pending`` holds the same
+items, and the Design Review gives their causes.
+
+===========================  ==========================================  ==========
+Item                         Figure                                      Run
+===========================  ==========================================  ==========
+Top setup                    -16.1 ps at SS on 12 endpoints              t12
+Top hold                     -7.4 ps at FF on 17 endpoints               t12
+Top shift hold               -18.4 ps at BC on 54 partition inputs       t12
+Top LVS                      14 shorts above ``u_ch3``                   t12
+Top DRC                      4 spacing markers on M4 and M6, in 635 of   t12
+                             3,173 windows
+Top routing                  42 router markers left by the flow; the     t12
+                             sign-off check had not ended
+Top IR drop, VSS             not computed (VDD 1.31%)                    t12
+Top port skew, clock slew    not measured since t10 (up to 114.4 ps      t10
+                             and 79.4 ps)
+Flat core_clk insertion      751.9 ps, limit 595 ps                      trial t13
+Flat core_clk skew           299.2 ps, limit 100 ps                      trial t13
+===========================  ==========================================  ==========

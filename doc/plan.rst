@@ -687,9 +687,14 @@ partition pins by query and place the cells at these points.
 8.2 Taps and Local Trees
 ------------------------
 
-Each tap drives three cells: a buffer at its partition's core_clk and
-scan_clk pins, the root of a local tree for the top registers nearest to it,
-and a feed for the clock gates among those registers. The gates get a feed
+Each tap drives four cells: a buffer at its partition's core_clk pin, the
+clock gate that passes the trunk to the partition's scan_clk pin in test
+mode, the root of a local tree for the top registers nearest to it, and a
+feed for the clock gates among those registers. The scan_clk gate hangs on
+the tap and not behind the pin buffer, because the partition's shift view
+clocks its inputs about 27 ps later than its functional view at FF (the
+hold arcs of ``bc_data``), and the gate's own delay behind the pin buffer
+added about 30 ps more (run t11). The gates get a feed
 of their own so that every gate sits near the root of its branch; built with
 the registers, a gate became a leaf five buffers deep, and its registers came
 350 ps after the ungated ones. The NoC port registers share one local tree,

@@ -31,7 +31,7 @@ heights (run record t10, section 1); t10c's WNS is the flow's own figure
 at global route, with the first version of the trunk.
 Run t11 ran only part of sign-off (slack, electrical, clocks, IR drop, LVS
 and routing): its WNS and hold are sign-off's over both modes and all six
-corners, and no setup endpoint failed.
+corners, and no setup endpoint failed. Run t12 gives the slack of its whole sign-off, which was stopped before its clocks, routing and VSS IR drop checks ended, and its DRC counts the flow's 42 router markers and the deck's four. Trial t13 (run record t12, section 5) gives the slack of a sign-off run with ``--only slack,electrical,routing``.
 
 The following table lists the runs.
 
@@ -76,6 +76,9 @@ t10c  2026-12-23 psb_top     global route,      -340.0    -96,926   --        1 
 t10   2026-12-23 psb_top     whole sign-off     -46.8     -849.3    -124.3    1          15    67,820
 t11   2026-12-23 psb_top     routed ECO, part   +4.1      0         -65.2     1          0     68,200
                              of sign-off
+t12   2026-12-23 psb_top     whole sign-off,    -16.1     -54.9     -18.4     1          46    68,034
+                             stopped
+t13   2026-12-24 psb_top     routed ECO trial   -54.9     -1,927    -20.7     1          0     67,958
 ===== ========== =========== ================== ========= ========= ========= ========== ===== ===========
 
 2. Records
