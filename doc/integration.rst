@@ -554,6 +554,8 @@ Top DRC                      4 spacing markers on M4 and M6, in 635 of   t12
                              3,173 windows
 Top routing                  42 router markers left by the flow; the     t12
                              sign-off check had not ended
+Top routing, trial           178 markers by sign-off's checker in 5 of   trial t13
+                             8 tiles
 Top IR drop, VSS             not computed (VDD 1.31%)                    t12
 Top port skew, clock slew    not measured since t10 (up to 114.4 ps      t10
                              and 79.4 ps)

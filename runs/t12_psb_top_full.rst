@@ -168,7 +168,14 @@ run, and no figures recorded) gave the following.
    OPEN  electrical   11 of 13 items passed, 3672 s
          fail slew/func/SS: 2 pins over; worst hold63170_drive64250/A 0.344 ns
 
-@@T13ROUTING@@
+The routing check of that run, which runs the router's checker afresh tile
+by tile, had found 178 markers in tiles 3 to 7 of 8 by the end of the
+session, most of them end-of-line and spacing rules on M3 and M5 between
+x = 650 and 1,000 um, above the SRAM span and the middle partitions. The
+flow's own detailed route had reported none after the rerouting, so the
+router's report after an incremental route is no measure of the markers
+that a fresh check finds. The next routed ECO must run the checker on the
+whole die after its last route and route the markers' nets again.
 
 With the constraints read after extraction, the flow's worst setup (-56.9 ps)
 is within 2 ps of sign-off's. The trial did not improve slack: reading the
