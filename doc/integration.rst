@@ -207,8 +207,7 @@ Level              Power       IR drop, worst rail   Run
 
 The top's power counts the eight partitions at their own run's figure and
 the 16 SRAMs at 4 mW each; it is the total that the top's IR check of VDD
-used. The top's VSS drop had not been computed when the sign-off run of
-t12 was stopped at the end of the session (run record t12, section 4).
+used. The top's VSS drop is 1.30%.
 
 5. Clocks, Resets and Modes
 ===========================
@@ -554,9 +553,8 @@ Top DRC                      4 spacing markers on M4 and M6, in 635 of   t12
                              3,173 windows
 Top routing                  42 router markers left by the flow; the     t12
                              sign-off check had not ended
-Top routing, trial           178 markers by sign-off's checker in 5 of   trial t13
-                             8 tiles
-Top IR drop, VSS             not computed (VDD 1.31%)                    t12
+Top routing, trial           328 markers by sign-off's checker in 13     trial t13
+                             of its first 22 tiles
 Top port skew, clock slew    not measured since t10 (up to 114.4 ps      t10
                              and 79.4 ps)
 Flat core_clk insertion      751.9 ps, limit 595 ps                      trial t13

@@ -31,7 +31,7 @@ heights (run record t10, section 1); t10c's WNS is the flow's own figure
 at global route, with the first version of the trunk.
 Run t11 ran only part of sign-off (slack, electrical, clocks, IR drop, LVS
 and routing): its WNS and hold are sign-off's over both modes and all six
-corners, and no setup endpoint failed. Run t12 gives the slack of its whole sign-off, which was stopped before its clocks, routing and VSS IR drop checks ended, and its DRC counts the flow's 42 router markers and the deck's four. Trial t13 (run record t12, section 5) gives the slack of a sign-off run with ``--only slack,electrical,routing``.
+corners, and no setup endpoint failed. Run t12 gives the slack of its whole sign-off, which was stopped before its clocks and routing checks ended, and its DRC counts the flow's 42 router markers and the deck's four. Trial t13 (run record t12, section 5) gives the slack of a sign-off run with ``--only slack,electrical,routing``.
 
 The following table lists the runs.
 

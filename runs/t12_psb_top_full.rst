@@ -78,14 +78,16 @@ net and kept no parasitics.
 ``signoff run signoff/psb_top.toml -j 10 --record`` ran on the final layout
 from 22:20. The checks that had ended when the session had to stop, after
 about four hours, are listed below. The clocks check (port skew and clock
-slew), the VSS half of the IR drop check and the routing check had not
-ended, so the run gave no verdict and wrote no figures to
+slew) and the routing check had not ended, so the run gave no verdict and wrote no figures to
 ``runs/signoff.csv``; the figures there are still run t10's.
 
 ::
 
    PASS  size, structure, design, equiv, bench, coverage, rtl, gatesim,
          mutants, placement, grid, crossings, macros, power, parasitics, corners
+   FAIL  ir           2 of 3 items passed, 14036 s
+         fail pending/drop/*: nothing fails under the pending row
+              psb_top:ir:drop/*: remove the row
    FAIL  lvs          6 of 7 items passed, 2881 s
          fail shorts: 14 shorts: net10032 to net33156, _02416_ to net31730,
               _11179_ to net32015, net21981 to net23404, _08074_ to net31520
@@ -105,8 +107,9 @@ ended, so the run gave no verdict and wrote no figures to
          fail hold/shift/BC: -0.018444 ns, core_rst_n to u_ch3/core_rst_n;
               54 of 36301 endpoints miss
 
-The IR check of VDD had ended: 1.31% of worst drop at 143 mW (limit 1.5%),
-where t10 had 5.09%. The M9 straps every 10.8 um mended it. Electrical
+The IR drop check passes both rails: 1.31% on VDD and 1.30% on VSS at
+143 mW (limit 1.5%), where t10 had 5.09%; it fails only on its pending row,
+which is removed. The M9 straps every 10.8 um mended it. Electrical
 passes: the six slew misses of t11 are gone, and the pending row is removed.
 The LVS shorts are the router markers of section 3. The DRC markers lie at
 x = 936 um, beside a cut spacing marker that the closing session's route
@@ -169,8 +172,8 @@ run, and no figures recorded) gave the following.
          fail slew/func/SS: 2 pins over; worst hold63170_drive64250/A 0.344 ns
 
 The routing check of that run, which runs the router's checker afresh tile
-by tile, had found 178 markers in tiles 3 to 7 of 8 by the end of the
-session, most of them end-of-line and spacing rules on M3 and M5 between
+by tile, had found 328 markers in 13 of its first 22 tiles by the end of
+the session, most of them end-of-line and spacing rules on M3 and M5 between
 x = 650 and 1,000 um, above the SRAM span and the middle partitions. The
 flow's own detailed route had reported none after the rerouting, so the
 router's report after an incremental route is no measure of the markers
