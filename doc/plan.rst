@@ -706,7 +706,7 @@ the placement estimate, and an aim of 80 ps left register clock pins at
 79 ps at TT (run t10), against 60.
 
 Wide registers have one clock gate for each 64-bit slice, beside that
-slice's SRAMs or NoC data pins: the NoC write skid buffer, the SRAM write
+slice's SRAMs or NoC data pins: the NoC write skid buffer (each entry), the SRAM write
 data register and the return root's output FIFO. A single gate for each
 spanned 350 um, and its branch came about 290 ps deep. A gate whose
 registers still lie in groups apart (more than 30 um from the next, or more
@@ -993,6 +993,18 @@ reset the AXI subordinate's write response ID and code, because the
 four-state check of the top found them unknown after reset. Any later change
 to rtl/ needs a reason from a report, a review or a failing test, given in
 its commit.
+
+The NoC write skid buffer changed after the freeze for the sign-off slack
+report: in runs t12 and t13 its output register loaded on one enable that
+held the NoC write valid and the consumer's ready and drove all 261 data
+bits, and the worst setup paths of the top ended there (-16.1 ps and
+-54.9 ps at SS). The buffer now writes and reads two entries in turn. The
+entry that the write pointer names loads on every cycle in which it is
+free, so the data registers' enables and clock gates hold registered state
+alone, a multiplexer on the registered read pointer gives the output, and
+ready and valid come straight from registers. Its ports behave as before;
+the address and read address buffers and the dispatch's local buffer keep
+the head-and-spare form, whose output is a register.
 
 The frozen outlines are listed below.
 

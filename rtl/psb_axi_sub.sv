@@ -108,7 +108,7 @@ module psb_axi_sub (
         assign write_slices[slice] = |noc_wstrb[8*slice +: 8];
     end
 
-    psb_skid_fifo #(.WIDTH(261), .GATE_BITS(64)) u_w_fifo (
+    psb_skid_fifo #(.WIDTH(261), .GATE_BITS(64), .RING(1)) u_w_fifo (
         .clk       (clk),
         .rst       (rst),
         .scan_en   (scan_en),
