@@ -150,7 +150,13 @@ $(TOP_DIR)/7_eco_close.odb: flow/psb_top/eco_close.tcl flow/psb_top/eco_common.t
                             $(TOP_TCL) $(TOP_SDC) $(TOP_SHIFT)
 	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),7_eco_close,$(TOP_SHIFT))
 
-$(TOP_DIR)/8_final.odb: flow/psb_top/final.tcl $(TOP_DIR)/7_eco_close.odb $(TOP_TCL) $(TOP_SDC)
+# Markers over the whole die, found by the open-source checker, mended by
+# routing their nets again
+$(TOP_DIR)/7_route_fix.odb: flow/psb_top/route_fix.tcl flow/psb_top/route_check.tcl flow/psb_top/eco_common.tcl \
+                            $(TOP_DIR)/7_eco_close.odb $(TOP_TCL) $(TOP_SDC) $(TOP_SHIFT)
+	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),7_route_fix,$(TOP_SHIFT))
+
+$(TOP_DIR)/8_final.odb: flow/psb_top/final.tcl $(TOP_DIR)/7_route_fix.odb $(TOP_TCL) $(TOP_SDC)
 	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),8_final)
 
 # The partitions come in from their own GDS. The staging SRAM has no layout
@@ -171,6 +177,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/8_final.odb $(PARTITION_VIEWS)/final.gds flow/c
 
 # The router draws no pictures, so OpenROAD renders the stage DEF.
 OPENROAD    ?= openroad
+export OPENROAD
 IMAGE_WIDTH ?= 1600
 
 $(CHANNEL_DIR)/4_place.png: $(CHANNEL_DIR)/4_place.odb flow/common/image.tcl

@@ -69,6 +69,7 @@ for {set round 1} {$round <= $close_rounds} {incr round} {
     }
     if {$misses > 0} {
         free_test_nets strengthen_violating_drivers
+        free_test_nets move_delay_cells_to_loads
     }
     lassign [worst_slacks] setup hold
     if {$hold < 0.0} {

@@ -11,9 +11,51 @@
 # output registers, -35.1 ps at noc_rdata with the constraints read again).
 # The constraints are read again after every extraction, as sign-off reads
 # them on its own parasitics.
+#
+# The extraction is the open-source release's, run by extract.tcl on a DEF
+# of the session's database, and the timer reads its SPEF: the router's own
+# extraction gave hold at FF 18 ps better than sign-off's parasitics on the
+# same layout (trial t13), and the closing sessions left misses there that
+# only sign-off saw.
+
+# Technology, cell, SRAM and partition LEFs, for the open-source sessions
+proc open_tool_lefs {} {
+    global platform_dir partition_views
+    set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+    foreach vt {L R SL} {
+        lappend lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    lappend lefs $platform_dir/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef \
+        $platform_dir/lef/fakeram_256x64.lef $partition_views/psb_channel.lef
+    return $lefs
+}
+
+set extract_script [file join [file dirname [info script]] extract.tcl]
+set extract_count 0
+
 proc time_extracted {} {
-    global platform_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    global platform_dir results extract_script extract_count
+    incr extract_count
+    set def  $results/extract.def
+    set spef $results/extract.spef
+    set log  $results/logs/extract.log
+    write_def $def
+    set env_args [list EXTRACT_DEF=$def EXTRACT_LEFS=[open_tool_lefs] \
+                      EXTRACT_RC=$platform_dir/setRC.tcl \
+                      EXTRACT_RULES=$platform_dir/rcx_patterns.rules \
+                      EXTRACT_SPEF=$spef THREADS=$::env(THREADS)]
+    if {[catch {exec env {*}$env_args $::env(OPENROAD) -no_init -exit $extract_script > $log 2>@1} message]} {
+        error "extraction $extract_count failed: $message (see $log)"
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {![regexp {EXTRACTED \d+ cut layers} $text]} {
+        error "extraction $extract_count did not finish (see $log)"
+    }
+    read_spef $spef
+    file delete $def $spef
+    puts "Extraction $extract_count: open-source parasitics read"
     read_constraints
 }
 

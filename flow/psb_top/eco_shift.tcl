@@ -66,14 +66,29 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
 # repair sizes no cell down either: this session cannot see functional
 # setup, and in run t12 the 401 cells that it resized took functional setup
 # at SS from -37.2 to -59.0 ps.
-global_route -start_incremental
-repair_timing -hold -hold_margin 8 -hold_missed_only -skip_size_down
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $reports/7_eco_shift_drc.rpt -verbose 1
-reroute_markers $reports/7_eco_shift_drc.rpt 3
-time_extracted
-report_shift after
+#
+# The repair runs in rounds, each ended by routing and extraction, since on
+# trial t13 one round left shift hold at FF at -11.1 ps, where the routes
+# of the new buffers came longer or shorter than estimated.
+set shift_rounds 2
+for {set round 1} {$round <= $shift_rounds} {incr round} {
+    set misses 0
+    foreach scene $timing_scenes {
+        incr misses [hold_misses $scene]
+    }
+    if {$misses == 0} {
+        break
+    }
+    puts "Shift ECO round $round: $misses hold misses"
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 8 -hold_missed_only -skip_size_down
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports/7_eco_shift_drc.rpt -verbose 1
+    reroute_markers $reports/7_eco_shift_drc.rpt 3
+    time_extracted
+    report_shift "after round $round"
+}
 
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
     -digits 1 > $reports/7_eco_shift_hold.rpt

@@ -350,11 +350,11 @@ for {set slice 0} {$slice < 4} {incr slice} {
 }
 
 # Clock, reset and mode pins at the centre, in the gap between slices 1 and 2.
-# noc_wvalid and noc_rready stand there too. The first enables the 261 data
-# registers of the write skid buffer, which lie under the write data pins of
-# all four slices; from the west flank its wire ran the whole SRAM span, and
-# 23 of those registers missed setup at SS by up to 15.2 ps (run t8). The
-# second enables the clock gate of the read data output registers, which the
+# noc_wvalid and noc_rready stand there too. The first reaches the write
+# skid buffer, whose 261 data registers lie under the write data pins of all
+# four slices; from the west flank its wire ran the whole SRAM span, and 23
+# of those registers missed setup at SS by up to 15.2 ps (run t8), when it
+# still reached their load enable. The second enables the clock gate of the read data output registers, which the
 # clock tree reaches about 250 ps before the registers; from the east flank
 # it missed setup by 21 ps (trial on run t9's database).
 set centre_low  [expr {[lindex $slice_span(1) 1] + 0.5}]

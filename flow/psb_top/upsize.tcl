@@ -179,3 +179,63 @@ proc strengthen_violating_drivers {} {
     puts "Drivers made larger for slew and load: $sized"
     return $sized
 }
+
+# Delay cells that still miss slew, moved to their loads
+# A delay cell of the hold repair has no larger drive of its kind, so
+# strengthen_violating_drivers cannot mend a slew miss at its output. On
+# trial t13 one such cell drove the wire to its buffer at 362 ps (limit 320)
+# and the closing rounds left it. A delay cell must not drive a long wire:
+# each one that drives a violating net is moved onto the centre of the net's
+# loads, so that its stronger driver takes the long wire instead. The
+# caller legalizes the placement and routes the nets again.
+proc move_delay_cells_to_loads {} {
+    set block [ord::get_db_block]
+    tee -variable limits -quiet {report_check_types -max_slew -max_capacitance -violators}
+    set nets {}
+    foreach line [split $limits \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] == 1} {
+                lappend nets [get_full_name [get_nets -of_objects $pin]]
+            }
+        }
+    }
+    set moved 0
+    foreach name [lsort -unique $nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] == 0 || $driver eq "NULL"} {
+            continue
+        }
+        if {![string match HB* [[$driver getMaster] getName]] || [$driver isFixed]} {
+            continue
+        }
+        set x 0.0
+        set y 0.0
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found load_x load_y
+            set x [expr {$x + $load_x}]
+            set y [expr {$y + $load_y}]
+        }
+        set x [expr {round($x / [llength $loads])}]
+        set y [expr {round($y / [llength $loads])}]
+        $driver setLocation $x $y
+        $driver setPlacementStatus PLACED
+        incr moved
+        puts [format "  %-40s moved to (%.2f, %.2f) um" [$driver getName] \
+                  [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
+    puts "Delay cells moved to their loads: $moved"
+    return $moved
+}
