@@ -58,6 +58,81 @@ proc check_routes {pass boxes} {
     return $markers
 }
 
+# Markers of a checker report: one list {key layer x y nets} each, where key
+# names the marker's layer and box, and x, y its centre in DEF units
+proc report_markers {report} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set markers {}
+    set nets {}
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^violation type:} $line]} {
+            set nets {}
+        } elseif {[regexp {srcs:} $line]} {
+            set nets [lmap {match name} [regexp -all -inline {net:(\S+)} $line] {set name}]
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                       $line match x1 y1 x2 y2 layer]} {
+            set x [expr {round(($x1 + $x2) / 2.0 * $units)}]
+            set y [expr {round(($y1 + $y2) / 2.0 * $units)}]
+            lappend markers [list "$layer $x1 $y1 $x2 $y2" $layer $x $y $nets]
+        }
+    }
+    close $channel
+    return $markers
+}
+
+# Cells moved off markers that routing again did not clear
+# On trial t13, 43 of the 193 markers came back at the same place after three
+# passes of routing their nets again: end-of-line rules on M2 and M3 at the
+# pins of flops and complex gates, where the router takes the same pin
+# access every time. Each cell of a marker's nets whose outline holds the
+# marker is moved by two sites, to the right in even passes and to the left
+# in odd ones, and the placement is legalized, so that the pins are reached
+# from other tracks. Returns the nets of the moved cells.
+proc move_marker_cells {markers pass} {
+    global site_width
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set step [expr {round(2 * $site_width * $units) * ($pass % 2 ? -1 : 1)}]
+    set reach [expr {round(0.2 * $units)}]
+    set moved {}
+    set nets {}
+    foreach marker $markers {
+        lassign $marker key layer x y names
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master getType] eq "BLOCK" || [$inst isFixed] || [dict exists $moved [$inst getName]]} {
+                    continue
+                }
+                set box [$inst getBBox]
+                if {$x < [$box xMin] - $reach || $x > [$box xMax] + $reach ||
+                    $y < [$box yMin] - $reach || $y > [$box yMax] + $reach} {
+                    continue
+                }
+                lassign [$inst getLocation] inst_x inst_y
+                $inst setLocation [expr {$inst_x + $step}] $inst_y
+                $inst setPlacementStatus PLACED
+                dict set moved [$inst getName] 1
+                foreach pin [$inst getITerms] {
+                    set pin_net [$pin getNet]
+                    if {$pin_net ne "NULL" && ![$pin_net isSpecial] && [$pin_net getSigType] ni {POWER GROUND}} {
+                        dict set nets [$pin_net getName] $pin_net
+                    }
+                }
+            }
+        }
+    }
+    puts "Route fix pass $pass: [dict size $moved] cells moved by [expr {$step / double($units)}] um"
+    return [dict values $nets]
+}
+
 # The x extent of every net, widened by 5 um, merged into full-height strips
 proc net_strips {nets} {
     set block [ord::get_db_block]
@@ -90,6 +165,7 @@ proc net_strips {nets} {
 
 set boxes {}
 set markers 0
+set last_keys {}
 for {set pass 1} {$pass <= $route_fix_passes} {incr pass} {
     set markers [check_routes $pass $boxes]
     if {$markers == 0 || $pass == $route_fix_passes} {
@@ -97,8 +173,26 @@ for {set pass 1} {$pass <= $route_fix_passes} {incr pass} {
     }
     set nets [marker_nets $reports/7_route_fix_check$pass.rpt]
     puts "Route fix pass $pass: $markers markers on [llength $nets] signal nets"
+    # Markers that came back at the same place
+    set found [report_markers $reports/7_route_fix_check$pass.rpt]
+    set again {}
+    foreach marker $found {
+        if {[lsearch -exact $last_keys [lindex $marker 0]] >= 0} {
+            lappend again $marker
+        }
+    }
+    set last_keys [lmap marker $found {lindex $marker 0}]
+    puts "Route fix pass $pass: [llength $again] markers came back at the same place"
     set before [net_strips $nets]
     global_route -start_incremental
+    if {[llength $again] > 0} {
+        foreach net [move_marker_cells $again $pass] {
+            if {[lsearch -exact $nets $net] < 0} {
+                lappend nets $net
+            }
+        }
+        detailed_placement
+    }
     foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
