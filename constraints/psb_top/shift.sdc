@@ -89,5 +89,10 @@ set_output_delay {*}$outside -min    0 $tester_outputs
 # timed. The scan shift simulation of the top (make scan-psb_top) holds the
 # claim: it drives these pins with new pseudo-random values at every scan_clk
 # edge, and every chain must still shift exactly what scan_in gave it.
+# Since nothing samples them, the pins are asynchronous inputs in this mode,
+# and like every such input they keep a bound instead of the hold check: one
+# scan_clk period from the pin, clock latency ignored, which is no looser
+# than the setup check that the tester's 3000 ps leave them.
 set shift_unloaded [get_ports {phy*_rdata[*] phy*_rvalid[*] phy*_dfi_rst_n phy*_rd_rst_n}]
+set_max_delay 10000 -ignore_clock_latency -from $shift_unloaded
 set_false_path -hold -from $shift_unloaded
