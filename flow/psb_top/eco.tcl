@@ -6,6 +6,14 @@ set stage_input      7_route
 set timing_corners   {SS FF}
 set timing_modes     {func shift}
 set clock_tree_built 1
+# The bulk repair times on the router's own extraction. On the open-source
+# one, whose hold is up to 18 ps worse, the first hold repair found 3,005
+# ends under its 8 ps margin (1,670 on t13) and put in 7,501 cells, whose
+# routes took setup at SS to -413.6 ps after the first round and -469.0 ps
+# after the second (trial t14a); on t13 the same repair on the router's
+# extraction ended at -57 ps, with 19 hold misses left at sign-off. The
+# later sessions time on the open-source extraction and mend what is left.
+set extract_with_router 1
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_common/clock.tcl
 source [file join [file dirname [info script]] port_clock.tcl]

@@ -30,12 +30,25 @@ proc open_tool_lefs {} {
     return $lefs
 }
 
+#
+# A session that sets extract_with_router to 1 before sourcing this file
+# times on the router's own extraction instead, which takes seconds where
+# the open-source one takes minutes.
 set extract_script [file join [file dirname [info script]] extract.tcl]
 set extract_count 0
+if {![info exists extract_with_router]} {
+    set extract_with_router 0
+}
 
 proc time_extracted {} {
-    global platform_dir results extract_script extract_count
+    global platform_dir results extract_script extract_count extract_with_router
     incr extract_count
+    if {$extract_with_router} {
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+        puts "Extraction $extract_count: the router's parasitics"
+        read_constraints
+        return
+    }
     set def  $results/extract.def
     set spef $results/extract.spef
     set log  $results/logs/extract.log

@@ -22,10 +22,13 @@ file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set route_fix_passes 4
+# The checker runs alone in its own process, with the threads of two flow
+# sessions; its markers do not depend on the count.
+set check_threads [expr {2 * $::env(THREADS)}]
 set check_script [file join [file dirname [info script]] route_check.tcl]
 # One run of the checker on the current database; returns the marker count
 proc check_routes {pass boxes} {
-    global results reports check_script
+    global results reports check_script check_threads
     set def $results/7_route_fix_check.def
     write_def $def
     set box_file ""
@@ -40,7 +43,7 @@ proc check_routes {pass boxes} {
     set report $reports/7_route_fix_check$pass.rpt
     set log    $results/logs/7_route_fix_check$pass.log
     set env_args [list CHECK_DEF=$def CHECK_LEFS=[open_tool_lefs] CHECK_REPORT=$report \
-                      CHECK_BOXES=$box_file THREADS=$::env(THREADS)]
+                      CHECK_BOXES=$box_file THREADS=$check_threads]
     if {[catch {exec env {*}$env_args $::env(OPENROAD) -no_init -exit $check_script > $log 2>@1} message]} {
         error "route check pass $pass failed: $message (see $log)"
     }
