@@ -173,6 +173,24 @@ return-bench:
 	done; \
 	exit $$status
 
+# The two forms of the skid buffer side by side on random traffic
+# (tb/psb_skid_tb.sv). SKID_DEFINES=-DSKID_BAD gives the bench a broken
+# ring, which it must fail.
+SKID_DEFINES ?=
+
+.PHONY: skid-bench
+skid-bench:
+	@rm -rf $(CHECK_DIR)/skid_bench
+	@mkdir -p $(CHECK_DIR)/skid_bench
+	@python3 scripts/cell_models.py --liberty $(ALL_LIBS) --out $(CHECK_DIR)/skid_bench/cells.v rtl/psb_clk_gate.sv
+	@$(SIM) sim $(SKID_DEFINES) --timescale 1ns/1ps rtl/psb_clk_gate.sv rtl/psb_skid_fifo.sv \
+	    $(CHECK_DIR)/skid_bench/cells.v tb/psb_skid_tb.sv --top psb_skid_tb \
+	    > $(CHECK_DIR)/skid_bench/sim.log 2>&1; \
+	    status=$$?; \
+	    grep -E "^FIGURE|^SKID" $(CHECK_DIR)/skid_bench/sim.log | sed "s/^/skid-bench: /"; \
+	    test $$status -eq 0 && tail -n 3 $(CHECK_DIR)/skid_bench/sim.log | grep -q "^SKID PASS" \
+	    || { echo "skid-bench: FAIL (exit $$status, see $(CHECK_DIR)/skid_bench/sim.log)"; exit 1; }
+
 .PHONY: scan-psb_channel scan-psb_top xcheck
 scan-psb_channel:
 	$(call scan_shift,psb_channel,--netlist $(CHANNEL_SCAN_NETLIST) --chains $(CHANNEL_CHAINS) \
