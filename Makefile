@@ -25,6 +25,7 @@ CI_OUT = $(BUILD)/ci
 ci: ci-model
 	$(MAKE) -j 3 ci-function-top ci-function-channel ci-early
 	$(MAKE) return-bench
+	$(MAKE) skid-bench
 
 ci-model:
 	python3 -m unittest model.test_psb_model

@@ -35,6 +35,19 @@ their pins have no name there. ``make return-bench`` runs it in the
 simulator on the RTL, one process a run, and fails unless each run ends with
 ``BENCH PASS``. It is part of ``make checks`` and of continuous integration.
 
+The skid buffer bench (``tb/psb_skid_tb.sv``, ``make skid-bench``) holds
+the two forms of ``psb_skid_fifo`` side by side, since the write skid
+buffer took the ring form after the freeze (Design Plan, section 14) and
+the main bench reaches it only through the NoC write traffic of its runs.
+Both forms take the same random pushes and pops over 200,000 cycles, with a
+reset about every 5,000, and must agree on ``in_ready`` and ``out_valid`` at
+every edge and on ``out_data`` whenever ``out_valid`` is 1; a scoreboard
+checks that the ring gives out each accepted word once and in order. The
+run on commit 638d214's RTL passes (88,447 pushes, 88,397 pops, 52 resets).
+Built with ``SKID_DEFINES=-DSKID_BAD``, where the ring sees the consumer's
+ready one cycle late, it fails with 162,281 errors, as it must. It is part
+of continuous integration.
+
 2. Clocks and Resets
 ====================
 
