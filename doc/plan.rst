@@ -706,8 +706,9 @@ the placement estimate, and an aim of 80 ps left register clock pins at
 79 ps at TT (run t10), against 60.
 
 Wide registers have one clock gate for each 64-bit slice, beside that
-slice's SRAMs or NoC data pins: the NoC write skid buffer (each entry), the SRAM write
-data register and the return root's output FIFO. A single gate for each
+slice's SRAMs or NoC data pins: the SRAM write data register and the
+return root's output FIFO (the NoC write skid buffer had them too until its
+entries moved to the ungated clock, section 14). A single gate for each
 spanned 350 um, and its branch came about 290 ps deep. A gate whose
 registers still lie in groups apart (more than 30 um from the next, or more
 than 60 um wide) is cloned, one gate for each group, with the same clock,
@@ -1000,9 +1001,12 @@ held the NoC write valid and the consumer's ready and drove all 261 data
 bits, and the worst setup paths of the top ended there (-16.1 ps and
 -54.9 ps at SS). The buffer now writes and reads two entries in turn. The
 entry that the write pointer names loads on every cycle in which it is
-free, so the data registers' enables and clock gates hold registered state
-alone, a multiplexer on the registered read pointer gives the output, and
-ready and valid come straight from registers. Its ports behave as before;
+free, so the data registers' enables hold registered state alone, a
+multiplexer on the registered read pointer gives the output, and ready and
+valid come straight from registers. The entries load through plain enables
+on the ungated clock, as the old output register did: with a clock gate for
+each entry and slice (run t14) they hung on the early gated branches of the
+tree, and the routed repair needed 7,264 hold cells instead of 4,279. Its ports behave as before;
 the address and read address buffers and the dispatch's local buffer keep
 the head-and-spare form, whose output is a register.
 

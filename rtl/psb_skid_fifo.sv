@@ -7,7 +7,8 @@ module psb_skid_fifo #(
     parameter int GATE_BITS = WIDTH,
     // 0: the output is a register of its own (head and spare).
     // 1: two entries written and read in turn, whose load enables are
-    //    registered state alone, with a multiplexer at the output.
+    //    registered state alone, with a multiplexer at the output; GATE_BITS
+    //    is not used.
     parameter bit RING      = 0
 ) (
     input  logic             clk,
@@ -151,37 +152,21 @@ module psb_skid_fifo #(
         assign load[0] = ~valid[0] & ~wr_ptr;
         assign load[1] = ~valid[1] &  wr_ptr;
 
-        // Each entry has its clock gates per GATE_BITS bits as above.
+        // The entries load through plain enables on the ungated clock, as
+        // the head form's output register does. With a clock gate for each
+        // entry and slice, the entries hung on the gated branches of the
+        // top's tree, which reach them well before the registers that read
+        // them, and the routed repair needed 7,264 hold cells where it had
+        // needed 4,279 (run t14).
         logic [WIDTH-1:0] entry0;
         logic [WIDTH-1:0] entry1;
 
-        for (genvar part = 0; part < GATES; part++) begin : g_part
-            localparam int HIGH = WIDTH - 1 - part * GATE_BITS;
-            localparam int LOW  = (part == GATES - 1) ? 0 : HIGH - GATE_BITS + 1;
-
-            logic clk_entry0;
-            logic clk_entry1;
-
-            psb_clk_gate u_gate_entry0 (
-                .clk         (clk),
-                .enable      (load[0]),
-                .test_enable (scan_en),
-                .gated_clk   (clk_entry0)
-            );
-
-            psb_clk_gate u_gate_entry1 (
-                .clk         (clk),
-                .enable      (load[1]),
-                .test_enable (scan_en),
-                .gated_clk   (clk_entry1)
-            );
-
-            always_ff @(posedge clk_entry0) begin
-                entry0[HIGH:LOW] <= in_data[HIGH:LOW];
+        always_ff @(posedge clk) begin
+            if (load[0]) begin
+                entry0 <= in_data;
             end
-
-            always_ff @(posedge clk_entry1) begin
-                entry1[HIGH:LOW] <= in_data[HIGH:LOW];
+            if (load[1]) begin
+                entry1 <= in_data;
             end
         end
 
