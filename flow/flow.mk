@@ -106,7 +106,7 @@ $(CHANNEL_VIEWS)/psb_channel.lef: flow/psb_channel/abstract.tcl $(CHANNEL_DIR)/4
 # the partition is rebuilt.
 PARTITION_VIEWS ?= $(CHANNEL_DIR)
 TOP_SHIFT       ?= constraints/psb_top/shift.sdc
-TOP_THREADS     ?= 6
+TOP_THREADS     ?= 12
 TOP_VIEW_FILES  := $(PARTITION_VIEWS)/psb_channel.lef \
                    $(foreach role,slow fast,$(PARTITION_VIEWS)/psb_channel_$(role).lib)
 export PARTITION_VIEWS

@@ -22,9 +22,8 @@ file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set route_fix_passes 4
-# The checker runs alone in its own process, with the threads of two flow
-# sessions; its markers do not depend on the count.
-set check_threads [expr {2 * $::env(THREADS)}]
+# The checker runs in its own process, with the session's thread count.
+set check_threads $::env(THREADS)
 set check_script [file join [file dirname [info script]] route_check.tcl]
 # One run of the checker on the current database; returns the marker count
 proc check_routes {pass boxes} {
