@@ -43,7 +43,8 @@ Both forms take the same random pushes and pops over 200,000 cycles, with a
 reset about every 5,000, and must agree on ``in_ready`` and ``out_valid`` at
 every edge and on ``out_data`` whenever ``out_valid`` is 1; a scoreboard
 checks that the ring gives out each accepted word once and in order. The
-run on commit 638d214's RTL passes (88,447 pushes, 88,397 pops, 52 resets).
+runs on the RTL of commits 638d214 and c4c3492 pass (88,447 pushes,
+88,397 pops, 52 resets each).
 Built with ``SKID_DEFINES=-DSKID_BAD``, where the ring sees the consumer's
 ready one cycle late, it fails with 162,281 errors, as it must. It is part
 of continuous integration.
@@ -691,4 +692,9 @@ The control draw leaves mutants 94, 96 and 97 in the command queue and the
 dispatch ID table. They were not analysed further and no test was added for
 them, because the control bar is met; they stay listed as misses of the
 bench.
+
+On the RTL with the write skid buffer's ring form (commits 638d214 and
+c4c3492), the check caught 26 of 30 and 17 of 20 again, with the same
+survivors 2, 16, 26 and 29; the control draw's third survivor, the same
+change in ``psb_dispatch.sv:176``, is numbered 98 in that draw.
 
