@@ -306,8 +306,9 @@ func     ``core_clk`` 1,000 ps,          ``test_mode`` 0,             reset pins
          generated from dfi_clk                                       domain crossings at max delay 1,000 ps
                                                                       without hold
 shift    ``scan_clk`` 10,000 ps,         ``test_mode`` 1,             PHY read data, read valid and reset pins:
-         ``phyN_dfi_clk_fwd``            ``scan_en`` 1                no hold check, since no flop loads them
-         generated from scan_clk                                      while ``scan_en`` is 1
+         ``phyN_dfi_clk_fwd``            ``scan_en`` 1                max delay 10,000 ps without latency, no
+         generated from scan_clk                                      hold check, since no flop loads them
+                                                                      while ``scan_en`` is 1
 =======  ==============================  ===========================  =========================================
 
 In func the NoC ports are timed against the mean core_clk arrival of the
