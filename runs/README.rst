@@ -31,7 +31,7 @@ heights (run record t10, section 1); t10c's WNS is the flow's own figure
 at global route, with the first version of the trunk.
 Run t11 ran only part of sign-off (slack, electrical, clocks, IR drop, LVS
 and routing): its WNS and hold are sign-off's over both modes and all six
-corners, and no setup endpoint failed. Run t12 gives the slack of its whole sign-off, which was stopped before its clocks and routing checks ended, and its DRC counts the flow's 42 router markers and the deck's four. Trial t13 (run record t12, section 5) gives the slack of a sign-off run with ``--only slack,electrical,routing``.
+corners, and no setup endpoint failed. Run t12 gives the slack of its whole sign-off, which was stopped before its clocks and routing checks ended, and its DRC counts the flow's 42 router markers and the deck's four. Trial t13 (run record t12, section 5) gives the slack of a sign-off run with ``--only slack,electrical,routing``. Trials t14a and t14 and run t15 (run record t15) were stopped in the routed ECO and had no sign-off run: their WNS and hold are the flow's own worst figures over its scenes after the last ECO round reached, SS setup and FF hold, and t15's overflow is that of its global route.
 
 The following table lists the runs.
 
@@ -79,6 +79,12 @@ t11   2026-12-23 psb_top     routed ECO, part   +4.1      0         -65.2     1 
 t12   2026-12-23 psb_top     whole sign-off,    -16.1     -54.9     -18.4     1          46    68,034
                              stopped
 t13   2026-12-24 psb_top     routed ECO trial   -54.9     -1,927    -20.7     1          0     67,958
+t14a  2026-12-24 psb_top     routed ECO,        -469.0    --        -37.3     1          --    --
+                             stopped
+t14   2026-12-24 psb_top     routed ECO,        -340.8    --        -19.6     1          --    --
+                             stopped
+t15   2026-12-24 psb_top     routed ECO,        -111.6    --        -22.6     1          --    --
+                             stopped
 ===== ========== =========== ================== ========= ========= ========= ========== ===== ===========
 
 2. Records

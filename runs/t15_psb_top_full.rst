@@ -112,3 +112,62 @@ for setup with their hold check cut, because nothing samples them there
 (run record t11). They now keep a bound of one scan_clk period, clock
 latency ignored, as asynchronous inputs. The early sign-off run on the
 synthesized top passes its constrained check with this (4 checks passed).
+
+5. Trials t14a and t14
+======================
+
+Both trials ran the flow of this run on the first ring, whose entries had a
+clock gate per slice (commit 638d214), and were stopped in the routed ECO.
+
+==========  ==================  ===============================  ==================================
+Trial       ECO extraction      First hold repair                Setup at SS after ECO rounds
+==========  ==================  ===============================  ==================================
+t13         router's            1,670 ends, 4,279 cells          -215.5, -104.4, -57.2, -58.1 ps
+t14a        open-source         3,005 ends, 7,501 cells          -413.6, -469.0 ps, stopped
+t14         router's            2,744 ends, 7,264 cells          -340.8 ps, stopped
+t15         router's            4,463 ends, 5,973 cells          -144.1 ps, ... (section 6)
+==========  ==================  ===============================  ==================================
+
+The counts are those of the ECO's first hold repair, which takes every end
+under its 8 ps margin over the functional and shift scenes. t14a showed
+that the bulk repair must not run on the open-source extraction; t14 that
+the gated entries were the cause of its extra hold cells (section 1).
+
+6. Run t15 in the Flow
+======================
+
+Run t15 started at 05:29 and had reached the routed ECO's third round when
+the session had to land; no later stage, no GDS and no sign-off run exist
+for it. The picture above is its routed database before the ECO
+(``7_route``). The flow's own figures, core_clk at SS with 5% OCV, on
+estimated parasitics up to global route and on the router's extraction in
+the ECO:
+
+======================  ==========================================================
+Stage                   Figures
+======================  ==========================================================
+Synthesis               37,098 cells, 16,145 registers; the layout estimate misses
+                        the clock by 4 ps
+Placement               core_clk +47.1 ps
+Clock tree              core_clk +39.7 ps; partition pins 201.1 to 378.9 ps
+Global route            core_clk -2.4 ps (t14: -22.7 ps); one gcell edge a track
+                        short
+Detailed route          no router marker (the router's own report)
+ECO, first repair       4,463 ends under the 8 ps hold margin, 5,973 hold cells;
+                        the route of its changes ran about 40 minutes and left 243
+                        router markers for the rounds
+ECO round 1             setup -144.1 ps, hold -38.9 ps, 310 slew or load misses
+ECO round 2             setup -111.6 ps, hold -22.6 ps, 99 slew or load misses
+======================  ==========================================================
+
+On the routed database before the ECO, 3,923 ends lie under the 8 ps hold
+margin at FF (t13: 773). 1,516 of them are reached from the write skid
+buffer (its entries, and its ``held`` register to the configuration
+counters); the rest lie on the replay, return, SRAM write and broadcast
+paths, which t13 had too, in smaller numbers. The cause is the core_clk
+tree: one scan hop of t14 launched at 337 ps from a clock gate on one
+trunk branch and captured at 483 ps behind a gate on the other, and the
+flat skew of t13 was 299 ps (limit 100). Each hold cell that the ECO adds
+for such skew costs setup on the paths that run the other way, which is
+why the ECO's rounds close slowly. The tree is the next cause to fix; the
+flat core_clk targets stay pending after three attempts.
