@@ -154,8 +154,8 @@ Global route            core_clk -2.4 ps (t14: -22.7 ps); one gcell edge a track
                         short
 Detailed route          no router marker (the router's own report)
 ECO, first repair       4,463 ends under the 8 ps hold margin, 5,973 hold cells;
-                        the route of its changes ran 37 minutes (41 in round 1) and left 243
-                        router markers for the rounds
+                        the route of its changes ran 37 minutes (41 in round
+                        1) and left 243 router markers for the rounds
 ECO round 1             setup -144.1 ps, hold -38.9 ps, 310 slew or load misses
 ECO round 2             setup -111.6 ps, hold -22.6 ps, 99 slew or load misses
 ======================  ==========================================================
