@@ -165,9 +165,12 @@ margin at FF (t13: 773). 1,516 of them are reached from the write skid
 buffer (its entries, and its ``held`` register to the configuration
 counters); the rest lie on the replay, return, SRAM write and broadcast
 paths, which t13 had too, in smaller numbers. The cause is the core_clk
-tree: one scan hop of t14 launched at 337 ps from a clock gate on one
-trunk branch and captured at 483 ps behind a gate on the other, and the
-flat skew of t13 was 299 ps (limit 100). Each hold cell that the ECO adds
+tree: its branches end within 542 to 558 ps in the clock tree stage's own
+estimate (``5_cts_branches.rpt``), but at global route the timer puts
+core_clk from 377.5 ps at ``u_ch7``'s pin to 752.9 ps at an SRAM clock pin
+(``6_groute_latency_func_SS.rpt``); one scan hop of t14 launched at 337 ps
+from a clock gate on one trunk branch and captured at 483 ps behind a gate
+on the other; and the flat skew of t13 was 299 ps (limit 100). Each hold cell that the ECO adds
 for such skew costs setup on the paths that run the other way, which is
 why the ECO's rounds close slowly. The tree is the next cause to fix; the
 flat core_clk targets stay pending after three attempts.
