@@ -167,7 +167,8 @@ counters); the rest lie on the replay, return, SRAM write and broadcast
 paths, which t13 had too, in smaller numbers. The cause is the core_clk
 tree: its branches end within 542 to 558 ps in the clock tree stage's own
 estimate (``5_cts_branches.rpt``), but at global route the timer puts
-core_clk from 377.5 ps at ``u_ch7``'s pin to 752.9 ps at an SRAM clock pin
+core_clk from 377.5 ps at ``u_ch7``'s pin (some 575 ps at its flops, with
+the partition's own insertion) to 752.9 ps at an SRAM clock pin
 (``6_groute_latency_func_SS.rpt``); one scan hop of t14 launched at 337 ps
 from a clock gate on one trunk branch and captured at 483 ps behind a gate
 on the other; and the flat skew of t13 was 299 ps (limit 100). Each hold cell that the ECO adds
