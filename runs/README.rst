@@ -83,7 +83,7 @@ t14a  2026-12-24 psb_top     routed ECO,        -469.0    --        -37.3     1 
                              stopped
 t14   2026-12-24 psb_top     routed ECO,        -340.8    --        -19.6     1          --    --
                              stopped
-t15   2026-12-24 psb_top     routed ECO,        -111.6    --        -22.6     1          --    --
+t15   2026-12-24 psb_top     routed ECO,        -78.7     --        -36.6     1          --    --
                              stopped
 ===== ========== =========== ================== ========= ========= ========= ========== ===== ===========
 

@@ -125,7 +125,7 @@ Trial       ECO extraction      First hold repair                Setup at SS aft
 t13         router's            1,670 ends, 4,279 cells          -215.5, -104.4, -57.2, -58.1 ps
 t14a        open-source         3,005 ends, 7,501 cells          -413.6, -469.0 ps, stopped
 t14         router's            2,744 ends, 7,264 cells          -340.8 ps, stopped
-t15         router's            4,463 ends, 5,973 cells          -144.1 ps, ... (section 6)
+t15         router's            4,463 ends, 5,973 cells          -144.1, -111.6, -78.7 ps, stopped
 ==========  ==================  ===============================  ==================================
 
 The counts are those of the ECO's first hold repair, which takes every end
@@ -136,7 +136,7 @@ the gated entries were the cause of its extra hold cells (section 1).
 6. Run t15 in the Flow
 ======================
 
-Run t15 started at 05:29 and had reached the routed ECO's third round when
+Run t15 started at 05:29 and had reached the routed ECO's fourth round when
 the session had to land; no later stage, no GDS and no sign-off run exist
 for it. The picture above is its routed database before the ECO
 (``7_route``). The flow's own figures, core_clk at SS with 5% OCV, on
@@ -158,6 +158,7 @@ ECO, first repair       4,463 ends under the 8 ps hold margin, 5,973 hold cells;
                         1) and left 243 router markers for the rounds
 ECO round 1             setup -144.1 ps, hold -38.9 ps, 310 slew or load misses
 ECO round 2             setup -111.6 ps, hold -22.6 ps, 99 slew or load misses
+ECO round 3             setup -78.7 ps, hold -36.6 ps, 85 slew or load misses
 ======================  ==========================================================
 
 On the routed database before the ECO, 3,923 ends lie under the 8 ps hold
