@@ -12,6 +12,10 @@ SIM     = poppy
 EQCHECK = eqcheck
 STA     = sta
 
+# Hooks that hold the layout tool's own commands, sourced by the top's
+# layout stages
+export LAYOUT_HOOKS := $(abspath tools/hooks)
+
 SYN_THREADS ?= 4
 EQ_THREADS  ?= 4
 
