@@ -469,12 +469,12 @@ foreach root $roots {
 # Trunk wires
 # ----------------------------------------------------------------------------
 
-# The trunk routes at twice the width and spacing, which halves its
-# resistance and its coupling.
-create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net [lsort -unique $trunk_nets] {
-    assign_ndr -ndr clock_trunk -net $net
-}
+# The trunk keeps to the two top signal layers, each level matched in length
+# (hook trunk_routing). Up to run t15 the trunk had a non-default rule of
+# twice the width and spacing, which the router wrote as tapers of the least
+# width (the kit's cuts and width table allow no wider clock wire), so it
+# bought nothing; global routing then took parts of the trunk onto M2.
+layout_hook trunk_routing
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -16,199 +16,33 @@ set dbu   [$block getDbUnitsPerMicron]
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 
-# Buffers of a clock network below a net
-proc tree_buffers {net} {
-    set buffers {}
-    set pending [list $net]
-    while {[llength $pending] > 0} {
-        set pending [lassign $pending current]
-        foreach iterm [$current getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-                lappend buffers $inst
-                lappend pending [[$inst findITerm Y] getNet]
-            }
-        }
-    }
-    return $buffers
-}
-
-# Clock pins of the registers that a clock net reaches through buffers and
-# clock gates
-proc tree_registers {net} {
-    set pins {}
-    set pending [list $net]
-    while {[llength $pending] > 0} {
-        set pending [lassign $pending current]
-        foreach iterm [$current getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst   [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            set pin    [[$iterm getMTerm] getName]
-            if {[string match BUF* $master] && $pin eq "A"} {
-                lappend pending [[$inst findITerm Y] getNet]
-            } elseif {[string match ICG* $master] && $pin eq "CLK"} {
-                lappend pending [[$inst findITerm GCLK] getNet]
-            } elseif {$pin eq "CLK"} {
-                lappend pins [get_pins [$inst getName]/CLK]
-            }
-        }
-    }
-    return $pins
-}
-
-# Mean late arrival at SS over clock pins, in ps
-proc mean_arrival {pins} {
-    set sum 0.0
-    set count 0
-    foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival ne ""} {
-            set sum [expr {$sum + $arrival}]
-            incr count
-        }
-    }
-    if {$count == 0} {
-        error "no arrival at [llength $pins] clock pins"
-    }
-    return [expr {$sum / $count}]
-}
-
-# ----------------------------------------------------------------------------
-# SRAM clocks on the register tree
-# ----------------------------------------------------------------------------
-
-# Each SRAM gets a buffer of its own below its clock pin. It is fed from the
-# buffer of the register trees whose output arrives about one buffer and
-# wire (50 ps) before the median register, with a penalty for distance, so
-# that the SRAM is clocked with the flops that read and write it.
-set root_net [[[$block findInst clock_trunk_root] findITerm A] getNet]
-set channel [open $results/sram_clock_pins.txt]
-set srams [split [string trim [read $channel]] \n]
-close $channel
-if {[llength $srams] != 16} {
-    error "expected 16 SRAM clock pins from the trunk stage, found [llength $srams]"
-}
-
-set arrivals {}
-foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins -edge_triggered] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && ![string match u_ch* [get_full_name $pin]]} {
-        lappend arrivals $arrival
-    }
-}
-set arrivals [lsort -real $arrivals]
-set target [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - 50.0}]
-puts [format "SRAM clocks: median register arrival %.1f ps" [expr {$target + 50.0}]]
-
-set buffers [tree_buffers $root_net]
-foreach name $srams {
-    set sram [$block findInst $name]
-    set pin_box [[$sram findITerm clk] getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-
-    set best ""
-    set best_cost inf
-    foreach buffer $buffers {
-        lassign [inst_centre $buffer] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        set arrival [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
-        set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
-        if {$cost < $best_cost} {
-            set best $buffer
-            set best_cost $cost
-        }
-    }
-    set source [[$best findITerm Y] getNet]
-
-    set buffer_name [string map {. _ \\ {} [ _ ] _} $name]_clk
-    set buffer [clock_buffer $buffer_name BUFx4f_ASAP7_75t_L $pin_x \
-                    [expr {[[$sram getBBox] yMin] / double($dbu) - 2.0}] $source]
-    [$sram findITerm clk] connect [[$buffer findITerm Y] getNet]
-}
-detailed_placement
-estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_match.tcl]
 
 # ----------------------------------------------------------------------------
 # Arrival matching
 # ----------------------------------------------------------------------------
 
-# The partition's own tree, from its core_clk pin to its flops, is given by
-# its timing view as the minimum and maximum clock tree paths. The first
-# entry of each table (the sharpest pin slew) is read, and the top's
+# The partition's own tree is given by its timing view, and the top's
 # registers are aimed at the centre of that window.
-proc clock_tree_window {liberty pin} {
-    set channel [open $liberty]
-    set text [read $channel]
-    close $channel
-    set start [string first "pin(\"$pin\")" $text]
-    if {$start < 0} {
-        error "no pin $pin in $liberty"
-    }
-    set window {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        set at [string first "timing_type : $kind" $text $start]
-        if {$at < 0 || ![regexp -start $at {values\("([0-9.]+)} $text -> value]} {
-            error "no $kind on $pin in $liberty"
-        }
-        lappend window $value
-    }
-    return $window
-}
 lassign [clock_tree_window $partition_views/psb_channel_slow.lib core_clk] partition_early partition_late
 set partition_centre [expr {($partition_early + $partition_late) / 2.0}]
 
-# Every local tree and every partition pin is delayed, by buffers in front of
-# it, until the centre of its registers meets the aim. A buffer is added one
-# at a time while it brings the centre closer to the aim, the faster cell
-# once the slower one would overshoot.
-proc pad_branch {root aim centre_script} {
-    global dbu
-    set added 0
-    set centre [uplevel #0 $centre_script]
-    set cells {BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-    while {$aim - $centre > 3.0 && $added < 16 && [llength $cells] > 0} {
-        set driver [[$root findITerm A] getNet]
-        lassign [inst_centre $root] x y
-        set name "[$root getName]_pad$added"
-        set pad [clock_buffer $name [lindex $cells 0] $x [expr {$y + 0.27}] $driver]
-        [$root findITerm A] disconnect
-        [$root findITerm A] connect [[$pad findITerm Y] getNet]
-        estimate_parasitics -placement
-        set next [uplevel #0 $centre_script]
-        if {abs($aim - $next) >= abs($aim - $centre)} {
-            [$root findITerm A] disconnect
-            [$root findITerm A] connect $driver
-            odb::dbNet_destroy [[$pad findITerm Y] getNet]
-            odb::dbInst_destroy $pad
-            estimate_parasitics -placement
-            # A step that overshoots is tried again with the faster cell.
-            set cells [lrange $cells 1 end]
-            continue
-        }
-        set centre $next
-        incr added
-    }
-    return [list $added $centre]
-}
+# The gates under one feed are matched first. Each gate's tree is built
+# alone, so a gate of a few registers clocked them up to 80 ps before a gate
+# of hundreds (run t15, 18 to 103 ps below the feed at the tree stage). The
+# clock input of every gate is padded until the centre of its registers
+# meets the latest gate's of the same feed.
+set channel [open $reports/5_cts_gates.rpt w]
+puts $channel [format "%-58s %6s %10s %7s %10s" gate pins before_ps pads after_ps]
+match_feed_gates $channel
+close $channel
+detailed_placement
+estimate_parasitics -placement
 
-set branches {}
-for {set channel 0} {$channel < 8} {incr channel} {
-    set root [$block findInst clock_local_$channel]
-    dict set branches local_$channel [list $root [tree_registers [[$root findITerm Y] getNet]] 0.0]
-    set pin_root [$block findInst clock_pin_$channel]
-    dict set branches partition_$channel [list $pin_root [list [get_pins u_ch$channel/core_clk]] $partition_centre]
-}
-foreach name {clock_local_ports clock_gates_ports clock_gates_0 clock_gates_1 clock_gates_2 clock_gates_3
-               clock_gates_4 clock_gates_5 clock_gates_6 clock_gates_7} {
-    set root [$block findInst $name]
-    if {$root ne "NULL"} {
-        dict set branches [string map {clock_ {}} $name] [list $root [tree_registers [[$root findITerm Y] getNet]] 0.0]
-    }
-}
+# Every local tree, every feed of clock gates and every partition pin is
+# then delayed, by buffers in front of it (pad_branch), until the centre of
+# its registers meets the aim.
+set branches [clock_branches $partition_centre]
 
 # The aim is the centre of the partitions' flops. A local tree that ends
 # later than that from its tap is fed from an earlier point of the trunk
@@ -276,6 +110,66 @@ dict for {name branch} $branches {
     puts $channel [format "%-14s %6d %10.1f %7d %10.1f  %s" $name [llength $pins] $before $added $after $source]
 }
 close $channel
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clocks on the register tree
+# ----------------------------------------------------------------------------
+
+# Each SRAM gets a buffer of its own below its clock pin. It is fed from the
+# buffer of the register trees whose output arrives about one buffer and
+# wire (50 ps) before the median register, with a penalty for distance, so
+# that the SRAM is clocked with the flops that read and write it. The SRAMs
+# join after the arrival matching: joined before it, as up to run t15, they
+# hung on buffers whose arrival the pads then moved, and their clock pins
+# came 95 ps after the registers' mean at the tree stage and 180 ps after it
+# once routed (t15: 645 and 753 ps at SS).
+set root_net [[[$block findInst clock_trunk_root] findITerm A] getNet]
+set channel [open $results/sram_clock_pins.txt]
+set srams [split [string trim [read $channel]] \n]
+close $channel
+if {[llength $srams] != 16} {
+    error "expected 16 SRAM clock pins from the trunk stage, found [llength $srams]"
+}
+
+set arrivals {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins -edge_triggered] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && ![string match u_ch* [get_full_name $pin]]} {
+        lappend arrivals $arrival
+    }
+}
+set arrivals [lsort -real $arrivals]
+set target [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - 50.0}]
+puts [format "SRAM clocks: median register arrival %.1f ps" [expr {$target + 50.0}]]
+
+set buffers [tree_buffers $root_net]
+foreach name $srams {
+    set sram [$block findInst $name]
+    set pin_box [[$sram findITerm clk] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+
+    set best ""
+    set best_cost inf
+    foreach buffer $buffers {
+        lassign [inst_centre $buffer] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set arrival [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
+        set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+        if {$cost < $best_cost} {
+            set best $buffer
+            set best_cost $cost
+        }
+    }
+    set source [[$best findITerm Y] getNet]
+
+    set buffer_name [string map {. _ \\ {} [ _ ] _} $name]_clk
+    set buffer [clock_buffer $buffer_name BUFx4f_ASAP7_75t_L $pin_x \
+                    [expr {[[$sram getBBox] yMin] / double($dbu) - 2.0}] $source]
+    [$sram findITerm clk] connect [[$buffer findITerm Y] getNet]
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -67,6 +67,30 @@ read_constraints
 
 source $flow_common/rc.tcl
 
+# Hooks of the layout tool
+# A hook holds commands of the layout tool that OpenROAD lacks; tools/hooks
+# gives them, and LAYOUT_HOOKS names that folder. A missing hook stops the
+# stage.
+proc layout_hook {name} {
+    if {![info exists ::env(LAYOUT_HOOKS)]} {
+        error "LAYOUT_HOOKS is not set, so hook $name cannot run"
+    }
+    set file [file join $::env(LAYOUT_HOOKS) $name.tcl]
+    if {![file exists $file]} {
+        error "no hook $file"
+    }
+    uplevel #0 [list source $file]
+}
+
+# From the trunk stage on, estimates come from the extraction rules, and the
+# trunk's nets keep their layers and lengths in every stage that routes.
+if {[info exists stage_input] && $stage_input ni {1_floorplan 2_scan 3_pdn}} {
+    layout_hook estimates
+    if {$stage_input ne "4_place"} {
+        layout_hook trunk_routing
+    }
+}
+
 # Slew repair that sees the test ports' nets
 # Sign-off judges slew on the nets of scan_en and test_mode in every mode,
 # although each mode holds them at a constant, and the timer gives a constant
