@@ -680,9 +680,13 @@ second branch points, four                between the taps of a pair  p / 2
 tap, eight                                above the partition's pins  short drop
 ========================================  ==========================  ==========
 
-Every trunk cell is a BUFx16f, and the trunk's nets route at twice the
-width and spacing. The scripts find the port, the multiplexer and the
-partition pins by query and place the cells at these points.
+Every trunk cell is a BUFx16f. The trunk's nets keep to M6 and M7, and the
+nets of each level are matched in length. Up to run t15 they had a rule of
+twice the width and spacing instead, which the router wrote as tapers of the
+least width, and global routing took 168 um of the root's net and 130 um of a
+first-level branch onto M2, so that the taps parted by 136 ps once routed.
+The scripts find the port, the multiplexer and the partition pins by query
+and place the cells at these points.
 
 8.2 Taps and Local Trees
 ------------------------
@@ -743,6 +747,24 @@ partition clock pin to its flops                 193 ps
 margin                                           22 ps
 total                                            595 ps
 ===============================================  ==========
+
+The gates under each feed are matched first: every gate's clock input is
+padded until the centre of its registers meets the latest gate's of the same
+feed, since each gate's tree is built alone and a gate of a few registers
+clocked them up to 80 ps before a gate of hundreds (run t15).
+
+The estimates of the tree stage come from the extraction rules, and still the
+routed tree parts from them: on run t16 the top's registers came 574 to
+713 ps at SS once routed and extracted, the partitions' flops 620 to 648 ps.
+A stage after detailed routing (``7_clock``) therefore measures the routed
+tree on extracted wires and pads every leaf of the top's tree (each clock
+gate, the ungated registers of each local root, each partition pin) to one
+aim: the later of the latest partition flop centre and the arrival by which
+95% of the top's registers are clocked. A gate more than 10 ps after the aim
+and within 50 um of its feed's buffer takes its clock from the net ahead of
+that buffer. Each SRAM clock pin is brought to 50 ps before the aim, by pads
+or by a feed from an earlier buffer on its way from the trunk. The changed
+nets are routed again, and a second round mends what the first left.
 
 The skew of at most 100 ps holds over all core_clk flops of both levels,
 which only flat timing shows. It is shared as the partitions' own 36 ps, a few

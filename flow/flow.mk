@@ -15,7 +15,7 @@ TOP_SDC         ?= constraints/psb_top/func.sdc
 
 COMMON_TCL  := $(wildcard flow/common/*.tcl)
 CHANNEL_TCL := flow/psb_channel/setup.tcl $(COMMON_TCL)
-TOP_TCL     := flow/psb_top/setup.tcl $(COMMON_TCL)
+TOP_TCL     := flow/psb_top/setup.tcl $(COMMON_TCL) $(wildcard tools/hooks/*.tcl)
 
 # ------------------------------------------------------------------------------
 # Stage runner
@@ -128,7 +128,7 @@ $(TOP_DIR)/4_place.odb: flow/psb_top/place.tcl $(TOP_DIR)/3_pdn.odb $(TOP_TCL) $
 $(TOP_DIR)/5_1_trunk.odb: flow/psb_top/clock_trunk.tcl $(TOP_DIR)/4_place.odb $(TOP_TCL) $(TOP_SDC)
 	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),5_1_trunk)
 
-$(TOP_DIR)/5_cts.odb: flow/psb_top/cts.tcl $(TOP_DIR)/5_1_trunk.odb $(TOP_TCL) $(TOP_SDC) $(TOP_SHIFT)
+$(TOP_DIR)/5_cts.odb: flow/psb_top/cts.tcl flow/psb_top/clock_match.tcl $(TOP_DIR)/5_1_trunk.odb $(TOP_TCL) $(TOP_SDC) $(TOP_SHIFT)
 	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),5_cts,$(TOP_SHIFT))
 
 $(TOP_DIR)/6_groute.odb: flow/psb_top/groute.tcl $(TOP_DIR)/5_cts.odb $(TOP_TCL) $(TOP_SDC) $(TOP_SHIFT)
@@ -137,7 +137,11 @@ $(TOP_DIR)/6_groute.odb: flow/psb_top/groute.tcl $(TOP_DIR)/5_cts.odb $(TOP_TCL)
 $(TOP_DIR)/7_route.odb: flow/psb_top/route.tcl $(TOP_DIR)/6_groute.odb $(TOP_TCL) $(TOP_SDC)
 	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),7_route)
 
-$(TOP_DIR)/7_eco.odb: flow/psb_top/eco.tcl flow/psb_top/eco_common.tcl flow/psb_top/upsize.tcl flow/psb_top/port_clock.tcl $(TOP_DIR)/7_route.odb $(TOP_TCL) $(TOP_SDC) $(TOP_SHIFT)
+# core_clk arrivals matched on the routed and extracted tree
+$(TOP_DIR)/7_clock.odb: flow/psb_top/clock_balance.tcl flow/psb_top/clock_match.tcl flow/psb_top/eco_common.tcl $(TOP_DIR)/7_route.odb $(TOP_TCL) $(TOP_SDC)
+	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),7_clock)
+
+$(TOP_DIR)/7_eco.odb: flow/psb_top/eco.tcl flow/psb_top/eco_common.tcl flow/psb_top/upsize.tcl flow/psb_top/port_clock.tcl $(TOP_DIR)/7_clock.odb $(TOP_TCL) $(TOP_SDC) $(TOP_SHIFT)
 	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),7_eco,$(TOP_SHIFT))
 
 # Shift hold with the partition's shift views, in a session of its own

@@ -2,7 +2,7 @@
 # eco.tcl : top-level timing repair on the routed database
 # ----------------------------------------------------------------------------
 
-set stage_input      7_route
+set stage_input      7_clock
 set timing_corners   {SS FF}
 set timing_modes     {func shift}
 set clock_tree_built 1
