@@ -15,6 +15,12 @@ set trunk_levels {
     {clock_trunk_l1_0_net clock_trunk_l1_1_net}
     {clock_trunk_l2_0_net clock_trunk_l2_1_net clock_trunk_l2_2_net clock_trunk_l2_3_net}
 }
+# The root's two repeaters, where the closing session has put them in, form
+# a level of their own.
+set repeaters [get_nets -quiet {clock_trunk_rep_0_net clock_trunk_rep_1_net}]
+if {[llength $repeaters] == 2} {
+    lappend trunk_levels {clock_trunk_rep_0_net clock_trunk_rep_1_net}
+}
 set trunk_found {}
 foreach level $trunk_levels {
     set nets [get_nets -quiet $level]
@@ -36,4 +42,4 @@ foreach level $trunk_levels {
         puts "Trunk routing: loads {$loads} differ on {$level}, lengths not matched"
     }
 }
-puts "Trunk routing: [llength $trunk_found] nets kept to M6-M7, each level matched"
+puts "Trunk routing: [llength $trunk_found] nets kept to M6-M7"
