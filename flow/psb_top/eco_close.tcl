@@ -50,6 +50,51 @@ proc design_rule_misses {} {
 
 time_extracted
 
+# Trunk repeaters
+# The trunk's root drives 234 um of M6 and M7 wire to each first branch
+# point. On run t16, with the trunk kept off M2, the far end of the western
+# half reached 354 ps of slew at SS (clock_trunk_l1_0/A, limit 320), which
+# no sizing mends: the root is the largest buffer. Where an input of a first
+# branch point is over 300 ps, each of the two gets a repeater halfway from
+# the root, both so that the halves stay equal, and the closing rounds below
+# repair the timing that the move of the clock brings.
+proc trunk_slew {} {
+    set worst 0.0
+    foreach side {0 1} {
+        foreach edge {rise fall} {
+            set worst [expr {max($worst, [get_property [get_pins clock_trunk_l1_$side/A] slew_max_$edge])}]
+        }
+    }
+    return $worst
+}
+proc trunk_repeaters {} {
+    set block [ord::get_db_block]
+    lassign [inst_centre [$block findInst clock_trunk_root]] root_x root_y
+    foreach side {0 1} {
+        set branch [$block findInst clock_trunk_l1_$side]
+        lassign [inst_centre $branch] x y
+        set input [$branch findITerm A]
+        set repeater [clock_buffer clock_trunk_rep_$side BUFx16f_ASAP7_75t_L \
+                          [expr {($root_x + $x) / 2.0}] [expr {($root_y + $y) / 2.0}] [$input getNet]]
+        $input disconnect
+        $input connect [[$repeater findITerm Y] getNet]
+    }
+}
+source $flow_common/clock.tcl
+set trunk_worst [trunk_slew]
+puts [format "Trunk: worst slew at the first branch points %.1f ps" $trunk_worst]
+if {$trunk_worst > 300.0} {
+    global_route -start_incremental
+    trunk_repeaters
+    layout_hook trunk_routing
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports/7_eco_close_drc.rpt -verbose 1
+    reroute_markers $reports/7_eco_close_drc.rpt 3
+    time_extracted
+    puts [format "Trunk: repeaters in, worst slew at the first branch points %.1f ps" [trunk_slew]]
+}
+
 set close_rounds 3
 for {set round 1} {$round <= $close_rounds} {incr round} {
     lassign [worst_slacks] setup hold
