@@ -150,7 +150,7 @@ $(TOP_DIR)/7_eco_shift.odb: flow/psb_top/eco_shift.tcl flow/psb_top/eco_common.t
 	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),7_eco_shift,$(TOP_SHIFT))
 
 # Last functional repair after the shift session
-$(TOP_DIR)/7_eco_close.odb: flow/psb_top/eco_close.tcl flow/psb_top/eco_common.tcl flow/psb_top/upsize.tcl $(TOP_DIR)/7_eco_shift.odb \
+$(TOP_DIR)/7_eco_close.odb: flow/psb_top/eco_close.tcl flow/psb_top/eco_common.tcl flow/psb_top/upsize.tcl flow/psb_top/port_clock.tcl $(TOP_DIR)/7_eco_shift.odb \
                             $(TOP_TCL) $(TOP_SDC) $(TOP_SHIFT)
 	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),7_eco_close,$(TOP_SHIFT))
 

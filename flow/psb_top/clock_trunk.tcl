@@ -132,9 +132,14 @@ set drive_net [[$drive findITerm Y] getNet]
 set root [clock_buffer clock_trunk_root $trunk_cell $level0 $trunk_y $drive_net]
 lappend trunk_nets [$drive_net getName] [[[$root findITerm Y] getNet] getName]
 
+# The root's net would run 2 p to each first branch point: on run t16,
+# routed on M6 and M7, its far end had 354 ps of slew at SS (limit 320), so
+# a repeater stands halfway on each half.
 set index 0
 foreach x $level1 {
-    set buffer [clock_buffer clock_trunk_l1_$index $trunk_cell $x $trunk_y [[$root findITerm Y] getNet]]
+    set repeater [clock_buffer clock_trunk_rep_$index $trunk_cell [midpoint $level0 $x] $trunk_y \
+                      [[$root findITerm Y] getNet]]
+    set buffer [clock_buffer clock_trunk_l1_$index $trunk_cell $x $trunk_y [[$repeater findITerm Y] getNet]]
     lappend level1_buffers $buffer
     lappend trunk_nets [[[$buffer findITerm Y] getNet] getName]
     incr index

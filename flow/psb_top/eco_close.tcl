@@ -81,6 +81,7 @@ proc trunk_repeaters {} {
     }
 }
 source $flow_common/clock.tcl
+source [file join [file dirname [info script]] port_clock.tcl]
 set trunk_worst [trunk_slew]
 puts [format "Trunk: worst slew at the first branch points %.1f ps" $trunk_worst]
 if {$trunk_worst > 300.0} {
@@ -93,6 +94,17 @@ if {$trunk_worst > 300.0} {
     reroute_markers $reports/7_eco_close_drc.rpt 3
     time_extracted
     puts [format "Trunk: repeaters in, worst slew at the first branch points %.1f ps" [trunk_slew]]
+    # The repeaters move every sink under the root but not the NoC port
+    # registers, whose tree hangs on the trunk's drive cell: on run t16 the
+    # read data outputs then missed their budget by 148.9 ps. The port
+    # registers go back to the mean arrival, as in the routed ECO.
+    global_route -start_incremental
+    align_port_clocks $reports/7_eco_close_port_clocks.rpt 25.0
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports/7_eco_close_drc.rpt -verbose 1
+    reroute_markers $reports/7_eco_close_drc.rpt 3
+    time_extracted
 }
 
 set close_rounds 3
