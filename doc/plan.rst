@@ -672,8 +672,10 @@ length at every level, as listed below for the partition pitch p of
 ========================================  ==========================  ==========
 Stage                                     Place                       Wire out
 ========================================  ==========================  ==========
-root                                      between the taps of u_ch3   2 p
+root                                      between the taps of u_ch3   p
                                           and u_ch4
+repeaters, two                            halfway from the root to    p
+                                          each first branch point
 first branch points, two                  between the taps of u_ch1   p
                                           and u_ch2, u_ch5 and u_ch6
 second branch points, four                between the taps of a pair  p / 2
@@ -685,8 +687,10 @@ nets of each level are matched in length. Up to run t15 they had a rule of
 twice the width and spacing instead, which the router wrote as tapers of the
 least width, and global routing took 168 um of the root's net and 130 um of a
 first-level branch onto M2, so that the taps parted by 136 ps once routed.
-The scripts find the port, the multiplexer and the partition pins by query
-and place the cells at these points.
+The repeaters came in after run t16, whose root drove 2 p of wire to each
+first branch point with 354 ps of slew at the far end (limit 320). The
+scripts find the port, the multiplexer and the partition pins by query and
+place the cells at these points.
 
 8.2 Taps and Local Trees
 ------------------------
