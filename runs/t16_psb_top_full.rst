@@ -118,7 +118,7 @@ build them.
 ===========================
 
 The project's flat checks on the final layout (``make clock-report
-lane-skew``, laypnr's extraction of both levels):
+lane-skew``, the router's extraction of both levels):
 
 - core_clk over 61,665 flops at SS: insertion 812.1 ps (limit 595), skew
   233.1 ps (limit 100); latest flop ``u_replay.g_entry[0].stored[25]``.
