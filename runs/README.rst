@@ -31,7 +31,7 @@ heights (run record t10, section 1); t10c's WNS is the flow's own figure
 at global route, with the first version of the trunk.
 Run t11 ran only part of sign-off (slack, electrical, clocks, IR drop, LVS
 and routing): its WNS and hold are sign-off's over both modes and all six
-corners, and no setup endpoint failed. Run t12 gives the slack of its whole sign-off, which was stopped before its clocks and routing checks ended, and its DRC counts the flow's 42 router markers and the deck's four. Trial t13 (run record t12, section 5) gives the slack of a sign-off run with ``--only slack,electrical,routing``. Trials t14a and t14 and run t15 (run record t15) were stopped in the routed ECO and had no sign-off run: their WNS and hold are the flow's own worst figures over its scenes after the last ECO round reached, SS setup and FF hold, and t15's overflow is that of its global route. Trial t16a (run record t16) ran t15's placement with the new trunk and estimates to detailed routing: its WNS and TNS are the flow's at global route. Run t16 ran to GDS; its sign-off groups (``--only``) had not given slack when the session had to land, so its WNS, TNS and hold are the flow's final stage's (core_clk), DRC counts sign-off's routing check (none), and area is the flow's design area.
+corners, and no setup endpoint failed. Run t12 gives the slack of its whole sign-off, which was stopped before its clocks and routing checks ended, and its DRC counts the flow's 42 router markers and the deck's four. Trial t13 (run record t12, section 5) gives the slack of a sign-off run with ``--only slack,electrical,routing``. Trials t14a and t14 and run t15 (run record t15) were stopped in the routed ECO and had no sign-off run: their WNS and hold are the flow's own worst figures over its scenes after the last ECO round reached, SS setup and FF hold, and t15's overflow is that of its global route. Trial t16a (run record t16) ran t15's placement with the new trunk and estimates to detailed routing: its WNS and TNS are the flow's at global route. Run t16 ran to GDS and through sign-off groups (``--only``): WNS and TNS are sign-off's slack check over both modes and six corners, which found no hold miss, DRC counts sign-off's routing check (none; the decks had not ended), and area is the flow's design area.
 
 The following table lists the runs.
 
@@ -86,7 +86,7 @@ t14   2026-12-24 psb_top     routed ECO,        -340.8    --        -19.6     1 
 t15   2026-12-24 psb_top     routed ECO,        -78.7     --        -36.6     1          --    --
                              stopped
 t16a  2026-12-24 psb_top     routed, trial      -28.6     -57.4     --        1          0     --
-t16   2026-12-24 psb_top     GDS, part of       -25.5     -312.6    -3.7      1          0     67,624
+t16   2026-12-24 psb_top     GDS, part of       -11.4     -32.3     0 misses  1          0     67,624
                              sign-off
 ===== ========== =========== ================== ========= ========= ========= ========== ===== ===========
 

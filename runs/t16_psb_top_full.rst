@@ -145,8 +145,14 @@ antenna                             items on this layout, and fails only because
                                     is removed; antenna N/A (the kit has no antenna rules)
 power, ir                           pass: 143.9 mW on the bench's workload, IR drop 1.24%
                                     (8.7 mV; limit 1.5% for the top's share)
-timing                              corners passes (14 items); slack, clocks, electrical,
-                                    sdc, constrained and exceptions had not ended when the
+timing                              corners and parasitics pass; slack fails only on setup
+                                    at SS, -11.4 ps on 8 of 38,635 endpoints
+                                    (``u_return.local_read`` to ``u_return.entry``), with no
+                                    hold miss in either mode, so the two hold pending rows
+                                    are removed; electrical fails on 6 slew pins at SS, up
+                                    to 419 ps (a scan input of the write skid buffer and
+                                    hold cells of the closing rounds); clocks, sdc,
+                                    constrained and exceptions had not ended when the
                                     session had to land
 decks (drc, lvs)                    had not ended when the session had to land
 ==================================  ========================================================
