@@ -257,9 +257,11 @@ Interface Specification, section 12, gives every case.
 =====================  ==========================  ===============================================
 Port                   Held asserted for at least  Effect alone
 =====================  ==========================  ===============================================
-``core_rst_n``         16 cycles of ``core_clk``   the top and the core side of every partition
-                                                   are reset, NoC transactions outstanding at the
-                                                   reset are lost without a response
+``core_rst_n``         16 cycles of ``core_clk``,  the top and the core side of every partition
+                       and each PHY clock must     are reset, NoC transactions outstanding at the
+                       also run for at least 16    reset are lost without a response
+                       of its cycles while
+                       ``core_rst_n`` is low
 ``phyN_dfi_rst_n``     16 cycles of                the dfi domain of channel N is reset, its reads
                        ``phyN_dfi_clk``            are answered SLVERR in request order, its
                                                    queued writes are dropped and counted, other
@@ -269,7 +271,7 @@ Port                   Held asserted for at least  Effect alone
                                                    SLVERR, other channels go on
 =====================  ==========================  ===============================================
 
-The clock of a domain must run while its reset is asserted. A channel
+The clocks that a row names must run while its reset is asserted. A channel
 reports ``st_reset`` until its drain window has closed and its error answers
 have entered the return registers.
 
@@ -373,8 +375,10 @@ taken from flat timing, are given in section 6.4.
 The eight channels share the NoC's one read beat per core cycle. They fill it
 at a PHY read latency of up to 24 PHY cycles when the reads keep every
 channel's queue below full, for example in bursts of four beats sent to the
-channels in turn. The rate bound and the traffic behind it are given in the
-Interface Specification, section 10.4.
+channels in turn. Refresh lowers the rate: each REF stops the channel's reads
+for ``t_rfc``, so the sustained rate is lower by up to
+``t_rfc`` / (``t_refi`` + 1), 9% with the default set. The rate bound and the
+traffic behind it are given in the Interface Specification, section 10.4.
 
 6.4 Lane Table
 --------------
@@ -523,11 +527,17 @@ The integrator must meet the following rules.
   commands and write data of that channel.
 - Run the PHY clocks at 4/5 of ``core_clk``, derived with the core clock from
   one shared reference. A stream absorbs a rate error of up to 300 ppm over
-  one refresh interval. A larger error can end streams with a sticky stream
-  error.
+  one refresh interval of up to 3,300 PHY cycles (the default is 3,120). With
+  a longer ``t_refi`` such an error, and any larger error, can end streams
+  with a sticky stream error.
+- ``phyN_dfi_clk`` must not stop in functional operation. If it does, the
+  stream ends on that channel with ``st_error``, and the channel, with any
+  stream start that includes it, waits until the PHY has reset the dfi domain:
+  ``phyN_dfi_rst_n`` asserted before the clock runs again and held for 16 of
+  its cycles. ``phyN_cmd`` is not defined until that reset has acted.
 - Place the VDD and VSS bumps on M9, over the block's M9 straps.
-- Keep each reset asserted for the cycles of section 5.2, with its clock
-  running.
+- Keep each reset asserted for the cycles of section 5.2, with the clocks
+  that its row names running.
 - Hold ``test_mode`` and ``scan_en`` at 0 and ``scan_clk`` low in functional
   operation.
 - Abut the PHY along the south edge in channel order, with ``u_ch0`` at the

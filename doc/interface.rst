@@ -177,6 +177,9 @@ Port               Dir  Width  Description
 ``scan_out``       out  3      same order as ``scan_in``, 0 in RTL
 =================  ===  =====  =====================================================
 
+After ``core_rst_n`` rises, ``bc_`` input is taken from the fifth ``core_clk``
+rising edge on. Earlier input is lost without a credit.
+
 In shift, the partition's clock multiplexers select ``scan_clk`` in all three
 domains. ``core_clk``, ``phy_dfi_clk`` and ``phy_rd_clk`` may run or stop, as
 at the top (section 2.1).
@@ -201,7 +204,10 @@ Port               Dir  Width  Description
 =================  ===  =====  =====================================================
 
 A read on the read lane is one HBM beat. The command lane and the read lane
-can both be valid in the same cycle.
+can both be valid in the same cycle. A command on the command lane is older
+than a read on the read lane in the same cycle. Inside a stream, from the
+ready report on which it started until the cycle after its last beat, no read
+may arrive.
 
 3.3 Broadcast Command Word
 --------------------------
@@ -256,26 +262,30 @@ and is unknown in a four-state simulation until the first beat is offered.
 
 The status outputs are in the core_clk domain and have the following meaning.
 
-=====================  ===  =====  =====================================================
+=====================  ===  =====  =================================================================
 Port                   Dir  Width  Description
-=====================  ===  =====  =====================================================
+=====================  ===  =====  =================================================================
 ``st_ready``           out  1      the channel can start a stream (section 9.2)
 ``st_reset``           out  1      a domain is in reset, or the drain and its answers are unfinished
-``st_level``           out  3      write FIFO level as seen by the core side
+``st_level``           out  3      write FIFO level as seen by the core side, saturates at 7
 ``st_credit``          out  1      pulse returning one command credit
 ``st_refresh_due``     out  1      a refresh falls due within 32 dfi_clk cycles
 ``st_need_timing``     out  1      the timing set must be sent again
 ``st_error``           out  1      pulse when a stream ends on an underflow or overflow
 ``st_drop``            out  1      pulse for each WR or PIM command dropped for a reset
 ``st_parity_err``      out  1      pulse for each read beat with a parity or valid fault
-=====================  ===  =====  =====================================================
+=====================  ===  =====  =================================================================
 
 The top keeps a command credit count for each channel, which starts at
 ``CMDQ_DEPTH`` after a core reset. Each command on the command lane (opcodes 1
 to 5) and each read on the read lane takes one credit. The partition returns
 one ``st_credit`` pulse for each of them, also for a command that never takes
 a queue entry or is dropped for a reset. Pulses come at most one per cycle and
-can trail their command by a few cycles.
+can trail their command by a few cycles. FENCE, TIMING and MODE commands are
+sent only while ``st_reset`` is 0. One that arrives while it is 1 is dropped,
+and its credit is returned.
+
+``st_ready`` falls within three core cycles of a command or read at the pins.
 ``st_need_timing`` is set after a reset of any domain and cleared by the
 acknowledge of a TIMING command.
 
@@ -399,8 +409,8 @@ FENCE or CLEAR packet whose mask is 0 has no effect and is answered OKAY.
 
 The configuration unit keeps one timing set for each channel. A TIMING packet
 writes the set of each channel in its mask, and that copy is sent to the
-channel again whenever the channel reports ``st_need_timing``. After a core
-reset all sets hold the defaults.
+channel again whenever the channel reports ``st_need_timing`` with
+``st_reset`` at 0. After a core reset all sets hold the defaults.
 
 A CLEAR packet clears the sticky stream error bit, the dropped command count
 and the parity error count of each channel in its mask.
@@ -441,9 +451,9 @@ A read of the configuration window returns one 256-bit status row per beat,
 with OKAY. The rows are listed in the next table. Bits and rows not listed
 read 0.
 
-=======  =========  ==========================================================
+=======  =========  ==================================================================
 Row      Bits       Content
-=======  =========  ==========================================================
+=======  =========  ==================================================================
 0        [7:0]      ready (``st_ready``) of channels 0 to 7
 0        [15:8]     sticky stream error of channels 0 to 7
 0        [23:16]    reset or drain (``st_reset``) of channels 0 to 7
@@ -451,10 +461,10 @@ Row      Bits       Content
 0        [32]       sequencer busy, a START is accepted and not yet finished
 1 to 8   [15:0]     dropped command count of channel row - 1
 1 to 8   [31:16]    parity error count of channel row - 1
-1 to 8   [34:32]    write FIFO level (``st_level``) of channel row - 1
+1 to 8   [34:32]    write FIFO level (``st_level``) of channel row - 1, saturates at 7
 9        [7:0]      ``CMDQ_DEPTH``
 9        [15:8]     build identifier, 0x01
-=======  =========  ==========================================================
+=======  =========  ==================================================================
 
 The two counts stop at 0xFFFF. The counts and the sticky bits are cleared by a
 CLEAR packet and by a core reset. The status bits follow the channel's ports
@@ -530,7 +540,8 @@ channel is ready when all of the following hold:
 
 - its command queue, command FIFO and write FIFO are empty,
 - its timing set has been acknowledged,
-- no refresh is due and the timing counters allow a WR or PIM command,
+- no refresh is due (``st_refresh_due`` is 0) and the timing counters allow a
+  WR or PIM command,
 - none of its domains is in reset and no drain window runs.
 
 From the start decision until the stream's last command the dispatch sends no
@@ -561,9 +572,9 @@ PHY cycle, because only the phases of their dfi clocks differ.
 
 A stream ends at the end of its chain, where the mask changes, or when a
 channel in its mask reports a refresh due, whichever comes first. The
-sequencer marks the last beat, each channel in the mask issues its refresh in
-the gap, and the rest of the chain continues as a new stream under the start
-rule. No beat is lost or repeated at such a break.
+sequencer marks the last beat, each channel in the mask whose refresh is due
+issues its REF in the gap, and the rest of the chain continues as a new stream
+under the start rule. No beat is lost or repeated at such a break.
 
 9.5 Stream Errors
 -----------------
@@ -571,15 +582,22 @@ rule. No beat is lost or repeated at such a break.
 Before each read of an entry the dfi side checks its synchronized write
 pointer, and it detects a write into a full FIFO on its own side. An empty
 FIFO inside a stream, or an overflow, ends the stream on that channel. The
-channel issues no further command of the stream, discards the remaining beats
-up to the one marked last without counting them and pulses ``st_error``,
-which sets its sticky error bit in status row 0. The other channels continue.
-The channel rejoins at the next stream start.
+channel issues no further command of the stream and pulses ``st_error``, which
+sets its sticky error bit in status row 0. It discards the remaining beats up
+to the one marked last without counting them until a reset of the channel
+begins. From then on they are dropped and counted as section 12.2 states. The
+other channels continue. The channel rejoins at the next stream start.
 
 The core side also ends the stream on the channel when its own view of the
 write FIFO level reaches nine. Its view lags the reads by up to three beats,
 so a paced stream shows eight at most. This catches a dfi clock that stops,
 whose side cannot see a write pointer that has gone round the ring.
+
+``phyN_dfi_clk`` must not stop in functional operation. If it does, the stream
+ends on that channel with ``st_error``, and the channel, with any stream start
+that includes it, waits until the PHY has reset the dfi domain:
+``phyN_dfi_rst_n`` asserted before the clock runs again and held for 16 of its
+cycles. ``phyN_cmd`` is not defined until that reset has acted.
 
 9.6 Replay Throughput
 ---------------------
@@ -654,29 +672,38 @@ t_rfc      REF                                 any command
 Other pairs may follow in consecutive cycles. A refresh falls due ``t_refi``
 cycles after the previous REF, or after the dfi reset, and an idle channel
 issues the REF in the following cycle, so that REFs stand ``t_refi`` + 1
-cycles apart. The channel raises
-``st_refresh_due`` 32 dfi_clk cycles earlier, so that a stream started on an
-older ready report reaches the dfi side before the REF and is not starved by
-``t_rfc``. Outside a stream the channel issues REF when it falls due, once its
-current command has issued. Inside a stream the
-refresh waits for the stream's last beat (section 9.4). An MRS is issued after
-all earlier commands of the channel have issued and the beats of all earlier
-reads have been captured.
+cycles apart. The channel raises ``st_refresh_due`` 32 dfi_clk cycles earlier
+(counted in the dfi domain, and the crossing to the core pins takes up to
+three core cycles), so that a stream started on an older ready report reaches
+the dfi side before the REF and is not starved by ``t_rfc``. Outside a stream
+the channel issues REF when it falls due, once its current command has issued.
+Inside a stream the refresh waits for the stream's last beat (section 9.4). An
+MRS is issued after all earlier commands of the channel have issued and the
+beats of all earlier reads have been captured.
+
+A new timing set applies to all commands behind the TIMING command in the
+queue. It is applied on the dfi side only while that side is idle. The spacing
+after a command follows the set under which that command issued. A new set
+shortens a running refresh interval to its ``t_refi`` but never lengthens it.
+The interval after a dfi reset starts with the default ``t_refi``. A dfi reset
+restarts the spacing counters, so spacing to commands issued before it is not
+kept. The PHY keeps the HBM's timing across its own reset.
 
 Because a stream issues one command per PHY cycle, ``t_pim`` must be 1 while
 PIM streams are started. The result of a larger value with a PIM stream is not
-defined. A new timing set applies to all commands behind the TIMING command
-in the queue. It is applied on the dfi side only while that side is idle.
+defined.
 
 10.4 Read Data and Latency
 --------------------------
 
 The PHY answers each RD with one beat, in order, a fixed read latency after
-the command. The beat is launched 100 to 550 ps after a ``phy_rd_clk`` rising
-edge and is captured on the next one. The design assumes a read latency of at
-most 24 PHY cycles, at which the eight channels together can fill the NoC's
-one read beat per core cycle. The drain window after a reset covers a latency
-of up to 32 PHY cycles, and a PHY with a longer latency is not supported.
+the command. The read latency counts PHY cycles from the RD's launch on
+``phy_cmd`` to the ``phy_rd_clk`` edge that launches its beat. The beat is
+launched 100 to 550 ps after a ``phy_rd_clk`` rising edge and is captured on
+the next one. The design assumes a read latency of at most 24 PHY cycles, at
+which the eight channels together can fill the NoC's one read beat per core
+cycle. The drain window after a reset covers a latency of up to 32 PHY cycles,
+and a PHY with a longer latency is not supported.
 
 A read holds one of the channel's six reservations from the time it leaves
 the command queue until its beat is taken by the top. With a read latency of
@@ -684,7 +711,9 @@ L PHY cycles the reservation round trip is about T = 15 ns + 1.25 ns x L,
 which is 45 ns at L = 24. The read rate is at most 6 / T beats per ns for one
 channel and min(1, 48 / T) beats per core cycle for all eight. Above a latency
 of 26 PHY cycles the eight channels no longer fill the NoC, and at 32 PHY
-cycles the bound is 0.87 beats per core cycle.
+cycles the bound is 0.87 beats per core cycle. Refresh lowers it: each REF
+stops the channel's reads for ``t_rfc``, so the sustained rate is lower by up
+to ``t_rfc`` / (``t_refi`` + 1), 9% with the default set.
 
 The all-channel bound is reached only while no beat waits for queue credits
 at the dispatch head (section 8), for example with bursts of four beats sent
@@ -747,14 +776,17 @@ or resource, or states that the order is free.
    * - A TIMING packet and a later read
      - The read can be issued under the old or the new set, unless it is sent
        after the response of a FENCE that follows the TIMING packet.
+   * - A read and an older queued MODE or TIMING
+     - The read is issued after the MRS, or under the new set.
    * - Two STARTs
      - Their streams run in START order, one stream at a time.
    * - Chained descriptors with different masks
      - Separate streams. The earlier ends with its last beat marked, and the
        next starts under the start rule.
    * - A refresh due inside a stream
-     - The stream ends with its last beat marked, each masked channel
-       refreshes, and the chain continues as a new stream.
+     - The stream ends with its last beat marked, each channel in the mask
+       whose refresh is due issues its REF in the gap, and the chain continues
+       as a new stream.
    * - Write responses
      - Returned in arrival order of the bursts.
    * - A request and a reset of one domain
@@ -782,7 +814,8 @@ for channel N. Assertion and release are both synchronized, separately in each
 domain that uses the reset. A reset therefore acts a few cycles of the domain
 clock after its pin changes. The core clock must run for at least 16 cycles with
 ``core_rst_n`` low, and the PHY clocks for at least 16 of their cycles with
-their resets low.
+their resets low. Each PHY clock must also run for at least 16 of its cycles
+while ``core_rst_n`` is low.
 
 A FIFO is reset when either of its domains is reset. While a domain of a
 channel is in reset, and during the drain window that follows, the channel
@@ -843,6 +876,15 @@ captured.
      - Lost. The counts are cleared.
      - Dropped and counted.
      - Dropped and counted.
+   * - WR and PIM commands in the command FIFO
+     - Lost.
+     - Cleared with the FIFO and not counted.
+     - Dropped and not counted.
+   * - Queued FENCE, TIMING and MODE commands
+     - Lost.
+     - Dropped and not counted. A MODE already answered OKAY is not issued,
+       and software sends it again once the channel is ready.
+     - As for a dfi reset.
    * - Beats in the write FIFO
      - Lost.
      - Lost and not counted.
@@ -888,16 +930,16 @@ The drain window opens once all domains of the channel are out of reset and no
 read remains in the command FIFO or the dfi issue stage. It lasts 48 core_clk
 cycles, longer than 32 PHY cycles of read latency plus the capture and
 crossing. From the start of the reset until the window closes, the channel
-discards each beat it captures and returns no data beat. When the window
-closes the read FIFO is cleared, and the reads that hold reservations are
-answered SLVERR, followed by the queued reads and the reads that arrived
-during the reset, all in request order. ``st_reset`` falls when the last of
-these answers has entered the partition's return registers, ahead of any later
-beat, so no new read can be queued ahead of an older read's error. The answers
-can still be offered on ``rt_`` for a few cycles after it falls. Because the
-window waits for the last older read to go to the PHY, a read delayed in the
-command FIFO, for example by a refresh, cannot return its beat to a newer
-read.
+discards each beat it captures without a parity check or count and returns no
+data beat. When the window closes the read FIFO is cleared, and the reads that
+hold reservations are answered SLVERR, followed by the queued reads and the
+reads that arrived during the reset, all in request order. ``st_reset`` falls
+when the last of these answers has entered the partition's return registers,
+ahead of any later beat, so no new read can be queued ahead of an older read's
+error. The answers can still be offered on ``rt_`` for a few cycles after it
+falls. Because the window waits for the last older read to go to the PHY, a
+read delayed in the command FIFO, for example by a refresh, cannot return its
+beat to a newer read.
 
 12.4 First Access After a Reset
 -------------------------------

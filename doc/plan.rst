@@ -392,7 +392,11 @@ A stream lasts at most one refresh interval, 3,120 PHY cycles with the
 default timing set, or about 3,100 beats (3,900 ns). A rate error of 300 ppm
 moves the level by 3,900 ns x 300 ppm / 1.25 ns = 0.94 beats in that time. The
 level stays between 1.06 and 5.54 beats. With a fast dfi_clk the read slack
-shrinks to about 0.1 ns at the end of the longest stream.
+shrinks to about 0.1 ns at the end of the longest stream. The slack of one
+PHY cycle is used up after 1 / 300 ppm, about 3,300 PHY cycles, so a stream
+absorbs a rate error of up to 300 ppm over one refresh interval of up to
+3,300 PHY cycles (the default is 3,120). With a longer ``t_refi`` such an
+error can end streams with a sticky stream error.
 
 4.4 Stream Start and End
 ------------------------
@@ -436,7 +440,9 @@ most 48 ns. A beat also waits one to four cycles at its port for the return
 chain's grant, while it still holds its reservation, so the NoC stays full
 for L up to about 25. Above that the rate is 48 / T beats per
 core cycle, for example 0.87 at L = 32, where the drain window after a reset
-also reaches its limit.
+also reaches its limit. Refresh lowers the rate: each REF stops the channel's
+reads for ``t_rfc``, so the sustained rate is lower by up to
+``t_rfc`` / (``t_refi`` + 1), 9% with the default set.
 
 5.3 Crossings
 -------------
