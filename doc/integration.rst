@@ -492,7 +492,7 @@ Rule                  Value
 ====================  ==================================================================
 Clock rate            ``phyN_dfi_clk`` and ``phyN_rd_clk`` at 800 MHz, 4/5 of core_clk
                       from one shared reference, at most 300 ppm apart over one refresh
-                      interval
+                      interval of up to 3,300 PHY cycles
 Commands              one command on ``phyN_cmd`` in each dfi_clk cycle, with its write
                       beat on ``phyN_wdata`` in the same cycle
 Write window          each ``phyN_wdata`` and ``phyN_cmd`` pin within 62 ps of the

@@ -276,7 +276,8 @@ launches commands and write data and is forwarded back with them. rd_clk is
 forwarded by the PHY with the read data. dfi_clk and rd_clk are asynchronous
 to core_clk and to each other in phase. The plan assumes that the PHY and the
 clock generator share one reference, so the PHY clocks run at 4/5 of core_clk.
-Section 4.3 shows that a rate error of up to 300 ppm is still absorbed.
+Section 4.3 shows that a rate error of up to 300 ppm is still absorbed over a
+refresh interval of up to 3,300 PHY cycles.
 
 The forwarded clock carries no uncertainty because the write window compares
 each pin with the dfi_clk edge that launched it, and source jitter is common
