@@ -319,7 +319,10 @@ asynchronous one. A reset that reached synchronous-reset flops asynchronously
 could send a corrupt HBM command or leave FIFO pointers half cleared. Each
 clock runs for at least 16 of its cycles while its reset is asserted.
 
-A FIFO resets when either of its domains resets, so both of its sides agree.
+The read FIFO and the timing handshake reset when either of their domains
+resets. The command and write FIFOs reset with the dfi domain alone, and a
+core reset empties them from the dfi side, so their two sides never compare a
+pointer that was cleared with one that was not.
 The outcome of a reset of one domain in mid-traffic is specified in the
 Interface Specification, section 12.
 

@@ -16,6 +16,7 @@ module psb_async_fifo
     input  logic             push,
     input  logic [WIDTH-1:0] write_data,
     output logic [3:0]       write_level,
+    output logic [3:0]       write_level_now,
 
     input  logic             read_clk,
     input  logic             read_rst,
@@ -156,6 +157,7 @@ module psb_async_fifo
         assign read_index_seen = ring_index(read_gray_seen);
         assign level_stay      = ring_level(write_index, read_index_seen);
         assign level_pushed    = ring_level(ring_next(write_index), read_index_seen);
+        assign write_level_now = level_stay;
 
         always_ff @(posedge write_clk) begin
             if (write_rst) begin
@@ -165,7 +167,8 @@ module psb_async_fifo
             end
         end
     end else begin : g_no_write_level
-        assign write_level = '0;
+        assign write_level     = '0;
+        assign write_level_now = '0;
     end
 
 endmodule

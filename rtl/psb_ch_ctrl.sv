@@ -39,6 +39,7 @@ module psb_ch_ctrl
     output logic       run,
     output logic       need_timing,
     output logic       abort_request,
+    output logic       clear_overflow,
 
     output logic       st_ready,
     output logic       st_reset,
@@ -144,10 +145,11 @@ module psb_ch_ctrl
         end
     end
 
-    assign flush         = (state == RESET) | (state == DRAIN) | (state == ANSWER);
-    assign aborting      = (state == ABORT) | (state == ABORT_END);
-    assign answer        = state == ANSWER;
-    assign run           = (state == RUN) & !need_timing;
+    assign flush          = (state == RESET) | (state == DRAIN) | (state == ANSWER);
+    assign aborting       = (state == ABORT) | (state == ABORT_END);
+    assign answer         = state == ANSWER;
+    assign run            = (state == RUN) & !need_timing;
+    assign clear_overflow = flush | (state == ABORT_END);
 
     // ------------------------------------------------------------------------
     // Pending credits and drops
@@ -187,12 +189,26 @@ module psb_ch_ctrl
 
     // Ready must hold for two cycles, because the dfi side's ready report
     // and its FIFO read pointers cross in separate synchronisers and one of
-    // them can resolve a cycle late.
+    // them can resolve a cycle late. The dfi side's report already falls
+    // with the refresh warning wherever the warning withdraws ready.
     logic ready_now;
     logic ready_before;
+    logic error_pending;
 
     assign ready_now = (state == RUN) & !need_timing & timing_idle & queue_empty & fifos_empty
-                     & !ingress_busy & dfi_ready & !refresh_warn & !any_reset;
+                     & !ingress_busy & dfi_ready & !any_reset;
+
+    // The error pulse waits for the abort acknowledge, because until then
+    // the dfi side may still be sending the intact beats ahead of the cut.
+    always_ff @(posedge clk) begin
+        if (rst | (state_next == RESET)) begin
+            error_pending <= 1'b0;
+        end else if ((state == RUN) & (state_next == ABORT)) begin
+            error_pending <= 1'b1;
+        end else if (abort_ack) begin
+            error_pending <= 1'b0;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -214,7 +230,7 @@ module psb_ch_ctrl
             st_credit      <= credit_pulse;
             st_refresh_due <= refresh_warn;
             st_need_timing <= need_timing;
-            st_error       <= (state == RUN) & (state_next == ABORT);
+            st_error       <= error_pending & abort_ack & (state_next != RESET);
             st_drop        <= drop_pulse;
             st_parity_err  <= parity_event;
         end

@@ -89,7 +89,11 @@ module psb_channel
     // ------------------------------------------------------------------------
 
     // Each raw reset is synchronised separately in every domain that it
-    // clears. A FIFO side resets with either of its two domains.
+    // clears. A FIFO side resets with either of its two domains, except in
+    // the command and write FIFOs. They reset with the dfi domain alone, and
+    // a core reset empties them from the dfi side. Both sides see a core
+    // reset some cycles apart, and the dfi side must never compare its read
+    // pointer with a write pointer that was cleared under it.
     logic core_reset_core;
     logic dfi_reset_core;
     logic rd_reset_core;
@@ -254,6 +258,8 @@ module psb_channel
     logic       parity_event;
     logic       wr_empty;
     logic       wr_overflow;
+    logic       cmd_overflow;
+    logic       clear_overflow;
     logic [2:0] wr_level;
 
     psb_cmd_queue #(
@@ -302,7 +308,7 @@ module psb_channel
         .refresh_warn      (refresh_warn),
         .wr_empty          (wr_empty),
         .wr_level          (wr_level),
-        .wr_overflow       (wr_overflow),
+        .wr_overflow       (wr_overflow | cmd_overflow),
         .cmd_empty         (cmd_empty),
         .queue_empty       (queue_empty),
         .queue_reads_empty (queue_reads_empty),
@@ -322,6 +328,7 @@ module psb_channel
         .run               (run),
         .need_timing       (need_timing),
         .abort_request     (abort_request),
+        .clear_overflow    (clear_overflow),
         .st_ready          (st_ready),
         .st_reset          (st_reset),
         .st_level          (st_level),
@@ -351,14 +358,15 @@ module psb_channel
     psb_wr_fifo u_wr_fifo (
         .test_enable   (scan_en),
         .core_clk      (clk_core),
-        .core_rst      (core_dfi_reset_core),
+        .core_rst      (dfi_reset_core),
+        .clear         (clear_overflow),
         .push          (beat_push),
         .beat_in       (beat),
         .core_level    (wr_level),
         .core_empty    (wr_empty),
         .core_overflow (wr_overflow),
         .dfi_clk       (clk_dfi),
-        .dfi_rst       (core_dfi_reset_dfi),
+        .dfi_rst       (dfi_reset_dfi),
         .pop           (beat_pop),
         .beat_ready    (beat_ready),
         .beat_out      (beat_out),
@@ -368,13 +376,15 @@ module psb_channel
     psb_cmd_fifo u_cmd_fifo (
         .test_enable   (scan_en),
         .core_clk      (clk_core),
-        .core_rst      (core_dfi_reset_core),
+        .core_rst      (dfi_reset_core),
+        .clear         (clear_overflow),
         .push          (command_push),
         .command_in    (command),
         .core_space    (cmd_space),
         .core_empty    (cmd_empty),
+        .core_overflow (cmd_overflow),
         .dfi_clk       (clk_dfi),
-        .dfi_rst       (core_dfi_reset_dfi),
+        .dfi_rst       (dfi_reset_dfi),
         .pop           (command_pop),
         .command_ready (command_ready),
         .command_out   (command_out)
@@ -414,7 +424,8 @@ module psb_channel
 
     psb_issue u_issue (
         .clk            (clk_dfi),
-        .rst            (core_dfi_reset_dfi),
+        .rst            (dfi_reset_dfi),
+        .core_reset     (core_reset_dfi),
         .beat_ready     (beat_ready),
         .overflow       (overflow),
         .beat_pop       (beat_pop),
@@ -440,8 +451,10 @@ module psb_channel
         .data_enable    (data_enable)
     );
 
-    // The timing set and its counters belong to the dfi domain alone, so a
-    // core reset leaves the refresh interval running.
+    // The timing set and its counters reset with the dfi domain alone, as do
+    // the issue stage and the output flops, so the refresh interval runs
+    // through a core reset and its REFs reach phy_cmd. During a core reset
+    // the issue stage sends only REF.
     psb_hbm_timing u_hbm_timing (
         .clk            (clk_dfi),
         .rst            (dfi_reset_dfi),
@@ -462,7 +475,7 @@ module psb_channel
 
     psb_wr_out u_wr_out (
         .clk             (clk_dfi),
-        .rst             (core_dfi_reset_dfi),
+        .rst             (dfi_reset_dfi),
         .phy_cmd_next    (phy_cmd_next),
         .data_enable     (data_enable),
         .beat            (beat_out),

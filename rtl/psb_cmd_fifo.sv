@@ -9,10 +9,12 @@ module psb_cmd_fifo
 
     input  logic     core_clk,
     input  logic     core_rst,
+    input  logic     clear,
     input  logic     push,
     input  command_t command_in,
     output logic     core_space,
     output logic     core_empty,
+    output logic     core_overflow,
 
     input  logic     dfi_clk,
     input  logic     dfi_rst,
@@ -22,33 +24,46 @@ module psb_cmd_fifo
 );
 
     logic [3:0] write_level;
+    logic [3:0] write_level_now;
     logic       accepted;
-
-    // Stream commands are pushed without a space check, like their beats.
-    // Pushes stop at a level of ten, as in the write FIFO, so a stopped dfi
-    // clock cannot let the pointers go round the ring.
-    assign accepted = push & (write_level < 4'd10);
+    logic       refused;
 
     psb_async_fifo #(
         .WIDTH       (COMMAND_BITS),
         .WRITE_LEVEL (1'b1),
         .READ_LEVEL  (1'b0)
     ) u_fifo (
-        .test_enable (test_enable),
-        .write_clk   (core_clk),
-        .write_rst   (core_rst),
-        .push        (accepted),
-        .write_data  (command_in),
-        .write_level (write_level),
-        .read_clk    (dfi_clk),
-        .read_rst    (dfi_rst),
-        .pop         (pop),
-        .read_ready  (command_ready),
-        .read_data   (command_out),
-        .read_level  ()
+        .test_enable     (test_enable),
+        .write_clk       (core_clk),
+        .write_rst       (core_rst),
+        .push            (accepted),
+        .write_data      (command_in),
+        .write_level     (write_level),
+        .write_level_now (write_level_now),
+        .read_clk        (dfi_clk),
+        .read_rst        (dfi_rst),
+        .pop             (pop),
+        .read_ready      (command_ready),
+        .read_data       (command_out),
+        .read_level      ()
     );
 
-    // The level counts the read pointer late, so space is a safe bound.
+    // Stream commands are pushed without a space check, like their beats,
+    // and are refused by the same rule as in the write FIFO.
+    always_ff @(posedge core_clk) begin
+        if (core_rst | clear) begin
+            refused <= 1'b0;
+        end else if (push & !accepted) begin
+            refused <= 1'b1;
+        end
+    end
+
+    assign accepted      = push & !refused & (write_level_now < 4'd7);
+    assign core_overflow = refused;
+
+    // The level counts the read pointer late, so space is a safe bound. It
+    // is also false in the one cycle after a refusal in which the queue
+    // still runs, so no read or MRS is refused.
     assign core_space = write_level < 4'(FIFO_DEPTH);
     assign core_empty = write_level == 4'd0;
 

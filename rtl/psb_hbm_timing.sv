@@ -121,23 +121,38 @@ module psb_hbm_timing
     // ------------------------------------------------------------------------
 
     // The interval restarts at each REF, and a new set shortens a running
-    // interval but never lengthens it. The report to the core side rises
-    // REFRESH_LEAD cycles early, because a stream that started on an older
-    // ready report must reach the dfi side before the REF is due. The REF
-    // then waits for the end of that stream.
+    // interval but never lengthens it. The warning to the core side rises
+    // REFRESH_LEAD cycles early and withdraws ready, because a stream that
+    // started on an older ready report must reach the dfi side before the
+    // REF is due. The REF then waits for the end of that stream.
+    //
+    // That lead needs an interval of at least t_rfc + 2 x REFRESH_LEAD, or
+    // ready would never show for long enough to start a stream. A shorter
+    // interval gets no lead: the warning rises when the refresh falls due,
+    // only to end a running stream, and ready ignores it.
     localparam logic [15:0] REFRESH_LEAD = 16'd32;
 
+    logic        lead;
     logic [15:0] refresh_count;
     logic        refresh_due_next;
     logic        refresh_warn_next;
 
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            lead <= TIMING_DEFAULT.t_refi >= 16'(TIMING_DEFAULT.t_rfc) + 2 * REFRESH_LEAD;
+        end else if (apply) begin
+            lead <= set_in.t_refi >= 16'(set_in.t_rfc) + 2 * REFRESH_LEAD;
+        end
+    end
+
     always_comb begin
         if (issue_ref) begin
             refresh_due_next  = 1'b0;
-            refresh_warn_next = set.t_refi <= REFRESH_LEAD;
+            refresh_warn_next = 1'b0;
         end else begin
             refresh_due_next  = refresh_due | (refresh_count == 16'd1);
-            refresh_warn_next = refresh_warn | (refresh_count <= REFRESH_LEAD + 16'd1);
+            refresh_warn_next = refresh_due_next
+                              | lead & (refresh_warn | (refresh_count <= REFRESH_LEAD + 16'd1));
         end
     end
 
@@ -161,6 +176,6 @@ module psb_hbm_timing
 
     // Looks one cycle ahead, so the ready report leaves with the command that
     // closes the gap.
-    assign stream_ok_next = rtw_open_next & rfc_open_next & !refresh_warn_next;
+    assign stream_ok_next = rtw_open_next & rfc_open_next & !(lead & refresh_warn_next);
 
 endmodule

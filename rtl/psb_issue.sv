@@ -7,6 +7,7 @@ module psb_issue
 (
     input  logic        clk,
     input  logic        rst,
+    input  logic        core_reset,
 
     input  logic        beat_ready,
     input  logic        overflow,
@@ -86,16 +87,19 @@ module psb_issue
 
     // A stream command or beat at an idle channel means its stream is on the
     // way, so the refresh waits for the end of that stream.
-    assign do_ref  = single & refresh_due & any_ok & !((state == IDLE) & (head_beat | beat_ready));
-    assign do_rd   = single & !refresh_due & head_rd & rd_ok;
-    assign do_mrs  = single & !refresh_due & head_mrs & any_ok;
-    assign do_beat = (state == STREAM) & beat_ready & head_beat & !overflow
+    assign do_ref  = refresh_due & any_ok
+                   & (core_reset | single & !((state == IDLE) & (head_beat | beat_ready)));
+    assign do_rd   = single & !core_reset & !refresh_due & head_rd & rd_ok;
+    assign do_mrs  = single & !core_reset & !refresh_due & head_mrs & any_ok;
+    assign do_beat = (state == STREAM) & !core_reset & beat_ready & head_beat & !overflow
                    & (head_pim ? pim_ok : wr_ok);
 
     // Stream commands and beats of an aborted stream are discarded, while
-    // reads and mode commands still issue.
-    assign drop_command = dropping & head_beat;
-    assign drop_beat    = dropping & beat_ready;
+    // reads and mode commands still issue. A core reset keeps both FIFOs,
+    // so their pointers never part, and every entry is discarded here while
+    // it lasts. Only a refresh issues then.
+    assign drop_command = (dropping & head_beat) | (core_reset & command_ready);
+    assign drop_beat    = (dropping | core_reset) & beat_ready;
 
     assign beat_pop    = do_beat | drop_beat;
     assign command_pop = do_beat | do_rd | do_mrs | drop_command;
@@ -126,7 +130,9 @@ module psb_issue
     // against a late synchroniser sample.
     always_comb begin
         state_next = state;
-        if (abort_request & (state != DISCARD)) begin
+        if (core_reset) begin
+            state_next = DISCARD;
+        end else if (abort_request & (state != DISCARD)) begin
             state_next = DISCARD;
         end else begin
             case (state)

@@ -9,6 +9,7 @@ module psb_wr_fifo
 
     input  logic                     core_clk,
     input  logic                     core_rst,
+    input  logic                     clear,
     input  logic                     push,
     input  logic [PHY_BEAT_BITS-1:0] beat_in,
     output logic [2:0]               core_level,
@@ -24,40 +25,57 @@ module psb_wr_fifo
 );
 
     logic [3:0] write_level;
+    logic [3:0] write_level_now;
     logic [3:0] read_level;
-
-    // Paced stream: the core side never waits for space, and a write into a
-    // full FIFO shows on the dfi side as a level above six.
-    logic accepted;
+    logic       accepted;
+    logic       refused;
 
     psb_async_fifo #(
         .WIDTH       (PHY_BEAT_BITS),
         .WRITE_LEVEL (1'b1),
         .READ_LEVEL  (1'b1)
     ) u_fifo (
-        .test_enable (test_enable),
-        .write_clk   (core_clk),
-        .write_rst   (core_rst),
-        .push        (accepted),
-        .write_data  (beat_in),
-        .write_level (write_level),
-        .read_clk    (dfi_clk),
-        .read_rst    (dfi_rst),
-        .pop         (pop),
-        .read_ready  (beat_ready),
-        .read_data   (beat_out),
-        .read_level  (read_level)
+        .test_enable     (test_enable),
+        .write_clk       (core_clk),
+        .write_rst       (core_rst),
+        .push            (accepted),
+        .write_data      (beat_in),
+        .write_level     (write_level),
+        .write_level_now (write_level_now),
+        .read_clk        (dfi_clk),
+        .read_rst        (dfi_rst),
+        .pop             (pop),
+        .read_ready      (beat_ready),
+        .read_data       (beat_out),
+        .read_level      (read_level)
     );
 
-    // A dfi side whose clock stops sees nothing until it runs again, and by
-    // then the pointer may have gone round the ring. The core side sees the
-    // read pointer at most three pops late and a level of eight at most in a
-    // stream, so a level of nine is an overflow. Writes stop at ten, which
-    // keeps the pointers less than a ring apart for the dfi side's own check.
-    assign accepted      = push & (write_level < 4'd10);
+    // ------------------------------------------------------------------------
+    // Overflow
+    // ------------------------------------------------------------------------
+
+    // The stream is paced and never waits for space. A beat is written only
+    // while the core side's view of the level is below seven. While the dfi
+    // side drains, at least one of its reads is still in the synchroniser, so
+    // the entry written holds no unread beat. The first beat refused ends the
+    // stream here, and every later beat is refused until the control clears
+    // the flag, so the dfi side sees the stream cut after an intact beat.
+    always_ff @(posedge core_clk) begin
+        if (core_rst | clear) begin
+            refused <= 1'b0;
+        end else if (push & !accepted) begin
+            refused <= 1'b1;
+        end
+    end
+
+    assign accepted      = push & !refused & (write_level_now < 4'd7);
     assign core_level    = (write_level > 4'd7) ? 3'd7 : write_level[2:0];
     assign core_empty    = write_level == 4'd0;
-    assign core_overflow = write_level >= 4'd9;
-    assign overflow      = read_level > 4'(FIFO_DEPTH);
+    assign core_overflow = refused;
+
+    // A dfi clock that stops leaves no read in the synchroniser, so one
+    // unread entry can be written over while it is stopped. Once running,
+    // the dfi side may read that entry before its view passes six.
+    assign overflow = read_level > 4'(FIFO_DEPTH);
 
 endmodule
