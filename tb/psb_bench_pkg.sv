@@ -157,6 +157,17 @@ package psb_bench_pkg;
   int          forwarded    [CHANNELS];
   realtime     first_beat   [CHANNELS];
   realtime     last_beat    [CHANNELS];
+  int          mismatches   [CHANNELS];
+  int          phy_cycle    [CHANNELS];
+  int          ref_cycle    [CHANNELS];
+
+  // Refresh interval watch, in dfi cycles from one REF to the next
+  bit          ref_watch    [CHANNELS];
+  int          ref_least    [CHANNELS];
+  int          ref_most     [CHANNELS];
+
+  // Channels on which only NOP and REF may appear
+  bit          quiet        [CHANNELS];
 
   // Gate-level runs start from random values, so every shared variable is
   // set here before the clocks start.
@@ -182,6 +193,13 @@ package psb_bench_pkg;
       forwarded[channel]         = 0;
       first_beat[channel]        = 0.0;
       last_beat[channel]         = 0.0;
+      mismatches[channel]        = 0;
+      phy_cycle[channel]         = 0;
+      ref_cycle[channel]         = 0;
+      ref_watch[channel]         = 0;
+      ref_least[channel]         = 0;
+      ref_most[channel]          = 0;
+      quiet[channel]             = 0;
       for (int segment = 0; segment < SEGMENTS; segment++) begin
         excused[channel][segment]       = 0;
         segment_total[channel][segment] = 0;

@@ -43,6 +43,7 @@ module psb_phy_model
   int by_key [longint][$];
   int reset_cycles   = 0;
   bit armed          = 0;
+  bit ref_overdue    = 0;
 
   // --------------------------------------------------------------------------
   // Clocks
@@ -168,6 +169,7 @@ module psb_phy_model
     end
     entry = expected_list[index];
     if (entry.opcode[3:0] != opcode || entry.op != op || entry.addr[24:0] != addr || entry.beat != beat) begin
+      mismatches[CHANNEL]++;
       fail($sformatf("ch%0d: command %0d op %02x addr %07x, expected %0d op %02x addr %07x (entry %0d)%s",
                      CHANNEL, opcode, op, addr, entry.opcode, entry.op, entry.addr, index,
                      entry.beat != beat ? ", beat differs" : ""));
@@ -238,6 +240,9 @@ module psb_phy_model
 
     if (reset_cycles > 4 && (cmd != '0 || wdata != '0))
       fail($sformatf("ch%0d: command %0d while dfi_rst_n is low", CHANNEL, opcode));
+    if (quiet[CHANNEL] && opcode != CMD_NOP && opcode != CMD_REF)
+      fail($sformatf("ch%0d: command %0d at %07x after a core reset, where only NOP and REF may follow", CHANNEL,
+                     opcode, addr));
 
     case (opcode)
       CMD_NOP: begin
@@ -281,6 +286,12 @@ module psb_phy_model
       CMD_REF: begin
         if (addr != 25'd0)
           fail($sformatf("ch%0d: REF with address %07x", CHANNEL, addr));
+        if (ref_watch[CHANNEL] && last_ref != LONG_AGO
+            && (cycle - last_ref < ref_least[CHANNEL] || cycle - last_ref > ref_most[CHANNEL]))
+          fail($sformatf("ch%0d: REF %0d dfi cycles after the last one, %0d to %0d expected", CHANNEL,
+                         cycle - last_ref, ref_least[CHANNEL], ref_most[CHANNEL]));
+        ref_overdue = 0;
+        ref_cycle[CHANNEL] = cycle;
         last_ref = cycle;
         ref_since_beat = 1;
         refreshes[CHANNEL]++;
@@ -301,6 +312,7 @@ module psb_phy_model
   // Nothing is judged before the first reset has reached the pins.
   always @(negedge dfi_clk_fwd) begin
     cycle++;
+    phy_cycle[CHANNEL] = cycle;
     forwarded[CHANNEL]++;
     reset_cycles = dfi_rst_n ? 0 : reset_cycles + 1;
     armed = armed || reset_cycles > 4;
@@ -315,6 +327,13 @@ module psb_phy_model
     end
     if (armed)
       observe();
+
+    // A missing REF is reported once, as soon as it is overdue
+    if (ref_watch[CHANNEL] && last_ref != LONG_AGO && !ref_overdue && cycle - last_ref > ref_most[CHANNEL]) begin
+      fail($sformatf("ch%0d: no REF for %0d dfi cycles, at most %0d expected", CHANNEL, cycle - last_ref,
+                     ref_most[CHANNEL]));
+      ref_overdue = 1;
+    end
   end
 
   // --------------------------------------------------------------------------

@@ -337,7 +337,9 @@ module psb_tb;
   // read latency, launch delay and NoC back-pressure. PHY edges and launch
   // times lie on a 125 ps grid that core_clk edges never meet, because each
   // distinct event time costs a full evaluation of the design. The watchdog
-  // budget, in core cycles, is about a quarter above the run's length.
+  // budget, in core cycles, is about a quarter above the run's length, and
+  // in the refresh and reset_core runs also covers the bounded waits that a
+  // failing design runs into.
   function automatic void settings();
 `ifdef RETURN_RUNS
     string names [15] = '{"staging", "reads", "fence", "workload", "phase", "stall", "refresh", "partial",
@@ -348,7 +350,7 @@ module psb_tb;
                             0.375, 0.125, 0.500};
     int    step    [15] = '{1, 3, 7, 9, 3, 1, 9, 7, 3, 7, 1, 9, 3, 7, 9};
     int    ready   [15] = '{100, 60, 100, 100, 100, 100, 100, 100, 85, 100, 100, 75, 100, 100, 100};
-    int    budget  [15] = '{1000, 3300, 3100, 3700, 2100, 2500, 4300, 2500, 2200, 2000, 3400, 600, 4400, 1300,
+    int    budget  [15] = '{1000, 3300, 3100, 3700, 2800, 2500, 7000, 2500, 11000, 2000, 3400, 600, 4400, 1300,
                             2600};
 `else
     string names [12] = '{"staging", "reads", "fence", "workload", "phase", "stall", "refresh", "partial",
@@ -357,7 +359,7 @@ module psb_tb;
     real   launch  [12] = '{0.250, 0.375, 0.125, 0.250, 0.500, 0.125, 0.375, 0.250, 0.500, 0.250, 0.500, 0.125};
     int    step    [12] = '{1, 3, 7, 9, 3, 1, 9, 7, 3, 7, 1, 9};
     int    ready   [12] = '{100, 60, 100, 100, 100, 100, 100, 100, 85, 100, 100, 75};
-    int    budget  [12] = '{1000, 3300, 3100, 3700, 2100, 2500, 4300, 2500, 2200, 2000, 3400, 600};
+    int    budget  [12] = '{1000, 3300, 3100, 3700, 2800, 2500, 7000, 2500, 11000, 2000, 3400, 600};
 `endif
     real   ppm;
 
@@ -918,6 +920,290 @@ module psb_tb;
     released[mark] = 1;
   endtask
 
+  // --------------------------------------------------------------------------
+  // Refresh through core resets
+  // --------------------------------------------------------------------------
+
+  // The reset runs hold t_refi at 300 here, and a core reset sends the
+  // default of 3120 to the channels once it ends.
+  localparam int REF_SPACING     = 301;
+  localparam int DEFAULT_SPACING = 3121;
+
+  function automatic void watch_refresh(int least, int most);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      ref_least[channel] = least;
+      ref_most[channel]  = most;
+      ref_watch[channel] = 1;
+    end
+  endfunction
+
+  task automatic wait_refreshes(int limit, string what);
+    int since [CHANNELS];
+    int waited;
+    bit open;
+    foreach (since[channel])
+      since[channel] = refreshes[channel];
+    waited = 0;
+    do begin
+      open = 0;
+      foreach (since[channel])
+        if (refreshes[channel] == since[channel])
+          open = 1;
+      if (open) begin
+        @(posedge core_clk);
+        waited++;
+      end
+    end while (open && waited < limit);
+    foreach (since[channel])
+      if (refreshes[channel] == since[channel])
+        fail($sformatf("ch%0d: no REF %s within %0d core cycles", channel, what, limit));
+  endtask
+
+  // The reset is placed 8 dfi cycles ahead of one channel's REF, chosen so
+  // that the REFs of as many channels as possible fall due 4 to 18 dfi
+  // cycles after it is asserted. Each channel's next REF is taken as t_refi
+  // + 1 cycles after its last one.
+  task automatic short_core_reset();
+    realtime due [CHANNELS];
+    realtime chosen;
+    realtime ahead;
+    int      best;
+    int      count;
+    string   hit;
+
+    foreach (due[channel]) begin
+      due[channel] = $realtime + (ref_cycle[channel] + REF_SPACING - phy_cycle[channel]) * dfi_period[channel];
+      while (due[channel] < $realtime + 40.0)
+        due[channel] += REF_SPACING * dfi_period[channel];
+    end
+    best = -1;
+    foreach (due[candidate]) begin
+      count = 0;
+      foreach (due[channel]) begin
+        ahead = (due[channel] - (due[candidate] - 8.0 * dfi_period[candidate])) / dfi_period[channel];
+        if (ahead >= 4.0 && ahead <= 18.0)
+          count++;
+      end
+      if (count > best) begin
+        best = count;
+        chosen = due[candidate] - 8.0 * dfi_period[candidate];
+      end
+    end
+
+    while ($realtime < chosen - period_ns)
+      @(posedge core_clk);
+    fork
+      wait_refreshes(2 * REF_SPACING, "after the start of the short core reset");
+      begin
+        #0.3 core_rst_n = 1'b0;
+        core_timing_defaults();
+        hit = "";
+        foreach (due[channel]) begin
+          ahead = (due[channel] - $realtime) / dfi_period[channel];
+          if (ahead >= 4.0 && ahead <= 18.0)
+            hit = {hit, $sformatf(" ch%0d", channel)};
+        end
+        note($sformatf("core reset of 16 cycles, a REF due 4 to 18 dfi cycles later on%s", hit));
+        wait_cycles(16);
+        #0.3 core_rst_n = 1'b1;
+        release_watch();
+      end
+    join
+  endtask
+
+  // The default set that a core reset sends can reach the dfi side no
+  // sooner than 8 cycles after the release, and from then on the interval
+  // may run under either set.
+  task automatic release_watch();
+    wait_cycles(8);
+    foreach (ref_most[channel])
+      ref_most[channel] = DEFAULT_SPACING;
+  endtask
+
+  // REFs must keep their spacing of t_refi + 1 through a core reset, since
+  // the dfi domain and its refresh interval keep running. A short reset
+  // comes just before REFs fall due with every channel idle, and a long one
+  // of 1,000 cycles (2.7 intervals) in the middle of a stream to channels 0
+  // to 3, after which no command but REF may reach any PHY.
+  task automatic refresh_through_reset();
+    localparam int SEGMENT = 3;
+    int start;
+
+    wait_mark(3);
+    wait_refreshes(2 * REF_SPACING, "before the short core reset");
+    watch_refresh(REF_SPACING, REF_SPACING);
+    short_core_reset();
+    foreach (ref_watch[channel])
+      ref_watch[channel] = 0;
+    released[3] = 1;
+
+    // The first interval may run under the default set
+    wait_mark(4);
+    watch_refresh(REF_SPACING, DEFAULT_SPACING);
+    wait_refreshes(DEFAULT_SPACING * 5 / 4 + 100, "before the long core reset");
+    watch_refresh(REF_SPACING, REF_SPACING);
+    start = beats_seen[0];
+    for (int waited = 0; waited < 400 && beats_seen[0] < start + 32; waited++)
+      @(posedge core_clk);
+    if (beats_seen[0] < start + 32)
+      fail("the stream to ch0 to ch3 was over before the long core reset");
+
+    note("core reset of 1000 cycles in a stream to ch0 to ch3");
+    #0.3 core_rst_n = 1'b0;
+    core_timing_defaults();
+
+    // A command already in the output stage may still leave
+    wait_cycles(8);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      quiet[channel] = 1;
+      excused[channel][SEGMENT] = 1;
+    end
+    wait_cycles(992);
+    #0.3 core_rst_n = 1'b1;
+    release_watch();
+    wait_refreshes(DEFAULT_SPACING * 5 / 4 + 100, "after the long core reset");
+    foreach (ref_watch[channel])
+      ref_watch[channel] = 0;
+    released[4] = 1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Write FIFO overflow
+  // --------------------------------------------------------------------------
+
+  // Channels 3 and 6 take a stream of 400 beats with their dfi clocks 3%
+  // slow, more than the write FIFO can absorb. Each must take the whole
+  // stream in order, or end it with its sticky error after an unbroken
+  // prefix of it. The other channels take it whole.
+  task automatic overflow_stream();
+    localparam int SEGMENT = 2;
+    bit           slow [CHANNELS];
+    int           counted [CHANNELS];
+    int           seen;
+    int           total;
+    int           wrong;
+    int           last;
+    int           still;
+    bit           sticky;
+    request_t     request;
+    read_beat_t   beat;
+    logic [255:0] row;
+
+    foreach (slow[channel])
+      slow[channel] = channel == 3 || channel == 6;
+    wait_mark(1);
+    foreach (slow[channel]) begin
+      counted[channel] = mismatches[channel];
+      if (slow[channel])
+        dfi_period[channel] = core_period * 1.25 * 1.03;
+    end
+    note("ch3 and ch6: dfi_clk 3% slow");
+
+    // The slow channels drain, or stop at an error
+    wait_mark(2);
+    still = 0;
+    last = -1;
+    for (int waited = 0; waited < 3000 && still < 100; waited++) begin
+      @(posedge core_clk);
+      seen = segment_done[3][SEGMENT] + segment_done[6][SEGMENT];
+      still = seen == last ? still + 1 : 0;
+      last = seen;
+    end
+    foreach (slow[channel])
+      if (slow[channel])
+        dfi_period[channel] = core_period * 1.25 * (1.0 - 300.0e-6);
+
+    request = '{addr: config_addr(0), len: 8'd0, id: 8'hFD, size: 3'd5, burst: 2'b01};
+    beat = '{data: '0, mask: '0, resp: OKAY, last: 1'b1, error_ok: 1'b0};
+    u_noc.read(request, '{beat});
+    u_noc.wait_reads(2000);
+    row = u_noc.last_rdata[8'hFD];
+
+    foreach (slow[channel]) begin
+      sticky = row[8 + channel];
+      seen = segment_done[channel][SEGMENT];
+      total = segment_total[channel][SEGMENT];
+      wrong = mismatches[channel] - counted[channel];
+      if (!slow[channel]) begin
+        if (sticky)
+          fail($sformatf("ch%0d: sticky stream error at the full dfi rate", channel));
+        continue;
+      end
+      note($sformatf("ch%0d: %0d of %0d beats at the PHY, %0d out of place, sticky error %0b", channel, seen, total,
+                     wrong, sticky));
+      if (wrong != 0)
+        fail($sformatf("ch%0d: %0d WRs of the stream out of place, so beats were lost, repeated or reordered",
+                       channel, wrong));
+      if (seen < total && !sticky)
+        fail($sformatf("ch%0d: the stream stopped after %0d of %0d beats without a stream error", channel, seen,
+                       total));
+      if (seen == total && sticky)
+        fail($sformatf("ch%0d: stream error set, yet every beat of the stream was issued", channel));
+    end
+    released[2] = 1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Short refresh intervals
+  // --------------------------------------------------------------------------
+
+  // Each t_refi of 11, 1 and 32 is followed by a START of five PIM beats to
+  // mask EC and a staging write to the bank that the stream reads, which
+  // must wait for it. Both must finish. A hang is ended by a core reset, so
+  // that the next value is tried.
+  task automatic short_refresh_intervals();
+    localparam logic [7:0] MASK  = 8'hEC;
+    localparam int         LIMIT = 600;
+    int intervals [3] = '{11, 1, 32};
+    int segment;
+    int issued;
+    int waited;
+    bit finished;
+    bit answered;
+
+    for (int number = 1; number <= 3; number++) begin
+      // segments 12 to 14 of the case program
+      segment = 11 + number;
+      wait_mark(number);
+      issued = u_noc.writes_issued;
+      waited = 0;
+      do begin
+        finished = 1;
+        for (int channel = 0; channel < CHANNELS; channel++)
+          if (MASK[channel] && segment_done[channel][segment] < segment_total[channel][segment])
+            finished = 0;
+        answered = u_noc.writes_done >= issued;
+        if (!finished || !answered) begin
+          @(posedge core_clk);
+          waited++;
+        end
+      end while ((!finished || !answered) && waited < LIMIT);
+
+      if (finished && answered) begin
+        note($sformatf("t_refi %0d: stream and staging write done in %0d cycles", intervals[number - 1], waited));
+      end else begin
+        for (int channel = 0; channel < CHANNELS; channel++)
+          if (MASK[channel] && segment_done[channel][segment] < segment_total[channel][segment])
+            fail($sformatf("t_refi %0d: ch%0d issued %0d of the stream's %0d PIM commands in %0d cycles",
+                           intervals[number - 1], channel, segment_done[channel][segment],
+                           segment_total[channel][segment], LIMIT));
+        if (!answered)
+          fail($sformatf("t_refi %0d: no response to the staging write behind the START in %0d cycles",
+                         intervals[number - 1], LIMIT));
+        for (int channel = 0; channel < CHANNELS; channel++)
+          if (MASK[channel]) begin
+            by_address[channel] = 1;
+            excused[channel][segment] = 1;
+          end
+        note("core reset to end the hang");
+        core_reset_pulse();
+        for (int channel = 0; channel < CHANNELS; channel++)
+          wait_reset_clear(channel);
+      end
+      released[number] = 1;
+    end
+  endtask
+
 `ifdef RETURN_RUNS
   // --------------------------------------------------------------------------
   // Read return runs
@@ -1178,12 +1464,17 @@ module psb_tb;
     wait (started);
     case (test)
       "stall":      stall_channel();
-      "phase":      slip_channel();
       "reads":      fill_id_table();
       "partial":    partial_reads();
+      "refresh":    short_refresh_intervals();
+      "phase": begin
+        slip_channel();
+        overflow_stream();
+      end
       "reset_core": begin
         reset_with_reads("core", 6);
         reset_behind_refresh("core", 6, 2);
+        refresh_through_reset();
       end
       "reset_dfi": begin
         reset_with_reads("dfi", 2);
@@ -1265,6 +1556,10 @@ module psb_tb;
       end
       "reset_rd": begin
         by_address[6] = 1;
+        excused[6][2] = 1;
+      end
+      "phase": begin
+        excused[3][2] = 1;
         excused[6][2] = 1;
       end
       default: ;

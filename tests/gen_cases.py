@@ -454,6 +454,14 @@ def phase():
     case.sync_phy(6000)
     case.status(0)
     case.sync_reads()
+
+    # A stream of 400 beats while the bench runs two dfi clocks 3% slow
+    case.descriptor(6, 3, 0, 50, ALL, m.DESC_WR, 0x1931100, repeat=8)
+    case.mark(1)
+    case.start(6)
+    case.sync_phy(3000)
+    case.mark(2)
+    case.hold(2)
     case.save()
 
 
@@ -529,6 +537,18 @@ def refresh():
         case.sync_phy(1000)
     case.status(0)
     case.sync_reads()
+
+    # Refresh intervals at and below the warning lead. Each START and the
+    # staging write behind it go out without waiting, so that the bench can
+    # bound the wait for them.
+    case.fill(0, 0, 20)
+    for number, interval in enumerate((11, 1, 32), 1):
+        case.packet(m.pkt_timing(ALL, t_refi=interval, t_rfc=1))
+        case.descriptor(4 + number, 0, 5 * number, 5, 0xEC, m.DESC_PIM, 0x340000 + 8 * number, pim_op=0x21)
+        case.mark(number)
+        case.start(4 + number, wait=False)
+        case.write(m.staging_addr(0, 64 + number), [case.random.getrandbits(256)], awid=0x5C, wait=False)
+        case.hold(number)
     case.save()
 
 
@@ -618,6 +638,21 @@ def reset(name, channel, domain):
     case.status(0, ignore=1 << (8 + channel) if domain == "rd" else 0)
     case.status(channel + 1)
     case.sync_reads()
+
+    # REFs through a short core reset with the channels idle, then through a
+    # long one in the middle of a stream to channels 0 to 3
+    if domain == "core":
+        case.mark(3)
+        case.hold(3)
+        case.model.reset_channel(channel, domain)
+        case.model.settle()
+        case.packet(m.pkt_timing(ALL, **timing))
+        case.poll_ready()
+        case.descriptor(3, 3, 0, 64, 0x0F, m.DESC_WR, 0x700000, repeat=16)
+        case.start(3)
+        case.mark(4)
+        case.hold(4)
+        case.model.reset_channel(channel, domain)
     case.save()
 
 
