@@ -969,7 +969,8 @@ also hold at FF. The table lists them with their measured values.
      - 1.15% at the top (run t9), 0.30% in the partition (run r8)
    * - Broadcast latency, staging read to write FIFO
      - at most 7 cycles, equal on all channels
-     - not yet measured
+     - 6 cycles on all eight channels (run test=return_wait of the read
+       return bench)
    * - Replay throughput, ``replay_beats_per_kcycle``
      - at least 800
      - 800 (run test=workload)

@@ -329,6 +329,130 @@ module psb_tb;
   end
 `endif
 
+`ifdef RETURN_RUNS
+  // --------------------------------------------------------------------------
+  // Broadcast latency
+  // --------------------------------------------------------------------------
+
+  // Core cycles from the edge on which a staging bank captures a read address
+  // to the edge on which each channel's write FIFO takes the beat, paired by
+  // the beat's data. Both are sampled at the falling edge before the rising
+  // edge that acts on them. +latency_shift=N moves channel 7's write edges
+  // by N cycles, so that the check can be seen to fail.
+  localparam int LATENCY_BOUND = 7;
+
+  typedef struct {
+    int           cycle;
+    logic [255:0] data;
+    int           written;
+    int           writer;
+  } stage_read_t;
+
+  stage_read_t  stage_reads [$];
+  int           read_cycle    = -1;
+  int           read_bank     = 0;
+  int           latency_shift = 0;
+  int           latency_least = 0;
+  int           latency_most  = 0;
+  int           read_next     [CHANNELS];
+  int           latency_beats [CHANNELS];
+
+  logic [3:0]   bank_reading;
+  logic [255:0] bank_data [4];
+  logic [7:0]   fifo_push;
+  logic [287:0] fifo_beat [CHANNELS];
+
+  assign bank_reading[0] = |dut.g_bank[0].u_bank.slice_enable && !(|dut.g_bank[0].u_bank.slice_write);
+  assign bank_reading[1] = |dut.g_bank[1].u_bank.slice_enable && !(|dut.g_bank[1].u_bank.slice_write);
+  assign bank_reading[2] = |dut.g_bank[2].u_bank.slice_enable && !(|dut.g_bank[2].u_bank.slice_write);
+  assign bank_reading[3] = |dut.g_bank[3].u_bank.slice_enable && !(|dut.g_bank[3].u_bank.slice_write);
+  assign bank_data[0] = dut.g_bank[0].u_bank.read_data;
+  assign bank_data[1] = dut.g_bank[1].u_bank.read_data;
+  assign bank_data[2] = dut.g_bank[2].u_bank.read_data;
+  assign bank_data[3] = dut.g_bank[3].u_bank.read_data;
+
+  assign fifo_push = {dut.u_ch7.u_wr_fifo.push, dut.u_ch6.u_wr_fifo.push, dut.u_ch5.u_wr_fifo.push,
+                      dut.u_ch4.u_wr_fifo.push, dut.u_ch3.u_wr_fifo.push, dut.u_ch2.u_wr_fifo.push,
+                      dut.u_ch1.u_wr_fifo.push, dut.u_ch0.u_wr_fifo.push};
+  assign fifo_beat[0] = dut.u_ch0.u_wr_fifo.beat_in;
+  assign fifo_beat[1] = dut.u_ch1.u_wr_fifo.beat_in;
+  assign fifo_beat[2] = dut.u_ch2.u_wr_fifo.beat_in;
+  assign fifo_beat[3] = dut.u_ch3.u_wr_fifo.beat_in;
+  assign fifo_beat[4] = dut.u_ch4.u_wr_fifo.beat_in;
+  assign fifo_beat[5] = dut.u_ch5.u_wr_fifo.beat_in;
+  assign fifo_beat[6] = dut.u_ch6.u_wr_fifo.beat_in;
+  assign fifo_beat[7] = dut.u_ch7.u_wr_fifo.beat_in;
+
+  initial begin
+    if (!$value$plusargs("latency_shift=%d", latency_shift))
+      latency_shift = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      read_next[channel]     = 0;
+      latency_beats[channel] = 0;
+    end
+  end
+
+  // A beat is paired with the channel's next staging read of the same data,
+  // which skips the staging reads of the NoC.
+  function automatic void time_beat(int channel, int cycle, logic [255:0] data);
+    int index;
+    int latency;
+
+    index = read_next[channel];
+    while (index < stage_reads.size() && stage_reads[index].data != data)
+      index++;
+    if (index >= stage_reads.size()) begin
+      fail($sformatf("ch%0d: write FIFO beat at cycle %0d follows no staging read", channel, cycle));
+      return;
+    end
+    read_next[channel] = index + 1;
+
+    latency = cycle - stage_reads[index].cycle;
+    latency_beats[channel]++;
+    if (latency > latency_most)
+      latency_most = latency;
+    if (latency < latency_least || latency_least == 0)
+      latency_least = latency;
+    if (latency > LATENCY_BOUND)
+      fail($sformatf("ch%0d: beat written to the write FIFO %0d cycles after its staging read, at most %0d allowed",
+                     channel, latency, LATENCY_BOUND));
+
+    if (stage_reads[index].written < 0) begin
+      stage_reads[index].written = cycle;
+      stage_reads[index].writer = channel;
+    end else if (stage_reads[index].written != cycle) begin
+      fail($sformatf("staging read of cycle %0d reached the write FIFO of ch%0d at cycle %0d and of ch%0d at %0d",
+                     stage_reads[index].cycle, stage_reads[index].writer, stage_reads[index].written, channel,
+                     cycle));
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (read_cycle == cycles)
+      stage_reads.push_back('{cycle: read_cycle, data: bank_data[read_bank], written: -1, writer: -1});
+    for (int bank = 0; bank < 4; bank++)
+      if (bank_reading[bank]) begin
+        read_cycle = cycles + 1;
+        read_bank = bank;
+      end
+    if (started)
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (fifo_push[channel])
+          time_beat(channel, cycles + 1 + (channel == CHANNELS - 1 ? latency_shift : 0),
+                    beat_data(fifo_beat[channel]));
+  end
+
+  task automatic check_latency();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (latency_beats[channel] == 0)
+        fail($sformatf("ch%0d: no stream beat reached its write FIFO, so the broadcast latency was not measured",
+                       channel));
+    note($sformatf("broadcast latency %0d to %0d core cycles over %0d beats per channel", latency_least,
+                   latency_most, latency_beats[0]));
+    $display("FIGURE broadcast_latency_cycles %0d", latency_most);
+  endtask
+`endif
+
   // --------------------------------------------------------------------------
   // Settings of each run
   // --------------------------------------------------------------------------
@@ -350,7 +474,7 @@ module psb_tb;
                             0.375, 0.125, 0.500};
     int    step    [15] = '{1, 3, 7, 9, 3, 1, 9, 7, 3, 7, 1, 9, 3, 7, 9};
     int    ready   [15] = '{100, 60, 100, 100, 100, 100, 100, 100, 85, 100, 100, 75, 100, 100, 100};
-    int    budget  [15] = '{1000, 3300, 3100, 3700, 2800, 2500, 7000, 2500, 11000, 2000, 3400, 600, 4400, 1300,
+    int    budget  [15] = '{1000, 3300, 3100, 3700, 2800, 2500, 7000, 2500, 11000, 2000, 3400, 600, 4400, 1800,
                             2600};
 `else
     string names [12] = '{"staging", "reads", "fence", "workload", "phase", "stall", "refresh", "partial",
@@ -1586,8 +1710,10 @@ module psb_tb;
     if (test == "refresh")
       check_refresh();
 `ifdef RETURN_RUNS
-    if (test == "return_wait")
+    if (test == "return_wait") begin
       check_return_wait();
+      check_latency();
+    end
 `endif
     finish_run();
   end

@@ -685,14 +685,20 @@ def parity():
     case.save()
 
 
-def return_path(name, marks):
-    """Reads that the bench sends itself, between marks."""
+def return_path(name, marks, stream=False):
+    """Reads that the bench sends itself, between marks, and where asked a
+    stream to every channel, over which the bench times the broadcast."""
     case = Case(name)
     case.poll_ready()
     for number in range(1, marks + 1):
         case.mark(number)
         case.hold(number)
     case.sync_reads()
+    if stream:
+        case.fill(1, 0, 64)
+        case.descriptor(0, 1, 0, 64, ALL, m.DESC_WR, 0x40000, repeat=4)
+        case.start(0)
+        case.sync_phy(3000)
     case.save()
 
 
@@ -711,7 +717,7 @@ def main():
     reset("reset_rd", 6, "rd")
     parity()
     return_path("rready", 1)
-    return_path("return_wait", 1)
+    return_path("return_wait", 1, stream=True)
     return_path("reset_return", 2)
 
 
