@@ -269,7 +269,7 @@ Port                   Dir  Width  Description
 ``st_reset``           out  1      a domain is in reset, or the drain and its answers are unfinished
 ``st_level``           out  3      write FIFO level as seen by the core side, saturates at 7
 ``st_credit``          out  1      pulse returning one command credit
-``st_refresh_due``     out  1      a refresh falls due within 32 dfi_clk cycles
+``st_refresh_due``     out  1      a refresh is due or falls due soon (section 10.3)
 ``st_need_timing``     out  1      the timing set must be sent again
 ``st_error``           out  1      pulse when a stream ends on an underflow or overflow
 ``st_drop``            out  1      pulse for each WR or PIM command dropped for a reset
@@ -540,8 +540,8 @@ channel is ready when all of the following hold:
 
 - its command queue, command FIFO and write FIFO are empty,
 - its timing set has been acknowledged,
-- no refresh is due (``st_refresh_due`` is 0) and the timing counters allow a
-  WR or PIM command,
+- no refresh falls due within the lead of section 10.3 (``st_refresh_due``
+  is then 0) and the timing counters allow a WR or PIM command,
 - none of its domains is in reset and no drain window runs.
 
 From the start decision until the stream's last command the dispatch sends no
@@ -588,10 +588,13 @@ to the one marked last without counting them until a reset of the channel
 begins. From then on they are dropped and counted as section 12.2 states. The
 other channels continue. The channel rejoins at the next stream start.
 
-The core side also ends the stream on the channel when its own view of the
-write FIFO level reaches nine. Its view lags the reads by up to three beats,
-so a paced stream shows eight at most. This catches a dfi clock that stops,
-whose side cannot see a write pointer that has gone round the ring.
+The core side writes a beat into the write FIFO, or a stream command into the
+command FIFO, only while its own view of that FIFO's level, taken before the
+write, is below seven. Its view counts the reads late, and while the dfi side
+drains, at least one of its reads is still in the synchronizer, so no unread
+entry is written over. The first write refused ends the stream on that
+channel, and every later write of the stream is refused. ``st_error`` follows
+once the dfi side has taken the stream's last intact beat.
 
 ``phyN_dfi_clk`` must not stop in functional operation. If it does, the stream
 ends on that channel with ``st_error``, and the channel, with any stream start
@@ -672,10 +675,13 @@ t_rfc      REF                                 any command
 Other pairs may follow in consecutive cycles. A refresh falls due ``t_refi``
 cycles after the previous REF, or after the dfi reset, and an idle channel
 issues the REF in the following cycle, so that REFs stand ``t_refi`` + 1
-cycles apart. The channel raises ``st_refresh_due`` 32 dfi_clk cycles earlier
-(counted in the dfi domain, and the crossing to the core pins takes up to
-three core cycles), so that a stream started on an older ready report reaches
-the dfi side before the REF and is not starved by ``t_rfc``. Outside a stream
+cycles apart. When ``t_refi`` is at least ``t_rfc`` + 64, the channel raises
+``st_refresh_due`` 32 dfi_clk cycles earlier (counted in the dfi domain, and
+the crossing to the core pins takes up to three core cycles) and withdraws
+``st_ready``, so that a stream started on an older ready report reaches the
+dfi side before the REF and is not starved by ``t_rfc``. With a shorter
+``t_refi`` it raises ``st_refresh_due`` when the refresh falls due, and
+``st_ready`` does not wait for it. Outside a stream
 the channel issues REF when it falls due, once its current command has issued.
 Inside a stream the refresh waits for the stream's last beat (section 9.4). An
 MRS is issued after all earlier commands of the channel have issued and the
@@ -817,7 +823,9 @@ clock after its pin changes. The core clock must run for at least 16 cycles with
 their resets low. Each PHY clock must also run for at least 16 of its cycles
 while ``core_rst_n`` is low.
 
-A FIFO is reset when either of its domains is reset. While a domain of a
+The read FIFO is reset when either of its domains is reset. The command and
+write FIFOs are reset with the dfi domain, and while the core domain is in
+reset the dfi side discards their entries. While a domain of a
 channel is in reset, and during the drain window that follows, the channel
 reports ``st_reset`` and not ``st_ready``. While a dfi domain is in reset its
 ``phy_cmd`` is NOP and its ``phy_wdata`` is 0. ``phy_dfi_clk_fwd`` keeps
