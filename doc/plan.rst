@@ -990,7 +990,8 @@ command ordering, fence and lockstep replay rules are model-checked in Murphi
 before the command queue RTL is written, and each counterexample becomes a
 bench test. The self-checking top testbench is written from the Interface
 Specification, independently of the RTL, and runs on the whole design with
-all partitions in place. Its runs are listed below.
+all partitions in place. Its runs are listed below. The last is a run of the
+read return bench, the same bench built to watch signals inside the top.
 
 =====================  =========================================================================
 Run                    Checks
@@ -999,19 +1000,29 @@ Run                    Checks
 ``test=reads``         reads on all channels, per-ID order across channels, interleaving
 ``test=fence``         fence after a start, staging write against a started replay
 ``test=workload``      lockstep stream of at least 2,000 beats to all channels, throughput
-``test=phase``         other dfi phases and a 300 ppm fast dfi_clk, no false empty error
+``test=phase``         other dfi phases and a 300 ppm fast dfi_clk, no false empty error, and a
+                       stream that two dfi_clk 3% slow cannot absorb, taken in order up to its
+                       stream error (Interface Specification, sections 9.4, 9.5 and 11)
 ``test=stall``         one channel's drain stopped, its sticky error, others unaffected
-``test=refresh``       refresh due inside a stream, chained descriptors with different masks
+``test=refresh``       refresh due inside a stream, chained descriptors with different masks,
+                       and streams with staging writes behind them at a t_refi of 11, 1 and 32
+                       (Interface Specification, sections 6.1 and 9.2)
 ``test=partial``       stream to mask 0x0F with reads to channels 4 to 7, read rate at L = 24
-``test=reset_core``    core reset in mid-traffic, first access after it
+``test=reset_core``    core reset in mid-traffic, first access after it, and REFs t_refi + 1
+                       apart through a short core reset and a long one in a stream (Interface
+                       Specification, sections 10.3 and 12.1)
 ``test=reset_dfi``     dfi reset of one channel in mid-traffic, first access after it
 ``test=reset_rd``      rd reset of one channel in mid-traffic, first access after it
 ``test=parity``        corrupted read beat and ``phy_rvalid`` fault
+``test=return_wait``   longest wait at the ``rt_`` ports (section 2.4.3), and the broadcast
+                       latency of every beat on every channel (section 4.2)
 =====================  =========================================================================
 
 The workload run prints ``FIGURE replay_beats_per_kcycle``, which must be at
 least 800, and gives the activity for power. The partial run prints
-``FIGURE idle_read_beats_per_kcycle`` and ``FIGURE read_beats_per_kcycle``.
+``FIGURE idle_read_beats_per_kcycle`` and ``FIGURE read_beats_per_kcycle``,
+and the return wait run ``FIGURE return_wait_cycles`` and
+``FIGURE broadcast_latency_cycles``.
 
 Sign-off covers the bench on RTL and netlists, coverage, mutants, equivalence,
 clock-domain crossings, timing in both modes at SS and FF with extracted

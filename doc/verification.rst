@@ -27,13 +27,15 @@ The bench reads case files with ``$readmemh`` and writes none. It uses no DPI,
 overrides no parameter and makes no hierarchical reference into ``dut``.
 
 The read return bench is the same top compiled with ``RETURN_RUNS`` defined.
-It adds the three runs of section 3.4 and watches the ``rt_`` pins of the
-eight partitions, which are its only references into ``dut``. It is not a
-sign-off bench: the main bench may have twelve runs and no reference into
-``dut``, and the sign-off command's mutant build flattens the partitions, so
-their pins have no name there. ``make return-bench`` runs it in the
-simulator on the RTL, one process a run, and fails unless each run ends with
-``BENCH PASS``. It is part of ``make checks`` and of continuous integration.
+It adds three runs (section 4) with the checks of sections 3.4 and 3.5. Its
+only references into ``dut`` are the ``rt_`` pins of the eight partitions, the
+read enables and data of the four staging banks and the input of each
+channel's write FIFO. It is not a sign-off bench, because the main bench may
+have twelve runs and no reference into ``dut``, and the sign-off command's
+mutant build flattens the partitions, so their pins have no name there.
+``make return-bench`` runs it in the simulator on the RTL, one process a run,
+and fails unless each run ends with ``BENCH PASS``. It is part of
+``make checks`` and of continuous integration.
 
 The skid buffer bench (``tb/psb_skid_tb.sv``, ``make skid-bench``) holds
 the two forms of ``psb_skid_fifo`` side by side, since the write skid
@@ -73,7 +75,9 @@ at a time chosen per run, and a PHY answers each RD after the run's read
 latency of 8 to 24 PHY cycles.
 
 Each run has a watchdog budget in core cycles, about a quarter above the
-run's length (section 6.1). A run that reaches it fails. The budgets keep a
+run's length (section 6.1). The budgets of ``test=refresh`` and
+``test=reset_core`` also cover the bounded waits of their last steps on a
+hung design. A run that reaches it fails. The budgets keep a
 hung mutant from holding the mutant check for long.
 
 3. Checks
@@ -169,12 +173,29 @@ runs of given length at 0 and 1, and a random pattern at a given percentage
 from its own xorshift register with a fixed seed), so that these runs see the
 same pattern in every simulator.
 
+3.5 Broadcast Latency
+---------------------
+
+In ``test=return_wait`` the read return bench also times the broadcast bus
+(Design Plan, section 4.2). At the falling edge before each rising edge of
+``core_clk`` it notes every staging bank read (a slice enabled and none
+written) and every write into each channel's write FIFO, and pairs each beat
+with its staging read by data. The latency is counted in core cycles from the
+edge on which the staging SRAM captures the read address to the edge of the
+write FIFO write. The run fails when a beat takes more than seven cycles or
+reaches two channels on different edges. The plusarg ``+latency_shift=N``
+moves channel 7's write edges N cycles later, so that the check can be seen
+to fail.
+
 4. Runs
 =======
 
 The table lists the twelve runs of the main bench, followed by the three of
-the read return bench. Each covers the review findings named in its row (R1 to R11 from the design review, S1 to S6 from the second review, C1
-and C2 from the review of the read return chain).
+the read return bench. Each row names the review findings that the run covers
+(R1 to R11 from the design review, S1 to S6 from the second review, C1 and C2
+from the review of the read return chain). For the last steps of four runs it
+also names the sections of the Interface Specification (IS) or the Design Plan
+(DP) whose rules they test.
 
 .. list-table::
    :header-rows: 1
@@ -224,8 +245,11 @@ and C2 from the review of the read return chain).
        fast, with no gap and no sticky error. Halfway through, one dfi clock
        cycle of channel 0 is stretched by 1.0 ns. This is the level drift of a
        300 ppm slow clock over the longest stream (0.94 beats, Design Plan,
-       section 4.3), taken at once, and the stream must absorb it.
-     - R1, S1
+       section 4.3), taken at once, and the stream must absorb it. Last, a
+       stream of 400 beats runs with the dfi clocks of channels 3 and 6 3%
+       slow, and each of them must take it whole and in order or end it with
+       its sticky error after an unbroken prefix.
+     - R1, S1, IS 9.4, 9.5, 11
      - none
    * - ``test=stall``
      - Channel 5's dfi clock stops for 12 cycles in a stream, and in the same
@@ -246,7 +270,11 @@ and C2 from the review of the read return chain).
        four-beat stream to each channel alone is started as soon as status
        row 0 shows that channel's refresh due. Its first WR must follow the
        REF by at least ``t_rfc``, and the stream must end without an error.
-     - R3, S5
+       Last, TIMING sets with ``t_refi`` at 11, 1 and 32 and ``t_rfc`` at 1
+       are each followed by a START of five PIM beats to mask ``0xEC`` and a
+       staging write to the bank it reads, and both must finish within 600
+       cycles.
+     - R3, S5, IS 6.1, 9.2
      - none
    * - ``test=partial``
      - Reads to channels 4 to 7 during a stream to channels 0 to 3, held
@@ -257,8 +285,12 @@ and C2 from the review of the read return chain).
    * - ``test=reset_core``
      - A core reset with reads at the PHY of channel 6 and a stream to
        channels 0 to 3, a status read held through the reset, an HBM read in
-       the first cycle after it, then recovery and a new stream.
-     - R5, R10, R11, S3
+       the first cycle after it, then recovery and a new stream. Last, every
+       channel's REFs must stay t_refi + 1 (301) PHY cycles apart through a
+       core reset of 16 cycles, asserted 4 to 18 PHY cycles before they fall
+       due, and through one of 1,000 cycles in a stream to channels 0 to 3,
+       during which only NOP and REF may reach a PHY.
+     - R5, R10, R11, S3, IS 10.3, 12.1
      - none
    * - ``test=reset_dfi``
      - A dfi reset of channel 2 with reads at its PHY while the other
@@ -294,9 +326,11 @@ and C2 from the review of the read return chain).
      - Bursts of four beats to all eight channels at full rate, with a
        status read after every second round and ``noc_rready`` at 1. The
        longest wait of a beat at each channel's ``rt_`` port must be within
-       32 core cycles, with at least 90 beats timed per channel.
-     - none
-     - ``return_wait_cycles``
+       32 core cycles, with at least 90 beats timed per channel. Last, a
+       stream of 256 WR beats goes to all eight channels, and the broadcast
+       latency of each beat must meet section 3.5.
+     - DP 2.4.3, 4.2
+     - ``return_wait_cycles``, ``broadcast_latency_cycles``
    * - ``test=reset_return``
      - One ID moves over channel 2, channel 5, status and staging reads,
        with ``noc_rready`` random at 60%. A last burst of 16 beats goes to
@@ -323,7 +357,9 @@ fill the NoC's one beat per cycle at that latency. ``stream_first_ns`` and
 ``r_beats_per_kcycle`` counts the beats of the last 512 reads of
 ``test=rready`` in the same way and must be at least 950, as for
 ``read_beats_per_kcycle``. ``return_wait_cycles`` is the longest wait of
-section 3.4 over all channels of ``test=return_wait``.
+section 3.4 over all channels of ``test=return_wait``, and
+``broadcast_latency_cycles`` the longest latency of section 3.5 over all its
+beats and channels.
 
 In ``test=reset_return`` the beat that stands on the ``rt_`` port of channel 2
 when the reset comes may be answered either way. The port must hold it until
@@ -389,38 +425,37 @@ empty queue. It is covered by no run of this bench.
 6.1 Runs
 --------
 
-The runs were made by the sign-off command's ``bench`` check (Verilator
-5.046) on 2026-12-22, into ``/var/cache/psb/so/v_bench``, on the RTL with the
-reset of ``noc_bid`` and ``noc_bresp`` in ``psb_axi_sub`` and with
-``CMDQ_DEPTH`` at 24. The check passed with all twelve runs, in 117 s
-including the build. The runs also passed in the simulator, with the cell
-models that the sign-off command writes. The next table gives the result of
-each run in the sign-off check, with its length, the wall time that the run
-reports and its watchdog budget.
+The runs were made by the ``bench`` check of the CI sign-off run on commit
+988320b, whose RTL is that of commit d2b517c, with ``CMDQ_DEPTH`` at 24
+(Verilator 5.046, logs in ``/var/cache/psb/build/ci_top2/bench``). All
+twelve runs ended with ``BENCH PASS``. The next table gives the result of each
+run, with its length, the wall time that the run reports and its watchdog
+budget.
 
 ====================  ======  ===========  ========  ======  ======================================================================
 Run                   Result  Core cycles  Time (s)  Budget  Figures
 ====================  ======  ===========  ========  ======  ======================================================================
-``test=staging``      pass    632          0.06      1,000
-``test=reads``        pass    2,471        0.22      3,300
-``test=fence``        pass    2,489        0.25      3,100
-``test=workload``     pass    2,866        0.32      3,700   ``replay_beats_per_kcycle`` 800
-``test=phase``        pass    1,580        0.26      2,100
-``test=stall``        pass    1,923        0.20      2,500
-``test=refresh``      pass    3,388        0.32      4,300
-``test=partial``      pass    1,889        0.25      2,500   ``idle_read_beats_per_kcycle`` 530, ``read_beats_per_kcycle`` 977
-``test=reset_core``   pass    1,686        0.17      2,200
-``test=reset_dfi``    pass    1,482        0.14      2,000
-``test=reset_rd``     pass    2,629        0.26      3,400
-``test=parity``       pass    349          0.03      600
+``test=staging``      pass    632          0.09      1,000
+``test=reads``        pass    2,459        0.40      3,300
+``test=fence``        pass    2,488        0.55      3,100
+``test=workload``     pass    2,866        0.66      3,700   ``replay_beats_per_kcycle`` 800
+``test=phase``        pass    2,229        0.58      2,800
+``test=stall``        pass    1,904        0.26      2,500
+``test=refresh``      pass    3,655        0.45      7,000
+``test=partial``      pass    1,893        0.25      2,500   ``idle_read_beats_per_kcycle`` 543, ``read_beats_per_kcycle`` 975
+``test=reset_core``   pass    3,956        0.41      11,000
+``test=reset_dfi``    pass    1,478        0.18      2,000
+``test=reset_rd``     pass    2,627        0.46      3,400
+``test=parity``       pass    349          0.04      600
 ====================  ======  ===========  ========  ======  ======================================================================
 
-The twelve runs take 2.5 s together in this check, against the sign-off
-command's limit of 40 s. The previous record of this table gave 6.5 s for the
-runs before the new tests, so the wall time varies between runs of the check.
-The new tests add 795 core cycles to ``test=fence`` and one to
-``test=phase``. The workload stream lasts from 245 ns to 2,806 ns. With 2,048
-beats its rate is 800 x 2048 / 2047, which rounds down to 800.
+The twelve runs take 4.3 s together, against the sign-off command's limit of
+40 s. In the last step of ``test=phase`` the slow channels ended the stream
+with the sticky error after 46 and 50 of its 400 beats, none out of place. In
+that of ``test=refresh`` the stream and the staging write finished in 55, 108
+and 37 cycles for ``t_refi`` at 11, 1 and 32. The workload stream lasts from
+245 ns to 2,806 ns. With 2,048 beats its rate is 800 x 2048 / 2047, which
+rounds down to 800.
 
 The three read return runs were added for the return chain of the Design
 Plan, section 2.4. They were first run on the star-shaped return (commit
@@ -431,7 +466,8 @@ table shows. On the chain the runs are made by ``make return-bench``.
 Run                       Star return    Chain       Figures on the chain
 ========================  =============  ==========  ===============================
 ``test=rready``           pass           pass        ``r_beats_per_kcycle`` 994
-``test=return_wait``      pass           pass        ``return_wait_cycles`` 5
+``test=return_wait``      pass           pass        ``return_wait_cycles`` 5,
+                                                     ``broadcast_latency_cycles`` 6
 ``test=reset_return``     fail           pass
 ========================  =============  ==========  ===============================
 
@@ -452,6 +488,19 @@ The fourth beat had been loaded into the check register of ``psb_ch_egress``
 discard stopped only loads into the check register. The partition now turns a
 data beat in its check register into an SLVERR answer when the discard
 starts (Design Review, item O3), and the run passes on both resets.
+
+The broadcast latency was added to ``test=return_wait`` in commit 988320b. On
+the RTL of commit d2b517c each of its 256 beats reached the write FIFOs of all
+eight channels six core cycles after its staging read::
+
+    return-bench return_wait: FIGURE broadcast_latency_cycles 6
+    note 1430.520 ns: broadcast latency 6 to 6 core cycles over 256 beats per channel
+
+The check was seen to fail with ``+latency_shift=1``, on every beat, and with
+``+latency_shift=2`` also on the bound of seven cycles::
+
+    BENCH FAIL 1055.020 ns: staging read of cycle 1050 reached the write FIFO of ch0 at cycle 1056 and of ch7 at 1057
+    BENCH FAIL 1055.020 ns: ch7: beat written to the write FIFO 8 cycles after its staging read, at most 7 allowed
 
 The new checks were seen to fail on bad input, each on a copy of the RTL or
 of the bench outside the repository, in the simulator, as the next table
@@ -503,12 +552,12 @@ the stream. With mutant 29 the slip of ``test=phase`` shows as an overflow at
 the dfi side 13 beats later, and the stream ends there.
 
 The all-channel read rate depends on the traffic. Reads of 16 beats sent to
-the channels in turn gave 850 beats per kcycle, because a burst that waits
-for queue credits holds every later burst at the dispatch. Reads of four
-beats in turn, as the run sends them, gave 977. The Design Review keeps the
-16-beat case as open item O2. In ``test=partial`` the held reads to channels 0
-and 2 are sent after the idle-channel reads, because a held read at the
-dispatch head would stop them (open item O1). The gate-level runs of
+the channels in turn gave 850 beats per kcycle, because a burst that waits for
+queue credits holds every later burst at the dispatch. Reads of four beats in
+turn, as the run sends them, give 975 in the run above. The Design Review
+keeps the 16-beat case as open item O2. In ``test=partial`` the held reads to
+channels 0 and 2 are sent after the idle-channel reads, because a held read at
+the dispatch head would stop them (open item O1). The gate-level runs of
 sign-off were not made.
 
 6.2 Coverage
@@ -698,3 +747,27 @@ c4c3492), the check caught 26 of 30 and 17 of 20 again, with the same
 survivors 2, 16, 26 and 29; the control draw's third survivor, the same
 change in ``psb_dispatch.sv:176``, is numbered 98 in that draw.
 
+7. Limits of the Bench
+======================
+
+The following weaknesses of the bench are known and not yet removed:
+
+- The steps for the REF spacing, the write FIFO overflow and the short
+  refresh intervals are the last steps of existing runs, because the sign-off
+  bench allows at most twelve runs. A failure earlier in such a run can hide
+  the rest of it.
+- The broadcast latency is checked only in the read return bench
+  (``make return-bench``), not in the bench of the sign-off command.
+- The overflow step of ``test=phase`` runs the dfi clock 3% slow, beyond the
+  rated 300 ppm. The legal case (300 ppm, ``t_refi`` at 65535 and a stream of
+  16,384 beats) was not run.
+- ``test=stall`` matches the commands of a stalled channel by address and
+  excuses the rest of its stream, so it cannot see a lost or reordered beat.
+  On the RTL before commit d2b517c a dfi clock stop of 12 cycles gave three
+  out-of-place WRs on each stalled channel, and the run did not catch them.
+- In ``test=reset_core`` the watch for stale commands during the long core
+  reset starts 8 core cycles after the reset is asserted.
+- REF spacing is held to exactly t_refi + 1 only until 8 core cycles after
+  each release of the core reset. From then on any spacing up to the default
+  interval passes, because the default set that the reset sends may already
+  have reached the dfi side.
