@@ -34,7 +34,7 @@ ci-function-top:
 	signoff run signoff/psb_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/top
 
 ci-function-channel:
-	signoff run signoff/psb_channel.toml --only lock,design,bench,coverage -j 2 --out $(CI_OUT)/channel
+	signoff run signoff/psb_channel.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/channel
 
 ci-flow: place-psb_channel
 	$(MAKE) equiv-psb_channel NETLIST=$(BUILD)/pnr/psb_channel/4_place.v
