@@ -19,8 +19,12 @@ global_route -verbose -congestion_report_file $reports/6_groute_congestion.rpt
 estimate_parasitics -global_routing
 
 # Repair on routed wires
+# The setup repair rebuffers the scan_en net, which the timer holds constant
+# in both modes, so a slew repair that sees it follows. Without it, one of
+# those buffers drove ten others at 340 ps at SS (run r10).
 repair_timing -setup
 hold_repair 5
+repair_design_test_nets
 detailed_placement
 check_placement
 global_route -verbose -congestion_report_file $reports/6_groute_congestion.rpt

@@ -31,7 +31,7 @@ stitch_scan_chains {core dfi rd} $clock_muxes $synchronizers $results/scan_chain
 # port that meets logic. Outputs already leave through buffers or inverters.
 buffer_ports -inputs
 estimate_parasitics -placement
-repair_design
+repair_design_test_nets -slew_margin 20
 detailed_placement
 improve_placement
 estimate_parasitics -placement

@@ -41,5 +41,6 @@ proc read_constraints {} {
     }
 }
 read_constraints
+source $flow_common/test_nets.tcl
 
 source $flow_common/rc.tcl

@@ -48,7 +48,23 @@ estimate_parasitics -placement
 repair_design_test_nets -slew_margin 20
 detailed_placement
 estimate_parasitics -placement
+
+# The gated scan clock nets to the partitions belong to the trunk stage,
+# which moves each gate to its partition's pin. The setup repair put a
+# buffer on one of them (run t17), and the trunk stage then found no gate.
+set scan_clock_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "psb_channel"} {
+        lappend scan_clock_nets [[$inst findITerm scan_clk] getNet]
+    }
+}
+foreach net $scan_clock_nets {
+    $net setDoNotTouch 1
+}
 repair_timing -setup
+foreach net $scan_clock_nets {
+    $net setDoNotTouch 0
+}
 detailed_placement
 improve_placement
 estimate_parasitics -placement
