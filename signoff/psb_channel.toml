@@ -200,5 +200,5 @@ reason = "read FIFO entries, read by the core side only where its synchronised G
 [[crossing]]
 scheme = "qualified"
 from   = ["u_timing_xfer.hold"]
-to     = ["u_hbm_timing.set"]
-reason = "timing set held in core_clk from the request until the acknowledge, taken by the dfi side on the synchronised request"
+to     = ["u_hbm_timing.set", "u_hbm_timing.lead"]
+reason = "timing set held in core_clk from the request until the acknowledge, taken by the dfi side on the synchronised request, into the set and its refresh-lead flag"
