@@ -88,6 +88,8 @@ t15   2026-12-24 psb_top     routed ECO,        -78.7     --        -36.6     1 
 t16a  2026-12-24 psb_top     routed, trial      -28.6     -57.4     --        1          0     --
 t16   2026-12-24 psb_top     GDS, part of       -11.4     -32.3     0 misses  1          0     67,624
                              sign-off
+r10   2026-12-25 psb_channel whole sign-off,    +30.3     0         +3.2      0          0     4,198
+                             passes
 ===== ========== =========== ================== ========= ========= ========= ========== ===== ===========
 
 2. Records
