@@ -1032,13 +1032,22 @@ module psb_tb;
     read_untouched(channel, 25'h0006048, 8, 8'h09, 1);
     wait_cycles(24);
     note($sformatf("%s reset behind a refresh, ch%0d", domain, channel));
-    if (domain == "core")
-      core_reset_pulse();
-    else
+    if (domain == "core") begin
+      // The reads waiting in the command FIFO are lost, so only REF may
+      // reach the PHY until the next reads are sent.
+      #0.3 core_rst_n = 1'b0;
+      core_timing_defaults();
+      wait_cycles(8);
+      quiet[channel] = 1;
+      wait_cycles(12);
+      #0.3 core_rst_n = 1'b1;
+    end else begin
       pulse_reset(domain, channel);
+    end
     read_refused(channel, 25'h0006050, 2, 8'h0D);
     u_noc.wait_reads(4000);
     wait_reset_clear(channel);
+    quiet[channel] = 0;
     read_untouched(channel, 25'h0006060, 8, 8'h0A, 0);
     u_noc.wait_reads(4000);
     released[mark] = 1;
@@ -1597,7 +1606,7 @@ module psb_tb;
       end
       "reset_core": begin
         reset_with_reads("core", 6);
-        reset_behind_refresh("core", 6, 2);
+        reset_behind_refresh("core", 0, 2);
         refresh_through_reset();
       end
       "reset_dfi": begin
