@@ -410,6 +410,14 @@ def fence():
         case.read(hbm(0, 0x9D0 + k), 1, arid=0x4B)
         case.packet(m.pkt_fence(0x01))
     case.sync_reads(1500)
+
+    # The same sweep behind an odd number of extra reads, so that each slot
+    # also holds a FENCE behind a read count of the other parity
+    case.read(hbm(0, 0xA00), 9, arid=0x4B)
+    for k in range(case.model.cmdq_depth):
+        case.read(hbm(0, 0xA10 + k), 1, arid=0x4B)
+        case.packet(m.pkt_fence(0x01))
+    case.sync_reads(1500)
     case.packet(m.pkt_timing(0x01))
 
     # A staging write to a bank that a started replay still reads
