@@ -39,6 +39,7 @@ package psb_bench_pkg;
   localparam logic [7:0] STEP_POLL         = 8'h09;
   localparam logic [7:0] STEP_FAULT        = 8'h0A;
   localparam logic [7:0] STEP_CHECK_TIMING = 8'h0B;
+  localparam logic [7:0] STEP_AFTER_MODE   = 8'h0C;
   localparam logic [7:0] STEP_BEGIN        = 8'hA5;
 
   // Step flags
@@ -169,6 +170,10 @@ package psb_bench_pkg;
   // Channels on which only NOP and REF may appear
   bit          quiet        [CHANNELS];
 
+  // A read that must reach the PHY after a given number of MRS commands
+  logic [24:0] after_mode_addr [CHANNELS];
+  int          after_mode_count[CHANNELS];
+
   // Gate-level runs start from random values, so every shared variable is
   // set here before the clocks start.
   function automatic void clear_state();
@@ -200,6 +205,8 @@ package psb_bench_pkg;
       ref_least[channel]         = 0;
       ref_most[channel]          = 0;
       quiet[channel]             = 0;
+      after_mode_addr[channel]   = '0;
+      after_mode_count[channel]  = 0;
       for (int segment = 0; segment < SEGMENTS; segment++) begin
         excused[channel][segment]       = 0;
         segment_total[channel][segment] = 0;

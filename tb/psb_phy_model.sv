@@ -257,6 +257,11 @@ module psb_phy_model
         last_rd = cycle;
         rd_since_beat = 1;
         reads_seen[CHANNEL]++;
+        if (after_mode_count[CHANNEL] != 0 && addr == after_mode_addr[CHANNEL]) begin
+          if (modes_seen[CHANNEL] < after_mode_count[CHANNEL])
+            fail($sformatf("ch%0d: RD at %07x issued ahead of the MRS of an older MODE", CHANNEL, addr));
+          after_mode_count[CHANNEL] = 0;
+        end
         reads_pending[CHANNEL]++;
         if (reads_pending[CHANNEL] > 6)
           fail($sformatf("ch%0d: %0d reads at the PHY, more than the six read FIFO entries", CHANNEL,

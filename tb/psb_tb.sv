@@ -658,6 +658,11 @@ module psb_tb;
 
         STEP_CHECK_TIMING: u_noc.timing_packet(step.data, 1);
 
+        STEP_AFTER_MODE: begin
+          after_mode_addr[step.aux]  = step.addr[24:0];
+          after_mode_count[step.aux] = modes_seen[step.aux] + 1;
+        end
+
         STEP_FAULT: begin
           fault_addr[step.aux] = step.addr[24:0];
           fault_kind[step.aux] = int'(step.id);

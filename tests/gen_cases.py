@@ -32,6 +32,7 @@ PHY_FIELDS = (("valid", 8), ("channels", 8), ("segment", 8), ("opcode", 8), ("op
 STEP_END, STEP_WRITE, STEP_BEAT, STEP_READ = 0x00, 0x01, 0x02, 0x03
 STEP_WAIT, STEP_SYNC_READS, STEP_SYNC_PHY, STEP_MARK = 0x04, 0x05, 0x06, 0x07
 STEP_HOLD, STEP_POLL, STEP_FAULT, STEP_CHECK_TIMING = 0x08, 0x09, 0x0A, 0x0B
+STEP_AFTER_MODE = 0x0C
 STEP_BEGIN = 0xA5
 
 FLAG_CHECK_RESP = 1 << 0
@@ -145,6 +146,11 @@ class Case:
 
     def poll_ready(self, channels=ALL):
         self.poll(0, channels, channels)
+
+    def after_mode(self, channel, beat):
+        """The RD of this beat must reach the PHY after the MRS of the next
+        MODE to the channel."""
+        self.step(STEP_AFTER_MODE, aux=channel, addr=beat)
 
     def fault(self, channel, beat, kind):
         self.step(STEP_FAULT, aux=channel, addr=beat, id=kind)
@@ -418,6 +424,22 @@ def fence():
         case.read(hbm(0, 0xA10 + k), 1, arid=0x4B)
         case.packet(m.pkt_fence(0x01))
     case.sync_reads(1500)
+
+    # A read sent after the response of a MODE issues after its MRS. The
+    # reads ahead of it wait behind a TIMING, which waits for the command
+    # FIFO, so they all leave the queue in consecutive cycles once it is
+    # applied. The MRS takes a segment of its own, which the earlier waits
+    # for the PHY leave out.
+    case.read(hbm(0, 0xA40), 6, arid=0x4C)
+    case.packet(longest, wait=False)
+    case.packet(m.pkt_fence(0x01))
+    case.read(hbm(0, 0xA48), 2, arid=0x4D)
+    case.after_mode(0, 0xA50)
+    case.segment += 1
+    case.mode(0x01, 0x3C)
+    case.read(hbm(0, 0xA50), 1, arid=0x4E)
+    case.sync_reads()
+    case.sync_phy(1000)
     case.packet(m.pkt_timing(0x01))
 
     # A staging write to a bank that a started replay still reads
