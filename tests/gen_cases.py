@@ -302,6 +302,14 @@ def reads():
     case.read(hbm(6, 0x1FFFFFE), 2, arid=0x42)
     case.sync_reads(12000)
 
+    # An ID in the third table entry, outstanding at channel 6 behind two
+    # other IDs, is read at channel 1 after bursts of two more IDs. The read
+    # at channel 1 must wait for all beats at channel 6.
+    for channel, beats, arid in ((4, 16, 0x12), (5, 16, 0x13), (6, 16, 0x14), (7, 2, 0x15), (3, 1, 0x16),
+                                 (1, 1, 0x14)):
+        case.read(hbm(channel, 0x380 + 0x20 * channel), beats, arid=arid)
+    case.sync_reads()
+
     # Same ID, one beat each, round every channel
     for channel in range(m.CHANNELS):
         case.read(hbm(channel, 0x400 + channel), 1, arid=0x50)
