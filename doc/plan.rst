@@ -997,8 +997,13 @@ read return bench, the same bench built to watch signals inside the top.
 Run                    Checks
 =====================  =========================================================================
 ``test=staging``       staging writes and reads, slice strobes, error responses, status rows
-``test=reads``         reads on all channels, per-ID order across channels, interleaving
-``test=fence``         fence after a start, staging write against a started replay
+``test=reads``         reads on all channels, per-ID order across channels, interleaving,
+                       and an ID read at a second channel after two bursts of other IDs
+                       (Interface Specification, sections 8 and 11)
+``test=fence``         fence after a start, a FENCE in every queue slot with both parities
+                       of its read count, a read behind a MODE issued after the MRS, and a
+                       staging write against a started replay (Interface Specification,
+                       sections 10.3 and 11)
 ``test=workload``      lockstep stream of at least 2,000 beats to all channels, throughput
 ``test=phase``         other dfi phases and a 300 ppm fast dfi_clk, no false empty error, and a
                        stream that two dfi_clk 3% slow cannot absorb, taken in order up to its
@@ -1008,9 +1013,10 @@ Run                    Checks
                        and streams with staging writes behind them at a t_refi of 11, 1 and 32
                        (Interface Specification, sections 6.1 and 9.2)
 ``test=partial``       stream to mask 0x0F with reads to channels 4 to 7, read rate at L = 24
-``test=reset_core``    core reset in mid-traffic, first access after it, and REFs t_refi + 1
-                       apart through a short core reset and a long one in a stream (Interface
-                       Specification, sections 10.3 and 12.1)
+``test=reset_core``    core reset in mid-traffic, first access after it, only REF at the PHY
+                       after a reset drops the reads waiting behind a refresh, and REFs
+                       t_refi + 1 apart through a short core reset and a long one in a
+                       stream (Interface Specification, sections 10.3, 12.1 and 12.2)
 ``test=reset_dfi``     dfi reset of one channel in mid-traffic, first access after it
 ``test=reset_rd``      rd reset of one channel in mid-traffic, first access after it
 ``test=parity``        corrupted read beat and ``phy_rvalid`` fault

@@ -117,7 +117,9 @@ is checked as follows:
 - no command other than NOP appears once ``phyN_dfi_rst_n`` has been low for
   four cycles,
 - no RD appears between two beats of one stream, and a gap between two beats
-  of one stream contains a REF.
+  of one stream contains a REF,
+- an RD that the case file marks as sent after a MODE's response follows the
+  channel's next MRS.
 
 The interface specification gives the timing values as minimum spacings
 (section 10.3) and does not promise that a waiting command issues at the
@@ -193,7 +195,7 @@ to fail.
 The table lists the twelve runs of the main bench, followed by the three of
 the read return bench. Each row names the review findings that the run covers
 (R1 to R11 from the design review, S1 to S6 from the second review, C1 and C2
-from the review of the read return chain). For the last steps of four runs it
+from the review of the read return chain). For the later steps of six runs it
 also names the sections of the Interface Specification (IS) or the Design Plan
 (DP) whose rules they test.
 
@@ -219,8 +221,10 @@ also names the sections of the Interface Specification (IS) or the Design Plan
        Then, with R held, a 16-beat burst fills the return path and fifteen
        single-beat reads of new IDs fill the ID table. Each of them must
        reach its PHY, and the read of a seventeenth ID must not. Once R runs
-       again every ID reads at another channel.
-     - R2
+       again every ID reads at another channel. Last, ID 0x14 takes the third
+       ID table entry with 16 beats at channel 6, and after bursts of two
+       other IDs a read of it at channel 1 must wait for all 16 beats.
+     - R2, IS 8, 11
      - none
    * - ``test=fence``
      - A PIM start to channel 3 while reads keep it busy, a fence, and a read
@@ -230,9 +234,12 @@ also names the sections of the Interface Specification (IS) or the Design Plan
        reads held to the second set. A start to channel 0 while six of its
        reads wait out that t_ccd in the command FIFO, which the stream must
        not overtake. A FENCE in each of the 24 queue slots of channel 0, each
-       behind a read that waits for it. A staging write to a bank that a
+       behind a read that waits for it, swept twice so that every slot sees
+       both parities of the read count. Six reads under a t_ccd of 15, a
+       TIMING, a FENCE, two reads and a MODE to channel 0, then a read that
+       must reach the PHY after the MRS. A staging write to a bank that a
        started replay still reads, and a replay of the new data.
-     - R4, S6
+     - R4, S6, IS 10.3, 11
      - none
    * - ``test=workload``
      - A chained WR and PIM stream of 2,048 beats to all channels with no
@@ -285,12 +292,15 @@ also names the sections of the Interface Specification (IS) or the Design Plan
    * - ``test=reset_core``
      - A core reset with reads at the PHY of channel 6 and a stream to
        channels 0 to 3, a status read held through the reset, an HBM read in
-       the first cycle after it, then recovery and a new stream. Last, every
+       the first cycle after it, then recovery and a new stream. A core reset
+       while reads to channel 0 wait out t_rfc in its command FIFO, after
+       which only NOP and REF may reach its PHY until new reads are sent.
+       Last, every
        channel's REFs must stay t_refi + 1 (301) PHY cycles apart through a
        core reset of 16 cycles, asserted 4 to 18 PHY cycles before they fall
        due, and through one of 1,000 cycles in a stream to channels 0 to 3,
        during which only NOP and REF may reach a PHY.
-     - R5, R10, R11, S3, IS 10.3, 12.1
+     - R5, R10, R11, S3, IS 10.3, 12.1, 12.2
      - none
    * - ``test=reset_dfi``
      - A dfi reset of channel 2 with reads at its PHY while the other
@@ -425,9 +435,9 @@ empty queue. It is covered by no run of this bench.
 6.1 Runs
 --------
 
-The runs were made by the ``bench`` check of the CI sign-off run on commit
-988320b, whose RTL is that of commit d2b517c, with ``CMDQ_DEPTH`` at 24
-(Verilator 5.046, logs in ``/var/cache/psb/build/ci_top2/bench``). All
+The runs were made by the ``bench`` check of the sign-off command's function
+checks (``--only`` with ``bench``, ``coverage`` and ``mutants``) on the RTL and
+bench of commit 34f80e4, with ``CMDQ_DEPTH`` at 24 (Verilator 5.046). All
 twelve runs ended with ``BENCH PASS``. The next table gives the result of each
 run, with its length, the wall time that the run reports and its watchdog
 budget.
@@ -435,21 +445,21 @@ budget.
 ====================  ======  ===========  ========  ======  ======================================================================
 Run                   Result  Core cycles  Time (s)  Budget  Figures
 ====================  ======  ===========  ========  ======  ======================================================================
-``test=staging``      pass    632          0.09      1,000
-``test=reads``        pass    2,459        0.40      3,300
-``test=fence``        pass    2,488        0.55      3,100
-``test=workload``     pass    2,866        0.66      3,700   ``replay_beats_per_kcycle`` 800
-``test=phase``        pass    2,229        0.58      2,800
-``test=stall``        pass    1,904        0.26      2,500
-``test=refresh``      pass    3,655        0.45      7,000
-``test=partial``      pass    1,893        0.25      2,500   ``idle_read_beats_per_kcycle`` 543, ``read_beats_per_kcycle`` 975
-``test=reset_core``   pass    3,956        0.41      11,000
-``test=reset_dfi``    pass    1,478        0.18      2,000
-``test=reset_rd``     pass    2,627        0.46      3,400
+``test=staging``      pass    632          0.07      1,000
+``test=reads``        pass    2,656        0.50      3,300
+``test=fence``        pass    3,324        0.39      4,200
+``test=workload``     pass    2,866        0.56      3,700   ``replay_beats_per_kcycle`` 800
+``test=phase``        pass    2,229        0.65      2,800
+``test=stall``        pass    1,904        0.43      2,500
+``test=refresh``      pass    3,655        0.73      7,000
+``test=partial``      pass    1,893        0.22      2,500   ``idle_read_beats_per_kcycle`` 543, ``read_beats_per_kcycle`` 975
+``test=reset_core``   pass    3,956        1.00      11,000
+``test=reset_dfi``    pass    1,478        0.21      2,000
+``test=reset_rd``     pass    2,627        0.50      3,400
 ``test=parity``       pass    349          0.04      600
 ====================  ======  ===========  ========  ======  ======================================================================
 
-The twelve runs take 4.3 s together, against the sign-off command's limit of
+The twelve runs take 5.3 s together, against the sign-off command's limit of
 40 s. In the last step of ``test=phase`` the slow channels ended the stream
 with the sticky error after 46 and 50 of its 400 beats, none out of place. In
 that of ``test=refresh`` the stream and the staging write finished in 55, 108
@@ -525,14 +535,14 @@ of ``workload.phy`` failed ``test=workload`` on every channel at that beat. A
 ``staging.steps`` cut after 100 lines failed ``test=staging`` as truncated.
 A copy of the RTL whose input stage inverts one parity bit failed
 ``test=workload`` at its first beat on the parity and beat checks. Each
-check added for the mutants of section 6.3 was seen to fail on the mutant that
-it answers: the ID table count on mutants 12 and 105, the sticky error compare
-on mutant 20, the stall after dropped beats on mutant 5 and the refresh start
-on mutant 16.
+check added for mutants of earlier draws of the top was seen to fail on the
+mutant that it answers: the ID table count on mutants 12 and 105, the sticky
+error compare on mutant 20, the stall after dropped beats on mutant 5 and the
+refresh start on mutant 16.
 
-The checks added for the partition's mutants were seen to fail in the same
-way. For each, a copy of the RTL outside the repository had the mutant written
-in by hand, in ``u_ch0`` alone, and its run was made in the simulator. The
+The checks added for mutants of earlier partition draws were seen to fail in
+the same way. For each, a copy of the RTL outside the repository had the
+mutant written in by hand, in ``u_ch0`` alone, and its run was made in the simulator. The
 next table gives the first failure of each copy. The same runs pass on the
 RTL, as section 6.1 shows.
 
@@ -563,199 +573,153 @@ sign-off were not made.
 6.2 Coverage
 ------------
 
-The sign-off command's ``coverage`` check was run on 2026-12-22 into
-``/var/cache/psb/so/v_cov_top``, with the new tests. It passed in 128 s, with
-99.4% of the lines (1,133 of 1,140) and 98.2% of the branches (480 of 489)
-reached, against 90% for each. The previous run reached 1,121 of 1,137 lines
-and 473 of 488 branches. The HOLD and ERROR states of ``psb_issue`` are now
-reached, because channel 0's write FIFO runs dry in ``test=stall``. The lines
-not reached include the two arms of the queue's head clearance in which both
-heads leave in one cycle (``psb_cmd_queue.sv:287`` and ``293``), and the arm
-of the timing handshake in which the dfi side sees a request while it is busy
-(``psb_timing_xfer.sv:101``).
+The ``coverage`` check of the same function checks passed on both levels,
+against 90% for lines and for branches, as the next table shows.
+
+===============  ===================  ===================  ========
+Level            Lines                Branches             Time (s)
+===============  ===================  ===================  ========
+``psb_channel``  488 of 490 (99.6%)   226 of 231 (97.8%)   89
+``psb_top``      1,264 of 1,271       545 of 554           67
+                 (99.4%)              (98.4%)
+===============  ===================  ===================  ========
+
+The lines and branches not reached are listed below. The first two rows hold
+for both levels, the others for the top only. Branches at
+``psb_gap_timer.sv:35``, ``psb_timing_xfer.sv:101`` and ``psb_wr_fifo.sv:72``
+are also not reached on either level.
+
+==========================  ===============================================================
+Location                    Case
+==========================  ===============================================================
+``psb_cmd_queue.sv:287``    a read and a barrier leave the queue in the same cycle
+``psb_cmd_queue.sv:293``    a read and an order entry leave the queue in the same cycle
+``psb_cfg.sv:145`` to 148   SLVERR for a DESCRIPTOR with a bad opcode (Interface
+                            Specification, section 6.1), which no run sends
+``psb_cfg.sv:207``          a configuration command not taken in its first cycle of SEND
+``psb_replay.sv:316``, 317  a configuration command taken for a channel of the stream
+                            while the replay is in HOLD
+==========================  ===============================================================
 
 6.3 Mutants
 -----------
 
-The sign-off command's ``mutants`` check was run for both levels on
-2026-12-22 with four jobs, after the new tests of ``test=fence``,
-``test=stall`` and ``test=phase`` were added. The partition's check ran into
-``/var/cache/psb/so/v_mut_channel`` and the top's into
-``/var/cache/psb/so/v_mut_top``. The next table compares them with the
-previous runs of the check on the same draws. The partition's earlier figures
-come from its whole sign-off run on the same RTL, before the new tests.
+The ``mutants`` check of the same function checks passed on both levels. The
+next table gives its scores against the bars of the sign-off command, with
+the partition's earlier score from the CI run on commit 988320b.
 
 ==========================================  ========  ========  ======
-Item                                        Before    After     Needed
+Item                                        988320b   34f80e4   Needed
 ==========================================  ========  ========  ======
-Partition, draw over all modules            24 of 30  28 of 30  26
-Partition, control logic                    17 of 20  17 of 20  14
-Top, draw over all modules                  26 of 30  26 of 30  26
-Top, control logic                          17 of 20  17 of 20  14
-Time of the partition's check               634 s     141 s
-Time of the top's check                     628 s     641 s
+Partition, draw over all modules            27 of 30  29 of 30  26
+Partition, control logic                    18 of 20  18 of 20  14
+Top, draw over all modules                            26 of 30  26
+Top, control logic                                    18 of 20  14
+Time of the partition's check                         184 s
+Time of the top's check                               570 s
 ==========================================  ========  ========  ======
 
-Both checks meet their bars. The partition's check still reports FAIL,
-because its open-item row for the mutants now has nothing failing under it
-and must be removed from the pending list.
+The partition's check applies each of its mutants to ``u_ch0`` of this
+bench, and the top's check draws over all modules of ``psb_top``. The
+partition's draw set aside seven mutants by rule, without proof, and drew them
+again (RAM idle pins, unused reads, word order or scan mode). Three mutants
+are caught by the later steps of section 4, each seen to fail as the next
+table shows.
 
-6.3.1 Partition
-^^^^^^^^^^^^^^^
+=============  ========================================  =====================  ================================================================
+Mutant         Change                                    Run                    First failure
+=============  ========================================  =====================  ================================================================
+Partition 16   ``psb_reset_sync.sv:22``, the core reset  ``test=reset_core``    ``ch0: command 1 at 0006040 after a core reset, where only NOP
+               never reaches the dfi side of ``u_ch0``                          and REF may follow``
+Partition 27   ``psb_cmd_queue.sv:239``, bit 0 of the    ``test=fence``         watchdog, the FENCE in slot 14 of the second sweep never leaves
+               read count of slot 14 read as 0
+Top 95         ``psb_dispatch.sv:359``, entry 2 of the   ``test=reads``         ``rid 14: rlast 1, expected 0``
+               ID table loads the current burst's ID
+               in every cycle
+=============  ========================================  =====================  ================================================================
 
-The partition's check draws its mutants inside ``psb_channel`` and applies
-each to ``u_ch0`` of the top-level testbench. Before the tests of section 4
-for ``test=fence``, ``test=stall`` and ``test=phase`` were added it caught 24
-of the 30 mutants drawn over all modules. Mutants 4, 18, 28 and 29 are now
-caught by those tests, as the next table shows.
+The MRS order check of ``test=fence`` failed on a bench copy that expected
+one MRS too many (``ch0: RD at 0000a50 issued ahead of the MRS of an older
+MODE``).
 
-======  ==========================================================  ===============
-Mutant  Change                                                      Caught by
-======  ==========================================================  ===============
-4       ``psb_issue.sv:146``, an empty FIFO in a stream never       ``test=stall``
-        becomes a stream error, so the channel never recovers
-18      ``psb_cmd_fifo.sv:53``, the command FIFO looks empty at a    ``test=fence``
-        level of two, so a stream can start while reads wait
-28      ``psb_gap_timer.sv:36``, the t_ccd counter stops at 8, so   ``test=fence``
-        no RD follows another at a t_ccd of 9 or more
-29      ``psb_pkg.sv:145``, the dfi side's FIFO level after a pop   ``test=phase``
-        reads 7 instead of 3 when the pointers have wrapped
-======  ==========================================================  ===============
-
-The survivors below remain in the partition's check, for the reasons given.
+The survivors are listed below with the reasons found for them. None of them
+is proved equivalent.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 37 55
+   :widths: 14 36 50
 
    * - Mutant
      - Change
      - Reason
-   * - 10
+   * - Partition 11
      - ``psb_timing_xfer.sv:60``, the core side of the timing handshake
-       does not wait for the acknowledge to fall before it takes the next
-       set
-     - The case occurs in ``test=fence``, where the second TIMING of a burst
-       starts two core cycles after the first is acknowledged. The core
-       side then counts the second set done at once and raises its request
-       for one core cycle only. The dfi side still applies the set, because
-       the request has been low for two core cycles, which drops the dfi
-       acknowledge, and the one-cycle request always contains the dfi edge
-       that follows the first acknowledge by four PHY cycles. The set is
-       applied about 2 ns after the queue releases the commands behind it,
-       and they need two PHY cycles to cross the command FIFO. A copy of
-       the RTL with the mutant applied the second set in every run of this
-       step, with the burst moved by zero to five core cycles, which covers
-       every phase of the PHY clock against the core clock. The set would
-       be lost only if the dfi side were busy or its clock stopped during
-       that request. A TIMING starts only when the command FIFO is empty,
-       so the dfi side is never busy then (section 6.2), and a clock stop
-       cannot be aimed at a window of 5 ns that the ports do not show.
-   * - 26
-     - ``psb_cmd_queue.sv:239``, bit 0 of the read count of the entry in
-       queue slot 14 is read as 0, so a barrier there may leave with one
-       older read still queued
-     - A FENCE or MODE that leaves early changes nothing at the ports,
-       because reads leave the queue in order and a MODE also waits until no
-       read holds a reservation. A TIMING that leaves early is applied before
-       the last older read issues. That read keeps the spacing from the
-       command before it, and only the spacing to the next command follows
-       the new set, which the interface specification allows for a command
-       behind the TIMING (section 10.3). The fence sweep of ``test=fence``
-       puts a waiting FENCE into every slot. A copy of the RTL that clears
-       all five bits of the count of slot 14 hangs there, but the drawn
-       mutant does not.
-   * - 97 (control)
-     - ``psb_hbm_timing.sv:139``, a refresh falls due one PHY cycle late
-     - An idle channel refreshes every t_refi + 2 PHY cycles instead of
-       t_refi + 1. The bench checks the spacing after a REF and the REF in
-       every stream gap, but it does not time the REF to the cycle, so a
-       check of the REF spacing of an idle channel is still missing. The
-       interface specification (section 10.3) now states the spacing that
-       the RTL gives, t_refi + 1 PHY cycles.
-   * - 98 (control)
+       does not wait for the acknowledge to fall, so its next request is
+       shortened
+     - A shortened request still contains the dfi edge that applies the set.
+       The set could be lost only with the dfi side busy, which a TIMING
+       never finds, or with its clock stopped, which the specification
+       forbids.
+   * - Partition 98 (control)
      - ``psb_gap_timer.sv:24``, the t_pim counter opens one cycle late
-     - With t_pim at 1, which the interface specification requires while
-       PIM streams are started (section 10.3), the counter never leaves 0
-       and the change has no effect. With a larger t_pim only a PIM stream
-       would show it, and the result of that is not defined.
-   * - 102 (control)
-     - ``psb_cmd_queue.sv:286``, a read behind a barrier is cleared to
-       leave as soon as the read ahead of it leaves
-     - The read then passes a barrier that is still queued. For a FENCE
-       there is nothing left for it to pass, because a stream's WR and PIM
-       commands leave the queue in the cycle after they arrive and no read
-       reaches a channel during its stream. For a MODE the read issues
-       ahead of the MRS, which the interface specification does not order.
-
-6.3.2 Top
-^^^^^^^^^
-
-The top's check draws its mutants over all modules of ``psb_top``, the
-partitions included. Mutants 5, 12, 16 and 20 of its draw over all modules
-are caught by checks added earlier to ``test=stall``, ``test=reads`` and
-``test=refresh`` (section 4). The new tests leave its figures as they were,
-with the same survivors. On the RTL of the read return chain (sign-off of run
-t10) the draw caught 26 of 30 and 17 of 20 of the control draw; the draw
-numbers moved by one with the new RTL, and the survivors are the same four
-changes. The four survivors below
-cannot be reached from the ports under the interface specification, for the
-reasons given.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 37 55
-
-   * - Mutant
-     - Change
-     - Reason
-   * - 2
-     - ``psb_cmd_queue.sv:287``, the case in which a read and a barrier
-       leave the queue in the same cycle, in ``u_ch7``
-     - The case never occurs. FENCE and MODE leave only in a cycle in which
-       no read leaves, a TIMING holds every younger read until it has been
-       applied, and a reset drops the barriers in its first cycles, long
-       before the queued reads are answered after the drain window.
-       Coverage shows the line unreached (section 6.2).
-   * - 16 (15 before the chain)
-     - ``psb_gap_timer.sv:35``, the t_ccd counter of ``u_ch1`` loads the gap
-       instead of the gap minus one, so RD follows RD one cycle late
-     - The specification gives minimum spacings only (section 3.2), and the
-       read rates that it promises are not reduced by one cycle of t_ccd.
-   * - 26 (25 before the chain)
-     - ``psb_clk_mux.sv:18``, ``test_mode`` seen as 0 by the rd clock
-       multiplexer of ``u_ch7`` (on the chain's RTL, through the top's
-       clock gate of the partition's scan clock)
-     - The change shows only with ``test_mode`` at 1, which every run of this
-       functional bench holds at 0. The scan shift check of the Own Checks
-       document shifts every chain with ``test_mode`` at 1 on the netlist.
-   * - 29 (28 before the chain)
-     - ``psb_cmd_fifo.sv:30``, the command FIFO of ``u_ch6`` takes pushes up
-       to a level of 11 instead of 10
-     - Only stream commands are pushed without a space check, and the write
-       FIFO limit of nine has already aborted their stream when the level
-       passes ten. The extra entry still fits the ring and is discarded with
-       the rest of the aborted stream.
-
-The control draw leaves mutants 94, 96 and 97 in the command queue and the
-dispatch ID table. They were not analysed further and no test was added for
-them, because the control bar is met; they stay listed as misses of the
-bench.
-
-On the RTL with the write skid buffer's ring form (commits 638d214 and
-c4c3492), the check caught 26 of 30 and 17 of 20 again, with the same
-survivors 2, 16, 26 and 29; the control draw's third survivor, the same
-change in ``psb_dispatch.sv:176``, is numbered 98 in that draw.
+     - It acts only with t_pim above 1, where the specification leaves PIM
+       streams undefined.
+   * - Partition 102 (control)
+     - ``psb_cmd_queue.sv:286``, a read behind a barrier is cleared to leave
+       as soon as the read ahead of it leaves
+     - Partition 102, top 2 and top 93 act only when a read and an order or
+       barrier entry leave the queue in the same cycle. That happens only in
+       a reset flush, for one cycle in which the queue empties, and coverage
+       shows both case arms unreached (section 6.2). No input was found that
+       shows them.
+   * - Top 2
+     - ``psb_cmd_queue.sv:287`` in ``u_ch7``, the arm for a read and a barrier
+       leaving in one cycle counts no barrier
+     - As for partition 102.
+   * - Top 93 (control)
+     - ``psb_cmd_queue.sv:292`` in ``u_ch6``, an order entry and a read
+       leaving in one cycle take the arm for the order entry alone
+     - As for partition 102.
+   * - Top 17
+     - ``psb_gap_timer.sv:35`` in ``u_ch1``, RD follows RD one cycle later
+       than t_ccd
+     - The specification gives t_ccd as a minimum spacing only, so a later
+       RD is legal.
+   * - Top 24
+     - ``psb_wr_fifo.sv:64`` in ``u_ch6``, the refusal flag of the write
+       FIFO is held clear outside reset
+     - The command FIFO is pushed in the same cycle with the same level
+       view, refuses the same beat and raises the abort itself. With the
+       mutant one more beat enters the write FIFO with no command, and the
+       dfi side discards it. The flag matters only if the two read pointer
+       synchronizers resolve a cycle apart, which a zero-delay simulation
+       never does, and the sign-off bench may not reach inside ``dut``.
+   * - Top 27
+     - ``psb_clk_mux.sv:18`` in ``u_ch7``, ``test_mode`` seen as 0 by the
+       rd clock multiplexer
+     - It shows only with ``test_mode`` at 1. The RTL has no stitched chains,
+       and scan is covered by the scan shift simulation of the netlist among
+       the project's own checks.
+   * - Top 97 (control)
+     - ``psb_dispatch.sv:176``, the match of ID table entry 0 inverted in
+       the lookup of the burst's full flag
+     - It acts only when an ID table entry reaches 63 outstanding beats,
+       which the queue credits, the six reservations and the local FIFO keep
+       far below.
 
 7. Limits of the Bench
 ======================
 
 The following weaknesses of the bench are known and not yet removed:
 
-- The steps for the REF spacing, the write FIFO overflow and the short
-  refresh intervals are the last steps of existing runs, because the sign-off
-  bench allows at most twelve runs. A failure earlier in such a run can hide
-  the rest of it.
+- Later checks sit at the end of runs, so an early hang hides the steps after
+  it. Because the sign-off bench allows at most twelve runs, the steps for
+  the REF spacing, the write FIFO overflow, the short refresh intervals, the
+  second FENCE sweep, the MRS order and the read of ID 0x14 at a second
+  channel were added late in existing runs.
+- No run sends a DESCRIPTOR with a bad opcode, so its SLVERR
+  (``psb_cfg.sv:145`` to 148) is not checked. ``psb_cfg.sv:207`` and
+  ``psb_replay.sv:316`` are not reached either (section 6.2).
 - The broadcast latency is checked only in the read return bench
   (``make return-bench``), not in the bench of the sign-off command.
 - The overflow step of ``test=phase`` runs the dfi clock 3% slow, beyond the
@@ -765,8 +729,8 @@ The following weaknesses of the bench are known and not yet removed:
   excuses the rest of its stream, so it cannot see a lost or reordered beat.
   On the RTL before commit d2b517c a dfi clock stop of 12 cycles gave three
   out-of-place WRs on each stalled channel, and the run did not catch them.
-- In ``test=reset_core`` the watch for stale commands during the long core
-  reset starts 8 core cycles after the reset is asserted.
+- In ``test=reset_core`` the watch for stale commands during a core reset
+  starts 8 core cycles after the reset is asserted.
 - REF spacing is held to exactly t_refi + 1 only until 8 core cycles after
   each release of the core reset. From then on any spacing up to the default
   interval passes, because the default set that the reset sends may already
