@@ -71,7 +71,10 @@ The last hand-off run (``make handoff`` with four jobs, 439 s) took both
 levels from trial t13 (run record t12, section 5) and run r9. Every view was
 built and read back, as the table shows. Trial t13 is not signed off, and the
 views of run t12, which was signed off, could not be built, because its
-layout could not be extracted (run record t12, section 3).
+layout could not be extracted (run record t12, section 3). These views are
+not of the current layouts, the partition of run r10 and the top of run t17,
+because no hand-off has been built from them yet. Every figure in the next
+table is of trial t13 and run r9.
 
 =================  ===================================  ===================================
 View               ``psb_channel``                      ``psb_top``
@@ -114,13 +117,14 @@ outlines are given below.
 =====================  ===========================  =============  ==============================
 Level                  Outline                      Area           Basis
 =====================  ===========================  =============  ==============================
-``psb_channel``        105.462 x 53.46 um           5,638 um2      Design Plan, section 7.1
+``psb_channel``        105.57 x 53.46 um            5,643.8 um2    Design Plan, section 7.1
 ``psb_top``            1,665.684 x 185.22 um        308,518 um2    Design Plan, section 7.5
 =====================  ===========================  =============  ==============================
 
-The partition row spans 925 um of the top's south edge, centred, with 370 um
-of die beyond ``u_ch0`` and beyond ``u_ch7``. The PHY abuts the partition
-row, and the ends of the south edge carry no pin.
+In the layout of run t17 the partition row spans 928.1 um of the top's south
+edge, nearly centred, with 368.5 um of die west of ``u_ch0`` and 369.1 um
+east of ``u_ch7``. The PHY abuts the partition row, and the ends of the south
+edge carry no pin.
 
 3.2 Pin Sides
 -------------
@@ -148,7 +152,7 @@ psb_channel  north  M5     ``bc_*``, ``rt_*``, ``st_*``, ``core_clk``, ``core_rs
 ===========  =====  =====  =====================================================================
 
 The next table counts the signal pins of each level by edge and layer, from
-the final DEF of the partition (run r9) and of the top (run t12). It was
+the final DEF of the partition (run r10) and of the top (run t17). It was
 written by ``scripts/pin_table.py``; the port groups and their counts are in
 its output.
 
@@ -201,13 +205,15 @@ from that power. The figures are the following.
 =================  ==========  ====================  ============================
 Level              Power       IR drop, worst rail   Run
 =================  ==========  ====================  ============================
-``psb_channel``    6.49 mW     0.32%                 r9, whole sign-off
+``psb_channel``    6.65 mW     0.32%                 r10, whole sign-off
 ``psb_top``        143 mW      1.31% (VDD)           t12, whole sign-off
 =================  ==========  ====================  ============================
 
-The top's power counts the eight partitions at their own run's figure and
-the 16 SRAMs at 4 mW each; it is the total that the top's IR check of VDD
-used. The top's VSS drop is 1.30%.
+The power and IR drop of run t17 are not yet available, so the top's row
+gives the figures of run t12, which was built on the partitions of run r9.
+Its power counts the eight partitions at r9's figure and the 16 SRAMs at
+4 mW each, and it is the total that the top's IR check of VDD used. The top's
+VSS drop in run t12 is 1.30%.
 
 5. Clocks, Resets and Modes
 ===========================
@@ -239,12 +245,13 @@ table, taken from flat timing of both levels at SS (``make clock-report``).
 ====================  ==============  ==============  ================================
 Clock                 Insertion       Skew            Layout
 ====================  ==============  ==============  ================================
-``core_clk``          751.9 ps        299.2 ps        trial t13
-``phyN_dfi_clk``      130.9 ps        7.0 ps          trial t13
-``phyN_rd_clk``       179.3 ps        7.8 ps          trial t13, capture flops
+``core_clk``          787.6 ps        192.5 ps        run t17
+``phyN_dfi_clk``      131.4 ps        8.6 ps          run t17
+``phyN_rd_clk``       178.2 ps        5.4 ps          run t17, capture flops
 ====================  ==============  ==============  ================================
 
-The core_clk figures miss the limits of 595 ps and 100 ps (section 9).
+The PHY clock rows give the worst of the eight channels. The core_clk
+figures miss the limits of 595 ps and 100 ps (section 9).
 
 5.2 Resets
 ----------
@@ -330,18 +337,20 @@ as listed below.
 ===========  ===========================  ==========================
 Chain        Domain                       Length
 ===========  ===========================  ==========================
-0            top, core_clk                16,141 flops
-3N + 1       channel N, core_clk          5,688 flops
-3N + 2       channel N, dfi_clk           492 flops
+0            top, core_clk                16,145 flops
+3N + 1       channel N, core_clk          5,691 flops
+3N + 2       channel N, dfi_clk           493 flops
 3N + 3       channel N, rd_clk            2,050 flops
 ===========  ===========================  ==========================
 
-The lengths were read from the stitching files of the layouts of run t12
-(top) and run r9 (partition, 24 queue entries), and ``make scan-psb_top``
-shifted every chain through at those lengths on the netlist of run t12. The chains are stitched in
-the layout by location after global placement, so ``scan_out`` is 0 in RTL
-simulation. At 100 MHz the top's chain takes about 161 us to load, and the
-longest partition chain about 57 us.
+The lengths are those of the layouts of run t17 (top) and run r10
+(partition, 24 queue entries). ``make scan-psb_top`` shifted every chain
+through at those lengths on the netlist of run t17, and
+``make scan-psb_channel`` shifted the partition's three chains on the
+netlist of run r10. The chains are stitched in the layout by location after
+global placement, so ``scan_out`` is 0 in RTL simulation. At 100 MHz the
+top's chain takes about 161 us to load, and the longest partition chain
+about 57 us.
 
 6.2 Port Budgets and Windows
 ----------------------------
@@ -384,11 +393,10 @@ traffic behind it are given in the Interface Specification, section 10.4.
 --------------
 
 The table below gives each lane of the eight placed channels, from flat
-timing of both levels (``make lane-skew``) on the layouts of trial t13
-(run record t12, section 5) and run r9, since the layout of run t12 could
-not be extracted. A write lane's figures are the earliest and latest switching of its
-36 pins against the forwarded clock edge, in ps, which must lie within
--62 to +62. A read lane's figures are the setup and hold slack of its capture
+timing of both levels (``make lane-skew``) on the layouts of run t17 (top)
+and run r10 (partition). A write lane's figures are the earliest and latest
+switching of its 36 pins against the forwarded clock edge, in ps, which
+must lie within -62 to +62. A read lane's figures are the setup and hold slack of its capture
 flops, in ps, for data that changes 100 to 550 ps after ``phyN_rd_clk``, and
 must not be negative. Lane ``cmd`` is the 40 command pins, and lane ``valid``
 the two ``phyN_rvalid`` pins. The table was written by
@@ -397,86 +405,86 @@ the two ``phyN_rvalid`` pins. The table was written by
 =======  =====  =============  ============  =============  ============  ======
 Channel  Lane   SS write       SS read       FF write       FF read       Result
 =======  =====  =============  ============  =============  ============  ======
-0        0      -31.3 to 33.7  586.7 / 58.8  -12.8 to 25.2  643.7 / 54.7  PASS
-0        1      -32.1 to 31.3  594.1 / 57.8  -13.7 to 23.5  646.3 / 53.9  PASS
-0        2      -33.2 to 33.9  596.5 / 50.9  -14.5 to 24.1  646.7 / 51.5  PASS
-0        3      -34.9 to 30.7  594.8 / 52.3  -16.2 to 23.0  644.8 / 52.9  PASS
-0        4      -34.8 to 28.8  584.8 / 48.9  -16.7 to 20.7  643.1 / 52.3  PASS
-0        5      -34.4 to 30.6  602.3 / 51.4  -15.8 to 22.6  647.4 / 52.7  PASS
-0        6      -34.1 to 30.1  603.7 / 48.5  -15.0 to 22.4  648.3 / 50.6  PASS
-0        7      -33.7 to 28.7  599.9 / 48.4  -14.8 to 21.8  647.1 / 50.7  PASS
-0        cmd    -34.7 to 31.0  -             -16.6 to 19.1  -             PASS
-0        valid  -              607.6 / 49.7  -              652.5 / 53.3  PASS
-1        0      -31.2 to 33.6  586.8 / 58.8  -12.8 to 25.1  643.8 / 54.7  PASS
-1        1      -32.1 to 31.4  594.2 / 57.8  -13.7 to 23.5  646.4 / 53.9  PASS
-1        2      -33.1 to 34.1  596.6 / 50.9  -14.4 to 24.3  646.7 / 51.5  PASS
-1        3      -34.8 to 30.7  594.7 / 52.4  -16.2 to 23.1  644.7 / 52.9  PASS
-1        4      -34.7 to 28.9  584.7 / 48.7  -16.7 to 20.7  643.1 / 52.2  PASS
-1        5      -34.3 to 30.6  602.3 / 51.5  -15.8 to 22.7  647.5 / 52.7  PASS
-1        6      -34.0 to 30.1  603.5 / 48.6  -14.9 to 22.5  648.2 / 50.6  PASS
-1        7      -33.7 to 28.8  599.8 / 48.4  -14.8 to 21.9  647.0 / 50.7  PASS
-1        cmd    -34.6 to 31.0  -             -16.6 to 19.1  -             PASS
-1        valid  -              607.7 / 49.6  -              652.5 / 53.3  PASS
-2        0      -31.2 to 33.8  586.8 / 58.8  -12.7 to 25.3  643.7 / 54.7  PASS
-2        1      -32.1 to 31.4  594.1 / 57.8  -13.7 to 23.5  646.3 / 53.9  PASS
-2        2      -33.1 to 34.0  596.6 / 50.8  -14.4 to 24.2  646.7 / 51.5  PASS
-2        3      -34.9 to 30.8  594.9 / 52.2  -16.2 to 23.1  644.8 / 52.8  PASS
-2        4      -34.7 to 28.9  584.8 / 48.7  -16.6 to 20.7  643.1 / 52.2  PASS
-2        5      -34.3 to 30.6  602.2 / 51.4  -15.8 to 22.6  647.5 / 52.7  PASS
-2        6      -34.0 to 30.1  603.6 / 48.5  -14.9 to 22.5  648.2 / 50.6  PASS
-2        7      -33.7 to 28.8  600.0 / 48.5  -14.8 to 21.9  647.1 / 50.7  PASS
-2        cmd    -34.6 to 31.0  -             -16.6 to 19.1  -             PASS
-2        valid  -              607.7 / 49.6  -              652.5 / 53.3  PASS
-3        0      -31.2 to 33.7  586.9 / 58.8  -12.8 to 25.2  643.7 / 54.8  PASS
-3        1      -32.1 to 31.3  594.0 / 57.7  -13.7 to 23.5  646.3 / 53.9  PASS
-3        2      -33.1 to 34.0  596.5 / 50.9  -14.4 to 24.2  646.7 / 51.5  PASS
-3        3      -34.8 to 30.8  594.7 / 52.3  -16.2 to 23.1  644.8 / 52.8  PASS
-3        4      -34.7 to 28.9  584.7 / 48.9  -16.7 to 20.7  643.1 / 52.3  PASS
-3        5      -34.3 to 30.6  602.2 / 51.4  -15.8 to 22.6  647.4 / 52.7  PASS
-3        6      -34.0 to 30.2  603.6 / 48.5  -14.9 to 22.5  648.2 / 50.6  PASS
-3        7      -33.7 to 28.8  599.8 / 48.6  -14.8 to 21.9  647.0 / 50.8  PASS
-3        cmd    -34.7 to 31.1  -             -16.6 to 19.1  -             PASS
-3        valid  -              607.6 / 49.5  -              652.4 / 53.3  PASS
-4        0      -31.2 to 33.7  586.9 / 58.8  -12.7 to 25.2  643.8 / 54.7  PASS
-4        1      -32.1 to 31.4  594.2 / 57.7  -13.7 to 23.5  646.4 / 53.8  PASS
-4        2      -33.1 to 32.8  596.7 / 50.9  -14.4 to 24.4  646.8 / 51.5  PASS
-4        3      -34.8 to 30.8  594.9 / 52.2  -16.1 to 23.1  644.8 / 52.8  PASS
-4        4      -34.7 to 28.9  584.7 / 48.7  -16.6 to 20.7  643.1 / 52.2  PASS
-4        5      -34.3 to 30.6  602.3 / 51.3  -15.8 to 22.7  647.5 / 52.7  PASS
-4        6      -34.0 to 30.2  603.5 / 48.5  -14.9 to 22.5  648.3 / 50.6  PASS
-4        7      -33.6 to 28.8  600.1 / 48.6  -14.7 to 21.9  647.1 / 50.8  PASS
-4        cmd    -34.6 to 31.1  -             -16.6 to 19.1  -             PASS
-4        valid  -              607.6 / 49.7  -              652.4 / 53.3  PASS
-5        0      -31.2 to 33.6  586.8 / 58.9  -12.8 to 25.1  643.8 / 54.7  PASS
-5        1      -32.1 to 31.3  594.2 / 57.7  -13.7 to 23.5  646.4 / 53.8  PASS
-5        2      -33.2 to 34.1  596.6 / 50.9  -14.5 to 24.3  646.7 / 51.6  PASS
-5        3      -34.9 to 30.7  594.9 / 52.4  -16.2 to 23.0  644.8 / 52.9  PASS
-5        4      -34.7 to 28.8  584.8 / 48.7  -16.7 to 20.6  643.1 / 52.2  PASS
-5        5      -34.4 to 30.6  602.3 / 51.3  -15.8 to 22.6  647.5 / 52.7  PASS
-5        6      -34.0 to 30.1  603.5 / 48.4  -14.9 to 22.5  648.2 / 50.6  PASS
-5        7      -33.7 to 28.8  600.0 / 48.5  -14.8 to 21.9  647.1 / 50.7  PASS
-5        cmd    -34.7 to 30.9  -             -16.6 to 19.1  -             PASS
-5        valid  -              607.2 / 49.5  -              652.3 / 53.2  PASS
-6        0      -31.3 to 33.7  587.1 / 58.6  -12.8 to 25.2  643.9 / 54.5  PASS
-6        1      -32.2 to 31.3  594.2 / 57.6  -13.8 to 23.4  646.4 / 53.8  PASS
-6        2      -33.2 to 33.9  596.9 / 50.6  -14.5 to 24.1  646.8 / 51.4  PASS
-6        3      -34.9 to 30.6  595.0 / 52.0  -16.3 to 23.0  644.9 / 52.7  PASS
-6        4      -34.8 to 28.7  585.0 / 48.6  -16.7 to 20.6  643.2 / 52.1  PASS
-6        5      -34.5 to 30.5  602.3 / 51.2  -15.9 to 22.6  647.6 / 52.6  PASS
-6        6      -34.1 to 30.1  603.9 / 48.3  -15.0 to 22.4  648.4 / 50.5  PASS
-6        7      -33.8 to 28.7  599.8 / 48.3  -14.8 to 21.8  647.1 / 50.6  PASS
-6        cmd    -34.8 to 31.0  -             -16.7 to 19.0  -             PASS
-6        valid  -              608.0 / 49.4  -              652.7 / 53.2  PASS
-7        0      -31.2 to 33.7  586.8 / 58.9  -12.7 to 25.2  643.8 / 54.7  PASS
-7        1      -32.1 to 31.4  593.9 / 57.7  -13.7 to 23.5  646.3 / 53.8  PASS
-7        2      -33.1 to 34.0  596.4 / 50.8  -14.4 to 24.2  646.7 / 51.5  PASS
-7        3      -34.8 to 30.7  594.9 / 52.3  -16.2 to 23.1  644.8 / 52.8  PASS
-7        4      -34.7 to 28.9  584.8 / 48.7  -16.6 to 20.7  643.1 / 52.2  PASS
-7        5      -34.3 to 30.6  602.3 / 51.4  -15.8 to 22.7  647.5 / 52.7  PASS
-7        6      -34.0 to 30.1  603.6 / 48.4  -14.9 to 22.5  648.2 / 50.6  PASS
-7        7      -33.7 to 28.8  600.0 / 48.6  -14.8 to 21.9  647.1 / 50.7  PASS
-7        cmd    -34.7 to 30.8  -             -16.6 to 19.1  -             PASS
-7        valid  -              607.8 / 49.6  -              652.5 / 53.3  PASS
+0        0      -38.3 to 42.0  588.3 / 47.0  -17.0 to 27.1  643.3 / 46.0  PASS
+0        1      -39.9 to 42.2  594.8 / 48.0  -18.2 to 26.7  646.3 / 47.1  PASS
+0        2      -40.0 to 25.2  599.8 / 49.2  -18.7 to 19.7  647.7 / 49.8  PASS
+0        3      -40.1 to 42.7  571.8 / 51.6  -19.0 to 26.9  637.5 / 49.9  PASS
+0        4      -40.2 to 41.9  590.6 / 53.4  -19.6 to 26.0  643.3 / 53.1  PASS
+0        5      -39.9 to 25.2  591.2 / 52.6  -19.0 to 19.1  643.4 / 52.7  PASS
+0        6      -38.8 to 24.7  590.7 / 49.8  -18.4 to 19.4  644.6 / 50.2  PASS
+0        7      -38.9 to 25.3  608.9 / 49.8  -17.5 to 19.7  651.8 / 50.3  PASS
+0        cmd    -40.2 to 41.8  -             -20.4 to 25.5  -             PASS
+0        valid  -              595.9 / 76.9  -              645.2 / 61.8  PASS
+1        0      -38.4 to 38.0  588.6 / 47.1  -17.0 to 26.9  643.2 / 46.1  PASS
+1        1      -39.9 to 42.2  594.6 / 48.1  -18.2 to 26.7  646.2 / 47.2  PASS
+1        2      -40.0 to 29.2  599.7 / 49.5  -18.7 to 20.8  647.6 / 49.9  PASS
+1        3      -40.1 to 42.7  571.9 / 51.7  -19.0 to 27.0  637.5 / 49.9  PASS
+1        4      -39.9 to 42.5  590.4 / 53.5  -19.4 to 26.2  643.2 / 53.2  PASS
+1        5      -39.9 to 25.2  590.9 / 52.6  -19.0 to 19.1  643.2 / 52.8  PASS
+1        6      -38.9 to 29.3  590.3 / 50.0  -18.5 to 20.9  644.4 / 50.4  PASS
+1        7      -38.9 to 25.2  608.6 / 50.0  -17.6 to 19.7  651.6 / 50.5  PASS
+1        cmd    -40.2 to 42.5  -             -20.4 to 25.5  -             PASS
+1        valid  -              595.9 / 77.0  -              645.1 / 61.9  PASS
+2        0      -38.1 to 43.6  588.5 / 47.3  -16.9 to 27.7  643.1 / 46.3  PASS
+2        1      -39.9 to 42.1  594.6 / 48.4  -18.2 to 26.6  646.2 / 47.3  PASS
+2        2      -39.9 to 25.3  599.6 / 49.4  -18.6 to 19.7  647.6 / 49.9  PASS
+2        3      -40.0 to 42.7  570.9 / 51.7  -19.0 to 27.0  637.1 / 49.9  PASS
+2        4      -40.0 to 42.1  590.3 / 53.4  -19.5 to 26.2  643.2 / 53.2  PASS
+2        5      -39.9 to 25.3  590.9 / 52.7  -19.0 to 19.2  643.2 / 52.8  PASS
+2        6      -38.7 to 24.8  590.6 / 49.9  -18.4 to 19.4  644.5 / 50.3  PASS
+2        7      -38.8 to 25.4  608.6 / 50.0  -17.4 to 19.8  651.6 / 50.5  PASS
+2        cmd    -40.1 to 38.5  -             -20.2 to 24.2  -             PASS
+2        valid  -              594.9 / 77.0  -              644.7 / 61.9  PASS
+3        0      -38.4 to 42.0  588.5 / 47.4  -17.0 to 27.5  643.1 / 46.3  PASS
+3        1      -40.0 to 42.2  594.6 / 48.1  -18.2 to 26.7  646.2 / 47.1  PASS
+3        2      -40.1 to 25.2  599.5 / 49.4  -18.7 to 19.7  647.5 / 49.9  PASS
+3        3      -40.2 to 42.4  571.7 / 51.6  -19.1 to 26.8  637.4 / 49.9  PASS
+3        4      -40.0 to 42.7  590.3 / 53.5  -19.4 to 26.2  643.2 / 53.2  PASS
+3        5      -40.0 to 25.1  591.0 / 52.7  -19.1 to 19.1  643.3 / 52.8  PASS
+3        6      -38.9 to 24.6  590.4 / 49.9  -18.5 to 19.3  644.4 / 50.4  PASS
+3        7      -39.0 to 25.2  608.7 / 49.9  -17.6 to 19.7  651.7 / 50.4  PASS
+3        cmd    -40.1 to 42.3  -             -20.4 to 25.5  -             PASS
+3        valid  -              595.7 / 77.0  -              645.0 / 61.9  PASS
+4        0      -38.1 to 42.7  588.4 / 47.0  -16.8 to 27.1  643.1 / 46.1  PASS
+4        1      -39.8 to 42.4  594.7 / 48.1  -18.2 to 26.8  646.2 / 47.1  PASS
+4        2      -39.8 to 29.3  599.4 / 49.4  -18.6 to 21.1  647.5 / 49.9  PASS
+4        3      -40.1 to 42.7  571.9 / 51.7  -19.0 to 27.0  637.5 / 49.9  PASS
+4        4      -40.1 to 25.6  590.4 / 53.6  -19.6 to 18.1  643.3 / 53.3  PASS
+4        5      -39.8 to 25.2  591.0 / 52.8  -19.0 to 19.2  643.3 / 52.8  PASS
+4        6      -38.8 to 24.7  590.4 / 49.9  -18.3 to 19.4  644.4 / 50.3  PASS
+4        7      -38.8 to 25.3  608.7 / 49.9  -17.5 to 19.8  651.7 / 50.5  PASS
+4        cmd    -40.1 to 39.5  -             -20.3 to 24.2  -             PASS
+4        valid  -              595.8 / 77.1  -              645.1 / 62.0  PASS
+5        0      -38.3 to 41.9  588.7 / 47.6  -16.9 to 26.9  643.1 / 46.4  PASS
+5        1      -40.0 to 42.1  594.8 / 48.1  -18.2 to 26.6  646.3 / 47.1  PASS
+5        2      -40.1 to 25.2  599.7 / 49.2  -18.7 to 19.7  647.7 / 49.8  PASS
+5        3      -40.2 to 42.7  572.1 / 51.6  -19.1 to 27.0  637.6 / 49.8  PASS
+5        4      -40.0 to 42.5  590.7 / 53.3  -19.4 to 26.2  643.4 / 53.1  PASS
+5        5      -39.9 to 29.3  591.1 / 52.5  -19.0 to 20.6  643.4 / 52.7  PASS
+5        6      -38.9 to 24.7  590.7 / 49.7  -18.4 to 19.4  644.6 / 50.2  PASS
+5        7      -39.0 to 25.3  609.0 / 49.9  -17.6 to 19.7  651.8 / 50.3  PASS
+5        cmd    -40.1 to 42.5  -             -20.4 to 25.6  -             PASS
+5        valid  -              596.0 / 76.9  -              645.2 / 61.8  PASS
+6        0      -38.3 to 38.1  588.2 / 47.2  -17.1 to 27.1  643.0 / 46.2  PASS
+6        1      -40.0 to 42.0  594.6 / 48.2  -18.3 to 26.5  646.2 / 47.2  PASS
+6        2      -40.0 to 29.2  599.6 / 49.4  -18.7 to 20.8  647.6 / 49.9  PASS
+6        3      -40.2 to 42.7  571.9 / 51.6  -19.0 to 27.0  637.5 / 49.9  PASS
+6        4      -40.2 to 25.5  590.4 / 53.5  -19.7 to 18.0  643.2 / 53.2  PASS
+6        5      -40.0 to 29.2  590.8 / 52.9  -19.1 to 20.3  643.2 / 52.9  PASS
+6        6      -38.9 to 24.6  590.5 / 50.0  -18.5 to 19.4  644.5 / 50.4  PASS
+6        7      -39.0 to 25.3  608.4 / 49.9  -17.6 to 19.7  651.6 / 50.5  PASS
+6        cmd    -40.0 to 42.7  -             -20.4 to 25.7  -             PASS
+6        valid  -              595.6 / 76.9  -              645.0 / 61.9  PASS
+7        0      -38.1 to 37.8  588.5 / 46.7  -16.8 to 26.9  643.1 / 46.1  PASS
+7        1      -39.9 to 42.1  594.6 / 48.4  -18.3 to 26.5  646.2 / 47.3  PASS
+7        2      -40.1 to 29.2  599.7 / 49.5  -18.7 to 20.8  647.6 / 49.9  PASS
+7        3      -40.2 to 42.5  571.9 / 51.8  -19.1 to 26.9  637.5 / 49.9  PASS
+7        4      -39.9 to 42.7  590.4 / 53.5  -19.4 to 26.3  643.3 / 53.2  PASS
+7        5      -40.0 to 25.2  591.0 / 52.8  -19.1 to 19.1  643.3 / 52.8  PASS
+7        6      -38.9 to 29.3  590.6 / 49.9  -18.5 to 20.9  644.5 / 50.3  PASS
+7        7      -39.0 to 25.2  608.8 / 50.0  -17.6 to 19.7  651.7 / 50.4  PASS
+7        cmd    -40.1 to 42.4  -             -20.4 to 25.4  -             PASS
+7        valid  -              595.7 / 77.0  -              645.0 / 61.9  PASS
 =======  =====  =============  ============  =============  ============  ======
 
 80 of 80 rows pass at both corners (SS report PASS, FF report PASS).
