@@ -243,81 +243,27 @@ included, with a skew of 62.1 ps among its sinks, so the routed tree ends
 about 140 ps later than the builder planned. The write lanes now pass a
 buffer at the top pin, the forwarded clock too, and still stay inside their 62 ps window.
 
-The routed top of run t10 (partition r9) gave the results below. Its layout
-has 12 shorts that the routed ECO left, and the extraction of the flat checks
-refuses a layout with faults (22 nets touch another net's metal), so the
-flat clock and lane checks did not run on it and count as failed; their last
-figures are those of run t9 above.
+The routed top of run t17 with the partition of run r10 gives the results
+below (``make checks`` and the floorplan check on commit 7408dd7). The
+figures of earlier layouts are in their run records.
 
 ======================================  ==========================================  ======
-Check                                   Figure, run t10 (partition r9)              Result
+Check                                   Figure, run t17 (partition r10)             Result
 ======================================  ==========================================  ======
-Partition scan shift, 3 chains          8,230 flops on the final partition netlist  PASS
-Top scan shift, 25 chains               81,981 flops on the routed top netlist      PASS
-SLVT share, partition                   5.6% of 19,664 cells                        PASS
-SLVT share, top                         10.7% of 72,190 cells                       PASS
-Four-state outputs (RTL)                27 outputs known in 807 samples             PASS
-Read return runs (RTL)                  rready, return_wait (5 cycles),             PASS
-                                        reset_return
-``core_clk`` and lanes, flat            extraction refused, 22 layout faults        FAIL
-Floorplan check, both levels            north band cut at 59.6% of its tracks       PASS
-======================================  ==========================================  ======
-
-The routed top of run t11 (partition r9, rebuilt unchanged) gave the results
-below. The extraction left 2,227 drivers without parasitics, which the flat
-checks time with no wire. The flat clock check counts 81,997 flops under
-``core_clk``, every flop of both levels: 20,336 of them, exactly the dfi and
-rd domain flops of the eight partitions, arrive from 119 ps, and they set the
-reported skew of 624.4 ps. Over the 61,661 ``core_clk`` flops alone, taken
-from a dump of the same run, the arrivals lie between 456.2 and 743.8 ps, a
-skew of 287.6 ps. Why the flat timing reaches the other domains' flops from
-``core_clk`` was not found, so the check's skew figure is not trusted until
-it is.
-
-======================================  ==========================================  ======
-Check                                   Figure, run t11 (partition r9)              Result
-======================================  ==========================================  ======
-Partition scan shift, 3 chains          8,230 flops, 292 input bits toggled         PASS
-Top scan shift, 25 chains               81,981 flops, 2,336 input bits toggled      PASS
-SLVT share, partition                   5.6% of 19,664 cells                        PASS
-SLVT share, top                         10.6% of 72,652 cells                       PASS
+Partition scan shift, 3 chains          8,234 flops, 292 input bits toggled         PASS
+Top scan shift, 25 chains               82,017 flops, 2,336 input bits toggled      PASS
+SLVT share, partition                   5.2% of 19,840 cells                        PASS
+SLVT share, top                         8.6% of 70,067 cells                        PASS
 Four-state outputs (RTL)                27 outputs known in 807 samples             PASS
 Read return runs (RTL)                  rready (994 beats per kcycle),              PASS
-                                        return_wait (5 cycles), reset_return
-``core_clk``, flat over both levels     743.8 ps insertion, 624.4 ps skew as        FAIL
-                                        reported (287.6 ps over core_clk flops)
-``phyN_dfi_clk``, flat                  130.9 ps insertion, 7.0 ps skew             PASS
-``phyN_rd_clk``, flat                   179.3 ps insertion, 7.8 ps capture skew     PASS
-Write lanes at SS, eight instances      -34.5 to +42.9 ps                           PASS
-Write lanes at FF, eight instances      -16.8 to +26.8 ps                           PASS
+                                        return_wait (5 cycles, broadcast 6
+                                        cycles), reset_return
+``core_clk``, flat over both levels     787.6 ps insertion, 192.5 ps skew over      FAIL
+                                        61,689 flops
+``phyN_dfi_clk``, flat                  131.4 ps insertion, 8.6 ps skew             PASS
+``phyN_rd_clk``, flat                   178.2 ps insertion, 5.4 ps capture skew     PASS
+Write lanes at SS, eight instances      -40.2 to +43.6 ps                           PASS
+Write lanes at FF, eight instances      -20.4 to +27.7 ps                           PASS
 Read lanes at SS and FF                 every setup and hold margin at 0 or more    PASS
-======================================  ==========================================  ======
-
-The routed top of run t12 could not be extracted: the extraction found 29
-nets touching another net, the shorts that the router left (run record t12,
-section 3), and kept no parasitics. The flat checks therefore ran on trial
-t13, which reran the routed sessions of t12 and left no marker, with the
-multiplexer arcs disabled as section 5 describes. The other checks ran on
-t12.
-
-======================================  ==========================================  ======
-Check                                   Figure, run t12 or trial t13                Result
-======================================  ==========================================  ======
-Partition scan shift, 3 chains          8,230 flops, 292 input bits toggled (r9)    PASS
-Top scan shift, 25 chains               81,981 flops, 2,336 input bits toggled      PASS
-                                        (t12)
-SLVT share, partition                   5.6% of 19,664 cells (r9)                   PASS
-SLVT share, top                         10.6% of 74,316 cells (t12)                 PASS
-Four-state outputs (RTL)                27 outputs known in 807 samples             PASS
-Read return runs (RTL)                  rready (994 beats per kcycle),              PASS
-                                        return_wait (5 cycles), reset_return
-``core_clk``, flat over both levels     751.9 ps insertion, 299.2 ps skew over      FAIL
-                                        61,661 flops (t13)
-``phyN_dfi_clk``, flat                  130.9 ps insertion, 7.0 ps skew (t13)       PASS
-``phyN_rd_clk``, flat                   179.3 ps insertion, 7.8 ps capture skew     PASS
-                                        (t13)
-Write lanes at SS, eight instances      -34.9 to +34.1 ps (t13)                     PASS
-Write lanes at FF, eight instances      -16.7 to +25.3 ps (t13)                     PASS
-Read lanes at SS and FF                 every setup and hold margin at 0 or more    PASS
-                                        (t13)
+Floorplan check, both levels            north band cut at 53.8% of its tracks       PASS
 ======================================  ==========================================  ======

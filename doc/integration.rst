@@ -67,14 +67,10 @@ files are these constraints read at SS on the hand-off SPEF and written out
 again by the timer, so they name that register as ``-reference_pin`` and need
 no helper. Sign-off at FF can choose another register of the same tree.
 
-The last hand-off run (``make handoff`` with four jobs, 439 s) took both
-levels from trial t13 (run record t12, section 5) and run r9. Every view was
-built and read back, as the table shows. Trial t13 is not signed off, and the
-views of run t12, which was signed off, could not be built, because its
-layout could not be extracted (run record t12, section 3). These views are
-not of the current layouts, the partition of run r10 and the top of run t17,
-because no hand-off has been built from them yet. Every figure in the next
-table is of trial t13 and run r9.
+The last hand-off run (``make handoff HANDOFF_LAYOUTS=`` with four jobs,
+194 s) took both levels from the current layouts, the partition of run r10
+and the top of run t17. Every view was built and read back, as the next
+table shows.
 
 =================  ===================================  ===================================
 View               ``psb_channel``                      ``psb_top``
@@ -85,20 +81,21 @@ LEF abstract       1,269 signal pins, VDD and VSS,      5,737 signal pins, VDD a
                    obstructions M1 to M6                obstructions M1 to M9
 Liberty, func      3 built and read back, 3 clocks      3 built and read back, 17 clocks
 Liberty, shift     3 built and read back, scan_clk      3 built and read back, scan_clk
-Netlist, SPEF,     read back, worst setup +20.2 ps      read back, worst setup -55.3 ps
-SDC (func)         and hold +17.7 ps at SS              and hold +9.8 ps at SS
+Netlist, SPEF,     read back, worst setup +29.7 ps      read back, worst setup +4.1 ps
+SDC (func)         and hold +11.0 ps at SS              and hold +10.2 ps at SS
 Netlist, SPEF,     read back                            read back
 SDC (shift)
 =================  ===================================  ===================================
 
-The read-back times the views with the timer but is no sign-off. The
-top's functional setup figure is that of trial t13 (section 9).
+The read-back times the views with the timer but is no sign-off.
 
 2.2 Sign-off State
 ------------------
 
-The partition passes its whole sign-off (run r9, SIGNOFF PASS). The top does
-not: its last whole sign-off (run t12) fails on the items of section 9, which
+The partition passes its whole sign-off (run r10, SIGNOFF PASS). The top is
+not signed off: the whole sign-off of run t17 passes setup and hold in both
+modes, LVS, DRC, the power grid, placement, power and the
+function and logic checks, and leaves the items of section 9 open, which
 ``signoff/pending`` also lists. The open items of the design are listed in
 the Design Review.
 
@@ -206,14 +203,13 @@ from that power. The figures are the following.
 Level              Power       IR drop, worst rail   Run
 =================  ==========  ====================  ============================
 ``psb_channel``    6.65 mW     0.32%                 r10, whole sign-off
-``psb_top``        143 mW      1.31% (VDD)           t12, whole sign-off
+``psb_top``        --          1.28% (VDD)           t17, whole sign-off
 =================  ==========  ====================  ============================
 
-The power and IR drop of run t17 are not yet available, so the top's row
-gives the figures of run t12, which was built on the partitions of run r9.
-Its power counts the eight partitions at r9's figure and the 16 SRAMs at
-4 mW each, and it is the total that the top's IR check of VDD used. The top's
-VSS drop in run t12 is 1.30%.
+The top's power counts the eight partitions at r10's figure. The SRAMs count
+only with what their typical Liberty view gives, so the top's power and IR
+drop are estimates. The top's power check passes on t17, but its figure and
+the VSS drop are written only at the end of the run, which had not ended.
 
 5. Clocks, Resets and Modes
 ===========================
@@ -559,23 +555,17 @@ The integrator must meet the following rules.
 
 The top is not signed off. The next table lists each item that is open, with
 its figure and the run that gave it. ``signoff/pending`` holds the same
-items, and the Design Review gives their causes.
+items.
 
 ===========================  ==========================================  ==========
 Item                         Figure                                      Run
 ===========================  ==========================================  ==========
-Top setup                    -16.1 ps at SS on 12 endpoints              t12
-Top hold                     -7.4 ps at FF on 17 endpoints               t12
-Top shift hold               -18.4 ps at BC on 54 partition inputs       t12
-Top LVS                      14 shorts above ``u_ch3``                   t12
-Top DRC                      4 spacing markers on M4 and M6, in 635 of   t12
-                             3,173 windows
-Top routing                  42 router markers left by the flow; the     t12
-                             sign-off check had not ended
-Top routing, trial           328 markers by sign-off's checker in 13     trial t13
-                             of its first 22 tiles
+Top slew                     1 pin over 320 ps, ``hold52563/A``, 392 ps  t17
+                             at SS (electrical report)
 Top port skew, clock slew    not measured since t10 (up to 114.4 ps      t10
                              and 79.4 ps)
-Flat core_clk insertion      751.9 ps, limit 595 ps                      trial t13
-Flat core_clk skew           299.2 ps, limit 100 ps                      trial t13
+Checks not ended             clocks, sdc, constrained, exceptions,       t17
+                             routing, antenna, macros, levels
+Flat core_clk insertion      787.6 ps, limit 595 ps                      t17
+Flat core_clk skew           192.5 ps, limit 100 ps                      t17
 ===========================  ==========================================  ==========

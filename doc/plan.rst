@@ -1064,11 +1064,19 @@ tree, and the routed repair needed 7,264 hold cells instead of 4,279. Its ports 
 the address and read address buffers and the dispatch's local buffer keep
 the head-and-spare form, whose output is a register.
 
-The frozen outlines are listed below.
+The channel partition changed after the freeze for three faults shown by
+simulation at its ports: a REF that fell due during a core reset never
+reached the PHY, a write into the full write FIFO went undetected, and a
+``t_refi`` of 32 or less stopped every stream. Sections 9.5, 10.3 and 12.1 of
+the Interface Specification give the rules that the mended RTL keeps. The
+partition's outline is sized from its cell area, so it grew with the mend.
 
-===============  =====================  ============
-Level            Die, width x height    Area
-===============  =====================  ============
-``psb_channel``  105.462 x 53.46 um     5,638.0 um²
-``psb_top``      1,680.156 x 186.84 um  313,920.3 um²
-===============  =====================  ============
+The outlines frozen with the RTL and those of the current layouts (runs r10
+and t17) are listed below.
+
+===============  =====================  =====================  ============
+Level            Frozen die             Current die            Current area
+===============  =====================  =====================  ============
+``psb_channel``  105.462 x 53.46 um     105.57 x 53.46 um      5,643.8 um²
+``psb_top``      1,680.156 x 186.84 um  1,665.684 x 185.22 um  308,518.0 um²
+===============  =====================  =====================  ============
