@@ -94,8 +94,8 @@ The read-back times the views with the timer but is no sign-off.
 
 The partition passes its whole sign-off (run r10, SIGNOFF PASS). The top is
 not signed off: the whole sign-off of run t17 passes setup and hold in both
-modes, LVS, DRC, the power grid, placement, power and the
-function and logic checks, and leaves the items of section 9 open, which
+modes, LVS, DRC, the clocks' port skew and slew, the power grid, placement,
+power, the constraint checks and the function and logic checks, and leaves the items of section 9 open, which
 ``signoff/pending`` also lists. The open items of the design are listed in
 the Design Review.
 
@@ -562,10 +562,8 @@ Item                         Figure                                      Run
 ===========================  ==========================================  ==========
 Top slew                     1 pin over 320 ps, ``hold52563/A``, 392 ps  t17
                              at SS (electrical report)
-Top port skew, clock slew    not measured since t10 (up to 114.4 ps      t10
-                             and 79.4 ps)
-Checks not ended             clocks, sdc, constrained, exceptions,       t17
-                             routing, antenna, macros, levels
+Checks not ended             electrical, routing, antenna, macros,       t17
+                             levels, VSS drop
 Flat core_clk insertion      787.6 ps, limit 595 ps                      t17
 Flat core_clk skew           192.5 ps, limit 100 ps                      t17
 ===========================  ==========================================  ==========

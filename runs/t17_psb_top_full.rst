@@ -60,7 +60,8 @@ after four passes of routing again and moving cells.
 
 The whole sign-off ran with ``-j 10 --record`` from 02:04 on the layout of
 commit 7408dd7. When the session had to land, about three and a half hours
-later, these checks had printed their verdicts:
+later, these checks had printed their verdicts (clocks, sdc, constrained
+and exceptions after 2.9 hours):
 
 ===========  =======  ====================================================
 Check        Result   Lines of the report
@@ -76,18 +77,23 @@ grid         PASS     7 of 7
 parasitics   PASS     6 of 6
 corners      PASS     14 of 14
 placement    PASS     4 of 4
+clocks       FAIL     only on the pending rows of t10's port skew and
+                      clock slew: ``nothing fails under the pending row``
+sdc          PASS     37 of 37
+constrained  PASS     19 of 19
+exceptions   PASS     3 of 3
 function     PASS     design, bench, coverage, gatesim, mutants
 logic        PASS     size, structure, equiv, rtl, crossings
 ===========  =======  ====================================================
 
-The three failures are the project's own pending rows for misses that t17
+The four failures are the project's own pending rows for misses that t17
 no longer has, and those rows were removed. The worst slacks over the
 timing reports are +2.2 ps of setup at SS and +7.2 ps of hold at FF in
 ``func``, and +2.0 ps of hold at BC in ``shift``. The IR check's log of VDD
 gives 1.28% (limit 1.5%).
 
-The electrical, clocks, sdc, constrained, exceptions, routing, antenna,
-macros and levels checks, and the VSS drop, had not printed a verdict.
+The electrical, routing, antenna, macros and levels checks, and the VSS
+drop, had not printed a verdict.
 The electrical check's slew reports were written, and they hold one pin
 over 320 ps in every corner: ``hold52563/A``, 392 ps at SS, a hold buffer on
 the write data net of three SRAM slices. The routing check had finished at
