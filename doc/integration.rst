@@ -208,8 +208,9 @@ Level              Power       IR drop, worst rail   Run
 
 The top's power counts the eight partitions at r10's figure. The SRAMs count
 only with what their typical Liberty view gives, so the top's power and IR
-drop are estimates. The top's power check passes on t17, but its figure and
-the VSS drop are written only at the end of the run, which had not ended.
+drop are estimates. The top's power check passes on t17, but its figure is
+written only at the end of the run, which had not ended. The top's VSS drop
+is 1.13%.
 
 5. Clocks, Resets and Modes
 ===========================
@@ -562,8 +563,7 @@ Item                         Figure                                      Run
 ===========================  ==========================================  ==========
 Top slew                     1 pin over 320 ps, ``hold52563/A``, 392 ps  t17
                              at SS (electrical report)
-Checks not ended             electrical, routing, antenna, macros,       t17
-                             levels, VSS drop
+Checks not ended             electrical, routing, antenna, levels        t17
 Flat core_clk insertion      787.6 ps, limit 595 ps                      t17
 Flat core_clk skew           192.5 ps, limit 100 ps                      t17
 ===========================  ==========================================  ==========

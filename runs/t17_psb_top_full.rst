@@ -82,6 +82,8 @@ clocks       FAIL     only on the pending rows of t10's port skew and
 sdc          PASS     37 of 37
 constrained  PASS     19 of 19
 exceptions   PASS     3 of 3
+macros       PASS     11 of 11
+ir           PASS     2 of 2; 1.28% on VDD and 1.13% on VSS in its logs
 function     PASS     design, bench, coverage, gatesim, mutants
 logic        PASS     size, structure, equiv, rtl, crossings
 ===========  =======  ====================================================
@@ -89,11 +91,10 @@ logic        PASS     size, structure, equiv, rtl, crossings
 The four failures are the project's own pending rows for misses that t17
 no longer has, and those rows were removed. The worst slacks over the
 timing reports are +2.2 ps of setup at SS and +7.2 ps of hold at FF in
-``func``, and +2.0 ps of hold at BC in ``shift``. The IR check's log of VDD
-gives 1.28% (limit 1.5%).
+``func``, and +2.0 ps of hold at BC in ``shift``.
 
-The electrical, routing, antenna, macros and levels checks, and the VSS
-drop, had not printed a verdict.
+The electrical, routing, antenna and levels checks had not printed a
+verdict.
 The electrical check's slew reports were written, and they hold one pin
 over 320 ps in every corner: ``hold52563/A``, 392 ps at SS, a hold buffer on
 the write data net of three SRAM slices. The routing check had finished at
