@@ -156,11 +156,16 @@ $(TOP_DIR)/7_eco_close.odb: flow/psb_top/eco_close.tcl flow/psb_top/eco_common.t
 
 # Markers over the whole die, found by the open-source checker, mended by
 # routing their nets again
-$(TOP_DIR)/7_route_fix.odb: flow/psb_top/route_fix.tcl flow/psb_top/route_check.tcl flow/psb_top/eco_common.tcl \
+$(TOP_DIR)/7_route_fix.odb: flow/psb_top/route_fix.tcl flow/psb_top/route_common.tcl flow/psb_top/route_check.tcl flow/psb_top/eco_common.tcl \
                             $(TOP_DIR)/7_eco_close.odb $(TOP_TCL) $(TOP_SDC) $(TOP_SHIFT)
 	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),7_route_fix,$(TOP_SHIFT))
 
-$(TOP_DIR)/8_final.odb: flow/psb_top/final.tcl $(TOP_DIR)/7_route_fix.odb $(TOP_TCL) $(TOP_SDC)
+# The last markers, mended with the obstructions held over all passes
+$(TOP_DIR)/7_route_mend.odb: flow/psb_top/route_mend.tcl flow/psb_top/route_common.tcl flow/psb_top/route_check.tcl \
+                             flow/psb_top/eco_common.tcl $(TOP_DIR)/7_route_fix.odb $(TOP_TCL) $(TOP_SDC) $(TOP_SHIFT)
+	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),7_route_mend,$(TOP_SHIFT))
+
+$(TOP_DIR)/8_final.odb: flow/psb_top/final.tcl $(TOP_DIR)/7_route_mend.odb $(TOP_TCL) $(TOP_SDC)
 	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),8_final)
 
 # The partitions come in from their own GDS. The staging SRAM has no layout

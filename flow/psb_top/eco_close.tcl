@@ -107,7 +107,54 @@ if {$trunk_worst > 300.0} {
     time_extracted
 }
 
-set close_rounds 3
+# Repeaters on branches that sizing did not mend
+# On run t17 the hold repair of closing round 2 put a delay cell 124 um from
+# the driver of an SRAM write data net (hold52563, driven by _21190_ with
+# three SRAM pins), and round 3 found its input at 392.6 ps of slew (limit
+# 320). On trial t18a a larger driver (INVx5 to INVx8) left it at 339.2 ps.
+# Each input pin still over its slew limit after the sizing gets a buffer
+# halfway between its net's driver and the pin, which then drives that pin
+# alone, so the driver no longer sees the long branch. The caller legalizes
+# the placement and routes the nets again.
+proc repeat_violating_loads {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    tee -variable limits -quiet {report_check_types -max_slew -violators}
+    set count 0
+    foreach line [split $limits \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set load [$block findITerm $name]
+        if {$load eq "NULL" || ![$load isInputSignal]} {
+            continue
+        }
+        set net [$load getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        lassign [$load getAvgXY] found load_x load_y
+        set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
+        set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
+        set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins $name] \
+                        -location [list $x $y] -buffer_name slew_rep]
+        incr count
+        puts [format "  %-40s repeater %s at (%.2f, %.2f) um" $name [get_full_name $buffer] $x $y]
+    }
+    puts "Repeaters on slew misses: $count"
+    return $count
+}
+
+# The last round only times and reports. A round that repairs is followed by
+# one that times the repair, so the rounds run on while they still mend.
+set close_rounds 5
 for {set round 1} {$round <= $close_rounds} {incr round} {
     lassign [worst_slacks] setup hold
     set misses [design_rule_misses]
@@ -127,6 +174,7 @@ for {set round 1} {$round <= $close_rounds} {incr round} {
     if {$misses > 0} {
         free_test_nets strengthen_violating_drivers
         free_test_nets move_delay_cells_to_loads
+        free_test_nets repeat_violating_loads
     }
     lassign [worst_slacks] setup hold
     if {$hold < 0.0} {
