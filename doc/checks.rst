@@ -243,22 +243,23 @@ included, with a skew of 62.1 ps among its sinks, so the routed tree ends
 about 140 ps later than the builder planned. The write lanes now pass a
 buffer at the top pin, the forwarded clock too, and still stay inside their 62 ps window.
 
-The routed top of run t17 with the partition of run r10 gives the results
-below (``make checks`` and the floorplan check on commit 7408dd7). The
-figures of earlier layouts are in their run records.
+The routed top of run t18 with the partition of run r10 gives the results
+below (``make checks`` and the floorplan check on commit 484b10e). Run t18
+kept t17's placement and clock trees and ran its closing and routing stages
+again. The figures of earlier layouts are in their run records.
 
 ======================================  ==========================================  ======
-Check                                   Figure, run t17 (partition r10)             Result
+Check                                   Figure, run t18 (partition r10)             Result
 ======================================  ==========================================  ======
 Partition scan shift, 3 chains          8,234 flops, 292 input bits toggled         PASS
 Top scan shift, 25 chains               82,017 flops, 2,336 input bits toggled      PASS
 SLVT share, partition                   5.2% of 19,840 cells                        PASS
-SLVT share, top                         8.6% of 70,067 cells                        PASS
+SLVT share, top                         8.6% of 70,068 cells                        PASS
 Four-state outputs (RTL)                27 outputs known in 807 samples             PASS
 Read return runs (RTL)                  rready (994 beats per kcycle),              PASS
                                         return_wait (5 cycles, broadcast 6
                                         cycles), reset_return
-``core_clk``, flat over both levels     787.6 ps insertion, 192.5 ps skew over      FAIL
+``core_clk``, flat over both levels     788.3 ps insertion, 192.6 ps skew over      FAIL
                                         61,689 flops
 ``phyN_dfi_clk``, flat                  131.4 ps insertion, 8.6 ps skew             PASS
 ``phyN_rd_clk``, flat                   178.2 ps insertion, 5.4 ps capture skew     PASS

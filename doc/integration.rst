@@ -68,8 +68,8 @@ again by the timer, so they name that register as ``-reference_pin`` and need
 no helper. Sign-off at FF can choose another register of the same tree.
 
 The last hand-off run (``make handoff HANDOFF_LAYOUTS=`` with four jobs,
-194 s) took both levels from the current layouts, the partition of run r10
-and the top of run t17. Every view was built and read back, as the next
+184 s) took both levels from the current layouts, the partition of run r10
+and the top of run t18. Every view was built and read back, as the next
 table shows.
 
 =================  ===================================  ===================================
@@ -81,8 +81,8 @@ LEF abstract       1,269 signal pins, VDD and VSS,      5,737 signal pins, VDD a
                    obstructions M1 to M6                obstructions M1 to M9
 Liberty, func      3 built and read back, 3 clocks      3 built and read back, 17 clocks
 Liberty, shift     3 built and read back, scan_clk      3 built and read back, scan_clk
-Netlist, SPEF,     read back, worst setup +29.7 ps      read back, worst setup +4.1 ps
-SDC (func)         and hold +11.0 ps at SS              and hold +10.2 ps at SS
+Netlist, SPEF,     read back, worst setup +29.7 ps      read back, worst setup +7.1 ps
+SDC (func)         and hold +11.0 ps at SS              and hold +9.4 ps at SS
 Netlist, SPEF,     read back                            read back
 SDC (shift)
 =================  ===================================  ===================================
@@ -118,7 +118,7 @@ Level                  Outline                      Area           Basis
 ``psb_top``            1,665.684 x 185.22 um        308,518 um2    Design Plan, section 7.5
 =====================  ===========================  =============  ==============================
 
-In the layout of run t17 the partition row spans 928.1 um of the top's south
+In the layout of run t18 (placed in run t17) the partition row spans 928.1 um of the top's south
 edge, nearly centred, with 368.5 um of die west of ``u_ch0`` and 369.1 um
 east of ``u_ch7``. The PHY abuts the partition row, and the ends of the south
 edge carry no pin.
@@ -242,9 +242,9 @@ table, taken from flat timing of both levels at SS (``make clock-report``).
 ====================  ==============  ==============  ================================
 Clock                 Insertion       Skew            Layout
 ====================  ==============  ==============  ================================
-``core_clk``          787.6 ps        192.5 ps        run t17
-``phyN_dfi_clk``      131.4 ps        8.6 ps          run t17
-``phyN_rd_clk``       178.2 ps        5.4 ps          run t17, capture flops
+``core_clk``          788.3 ps        192.6 ps        run t18
+``phyN_dfi_clk``      131.4 ps        8.6 ps          run t18
+``phyN_rd_clk``       178.2 ps        5.4 ps          run t18, capture flops
 ====================  ==============  ==============  ================================
 
 The PHY clock rows give the worst of the eight channels. The core_clk
@@ -340,9 +340,9 @@ Chain        Domain                       Length
 3N + 3       channel N, rd_clk            2,050 flops
 ===========  ===========================  ==========================
 
-The lengths are those of the layouts of run t17 (top) and run r10
+The lengths are those of the layouts of run t18 (top) and run r10
 (partition, 24 queue entries). ``make scan-psb_top`` shifted every chain
-through at those lengths on the netlist of run t17, and
+through at those lengths on the netlist of run t18, and
 ``make scan-psb_channel`` shifted the partition's three chains on the
 netlist of run r10. The chains are stitched in the layout by location after
 global placement, so ``scan_out`` is 0 in RTL simulation. At 100 MHz the
@@ -390,7 +390,7 @@ traffic behind it are given in the Interface Specification, section 10.4.
 --------------
 
 The table below gives each lane of the eight placed channels, from flat
-timing of both levels (``make lane-skew``) on the layouts of run t17 (top)
+timing of both levels (``make lane-skew``) on the layouts of run t18 (top)
 and run r10 (partition). A write lane's figures are the earliest and latest
 switching of its 36 pins against the forwarded clock edge, in ps, which
 must lie within -62 to +62. A read lane's figures are the setup and hold slack of its capture
