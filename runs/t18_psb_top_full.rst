@@ -87,10 +87,51 @@ placement, grid (after 1,231 s), lvs (1,483 s), crossings and drc
 rules. Slack, clocks, electrical, routing, IR drop, power and the
 constraint checks had not printed a verdict.
 
+The build folder did not survive the shutdown, so both levels were rebuilt
+from the committed files on commit 8153ff2, the partition on 8 threads and
+the top on 12 (``make final-psb_channel``, ``make views-psb_channel``,
+``make final-psb_top``). The partition's whole sign-off passed again with
+r10's figures (setup +30.3 ps, hold +3.2 ps, 6.65 mW). Every top stage gave
+the figures of t17 and t18 above: the balance stage's arrivals, the ECO
+rounds (-57.1, +6.1, +6.1 ps of setup), the closing rounds, the route fix
+stage's markers (181 to 4) and the route mend stage's (4 to 0). ``make
+checks`` on the rebuilt layouts gave the figures of section 4. The top's
+flow took 117 minutes, 105 of them in the stages after detailed routing.
+
+The whole sign-off then ran again with ``-j 12 --record`` on the rebuilt
+layout, from 11:54.
+
+The verdict is SIGNOFF PASS: 29 checks passed, and frozen, antenna (the
+kit has no antenna rules), rebuilt, faults and record (its figures were
+written to ``runs/signoff.csv``) had nothing to judge. The run took 3.3
+hours (11,795 s to the routing check's verdict). Excerpts of its report:
+
+===========  ====================================================================
+Check        Lines of the report
+===========  ====================================================================
+slack        36 of 36 items; worst setup +1.3 ps at SS (``noc_rready`` to
+             ``u_return.noc_rdata[6]``), hold +1.9 ps at BC in ``shift``
+             (``g_tap[3].u_tap.out_data[122]`` into ``u_ch3``), +6.9 ps at FF in
+             ``func``
+electrical   13 of 13 items
+clocks       10 of 10 items
+routing      6 of 6 items; no marker in any strip
+drc          3 of 3 items; ``the deck ran on 635 of the die's 3173 windows``
+lvs          7 of 7 items; the partitions traced to their pins
+ir           2 of 2 items; 1.28% on VDD and 1.13% on VSS in its logs
+power        19 of 19 items; 197.0 mW on the workload, the partitions at r10's
+             6.645 mW each, SRAM power an estimate
+levels       1 of 1 item: the partition's whole run passed on this GDS and RTL
+mutants      26 of 30 and 18 of 20 caught; survivors 2, 17, 24, 27, 93, 97
+===========  ====================================================================
+
+The recorded figures are setup slack 0.001272 ns, hold slack 0.001917 ns,
+197.035 mW, 37,074 cells at synthesis and 83,124 timed endpoints.
+
 4. Flat Checks and Hand-off
 ===========================
 
-``make checks`` on t18 passes every check but the flat core_clk figures:
+``make checks`` on t18 (run again on the rebuilt layout, same figures) passes every check but the flat core_clk figures:
 SLVT 8.6% of 70,068 cells at the top and 5.2% of 19,840 in the partition,
 scan shift through all 25 top chains and the partition's three, the
 four-state check, the read return runs, dfi_clk (131.4 ps, 8.6 ps) and
