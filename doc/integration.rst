@@ -92,12 +92,13 @@ The read-back times the views with the timer but is no sign-off.
 2.2 Sign-off State
 ------------------
 
-The partition passes its whole sign-off (run r10, SIGNOFF PASS). The top is
-not signed off: the whole sign-off of run t17 passes setup and hold in both
-modes, LVS, DRC, the clocks' port skew and slew, the power grid, placement,
-power, the constraint checks and the function and logic checks, and leaves the items of section 9 open, which
-``signoff/pending`` also lists. The open items of the design are listed in
-the Design Review.
+The partition passes its whole sign-off (run r10, SIGNOFF PASS), and so
+does the top (run t18, SIGNOFF PASS, recorded with ``--record``): setup and
+hold in both modes at every corner, electrical limits, clocks, LVS, DRC,
+routing, the power grid, IR drop, power, the constraint checks and the
+function and logic checks. Section 9 lists the target that is still missed,
+which ``signoff/pending`` also lists. The open items of the design are
+listed in the Design Review.
 
 3. Outline and Pins
 ===================
@@ -149,7 +150,7 @@ psb_channel  north  M5     ``bc_*``, ``rt_*``, ``st_*``, ``core_clk``, ``core_rs
 ===========  =====  =====  =====================================================================
 
 The next table counts the signal pins of each level by edge and layer, from
-the final DEF of the partition (run r10) and of the top (run t17). It was
+the final DEF of the partition (run r10) and of the top (run t18). It was
 written by ``scripts/pin_table.py``; the port groups and their counts are in
 its output.
 
@@ -203,14 +204,12 @@ from that power. The figures are the following.
 Level              Power       IR drop, worst rail   Run
 =================  ==========  ====================  ============================
 ``psb_channel``    6.65 mW     0.32%                 r10, whole sign-off
-``psb_top``        --          1.28% (VDD)           t17, whole sign-off
+``psb_top``        197.0 mW    1.28% (VDD)           t18, whole sign-off
 =================  ==========  ====================  ============================
 
 The top's power counts the eight partitions at r10's figure. The SRAMs count
 only with what their typical Liberty view gives, so the top's power and IR
-drop are estimates. The top's power check passes on t17, but its figure is
-written only at the end of the run, which had not ended. The top's VSS drop
-is 1.13%.
+drop are estimates. The top's VSS drop is 1.13%.
 
 5. Clocks, Resets and Modes
 ===========================
@@ -551,19 +550,17 @@ The integrator must meet the following rules.
   window after a reset covers. The full read rate needs the latency of
   section 6.3.
 
-9. Not Signed Off
-=================
+9. Open Items
+=============
 
-The top is not signed off. The next table lists each item that is open, with
-its figure and the run that gave it. ``signoff/pending`` holds the same
-items.
+Both levels pass their whole sign-off: the partition in run r10 and the top
+in run t18. One target of the specification is missed, and
+``signoff/pending`` holds it. The project's own flat check measures it, and
+three attempts have missed it.
 
 ===========================  ==========================================  ==========
 Item                         Figure                                      Run
 ===========================  ==========================================  ==========
-Top slew                     1 pin over 320 ps, ``hold52563/A``, 392 ps  t17
-                             at SS (electrical report)
-Checks not ended             electrical, routing, antenna, levels        t17
-Flat core_clk insertion      787.6 ps, limit 595 ps                      t17
-Flat core_clk skew           192.5 ps, limit 100 ps                      t17
+Flat core_clk insertion      788.3 ps, limit 595 ps                      t18
+Flat core_clk skew           192.6 ps, limit 100 ps                      t18
 ===========================  ==========================================  ==========

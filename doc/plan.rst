@@ -1072,7 +1072,7 @@ the Interface Specification give the rules that the mended RTL keeps. The
 partition's outline is sized from its cell area, so it grew with the mend.
 
 The outlines frozen with the RTL and those of the current layouts (runs r10
-and t17) are listed below.
+and t18) are listed below.
 
 ===============  =====================  =====================  ============
 Level            Frozen die             Current die            Current area
