@@ -283,7 +283,8 @@ one ``st_credit`` pulse for each of them, also for a command that never takes
 a queue entry or is dropped for a reset. Pulses come at most one per cycle and
 can trail their command by a few cycles. FENCE, TIMING and MODE commands are
 sent only while ``st_reset`` is 0. One that arrives while it is 1 is dropped,
-and its credit is returned.
+except that a TIMING may be applied while ``st_need_timing`` is also 1. Either
+way its credit is returned.
 
 ``st_ready`` falls within three core cycles of a command or read at the pins.
 ``st_need_timing`` is set after a reset of any domain and cleared by the
