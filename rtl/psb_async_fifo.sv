@@ -7,7 +7,8 @@ module psb_async_fifo
 #(
     parameter int WIDTH       = 8,
     parameter bit WRITE_LEVEL = 1'b1,
-    parameter bit READ_LEVEL  = 1'b0
+    parameter bit READ_LEVEL  = 1'b0,
+    parameter bit HEAD        = 1'b0
 ) (
     input  logic             test_enable,
 
@@ -17,12 +18,14 @@ module psb_async_fifo
     input  logic [WIDTH-1:0] write_data,
     output logic [3:0]       write_level,
     output logic [3:0]       write_level_now,
+    output logic [3:0]       read_index_seen,
 
     input  logic             read_clk,
     input  logic             read_rst,
     input  logic             pop,
     output logic             read_ready,
     output logic [WIDTH-1:0] read_data,
+    output logic             read_overwritten,
     output logic [3:0]       read_level
 );
 
@@ -50,7 +53,12 @@ module psb_async_fifo
     // Storage
     // ------------------------------------------------------------------------
 
-    logic [WIDTH-1:0] entry [FIFO_DEPTH];
+    // Each entry keeps the lap of the write pointer that wrote it, so the
+    // read side can tell an entry written over before it was taken.
+    logic             write_lap;
+    logic [WIDTH:0]   entry [FIFO_DEPTH];
+
+    assign write_lap = write_index >= 4'(FIFO_DEPTH);
 
     for (genvar slot = 0; slot < FIFO_DEPTH; slot++) begin : g_entry
         logic entry_clk;
@@ -63,12 +71,21 @@ module psb_async_fifo
         );
 
         logic [WIDTH-1:0] word;
+        logic             lap;
 
         always_ff @(posedge entry_clk) begin
             word <= write_data;
         end
 
-        assign entry[slot] = word;
+        if (HEAD) begin : g_lap
+            always_ff @(posedge entry_clk) begin
+                lap <= write_lap;
+            end
+        end else begin : g_no_lap
+            assign lap = 1'b0;
+        end
+
+        assign entry[slot] = {lap, word};
     end
 
     // ------------------------------------------------------------------------
@@ -107,14 +124,47 @@ module psb_async_fifo
 
     assign read_ready = write_gray_seen != read_gray;
 
-    // The entry was written at least two read cycles before its pointer shows,
-    // so the selected word is steady when the read side takes it.
-    always_comb begin
-        read_data = '0;
-        for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
-            read_data = read_data | (entry[slot] & {WIDTH{read_slot[slot]}});
+    logic [WIDTH:0] head_word;
+
+    if (HEAD) begin : g_head
+        logic [FIFO_DEPTH-1:0] read_slot_next;
+        logic [WIDTH:0]        selected;
+        logic [WIDTH:0]        head;
+
+        assign read_slot_next = pop ? {read_slot[FIFO_DEPTH-2:0], read_slot[FIFO_DEPTH-1]}
+                                    : read_slot;
+
+        // The head register takes the entry one read cycle before it is
+        // used. The pointer that guards the entry showed a cycle earlier
+        // still, so the word is steady when it is taken, and from then on
+        // the write side may reuse its slot.
+        always_comb begin
+            selected = '0;
+            for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
+                selected = selected | (entry[slot] & {(WIDTH + 1){read_slot_next[slot]}});
+            end
         end
+
+        always_ff @(posedge read_clk) begin
+            head <= selected;
+        end
+
+        assign head_word        = head;
+        assign read_overwritten = read_ready & (head[WIDTH] != (read_index >= 4'(FIFO_DEPTH)));
+    end else begin : g_no_head
+        // The entry was written at least two read cycles before its pointer
+        // shows, so the selected word is steady when the read side takes it.
+        always_comb begin
+            head_word = '0;
+            for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
+                head_word = head_word | (entry[slot] & {(WIDTH + 1){read_slot[slot]}});
+            end
+        end
+
+        assign read_overwritten = 1'b0;
     end
+
+    assign read_data = head_word[WIDTH-1:0];
 
     if (READ_LEVEL) begin : g_read_level
         logic [3:0] write_index_seen;
@@ -142,7 +192,6 @@ module psb_async_fifo
 
     if (WRITE_LEVEL) begin : g_write_level
         logic [3:0] read_gray_seen;
-        logic [3:0] read_index_seen;
         logic [3:0] level_stay;
         logic [3:0] level_pushed;
 
@@ -169,6 +218,7 @@ module psb_async_fifo
     end else begin : g_no_write_level
         assign write_level     = '0;
         assign write_level_now = '0;
+        assign read_index_seen = '0;
     end
 
 endmodule

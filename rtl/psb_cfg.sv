@@ -97,8 +97,14 @@ module psb_cfg #(
     assign start_last  = packet_data[18:16];
 
     logic desc_opcode_ok;
+    logic timing_ok;
 
     assign desc_opcode_ok = (packet_data[51:48] == 4'd1) | (packet_data[51:48] == 4'd2);
+
+    // A refresh interval below 2 x t_rfc + 64 leaves a channel no window in
+    // which a stream can start once the channels are lined up again.
+    assign timing_ok = {1'b0, packet_timing.t_refi}
+                    >= {6'd0, packet_timing.t_rfc, 1'b0} + 17'd64;
 
     // ------------------------------------------------------------------------
     // Packet sequence
@@ -159,8 +165,13 @@ module psb_cfg #(
                     finish       = 1'b1;
                 end
                 PACKET_TIMING: begin
-                    timing_update = seq_idle;
-                    begin_command = seq_idle;
+                    if (~timing_ok) begin
+                        finish       = 1'b1;
+                        finish_error = 1'b1;
+                    end else begin
+                        timing_update = seq_idle;
+                        begin_command = seq_idle;
+                    end
                 end
                 PACKET_FENCE: begin
                     begin_command = seq_idle & (command_mask == packet_mask);

@@ -200,6 +200,8 @@ module psb_ch_ctrl
 
     // The error pulse waits for the abort acknowledge, because until then
     // the dfi side may still be sending the intact beats ahead of the cut.
+    // A dfi reset ends the abort as well, since a stopped dfi clock never
+    // acknowledges it.
     always_ff @(posedge clk) begin
         if (rst | (state_next == RESET)) begin
             error_pending <= 1'b0;
@@ -230,7 +232,7 @@ module psb_ch_ctrl
             st_credit      <= credit_pulse;
             st_refresh_due <= refresh_warn;
             st_need_timing <= need_timing;
-            st_error       <= error_pending & abort_ack & (state_next != RESET);
+            st_error       <= error_pending & (abort_ack | (state_next == RESET));
             st_drop        <= drop_pulse;
             st_parity_err  <= parity_event;
         end

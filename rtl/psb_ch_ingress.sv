@@ -70,6 +70,7 @@ module psb_ch_ingress
     logic is_fence;
     logic is_timing;
     logic is_mode;
+    logic is_align;
 
     always_ff @(posedge command_clk) begin
         command   <= bc_cmd;
@@ -78,6 +79,7 @@ module psb_ch_ingress
         is_fence  <= bc_cmd[3:0] == BC_FENCE;
         is_timing <= bc_cmd[3:0] == BC_TIMING;
         is_mode   <= bc_cmd[3:0] == BC_MODE;
+        is_align  <= bc_cmd[3:0] == BC_ALIGN;
     end
 
     psb_clk_gate u_read_gate (
@@ -109,7 +111,7 @@ module psb_ch_ingress
     assign last     = command[5];
     assign addr     = command[30:6];
     assign op       = command[38:31];
-    assign is_known = is_beat | is_fence | is_timing | is_mode;
+    assign is_known = is_beat | is_fence | is_timing | is_mode | is_align;
 
     // ------------------------------------------------------------------------
     // Stream membership
@@ -157,7 +159,7 @@ module psb_ch_ingress
     beat_command_t beat_command;
 
     assign bypass      = command_valid & is_timing & need_timing & timing_idle;
-    assign queue_other = command_valid & !flush & !bypass & (is_fence | is_mode | is_timing);
+    assign queue_other = command_valid & !flush & !bypass & (is_fence | is_mode | is_timing | is_align);
 
     assign beat_command.op   = (opcode == BC_WR) ? 8'd0 : op;
     assign beat_command.last = is_beat & last;

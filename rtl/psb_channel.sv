@@ -259,6 +259,7 @@ module psb_channel
     logic       wr_empty;
     logic       wr_overflow;
     logic       cmd_overflow;
+    logic       wr_stalled;
     logic       clear_overflow;
     logic [2:0] wr_level;
 
@@ -308,7 +309,7 @@ module psb_channel
         .refresh_warn      (refresh_warn),
         .wr_empty          (wr_empty),
         .wr_level          (wr_level),
-        .wr_overflow       (wr_overflow | cmd_overflow),
+        .wr_overflow       (wr_overflow | cmd_overflow | wr_stalled),
         .cmd_empty         (cmd_empty),
         .queue_empty       (queue_empty),
         .queue_reads_empty (queue_reads_empty),
@@ -348,6 +349,7 @@ module psb_channel
     logic                     beat_pop;
     logic [PHY_BEAT_BITS-1:0] beat_out;
     logic                     overflow;
+    logic                     command_overwritten;
     logic                     command_ready;
     logic                     command_pop;
     command_t                 command_out;
@@ -365,6 +367,7 @@ module psb_channel
         .core_level    (wr_level),
         .core_empty    (wr_empty),
         .core_overflow (wr_overflow),
+        .core_stalled  (wr_stalled),
         .dfi_clk       (clk_dfi),
         .dfi_rst       (dfi_reset_dfi),
         .pop           (beat_pop),
@@ -387,7 +390,8 @@ module psb_channel
         .dfi_rst       (dfi_reset_dfi),
         .pop           (command_pop),
         .command_ready (command_ready),
-        .command_out   (command_out)
+        .command_out   (command_out),
+        .overwritten   (command_overwritten)
     );
 
     psb_timing_xfer u_timing_xfer (
@@ -423,32 +427,33 @@ module psb_channel
     logic        data_enable;
 
     psb_issue u_issue (
-        .clk            (clk_dfi),
-        .rst            (dfi_reset_dfi),
-        .core_reset     (core_reset_dfi),
-        .beat_ready     (beat_ready),
-        .overflow       (overflow),
-        .beat_pop       (beat_pop),
-        .command_ready  (command_ready),
-        .command        (command_out),
-        .command_pop    (command_pop),
-        .rd_ok          (rd_ok),
-        .wr_ok          (wr_ok),
-        .pim_ok         (pim_ok),
-        .any_ok         (any_ok),
-        .refresh_due    (refresh_due),
-        .stream_ok_next (stream_ok_next),
-        .issue_rd       (issue_rd),
-        .issue_beat     (issue_beat),
-        .issue_pim      (issue_pim),
-        .issue_ref      (issue_ref),
-        .abort_request  (abort_request_dfi),
-        .abort_ack      (abort_ack_dfi),
-        .stream_error   (stream_error_dfi),
-        .ready          (ready_dfi),
-        .idle           (dfi_idle),
-        .phy_cmd_next   (phy_cmd_next),
-        .data_enable    (data_enable)
+        .clk                 (clk_dfi),
+        .rst                 (dfi_reset_dfi),
+        .core_reset          (core_reset_dfi),
+        .beat_ready          (beat_ready),
+        .overflow            (overflow),
+        .beat_pop            (beat_pop),
+        .command_ready       (command_ready),
+        .command             (command_out),
+        .command_overwritten (command_overwritten),
+        .command_pop         (command_pop),
+        .rd_ok               (rd_ok),
+        .wr_ok               (wr_ok),
+        .pim_ok              (pim_ok),
+        .any_ok              (any_ok),
+        .refresh_due         (refresh_due),
+        .stream_ok_next      (stream_ok_next),
+        .issue_rd            (issue_rd),
+        .issue_beat          (issue_beat),
+        .issue_pim           (issue_pim),
+        .issue_ref           (issue_ref),
+        .abort_request       (abort_request_dfi),
+        .abort_ack           (abort_ack_dfi),
+        .stream_error        (stream_error_dfi),
+        .ready               (ready_dfi),
+        .idle                (dfi_idle),
+        .phy_cmd_next        (phy_cmd_next),
+        .data_enable         (data_enable)
     );
 
     // The timing set and its counters reset with the dfi domain alone, as do

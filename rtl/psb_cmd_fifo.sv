@@ -20,7 +20,8 @@ module psb_cmd_fifo
     input  logic     dfi_rst,
     input  logic     pop,
     output logic     command_ready,
-    output command_t command_out
+    output command_t command_out,
+    output logic     overwritten
 );
 
     logic [3:0] write_level;
@@ -31,21 +32,24 @@ module psb_cmd_fifo
     psb_async_fifo #(
         .WIDTH       (COMMAND_BITS),
         .WRITE_LEVEL (1'b1),
-        .READ_LEVEL  (1'b0)
+        .READ_LEVEL  (1'b0),
+        .HEAD        (1'b1)
     ) u_fifo (
-        .test_enable     (test_enable),
-        .write_clk       (core_clk),
-        .write_rst       (core_rst),
-        .push            (accepted),
-        .write_data      (command_in),
-        .write_level     (write_level),
-        .write_level_now (write_level_now),
-        .read_clk        (dfi_clk),
-        .read_rst        (dfi_rst),
-        .pop             (pop),
-        .read_ready      (command_ready),
-        .read_data       (command_out),
-        .read_level      ()
+        .test_enable      (test_enable),
+        .write_clk        (core_clk),
+        .write_rst        (core_rst),
+        .push             (accepted),
+        .write_data       (command_in),
+        .write_level      (write_level),
+        .write_level_now  (write_level_now),
+        .read_index_seen  (),
+        .read_clk         (dfi_clk),
+        .read_rst         (dfi_rst),
+        .pop              (pop),
+        .read_ready       (command_ready),
+        .read_data        (command_out),
+        .read_overwritten (overwritten),
+        .read_level       ()
     );
 
     // Stream commands are pushed without a space check, like their beats,
@@ -58,7 +62,7 @@ module psb_cmd_fifo
         end
     end
 
-    assign accepted      = push & !refused & (write_level_now < 4'd7);
+    assign accepted      = push & !refused & (write_level_now < 4'd8);
     assign core_overflow = refused;
 
     // The level counts the read pointer late, so space is a safe bound. It

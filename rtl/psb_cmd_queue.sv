@@ -253,6 +253,7 @@ module psb_cmd_queue
     logic          head_fence;
     logic          head_timing;
     logic          head_mode;
+    logic          head_align;
     beat_command_t head_command;
 
     assign read_valid  = read_count != '0;
@@ -308,6 +309,7 @@ module psb_cmd_queue
     assign head_fence   = order_first.kind == BC_FENCE[2:0];
     assign head_timing  = order_first.kind == BC_TIMING[2:0];
     assign head_mode    = order_first.kind == BC_MODE[2:0];
+    assign head_align   = order_first.kind == BC_ALIGN[2:0];
     assign head_barrier = is_barrier(order_first.kind);
     assign head_command = beat_command_t'(order_first.payload[$bits(beat_command_t)-1:0]);
 
@@ -327,6 +329,7 @@ module psb_cmd_queue
     logic beat_go;
     logic fence_go;
     logic mode_go;
+    logic align_go;
     logic timing_go;
     logic timing_end;
     logic abort_drop;
@@ -336,12 +339,14 @@ module psb_cmd_queue
     assign beat_go    = order_ok & head_beat;
     assign fence_go   = order_ok & head_fence;
     assign mode_go    = order_ok & head_mode & cmd_empty & reads_idle;
+    assign align_go   = order_ok & head_align & cmd_space;
     assign timing_go  = order_ok & head_timing & !timing_wait & timing_idle & cmd_empty;
     assign timing_end = timing_wait & timing_done & !flush;
     assign abort_drop = aborting & order_valid & head_beat;
 
     // A reset drops every entry but the reads, which are answered later.
-    assign order_pop = (flush & order_valid) | beat_go | fence_go | mode_go | timing_end | abort_drop;
+    assign order_pop = (flush & order_valid) | beat_go | fence_go | mode_go | align_go | timing_end
+                     | abort_drop;
     assign read_pop  = read_go | answer_pop;
 
     always_ff @(posedge clk) begin
@@ -364,14 +369,16 @@ module psb_cmd_queue
             command.op     = 8'd0;
             command.addr   = read_first.addr;
         end else begin
-            command.opcode = head_mode ? PHY_MRS[2:0] : order_first.kind + 3'd1;
+            command.opcode = head_mode  ? PHY_MRS[2:0]
+                           : head_align ? PHY_REF[2:0]
+                           : order_first.kind + 3'd1;
             command.last   = head_command.last;
             command.op     = head_command.op;
             command.addr   = head_command.addr;
         end
     end
 
-    assign push        = read_go | beat_go | mode_go;
+    assign push        = read_go | beat_go | mode_go | align_go;
     assign reserve     = read_go;
     assign reserve_tag = {read_first.id, read_first.last};
 

@@ -15,6 +15,7 @@ module psb_issue
 
     input  logic        command_ready,
     input  command_t    command,
+    input  logic        command_overwritten,
     output logic        command_pop,
 
     input  logic        rd_ok,
@@ -59,15 +60,21 @@ module psb_issue
     // Command head
     // ------------------------------------------------------------------------
 
+    logic head_valid;
     logic head_rd;
     logic head_beat;
     logic head_pim;
     logic head_mrs;
+    logic head_ref;
 
-    assign head_rd   = command_ready & (command.opcode == PHY_RD[2:0]);
-    assign head_pim  = command_ready & (command.opcode == PHY_PIM[2:0]);
-    assign head_beat = command_ready & (command.opcode == PHY_WR[2:0]) | head_pim;
-    assign head_mrs  = command_ready & (command.opcode == PHY_MRS[2:0]);
+    // An entry written over before the dfi side took it is no command, and
+    // only a stream command can be written over.
+    assign head_valid = command_ready & !command_overwritten;
+    assign head_rd    = head_valid & (command.opcode == PHY_RD[2:0]);
+    assign head_pim   = head_valid & (command.opcode == PHY_PIM[2:0]);
+    assign head_beat  = head_valid & (command.opcode == PHY_WR[2:0]) | head_pim;
+    assign head_mrs   = head_valid & (command.opcode == PHY_MRS[2:0]);
+    assign head_ref   = head_valid & (command.opcode == PHY_REF[2:0]);
 
     // ------------------------------------------------------------------------
     // Issue decision
@@ -79,6 +86,8 @@ module psb_issue
     logic do_rd;
     logic do_mrs;
     logic do_beat;
+    logic do_align;
+    logic align_ref;
     logic drop_command;
     logic drop_beat;
 
@@ -94,25 +103,31 @@ module psb_issue
     assign do_beat = (state == STREAM) & !core_reset & beat_ready & head_beat & !overflow
                    & (head_pim ? pim_ok : wr_ok);
 
+    // The sequencer's request to refresh early leaves as a REF, unless one
+    // left within t_rfc, which already lines this channel up with the rest.
+    assign do_align  = single & !core_reset & head_ref;
+    assign align_ref = do_align & any_ok & !do_ref;
+
     // Stream commands and beats of an aborted stream are discarded, while
     // reads and mode commands still issue. A core reset keeps both FIFOs,
     // so their pointers never part, and every entry is discarded here while
     // it lasts. Only a refresh issues then.
-    assign drop_command = (dropping & head_beat) | (core_reset & command_ready);
+    assign drop_command = (dropping & (head_beat | command_ready & command_overwritten))
+                        | (core_reset & command_ready);
     assign drop_beat    = (dropping | core_reset) & beat_ready;
 
     assign beat_pop    = do_beat | drop_beat;
-    assign command_pop = do_beat | do_rd | do_mrs | drop_command;
+    assign command_pop = do_beat | do_rd | do_mrs | do_align | drop_command;
 
     assign issue_rd   = do_rd;
     assign issue_beat = do_beat;
     assign issue_pim  = do_beat & head_pim;
-    assign issue_ref  = do_ref;
+    assign issue_ref  = do_ref | align_ref;
 
     always_comb begin
         if (do_beat | do_rd | do_mrs) begin
             phy_cmd_next = {1'b0, command.opcode, command.op, 3'b000, command.addr};
-        end else if (do_ref) begin
+        end else if (do_ref | align_ref) begin
             phy_cmd_next = {PHY_REF, 36'd0};
         end else begin
             phy_cmd_next = {PHY_NOP, 36'd0};

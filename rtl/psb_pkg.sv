@@ -25,6 +25,7 @@ package psb_pkg;
     localparam logic [3:0] BC_FENCE  = 4'd3;
     localparam logic [3:0] BC_TIMING = 4'd4;
     localparam logic [3:0] BC_MODE   = 4'd5;
+    localparam logic [3:0] BC_ALIGN  = 4'd6;
 
     // ------------------------------------------------------------------------
     // PHY command opcodes (phy_cmd[39:36])

@@ -28,18 +28,21 @@ module psb_rd_fifo
         .WRITE_LEVEL (1'b0),
         .READ_LEVEL  (1'b0)
     ) u_fifo (
-        .test_enable (test_enable),
-        .write_clk   (rd_clk),
-        .write_rst   (rd_rst),
-        .push        (push),
-        .write_data  ({rvalid_in, beat_in}),
-        .write_level (),
-        .read_clk    (core_clk),
-        .read_rst    (core_rst),
-        .pop         (pop),
-        .read_ready  (beat_ready),
-        .read_data   ({rvalid_out, beat_out}),
-        .read_level  ()
+        .test_enable      (test_enable),
+        .write_clk        (rd_clk),
+        .write_rst        (rd_rst),
+        .push             (push),
+        .write_data       ({rvalid_in, beat_in}),
+        .write_level      (),
+        .write_level_now  (),
+        .read_index_seen  (),
+        .read_clk         (core_clk),
+        .read_rst         (core_rst),
+        .pop              (pop),
+        .read_ready       (beat_ready),
+        .read_data        ({rvalid_out, beat_out}),
+        .read_overwritten (),
+        .read_level       ()
     );
 
 endmodule

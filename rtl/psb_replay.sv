@@ -66,6 +66,11 @@ module psb_replay (
     // cycles to keep a read from landing ahead of it.
     localparam logic [2:0] TAIL_CYCLES = 3'd4;
 
+    // A start that waits this long, longer than one channel's refresh with
+    // the longest t_rfc, waits for refresh windows that are out of phase.
+    // The channels of the mask are then asked to refresh together.
+    localparam logic [10:0] ALIGN_WAIT = 11'd2047;
+
     // ------------------------------------------------------------------------
     // Descriptor table
     // ------------------------------------------------------------------------
@@ -185,6 +190,9 @@ module psb_replay (
     logic [2:0]  slot;
     logic [3:0]  quiet;
     logic [2:0]  tail_left;
+    logic [10:0] start_wait;
+    logic        align_pending;
+    logic        align_taken;
 
     assign following = table_entry[next_index];
 
@@ -204,7 +212,7 @@ module psb_replay (
     assign refresh_break  = |(ch_refresh_due & stream_mask);
     assign last_beat      = chain_end | mask_break | refresh_break;
     assign all_ready      = (ch_ready & stream_mask) == stream_mask;
-    assign held_command   = cmd_taken & (|(cmd_mask & stream_mask));
+    assign held_command   = cmd_taken & (|(cmd_mask & stream_mask)) | align_taken;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -327,6 +335,14 @@ module psb_replay (
             slot <= slot + 3'd1;
         end
 
+        if (state != HOLD) begin
+            start_wait <= 11'd0;
+        end else if (start_wait == ALIGN_WAIT) begin
+            start_wait <= 11'd0;
+        end else begin
+            start_wait <= start_wait + 11'd1;
+        end
+
         if (state != TAIL) begin
             tail_left <= TAIL_CYCLES - 3'd1;
         end else begin
@@ -361,9 +377,22 @@ module psb_replay (
 
     assign lane_free = ~beat_now;
     assign mask_free = (state != STREAM) | ((cmd_mask & stream_mask) == 8'd0);
-    assign cmd_taken = cmd_valid & lane_free & mask_free & ((cmd_mask & ~credit_ok) == 8'd0);
+    assign align_taken = align_pending & lane_free & ((stream_mask & ~credit_ok) == 8'd0);
+    assign cmd_taken   = cmd_valid & !align_pending & lane_free & mask_free
+                       & ((cmd_mask & ~credit_ok) == 8'd0);
 
-    assign lane_mask = beat_now ? stream_mask : (cmd_taken ? cmd_mask : 8'd0);
+    always_ff @(posedge clk) begin
+        if (rst | (state != HOLD) | align_taken) begin
+            align_pending <= 1'b0;
+        end else if (start_wait == ALIGN_WAIT) begin
+            align_pending <= 1'b1;
+        end
+    end
+
+    assign lane_mask = beat_now ? stream_mask
+                     : align_taken ? stream_mask
+                     : cmd_taken ? cmd_mask
+                     : 8'd0;
 
     // ------------------------------------------------------------------------
     // SRAM read
@@ -389,6 +418,9 @@ module psb_replay (
             word[30:6]  = hbm_addr;
             word[38:31] = (current.opcode == 2'd2) ? current.pim_op : 8'd0;
             word[63:56] = stream_mask;
+        end else if (align_pending) begin
+            word[3:0]   = psb_pkg::BC_ALIGN;
+            word[63:56] = stream_mask;
         end else begin
             word[3:0]   = cmd_opcode;
             word[38:31] = (cmd_opcode == psb_pkg::BC_MODE) ? cmd_value : 8'd0;
@@ -405,7 +437,7 @@ module psb_replay (
     logic             word_valid;
     logic             carries_payload;
 
-    assign word_valid      = beat_now | cmd_taken;
+    assign word_valid      = beat_now | cmd_taken | align_taken;
     assign carries_payload = cmd_taken & (cmd_opcode == psb_pkg::BC_TIMING);
 
     always_ff @(posedge clk) begin

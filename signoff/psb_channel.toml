@@ -182,14 +182,15 @@ reason = "asynchronous reset pin, synchronised in assertion and release by a psb
 # pointer or request shows that they are written and steady.
 [[crossing]]
 scheme = "qualified"
-from   = ["u_wr_fifo.u_fifo.g_entry[*].word"]
-to     = ["u_wr_out.phy_wdata"]
-reason = "write FIFO entries, read by the dfi side only where its synchronised Gray write pointer shows them written"
+from   = ["u_wr_fifo.u_fifo.g_entry[*].word", "u_wr_fifo.u_fifo.g_entry[*].lap"]
+to     = ["u_wr_fifo.u_fifo.g_head.head"]
+reason = "write FIFO entries and their lap bits, taken into the dfi side's head register every cycle and used only where its synchronised Gray write pointer showed them written a cycle before"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_cmd_fifo.u_fifo.g_entry[*].word"]
-reason = "command FIFO entries, read by the dfi side only where its synchronised Gray write pointer shows them written"
+from   = ["u_cmd_fifo.u_fifo.g_entry[*].word", "u_cmd_fifo.u_fifo.g_entry[*].lap"]
+to     = ["u_cmd_fifo.u_fifo.g_head.head"]
+reason = "command FIFO entries and their lap bits, taken into the dfi side's head register every cycle and used only where its synchronised Gray write pointer showed them written a cycle before"
 
 [[crossing]]
 scheme = "qualified"
