@@ -534,6 +534,8 @@ The integrator must meet the following rules.
   one refresh interval of up to 3,300 PHY cycles (the default is 3,120). With
   a longer ``t_refi`` such an error, and any larger error, can end streams
   with a sticky stream error.
+- Program ``t_refi`` to at least 2 x ``t_rfc`` + 64. A TIMING packet below
+  that bound is answered SLVERR and changes no set.
 - ``phyN_dfi_clk`` must not stop in functional operation. If it does, the
   stream ends on that channel with ``st_error``, and the channel, with any
   stream start that includes it, waits until the PHY has reset the dfi domain:

@@ -217,7 +217,7 @@ The command word ``bc_cmd`` has the fields below. Reserved bits are driven 0.
 =========  =============================================================================
 Bits       Field
 =========  =============================================================================
-[3:0]      opcode: 0 NONE, 1 WR, 2 PIM, 3 FENCE, 4 TIMING, 5 MODE
+[3:0]      opcode: 0 NONE, 1 WR, 2 PIM, 3 FENCE, 4 TIMING, 5 MODE, 6 ALIGN
 [4]        first beat of a stream
 [5]        last beat of a stream
 [30:6]     HBM beat address (WR, PIM)
@@ -227,7 +227,9 @@ Bits       Field
 =========  =============================================================================
 
 A TIMING command carries the timing set in ``bc_data`` at the bit positions of
-the TIMING packet (section 6.1). Bits [15:0] of the payload are not used.
+the TIMING packet (section 6.1). Bits [15:0] of the payload are not used. The
+sequencer alone sends ALIGN, which asks the channel for an early REF (section
+10.3).
 
 On the top's bus the read lane also carries ``bc_rd_chan[2:0]``, the channel
 number, which the tap decodes into ``bc_rd_valid`` of one partition.
@@ -284,7 +286,8 @@ a queue entry or is dropped for a reset. Pulses come at most one per cycle and
 can trail their command by a few cycles. FENCE, TIMING and MODE commands are
 sent only while ``st_reset`` is 0. One that arrives while it is 1 is dropped,
 except that a TIMING may be applied while ``st_need_timing`` is also 1. Either
-way its credit is returned.
+way its credit is returned. An ALIGN can arrive at any time, and while
+``st_reset`` is 1 it is dropped in the same way.
 
 ``st_ready`` falls within three core cycles of a command or read at the pins.
 ``st_need_timing`` is set after a reset of any domain and cleared by the
@@ -403,7 +406,11 @@ CLEAR       0x06    [15:8]      channel mask
 The timing values count dfi_clk cycles, and their use is given in section
 10.3. Each timing value must be at least 1. A descriptor's mask must not be 0,
 and a START must name only descriptors written since the last core reset. The
-result of breaking these rules is not defined. A DESCRIPTOR packet with an
+result of breaking these rules is not defined. A TIMING packet whose
+``t_refi`` is below 2 x ``t_rfc`` + 64 is answered SLVERR and changes no set,
+because the channels could then find no common window to start a stream in
+(section 10.3). The HBM3 interval at twice the rate, 1,560 cycles with a
+``t_rfc`` of 280, lies well above this bound. A DESCRIPTOR packet with an
 opcode other than 1 or 2 is answered SLVERR and not stored. A packet with an
 unknown packet opcode is answered SLVERR and has no effect. A MODE, TIMING,
 FENCE or CLEAR packet whose mask is 0 has no effect and is answered OKAY.
@@ -545,6 +552,12 @@ channel is ready when all of the following hold:
   is then 0) and the timing counters allow a WR or PIM command,
 - none of its domains is in reset and no drain window runs.
 
+A start that has waited 2,048 core cycles without all of these reports sends
+an ALIGN to every channel in the mask, and again after each further 2,048
+cycles. This lines up refresh intervals that drifted apart, for example after
+dfi resets of single channels (section 10.3). A channel waiting only for its
+own refresh takes at most about 1,320 cycles, even at the largest ``t_rfc``.
+
 From the start decision until the stream's last command the dispatch sends no
 read to any channel in the mask. The sequencer reads the ready reports only
 after this hold has lasted the bus latency plus the status latency, to avoid
@@ -591,17 +604,24 @@ other channels continue. The channel rejoins at the next stream start.
 
 The core side writes a beat into the write FIFO, or a stream command into the
 command FIFO, only while its own view of that FIFO's level, taken before the
-write, is below seven. Its view counts the reads late, and while the dfi side
-drains, at least one of its reads is still in the synchronizer, so no unread
-entry is written over. The first write refused ends the stream on that
-channel, and every later write of the stream is refused. ``st_error`` follows
-once the dfi side has taken the stream's last intact beat.
+write, is below eight. The dfi side takes each entry into a head register one
+dfi_clk cycle before it issues it. The core side's view counts the reads late,
+and while the dfi side drains, at least one of its reads is still in the
+synchronizer, so no entry is written over before the dfi side has taken it.
+Each entry also holds the lap of the write pointer that wrote it, so an entry
+written over while the dfi side did not drain is seen when it reaches the head
+register, and the stream ends ahead of it. The first write refused ends the
+stream on that channel, and every later write of the stream is refused.
+``st_error`` follows once the dfi side has taken the stream's last intact
+beat.
 
 ``phyN_dfi_clk`` must not stop in functional operation. If it does, the stream
 ends on that channel with ``st_error``, and the channel, with any stream start
-that includes it, waits until the PHY has reset the dfi domain:
-``phyN_dfi_rst_n`` asserted before the clock runs again and held for 16 of its
-cycles. ``phyN_cmd`` is not defined until that reset has acted.
+that includes it, waits until the PHY has reset the dfi domain. The core side
+takes beats that stay unread for 16 core cycles, or a refused write, as the
+end of the stream, and ``st_error`` follows when the dfi reset reaches it. The
+PHY must assert ``phyN_dfi_rst_n`` before the clock runs again and hold it for
+16 of its cycles. ``phyN_cmd`` is not defined until that reset has acted.
 
 9.6 Replay Throughput
 ---------------------
@@ -676,13 +696,23 @@ t_rfc      REF                                 any command
 Other pairs may follow in consecutive cycles. A refresh falls due ``t_refi``
 cycles after the previous REF, or after the dfi reset, and an idle channel
 issues the REF in the following cycle, so that REFs stand ``t_refi`` + 1
-cycles apart. When ``t_refi`` is at least ``t_rfc`` + 64, the channel raises
-``st_refresh_due`` 32 dfi_clk cycles earlier (counted in the dfi domain, and
-the crossing to the core pins takes up to three core cycles) and withdraws
-``st_ready``, so that a stream started on an older ready report reaches the
-dfi side before the REF and is not starved by ``t_rfc``. With a shorter
-``t_refi`` it raises ``st_refresh_due`` when the refresh falls due, and
-``st_ready`` does not wait for it. Outside a stream
+cycles apart. The channel raises ``st_refresh_due`` 32 dfi_clk cycles earlier
+(counted in the dfi domain, and the crossing to the core pins takes up to three
+core cycles) and withdraws ``st_ready`` until ``t_rfc`` has passed after the
+REF, so that a stream started on an older ready report reaches the dfi side
+before the REF and is not starved by ``t_rfc``. ``st_ready`` is therefore 0
+whenever ``st_refresh_due`` is 1. The top sends no set below the bound of
+section 6.1, and a partition given one behaves in a way that is not defined.
+
+An ALIGN command (section 9.2) makes the channel issue a REF as soon as its
+current command has issued, and the refresh interval restarts at that REF. If
+a REF left within the last ``t_rfc`` cycles, the channel drops the ALIGN
+instead. After an ALIGN to several channels, their REFs therefore stand at
+most ``t_rfc`` apart, and with the bound of section 6.1 a window of at least
+32 cycles remains in each interval in which all of them can be ready. A REF
+that an ALIGN issues early counts as the next REF of the interval.
+
+Outside a stream
 the channel issues REF when it falls due, once its current command has issued.
 Inside a stream the refresh waits for the stream's last beat (section 9.4). An
 MRS is issued after all earlier commands of the channel have issued and the

@@ -402,11 +402,31 @@ absorbs a rate error of up to 300 ppm over one refresh interval of up to
 3,300 PHY cycles (the default is 3,120). With a longer ``t_refi`` such an
 error can end streams with a sticky stream error.
 
+The write side needs the same margin against a full FIFO. The core side sees
+the reads through two synchronizer flops of 1 ns, so while the dfi side
+drains its view counts one or two reads that have already taken place. At the
+top of the rated drift the FIFO holds up to 5 beats before a write, and the
+core side then reads 7. A beat is written only while that view is below
+eight. The dfi side takes each entry into a head register one PHY cycle before
+it issues it, which frees the entry's slot a cycle early. With at least one
+read still in the synchronizer, a view of 7 leaves at most 5 entries that the
+dfi side has not yet taken, so the write never lands on one of them. Where the
+dfi side does not drain, as with a stopped clock, an entry can be written
+over, and the lap bit that each entry keeps shows it at the head register
+(Interface Specification, section 9.5).
+
 4.4 Stream Start and End
 ------------------------
 
 A stream starts when every channel in its mask is ready, and
-the first beat reaches all targeted write FIFOs on the same core edge. From
+the first beat reaches all targeted write FIFOs on the same core edge. Each
+channel is not ready from 32 cycles before its REF until ``t_rfc`` after it.
+After dfi resets of single channels their refresh intervals run out of phase,
+and eight such windows of 313 cycles can cover a whole interval of 1,561. A
+start that has waited 2,048 core cycles therefore asks every channel in its
+mask for an early REF, which lines the intervals up within ``t_rfc``.
+``t_refi`` must then be at least 2 x ``t_rfc`` + 64 to leave a common window,
+and a TIMING packet below that bound is refused. From
 the start decision until the stream's last command the dispatch sends no read
 to those channels. A stream ends at the end of its chain, where the channel
 mask changes, or when a channel in its mask has a refresh due. The rules are
@@ -1064,12 +1084,16 @@ tree, and the routed repair needed 7,264 hold cells instead of 4,279. Its ports 
 the address and read address buffers and the dispatch's local buffer keep
 the head-and-spare form, whose output is a register.
 
-The channel partition changed after the freeze for three faults shown by
+The channel partition changed after the freeze for faults shown by
 simulation at its ports: a REF that fell due during a core reset never
-reached the PHY, a write into the full write FIFO went undetected, and a
-``t_refi`` of 32 or less stopped every stream. Sections 9.5, 10.3 and 12.1 of
-the Interface Specification give the rules that the mended RTL keeps. The
-partition's outline is sized from its cell area, so it grew with the mend.
+reached the PHY, a write into the full write FIFO went undetected, a healthy
+stream at the rated drift was cut by a refused write, a stopped dfi clock
+gave no ``st_error``, and some refresh settings stopped every stream. Sections
+6.1, 9.2, 9.5, 10.3 and 12.1 of the Interface Specification give the rules
+that the mended RTL keeps. The sequencer sends the ALIGN command of section
+9.2, and the configuration unit refuses a TIMING packet below the bound of
+section 6.1. The partition's outline is sized from its cell area, so it grew
+with the mends.
 
 The outlines frozen with the RTL and those of the current layouts (runs r10
 and t18) are listed below.
