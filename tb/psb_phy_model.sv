@@ -291,6 +291,7 @@ module psb_phy_model
       CMD_REF: begin
         if (addr != 25'd0)
           fail($sformatf("ch%0d: REF with address %07x", CHANNEL, addr));
+        check_spacing("REF after REF", last_ref, t_rfc[CHANNEL]);
         if (ref_watch[CHANNEL] && last_ref != LONG_AGO
             && (cycle - last_ref < ref_least[CHANNEL] || cycle - last_ref > ref_most[CHANNEL]))
           fail($sformatf("ch%0d: REF %0d dfi cycles after the last one, %0d to %0d expected", CHANNEL,
@@ -305,6 +306,7 @@ module psb_phy_model
       CMD_MRS: begin
         if (addr != 25'd0)
           fail($sformatf("ch%0d: MRS with address %07x", CHANNEL, addr));
+        check_spacing("MRS after REF", last_ref, t_rfc[CHANNEL]);
         void'(match(opcode, op, addr, '0));
         modes_seen[CHANNEL]++;
       end
