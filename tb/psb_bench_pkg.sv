@@ -12,8 +12,8 @@ package psb_bench_pkg;
 
   localparam int CHANNELS      = 8;
   localparam int MAX_STEPS     = 4096;
-  localparam int MAX_EXPECTED  = 8192;
-  localparam int SEGMENTS      = 16;
+  localparam int MAX_EXPECTED  = 20480;
+  localparam int SEGMENTS      = 64;
 
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -127,6 +127,7 @@ package psb_bench_pkg;
   bit          dfi_hold    [CHANNELS];
   realtime     dfi_slip    [CHANNELS];
   int          dfi_reset_request[CHANNELS];
+  bit          dfi_reset_held   [CHANNELS];  // asserted at once, also with dfi_clk stopped
   int          rd_reset_request [CHANNELS];
 
   // Timing set that the PHY model holds each channel to
@@ -140,6 +141,10 @@ package psb_bench_pkg;
   bit          by_address [CHANNELS];
   bit          excused    [CHANNELS][SEGMENTS];
   bit          gap_refresh[CHANNELS];
+
+  // Streams ended early on a channel, whose remaining commands must never
+  // reach its PHY
+  bit          cut        [CHANNELS][SEGMENTS];
 
   // One-shot read faults
   logic [24:0] fault_addr[CHANNELS];
@@ -161,6 +166,7 @@ package psb_bench_pkg;
   int          mismatches   [CHANNELS];
   int          phy_cycle    [CHANNELS];
   int          ref_cycle    [CHANNELS];
+  realtime     ref_time     [CHANNELS];
 
   // Refresh interval watch, in dfi cycles from one REF to the next
   bit          ref_watch    [CHANNELS];
@@ -183,6 +189,7 @@ package psb_bench_pkg;
       dfi_hold[channel]          = 0;
       dfi_slip[channel]          = 0.0;
       dfi_reset_request[channel] = 0;
+      dfi_reset_held[channel]    = 0;
       rd_reset_request[channel]  = 0;
       by_address[channel]        = 0;
       gap_refresh[channel]       = 0;
@@ -201,6 +208,7 @@ package psb_bench_pkg;
       mismatches[channel]        = 0;
       phy_cycle[channel]         = 0;
       ref_cycle[channel]         = 0;
+      ref_time[channel]          = 0.0;
       ref_watch[channel]         = 0;
       ref_least[channel]         = 0;
       ref_most[channel]          = 0;
@@ -209,6 +217,7 @@ package psb_bench_pkg;
       after_mode_count[channel]  = 0;
       for (int segment = 0; segment < SEGMENTS; segment++) begin
         excused[channel][segment]       = 0;
+        cut[channel][segment]           = 0;
         segment_total[channel][segment] = 0;
         segment_done[channel][segment]  = 0;
       end

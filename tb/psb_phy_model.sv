@@ -118,6 +118,18 @@ module psb_phy_model
     end
   end
 
+  // A PHY may reset the dfi domain while its clock is stopped, so this
+  // reset is asserted at once and waits for no edge.
+  initial begin : dfi_reset_stopped
+    #0.01;
+    forever begin
+      wait (dfi_reset_held[CHANNEL]);
+      dfi_rst_n = 1'b0;
+      wait (!dfi_reset_held[CHANNEL]);
+      dfi_rst_n = 1'b1;
+    end
+  end
+
   always @(posedge dfi_clk) dfi_edges[CHANNEL]++;
 
   // --------------------------------------------------------------------------
@@ -141,10 +153,14 @@ module psb_phy_model
     index_built = 1;
   endfunction
 
+  function automatic bit skipped(int index);
+    return cut[CHANNEL][expected_list[index].segment];
+  endfunction
+
   function automatic int next_expected(logic [3:0] opcode, logic [24:0] addr);
     longint key;
     if (!by_address[CHANNEL]) begin
-      while (pointer < expected_count && !mine(pointer))
+      while (pointer < expected_count && (!mine(pointer) || skipped(pointer)))
         pointer++;
       if (pointer >= expected_count)
         return -1;
@@ -154,6 +170,8 @@ module psb_phy_model
     if (!index_built)
       build_index();
     key = key_of(opcode, addr);
+    while (by_key.exists(key) && by_key[key].size() > 0 && skipped(by_key[key][0]))
+      void'(by_key[key].pop_front());
     if (!by_key.exists(key) || by_key[key].size() == 0)
       return -1;
     return by_key[key].pop_front();
@@ -298,6 +316,7 @@ module psb_phy_model
                          cycle - last_ref, ref_least[CHANNEL], ref_most[CHANNEL]));
         ref_overdue = 0;
         ref_cycle[CHANNEL] = cycle;
+        ref_time[CHANNEL] = $realtime;
         last_ref = cycle;
         ref_since_beat = 1;
         refreshes[CHANNEL]++;
