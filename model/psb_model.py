@@ -52,6 +52,14 @@ TIMING_FIELDS = (
 
 TIMING_DEFAULTS = {name: default for name, _, _, default in TIMING_FIELDS}
 
+# A set is refused unless its refresh interval holds two t_rfc and both
+# refresh leads of 32 cycles.
+REFRESH_MARGIN = 64
+
+
+def timing_allowed(timing):
+    return timing["t_refi"] >= 2 * timing["t_rfc"] + REFRESH_MARGIN
+
 
 def field_of(value, lsb, width):
     return (value >> lsb) & ((1 << width) - 1)
@@ -346,8 +354,11 @@ class PsbModel:
                 ch.log.append(Entry(Command(MRS, 0, field_of(packet, 16, 8), 0), ch.epoch, None))
                 ch.barrier()
         elif opcode == PKT_TIMING:
+            timing = {name: field_of(packet, lsb, width) for name, lsb, width, _ in TIMING_FIELDS}
+            if not timing_allowed(timing):
+                return False
             for ch in targets:
-                ch.timing = {name: field_of(packet, lsb, width) for name, lsb, width, _ in TIMING_FIELDS}
+                ch.timing = dict(timing)
         elif opcode == PKT_FENCE:
             for ch in targets:
                 ch.barrier()

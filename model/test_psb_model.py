@@ -107,6 +107,18 @@ class ReplayTest(unittest.TestCase):
         self.assertEqual(model.timing(2)["t_refi"], 1000)
         self.assertEqual(model.timing(1)["t_refi"], 3120)
 
+    def test_timing_bound(self):
+        model = self.model
+        model.noc_write(config_addr(), [pkt_timing(0x01, t_refi=156, t_rfc=46)])
+        self.assertEqual(model.timing(0)["t_refi"], 156)
+        for t_refi, t_rfc in ((155, 46), (94, 46), (7, 97), (11, 1), (32, 1)):
+            self.assertEqual(model.noc_write(config_addr(), [pkt_timing(0xFF, t_refi=t_refi, t_rfc=t_rfc)]), SLVERR)
+        self.assertEqual(model.timing(0)["t_refi"], 156)
+        self.assertEqual(model.timing(5)["t_rfc"], 280)
+        self.assertEqual(model.noc_write(config_addr(), [pkt_timing(0xFF, t_refi=1560), pkt_fence(0x01)]), OKAY)
+        self.assertEqual(model.noc_write(config_addr(), [pkt_timing(0xFF, t_refi=623), pkt_fence(0x01)]), SLVERR)
+        self.assertEqual(model.timing(3)["t_refi"], 1560)
+
     def test_read_passing(self):
         model = self.model
         model.noc_write(config_addr(), [pkt_descriptor(0, 1, 254, 3, 0x10, DESC_PIM, 0x01, 0x10), pkt_start(0)])

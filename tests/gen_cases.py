@@ -565,8 +565,10 @@ def refresh():
     case.sync_reads()
 
     # A stream to one channel, started as its refresh falls due, must wait
-    # for t_rfc after the REF
-    case.packet(m.pkt_timing(ALL, t_refi=160, t_rfc=64))
+    # for t_rfc after the REF. The interval is the shortest that t_rfc 64
+    # allows.
+    in_force = m.pkt_timing(ALL, t_refi=192, t_rfc=64)
+    case.packet(in_force)
     for channel in range(m.CHANNELS):
         due = 1 << (24 + channel)
         case.descriptor(3, 2, 0, 4, 1 << channel, m.DESC_WR, 0x330000 + 4 * channel)
@@ -576,12 +578,13 @@ def refresh():
     case.status(0)
     case.sync_reads()
 
-    # Refresh intervals at and below the warning lead. Each START and the
-    # staging write behind it go out without waiting, so that the bench can
-    # bound the wait for them.
+    # Refresh intervals at and below the warning lead are refused, and the
+    # set in force stays. Each START and the staging write behind it go out
+    # without waiting, so that the bench can bound the wait for them.
     case.fill(0, 0, 20)
     for number, interval in enumerate((11, 1, 32), 1):
         case.packet(m.pkt_timing(ALL, t_refi=interval, t_rfc=1))
+        case.check_timing(in_force)
         case.descriptor(4 + number, 0, 5 * number, 5, 0xEC, m.DESC_PIM, 0x340000 + 8 * number, pim_op=0x21)
         case.mark(number)
         case.start(4 + number, wait=False)
