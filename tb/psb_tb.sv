@@ -474,7 +474,7 @@ module psb_tb;
                             0.375, 0.125, 0.500};
     int    step    [15] = '{1, 3, 7, 9, 3, 1, 9, 7, 3, 7, 1, 9, 3, 7, 9};
     int    ready   [15] = '{100, 60, 100, 100, 100, 100, 100, 100, 85, 100, 100, 75, 100, 100, 100};
-    int    budget  [15] = '{1000, 3300, 4200, 3700, 2800, 2500, 7000, 2500, 11000, 2000, 3400, 600, 4400, 1800,
+    int    budget  [15] = '{1000, 3300, 4200, 3700, 2800, 2500, 16000, 2500, 11000, 2000, 3400, 600, 4400, 1800,
                             2600};
 `else
     string names [12] = '{"staging", "reads", "fence", "workload", "phase", "stall", "refresh", "partial",
@@ -483,7 +483,7 @@ module psb_tb;
     real   launch  [12] = '{0.250, 0.375, 0.125, 0.250, 0.500, 0.125, 0.375, 0.250, 0.500, 0.250, 0.500, 0.125};
     int    step    [12] = '{1, 3, 7, 9, 3, 1, 9, 7, 3, 7, 1, 9};
     int    ready   [12] = '{100, 60, 100, 100, 100, 100, 100, 100, 85, 100, 100, 75};
-    int    budget  [12] = '{1000, 3300, 4200, 3700, 2800, 2500, 7000, 2500, 11000, 2000, 3400, 600};
+    int    budget  [12] = '{1000, 3300, 4200, 3700, 2800, 2500, 16000, 2500, 11000, 2000, 3400, 600};
 `endif
     real   ppm;
 
@@ -1342,6 +1342,32 @@ module psb_tb;
     end
   endtask
 
+  // A TIMING with t_refi 7 and t_rfc 97 to channel 4 is refused, so the 20
+  // reads that follow it must issue under the set in force. A hang is ended
+  // by a core reset.
+  task automatic refused_interval_reads();
+    localparam int LIMIT = 1000;
+    int waited;
+
+    wait_mark(4);
+    waited = 0;
+    while (u_noc.reads_open() != 0 && waited < LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (u_noc.reads_open() == 0) begin
+      note($sformatf("ch4: 20 reads done in %0d cycles after the refused set", waited));
+    end else begin
+      fail($sformatf("ch4: %0d of 20 reads open %0d cycles after a TIMING with t_refi 7 and t_rfc 97",
+                     u_noc.reads_open(), LIMIT));
+      note("core reset to end the hang");
+      core_reset_pulse();
+      for (int channel = 0; channel < CHANNELS; channel++)
+        wait_reset_clear(channel);
+    end
+    released[4] = 1;
+  endtask
+
 `ifdef RETURN_RUNS
   // --------------------------------------------------------------------------
   // Read return runs
@@ -1604,7 +1630,10 @@ module psb_tb;
       "stall":      stall_channel();
       "reads":      fill_id_table();
       "partial":    partial_reads();
-      "refresh":    short_refresh_intervals();
+      "refresh": begin
+        short_refresh_intervals();
+        refused_interval_reads();
+      end
       "phase": begin
         slip_channel();
         overflow_stream();

@@ -590,6 +590,32 @@ def refresh():
         case.start(4 + number, wait=False)
         case.write(m.staging_addr(0, 64 + number), [case.random.getrandbits(256)], awid=0x5C, wait=False)
         case.hold(number)
+
+    # An interval shorter than t_rfc is refused, and reads to the channel
+    # then issue under the set in force
+    case.packet(m.pkt_timing(0x10, t_refi=7, t_rfc=97))
+    case.check_timing(in_force)
+    for beat in range(20):
+        case.read(hbm(4, 0x800 + beat), 1, arid=0x70 + beat % 4)
+    case.mark(4)
+    case.hold(4)
+    case.sync_reads()
+
+    # An interval one short of two t_rfc and both leads is refused, and the
+    # set at that bound streams without error at any start time
+    case.packet(m.pkt_timing(ALL, t_refi=94, t_rfc=46))
+    case.check_timing(in_force)
+    case.packet(m.pkt_timing(ALL, t_refi=156, t_rfc=46))
+    case.poll_ready()
+    case.fill(1, 0, 200)
+    for number in range(16):
+        length = case.random.randint(4, 200)
+        case.descriptor(0, 1, 0, length, ALL, m.DESC_WR, 0x350000 + 256 * number)
+        case.wait(case.random.randrange(200))
+        case.start(0)
+        case.sync_phy(2000)
+    case.status(0)
+    case.sync_reads()
     case.save()
 
 
