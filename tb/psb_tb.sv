@@ -474,7 +474,7 @@ module psb_tb;
                             0.375, 0.125, 0.500};
     int    step    [15] = '{1, 3, 7, 9, 3, 1, 9, 7, 3, 7, 1, 9, 3, 7, 9};
     int    ready   [15] = '{100, 60, 100, 100, 100, 100, 100, 100, 85, 100, 100, 75, 100, 100, 100};
-    int    budget  [15] = '{1000, 3300, 4200, 3700, 2800, 2500, 16000, 2500, 11000, 2000, 3400, 600, 4400, 1800,
+    int    budget  [15] = '{1000, 3300, 4200, 3700, 32000, 2500, 16000, 2500, 11000, 2000, 3400, 600, 4400, 1800,
                             2600};
 `else
     string names [12] = '{"staging", "reads", "fence", "workload", "phase", "stall", "refresh", "partial",
@@ -483,7 +483,7 @@ module psb_tb;
     real   launch  [12] = '{0.250, 0.375, 0.125, 0.250, 0.500, 0.125, 0.375, 0.250, 0.500, 0.250, 0.500, 0.125};
     int    step    [12] = '{1, 3, 7, 9, 3, 1, 9, 7, 3, 7, 1, 9};
     int    ready   [12] = '{100, 60, 100, 100, 100, 100, 100, 100, 85, 100, 100, 75};
-    int    budget  [12] = '{1000, 3300, 4200, 3700, 2800, 2500, 16000, 2500, 11000, 2000, 3400, 600};
+    int    budget  [12] = '{1000, 3300, 4200, 3700, 32000, 2500, 16000, 2500, 11000, 2000, 3400, 600};
 `endif
     real   ppm;
 
@@ -755,10 +755,12 @@ module psb_tb;
     dfi_slip[0] = core_period;
   endtask
 
+  int fast_gaps [CHANNELS];
+
   task automatic check_phase();
     for (int channel = 0; channel < CHANNELS; channel++)
-      if (gaps[channel] != 0)
-        fail($sformatf("ch%0d: stream has %0d gaps at a fast dfi clock", channel, gaps[channel]));
+      if (fast_gaps[channel] != 0)
+        fail($sformatf("ch%0d: stream has %0d gaps at a fast dfi clock", channel, fast_gaps[channel]));
   endtask
 
   // Channel 5 stalls alone in the first stream, and the other seven stall
@@ -1210,9 +1212,9 @@ module psb_tb;
   // --------------------------------------------------------------------------
 
   // Channels 3 and 6 take a stream of 400 beats with their dfi clocks 3%
-  // slow, more than the write FIFO can absorb. Each must take the whole
-  // stream in order, or end it with its sticky error after an unbroken
-  // prefix of it. The other channels take it whole.
+  // slow, a drift of 12 beats, more than the write FIFO can absorb. Each
+  // must end it with its sticky error after an unbroken prefix of it, and
+  // issue none of it after the cut. The other channels take it whole.
   task automatic overflow_stream();
     localparam int SEGMENT = 2;
     bit           slow [CHANNELS];
@@ -1230,6 +1232,7 @@ module psb_tb;
     foreach (slow[channel])
       slow[channel] = channel == 3 || channel == 6;
     wait_mark(1);
+    fast_gaps = gaps;
     foreach (slow[channel]) begin
       counted[channel] = mismatches[channel];
       if (slow[channel])
@@ -1275,10 +1278,42 @@ module psb_tb;
       if (seen < total && !sticky)
         fail($sformatf("ch%0d: the stream stopped after %0d of %0d beats without a stream error", channel, seen,
                        total));
-      if (seen == total && sticky)
-        fail($sformatf("ch%0d: stream error set, yet every beat of the stream was issued", channel));
+      if (seen == total)
+        fail($sformatf("ch%0d: every beat of the stream issued with dfi_clk 3%% slow", channel));
+      cut[channel][SEGMENT] = 1;
     end
     released[2] = 1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Rated clock error over refresh intervals
+  // --------------------------------------------------------------------------
+
+  // Every dfi clock runs 300 ppm slow, the rated limit, while a PIM chain of
+  // 16,384 beats runs under the default set. Refresh breaks cut it into
+  // streams of about one interval, which must absorb the drift, so every
+  // beat reaches every channel in order, every gap holds a REF and no
+  // sticky error is set (status row 0 of the case program).
+  task automatic slow_chain();
+    localparam int SEGMENT = 3;
+    int gaps_at_start [CHANNELS];
+
+    wait_mark(3);
+    foreach (dfi_period[channel]) begin
+      dfi_period[channel] = core_period * 1.25 * (1.0 + 300.0e-6);
+      gaps_at_start[channel] = gaps[channel];
+    end
+    note("every dfi_clk 300 ppm slow");
+
+    for (int waited = 0; waited < 26000 && segment_done[0][SEGMENT] < segment_total[0][SEGMENT]; waited++)
+      @(posedge core_clk);
+    wait_cycles(50);
+    foreach (gaps_at_start[channel]) begin
+      note($sformatf("ch%0d: %0d of %0d beats of the chain, %0d refresh breaks", channel,
+                     segment_done[channel][SEGMENT], segment_total[channel][SEGMENT], gaps[channel] - gaps_at_start[channel]));
+      if (gaps[channel] == gaps_at_start[channel])
+        fail($sformatf("ch%0d: no refresh break in a chain of %0d beats", channel, segment_total[channel][SEGMENT]));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1637,6 +1672,7 @@ module psb_tb;
       "phase": begin
         slip_channel();
         overflow_stream();
+        slow_chain();
       end
       "reset_core": begin
         reset_with_reads("core", 6);

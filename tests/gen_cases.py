@@ -500,6 +500,19 @@ def phase():
     case.sync_phy(3000)
     case.mark(2)
     case.hold(2)
+
+    # Every dfi clock 300 ppm slow under the default set, and a PIM chain of
+    # 16,384 beats that only refresh breaks may cut
+    case.packet(m.pkt_clear(ALL))
+    case.packet(m.pkt_timing(ALL))
+    case.poll_ready()
+    case.fill(0, 0, 256)
+    case.descriptor(7, 0, 0, 256, ALL, m.DESC_PIM, 0x1940000, repeat=64, pim_op=0x5A)
+    case.mark(3)
+    case.start(7)
+    case.sync_phy(26000)
+    case.status(0)
+    case.sync_reads()
     case.save()
 
 
