@@ -558,6 +558,27 @@ def stall():
         case.read(hbm(channel, 0x200000 + 8 * channel), 30, arid=0x40 + channel)
     case.status(0)
     case.sync_reads()
+
+    # Channel 2's dfi clock stops in a stream and the PHY resets its dfi
+    # domain before the clock runs again. The other channels finish.
+    case.descriptor(3, 0, 0, 64, ALL, m.DESC_WR, 0x280000, repeat=8)
+    case.mark(3)
+    case.start(3)
+    case.model.reset_channel(2, "dfi")
+    case.model.stream_error(2)
+    case.sync_phy(4000)
+    case.hold(3)
+    case.poll(0, 0x04 << 8, 0xFF << 8, tries=20)
+    case.poll(0, 0, 0x04 << 16, tries=200)
+    case.status(0)
+    case.packet(m.pkt_clear(0x04))
+    case.poll_ready()
+    case.descriptor(4, 0, 0, 64, ALL, m.DESC_WR, 0x300000)
+    case.start(4)
+    case.sync_phy(2000)
+    case.read(hbm(2, 0x300000 + 60), 4, arid=0x4A)
+    case.status(0)
+    case.sync_reads()
     case.save()
 
 
