@@ -474,7 +474,7 @@ module psb_tb;
                             0.375, 0.125, 0.500};
     int    step    [15] = '{1, 3, 7, 9, 3, 1, 9, 7, 3, 7, 1, 9, 3, 7, 9};
     int    ready   [15] = '{100, 60, 100, 100, 100, 100, 100, 100, 85, 100, 100, 75, 100, 100, 100};
-    int    budget  [15] = '{1000, 3300, 4200, 3700, 32000, 4000, 16000, 2500, 11000, 2000, 3400, 600, 4400, 1800,
+    int    budget  [15] = '{1000, 3300, 4200, 3700, 32000, 4000, 16000, 2500, 11000, 12000, 3400, 600, 4400, 1800,
                             2600};
 `else
     string names [12] = '{"staging", "reads", "fence", "workload", "phase", "stall", "refresh", "partial",
@@ -483,7 +483,7 @@ module psb_tb;
     real   launch  [12] = '{0.250, 0.375, 0.125, 0.250, 0.500, 0.125, 0.375, 0.250, 0.500, 0.250, 0.500, 0.125};
     int    step    [12] = '{1, 3, 7, 9, 3, 1, 9, 7, 3, 7, 1, 9};
     int    ready   [12] = '{100, 60, 100, 100, 100, 100, 100, 100, 85, 100, 100, 75};
-    int    budget  [12] = '{1000, 3300, 4200, 3700, 32000, 4000, 16000, 2500, 11000, 2000, 3400, 600};
+    int    budget  [12] = '{1000, 3300, 4200, 3700, 32000, 4000, 16000, 2500, 11000, 12000, 3400, 600};
 `endif
     real   ppm;
 
@@ -1439,6 +1439,135 @@ module psb_tb;
     released[4] = 1;
   endtask
 
+  // --------------------------------------------------------------------------
+  // Refresh intervals out of phase
+  // --------------------------------------------------------------------------
+
+  // With t_refi 1560 and t_rfc 280 a channel is not ready from the lead of
+  // 32 cycles before each REF to t_rfc after it. Dfi resets of channels 1 to
+  // 7 place their REFs at the offsets below from channel 0's, so that the
+  // eight windows cover the whole interval and no two channels are ever
+  // ready together. The offsets are measured at the PHY models.
+  localparam int OUT_OF_PHASE_REFI = 1560;
+  localparam int OUT_OF_PHASE_RFC  = 280;
+
+  // Dfi cycles from the release of a dfi reset to the start of the shortened
+  // interval, when the top has sent the timing set again, as measured
+  localparam int SET_AGAIN = 57;
+
+  task automatic refresh_out_of_phase();
+    localparam int SPACING = OUT_OF_PHASE_REFI + 1;
+    int      target [CHANNELS] = '{0, 193, 388, 582, 778, 973, 1168, 1362};
+    int      offset [CHANNELS];
+    int      counted [CHANNELS];
+    realtime first;
+    realtime period;
+    bit      covered;
+    int      open_from;
+    string   text;
+
+    wait_mark(3);
+    period = dfi_period[0];
+    counted[0] = refreshes[0];
+    while (refreshes[0] == counted[0])
+      @(posedge core_clk);
+    first = ref_time[0];
+
+    // Each reset request holds the reset for 20 cycles from the next edge
+    for (int channel = 1; channel < CHANNELS; channel++) begin
+      while ($realtime < first + (target[channel] - SET_AGAIN - 21) * period)
+        @(posedge core_clk);
+      counted[channel] = refreshes[channel];
+      dfi_reset_request[channel] = 20;
+    end
+
+    for (int channel = 1; channel < CHANNELS; channel++) begin
+      for (int waited = 0; waited < 2 * SPACING && refreshes[channel] == counted[channel]; waited++)
+        @(posedge core_clk);
+      if (refreshes[channel] == counted[channel])
+        fail($sformatf("ch%0d: no REF within %0d core cycles of its dfi reset", channel, 2 * SPACING));
+    end
+
+    // Offsets of the latest REFs, against channel 0's schedule
+    text = "";
+    foreach (offset[channel]) begin
+      offset[channel] = int'($floor((ref_time[channel] - first) / period + 0.5)) % SPACING;
+      text = {text, $sformatf(" %0d", offset[channel])};
+    end
+    note($sformatf("REF offsets from ch0 in dfi cycles:%s", text));
+
+    // A stream can start only in a cycle outside every channel's window
+    open_from = -1;
+    for (int cycle = 0; cycle < SPACING && open_from < 0; cycle++) begin
+      covered = 0;
+      foreach (offset[channel])
+        if ((cycle - offset[channel] + 32 + SPACING) % SPACING <= 32 + OUT_OF_PHASE_RFC)
+          covered = 1;
+      if (!covered)
+        open_from = cycle;
+    end
+    if (open_from >= 0)
+      fail($sformatf("REF offsets leave every channel ready at cycle %0d of the interval", open_from));
+    released[3] = 1;
+  endtask
+
+  // A START of 32 beats to every channel, a staging write to its bank and a
+  // read of channel 5 must all finish within BOUND core cycles of the START.
+  // The sequencer holds the start for 2,048 cycles, then asks every channel
+  // to refresh at once, and the stream can start once t_rfc (350 core
+  // cycles) has passed after those REFs. The stream, the write and the read
+  // take under 200 cycles. The rest of the bound covers the refresh request
+  // through the command queues and the ready reports. REFs may come early
+  // then, but never less than t_rfc or more than t_refi + 1 cycles apart.
+  task automatic start_out_of_phase();
+    localparam int SEGMENT = 4;
+    localparam int BOUND   = 3000;
+    int  issued;
+    int  waited;
+    bit  finished;
+    bit  answered;
+
+    wait_mark(4);
+    watch_refresh(OUT_OF_PHASE_RFC, OUT_OF_PHASE_REFI + 1);
+    issued = u_noc.writes_issued;
+    waited = 0;
+    do begin
+      finished = 1;
+      foreach (segment_done[channel])
+        if (segment_done[channel][SEGMENT] < segment_total[channel][SEGMENT])
+          finished = 0;
+      answered = u_noc.writes_done >= issued && u_noc.reads_open() == 0;
+      if (!finished || !answered) begin
+        @(posedge core_clk);
+        waited++;
+      end
+    end while ((!finished || !answered) && waited < BOUND);
+
+    if (finished && answered) begin
+      note($sformatf("refresh out of phase: stream, staging write and read done in %0d cycles", waited));
+    end else begin
+      foreach (segment_done[channel])
+        if (segment_done[channel][SEGMENT] < segment_total[channel][SEGMENT])
+          fail($sformatf("ch%0d: %0d of the stream's %0d WRs issued %0d cycles after its START", channel,
+                         segment_done[channel][SEGMENT], segment_total[channel][SEGMENT], BOUND));
+      if (u_noc.writes_done < issued)
+        fail($sformatf("no response to the staging write behind the START in %0d cycles", BOUND));
+      if (u_noc.reads_open() != 0)
+        fail($sformatf("the read of ch5 behind the START open after %0d cycles", BOUND));
+      foreach (excused[channel]) begin
+        excused[channel][SEGMENT] = 1;
+        cut[channel][SEGMENT] = 1;
+      end
+      note("core reset to end the hang");
+      core_reset_pulse();
+      for (int channel = 0; channel < CHANNELS; channel++)
+        wait_reset_clear(channel);
+    end
+    foreach (ref_watch[channel])
+      ref_watch[channel] = 0;
+    released[4] = 1;
+  endtask
+
 `ifdef RETURN_RUNS
   // --------------------------------------------------------------------------
   // Read return runs
@@ -1721,6 +1850,8 @@ module psb_tb;
       "reset_dfi": begin
         reset_with_reads("dfi", 2);
         reset_in_stream("dfi", 2);
+        refresh_out_of_phase();
+        start_out_of_phase();
       end
       "reset_rd": begin
         reset_with_reads("rd", 6);

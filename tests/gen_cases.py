@@ -754,6 +754,28 @@ def reset(name, channel, domain):
         case.mark(4)
         case.hold(4)
         case.model.reset_channel(channel, domain)
+
+    # The set of an HBM refreshed at twice the rate. The bench resets the
+    # dfi domains of channels 1 to 7 so that their refresh windows together
+    # cover the interval, then bounds the wait for a START, a staging write
+    # behind it and a read.
+    if domain == "dfi":
+        case.packet(m.pkt_timing(ALL, t_refi=1560, t_rfc=280))
+        case.mark(3)
+        case.hold(3)
+        for other in range(1, m.CHANNELS):
+            case.model.reset_channel(other, domain)
+        case.poll(0, 0, 0xFF << 16, tries=200)
+        case.model.settle()
+        case.fill(1, 0, 16)
+        case.descriptor(3, 1, 0, 16, ALL, m.DESC_WR, 0x680000, repeat=2)
+        case.mark(4)
+        case.start(3, wait=False)
+        case.write(m.staging_addr(1, 4), [case.random.getrandbits(256)], awid=0x5D, wait=False)
+        case.read(hbm(5, 0x680000 + 3), 1, arid=0x0F)
+        case.hold(4)
+        case.sync_reads()
+        case.status(0)
     case.save()
 
 
