@@ -62,10 +62,12 @@ different phase relation in each run. The phases, and the launch time of read
 data, lie on a grid of 125 ps offset by 62.5 ps, which ``core_clk`` edges
 never meet. The grid keeps the number of distinct event times low, because
 each one costs a full evaluation of the design. It made the runs three times
-faster. In ``test=phase`` the dfi clocks run 300 ppm fast and leave the grid.
-Channel 0's dfi clock is disturbed in two runs. In ``test=stall`` it runs at
-the core period for 24 cycles, and in ``test=phase`` one of its cycles is
-stretched by 1.0 ns.
+faster. In ``test=phase`` the dfi clocks run 300 ppm fast, later 300 ppm
+slow, and leave the grid. Channel 0's dfi clock is disturbed in two runs. In
+``test=stall`` it runs at the core period for 24 cycles, and in
+``test=phase`` one of its cycles is stretched by 1.0 ns. In ``test=stall``
+channel 2's dfi clock also stops, and its PHY model asserts
+``phy2_dfi_rst_n`` while the clock is stopped, without waiting for an edge.
 ``scan_clk``, ``scan_en``, ``test_mode`` and ``scan_in`` stay at 0.
 
 ``core_rst_n`` is held low for 20 core cycles and each PHY reset for 20 or 22
@@ -75,10 +77,10 @@ at a time chosen per run, and a PHY answers each RD after the run's read
 latency of 8 to 24 PHY cycles.
 
 Each run has a watchdog budget in core cycles, about a quarter above the
-run's length (section 6.1). The budgets of ``test=refresh`` and
-``test=reset_core`` also cover the bounded waits of their last steps on a
-hung design. A run that reaches it fails. The budgets keep a
-hung mutant from holding the mutant check for long.
+run's length (section 6.1). The budgets of ``test=stall``, ``test=refresh``,
+``test=reset_core`` and ``test=reset_dfi`` also cover the bounded waits of
+their last steps on a hung design. A run that reaches it fails. The budgets
+keep a hung mutant from holding the mutant check for long.
 
 3. Checks
 =========
@@ -112,8 +114,9 @@ is checked as follows:
   ``phyN_wdata`` is 0 unless the command is WR or PIM,
 - a WR or PIM beat has correct parity and equals the expected command of the
   case file (opcode, operation, address and all 288 bits),
-- the spacing from the last RD, WR or PIM, PIM and REF meets the timing set
-  that the bench last wrote to that channel,
+- the spacing from the last RD, WR or PIM and PIM meets the timing set that
+  the bench last wrote to that channel, and every command, REF and MRS
+  included, stands at least t_rfc after the last REF,
 - no command other than NOP appears once ``phyN_dfi_rst_n`` has been low for
   four cycles,
 - no RD appears between two beats of one stream, and a gap between two beats
@@ -131,10 +134,25 @@ The expected commands of an undisturbed channel are matched in order. For a
 channel that a reset or a stopped clock takes out of a stream, they are
 matched by address, so that each beat must still carry its own data and no
 beat may appear twice. The gap checks still apply to the streams that such a
-channel is expected to take whole. Each PHY model keeps its channel's HBM
-memory, which starts with the reference model's initial contents, applies WR
-and PIM commands as the reference model does and answers each RD with one beat
-after the run's read latency.
+channel is expected to take whole. Where a step ends a stream early on a
+channel, the bench marks the stream as cut there, and any later command of
+it fails as out of place. After a dfi reset that the PHY asserts with the
+clock stopped, the mark is set once the clock has run four cycles in the
+reset, because ``phyN_cmd`` is not defined until the reset has acted
+(Interface Specification, section 9.5). Each PHY model keeps its channel's
+HBM memory, which starts with the reference model's initial contents, applies
+WR and PIM commands as the reference model does and answers each RD with one
+beat after the run's read latency.
+
+Some steps also watch the refresh interval of every channel. A REF must then
+stand within given bounds of the previous one, and a missing REF is reported
+once it is overdue. A REF may come early when the sequencer asks the channels
+of a held stream start to refresh together (Interface Specification,
+sections 9.2 and 10.3), so REFs stand at most t_refi + 1 cycles apart and no
+longer exactly. ``test=reset_dfi`` holds them to t_rfc to t_refi + 1 cycles
+while a start waits for that request. ``test=reset_core`` still holds them to
+exactly t_refi + 1 cycles, because no stream start waits there long enough
+for the request.
 
 3.3 Case Files
 --------------
@@ -252,10 +270,15 @@ also names the sections of the Interface Specification (IS) or the Design Plan
        fast, with no gap and no sticky error. Halfway through, one dfi clock
        cycle of channel 0 is stretched by 1.0 ns. This is the level drift of a
        300 ppm slow clock over the longest stream (0.94 beats, Design Plan,
-       section 4.3), taken at once, and the stream must absorb it. Last, a
+       section 4.3), taken at once, and the stream must absorb it. Then a
        stream of 400 beats runs with the dfi clocks of channels 3 and 6 3%
-       slow, and each of them must take it whole and in order or end it with
-       its sticky error after an unbroken prefix.
+       slow, and each of them must end it with its sticky error after an
+       unbroken prefix and issue none of it later. Last, every dfi clock runs
+       300 ppm slow under the default timing set while a PIM chain of 256
+       beats repeated 64 times runs to all channels. Refresh breaks cut it
+       into streams of about one interval. Every beat must reach every
+       channel in order, every gap must hold a REF, and no sticky error may be
+       set.
      - R1, S1, IS 9.4, 9.5, 11
      - none
    * - ``test=stall``
@@ -267,21 +290,34 @@ also names the sections of the Interface Specification (IS) or the Design Plan
        sticky error bit, its beats stay correct and the unstalled channels
        finish the stream. After a clear, every channel rejoins a third
        stream and then serves a read of 30 beats, more than its credits.
-     - R1
+       Last, channel 2's dfi clock stops in a stream of 512 beats once 12
+       beats have reached its PHY. Its PHY asserts the dfi reset 250 core
+       cycles later, runs the clock again 5 core cycles after that and
+       releases the reset after 16 of its cycles. Channel 2 must set its
+       sticky error bit, and its beats must be correct and not repeated,
+       with none of the stream once the reset has acted. The other channels
+       finish the stream, and after a clear channel 2 rejoins the next one.
+     - R1, IS 9.5
      - none
    * - ``test=refresh``
      - A refresh interval of 400 PHY cycles inside a chain of three
        descriptors with masks ``0xFF``, ``0x0F`` and ``0xFF``. Every stream
        gap holds a REF on every masked channel, and no beat is lost or
-       repeated. Then, with ``t_refi`` at 160 and ``t_rfc`` at 64, a
+       repeated. Then, with ``t_refi`` at 192 and ``t_rfc`` at 64, a
        four-beat stream to each channel alone is started as soon as status
        row 0 shows that channel's refresh due. Its first WR must follow the
        REF by at least ``t_rfc``, and the stream must end without an error.
-       Last, TIMING sets with ``t_refi`` at 11, 1 and 32 and ``t_rfc`` at 1
-       are each followed by a START of five PIM beats to mask ``0xEC`` and a
-       staging write to the bank it reads, and both must finish within 600
-       cycles.
-     - R3, S5, IS 6.1, 9.2
+       TIMING sets with ``t_refi`` at 11, 1 and 32 and ``t_rfc`` at 1 must
+       be answered SLVERR, and each is followed by a START of five PIM beats
+       to mask ``0xEC`` and a staging write to the bank it reads, which must
+       both finish within 600 cycles under the set in force. A TIMING to
+       channel 4 with ``t_refi`` 7 and ``t_rfc`` 97 must be answered SLVERR,
+       and 20 reads to channel 4 must then finish within 1,000 cycles. Last,
+       a set with ``t_refi`` 94 and ``t_rfc`` 46 must be answered SLVERR and
+       the set at the bound, ``t_refi`` 156, is taken. Sixteen streams of 4
+       to 200 beats to all channels then start at random times, with no
+       beat lost and no sticky error.
+     - R3, S5, IS 6.1, 9.2, 10.3
      - none
    * - ``test=partial``
      - Reads to channels 4 to 7 during a stream to channels 0 to 3, held
@@ -306,8 +342,15 @@ also names the sections of the Interface Specification (IS) or the Design Plan
      - A dfi reset of channel 2 with reads at its PHY while the other
        channels stream, then one in a stream of channel 2, each followed by
        a read in the first cycle after it. Command spacing under a
-       non-default timing set afterwards.
-     - R5, R10, R11, S3, S4
+       non-default timing set afterwards. Last, under ``t_refi`` 1560 and
+       ``t_rfc`` 280, dfi resets of channels 1 to 7 place their REFs 193,
+       388, 582, 778, 973, 1,168 and 1,362 dfi cycles after channel 0's, as
+       measured at the PHY models, so that in every cycle some channel
+       withdraws ``st_ready``. A START of 32 beats to all channels, a
+       staging write to its bank and a read of channel 5 must then finish
+       within 3,000 core cycles of the START, with REFs t_rfc to t_refi + 1
+       cycles apart.
+     - R5, R10, R11, S3, S4, IS 9.2, 10.3
      - none
    * - ``test=reset_rd``
      - As ``test=reset_dfi`` for the rd domain of channel 6, plus a reset
@@ -370,6 +413,23 @@ fill the NoC's one beat per cycle at that latency. ``stream_first_ns`` and
 section 3.4 over all channels of ``test=return_wait``, and
 ``broadcast_latency_cycles`` the longest latency of section 3.5 over all its
 beats and channels.
+
+In ``test=reset_dfi`` the bound of 3,000 core cycles for the START, the
+staging write and the read follows from the refresh alignment (Interface
+Specification, sections 9.2 and 10.3). The sequencer holds the start for
+2,048 core cycles before it asks every channel of the mask to refresh, and
+the stream can start once t_rfc (280 PHY cycles, 350 core cycles) has passed
+after those REFs. The stream of 32 beats, the write and the read take under
+200 cycles, which leaves about 400 cycles for the request through the command
+queues and for the ready reports. Each dfi reset is released 57 PHY cycles
+ahead of the wanted REF offset, the time that was measured from a release
+until the set that the top sends again restarts the interval. The run notes
+the offsets it finds and fails if any cycle of the interval lies outside
+every channel's window, from 32 cycles before its REF to t_rfc after it.
+
+A step of ``test=refresh`` or ``test=reset_dfi`` that finds the design hung
+fails at its bound and ends the hang with a core reset, so that the steps
+after it still run.
 
 In ``test=reset_return`` the beat that stands on the ``rt_`` port of channel 2
 when the reset comes may be answered either way. The port must hold it until
@@ -715,23 +775,32 @@ The following weaknesses of the bench are known and not yet removed:
 - Later checks sit at the end of runs, so an early hang hides the steps after
   it. Because the sign-off bench allows at most twelve runs, the steps for
   the REF spacing, the write FIFO overflow, the short refresh intervals, the
-  second FENCE sweep, the MRS order and the read of ID 0x14 at a second
-  channel were added late in existing runs.
+  second FENCE sweep, the MRS order, the read of ID 0x14 at a second
+  channel, the 300 ppm slow chain, the stopped dfi clock with a dfi reset,
+  the refused timing sets and the refresh intervals out of phase were added
+  late in existing runs.
 - No run sends a DESCRIPTOR with a bad opcode, so its SLVERR
   (``psb_cfg.sv:145`` to 148) is not checked. ``psb_cfg.sv:207`` and
   ``psb_replay.sv:316`` are not reached either (section 6.2).
 - The broadcast latency is checked only in the read return bench
   (``make return-bench``), not in the bench of the sign-off command.
-- The overflow step of ``test=phase`` runs the dfi clock 3% slow, beyond the
-  rated 300 ppm. The legal case (300 ppm, ``t_refi`` at 65535 and a stream of
-  16,384 beats) was not run.
+- The rated 300 ppm is run only under the default timing set, in
+  ``test=phase``. A stream of 16,384 beats with ``t_refi`` at 65535, longer
+  than the interval over which a stream absorbs that drift, was not run.
+- In ``test=refresh`` the streams under the set at the bound (``t_refi`` 156,
+  ``t_rfc`` 46) start at 16 random times only, so a start a few cycles before
+  a REF may not be among them.
 - ``test=stall`` matches the commands of a stalled channel by address and
   excuses the rest of its stream, so it cannot see a lost or reordered beat.
   On the RTL before commit d2b517c a dfi clock stop of 12 cycles gave three
   out-of-place WRs on each stalled channel, and the run did not catch them.
 - In ``test=reset_core`` the watch for stale commands during a core reset
   starts 8 core cycles after the reset is asserted.
-- REF spacing is held to exactly t_refi + 1 only until 8 core cycles after
-  each release of the core reset. From then on any spacing up to the default
-  interval passes, because the default set that the reset sends may already
-  have reached the dfi side.
+- In ``test=reset_core`` REF spacing is held to exactly t_refi + 1 only
+  until 8 core cycles after each release of the core reset. From then on any
+  spacing up to the default interval passes, because the default set that
+  the reset sends may already have reached the dfi side.
+- The REF offsets of ``test=reset_dfi`` rest on the measured 57 cycles from
+  the release of a dfi reset to the restart of the interval. A design whose
+  time differs from it by more than about 110 cycles fails the check of the
+  offsets before it reaches the START.
