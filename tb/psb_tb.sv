@@ -474,7 +474,7 @@ module psb_tb;
                             0.375, 0.125, 0.500};
     int    step    [15] = '{1, 3, 7, 9, 3, 1, 9, 7, 3, 7, 1, 9, 3, 7, 9};
     int    ready   [15] = '{100, 60, 100, 100, 100, 100, 100, 100, 85, 100, 100, 75, 100, 100, 100};
-    int    budget  [15] = '{1000, 3300, 4200, 3700, 2800, 2500, 7000, 2500, 11000, 2000, 3400, 600, 4400, 1800,
+    int    budget  [15] = '{1000, 3300, 4200, 3700, 32000, 4000, 16000, 2500, 11000, 12000, 3400, 600, 4400, 1800,
                             2600};
 `else
     string names [12] = '{"staging", "reads", "fence", "workload", "phase", "stall", "refresh", "partial",
@@ -483,7 +483,7 @@ module psb_tb;
     real   launch  [12] = '{0.250, 0.375, 0.125, 0.250, 0.500, 0.125, 0.375, 0.250, 0.500, 0.250, 0.500, 0.125};
     int    step    [12] = '{1, 3, 7, 9, 3, 1, 9, 7, 3, 7, 1, 9};
     int    ready   [12] = '{100, 60, 100, 100, 100, 100, 100, 100, 85, 100, 100, 75};
-    int    budget  [12] = '{1000, 3300, 4200, 3700, 2800, 2500, 7000, 2500, 11000, 2000, 3400, 600};
+    int    budget  [12] = '{1000, 3300, 4200, 3700, 32000, 4000, 16000, 2500, 11000, 12000, 3400, 600};
 `endif
     real   ppm;
 
@@ -755,10 +755,12 @@ module psb_tb;
     dfi_slip[0] = core_period;
   endtask
 
+  int fast_gaps [CHANNELS];
+
   task automatic check_phase();
     for (int channel = 0; channel < CHANNELS; channel++)
-      if (gaps[channel] != 0)
-        fail($sformatf("ch%0d: stream has %0d gaps at a fast dfi clock", channel, gaps[channel]));
+      if (fast_gaps[channel] != 0)
+        fail($sformatf("ch%0d: stream has %0d gaps at a fast dfi clock", channel, fast_gaps[channel]));
   endtask
 
   // Channel 5 stalls alone in the first stream, and the other seven stall
@@ -800,6 +802,42 @@ module psb_tb;
     #(12 * dfi_period[0]);
     for (int channel = 0; channel < CHANNELS; channel++)
       dfi_hold[channel] = 0;
+  endtask
+
+  // Channel 2's dfi_clk stops in a stream to every channel once about 20
+  // beats have gone out on the bus (12 at its PHY). The PHY asserts the dfi
+  // reset 250 core cycles later, runs the clock again 5 core cycles after
+  // that and releases the reset after 16 of its cycles, the shortest case
+  // that the interface allows. The beats before the stop are matched by
+  // address, so none may be wrong or repeated, and none of the stream may
+  // follow the reset.
+  task automatic stop_and_reset();
+    localparam int STOPPED = 2;
+    localparam int SEGMENT = 4;
+    int start;
+
+    wait_mark(3);
+    start = beats_seen[STOPPED];
+    while (beats_seen[STOPPED] < start + 12)
+      @(posedge core_clk);
+    note($sformatf("ch%0d: dfi_clk stopped in a stream", STOPPED));
+    dfi_hold[STOPPED] = 1;
+    excused[STOPPED][SEGMENT] = 1;
+
+    wait_cycles(250);
+    #0.3 dfi_reset_held[STOPPED] = 1;
+    note($sformatf("ch%0d: dfi reset asserted with dfi_clk stopped, %0d beats of the stream at its PHY", STOPPED,
+                   segment_done[STOPPED][SEGMENT]));
+    wait_cycles(5);
+    dfi_hold[STOPPED] = 0;
+
+    // phy_cmd is not defined until the reset has acted, so only later
+    // commands of the stream count as leaks
+    repeat (4) @(posedge dfi_clk[STOPPED]);
+    cut[STOPPED][SEGMENT] = 1;
+    repeat (12) @(posedge dfi_clk[STOPPED]);
+    #0.4 dfi_reset_held[STOPPED] = 0;
+    released[3] = 1;
   endtask
 
   task automatic check_refresh();
@@ -1210,9 +1248,9 @@ module psb_tb;
   // --------------------------------------------------------------------------
 
   // Channels 3 and 6 take a stream of 400 beats with their dfi clocks 3%
-  // slow, more than the write FIFO can absorb. Each must take the whole
-  // stream in order, or end it with its sticky error after an unbroken
-  // prefix of it. The other channels take it whole.
+  // slow, a drift of 12 beats, more than the write FIFO can absorb. Each
+  // must end it with its sticky error after an unbroken prefix of it, and
+  // issue none of it after the cut. The other channels take it whole.
   task automatic overflow_stream();
     localparam int SEGMENT = 2;
     bit           slow [CHANNELS];
@@ -1230,6 +1268,7 @@ module psb_tb;
     foreach (slow[channel])
       slow[channel] = channel == 3 || channel == 6;
     wait_mark(1);
+    fast_gaps = gaps;
     foreach (slow[channel]) begin
       counted[channel] = mismatches[channel];
       if (slow[channel])
@@ -1275,10 +1314,42 @@ module psb_tb;
       if (seen < total && !sticky)
         fail($sformatf("ch%0d: the stream stopped after %0d of %0d beats without a stream error", channel, seen,
                        total));
-      if (seen == total && sticky)
-        fail($sformatf("ch%0d: stream error set, yet every beat of the stream was issued", channel));
+      if (seen == total)
+        fail($sformatf("ch%0d: every beat of the stream issued with dfi_clk 3%% slow", channel));
+      cut[channel][SEGMENT] = 1;
     end
     released[2] = 1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Rated clock error over refresh intervals
+  // --------------------------------------------------------------------------
+
+  // Every dfi clock runs 300 ppm slow, the rated limit, while a PIM chain of
+  // 16,384 beats runs under the default set. Refresh breaks cut it into
+  // streams of about one interval, which must absorb the drift, so every
+  // beat reaches every channel in order, every gap holds a REF and no
+  // sticky error is set (status row 0 of the case program).
+  task automatic slow_chain();
+    localparam int SEGMENT = 3;
+    int gaps_at_start [CHANNELS];
+
+    wait_mark(3);
+    foreach (dfi_period[channel]) begin
+      dfi_period[channel] = core_period * 1.25 * (1.0 + 300.0e-6);
+      gaps_at_start[channel] = gaps[channel];
+    end
+    note("every dfi_clk 300 ppm slow");
+
+    for (int waited = 0; waited < 26000 && segment_done[0][SEGMENT] < segment_total[0][SEGMENT]; waited++)
+      @(posedge core_clk);
+    wait_cycles(50);
+    foreach (gaps_at_start[channel]) begin
+      note($sformatf("ch%0d: %0d of %0d beats of the chain, %0d refresh breaks", channel,
+                     segment_done[channel][SEGMENT], segment_total[channel][SEGMENT], gaps[channel] - gaps_at_start[channel]));
+      if (gaps[channel] == gaps_at_start[channel])
+        fail($sformatf("ch%0d: no refresh break in a chain of %0d beats", channel, segment_total[channel][SEGMENT]));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1340,6 +1411,161 @@ module psb_tb;
       end
       released[number] = 1;
     end
+  endtask
+
+  // A TIMING with t_refi 7 and t_rfc 97 to channel 4 is refused, so the 20
+  // reads that follow it must issue under the set in force. A hang is ended
+  // by a core reset.
+  task automatic refused_interval_reads();
+    localparam int LIMIT = 1000;
+    int waited;
+
+    wait_mark(4);
+    waited = 0;
+    while (u_noc.reads_open() != 0 && waited < LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (u_noc.reads_open() == 0) begin
+      note($sformatf("ch4: 20 reads done in %0d cycles after the refused set", waited));
+    end else begin
+      fail($sformatf("ch4: %0d of 20 reads open %0d cycles after a TIMING with t_refi 7 and t_rfc 97",
+                     u_noc.reads_open(), LIMIT));
+      note("core reset to end the hang");
+      core_reset_pulse();
+      for (int channel = 0; channel < CHANNELS; channel++)
+        wait_reset_clear(channel);
+    end
+    released[4] = 1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Refresh intervals out of phase
+  // --------------------------------------------------------------------------
+
+  // With t_refi 1560 and t_rfc 280 a channel is not ready from the lead of
+  // 32 cycles before each REF to t_rfc after it. Dfi resets of channels 1 to
+  // 7 place their REFs at the offsets below from channel 0's, so that the
+  // eight windows cover the whole interval and no two channels are ever
+  // ready together. The offsets are measured at the PHY models.
+  localparam int OUT_OF_PHASE_REFI = 1560;
+  localparam int OUT_OF_PHASE_RFC  = 280;
+
+  // Dfi cycles from the release of a dfi reset to the start of the shortened
+  // interval, when the top has sent the timing set again, as measured
+  localparam int SET_AGAIN = 57;
+
+  task automatic refresh_out_of_phase();
+    localparam int SPACING = OUT_OF_PHASE_REFI + 1;
+    int      target [CHANNELS] = '{0, 193, 388, 582, 778, 973, 1168, 1362};
+    int      offset [CHANNELS];
+    int      counted [CHANNELS];
+    realtime first;
+    realtime period;
+    bit      covered;
+    int      open_from;
+    string   text;
+
+    wait_mark(3);
+    period = dfi_period[0];
+    counted[0] = refreshes[0];
+    while (refreshes[0] == counted[0])
+      @(posedge core_clk);
+    first = ref_time[0];
+
+    // Each reset request holds the reset for 20 cycles from the next edge
+    for (int channel = 1; channel < CHANNELS; channel++) begin
+      while ($realtime < first + (target[channel] - SET_AGAIN - 21) * period)
+        @(posedge core_clk);
+      counted[channel] = refreshes[channel];
+      dfi_reset_request[channel] = 20;
+    end
+
+    for (int channel = 1; channel < CHANNELS; channel++) begin
+      for (int waited = 0; waited < 2 * SPACING && refreshes[channel] == counted[channel]; waited++)
+        @(posedge core_clk);
+      if (refreshes[channel] == counted[channel])
+        fail($sformatf("ch%0d: no REF within %0d core cycles of its dfi reset", channel, 2 * SPACING));
+    end
+
+    // Offsets of the latest REFs, against channel 0's schedule
+    text = "";
+    foreach (offset[channel]) begin
+      offset[channel] = int'($floor((ref_time[channel] - first) / period + 0.5)) % SPACING;
+      text = {text, $sformatf(" %0d", offset[channel])};
+    end
+    note($sformatf("REF offsets from ch0 in dfi cycles:%s", text));
+
+    // A stream can start only in a cycle outside every channel's window
+    open_from = -1;
+    for (int cycle = 0; cycle < SPACING && open_from < 0; cycle++) begin
+      covered = 0;
+      foreach (offset[channel])
+        if ((cycle - offset[channel] + 32 + SPACING) % SPACING <= 32 + OUT_OF_PHASE_RFC)
+          covered = 1;
+      if (!covered)
+        open_from = cycle;
+    end
+    if (open_from >= 0)
+      fail($sformatf("REF offsets leave every channel ready at cycle %0d of the interval", open_from));
+    released[3] = 1;
+  endtask
+
+  // A START of 32 beats to every channel, a staging write to its bank and a
+  // read of channel 5 must all finish within BOUND core cycles of the START.
+  // The sequencer holds the start for 2,048 cycles, then asks every channel
+  // to refresh at once, and the stream can start once t_rfc (350 core
+  // cycles) has passed after those REFs. The stream, the write and the read
+  // take under 200 cycles. The rest of the bound covers the refresh request
+  // through the command queues and the ready reports. REFs may come early
+  // then, but never less than t_rfc or more than t_refi + 1 cycles apart.
+  task automatic start_out_of_phase();
+    localparam int SEGMENT = 4;
+    localparam int BOUND   = 3000;
+    int  issued;
+    int  waited;
+    bit  finished;
+    bit  answered;
+
+    wait_mark(4);
+    watch_refresh(OUT_OF_PHASE_RFC, OUT_OF_PHASE_REFI + 1);
+    issued = u_noc.writes_issued;
+    waited = 0;
+    do begin
+      finished = 1;
+      foreach (segment_done[channel])
+        if (segment_done[channel][SEGMENT] < segment_total[channel][SEGMENT])
+          finished = 0;
+      answered = u_noc.writes_done >= issued && u_noc.reads_open() == 0;
+      if (!finished || !answered) begin
+        @(posedge core_clk);
+        waited++;
+      end
+    end while ((!finished || !answered) && waited < BOUND);
+
+    if (finished && answered) begin
+      note($sformatf("refresh out of phase: stream, staging write and read done in %0d cycles", waited));
+    end else begin
+      foreach (segment_done[channel])
+        if (segment_done[channel][SEGMENT] < segment_total[channel][SEGMENT])
+          fail($sformatf("ch%0d: %0d of the stream's %0d WRs issued %0d cycles after its START", channel,
+                         segment_done[channel][SEGMENT], segment_total[channel][SEGMENT], BOUND));
+      if (u_noc.writes_done < issued)
+        fail($sformatf("no response to the staging write behind the START in %0d cycles", BOUND));
+      if (u_noc.reads_open() != 0)
+        fail($sformatf("the read of ch5 behind the START open after %0d cycles", BOUND));
+      foreach (excused[channel]) begin
+        excused[channel][SEGMENT] = 1;
+        cut[channel][SEGMENT] = 1;
+      end
+      note("core reset to end the hang");
+      core_reset_pulse();
+      for (int channel = 0; channel < CHANNELS; channel++)
+        wait_reset_clear(channel);
+    end
+    foreach (ref_watch[channel])
+      ref_watch[channel] = 0;
+    released[4] = 1;
   endtask
 
 `ifdef RETURN_RUNS
@@ -1601,13 +1827,20 @@ module psb_tb;
   initial begin : timed_actions
     wait (started);
     case (test)
-      "stall":      stall_channel();
+      "stall": begin
+        stall_channel();
+        stop_and_reset();
+      end
       "reads":      fill_id_table();
       "partial":    partial_reads();
-      "refresh":    short_refresh_intervals();
+      "refresh": begin
+        short_refresh_intervals();
+        refused_interval_reads();
+      end
       "phase": begin
         slip_channel();
         overflow_stream();
+        slow_chain();
       end
       "reset_core": begin
         reset_with_reads("core", 6);
@@ -1617,6 +1850,8 @@ module psb_tb;
       "reset_dfi": begin
         reset_with_reads("dfi", 2);
         reset_in_stream("dfi", 2);
+        refresh_out_of_phase();
+        start_out_of_phase();
       end
       "reset_rd": begin
         reset_with_reads("rd", 6);

@@ -500,6 +500,19 @@ def phase():
     case.sync_phy(3000)
     case.mark(2)
     case.hold(2)
+
+    # Every dfi clock 300 ppm slow under the default set, and a PIM chain of
+    # 16,384 beats that only refresh breaks may cut
+    case.packet(m.pkt_clear(ALL))
+    case.packet(m.pkt_timing(ALL))
+    case.poll_ready()
+    case.fill(0, 0, 256)
+    case.descriptor(7, 0, 0, 256, ALL, m.DESC_PIM, 0x1940000, repeat=64, pim_op=0x5A)
+    case.mark(3)
+    case.start(7)
+    case.sync_phy(26000)
+    case.status(0)
+    case.sync_reads()
     case.save()
 
 
@@ -545,6 +558,27 @@ def stall():
         case.read(hbm(channel, 0x200000 + 8 * channel), 30, arid=0x40 + channel)
     case.status(0)
     case.sync_reads()
+
+    # Channel 2's dfi clock stops in a stream and the PHY resets its dfi
+    # domain before the clock runs again. The other channels finish.
+    case.descriptor(3, 0, 0, 64, ALL, m.DESC_WR, 0x280000, repeat=8)
+    case.mark(3)
+    case.start(3)
+    case.model.reset_channel(2, "dfi")
+    case.model.stream_error(2)
+    case.sync_phy(4000)
+    case.hold(3)
+    case.poll(0, 0x04 << 8, 0xFF << 8, tries=20)
+    case.poll(0, 0, 0x04 << 16, tries=200)
+    case.status(0)
+    case.packet(m.pkt_clear(0x04))
+    case.poll_ready()
+    case.descriptor(4, 0, 0, 64, ALL, m.DESC_WR, 0x300000)
+    case.start(4)
+    case.sync_phy(2000)
+    case.read(hbm(2, 0x300000 + 60), 4, arid=0x4A)
+    case.status(0)
+    case.sync_reads()
     case.save()
 
 
@@ -565,8 +599,10 @@ def refresh():
     case.sync_reads()
 
     # A stream to one channel, started as its refresh falls due, must wait
-    # for t_rfc after the REF
-    case.packet(m.pkt_timing(ALL, t_refi=160, t_rfc=64))
+    # for t_rfc after the REF. The interval is the shortest that t_rfc 64
+    # allows.
+    in_force = m.pkt_timing(ALL, t_refi=192, t_rfc=64)
+    case.packet(in_force)
     for channel in range(m.CHANNELS):
         due = 1 << (24 + channel)
         case.descriptor(3, 2, 0, 4, 1 << channel, m.DESC_WR, 0x330000 + 4 * channel)
@@ -576,17 +612,44 @@ def refresh():
     case.status(0)
     case.sync_reads()
 
-    # Refresh intervals at and below the warning lead. Each START and the
-    # staging write behind it go out without waiting, so that the bench can
-    # bound the wait for them.
+    # Refresh intervals at and below the warning lead are refused, and the
+    # set in force stays. Each START and the staging write behind it go out
+    # without waiting, so that the bench can bound the wait for them.
     case.fill(0, 0, 20)
     for number, interval in enumerate((11, 1, 32), 1):
         case.packet(m.pkt_timing(ALL, t_refi=interval, t_rfc=1))
+        case.check_timing(in_force)
         case.descriptor(4 + number, 0, 5 * number, 5, 0xEC, m.DESC_PIM, 0x340000 + 8 * number, pim_op=0x21)
         case.mark(number)
         case.start(4 + number, wait=False)
         case.write(m.staging_addr(0, 64 + number), [case.random.getrandbits(256)], awid=0x5C, wait=False)
         case.hold(number)
+
+    # An interval shorter than t_rfc is refused, and reads to the channel
+    # then issue under the set in force
+    case.packet(m.pkt_timing(0x10, t_refi=7, t_rfc=97))
+    case.check_timing(in_force)
+    for beat in range(20):
+        case.read(hbm(4, 0x800 + beat), 1, arid=0x70 + beat % 4)
+    case.mark(4)
+    case.hold(4)
+    case.sync_reads()
+
+    # An interval one short of two t_rfc and both leads is refused, and the
+    # set at that bound streams without error at any start time
+    case.packet(m.pkt_timing(ALL, t_refi=94, t_rfc=46))
+    case.check_timing(in_force)
+    case.packet(m.pkt_timing(ALL, t_refi=156, t_rfc=46))
+    case.poll_ready()
+    case.fill(1, 0, 200)
+    for number in range(16):
+        length = case.random.randint(4, 200)
+        case.descriptor(0, 1, 0, length, ALL, m.DESC_WR, 0x350000 + 256 * number)
+        case.wait(case.random.randrange(200))
+        case.start(0)
+        case.sync_phy(2000)
+    case.status(0)
+    case.sync_reads()
     case.save()
 
 
@@ -691,6 +754,28 @@ def reset(name, channel, domain):
         case.mark(4)
         case.hold(4)
         case.model.reset_channel(channel, domain)
+
+    # The set of an HBM refreshed at twice the rate. The bench resets the
+    # dfi domains of channels 1 to 7 so that their refresh windows together
+    # cover the interval, then bounds the wait for a START, a staging write
+    # behind it and a read.
+    if domain == "dfi":
+        case.packet(m.pkt_timing(ALL, t_refi=1560, t_rfc=280))
+        case.mark(3)
+        case.hold(3)
+        for other in range(1, m.CHANNELS):
+            case.model.reset_channel(other, domain)
+        case.poll(0, 0, 0xFF << 16, tries=200)
+        case.model.settle()
+        case.fill(1, 0, 16)
+        case.descriptor(3, 1, 0, 16, ALL, m.DESC_WR, 0x680000, repeat=2)
+        case.mark(4)
+        case.start(3, wait=False)
+        case.write(m.staging_addr(1, 4), [case.random.getrandbits(256)], awid=0x5D, wait=False)
+        case.read(hbm(5, 0x680000 + 3), 1, arid=0x0F)
+        case.hold(4)
+        case.sync_reads()
+        case.status(0)
     case.save()
 
 
