@@ -407,7 +407,8 @@ The timing values count dfi_clk cycles, and their use is given in section
 10.3. Each timing value must be at least 1. A descriptor's mask must not be 0,
 and a START must name only descriptors written since the last core reset. The
 result of breaking these rules is not defined. A TIMING packet whose
-``t_refi`` is below 2 x ``t_rfc`` + 64 is answered SLVERR and changes no set,
+``t_refi`` is below 2 x ``t_rfc`` + 64 is answered SLVERR, whatever its mask,
+and changes no set,
 because the channels could then find no common window to start a stream in
 (section 10.3). The HBM3 interval at twice the rate, 1,560 cycles with a
 ``t_rfc`` of 280, lies well above this bound. A DESCRIPTOR packet with an

@@ -71,7 +71,9 @@ fields in place, as the following table shows. A mask has one bit per channel.
 Helper                                                                                     Packet
 =========================================================================================  ============================================
 ``pkt_mode(mask, value)``                                                                  MODE, an MRS to each channel after it drains
-``pkt_timing(mask, t_ccd=2, t_wtr=8, t_rtw=6, t_pim=1, t_refi=3120, t_rfc=280)``           TIMING, the set held for each channel
+``pkt_timing(mask, t_ccd=2, t_wtr=8, t_rtw=6, t_pim=1, t_refi=3120, t_rfc=280)``           TIMING, the set held for each channel, or
+                                                                                           SLVERR with no effect for a ``t_refi`` below
+                                                                                           2 x ``t_rfc`` + 64
 ``pkt_fence(mask)``                                                                        FENCE
 ``pkt_descriptor(index, bank, start_row, length, mask, opcode, pim_op, base, repeat=1)``   DESCRIPTOR (``length`` and ``repeat`` 1 to 256)
 ``pkt_start(first, count=1)``                                                              START of a chain of ``count`` descriptors
