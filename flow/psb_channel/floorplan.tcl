@@ -12,26 +12,37 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 
 # The core is sized from the synthesized cell area at 58% utilization with a
-# 2:1 aspect ratio, so the outline follows each new netlist.
+# 2:1 aspect ratio, so the outline follows each new netlist. A netlist that
+# has grown since the freeze is placed denser instead, in steps of 0.5%, so
+# that the die stays within the outline goal of 5,700 um2 that was set from
+# the frozen netlist.
+set die_goal    5700.0
 set utilization 0.58
-set cell_area 0.0
+set cell_area   0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set core_area   [expr {$cell_area / $utilization}]
-set rows        [expr {int(ceil(sqrt($core_area / 2.0) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set sites       [expr {int(ceil($core_area / $core_height / $site_width))}]
-set core_width  [expr {$sites * $site_width}]
 
 # Two rows of margin keep cells clear of the edge pins.
-set margin      [expr {2 * $row_height}]
-set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {$core_height + 2 * $margin}]
+set margin [expr {2 * $row_height}]
 
-puts [format "Outline: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-          $cell_area $core_width $core_height $die_width $die_height]
+while {1} {
+    set core_area   [expr {$cell_area / $utilization}]
+    set rows        [expr {int(ceil(sqrt($core_area / 2.0) / $row_height))}]
+    set core_height [expr {$rows * $row_height}]
+    set sites       [expr {int(ceil($core_area / $core_height / $site_width))}]
+    set core_width  [expr {$sites * $site_width}]
+    set die_width   [expr {$core_width + 2 * $margin}]
+    set die_height  [expr {$core_height + 2 * $margin}]
+    if {$die_width * $die_height <= $die_goal || $utilization >= 0.60} {
+        break
+    }
+    set utilization [expr {$utilization + 0.005}]
+}
+
+puts [format "Outline: cells %.1f um2 at %.1f%%, core %.3f x %.3f um, die %.3f x %.3f um" \
+          $cell_area [expr {100 * $utilization}] $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
