@@ -94,6 +94,8 @@ t17   2026-12-25 psb_top     GDS, whole         +2.2      0         +2.0      15
                              sign-off not ended
 t18   2026-12-25 psb_top     whole sign-off,    +1.3      0         +1.9      15         0     67,702
                              passes
+r11   2026-12-25 psb_channel whole sign-off,    +15.4     0         +4.0      0          0     4,359
+                             passes
 ===== ========== =========== ================== ========= ========= ========= ========== ===== ===========
 
 2. Records
