@@ -108,14 +108,16 @@ listed in the Design Review.
 
 The partition's outline follows its netlist at 24 queue entries. The
 floorplan script sizes the core for 58% utilization at 2:1 and adds two rows
-of margin. The top is a rectangle near 9:1, and its height is the partition
+of margin. A netlist that has grown since the freeze is placed denser, up to
+60%, so that the die stays within the outline goal of 5,700 um2 (run r11
+starts at 60.0%). The top is a rectangle near 9:1, and its height is the partition
 height plus the north band that carries the top's horizontal wiring. Both
 outlines are given below.
 
 =====================  ===========================  =============  ==============================
 Level                  Outline                      Area           Basis
 =====================  ===========================  =============  ==============================
-``psb_channel``        105.57 x 53.46 um            5,643.8 um2    Design Plan, section 7.1
+``psb_channel``        105.84 x 53.46 um            5,658.2 um2    Design Plan, section 7.1
 ``psb_top``            1,665.684 x 185.22 um        308,518 um2    Design Plan, section 7.5
 =====================  ===========================  =============  ==============================
 

@@ -1095,12 +1095,14 @@ that the mended RTL keeps. The sequencer sends the ALIGN command of section
 section 6.1. The partition's outline is sized from its cell area, so it grew
 with the mends.
 
-The outlines frozen with the RTL and those of the current layouts (runs r10
-and t18) are listed below.
+The outlines frozen with the RTL and those of the current layouts (runs r11
+and t18) are listed below. The partition of r11 starts at 60.0% utilization,
+because its floorplan keeps the die within the outline goal of 5,700 um2 as
+the netlist grows.
 
 ===============  =====================  =====================  ============
 Level            Frozen die             Current die            Current area
 ===============  =====================  =====================  ============
-``psb_channel``  105.462 x 53.46 um     105.57 x 53.46 um      5,643.8 um²
+``psb_channel``  105.462 x 53.46 um     105.84 x 53.46 um      5,658.2 um²
 ``psb_top``      1,680.156 x 186.84 um  1,665.684 x 185.22 um  308,518.0 um²
 ===============  =====================  =====================  ============

@@ -495,37 +495,49 @@ empty queue. It is covered by no run of this bench.
 6.1 Runs
 --------
 
-The runs were made by the ``bench`` check of the sign-off command's function
-checks (``--only`` with ``bench``, ``coverage`` and ``mutants``) on the RTL and
-bench of commit 34f80e4, with ``CMDQ_DEPTH`` at 24 (Verilator 5.046). All
-twelve runs ended with ``BENCH PASS``. The next table gives the result of each
-run, with its length, the wall time that the run reports and its watchdog
-budget.
+The runs were made by the ``bench`` check of the partition's whole sign-off,
+run r11, on the RTL of commit 6e894d5 and the bench of commit 0438571, with
+``CMDQ_DEPTH`` at 24 (Verilator 5.046). All twelve runs ended with
+``BENCH PASS``. The next table gives the result of each run, with its
+length, the wall time that the run reports and its watchdog budget.
 
 ====================  ======  ===========  ========  ======  ======================================================================
 Run                   Result  Core cycles  Time (s)  Budget  Figures
 ====================  ======  ===========  ========  ======  ======================================================================
 ``test=staging``      pass    632          0.07      1,000
-``test=reads``        pass    2,656        0.50      3,300
+``test=reads``        pass    2,656        0.32      3,300
 ``test=fence``        pass    3,324        0.39      4,200
-``test=workload``     pass    2,866        0.56      3,700   ``replay_beats_per_kcycle`` 800
-``test=phase``        pass    2,229        0.65      2,800
-``test=stall``        pass    1,904        0.43      2,500
-``test=refresh``      pass    3,655        0.73      7,000
+``test=workload``     pass    2,866        0.34      3,700   ``replay_beats_per_kcycle`` 800
+``test=phase``        pass    25,572       5.00      32,000
+``test=stall``        pass    2,793        0.32      4,000
+``test=refresh``      pass    11,474       1.47      16,000
 ``test=partial``      pass    1,893        0.22      2,500   ``idle_read_beats_per_kcycle`` 543, ``read_beats_per_kcycle`` 975
-``test=reset_core``   pass    3,956        1.00      11,000
-``test=reset_dfi``    pass    1,478        0.21      2,000
-``test=reset_rd``     pass    2,627        0.50      3,400
-``test=parity``       pass    349          0.04      600
+``test=reset_core``   pass    3,956        0.41      11,000
+``test=reset_dfi``    pass    9,619        0.99      12,000
+``test=reset_rd``     pass    2,627        0.35      3,400
+``test=parity``       pass    349          0.07      600
 ====================  ======  ===========  ========  ======  ======================================================================
 
-The twelve runs take 5.3 s together, against the sign-off command's limit of
-40 s. In the last step of ``test=phase`` the slow channels ended the stream
-with the sticky error after 46 and 50 of its 400 beats, none out of place. In
-that of ``test=refresh`` the stream and the staging write finished in 55, 108
-and 37 cycles for ``t_refi`` at 11, 1 and 32. The workload stream lasts from
+The twelve runs take 10.0 s together, against the sign-off command's limit
+of 40 s. In ``test=phase`` every channel took the 16,384 beats of the chain
+at 300 ppm slow whole, in seven streams cut by six refresh breaks, and in its
+last step the slow channels ended the stream with the sticky error after 46
+and 50 of its 400 beats, none out of place. In ``test=refresh`` the refused
+sets left the stream and the staging write to finish in 37, 148 and 37
+cycles for ``t_refi`` at 11, 1 and 32, and the 20 reads after the refused
+set with ``t_refi`` 7 in 235 cycles. In ``test=reset_dfi`` the REFs of the
+eight channels stood 0, 193, 388, 583, 779, 974, 1,168 and 1,362 cycles
+after channel 0's, and the stream, the staging write and the read behind
+it finished 2,472 cycles after the START. The workload stream lasts from
 245 ns to 2,806 ns. With 2,048 beats its rate is 800 x 2048 / 2047, which
 rounds down to 800.
+
+On the RTL of commit 1721af5, before the mends, the new steps failed as
+follows: ``test=phase`` with ``ch1: command 3 op 5a addr 1940f34, expected
+3 op 5a addr 1940f23 (entry 5300), beat differs``, ``test=stall`` with the
+sticky error bit of channel 2 never set, ``test=reset_dfi`` with none of the
+stream's WRs issued 3,000 cycles after its START, and ``test=refresh`` with
+``bresp 0, expected 2`` for the sets below the bound.
 
 The three read return runs were added for the return chain of the Design
 Plan, section 2.4. They were first run on the star-shaped return (commit
@@ -633,58 +645,61 @@ sign-off were not made.
 6.2 Coverage
 ------------
 
-The ``coverage`` check of the same function checks passed on both levels,
-against 90% for lines and for branches, as the next table shows.
+The ``coverage`` check passed on both levels, against 90% for lines and for
+branches, as the next table shows. The partition's figures come from its
+whole sign-off (run r11), and the top's from the continuous integration run
+on commit 2758de5, both on the RTL of commit 6e894d5.
 
-===============  ===================  ===================  ========
-Level            Lines                Branches             Time (s)
-===============  ===================  ===================  ========
-``psb_channel``  488 of 490 (99.6%)   226 of 231 (97.8%)   89
-``psb_top``      1,264 of 1,271       545 of 554           67
-                 (99.4%)              (98.4%)
-===============  ===================  ===================  ========
+===============  ===================  ===================
+Level            Lines                Branches
+===============  ===================  ===================
+``psb_channel``  506 of 508 (99.6%)   231 of 236 (97.9%)
+``psb_top``      1,305 of 1,310       562 of 570
+                 (99.6%)              (98.6%)
+===============  ===================  ===================
 
 The lines and branches not reached are listed below. The first two rows hold
-for both levels, the others for the top only. Branches at
-``psb_gap_timer.sv:35``, ``psb_timing_xfer.sv:101`` and ``psb_wr_fifo.sv:72``
-are also not reached on either level.
+for both levels, and ``psb_cfg.sv`` is part of the top only. Branches at
+``psb_gap_timer.sv:35``, ``psb_hbm_timing.sv:171`` (a refresh count that
+reaches 0 with no REF issued) and ``psb_timing_xfer.sv:101`` are also not
+reached on either level.
 
 ==========================  ===============================================================
 Location                    Case
 ==========================  ===============================================================
-``psb_cmd_queue.sv:287``    a read and a barrier leave the queue in the same cycle
-``psb_cmd_queue.sv:293``    a read and an order entry leave the queue in the same cycle
-``psb_cfg.sv:145`` to 148   SLVERR for a DESCRIPTOR with a bad opcode (Interface
+``psb_cmd_queue.sv:288``    a read and a barrier leave the queue in the same cycle
+``psb_cmd_queue.sv:294``    a read and an order entry leave the queue in the same cycle
+``psb_cfg.sv:151`` to 153   SLVERR for a DESCRIPTOR with a bad opcode (Interface
                             Specification, section 6.1), which no run sends
-``psb_cfg.sv:207``          a configuration command not taken in its first cycle of SEND
-``psb_replay.sv:316``, 317  a configuration command taken for a channel of the stream
-                            while the replay is in HOLD
+``psb_cfg.sv:218``          a configuration command not taken in its first cycle of SEND
 ==========================  ===============================================================
 
 6.3 Mutants
 -----------
 
-The ``mutants`` check of the same function checks passed on both levels. The
-next table gives its scores against the bars of the sign-off command, with
-the partition's earlier score from the CI run on commit 988320b.
+The ``mutants`` check passed on both levels. The next table gives its
+scores against the bars of the sign-off command, on the RTL of commit
+34f80e4 and on that of commit 6e894d5 (the partition's whole sign-off r11
+and the continuous integration run on commit 2758de5). The draw changes with
+the RTL, so the mutant numbers of the two columns name different changes.
 
 ==========================================  ========  ========  ======
-Item                                        988320b   34f80e4   Needed
+Item                                        34f80e4   6e894d5   Needed
 ==========================================  ========  ========  ======
-Partition, draw over all modules            27 of 30  29 of 30  26
+Partition, draw over all modules            29 of 30  28 of 30  26
 Partition, control logic                    18 of 20  18 of 20  14
-Top, draw over all modules                            26 of 30  26
-Top, control logic                                    18 of 20  14
-Time of the partition's check                         184 s
-Time of the top's check                               570 s
+Top, draw over all modules                  26 of 30  26 of 30  26
+Top, control logic                          18 of 20  18 of 20  14
+Time of the partition's check               184 s     198 s
+Time of the top's check                     570 s     580 s
 ==========================================  ========  ========  ======
 
 The partition's check applies each of its mutants to ``u_ch0`` of this
 bench, and the top's check draws over all modules of ``psb_top``. The
 partition's draw set aside seven mutants by rule, without proof, and drew them
-again (RAM idle pins, unused reads, word order or scan mode). Three mutants
-are caught by the later steps of section 4, each seen to fail as the next
-table shows.
+again (RAM idle pins, unused reads, word order or scan mode). On the draw of
+commit 34f80e4, three mutants were caught by the later steps of section 4,
+each seen to fail as the next table shows.
 
 =============  ========================================  =====================  ================================================================
 Mutant         Change                                    Run                    First failure
@@ -702,8 +717,8 @@ The MRS order check of ``test=fence`` failed on a bench copy that expected
 one MRS too many (``ch0: RD at 0000a50 issued ahead of the MRS of an older
 MODE``).
 
-The survivors are listed below with the reasons found for them. None of them
-is proved equivalent.
+The survivors on the RTL of commit 6e894d5 are listed below with the reasons
+found for them. None of them is proved equivalent.
 
 .. list-table::
    :header-rows: 1
@@ -712,7 +727,7 @@ is proved equivalent.
    * - Mutant
      - Change
      - Reason
-   * - Partition 11
+   * - Partition 10
      - ``psb_timing_xfer.sv:60``, the core side of the timing handshake
        does not wait for the acknowledge to fall, so its next request is
        shortened
@@ -720,34 +735,40 @@ is proved equivalent.
        The set could be lost only with the dfi side busy, which a TIMING
        never finds, or with its clock stopped, which the specification
        forbids.
-   * - Partition 98 (control)
+   * - Partition 30
+     - ``psb_issue.sv:184``, the issue stage never sees the dfi reset
+     - A dfi reset also raises the abort request, which takes the issue
+       stage to its discard state, and the simulator starts its flops at 0,
+       which is the idle state. No run was found to tell the two apart; this
+       reason was reasoned out, not shown.
+   * - Partition 102 (control)
      - ``psb_gap_timer.sv:24``, the t_pim counter opens one cycle late
      - It acts only with t_pim above 1, where the specification leaves PIM
        streams undefined.
-   * - Partition 102 (control)
-     - ``psb_cmd_queue.sv:286``, a read behind a barrier is cleared to leave
+   * - Partition 107 (control)
+     - ``psb_cmd_queue.sv:287``, a read behind a barrier is cleared to leave
        as soon as the read ahead of it leaves
-     - Partition 102, top 2 and top 93 act only when a read and an order or
+     - Partition 107, top 2 and top 93 act only when a read and an order or
        barrier entry leave the queue in the same cycle. That happens only in
        a reset flush, for one cycle in which the queue empties, and coverage
        shows both case arms unreached (section 6.2). No input was found that
        shows them.
    * - Top 2
-     - ``psb_cmd_queue.sv:287`` in ``u_ch7``, the arm for a read and a barrier
+     - ``psb_cmd_queue.sv:288`` in ``u_ch7``, the arm for a read and a barrier
        leaving in one cycle counts no barrier
-     - As for partition 102.
+     - As for partition 107.
    * - Top 93 (control)
-     - ``psb_cmd_queue.sv:292`` in ``u_ch6``, an order entry and a read
+     - ``psb_cmd_queue.sv:293`` in ``u_ch6``, an order entry and a read
        leaving in one cycle take the arm for the order entry alone
-     - As for partition 102.
+     - As for partition 107.
    * - Top 17
      - ``psb_gap_timer.sv:35`` in ``u_ch1``, RD follows RD one cycle later
        than t_ccd
      - The specification gives t_ccd as a minimum spacing only, so a later
        RD is legal.
    * - Top 24
-     - ``psb_wr_fifo.sv:64`` in ``u_ch6``, the refusal flag of the write
-       FIFO is held clear outside reset
+     - ``psb_wr_fifo.sv:69`` in ``u_ch6``, the refusal flag of the write
+       FIFO is cleared in every cycle outside reset
      - The command FIFO is pushed in the same cycle with the same level
        view, refuses the same beat and raises the abort itself. With the
        mutant one more beat enters the write FIFO with no command, and the
@@ -780,8 +801,8 @@ The following weaknesses of the bench are known and not yet removed:
   the refused timing sets and the refresh intervals out of phase were added
   late in existing runs.
 - No run sends a DESCRIPTOR with a bad opcode, so its SLVERR
-  (``psb_cfg.sv:145`` to 148) is not checked. ``psb_cfg.sv:207`` and
-  ``psb_replay.sv:316`` are not reached either (section 6.2).
+  (``psb_cfg.sv:151`` to 153) is not checked. ``psb_cfg.sv:218`` is not
+  reached either (section 6.2).
 - The broadcast latency is checked only in the read return bench
   (``make return-bench``), not in the bench of the sign-off command.
 - The rated 300 ppm is run only under the default timing set, in
