@@ -38,9 +38,15 @@ the ECO stage the same pins met the write window by only 7.5 ps at SS
 (``phy7_wdata[149]``: data at 278.2 ps, forwarded clock edge plus 62 ps at
 285.7 ps). The partition's own write window margin fell from +30.3 ps in
 r10 to +15.4 ps in r11, so the top starts the closing session with less room
-on these pins. Whether a round adds delay to them for hold or moves their
-routes was not read before the session ended, so the cause within the
-rounds is not known.
+on these pins. The partition flow's forwarded clock balance shows why: it
+left r10's write pins +29.5 ps from setup and +26.7 ps from hold at the
+partition pins, and r11's only +15.5 ps and +19.1 ps, so the spread of the
+write pins' arrivals grew by about 22 ps in the partition placed at 60.0%.
+At the top, the data of ``phy7_wdata[149]`` leaves the partition pin 254.5
+ps after the clock (t18's ``phy0_wdata[120]``: 238.6 ps) while the forwarded
+clock reaches its pin at 224.7 ps (t18: 237.7 ps). Whether the closing
+rounds then add delay to these pins for hold or move their routes was not
+read before the session ended, so the cause within the rounds is not known.
 
 2. State
 ========
@@ -48,6 +54,7 @@ rounds is not known.
 The run was stopped in its fourth closing round before the session landed,
 so it has no closed routed database, no GDS and no sign-off. The top's last whole
 sign-off, run t18, is of the RTL before commit 6e894d5. The next step is to
-read the write-pin paths of channel 7 after each closing round, keep the
-write pins out of the rounds' hold and setup moves if they are the cause,
-and run the top again to GDS and through its whole sign-off.
+bring the partition's write pins back to r10's spread (the output flops'
+placement in the south band at the denser utilization), read the write-pin
+paths of channel 7 after each closing round, and run the top again to GDS
+and through its whole sign-off.
