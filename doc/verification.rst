@@ -813,6 +813,12 @@ The following weaknesses of the bench are known and not yet removed:
   a REF may not be among them.
 - ``test=stall`` matches the commands of a stalled channel by address and
   excuses the rest of its stream, so it cannot see a lost or reordered beat.
+  With the lap check of the write and command FIFOs removed
+  (``read_overwritten`` held at 0 in ``psb_async_fifo.sv``), all twelve runs
+  still passed (probe on commit 453af96). That check acts only where a dfi
+  clock stops in a stream and runs again without the dfi reset that the
+  Interface Specification, section 9.5, requires, so no run within the
+  specification can show it.
   On the RTL before commit d2b517c a dfi clock stop of 12 cycles gave three
   out-of-place WRs on each stalled channel, and the run did not catch them.
 - In ``test=reset_core`` the watch for stale commands during a core reset
