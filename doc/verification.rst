@@ -297,6 +297,12 @@ also names the sections of the Interface Specification (IS) or the Design Plan
        sticky error bit, and its beats must be correct and not repeated,
        with none of the stream once the reset has acted. The other channels
        finish the stream, and after a clear channel 2 rejoins the next one.
+       The same stop and reset then come in a stream of 64 beats, 6 beats
+       before its end, when two beats are still to be written into channel
+       2's write FIFO and no write is refused. Only the beats left unread for
+       16 core cycles can end that stream. The same checks of the error bit,
+       the beats and the other channels apply, and after a clear channel 2
+       must report ready.
      - R1, IS 9.5
      - none
    * - ``test=refresh``
@@ -531,6 +537,18 @@ after channel 0's, and the stream, the staging write and the read behind
 it finished 2,472 cycles after the START. The workload stream lasts from
 245 ns to 2,806 ns. With 2,048 beats its rate is 800 x 2048 / 2047, which
 rounds down to 800.
+
+The second stop of ``test=stall``, 6 beats before the end of a stream, was
+added after run r11. In a run of the ``design`` and ``bench`` checks on the
+RTL of commit 82552f7, which is the RTL of r11, all twelve runs ended with
+``BENCH PASS``. ``test=stall`` then took 3,284 core cycles and 0.58 s against
+its new budget of 4,100, and the twelve runs took 11.1 s together. The other
+runs' lengths did not change, and the table above keeps the figures of r11. A
+copy of that RTL with ``core_stalled`` held at 0 in ``psb_wr_fifo.sv``, so
+that beats left unread never end a stream, passed every run of the bench
+before this step. With the step, ``test=stall`` failed at 3,728.5 ns with
+``status row 0 reads ...00ff, expected ...0400 under mask ...ff00``, because
+channel 2 never set its sticky error bit.
 
 On the RTL of commit 1721af5, before the mends, the new steps failed as
 follows: ``test=phase`` with ``ch1: command 3 op 5a addr 1940f34, expected

@@ -474,7 +474,7 @@ module psb_tb;
                             0.375, 0.125, 0.500};
     int    step    [15] = '{1, 3, 7, 9, 3, 1, 9, 7, 3, 7, 1, 9, 3, 7, 9};
     int    ready   [15] = '{100, 60, 100, 100, 100, 100, 100, 100, 85, 100, 100, 75, 100, 100, 100};
-    int    budget  [15] = '{1000, 3300, 4200, 3700, 32000, 4000, 16000, 2500, 11000, 12000, 3400, 600, 4400, 1800,
+    int    budget  [15] = '{1000, 3300, 4200, 3700, 32000, 4100, 16000, 2500, 11000, 12000, 3400, 600, 4400, 1800,
                             2600};
 `else
     string names [12] = '{"staging", "reads", "fence", "workload", "phase", "stall", "refresh", "partial",
@@ -483,7 +483,7 @@ module psb_tb;
     real   launch  [12] = '{0.250, 0.375, 0.125, 0.250, 0.500, 0.125, 0.375, 0.250, 0.500, 0.250, 0.500, 0.125};
     int    step    [12] = '{1, 3, 7, 9, 3, 1, 9, 7, 3, 7, 1, 9};
     int    ready   [12] = '{100, 60, 100, 100, 100, 100, 100, 100, 85, 100, 100, 75};
-    int    budget  [12] = '{1000, 3300, 4200, 3700, 32000, 4000, 16000, 2500, 11000, 12000, 3400, 600};
+    int    budget  [12] = '{1000, 3300, 4200, 3700, 32000, 4100, 16000, 2500, 11000, 12000, 3400, 600};
 `endif
     real   ppm;
 
@@ -804,40 +804,40 @@ module psb_tb;
       dfi_hold[channel] = 0;
   endtask
 
-  // Channel 2's dfi_clk stops in a stream to every channel once about 20
-  // beats have gone out on the bus (12 at its PHY). The PHY asserts the dfi
-  // reset 250 core cycles later, runs the clock again 5 core cycles after
-  // that and releases the reset after 16 of its cycles, the shortest case
-  // that the interface allows. The beats before the stop are matched by
-  // address, so none may be wrong or repeated, and none of the stream may
-  // follow the reset.
-  task automatic stop_and_reset();
+  // Channel 2's dfi_clk stops in a stream to every channel once the given
+  // number of its beats are at its PHY. The PHY asserts the dfi reset 250
+  // core cycles later, runs the clock again 5 core cycles after that and
+  // releases the reset after 16 of its cycles, the shortest case that the
+  // interface allows. The beats before the stop are matched by address, so
+  // none may be wrong or repeated, and none of the stream may follow the
+  // reset.
+  task automatic stop_and_reset(int mark, int segment, int beats_before);
     localparam int STOPPED = 2;
-    localparam int SEGMENT = 4;
     int start;
 
-    wait_mark(3);
+    wait_mark(mark);
     start = beats_seen[STOPPED];
-    while (beats_seen[STOPPED] < start + 12)
+    while (beats_seen[STOPPED] < start + beats_before)
       @(posedge core_clk);
-    note($sformatf("ch%0d: dfi_clk stopped in a stream", STOPPED));
+    note($sformatf("ch%0d: dfi_clk stopped in a stream, %0d of its %0d beats at its PHY", STOPPED,
+                   segment_done[STOPPED][segment], segment_total[STOPPED][segment]));
     dfi_hold[STOPPED] = 1;
-    excused[STOPPED][SEGMENT] = 1;
+    excused[STOPPED][segment] = 1;
 
     wait_cycles(250);
     #0.3 dfi_reset_held[STOPPED] = 1;
     note($sformatf("ch%0d: dfi reset asserted with dfi_clk stopped, %0d beats of the stream at its PHY", STOPPED,
-                   segment_done[STOPPED][SEGMENT]));
+                   segment_done[STOPPED][segment]));
     wait_cycles(5);
     dfi_hold[STOPPED] = 0;
 
     // phy_cmd is not defined until the reset has acted, so only later
     // commands of the stream count as leaks
     repeat (4) @(posedge dfi_clk[STOPPED]);
-    cut[STOPPED][SEGMENT] = 1;
+    cut[STOPPED][segment] = 1;
     repeat (12) @(posedge dfi_clk[STOPPED]);
     #0.4 dfi_reset_held[STOPPED] = 0;
-    released[3] = 1;
+    released[mark] = 1;
   endtask
 
   task automatic check_refresh();
@@ -1829,7 +1829,13 @@ module psb_tb;
     case (test)
       "stall": begin
         stall_channel();
-        stop_and_reset();
+
+        // About 20 beats in, so the core side ends the stream on a refused
+        // write. Then 6 beats before the end, when two beats are still to be
+        // written and the write FIFO keeps room for them, so only the beats
+        // left unread can end the stream.
+        stop_and_reset(3, 4, 12);
+        stop_and_reset(4, 6, segment_total[2][6] - 6);
       end
       "reads":      fill_id_table();
       "partial":    partial_reads();

@@ -579,6 +579,21 @@ def stall():
     case.read(hbm(2, 0x300000 + 60), 4, arid=0x4A)
     case.status(0)
     case.sync_reads()
+
+    # The same near the end of a stream, when too few beats are left to
+    # fill channel 2's write FIFO
+    case.descriptor(5, 0, 0, 64, ALL, m.DESC_WR, 0x380000)
+    case.mark(4)
+    case.start(5)
+    case.model.reset_channel(2, "dfi")
+    case.model.stream_error(2)
+    case.sync_phy(2000)
+    case.hold(4)
+    case.poll(0, 0x04 << 8, 0xFF << 8, tries=20)
+    case.poll(0, 0, 0x04 << 16, tries=200)
+    case.status(0)
+    case.packet(m.pkt_clear(0x04))
+    case.poll_ready()
     case.save()
 
 
