@@ -145,12 +145,12 @@ $(TOP_DIR)/7_eco.odb: flow/psb_top/eco.tcl flow/psb_top/eco_common.tcl flow/psb_
 	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),7_eco,$(TOP_SHIFT))
 
 # Shift hold with the partition's shift views, in a session of its own
-$(TOP_DIR)/7_eco_shift.odb: flow/psb_top/eco_shift.tcl flow/psb_top/eco_common.tcl $(TOP_DIR)/7_eco.odb $(TOP_TCL) $(TOP_SHIFT) \
+$(TOP_DIR)/7_eco_shift.odb: flow/psb_top/eco_shift.tcl flow/psb_top/eco_common.tcl flow/psb_top/write_lanes.tcl $(TOP_DIR)/7_eco.odb $(TOP_TCL) $(TOP_SHIFT) \
                             $(foreach role,slow fast,$(PARTITION_VIEWS)/psb_channel_shift_$(role).lib)
 	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),7_eco_shift,$(TOP_SHIFT))
 
 # Last functional repair after the shift session
-$(TOP_DIR)/7_eco_close.odb: flow/psb_top/eco_close.tcl flow/psb_top/eco_common.tcl flow/psb_top/upsize.tcl flow/psb_top/port_clock.tcl $(TOP_DIR)/7_eco_shift.odb \
+$(TOP_DIR)/7_eco_close.odb: flow/psb_top/eco_close.tcl flow/psb_top/eco_common.tcl flow/psb_top/write_lanes.tcl flow/psb_top/upsize.tcl flow/psb_top/port_clock.tcl $(TOP_DIR)/7_eco_shift.odb \
                             $(TOP_TCL) $(TOP_SDC) $(TOP_SHIFT)
 	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),7_eco_close,$(TOP_SHIFT))
 

@@ -152,6 +152,110 @@ proc repeat_violating_loads {} {
     return $count
 }
 
+# Forwarded clock centring
+# The partition sets its forwarded clock so that its own write pins sit in
+# the middle of their window, but at the top the window of a channel need
+# not be centred: on run t19 the write pins met setup at SS by 7.5 ps after
+# the routed ECO, and hold by 11 ps or more, and the lanes that the shift
+# session pads come later still (t20b: setup -21.2 ps, hold +46.5 ps on
+# channel 7). The port buffer of each channel's forwarded clock takes the
+# size and threshold voltage that give the channel's write pins the best
+# worst slack over functional setup and hold at both corners; its present
+# cell is among the candidates, so the choice never loses on this timing.
+# Where that leaves the window off centre by more than the shortest pad
+# moves it, a pad after the partition pin delays the forwarded clock, and
+# the port buffer is chosen again behind it.
+source [file join [file dirname [info script]] write_lanes.tcl]
+proc window_slacks {channel} {
+    set slacks {}
+    foreach side {max min} {
+        set path [lindex [find_timing_paths -to [write_ports $channel] -path_delay $side \
+                              -scenes {func_SS func_FF} -group_path_count 1 -endpoint_path_count 1 \
+                              -sort_by_slack] 0]
+        lappend slacks [expr {$path eq "" ? "inf" : [get_property $path slack]}]
+    }
+    return $slacks
+}
+proc best_master {name candidates channel} {
+    set present [[[[ord::get_db_block] findInst $name] getMaster] getName]
+    lassign [window_slacks $channel] setup hold
+    set best_master $present
+    set best [expr {min($setup, $hold)}]
+    foreach master $candidates {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+        lassign [window_slacks $channel] new_setup new_hold
+        if {min($new_setup, $new_hold) > $best + 0.2} {
+            set best [expr {min($new_setup, $new_hold)}]
+            set best_master $master
+        }
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$best_master] 0]
+    return $best_master
+}
+proc centre_forward_clocks {} {
+    global write_pad_masters
+    set candidates {}
+    foreach size {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24} {
+        foreach vt {SL L R} {
+            if {[llength [get_lib_cells -quiet */${size}_ASAP7_75t_$vt]] > 0} {
+                lappend candidates ${size}_ASAP7_75t_$vt
+            }
+        }
+    }
+    set changed 0
+    for {set channel 0} {$channel < 8} {incr channel} {
+        set forward phy${channel}_dfi_clk_fwd
+        set buffer [[lindex [dict get [lane_chain $forward] insts] 0] getName]
+        set present [[[[ord::get_db_block] findInst $buffer] getMaster] getName]
+        lassign [window_slacks $channel] setup hold
+        set chosen [best_master $buffer $candidates $channel]
+        lassign [window_slacks $channel] new_setup new_hold
+        # Where the port buffer alone leaves the window off centre by more
+        # than the shortest pad moves it, a pad after the partition pin
+        # moves the forwarded clock later, and the port buffer is chosen
+        # again behind it.
+        set pad ""
+        if {$new_hold - $new_setup > 25.0} {
+            set pad [pad_lane $forward [lindex $write_pad_masters 0]]
+            set pad_master [best_master $pad $write_pad_masters $channel]
+            set chosen [best_master $buffer $candidates $channel]
+            set pad "$pad $pad_master, "
+        }
+        lassign [window_slacks $channel] new_setup new_hold
+        puts [format "Forwarded clock %d: setup %.1f ps, hold %.1f ps with %s; %s%s: setup %.1f ps, hold %.1f ps" \
+                  $channel $setup $hold $present $pad $chosen $new_setup $new_hold]
+        if {$chosen ne $present || $pad ne ""} {
+            incr changed
+        }
+    }
+    return $changed
+}
+set pad_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $pad_cells
+global_route -start_incremental
+set centred [centre_forward_clocks]
+set_dont_use $pad_cells
+if {$centred > 0} {
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports/7_eco_close_drc.rpt -verbose 1
+    reroute_markers $reports/7_eco_close_drc.rpt 3
+    time_extracted
+    for {set channel 0} {$channel < 8} {incr channel} {
+        lassign [window_slacks $channel] setup hold
+        puts [format "Forwarded clock %d routed: setup %.1f ps, hold %.1f ps" $channel $setup $hold]
+    }
+} else {
+    global_route -end_incremental
+}
+
+# The repair rounds below leave the write lanes alone. On run t19 the first
+# round's repair sized and swapped cells of the write lanes for a miss of
+# -78.8 ps, and the extracted result was -166.4 ps (t20a: -14.3 ps, then
+# -56.2 ps): the repair's estimate of a lane's port wire and load parts from
+# the extraction by more than the window's room.
+hold_write_lanes 1
+
 # The last round only times and reports. A round that repairs is followed by
 # one that times the repair, so the rounds run on while they still mend.
 set close_rounds 5
@@ -190,6 +294,12 @@ for {set round 1} {$round <= $close_rounds} {incr round} {
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+
+hold_write_lanes 0
+for {set channel 0} {$channel < 8} {incr channel} {
+    lassign [window_slacks $channel] setup hold
+    puts [format "Write window of channel %d: setup %.1f ps, hold %.1f ps" $channel $setup $hold]
+}
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $reports/7_eco_close_setup.rpt

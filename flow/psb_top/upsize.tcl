@@ -109,6 +109,10 @@ proc upsize_failing_paths {hold_margin max_endpoints setup_target} {
             }
             lappend tried $stage
             set original [get_name [get_lib_cells -of_objects [get_cells $stage]]]
+            # A cell held against repair (dont_touch) refuses a new master.
+            if {[catch {replace_cell [get_cells $stage] [lindex [get_lib_cells */$original] 0]}]} {
+                continue
+            }
             set best $original
             set best_slack $slack
             set larger [larger_drives $original]
@@ -162,6 +166,9 @@ proc strengthen_violating_drivers {} {
             continue
         }
         set original [get_name [get_lib_cells -of_objects [get_cells $driver]]]
+        if {[catch {replace_cell [get_cells $driver] [lindex [get_lib_cells */$original] 0]}]} {
+            continue
+        }
         foreach cell [larger_drives $original] {
             replace_cell [get_cells $driver] [lindex [get_lib_cells */$cell] 0]
             tee -variable net_limits -quiet \
