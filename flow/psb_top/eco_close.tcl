@@ -258,21 +258,25 @@ hold_write_lanes 1
 
 # The last round only times and reports. A round that repairs is followed by
 # one that times the repair, so the rounds run on while they still mend.
-set close_rounds 5
+# Setup is repaired to a margin: sign-off's own extraction read setup 1.3 ps
+# below the last round on run t18 (+2.6 ps, then +1.3 ps), and trial t20c
+# ended its rounds at +1.0 ps.
+set close_rounds 6
+set close_setup_margin 3.0
 for {set round 1} {$round <= $close_rounds} {incr round} {
     lassign [worst_slacks] setup hold
     set misses [design_rule_misses]
     puts [format "Closing round %d: setup %.1f ps, hold %.1f ps, %d slew or load misses" \
               $round $setup $hold $misses]
-    if {$misses == 0 && $setup >= 0.0 && $hold >= 0.0} {
+    if {$misses == 0 && $setup >= $close_setup_margin && $hold >= 0.0} {
         break
     }
     if {$round == $close_rounds} {
         break
     }
     global_route -start_incremental
-    if {$setup < 0.0} {
-        repair_timing -setup -skip_buffering
+    if {$setup < $close_setup_margin} {
+        repair_timing -setup -skip_buffering -setup_margin $close_setup_margin
         upsize_failing_paths [sta::worst_slack_cmd min] 500 10.0
     }
     if {$misses > 0} {
