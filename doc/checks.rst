@@ -268,3 +268,30 @@ Write lanes at FF, eight instances      -20.4 to +27.7 ps                       
 Read lanes at SS and FF                 every setup and hold margin at 0 or more    PASS
 Floorplan check, both levels            north band cut at 53.8% of its tracks       PASS
 ======================================  ==========================================  ======
+
+
+The routed top of run t20 (the RTL of commit 6e894d5, the partition of run
+r11, the flow of commit 3d93cb2) gives the results below (``make checks``
+and the floorplan check, run on its final layouts).
+
+======================================  ==========================================  ======
+Check                                   Figure, run t20 (partition r11)             Result
+======================================  ==========================================  ======
+Partition scan shift, 3 chains          8,578 flops                                 PASS
+Top scan shift, 25 chains               84,781 flops                                PASS
+SLVT share, partition                   5.5% of 20,414 cells                        PASS
+SLVT share, top                         10.9% of 72,807 cells                       PASS
+Four-state outputs (RTL)                27 outputs known in 807 samples             PASS
+Read return runs (RTL)                  rready (994 beats per kcycle),              PASS
+                                        return_wait (5 cycles, broadcast 6
+                                        cycles), reset_return
+``core_clk``, flat over both levels     803.4 ps insertion, 187.6 ps skew over      FAIL
+                                        61,869 flops
+``phyN_dfi_clk``, flat                  139.8 ps insertion, 7.1 ps skew             PASS
+``phyN_rd_clk``, flat                   165.8 ps insertion, 5.5 ps capture skew     PASS
+Write lanes at SS, eight instances      -37.0 to +38.2 ps                           PASS
+Write lanes at FF, eight instances      -21.1 to +22.9 ps                           PASS
+Read lanes at SS and FF                 every setup and hold margin at 0 or more    PASS
+Floorplan check, both levels            north band cut at 58.8% of its tracks,      PASS
+                                        channels 11.66 um
+======================================  ==========================================  ======

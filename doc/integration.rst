@@ -68,8 +68,8 @@ again by the timer, so they name that register as ``-reference_pin`` and need
 no helper. Sign-off at FF can choose another register of the same tree.
 
 The last hand-off run (``make handoff HANDOFF_LAYOUTS=`` with four jobs,
-184 s) took both levels from the current layouts, the partition of run r10
-and the top of run t18. Every view was built and read back, as the next
+198 s) took both levels from the current layouts, the partition of run r11
+and the top of run t20. Every view was built and read back, as the next
 table shows.
 
 =================  ===================================  ===================================
@@ -81,8 +81,8 @@ LEF abstract       1,269 signal pins, VDD and VSS,      5,737 signal pins, VDD a
                    obstructions M1 to M6                obstructions M1 to M9
 Liberty, func      3 built and read back, 3 clocks      3 built and read back, 17 clocks
 Liberty, shift     3 built and read back, scan_clk      3 built and read back, scan_clk
-Netlist, SPEF,     read back, worst setup +29.7 ps      read back, worst setup +7.1 ps
-SDC (func)         and hold +11.0 ps at SS              and hold +9.4 ps at SS
+Netlist, SPEF,     read back, worst setup +14.3 ps      read back, worst setup +8.0 ps
+SDC (func)         and hold +18.4 ps at SS              and hold +4.7 ps at SS
 Netlist, SPEF,     read back                            read back
 SDC (shift)
 =================  ===================================  ===================================
@@ -121,8 +121,8 @@ Level                  Outline                      Area           Basis
 ``psb_top``            1,665.684 x 185.22 um        308,518 um2    Design Plan, section 7.5
 =====================  ===========================  =============  ==============================
 
-In the layout of run t18 (placed in run t17) the partition row spans 928.1 um of the top's south
-edge, nearly centred, with 368.5 um of die west of ``u_ch0`` and 369.1 um
+In the layout of run t20 (placed in run t19) the partition row spans 928.4 um of the top's south
+edge, nearly centred, with 368.5 um of die west of ``u_ch0`` and 368.8 um
 east of ``u_ch7``. The PHY abuts the partition row, and the ends of the south
 edge carry no pin.
 
@@ -152,7 +152,7 @@ psb_channel  north  M5     ``bc_*``, ``rt_*``, ``st_*``, ``core_clk``, ``core_rs
 ===========  =====  =====  =====================================================================
 
 The next table counts the signal pins of each level by edge and layer, from
-the final DEF of the partition (run r10) and of the top (run t18). It was
+the final DEF of the partition (run r11) and of the top (run t20). It was
 written by ``scripts/pin_table.py``; the port groups and their counts are in
 its output.
 
@@ -205,7 +205,7 @@ from that power. The figures are the following.
 =================  ==========  ====================  ============================
 Level              Power       IR drop, worst rail   Run
 =================  ==========  ====================  ============================
-``psb_channel``    6.65 mW     0.32%                 r10, whole sign-off
+``psb_channel``    7.37 mW     0.32%                 r11, whole sign-off
 ``psb_top``        197.0 mW    1.28% (VDD)           t18, whole sign-off
 =================  ==========  ====================  ============================
 
@@ -243,9 +243,9 @@ table, taken from flat timing of both levels at SS (``make clock-report``).
 ====================  ==============  ==============  ================================
 Clock                 Insertion       Skew            Layout
 ====================  ==============  ==============  ================================
-``core_clk``          788.3 ps        192.6 ps        run t18
-``phyN_dfi_clk``      131.4 ps        8.6 ps          run t18
-``phyN_rd_clk``       178.2 ps        5.4 ps          run t18, capture flops
+``core_clk``          803.4 ps        187.6 ps        run t20
+``phyN_dfi_clk``      139.8 ps        7.1 ps          run t20
+``phyN_rd_clk``       165.8 ps        5.5 ps          run t20, capture flops
 ====================  ==============  ==============  ================================
 
 The PHY clock rows give the worst of the eight channels. The core_clk
@@ -335,17 +335,17 @@ as listed below.
 ===========  ===========================  ==========================
 Chain        Domain                       Length
 ===========  ===========================  ==========================
-0            top, core_clk                16,145 flops
-3N + 1       channel N, core_clk          5,691 flops
-3N + 2       channel N, dfi_clk           493 flops
+0            top, core_clk                16,157 flops
+3N + 1       channel N, core_clk          5,712 flops
+3N + 2       channel N, dfi_clk           816 flops
 3N + 3       channel N, rd_clk            2,050 flops
 ===========  ===========================  ==========================
 
-The lengths are those of the layouts of run t18 (top) and run r10
+The lengths are those of the layouts of run t20 (top) and run r11
 (partition, 24 queue entries). ``make scan-psb_top`` shifted every chain
-through at those lengths on the netlist of run t18, and
+through at those lengths on the netlist of run t20, and
 ``make scan-psb_channel`` shifted the partition's three chains on the
-netlist of run r10. The chains are stitched in the layout by location after
+netlist of run r11. The chains are stitched in the layout by location after
 global placement, so ``scan_out`` is 0 in RTL simulation. At 100 MHz the
 top's chain takes about 161 us to load, and the longest partition chain
 about 57 us.
@@ -391,8 +391,8 @@ traffic behind it are given in the Interface Specification, section 10.4.
 --------------
 
 The table below gives each lane of the eight placed channels, from flat
-timing of both levels (``make lane-skew``) on the layouts of run t18 (top)
-and run r10 (partition). A write lane's figures are the earliest and latest
+timing of both levels (``make lane-skew``) on the layouts of run t20 (top)
+and run r11 (partition). A write lane's figures are the earliest and latest
 switching of its 36 pins against the forwarded clock edge, in ps, which
 must lie within -62 to +62. A read lane's figures are the setup and hold slack of its capture
 flops, in ps, for data that changes 100 to 550 ps after ``phyN_rd_clk``, and
@@ -403,86 +403,86 @@ the two ``phyN_rvalid`` pins. The table was written by
 =======  =====  =============  ============  =============  ============  ======
 Channel  Lane   SS write       SS read       FF write       FF read       Result
 =======  =====  =============  ============  =============  ============  ======
-0        0      -38.3 to 42.0  588.3 / 47.0  -17.0 to 27.1  643.3 / 46.0  PASS
-0        1      -39.9 to 42.2  594.8 / 48.0  -18.2 to 26.7  646.3 / 47.1  PASS
-0        2      -40.0 to 25.2  599.8 / 49.2  -18.7 to 19.7  647.7 / 49.8  PASS
-0        3      -40.1 to 42.7  571.8 / 51.6  -19.0 to 26.9  637.5 / 49.9  PASS
-0        4      -40.2 to 41.9  590.6 / 53.4  -19.6 to 26.0  643.3 / 53.1  PASS
-0        5      -39.9 to 25.2  591.2 / 52.6  -19.0 to 19.1  643.4 / 52.7  PASS
-0        6      -38.8 to 24.7  590.7 / 49.8  -18.4 to 19.4  644.6 / 50.2  PASS
-0        7      -38.9 to 25.3  608.9 / 49.8  -17.5 to 19.7  651.8 / 50.3  PASS
-0        cmd    -40.2 to 41.8  -             -20.4 to 25.5  -             PASS
-0        valid  -              595.9 / 76.9  -              645.2 / 61.8  PASS
-1        0      -38.4 to 38.0  588.6 / 47.1  -17.0 to 26.9  643.2 / 46.1  PASS
-1        1      -39.9 to 42.2  594.6 / 48.1  -18.2 to 26.7  646.2 / 47.2  PASS
-1        2      -40.0 to 29.2  599.7 / 49.5  -18.7 to 20.8  647.6 / 49.9  PASS
-1        3      -40.1 to 42.7  571.9 / 51.7  -19.0 to 27.0  637.5 / 49.9  PASS
-1        4      -39.9 to 42.5  590.4 / 53.5  -19.4 to 26.2  643.2 / 53.2  PASS
-1        5      -39.9 to 25.2  590.9 / 52.6  -19.0 to 19.1  643.2 / 52.8  PASS
-1        6      -38.9 to 29.3  590.3 / 50.0  -18.5 to 20.9  644.4 / 50.4  PASS
-1        7      -38.9 to 25.2  608.6 / 50.0  -17.6 to 19.7  651.6 / 50.5  PASS
-1        cmd    -40.2 to 42.5  -             -20.4 to 25.5  -             PASS
-1        valid  -              595.9 / 77.0  -              645.1 / 61.9  PASS
-2        0      -38.1 to 43.6  588.5 / 47.3  -16.9 to 27.7  643.1 / 46.3  PASS
-2        1      -39.9 to 42.1  594.6 / 48.4  -18.2 to 26.6  646.2 / 47.3  PASS
-2        2      -39.9 to 25.3  599.6 / 49.4  -18.6 to 19.7  647.6 / 49.9  PASS
-2        3      -40.0 to 42.7  570.9 / 51.7  -19.0 to 27.0  637.1 / 49.9  PASS
-2        4      -40.0 to 42.1  590.3 / 53.4  -19.5 to 26.2  643.2 / 53.2  PASS
-2        5      -39.9 to 25.3  590.9 / 52.7  -19.0 to 19.2  643.2 / 52.8  PASS
-2        6      -38.7 to 24.8  590.6 / 49.9  -18.4 to 19.4  644.5 / 50.3  PASS
-2        7      -38.8 to 25.4  608.6 / 50.0  -17.4 to 19.8  651.6 / 50.5  PASS
-2        cmd    -40.1 to 38.5  -             -20.2 to 24.2  -             PASS
-2        valid  -              594.9 / 77.0  -              644.7 / 61.9  PASS
-3        0      -38.4 to 42.0  588.5 / 47.4  -17.0 to 27.5  643.1 / 46.3  PASS
-3        1      -40.0 to 42.2  594.6 / 48.1  -18.2 to 26.7  646.2 / 47.1  PASS
-3        2      -40.1 to 25.2  599.5 / 49.4  -18.7 to 19.7  647.5 / 49.9  PASS
-3        3      -40.2 to 42.4  571.7 / 51.6  -19.1 to 26.8  637.4 / 49.9  PASS
-3        4      -40.0 to 42.7  590.3 / 53.5  -19.4 to 26.2  643.2 / 53.2  PASS
-3        5      -40.0 to 25.1  591.0 / 52.7  -19.1 to 19.1  643.3 / 52.8  PASS
-3        6      -38.9 to 24.6  590.4 / 49.9  -18.5 to 19.3  644.4 / 50.4  PASS
-3        7      -39.0 to 25.2  608.7 / 49.9  -17.6 to 19.7  651.7 / 50.4  PASS
-3        cmd    -40.1 to 42.3  -             -20.4 to 25.5  -             PASS
-3        valid  -              595.7 / 77.0  -              645.0 / 61.9  PASS
-4        0      -38.1 to 42.7  588.4 / 47.0  -16.8 to 27.1  643.1 / 46.1  PASS
-4        1      -39.8 to 42.4  594.7 / 48.1  -18.2 to 26.8  646.2 / 47.1  PASS
-4        2      -39.8 to 29.3  599.4 / 49.4  -18.6 to 21.1  647.5 / 49.9  PASS
-4        3      -40.1 to 42.7  571.9 / 51.7  -19.0 to 27.0  637.5 / 49.9  PASS
-4        4      -40.1 to 25.6  590.4 / 53.6  -19.6 to 18.1  643.3 / 53.3  PASS
-4        5      -39.8 to 25.2  591.0 / 52.8  -19.0 to 19.2  643.3 / 52.8  PASS
-4        6      -38.8 to 24.7  590.4 / 49.9  -18.3 to 19.4  644.4 / 50.3  PASS
-4        7      -38.8 to 25.3  608.7 / 49.9  -17.5 to 19.8  651.7 / 50.5  PASS
-4        cmd    -40.1 to 39.5  -             -20.3 to 24.2  -             PASS
-4        valid  -              595.8 / 77.1  -              645.1 / 62.0  PASS
-5        0      -38.3 to 41.9  588.7 / 47.6  -16.9 to 26.9  643.1 / 46.4  PASS
-5        1      -40.0 to 42.1  594.8 / 48.1  -18.2 to 26.6  646.3 / 47.1  PASS
-5        2      -40.1 to 25.2  599.7 / 49.2  -18.7 to 19.7  647.7 / 49.8  PASS
-5        3      -40.2 to 42.7  572.1 / 51.6  -19.1 to 27.0  637.6 / 49.8  PASS
-5        4      -40.0 to 42.5  590.7 / 53.3  -19.4 to 26.2  643.4 / 53.1  PASS
-5        5      -39.9 to 29.3  591.1 / 52.5  -19.0 to 20.6  643.4 / 52.7  PASS
-5        6      -38.9 to 24.7  590.7 / 49.7  -18.4 to 19.4  644.6 / 50.2  PASS
-5        7      -39.0 to 25.3  609.0 / 49.9  -17.6 to 19.7  651.8 / 50.3  PASS
-5        cmd    -40.1 to 42.5  -             -20.4 to 25.6  -             PASS
-5        valid  -              596.0 / 76.9  -              645.2 / 61.8  PASS
-6        0      -38.3 to 38.1  588.2 / 47.2  -17.1 to 27.1  643.0 / 46.2  PASS
-6        1      -40.0 to 42.0  594.6 / 48.2  -18.3 to 26.5  646.2 / 47.2  PASS
-6        2      -40.0 to 29.2  599.6 / 49.4  -18.7 to 20.8  647.6 / 49.9  PASS
-6        3      -40.2 to 42.7  571.9 / 51.6  -19.0 to 27.0  637.5 / 49.9  PASS
-6        4      -40.2 to 25.5  590.4 / 53.5  -19.7 to 18.0  643.2 / 53.2  PASS
-6        5      -40.0 to 29.2  590.8 / 52.9  -19.1 to 20.3  643.2 / 52.9  PASS
-6        6      -38.9 to 24.6  590.5 / 50.0  -18.5 to 19.4  644.5 / 50.4  PASS
-6        7      -39.0 to 25.3  608.4 / 49.9  -17.6 to 19.7  651.6 / 50.5  PASS
-6        cmd    -40.0 to 42.7  -             -20.4 to 25.7  -             PASS
-6        valid  -              595.6 / 76.9  -              645.0 / 61.9  PASS
-7        0      -38.1 to 37.8  588.5 / 46.7  -16.8 to 26.9  643.1 / 46.1  PASS
-7        1      -39.9 to 42.1  594.6 / 48.4  -18.3 to 26.5  646.2 / 47.3  PASS
-7        2      -40.1 to 29.2  599.7 / 49.5  -18.7 to 20.8  647.6 / 49.9  PASS
-7        3      -40.2 to 42.5  571.9 / 51.8  -19.1 to 26.9  637.5 / 49.9  PASS
-7        4      -39.9 to 42.7  590.4 / 53.5  -19.4 to 26.3  643.3 / 53.2  PASS
-7        5      -40.0 to 25.2  591.0 / 52.8  -19.1 to 19.1  643.3 / 52.8  PASS
-7        6      -38.9 to 29.3  590.6 / 49.9  -18.5 to 20.9  644.5 / 50.3  PASS
-7        7      -39.0 to 25.2  608.8 / 50.0  -17.6 to 19.7  651.7 / 50.4  PASS
-7        cmd    -40.1 to 42.4  -             -20.4 to 25.4  -             PASS
-7        valid  -              595.7 / 77.0  -              645.0 / 61.9  PASS
+0        0      -32.0 to 29.0  608.9 / 73.5  -18.9 to 16.4  647.7 / 62.7  PASS
+0        1      -32.2 to 24.1  607.7 / 72.9  -18.9 to 13.8  646.7 / 63.6  PASS
+0        2      -32.9 to 23.6  605.7 / 58.1  -20.0 to 13.3  645.5 / 59.5  PASS
+0        3      -34.4 to 36.1  605.9 / 56.4  -20.3 to 21.2  645.6 / 57.9  PASS
+0        4      -34.1 to 37.1  607.0 / 56.2  -20.1 to 21.8  645.3 / 58.4  PASS
+0        5      -33.3 to 34.2  594.6 / 57.6  -20.1 to 20.6  639.6 / 58.3  PASS
+0        6      -32.5 to 24.0  603.4 / 61.6  -19.6 to 13.7  643.9 / 60.8  PASS
+0        7      -35.0 to 25.5  601.4 / 58.3  -19.6 to 14.1  644.0 / 58.6  PASS
+0        cmd    -33.9 to 36.6  -             -20.2 to 22.1  -             PASS
+0        valid  -              621.4 / 60.3  -              651.4 / 59.5  PASS
+1        0      -36.0 to 25.8  608.8 / 73.7  -20.3 to 15.3  647.7 / 62.8  PASS
+1        1      -36.2 to 20.5  607.3 / 73.2  -20.3 to 12.5  646.5 / 63.6  PASS
+1        2      -36.5 to 21.2  605.5 / 58.1  -20.6 to 12.1  645.4 / 59.6  PASS
+1        3      -36.3 to 32.4  605.8 / 56.7  -21.0 to 20.3  645.6 / 58.0  PASS
+1        4      -35.8 to 33.9  607.3 / 56.4  -20.7 to 20.8  645.5 / 58.5  PASS
+1        5      -36.4 to 30.7  594.6 / 57.7  -20.7 to 19.4  639.6 / 58.4  PASS
+1        6      -36.3 to 20.5  603.2 / 61.8  -20.7 to 12.5  643.9 / 61.0  PASS
+1        7      -36.1 to 30.0  601.1 / 58.3  -20.3 to 18.6  643.9 / 58.6  PASS
+1        cmd    -35.9 to 33.3  -             -20.7 to 21.0  -             PASS
+1        valid  -              621.4 / 60.4  -              651.4 / 59.6  PASS
+2        0      -35.5 to 29.9  608.9 / 73.6  -15.2 to 17.5  647.7 / 62.7  PASS
+2        1      -24.1 to 28.6  607.6 / 73.1  -13.1 to 16.5  646.6 / 63.7  PASS
+2        2      -24.8 to 28.5  605.6 / 58.2  -14.2 to 16.2  645.4 / 59.5  PASS
+2        3      -27.1 to 35.4  605.8 / 57.0  -14.6 to 22.1  645.5 / 58.2  PASS
+2        4      -29.4 to 37.1  607.6 / 56.0  -14.3 to 22.9  645.6 / 58.3  PASS
+2        5      -25.3 to 34.2  594.6 / 57.7  -14.4 to 21.6  639.6 / 58.4  PASS
+2        6      -24.5 to 28.9  603.2 / 62.2  -14.0 to 16.7  643.9 / 61.2  PASS
+2        7      -24.6 to 32.0  601.2 / 58.4  -13.8 to 21.9  643.9 / 58.7  PASS
+2        cmd    -25.9 to 36.4  -             -14.5 to 22.9  -             PASS
+2        valid  -              621.6 / 60.3  -              651.4 / 59.5  PASS
+3        0      -34.2 to 30.9  608.9 / 73.5  -17.0 to 15.8  647.7 / 62.7  PASS
+3        1      -22.8 to 29.7  607.6 / 73.1  -14.9 to 14.9  646.7 / 63.7  PASS
+3        2      -23.5 to 29.6  605.6 / 58.3  -15.9 to 14.6  645.4 / 59.5  PASS
+3        3      -25.8 to 36.4  605.7 / 56.7  -16.4 to 20.5  645.5 / 58.1  PASS
+3        4      -28.2 to 38.1  607.5 / 56.1  -16.0 to 21.2  645.6 / 58.6  PASS
+3        5      -24.0 to 35.2  594.4 / 57.8  -16.1 to 20.0  639.5 / 58.4  PASS
+3        6      -23.3 to 30.0  603.3 / 61.8  -15.7 to 15.0  643.9 / 61.0  PASS
+3        7      -37.0 to 30.2  601.0 / 58.3  -18.9 to 15.1  643.9 / 58.6  PASS
+3        cmd    -24.5 to 37.4  -             -16.2 to 21.3  -             PASS
+3        valid  -              621.3 / 60.2  -              651.4 / 59.5  PASS
+4        0      -34.1 to 31.0  608.7 / 73.7  -16.9 to 15.9  647.7 / 62.8  PASS
+4        1      -22.7 to 29.8  607.2 / 73.1  -14.8 to 15.0  646.5 / 63.6  PASS
+4        2      -23.4 to 29.7  605.4 / 58.3  -15.9 to 14.6  645.4 / 59.6  PASS
+4        3      -25.8 to 36.4  605.7 / 56.6  -16.3 to 20.6  645.5 / 58.0  PASS
+4        4      -28.1 to 38.2  607.3 / 56.0  -15.9 to 21.3  645.5 / 58.4  PASS
+4        5      -23.8 to 35.4  594.4 / 57.8  -16.0 to 20.2  639.5 / 58.4  PASS
+4        6      -23.2 to 30.0  603.2 / 61.8  -15.6 to 15.1  643.9 / 61.0  PASS
+4        7      -36.9 to 30.4  601.2 / 58.5  -18.8 to 15.2  643.9 / 58.7  PASS
+4        cmd    -24.5 to 37.5  -             -16.2 to 21.4  -             PASS
+4        valid  -              621.2 / 60.5  -              651.3 / 59.6  PASS
+5        0      -27.4 to 32.6  609.0 / 73.4  -17.3 to 20.8  647.7 / 62.6  PASS
+5        1      -27.6 to 25.9  607.6 / 73.2  -17.3 to 13.0  646.7 / 63.6  PASS
+5        2      -28.2 to 25.8  605.7 / 58.1  -18.3 to 12.6  645.5 / 59.4  PASS
+5        3      -30.5 to 32.6  605.9 / 56.4  -18.8 to 18.6  645.6 / 57.9  PASS
+5        4      -33.0 to 34.3  607.3 / 55.9  -18.4 to 19.3  645.5 / 58.3  PASS
+5        5      -28.7 to 31.4  594.7 / 57.5  -18.6 to 18.1  639.7 / 58.3  PASS
+5        6      -28.1 to 26.0  603.5 / 61.7  -18.1 to 13.1  644.0 / 60.9  PASS
+5        7      -28.0 to 29.3  601.3 / 58.2  -17.9 to 18.4  644.0 / 58.5  PASS
+5        cmd    -29.3 to 33.5  -             -18.7 to 19.3  -             PASS
+5        valid  -              621.7 / 60.1  -              651.5 / 59.4  PASS
+6        0      -32.4 to 28.5  608.8 / 73.5  -19.1 to 16.1  647.7 / 62.7  PASS
+6        1      -32.5 to 23.5  607.4 / 73.2  -19.1 to 13.5  646.5 / 63.7  PASS
+6        2      -33.0 to 23.5  605.3 / 58.2  -20.0 to 13.2  645.3 / 59.6  PASS
+6        3      -34.6 to 35.5  605.7 / 56.9  -20.6 to 21.1  645.5 / 58.2  PASS
+6        4      -36.8 to 36.7  607.0 / 56.0  -20.1 to 21.6  645.3 / 58.4  PASS
+6        5      -33.6 to 33.9  594.6 / 57.6  -20.3 to 20.5  639.6 / 58.4  PASS
+6        6      -33.0 to 23.8  603.4 / 61.7  -19.9 to 13.6  643.9 / 60.9  PASS
+6        7      -35.4 to 25.2  601.0 / 58.6  -19.7 to 13.7  643.9 / 58.8  PASS
+6        cmd    -34.3 to 36.1  -             -20.5 to 21.9  -             PASS
+6        valid  -              621.4 / 60.2  -              651.4 / 59.5  PASS
+7        0      -35.0 to 28.7  608.9 / 73.6  -20.0 to 19.4  647.7 / 62.8  PASS
+7        1      -34.6 to 25.6  607.5 / 73.2  -20.0 to 13.8  646.6 / 63.6  PASS
+7        2      -35.2 to 25.3  605.5 / 58.1  -21.1 to 13.4  645.4 / 59.5  PASS
+7        3      -36.5 to 33.5  605.7 / 56.7  -21.1 to 19.6  645.5 / 58.1  PASS
+7        4      -36.5 to 33.1  607.3 / 56.0  -20.6 to 19.6  645.4 / 58.6  PASS
+7        5      -35.7 to 30.9  594.5 / 57.7  -21.1 to 19.1  639.6 / 58.5  PASS
+7        6      -35.3 to 25.8  603.2 / 61.9  -20.9 to 13.9  643.9 / 61.0  PASS
+7        7      -35.1 to 36.5  601.1 / 58.3  -20.7 to 20.3  643.9 / 58.6  PASS
+7        cmd    -36.4 to 33.8  -             -21.0 to 20.0  -             PASS
+7        valid  -              621.2 / 60.4  -              651.4 / 59.6  PASS
 =======  =====  =============  ============  =============  ============  ======
 
 80 of 80 rows pass at both corners (SS report PASS, FF report PASS).
@@ -565,6 +565,6 @@ three attempts have missed it.
 ===========================  ==========================================  ==========
 Item                         Figure                                      Run
 ===========================  ==========================================  ==========
-Flat core_clk insertion      788.3 ps, limit 595 ps                      t18
-Flat core_clk skew           192.6 ps, limit 100 ps                      t18
+Flat core_clk insertion      803.4 ps, limit 595 ps                      t20
+Flat core_clk skew           187.6 ps, limit 100 ps                      t20
 ===========================  ==========================================  ==========

@@ -918,6 +918,19 @@ total                                                  62 ps
 The 329 leaves are the 288 data and 40 command flops and the forwarded clock
 buffer.
 
+In shift the tester strobes the write pins against the mean scan_clk
+arrival of the top's registers, which the partition's write flops precede,
+so a write pin can miss shift hold at the top while it meets the window. A
+lane that misses gets one delay cell right after its partition pin, the
+shortest that gives it 8 ps of shift hold; a cell after the port buffer
+would drive the pin's load and add several times what the lane needs (run
+t19). The write flops hang on one branch in both modes, so a padded lane
+stays at or before its channel's latest lane. The top then centres each
+channel's window on its forwarded clock, by the size of the forwarded
+clock's port buffer and, where that is not enough, a delay cell after its
+partition pin, and the repair rounds after it leave the write lanes alone
+(run record t20).
+
 11. Known Risks
 ===============
 
