@@ -92,13 +92,19 @@ The read-back times the views with the timer but is no sign-off.
 2.2 Sign-off State
 ------------------
 
-The partition passes its whole sign-off (run r10, SIGNOFF PASS), and so
-does the top (run t18, SIGNOFF PASS, recorded with ``--record``): setup and
-hold in both modes at every corner, electrical limits, clocks, LVS, DRC,
-routing, the power grid, IR drop, power, the constraint checks and the
-function and logic checks. Section 9 lists the target that is still missed,
-which ``signoff/pending`` also lists. The open items of the design are
-listed in the Design Review.
+The partition passes its whole sign-off on the current RTL (run r11,
+SIGNOFF PASS, recorded with ``--record``): setup and hold in both modes at
+every corner, electrical limits, clocks, LVS, DRC, routing, the power grid,
+IR drop, power, the constraint checks and the function and logic checks.
+The top's layout on the current RTL (run t20) is not signed off: its whole
+sign-off passed setup and hold in both modes at every corner and the other
+checks, but failed three of the ten items of the clocks check (core_clk
+port-register skew at SS, 78.7 ps against 50 ps, and clock-pin slew at the
+typical corner, 65.6 ps against 60 ps). The top's last passing whole
+sign-off is run t18, on the RTL before commit 6e894d5. Section 9 lists
+these items and the target that is still missed, which
+``signoff/pending`` also lists. The open items of the design are listed in
+the Design Review.
 
 3. Outline and Pins
 ===================
@@ -557,8 +563,10 @@ The integrator must meet the following rules.
 9. Open Items
 =============
 
-Both levels pass their whole sign-off: the partition in run r10 and the top
-in run t18. One target of the specification is missed, and
+The partition passes its whole sign-off on the current RTL (run r11). The
+top's layout on the current RTL (run t20) fails the clocks check of its
+whole sign-off, as the table shows, so the top is not signed off on the
+current RTL. One target of the specification is missed, and
 ``signoff/pending`` holds it. The project's own flat check measures it, and
 three attempts have missed it.
 
@@ -567,4 +575,6 @@ Item                         Figure                                      Run
 ===========================  ==========================================  ==========
 Flat core_clk insertion      803.4 ps, limit 595 ps                      t20
 Flat core_clk skew           187.6 ps, limit 100 ps                      t20
+Port-register skew, SS       78.7 ps, limit 50 ps (25 of 1,043)          t20
+Clock-pin slew, typical      65.6 ps, limit 60 ps (42 pins)              t20
 ===========================  ==========================================  ==========

@@ -31,7 +31,7 @@ heights (run record t10, section 1); t10c's WNS is the flow's own figure
 at global route, with the first version of the trunk.
 Run t11 ran only part of sign-off (slack, electrical, clocks, IR drop, LVS
 and routing): its WNS and hold are sign-off's over both modes and all six
-corners, and no setup endpoint failed. Run t12 gives the slack of its whole sign-off, which was stopped before its clocks and routing checks ended, and its DRC counts the flow's 42 router markers and the deck's four. Trial t13 (run record t12, section 5) gives the slack of a sign-off run with ``--only slack,electrical,routing``. Trials t14a and t14 and run t15 (run record t15) were stopped in the routed ECO and had no sign-off run: their WNS and hold are the flow's own worst figures over its scenes after the last ECO round reached, SS setup and FF hold, and t15's overflow is that of its global route. Trial t16a (run record t16) ran t15's placement with the new trunk and estimates to detailed routing: its WNS and TNS are the flow's at global route. Run t16 ran to GDS and through sign-off groups (``--only``): WNS and TNS are sign-off's slack check over both modes and six corners, which found no hold miss, DRC counts sign-off's routing check (none; the decks had not ended), and area is the flow's design area. Run t17 ran to GDS and into a whole sign-off that had not ended when the session landed: WNS and hold are the worst of its timing reports over both modes and six corners, overflow is that of its global route stage, DRC counts the markers that the flow's route check left (sign-off's DRC deck found none in the 635 windows it drew), and area is the flow's design area. Run t18 reran t17's closing and routing stages, and was rebuilt whole from the committed files after a shutdown took its first sign-off: WNS and hold are those of its whole sign-off over both modes and six corners, overflow is t17's, DRC counts the markers that the flow's route mend stage left (sign-off's routing and DRC checks found none), and area is the flow's design area. Run t19 (run record t19) was stopped in its closing session: its WNS, TNS and hold are the flow's own figures of its third closing round, setup at SS and hold at FF.
+corners, and no setup endpoint failed. Run t12 gives the slack of its whole sign-off, which was stopped before its clocks and routing checks ended, and its DRC counts the flow's 42 router markers and the deck's four. Trial t13 (run record t12, section 5) gives the slack of a sign-off run with ``--only slack,electrical,routing``. Trials t14a and t14 and run t15 (run record t15) were stopped in the routed ECO and had no sign-off run: their WNS and hold are the flow's own worst figures over its scenes after the last ECO round reached, SS setup and FF hold, and t15's overflow is that of its global route. Trial t16a (run record t16) ran t15's placement with the new trunk and estimates to detailed routing: its WNS and TNS are the flow's at global route. Run t16 ran to GDS and through sign-off groups (``--only``): WNS and TNS are sign-off's slack check over both modes and six corners, which found no hold miss, DRC counts sign-off's routing check (none; the decks had not ended), and area is the flow's design area. Run t17 ran to GDS and into a whole sign-off that had not ended when the session landed: WNS and hold are the worst of its timing reports over both modes and six corners, overflow is that of its global route stage, DRC counts the markers that the flow's route check left (sign-off's DRC deck found none in the 635 windows it drew), and area is the flow's design area. Run t18 reran t17's closing and routing stages, and was rebuilt whole from the committed files after a shutdown took its first sign-off: WNS and hold are those of its whole sign-off over both modes and six corners, overflow is t17's, DRC counts the markers that the flow's route mend stage left (sign-off's routing and DRC checks found none), and area is the flow's design area. Run t19 (run record t19) was stopped in its closing session: its WNS, TNS and hold are the flow's own figures of its third closing round, setup at SS and hold at FF. The trials t20a to t20c (run record t20) ran t19's routed ECO database through new shift and closing sessions; their WNS and hold are the flow's own figures of their last closing round reached, setup at SS and hold at FF. Run t20 ran to GDS and through a whole sign-off that failed its clocks check only: WNS and hold are those of that sign-off over both modes and six corners, overflow is that of t19's global route stage, DRC counts the markers that the flow's route mend stage left (sign-off's routing and DRC checks: see run record t20), and area is the flow's design area.
 
 The following table lists the runs.
 
@@ -98,6 +98,14 @@ r11   2026-12-25 psb_channel whole sign-off,    +15.4     0         +4.0      0 
                              passes
 t19   2026-12-25 psb_top     closing session,   -188.3    -13,657   +5.4      --         --    --
                              stopped
+t20a  2026-12-25 psb_top     closing session,   -56.2     --        -0.9      --         --    --
+                             trial, stopped
+t20b  2026-12-25 psb_top     closing session,   -26.2     --        +5.6      --         --    --
+                             trial, stopped
+t20c  2026-12-25 psb_top     closing session,   +1.0      0         +7.3      --         --    --
+                             trial
+t20   2026-12-25 psb_top     whole sign-off,    +2.9      0         +5.1      1          0     68,001
+                             clocks fail
 ===== ========== =========== ================== ========= ========= ========= ========== ===== ===========
 
 2. Records
