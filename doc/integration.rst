@@ -212,12 +212,13 @@ from that power. The figures are the following.
 Level              Power       IR drop, worst rail   Run
 =================  ==========  ====================  ============================
 ``psb_channel``    7.37 mW     0.32%                 r11, whole sign-off
-``psb_top``        197.0 mW    1.28% (VDD)           t18, whole sign-off
+``psb_top``        203.9 mW    1.23% (VSS)           t20, whole sign-off (failed
+                                                     its clocks check only)
 =================  ==========  ====================  ============================
 
-The top's power counts the eight partitions at r10's figure. The SRAMs count
-only with what their typical Liberty view gives, so the top's power and IR
-drop are estimates. The top's VSS drop is 1.13%.
+The top's power counts the eight partitions at r11's figure (7.368 mW
+each). The SRAMs count only with what their typical Liberty view gives, so
+the top's power and IR drop are estimates. The top's VDD drop is 1.22%.
 
 5. Clocks, Resets and Modes
 ===========================

@@ -1,6 +1,6 @@
-===========================================================
+============================================================
 Run t20: psb_top on the mended RTL, write lanes padded alone
-===========================================================
+============================================================
 
 Run t20 is run t19's top (RTL of commit 6e894d5, partition views of run
 r11, outline 1,665.684 x 185.22 um) with its routed sessions from the shift
@@ -116,8 +116,15 @@ and +4.7 ps of hold at SS.
 ===========
 
 The whole sign-off ran with ``-j 12 --record`` from 22:26 on the layout of
-commit 3d93cb2, with r11's partition sign-off in place. It passed every
-check but one: clocks, 7 of its 10 items. Excerpts of its report:
+commit 3d93cb2, with r11's partition sign-off in place, and ended after
+about 2.8 hours (10,201 s) with SIGNOFF FAIL: 28 checks passed, routing included (no
+marker in any strip), and clocks failed 3 of its 10 items; frozen, antenna
+(the kit has no antenna rules), rebuilt, faults and record had nothing to
+judge. The command wrote the run's figures to ``runs/signoff.csv`` despite
+the verdict; that change was not committed, so the file keeps the figures
+of t18, the top's last passing run. The figures were setup slack 0.002931
+ns, hold slack 0.005137 ns, 203.944 mW, 36,700 cells at synthesis, 72,807
+placed cells and 83,198 timed endpoints. Excerpts of its report:
 
 ===========  ====================================================================
 Check        Lines of the report
@@ -131,11 +138,17 @@ clocks       FAIL, 7 of 10 items: ``port_skew/func/SS/core_clk: 0.078657 ns (at
              ps (at most 60), u_return.g_link[0].entry[435]$_DFF_P_/CLK; 42 of
              16157 pins over``, and the same at TC in ``shift``
 electrical   13 of 13 items
+routing      passed; ``nets with a non-default rule were held to the LEF's
+             spacing, not to that rule's``
 drc          3 of 3 items
-lvs          7 of 7 items
-ir           2 of 2 items
-power        19 of 19 items
-mutants      2 of 2 items; survivors 2, 17, 24, 27, 93, 97
+lvs          7 of 7 items; the partitions traced to their pins
+ir           2 of 2 items; ``drop/VDD: 1.224 % (at most 1.5)``,
+             ``drop/VSS: 1.2329 % (at most 1.5)``
+power        19 of 19 items; 203.9 mW on the workload, each partition at
+             r11's 7.368 mW, SRAM power an estimate
+mutants      2 of 2 items; 26 of 30 and 18 of 20 caught; survivors 2, 17,
+             24, 27, 93, 97
+coverage     3 of 3 items; 99.6% of lines, 98.6% of branches
 ===========  ====================================================================
 
 The 42 clock pins over the slew limit hang on two leaf nets of the tree,
