@@ -2,7 +2,7 @@
 # final.tcl : top-level fill, final database, netlist and reports
 # ----------------------------------------------------------------------------
 
-set stage_input      7_route_mend
+set stage_input      7_clock_mend
 set timing_corners   {SS FF}
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]

@@ -19,7 +19,12 @@
 #   move by two sites.
 # The result is then timed as the closing session does, and the stage is
 # saved.
-set stage_input      7_route_fix
+# A script that sets mend_stage and stage_input before sourcing this one
+# mends another stage's database under its own name (clock_mend.tcl).
+if {![info exists mend_stage]} {
+    set mend_stage  7_route_mend
+    set stage_input 7_route_fix
+}
 set timing_corners   {SS FF}
 set timing_modes     {func shift}
 set clock_tree_built 1
@@ -32,7 +37,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 set route_mend_passes 6
 source [file join [file dirname [info script]] route_common.tcl]
-set route_stage 7_route_mend
+set route_stage $mend_stage
 
 set boxes {}
 set markers 0
@@ -44,7 +49,7 @@ for {set pass 1} {$pass <= $route_mend_passes} {incr pass} {
     if {$markers == 0 || $pass == $route_mend_passes} {
         break
     }
-    set report $reports/7_route_mend_check$pass.rpt
+    set report $reports/${mend_stage}_check$pass.rpt
     set nets [marker_nets $report]
     puts "Route mend pass $pass: $markers markers on [llength $nets] signal nets"
     set found [report_markers $report]
@@ -79,7 +84,7 @@ for {set pass 1} {$pass <= $route_mend_passes} {incr pass} {
     lappend closed {*}$found
     lappend closed_types {*}[report_marker_types $report]
     set obstructions [keep_out_markers $closed $closed_types]
-    detailed_route -output_drc $reports/7_route_mend_drc$pass.rpt -verbose 1
+    detailed_route -output_drc $reports/${mend_stage}_drc$pass.rpt -verbose 1
     foreach obstruction $obstructions {
         odb::dbObstruction_destroy $obstruction
     }
@@ -99,7 +104,7 @@ puts "ROUTE MEND: $markers markers left after pass $pass"
 # ----------------------------------------------------------------------------
 
 time_extracted
-set channel [open $reports/7_route_mend_scenes.rpt w]
+set channel [open $reports/${mend_stage}_scenes.rpt w]
 puts $channel [format "%-10s %10s %10s" scene setup_ps hold_ps]
 foreach scene $timing_scenes {
     set paths_max [find_timing_paths -scenes $scene -path_delay max -group_path_count 1 \
@@ -112,8 +117,8 @@ foreach scene $timing_scenes {
 }
 puts $channel "Route check markers left: $markers"
 free_test_nets {
-    report_check_types -max_slew -max_capacitance -violators > $reports/7_route_mend_limits.rpt
+    report_check_types -max_slew -max_capacitance -violators > $reports/${mend_stage}_limits.rpt
 }
 close $channel
 report_design_area
-save_stage 7_route_mend
+save_stage $mend_stage
