@@ -206,8 +206,8 @@ Port               Dir  Width  Description
 A read on the read lane is one HBM beat. The command lane and the read lane
 can both be valid in the same cycle. A command on the command lane is older
 than a read on the read lane in the same cycle. Inside a stream, from the
-ready report on which it started until the cycle after its last beat, no read
-may arrive.
+ready report on which it started until the cycle after its last beat, only the
+stream's beats may arrive, and no read or other command.
 
 3.3 Broadcast Command Word
 --------------------------
@@ -280,14 +280,14 @@ Port                   Dir  Width  Description
 
 The top keeps a command credit count for each channel, which starts at
 ``CMDQ_DEPTH`` after a core reset. Each command on the command lane (opcodes 1
-to 5) and each read on the read lane takes one credit. The partition returns
+to 6) and each read on the read lane takes one credit. The partition returns
 one ``st_credit`` pulse for each of them, also for a command that never takes
 a queue entry or is dropped for a reset. Pulses come at most one per cycle and
 can trail their command by a few cycles. FENCE, TIMING and MODE commands are
 sent only while ``st_reset`` is 0. One that arrives while it is 1 is dropped,
 except that a TIMING may be applied while ``st_need_timing`` is also 1. Either
-way its credit is returned. An ALIGN can arrive at any time, and while
-``st_reset`` is 1 it is dropped in the same way.
+way its credit is returned. An ALIGN can arrive at any time outside a
+stream, and while ``st_reset`` is 1 it is dropped in the same way.
 
 ``st_ready`` falls within three core cycles of a command or read at the pins.
 ``st_need_timing`` is set after a reset of any domain and cleared by the
@@ -620,8 +620,9 @@ beat.
 ends on that channel with ``st_error``, and the channel, with any stream start
 that includes it, waits until the PHY has reset the dfi domain. The core side
 takes beats that stay unread for 16 core cycles, or a refused write, as the
-end of the stream, and ``st_error`` follows when the dfi reset reaches it. The
-PHY must assert ``phyN_dfi_rst_n`` before the clock runs again and hold it for
+end of the stream, and ``st_error`` follows when the dfi reset reaches it.
+Until the reset acts on the dfi side, intact beats of the stream can still
+leave on ``phyN_cmd`` after that pulse. The PHY must assert ``phyN_dfi_rst_n`` before the clock runs again and hold it for
 16 of its cycles. ``phyN_cmd`` is not defined until that reset has acted.
 
 9.6 Replay Throughput
