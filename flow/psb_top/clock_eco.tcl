@@ -29,8 +29,10 @@
 #    the nearest to port_target ps after the mean are timed in turn, and
 #    the one that brings the latest port register nearest it is kept;
 # 3. routes the changed nets, repairs one round where a scene then misses,
-#    mends the markers that the check of the whole die finds, times the
-#    extracted result and saves the stage.
+#    with slew and load repaired behind the new cells, makes the drivers of
+#    any slew or load miss left larger, mends the markers that the check of
+#    the whole die finds, times the extracted result and saves the stage,
+#    which stops with an error if a slew or load miss is left.
 # Port registers are the top's registers on a path from an input port or to
 # an output port other than the clocks, as sign-off counts them (1,044 here,
 # 1,043 in sign-off's report).
@@ -43,6 +45,7 @@ source $flow_common/clock.tcl
 source [file join [file dirname [info script]] port_clock.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] write_lanes.tcl]
+source [file join [file dirname [info script]] upsize.tcl]
 set reports $results/reports
 file mkdir $reports
 
@@ -616,6 +619,10 @@ if {$setup < 0.0 || $hold < 0.0} {
     if {$setup < 0.0} {
         repair_timing -setup
     }
+    # The new hold cells drive wires that nothing has sized them for: on
+    # trial t21c an HB1 put in front of noc_rdata[209] reached 406.9 ps of
+    # slew at SS, and sign-off failed its electrical check on it.
+    repair_design_test_nets
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $reports/7_clock_eco_drc.rpt -verbose 1
@@ -623,6 +630,27 @@ if {$setup < 0.0 || $hold < 0.0} {
     hold_write_lanes 0
     time_extracted
     report_scenes repaired $summary
+}
+
+# Slew and load on the routed wires, mended by larger drivers, which adds
+# no wire, up to two rounds
+proc design_rule_misses {} {
+    free_test_nets {
+        expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+    }
+}
+for {set round 1} {$round <= 2 && [design_rule_misses] > 0} {incr round} {
+    puts "Clock ECO design rule round $round: [design_rule_misses] slew or load misses"
+    hold_write_lanes 1
+    global_route -start_incremental
+    free_test_nets strengthen_violating_drivers
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports/7_clock_eco_drc.rpt -verbose 1
+    reroute_markers $reports/7_clock_eco_drc.rpt 3
+    hold_write_lanes 0
+    time_extracted
+    report_scenes "rules $round" $summary
 }
 
 # Markers over the whole die, as the route fix stage checks them
@@ -655,4 +683,8 @@ free_test_nets {
 }
 close $summary
 report_design_area
+set misses [design_rule_misses]
+if {$misses > 0} {
+    error "the clock ECO leaves $misses slew or load misses (see $reports/7_clock_eco_limits.rpt)"
+}
 save_stage 7_clock_eco
