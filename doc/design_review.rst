@@ -13,13 +13,16 @@ review of the corrected plan. C1 and C2 come from a review of the read
 return chain (Design Plan, section 2.4), which replaced the star-shaped
 return of the first layouts. Items O1 to O3 were found later, in the
 testbench runs and the RTL, where the design misses a rule of the Interface
-Specification or a rate of the plan. Severity is high where a requirement was
-missed or the design failed, and medium where a budget or rule was at real
-risk.
+Specification or a rate of the plan. Items A1 to A3 review later changes of
+the architecture: the ALIGN command, the bound on ``t_refi``, and the command
+queue's handling of an ALIGN that newer reads pass. Severity is high where a
+requirement was missed or the design failed, and medium where a budget or
+rule was at real risk.
 
 Results of the bench runs are kept in the Top-Level Testbench document and
-those of the layout runs in runs/. The bench runs named below passed on the
-RTL with ``CMDQ_DEPTH`` at 16 and again at 24.
+those of the layout runs in runs/. The bench runs named in rows R1 to O3
+passed on the RTL with ``CMDQ_DEPTH`` at 16 and again at 24, and those of
+rows A1 and A2 passed with ``CMDQ_DEPTH`` at 24.
 
 The findings are listed in the table below.
 
@@ -322,3 +325,53 @@ The findings are listed in the table below.
      - Run test=reset_return of the read return bench (dfi and rd reset,
        OKAY and SLVERR counts and per-ID order).
      - Fixed. The run passes; it failed on the partition before the fix.
+   * - A1
+     - Under ``t_refi`` 1560 and ``t_rfc`` 280, dfi resets of single
+       channels leave the REFs of channels 1 to 7 at 193 to 1,362 dfi cycles
+       after channel 0's. The refresh windows of the eight channels, each
+       from 32 cycles before a REF to ``t_rfc`` after it, then cover the whole
+       interval, and a START to all channels never finds them all ready.
+     - high
+     - A start that has waited 2,048 core cycles sends an ALIGN to every
+       channel of its mask. Each channel issues it as a REF once its current
+       command has issued, or drops it when a REF left within ``t_rfc``, so
+       the intervals line up within ``t_rfc``. The Interface Specification,
+       sections 9.2 and 10.3, states the rule.
+     - Run test=reset_dfi: the REF offsets after the resets are measured,
+       and the START, a staging write and a read must finish within 3,000
+       core cycles with REFs ``t_rfc`` to ``t_refi`` + 1 cycles apart.
+     - Fixed. The run passes.
+   * - A2
+     - A TIMING set with ``t_refi`` at or below ``t_rfc`` hangs the reads of
+       the channel, and one below ``t_rfc`` + 64 cuts streams. Below
+       2 x ``t_rfc`` + 64, channels whose REFs an ALIGN has lined up within
+       ``t_rfc`` share a window of less than 32 cycles in each interval, or
+       none.
+     - high
+     - The configuration unit answers a TIMING packet with ``t_refi`` below
+       2 x ``t_rfc`` + 64 with SLVERR and changes no set (Interface
+       Specification, section 6.1). The HBM3 interval at twice the rate,
+       1,560 cycles at a ``t_rfc`` of 280, lies above the bound.
+     - Run test=refresh: sets with ``t_refi`` 7 at ``t_rfc`` 97 and 94 at
+       ``t_rfc`` 46 are refused, and the set at the bound (``t_refi`` 156)
+       is taken and carries 16 streams with no beat lost.
+     - Fixed. The run passes.
+   * - A3
+     - A partition with ``CMDQ_DEPTH`` at 12 gets reads in core cycles n to
+       n + 2, a MODE in n + 3, an ALIGN in n + 4 and a read in n + 6. The
+       last read leaves the queue as soon as the MODE has, ahead of the
+       ALIGN. The ALIGN waits for the count of reads that have left to equal
+       the count of reads older than it, which happens again only when the
+       count wraps round in a cycle in which no read leaves. Its REF never
+       issues, its credit never returns and ``st_ready`` stays 0. Any entry
+       that newer reads pass (WR, PIM or ALIGN) can meet the same test.
+     - high
+     - Each order entry of the command queue keeps a flag that is set when
+       the count of reads that have left reaches its own count, and the entry
+       at the head waits for that flag. At most ``CMDQ_DEPTH`` older reads
+       lie between the two counts, so the equality is not missed, and the
+       flag holds however far newer reads run ahead. Newer reads still pass
+       an ALIGN, and the Interface Specification, section 11, states the
+       order of a read and an ALIGN.
+     - The bench run align_order.
+     - Fixed in the command queue.

@@ -817,6 +817,9 @@ or resource, or states that the order is free.
        after the response of a FENCE that follows the TIMING packet.
    * - A read and an older queued MODE or TIMING
      - The read is issued after the MRS, or under the new set.
+   * - A read and an ALIGN to one channel
+     - A read sent before the ALIGN is issued before its REF. A later read
+       can be issued before or after the REF.
    * - Two STARTs
      - Their streams run in START order, one stream at a time.
    * - Chained descriptors with different masks

@@ -50,7 +50,13 @@ module psb_cmd_queue
     // that matter to it arrived before it, and may leave once as many have
     // left. A read counts the barriers (FENCE, TIMING, MODE) before it, and
     // any other entry counts the reads before it. Both counts wrap at a
-    // power of two above DEPTH, so equality is exact.
+    // power of two above DEPTH. Barriers never pass a read (a reset drops
+    // them, but its reads are then answered, not issued), so a read's test
+    // is plain equality. Newer reads do pass WR, PIM and ALIGN entries, and
+    // the read count can run any distance past such an entry's own count.
+    // Each order entry therefore keeps a flag that is set when the read
+    // count reaches its count. Until then at most DEPTH older reads are
+    // queued, so that equality is exact.
     localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
     typedef logic [COUNT_BITS-1:0] count_t;
@@ -181,7 +187,6 @@ module psb_cmd_queue
     logic [DEPTH-1:0] order_next;
     count_t           order_count;
     order_t           order_entry [DEPTH];
-    count_t           order_reads [DEPTH];
 
     assign order_next = {order_head[DEPTH-2:0], order_head[DEPTH-1]};
 
@@ -205,14 +210,25 @@ module psb_cmd_queue
         end
     end
 
+    // Older reads gone, per entry
+    count_t           reads_out_after;
+    logic [DEPTH-1:0] passed_stay;
+    logic [DEPTH-1:0] passed_read;
+
+    assign reads_out_after = reads_out + count_t'(1);
+
     for (genvar slot = 0; slot < DEPTH; slot++) begin : g_order
         logic   entry_clk;
+        logic   written;
         order_t entry;
         count_t reads;
+        logic   passed;
+
+        assign written = order_push & order_tail[slot];
 
         psb_clk_gate u_gate (
             .clk         (clk),
-            .enable      (order_push & order_tail[slot]),
+            .enable      (written),
             .test_enable (test_enable),
             .gated_clk   (entry_clk)
         );
@@ -222,22 +238,27 @@ module psb_cmd_queue
             reads <= reads_in;
         end
 
+        assign passed_stay[slot] = written ? reads_in == reads_out : passed;
+        assign passed_read[slot] = written ? reads_in == reads_out_after
+                                           : passed | (reads == reads_out_after);
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                passed <= 1'b0;
+            end else begin
+                passed <= read_pop ? passed_read[slot] : passed_stay[slot];
+            end
+        end
+
         assign order_entry[slot] = entry;
-        assign order_reads[slot] = reads;
     end
 
     order_t           order_first;
-    count_t           order_first_reads;
-    count_t           order_second_reads;
 
     always_comb begin
-        order_first        = '0;
-        order_first_reads  = '0;
-        order_second_reads = '0;
+        order_first = '0;
         for (int slot = 0; slot < DEPTH; slot++) begin
-            order_first        = order_first | (order_entry[slot] & {$bits(order_t){order_head[slot]}});
-            order_first_reads  = order_first_reads | (order_reads[slot] & {COUNT_BITS{order_head[slot]}});
-            order_second_reads = order_second_reads | (order_reads[slot] & {COUNT_BITS{order_next[slot]}});
+            order_first = order_first | (order_entry[slot] & {$bits(order_t){order_head[slot]}});
         end
     end
 
@@ -267,18 +288,14 @@ module psb_cmd_queue
     // no read older than the head entry is left. Both are registered and
     // worked out a cycle ahead for each way the heads and counts can move,
     // so the issue decision starts from flops. A head that is written in
-    // this cycle takes the count that is being written with it.
+    // this cycle takes the count or flag that is being written with it.
     count_t read_stay;
     count_t read_advance;
-    count_t order_stay;
-    count_t order_advance;
     logic   read_clear_next;
     logic   order_clear_next;
 
-    assign read_stay     = (read_count == count_t'(0)) ? read_barriers_in : read_first_barriers;
-    assign read_advance  = (read_count == count_t'(1)) ? read_barriers_in : read_second_barriers;
-    assign order_stay    = (order_count == count_t'(0)) ? reads_in : order_first_reads;
-    assign order_advance = (order_count == count_t'(1)) ? reads_in : order_second_reads;
+    assign read_stay    = (read_count == count_t'(0)) ? read_barriers_in : read_first_barriers;
+    assign read_advance = (read_count == count_t'(1)) ? read_barriers_in : read_second_barriers;
 
     always_comb begin
         case ({read_pop, barrier_pop})
@@ -288,10 +305,10 @@ module psb_cmd_queue
             default: read_clear_next = read_advance == barriers_out + count_t'(1);
         endcase
         case ({order_pop, read_pop})
-            2'b00:   order_clear_next = order_stay == reads_out;
-            2'b01:   order_clear_next = order_stay == reads_out + count_t'(1);
-            2'b10:   order_clear_next = order_advance == reads_out;
-            default: order_clear_next = order_advance == reads_out + count_t'(1);
+            2'b00:   order_clear_next = |(passed_stay & order_head);
+            2'b01:   order_clear_next = |(passed_read & order_head);
+            2'b10:   order_clear_next = |(passed_stay & order_next);
+            default: order_clear_next = |(passed_read & order_next);
         endcase
     end
 
