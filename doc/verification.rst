@@ -19,6 +19,7 @@ File                         Content
 ``tb/psb_phy_model.sv``      one PHY pseudo-channel: clocks, resets, command checks, HBM memory
 ``tb/psb_bench_pkg.sv``      record layouts, shared settings and counters, beat format
 ``tb/runs.txt``              plusargs of the twelve runs
+``tb/psb_channel_tb.sv``     partition bench: one ``psb_channel`` driven at its own ports
 ``tests/gen_cases.py``       writes the case files from the reference model
 ``tests/cases/*``            generated case programs and expected PHY commands
 ===========================  ===============================================================
@@ -36,6 +37,21 @@ mutant build flattens the partitions, so their pins have no name there.
 ``make return-bench`` runs it in the simulator on the RTL, one process a run,
 and fails unless each run ends with ``BENCH PASS``. It is part of
 ``make checks`` and of continuous integration.
+
+The partition bench (``tb/psb_channel_tb.sv``) holds one ``psb_channel`` as
+``dut`` with one PHY model (``psb_phy_model``, channel 0), and drives its
+broadcast command and read lanes directly. It plays the top's part for the
+credits, the timing set and ``rt_grant``, which it never gives in two
+consecutive cycles. It exists because the top's sequencer sends an ALIGN only
+while the dispatch holds reads to the channel, so some orders of requests at
+a partition cannot be produced from the ports of ``psb_top``. It keeps the
+partition at its own ``CMDQ_DEPTH`` of 24 and overrides no parameter. The
+main bench already has the twelve runs that the sign-off command allows, so
+the partition's sign-off configuration names this bench as an extra bench,
+with its one run ``test=align_order`` (section 4). Its ``coverage`` and
+``mutants`` checks build and run it, and the ``bench`` check does not.
+Both require the run to pass, and the coverage check was seen to fail with
+it (section 6.1).
 
 The skid buffer bench (``tb/psb_skid_tb.sv``, ``make skid-bench``) holds
 the two forms of ``psb_skid_fifo`` side by side, since the write skid
@@ -211,11 +227,11 @@ to fail.
 =======
 
 The table lists the twelve runs of the main bench, followed by the three of
-the read return bench. Each row names the review findings that the run covers
-(R1 to R11 from the design review, S1 to S6 from the second review, C1 and C2
-from the review of the read return chain). For the later steps of six runs it
-also names the sections of the Interface Specification (IS) or the Design Plan
-(DP) whose rules they test.
+the read return bench and the run of the partition bench. Each row names the
+review findings that the run covers (R1 to R11 from the design review, S1 to
+S6 from the second review, C1 and C2 from the review of the read return
+chain). For the later steps of six runs it also names the sections of the
+Interface Specification (IS) or the Design Plan (DP) whose rules they test.
 
 .. list-table::
    :header-rows: 1
@@ -403,6 +419,21 @@ also names the sections of the Interface Specification (IS) or the Design Plan
        after recovery.
      - R5
      - none
+   * - ``test=align_order``
+     - Partition bench, default timing set acknowledged, channel idle. Reads
+       on the read lane in cycles n, n + 1 and n + 2, a MODE on the command
+       lane in n + 3, an ALIGN in n + 4 and a read in n + 6. The ALIGN must
+       issue a REF, since none left within t_rfc before it, every one of the
+       six credits must return, the MRS and all four read beats must come,
+       and ``st_ready`` must return. Then 40 rounds, each started on an idle
+       channel, of 4 to 12 requests drawn from reads, FENCE, TIMING (the
+       default set), MODE and ALIGN by the bench's own xorshift generator
+       (``+seed``, 1 by default), one lane or both in a cycle. Each round
+       must settle in the same way within its bound, and a round with an
+       ALIGN must see a REF. A step that does not settle is ended with a core
+       reset, and the next step starts on an idle channel again.
+     - IS 3.5, 9.2, 10.3
+     - none
 
 The replay rate is the lowest over the channels of 1000 x N / T, with N the
 beats of the stream and T the core cycles from its first to its last beat at
@@ -432,6 +463,19 @@ ahead of the wanted REF offset, the time that was measured from a release
 until the set that the top sends again restarts the interval. The run notes
 the offsets it finds and fails if any cycle of the interval lies outside
 every channel's window, from 32 cycles before its REF to t_rfc after it.
+
+In ``test=align_order`` a step has settled when every credit has returned,
+every read beat has been taken, every MRS of the step has issued and
+``st_ready`` is 1. Its bound in core cycles is 200 + 400 x (A + 1) + 40 x C,
+for A ALIGN commands and C requests in the step. Each REF that the step can
+cause (one for each ALIGN and one that falls due) stops the channel for
+t_rfc, 350 core cycles under the default set, and 50 cycles are added for
+its report. A request is given 40 cycles, enough for an MRS that waits for
+the beats of older reads at a read latency of 24 PHY cycles, and the last
+200 cycles cover the crossings and the ready report. The bound serves to
+find a hang, and it does not measure latency. Because a step starts only on
+``st_ready``, at least t_rfc has passed since the last REF, so the first
+ALIGN of a step is never dropped.
 
 A step of ``test=refresh`` or ``test=reset_dfi`` that finds the design hung
 fails at its bound and ends the hang with a core reset, so that the steps
@@ -660,6 +704,26 @@ channels 0 and 2 are sent after the idle-channel reads, because a held read at
 the dispatch head would stop them (open item O1). The gate-level runs of
 sign-off were not made.
 
+The partition bench's run ``test=align_order`` fails on the RTL of commit
+457421f, which is the RTL before the mend of the ALIGN order. It was run by
+the ``coverage`` check of the partition's sign-off, in 0.23 s of wall time
+for 25.0 us of simulated time. The ALIGN that the last read passes never
+issues its REF, its credit never returns and ``st_ready`` stays 0, while the
+three reads, the MRS and the fourth read reach the PHY::
+
+    BENCH FAIL 1351.520 ns: reads, MODE, ALIGN, read: 5 of 6 credits returned after 1240 core cycles
+    BENCH FAIL 1351.520 ns: reads, MODE, ALIGN, read: st_ready still 0 1240 core cycles after the last command, channel never idle
+    BENCH FAIL 1351.520 ns: reads, MODE, ALIGN, read: no REF for 1 ALIGN within 1240 core cycles
+    note 24954.520 ns: 30 of 40 random rounds settled
+
+The check reports it as ``run test=align_order of psb_channel_tb does not
+pass``, and the simulator gives the same lines. In separate Verilator builds,
+every seed from 1 to 100 failed, with 10 to 25 of the 40 rounds hung, and so
+did every seed on a copy of the RTL whose ``CMDQ_DEPTH`` default was set to
+12. On a copy outside the repository in which the command queue counts an
+ALIGN as a barrier, the run passed for the same 100 seeds at both depths, in
+13.5 us of simulated time for seed 1.
+
 6.2 Coverage
 ------------
 
@@ -818,6 +882,13 @@ The following weaknesses of the bench are known and not yet removed:
   channel, the 300 ppm slow chain, the stopped dfi clock with a dfi reset,
   the refused timing sets and the refresh intervals out of phase were added
   late in existing runs.
+- ``test=align_order`` runs in the ``coverage`` and ``mutants`` checks only,
+  because the ``bench`` check runs no extra bench. It requires at least one
+  REF in a step that holds an ALIGN, and does not tell which ALIGN issued it
+  or whether a later ALIGN was rightly dropped. Its settling bound finds a
+  hang but measures no latency, its TIMING commands always carry the default
+  set, and its reads see only the initial HBM contents. Sign-off runs it at
+  ``CMDQ_DEPTH`` 24 alone.
 - No run sends a DESCRIPTOR with a bad opcode, so its SLVERR
   (``psb_cfg.sv:151`` to 153) is not checked. ``psb_cfg.sv:218`` is not
   reached either (section 6.2).

@@ -23,6 +23,19 @@ name = "shift"
 sdc  = ["constraints/psb_channel/shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Partition bench
+# ------------------------------------------------------------------------------
+
+# The partition alone at its own ports, for requests that the top never sends
+# in that order. The main bench already has the twelve runs allowed.
+[[extra_bench]]
+top       = "psb_channel_tb"
+files     = ["tb/psb_bench_pkg.sv", "tb/psb_phy_model.sv", "tb/psb_channel_tb.sv"]
+inc       = []
+plusargs  = ["+test=align_order"]
+timescale = "1ns/1ps"
+
+# ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
 
