@@ -717,12 +717,10 @@ three reads, the MRS and the fourth read reach the PHY::
     note 24954.520 ns: 30 of 40 random rounds settled
 
 The check reports it as ``run test=align_order of psb_channel_tb does not
-pass``, and the simulator gives the same lines. In separate Verilator builds,
-every seed from 1 to 100 failed, with 10 to 25 of the 40 rounds hung, and so
-did every seed on a copy of the RTL whose ``CMDQ_DEPTH`` default was set to
-12. On a copy outside the repository in which the command queue counts an
-ALIGN as a barrier, the run passed for the same 100 seeds at both depths, in
-13.5 us of simulated time for seed 1.
+pass``, and the simulator gives the same lines. On the mended RTL (commit
+21386a7) the same check runs it to ``BENCH PASS``: the ALIGN behind the MODE
+issues one REF with no credit outstanding and ``st_ready`` at 1, and all 40
+random rounds settle, in 12.8 us of simulated time.
 
 6.2 Coverage
 ------------
