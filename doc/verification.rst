@@ -738,6 +738,12 @@ Level            Lines                Branches
                  (99.6%)              (98.6%)
 ===============  ===================  ===================
 
+On the mended command queue (commit 21386a7, with ``test=align_order``),
+the function checks of both levels gave 509 of 511 lines and 235 of 240
+branches for the partition and 1,308 of 1,313 lines and 566 of 574
+branches for the top. The two case defaults of the queue below then lie at
+``psb_cmd_queue.sv:305`` and ``:311``.
+
 The lines and branches not reached are listed below. The first two rows hold
 for both levels, and ``psb_cfg.sv`` is part of the top only. Branches at
 ``psb_gap_timer.sv:35``, ``psb_hbm_timing.sv:171`` (a refresh count that
@@ -763,16 +769,23 @@ scores against the bars of the sign-off command, on the RTL of commit
 and the continuous integration run on commit 2758de5). The draw changes with
 the RTL, so the mutant numbers of the two columns name different changes.
 
-==========================================  ========  ========  ======
-Item                                        34f80e4   6e894d5   Needed
-==========================================  ========  ========  ======
-Partition, draw over all modules            29 of 30  28 of 30  26
-Partition, control logic                    18 of 20  18 of 20  14
-Top, draw over all modules                  26 of 30  26 of 30  26
-Top, control logic                          18 of 20  18 of 20  14
-Time of the partition's check               184 s     198 s
-Time of the top's check                     570 s     580 s
-==========================================  ========  ========  ======
+==========================================  ========  ========  ========  ======
+Item                                        34f80e4   6e894d5   21386a7   Needed
+==========================================  ========  ========  ========  ======
+Partition, draw over all modules            29 of 30  28 of 30  28 of 30  26
+Partition, control logic                    18 of 20  18 of 20  18 of 20  14
+Top, draw over all modules                  26 of 30  26 of 30  26 of 30  26
+Top, control logic                          18 of 20  18 of 20  19 of 20  14
+Time of the partition's check               184 s     198 s     350 s
+Time of the top's check                     570 s     580 s     1,017 s
+==========================================  ========  ========  ========  ======
+
+The column of commit 21386a7 comes from the function checks of both levels
+on the mended command queue with ``test=align_order``, run with two jobs
+beside a layout run, which explains the longer times. Its partition
+survivors are the same four as on commit 6e894d5. The top's are 2, 17, 24,
+27 and 97. Its mutant 93 of the draw on 6e894d5 lay in the order head's
+count comparison, which the mend replaced.
 
 The partition's check applies each of its mutants to ``u_ch0`` of this
 bench, and the top's check draws over all modules of ``psb_top``. The
