@@ -295,3 +295,24 @@ Read lanes at SS and FF                 every setup and hold margin at 0 or more
 Floorplan check, both levels            north band cut at 58.8% of its tracks,      PASS
                                         channels 11.66 um
 ======================================  ==========================================  ======
+
+Run t21 is t20's routed top with the clock ECO and clock mend stages of
+commit bed7020 (run record t21). Its placement, write lanes and partition
+are t20's, so only the checks that read the top's final layout were run on
+it (``make check-vt clock-report lane-skew scan-psb_top CHECK_THREADS=2``);
+the partition's scan shift, the four-state check, the read return runs and
+the floorplan check were not run again and keep t20's results above.
+
+======================================  ==========================================  ======
+Check                                   Figure, run t21 (partition r11)             Result
+======================================  ==========================================  ======
+Top scan shift, 25 chains               84,781 flops, 2,336 input bits toggled      PASS
+SLVT share, top                         10.9% of 72,972 cells                       PASS
+``core_clk``, flat over both levels     802.9 ps insertion, 187.5 ps skew over      FAIL
+                                        61,869 flops
+``phyN_dfi_clk``, flat                  139.8 ps insertion, 7.1 ps skew             PASS
+``phyN_rd_clk``, flat                   165.8 ps insertion, 5.5 ps capture skew     PASS
+Write lanes at SS, eight instances      -37.0 to +38.2 ps                           PASS
+Write lanes at FF, eight instances      -21.1 to +22.9 ps                           PASS
+Read lanes at SS and FF                 setup 594.4 ps, hold 55.9 ps at the least   PASS
+======================================  ==========================================  ======

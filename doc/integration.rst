@@ -67,9 +67,9 @@ files are these constraints read at SS on the hand-off SPEF and written out
 again by the timer, so they name that register as ``-reference_pin`` and need
 no helper. Sign-off at FF can choose another register of the same tree.
 
-The last hand-off run (``make handoff HANDOFF_LAYOUTS=`` with four jobs,
-198 s) took both levels from the current layouts, the partition of run r11
-and the top of run t20. Every view was built and read back, as the next
+The last hand-off run (``make handoff HANDOFF_LAYOUTS=`` with two jobs,
+336 s) took both levels from the current layouts, the partition of run r11
+and the top of run t21. Every view was built and read back, as the next
 table shows.
 
 =================  ===================================  ===================================
@@ -81,8 +81,8 @@ LEF abstract       1,269 signal pins, VDD and VSS,      5,737 signal pins, VDD a
                    obstructions M1 to M6                obstructions M1 to M9
 Liberty, func      3 built and read back, 3 clocks      3 built and read back, 17 clocks
 Liberty, shift     3 built and read back, scan_clk      3 built and read back, scan_clk
-Netlist, SPEF,     read back, worst setup +14.3 ps      read back, worst setup +8.0 ps
-SDC (func)         and hold +18.4 ps at SS              and hold +4.7 ps at SS
+Netlist, SPEF,     read back, worst setup +14.3 ps      read back, worst setup +3.1 ps
+SDC (func)         and hold +18.4 ps at SS              and hold +2.6 ps at SS
 Netlist, SPEF,     read back                            read back
 SDC (shift)
 =================  ===================================  ===================================
@@ -92,19 +92,20 @@ The read-back times the views with the timer but is no sign-off.
 2.2 Sign-off State
 ------------------
 
-The partition passes its whole sign-off on the current RTL (run r11,
-SIGNOFF PASS, recorded with ``--record``): setup and hold in both modes at
-every corner, electrical limits, clocks, LVS, DRC, routing, the power grid,
-IR drop, power, the constraint checks and the function and logic checks.
-The top's layout on the current RTL (run t20) is not signed off: its whole
-sign-off passed setup and hold in both modes at every corner and the other
-checks, but failed three of the ten items of the clocks check (core_clk
-port-register skew at SS, 78.7 ps against 50 ps, and clock-pin slew at the
-typical corner, 65.6 ps against 60 ps). The top's last passing whole
-sign-off is run t18, on the RTL before commit 6e894d5. Section 9 lists
-these items and the target that is still missed, which
-``signoff/pending`` also lists. The open items of the design are listed in
-the Design Review.
+The partition passes its whole sign-off on the RTL of commit 6e894d5 (run
+r11, SIGNOFF PASS, recorded with ``--record``): setup and hold in both modes
+at every corner, electrical limits, clocks, LVS, DRC, routing, the power
+grid, IR drop, power, the constraint checks and the function and logic
+checks. The top's layout on that RTL (run t21) failed its whole sign-off on
+the electrical check, three pins over the slew limit behind hold cells of
+the clock ECO stage, and on the levels check, because the partition's RTL
+changed while it ran. The same layout with that stage mended (run
+t22) passes the slack and electrical checks, and no other check ended on
+it. The top's last passing whole sign-off is run t18, on the RTL before
+commit 6e894d5. The command queue's mend of commit 21386a7 has not been
+laid out at either level. Section 9 lists these items and the targets that
+are still missed, which ``signoff/pending`` also lists. The open items of
+the design are listed in the Design Review.
 
 3. Outline and Pins
 ===================
@@ -115,8 +116,10 @@ the Design Review.
 The partition's outline follows its netlist at 24 queue entries. The
 floorplan script sizes the core for 58% utilization at 2:1 and adds two rows
 of margin. A netlist that has grown since the freeze is placed denser, up to
-60%, so that the die stays within the outline goal of 5,700 um2 (run r11
-starts at 60.0%). The top is a rectangle near 9:1, and its height is the partition
+60%, so that the die stays within the outline goal of 5,700 um2. Run r11
+starts at 60.0% and so misses the specification's starting utilization of
+58%: its cell area of 3,291.8 um2 would need a die of about 5,850 um2 at
+58%. The top is a rectangle near 9:1, and its height is the partition
 height plus the north band that carries the top's horizontal wiring. Both
 outlines are given below.
 
@@ -127,7 +130,7 @@ Level                  Outline                      Area           Basis
 ``psb_top``            1,665.684 x 185.22 um        308,518 um2    Design Plan, section 7.5
 =====================  ===========================  =============  ==============================
 
-In the layout of run t20 (placed in run t19) the partition row spans 928.4 um of the top's south
+In the layout of run t21 (placed in run t19) the partition row spans 928.4 um of the top's south
 edge, nearly centred, with 368.5 um of die west of ``u_ch0`` and 368.8 um
 east of ``u_ch7``. The PHY abuts the partition row, and the ends of the south
 edge carry no pin.
@@ -212,8 +215,8 @@ from that power. The figures are the following.
 Level              Power       IR drop, worst rail   Run
 =================  ==========  ====================  ============================
 ``psb_channel``    7.37 mW     0.32%                 r11, whole sign-off
-``psb_top``        203.9 mW    1.23% (VSS)           t20, whole sign-off (failed
-                                                     its clocks check only)
+``psb_top``        204.0 mW    1.23% (VSS)           t21, whole sign-off (failed
+                                                     its electrical check)
 =================  ==========  ====================  ============================
 
 The top's power counts the eight partitions at r11's figure (7.368 mW
@@ -250,9 +253,9 @@ table, taken from flat timing of both levels at SS (``make clock-report``).
 ====================  ==============  ==============  ================================
 Clock                 Insertion       Skew            Layout
 ====================  ==============  ==============  ================================
-``core_clk``          803.4 ps        187.6 ps        run t20
-``phyN_dfi_clk``      139.8 ps        7.1 ps          run t20
-``phyN_rd_clk``       165.8 ps        5.5 ps          run t20, capture flops
+``core_clk``          802.9 ps        187.5 ps        run t21
+``phyN_dfi_clk``      139.8 ps        7.1 ps          run t21
+``phyN_rd_clk``       165.8 ps        5.5 ps          run t21, capture flops
 ====================  ==============  ==============  ================================
 
 The PHY clock rows give the worst of the eight channels. The core_clk
@@ -348,9 +351,9 @@ Chain        Domain                       Length
 3N + 3       channel N, rd_clk            2,050 flops
 ===========  ===========================  ==========================
 
-The lengths are those of the layouts of run t20 (top) and run r11
+The lengths are those of the layouts of run t21 (top) and run r11
 (partition, 24 queue entries). ``make scan-psb_top`` shifted every chain
-through at those lengths on the netlist of run t20, and
+through at those lengths on the netlist of run t21, and
 ``make scan-psb_channel`` shifted the partition's three chains on the
 netlist of run r11. The chains are stitched in the layout by location after
 global placement, so ``scan_out`` is 0 in RTL simulation. At 100 MHz the
@@ -398,7 +401,7 @@ traffic behind it are given in the Interface Specification, section 10.4.
 --------------
 
 The table below gives each lane of the eight placed channels, from flat
-timing of both levels (``make lane-skew``) on the layouts of run t20 (top)
+timing of both levels (``make lane-skew``) on the layouts of run t21 (top)
 and run r11 (partition). A write lane's figures are the earliest and latest
 switching of its 36 pins against the forwarded clock edge, in ps, which
 must lie within -62 to +62. A read lane's figures are the setup and hold slack of its capture
@@ -564,18 +567,21 @@ The integrator must meet the following rules.
 9. Open Items
 =============
 
-The partition passes its whole sign-off on the current RTL (run r11). The
-top's layout on the current RTL (run t20) fails the clocks check of its
-whole sign-off, as the table shows, so the top is not signed off on the
-current RTL. One target of the specification is missed, and
-``signoff/pending`` holds it. The project's own flat check measures it, and
-three attempts have missed it.
+Neither level is signed off on the current RTL. The partition passes its
+whole sign-off on the RTL of commit 6e894d5 (run r11). The top's layout on
+that RTL (run t21) fails the electrical check of its whole sign-off, and
+the mended layout (run t22) passed only the checks that were run on it.
+The command queue's mend of commit 21386a7 has no layout yet. Two targets
+of the specification are missed, and ``signoff/pending`` holds them: flat
+core_clk insertion and skew, which three attempts have missed, and the
+partition's starting utilization. The table lists them.
 
 ===========================  ==========================================  ==========
 Item                         Figure                                      Run
 ===========================  ==========================================  ==========
-Flat core_clk insertion      803.4 ps, limit 595 ps                      t20
-Flat core_clk skew           187.6 ps, limit 100 ps                      t20
-Port-register skew, SS       78.7 ps, limit 50 ps (25 of 1,043)          t20
-Clock-pin slew, typical      65.6 ps, limit 60 ps (42 pins)              t20
+Flat core_clk insertion      802.9 ps, limit 595 ps                      t21
+Flat core_clk skew           187.5 ps, limit 100 ps                      t21
+Partition utilization        60.0% at the start, target 58%              r11
+Slew behind hold cells       537.7 ps at SS, limit 320 ps (3 pins)       t21
+Whole sign-off of the top    not run on t22                              t22
 ===========================  ==========================================  ==========

@@ -800,6 +800,17 @@ that buffer. Each SRAM clock pin is brought to 50 ps before the aim, by pads
 or by a feed from an earlier buffer on its way from the trunk. The changed
 nets are routed again, and a second round mends what the first left.
 
+Two limits of sign-off bind single leaves, which that aim does not see: the
+top's registers on port paths must lie within 50 ps of the mean arrival at
+every corner, and every flop clock pin must stay under 60 ps of slew at the
+typical corner. A last clock stage on the routed database (``7_clock_eco``,
+run record t21) splits each leaf whose flop clock-pin slew at SS exceeds
+62 ps, with the copy of its buffer put into the nearest free stretch of a
+row, and feeds each leaf whose port registers come more than 40 ps after
+the mean from the ungated tree net that the timer finds nearest 28 ps after
+it. It then repairs the hold that the earlier clocks cost and the slew and
+load behind the new cells.
+
 The skew of at most 100 ps holds over all core_clk flops of both levels,
 which only flat timing shows. It is shared as the partitions' own 36 ps, a few
 ps between the partition pins, and the spread of each top tree about its
@@ -1111,7 +1122,7 @@ with the mends.
 The outlines frozen with the RTL and those of the current layouts (runs r11
 and t18) are listed below. The partition of r11 starts at 60.0% utilization,
 because its floorplan keeps the die within the outline goal of 5,700 um2 as
-the netlist grows.
+the netlist grows, and so misses the starting utilization of 58%.
 
 ===============  =====================  =====================  ============
 Level            Frozen die             Current die            Current area
