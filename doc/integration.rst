@@ -100,8 +100,8 @@ checks. The top's layout on that RTL (run t21) failed its whole sign-off on
 the electrical check, three pins over the slew limit behind hold cells of
 the clock ECO stage, and on the levels check, because the partition's RTL
 changed while it ran. The same layout with that stage mended (run
-t22) passes the slack and electrical checks, and no other check ended on
-it. The top's last passing whole sign-off is run t18, on the RTL before
+t22) passes the slack, clocks and electrical checks, the only ones run
+on it. The top's last passing whole sign-off is run t18, on the RTL before
 commit 6e894d5. The command queue's mend of commit 21386a7 has not been
 laid out at either level. Section 9 lists these items and the targets that
 are still missed, which ``signoff/pending`` also lists. The open items of

@@ -37,10 +37,10 @@ Design area                 68,014 um2          68,014 um2
 2. Sign-off
 ===========
 
-Only part of the sign-off was started (``signoff run signoff/psb_top.toml
---only slack,clocks,electrical -j 12``), since a whole run could not end
-within the session, and its clocks check had not ended when the session
-landed. It reads the same layout files as a whole run.
+Only part of the sign-off ran (``signoff run signoff/psb_top.toml --only
+slack,clocks,electrical -j 12``, SIGNOFF PARTIAL after 7,088 s, three checks
+passed), since a whole run could not end within the session. It reads the
+same layout files as a whole run.
 
 ===========  ====================================================================
 Check        Lines of the report
@@ -48,13 +48,12 @@ Check        Lines of the report
 electrical   13 of 13 items passed
 slack        36 of 36 items; worst setup +2.9 ps at SS, hold +4.6 ps at FF in
              ``func`` and at BC in ``shift``
-clocks       had not ended when the session landed: it waits for the
-             constraint audits, which the run took one scene at a time
+clocks       10 of 10 items; ``port_skew/func/SS/core_clk: 0.043092 ns (at
+             most 0.05) ... 0 of 1043 port registers over`` (0.038109 ns at
+             TT, 0.044318 ns at FF); ``slew/func/TT: 54.848 ps (at most 60),
+             g_hop[3].u_hop.capture[66]$_DFF_P_/CLK; 0 of 16157 pins over``
 ===========  ====================================================================
 
-The sign-off's timing files give the 1,044 port registers that the flow
-counts -15.0 to +43.1 ps about the mean at SS, -25.6 to +38.1 ps at TT and
--34.8 to +44.3 ps at FF, and at most 53.0 ps of flop clock-pin slew at TT.
 The checks that were not run (routing, DRC, LVS, grid, IR drop, power and
 the function and structure checks) passed on t21, whose layout differs
 from t22 only in the clock ECO's repair round and the nets that the
