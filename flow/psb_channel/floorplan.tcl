@@ -11,34 +11,34 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core is sized from the synthesized cell area at 58% utilization with a
-# 2:1 aspect ratio, so the outline follows each new netlist. A netlist that
-# has grown since the freeze is placed denser instead, in steps of 0.5%, so
-# that the die stays within the outline goal of 5,700 um2 that was set from
-# the frozen netlist.
-set die_goal    5700.0
-set utilization 0.58
-set cell_area   0.0
+# The outline is the slot that the top's floorplan gives each of its eight
+# partitions, 105.84 x 53.46 um (5,658.2 um2, within the outline goal of
+# 5,700 um2), and the pins stand where the top's routing meets them. The top
+# was laid out around this outline, so a grown netlist fills it denser: the
+# core is the die less one row on each side, and the starting utilization
+# follows the netlist. The specification's 58% is missed (Design Plan,
+# section 14): the FIFO head registers and the command queue's per-entry
+# flags came after the outline was fixed.
+set die_goal   5700.0
+set die_width  105.84
+set die_height 53.46
+set cell_area  0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Two rows of margin keep cells clear of the edge pins.
-set margin [expr {2 * $row_height}]
-
-while {1} {
-    set core_area   [expr {$cell_area / $utilization}]
-    set rows        [expr {int(ceil(sqrt($core_area / 2.0) / $row_height))}]
-    set core_height [expr {$rows * $row_height}]
-    set sites       [expr {int(ceil($core_area / $core_height / $site_width))}]
-    set core_width  [expr {$sites * $site_width}]
-    set die_width   [expr {$core_width + 2 * $margin}]
-    set die_height  [expr {$core_height + 2 * $margin}]
-    if {$die_width * $die_height <= $die_goal || $utilization >= 0.60} {
-        break
-    }
-    set utilization [expr {$utilization + 0.005}]
+# One row of margin keeps cells off the die edge, and the pins keep the inset
+# of 1.54 um from the die's corners that they had with two rows of margin.
+set margin      $row_height
+set pin_inset   1.54
+set rows        [expr {int(round(($die_height - 2 * $margin) / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set sites       [expr {int(round(($die_width - 2 * $margin) / $site_width))}]
+set core_width  [expr {$sites * $site_width}]
+set utilization [expr {$cell_area / ($core_width * $core_height)}]
+if {$die_width * $die_height > $die_goal} {
+    error "die [expr {$die_width * $die_height}] um2 over the outline goal"
 }
 
 puts [format "Outline: cells %.1f um2 at %.1f%%, core %.3f x %.3f um, die %.3f x %.3f um" \
@@ -145,8 +145,8 @@ if {$listed ne $ports} {
     error "pin lists and ports differ"
 }
 
-set edge_low  [expr {$margin + 1.0}]
-set edge_high [expr {$margin + $core_width - 1.0}]
+set edge_low  $pin_inset
+set edge_high [expr {$die_width - $pin_inset}]
 place_edge $south 0 $edge_low $edge_high
 place_edge $north $die_height $edge_low $edge_high
 
