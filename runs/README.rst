@@ -114,6 +114,8 @@ t21   2026-12-26 psb_top     whole sign-off,    +3.1      0         +3.1      1 
                              electrical fails
 t22   2026-12-26 psb_top     GDS, part of       +2.9      0         +4.6      1          0     68,014
                              sign-off
+r12   2026-12-26 psb_channel whole sign-off,    +20.9     0         +4.2      0          0     4,388
+                             passes
 ===== ========== =========== ================== ========= ========= ========= ========== ===== ===========
 
 2. Records

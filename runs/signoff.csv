@@ -5,20 +5,20 @@ psb_channel,bench_read_beats_per_kcycle,975
 psb_channel,bench_replay_beats_per_kcycle,800
 psb_channel,bench_stream_first_ns,245
 psb_channel,bench_stream_last_ns,2806
-psb_channel,cell_area_um2,4358.97
-psb_channel,core_area_um2,5487.33
+psb_channel,cell_area_um2,4388.48
+psb_channel,core_area_um2,5572.48
 psb_channel,die_area_um2,5658.21
 psb_channel,excepted_endpoints,2004
 psb_channel,exceptions,15
-psb_channel,hold_slack_ns,0.003973
+psb_channel,hold_slack_ns,0.004157
 psb_channel,max_delays_ns,1
 psb_channel,multicycles,-1
 psb_channel,period_ns,1
-psb_channel,power_mw,7.36789
-psb_channel,setup_slack_ns,0.015404
-psb_channel,synth_cells,16182
-psb_channel,timed_endpoints,35666
-psb_channel,wire_length_um,110782
+psb_channel,power_mw,7.37571
+psb_channel,setup_slack_ns,0.020946
+psb_channel,synth_cells,16485
+psb_channel,timed_endpoints,35762
+psb_channel,wire_length_um,113553
 psb_top,bench_cycles,2866
 psb_top,bench_idle_read_beats_per_kcycle,543
 psb_top,bench_read_beats_per_kcycle,975
