@@ -150,7 +150,7 @@ $(TOP_DIR)/7_eco_shift.odb: flow/psb_top/eco_shift.tcl flow/psb_top/eco_common.t
 	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),7_eco_shift,$(TOP_SHIFT))
 
 # Last functional repair after the shift session
-$(TOP_DIR)/7_eco_close.odb: flow/psb_top/eco_close.tcl flow/psb_top/eco_common.tcl flow/psb_top/write_lanes.tcl flow/psb_top/upsize.tcl flow/psb_top/port_clock.tcl $(TOP_DIR)/7_eco_shift.odb \
+$(TOP_DIR)/7_eco_close.odb: flow/psb_top/eco_close.tcl flow/psb_top/free_spot.tcl flow/psb_top/eco_common.tcl flow/psb_top/write_lanes.tcl flow/psb_top/upsize.tcl flow/psb_top/port_clock.tcl $(TOP_DIR)/7_eco_shift.odb \
                             $(TOP_TCL) $(TOP_SDC) $(TOP_SHIFT)
 	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),7_eco_close,$(TOP_SHIFT))
 
@@ -166,7 +166,7 @@ $(TOP_DIR)/7_route_mend.odb: flow/psb_top/route_mend.tcl flow/psb_top/route_comm
 	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),7_route_mend,$(TOP_SHIFT))
 
 # Clock-pin slew and port-register skew mended on the routed tree
-$(TOP_DIR)/7_clock_eco.odb: flow/psb_top/clock_eco.tcl flow/psb_top/port_clock.tcl flow/psb_top/write_lanes.tcl flow/psb_top/upsize.tcl flow/psb_top/route_common.tcl flow/psb_top/route_check.tcl \
+$(TOP_DIR)/7_clock_eco.odb: flow/psb_top/clock_eco.tcl flow/psb_top/free_spot.tcl flow/psb_top/port_clock.tcl flow/psb_top/write_lanes.tcl flow/psb_top/upsize.tcl flow/psb_top/route_common.tcl flow/psb_top/route_check.tcl \
                             flow/psb_top/eco_common.tcl $(TOP_DIR)/7_route_mend.odb $(TOP_TCL) $(TOP_SDC) $(TOP_SHIFT)
 	$(call run_stage,psb_top,$<,$(TOP_NETLIST),$(TOP_SDC),7_clock_eco,$(TOP_SHIFT))
 

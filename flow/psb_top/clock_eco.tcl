@@ -235,6 +235,8 @@ proc touch_net {net} {
 # 1. Leaves split for clock-pin slew
 # ----------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] free_spot.tcl]
+
 # A leaf whose worst register clock-pin slew at SS is over the limit is split
 # in two along the longer side of its registers' box: the far half moves to a
 # copy of the leaf's buffer at that half's centre, fed from the leaf's own
@@ -242,103 +244,6 @@ proc touch_net {net} {
 # a time. On trial t21a, sizing alone up to BUFx24 left the worst leaf
 # (clknet_leaf_2_u_return__02944_, 27 flops) at 65.4 ps at SS, since its
 # slew is the wire's, and the larger cells moved 781 neighbours.
-# The nearest free stretch of a row to (x, y) um that holds a cell of the
-# master, as {x y orientation} in DEF units: the copies go straight into a
-# gap, so that no placed cell moves. On trial t21b the legaliser, asked to
-# make room at the copies' centres, put them 36 to 64 um away and moved
-# 214 neighbours, some by 45 um.
-proc free_spot {master x y {exclude NULL}} {
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set width [$master getWidth]
-    set px [expr {round($x * $dbu)}]
-    set py [expr {round($y * $dbu)}]
-    set reach [expr {round(40.0 * $dbu)}]
-    set rows {}
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {abs([$box yMin] - $py) <= $reach && [$box xMin] <= $px + $reach && [$box xMax] >= $px - $reach} {
-            lappend rows $row
-        }
-    }
-    # Occupied stretches near the point
-    set near_x0 [expr {$px - $reach}]
-    set near_x1 [expr {$px + $reach}]
-    set near_y0 [expr {$py - $reach}]
-    set near_y1 [expr {$py + $reach}]
-    set taken {}
-    foreach inst [$block getInsts] {
-        if {$inst eq $exclude} {
-            continue
-        }
-        set box [$inst getBBox]
-        if {[$box xMax] < $near_x0 || [$box xMin] > $near_x1 || [$box yMax] < $near_y0 || [$box yMin] > $near_y1} {
-            continue
-        }
-        lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    foreach blockage [$block getBlockages] {
-        set box [$blockage getBBox]
-        lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    set best ""
-    set best_cost inf
-    foreach row $rows {
-        set box [$row getBBox]
-        set site [[$row getSite] getWidth]
-        set y0 [$box yMin]
-        set y1 [$box yMax]
-        set spans {}
-        foreach t $taken {
-            lassign $t tx0 ty0 tx1 ty1
-            if {$ty0 < $y1 && $ty1 > $y0} {
-                lappend spans [list $tx0 $tx1]
-            }
-        }
-        set spans [lsort -integer -index 0 $spans]
-        # Gaps between the occupied stretches, on the row's sites
-        set cursor [expr {max([$box xMin], $px - $reach)}]
-        lappend spans [list [expr {min([$box xMax], $px + $reach)}] [expr {min([$box xMax], $px + $reach)}]]
-        foreach span $spans {
-            lassign $span sx0 sx1
-            set start [expr {[$box xMin] + (($cursor - [$box xMin] + $site - 1) / $site) * $site}]
-            if {$sx0 - $start >= $width} {
-                # The point of the gap nearest the wanted x
-                set want [expr {$px - $width / 2}]
-                set lx [expr {min(max($want, $start), $sx0 - $width)}]
-                set lx [expr {[$box xMin] + (($lx - [$box xMin]) / $site) * $site}]
-                if {$lx < $start} {
-                    set lx $start
-                }
-                if {$lx + $width <= $sx0} {
-                    set cost [expr {abs($lx + $width / 2 - $px) + abs(($y0 + $y1) / 2 - $py)}]
-                    if {$cost < $best_cost} {
-                        set best_cost $cost
-                        set best [list $lx $y0 [$row getOrient]]
-                    }
-                }
-            }
-            set cursor [expr {max($cursor, $sx1)}]
-        }
-    }
-    if {$best eq ""} {
-        error "no free stretch of row for [$master getName] within 40 um of ($x, $y)"
-    }
-    return $best
-}
-
-# Puts an instance into the nearest free stretch and returns the distance
-# from the wanted centre in um
-proc place_free {inst x y} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set master [$inst getMaster]
-    lassign [free_spot $master $x $y $inst] lx ly orient
-    $inst setOrient $orient
-    $inst setLocation $lx $ly
-    $inst setPlacementStatus PLACED
-    lassign [inst_centre $inst] cx cy
-    expr {abs($cx - $x) + abs($cy - $y)}
-}
 
 set new_cells {}
 proc split_leaf {driver net} {
@@ -639,10 +544,59 @@ proc design_rule_misses {} {
         expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
     }
 }
+# A delay cell that drives a port has no larger drive: on t23 hold51515
+# (HB1xp67), put after the port buffer of noc_rdata[250], drove the port at
+# 321.6 ps of slew (limit 320). Where such a cell's input comes from a
+# buffer that drives it alone, the two swap masters, so that the buffer
+# drives the port and the delay stays on the path.
+proc swap_port_delay_cells {} {
+    set block [ord::get_db_block]
+    tee -variable limits -quiet {report_check_types -max_slew -max_capacitance -violators}
+    set swapped 0
+    foreach line [split $limits \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [$block findITerm $name]
+        if {$pin eq "NULL" || ![$pin isOutputSignal]} {
+            continue
+        }
+        set delay [$pin getInst]
+        if {![string match HB* [[$delay getMaster] getName]] || [llength [[$pin getNet] getBTerms]] == 0} {
+            continue
+        }
+        set input [$delay findITerm A]
+        set driver ""
+        foreach iterm [[$input getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] ||
+            [llength [[$input getNet] getITerms]] != 2 || [$driver isDoNotTouch] || [$delay isDoNotTouch]} {
+            continue
+        }
+        set delay_master [$delay getMaster]
+        set buffer_master [$driver getMaster]
+        $delay swapMaster $buffer_master
+        $driver swapMaster $delay_master
+        # The masters differ in width: each cell goes into the free stretch
+        # nearest its own place.
+        foreach inst [list $delay $driver] {
+            place_free $inst {*}[inst_centre $inst]
+        }
+        incr swapped
+        puts "  [$driver getName] and [$delay getName]: masters swapped, [$buffer_master getName] now drives [[[$pin getNet] getBTerms] getName]"
+    }
+    puts "Delay cells at ports swapped with their buffers: $swapped"
+    return $swapped
+}
+
 for {set round 1} {$round <= 2 && [design_rule_misses] > 0} {incr round} {
     puts "Clock ECO design rule round $round: [design_rule_misses] slew or load misses"
     hold_write_lanes 1
     global_route -start_incremental
+    free_test_nets swap_port_delay_cells
     free_test_nets strengthen_violating_drivers
     detailed_placement
     global_route -end_incremental

@@ -17,6 +17,7 @@ set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] upsize.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] free_spot.tcl]
 set reports $results/reports
 file mkdir $reports
 
@@ -113,20 +114,75 @@ if {$trunk_worst > 300.0} {
 # three SRAM pins), and round 3 found its input at 392.6 ps of slew (limit
 # 320). On trial t18a a larger driver (INVx5 to INVx8) left it at 339.2 ps.
 # Each input pin still over its slew limit after the sizing gets a buffer
-# halfway between its net's driver and the pin, which then drives that pin
-# alone, so the driver no longer sees the long branch. The caller legalizes
-# the placement and routes the nets again.
-proc repeat_violating_loads {} {
+# in the free stretch of a row nearest the point halfway between its net's
+# driver and the pin, which then drives that pin alone, so the driver no
+# longer sees the long branch. The caller routes the nets again.
+proc slew_violators {} {
+    tee -variable limits -quiet {report_check_types -max_slew -violators}
+    set names {}
+    foreach line [split $limits \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+# The pins come from the timer at the call, and the drivers' own pins also
+# from the caller: those that missed on the extracted wires at the start of
+# the round. Inside the round the timer's estimate of such a net can pass
+# (hold51515/Y on trial t23f: 321.6 ps extracted, under 320 ps estimated
+# through five rounds), and a delay cell's pin that no sizing mends stays
+# over. A delay cell whose only load is a port has no loads for a buffer
+# to take over, and stays (hold51515 drives noc_rdata[250]); the clock ECO
+# stage swaps it with the buffer that drives it.
+proc repeat_violating_loads {{extracted {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    tee -variable limits -quiet {report_check_types -max_slew -violators}
+    set names [slew_violators]
+    foreach name $extracted {
+        set iterm [$block findITerm $name]
+        if {$iterm ne "NULL" && [$iterm isOutputSignal] && [lsearch -exact $names $name] < 0 &&
+            [string match HB* [[[$iterm getInst] getMaster] getName]]} {
+            lappend names $name
+        }
+    }
     set count 0
-    foreach line [split $limits \n] {
-        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+    foreach name $names {
+        set load [$block findITerm $name]
+        if {$load eq "NULL"} {
             continue
         }
-        set load [$block findITerm $name]
-        if {$load eq "NULL" || ![$load isInputSignal]} {
+        # A driver's own pin over the limit, which sizing left, is a delay
+        # cell with no larger drive: on t23 hold34110 (HB1xp67) drove two
+        # SRAM data pins 22 um inside the SRAM row at 320.1 ps. A buffer in
+        # the free stretch nearest the centre of its loads takes them all.
+        if {[$load isOutputSignal]} {
+            set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"]
+            if {[llength $loads] == 0} {
+                continue
+            }
+            set x 0.0
+            set y 0.0
+            foreach pin $loads {
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+                set x [expr {$x + $load_x}]
+                set y [expr {$y + $load_y}]
+            }
+            set x [expr {$x / [llength $loads] / $dbu}]
+            set y [expr {$y / [llength $loads] / $dbu}]
+            set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $loads \
+                            -location [list $x $y] -buffer_name slew_rep]
+            set inst [$block findInst [get_full_name $buffer]]
+            if {[catch {place_free $inst $x $y} left]} {
+                puts "  $name: buffer [get_full_name $buffer] left to the legaliser: $left"
+                set left 0.0
+            }
+            incr count
+            puts [format "  %-40s buffer %s for %d loads %.1f um from (%.2f, %.2f) um" \
+                      $name [get_full_name $buffer] [llength $loads] $left $x $y]
+            continue
+        }
+        if {![$load isInputSignal]} {
             continue
         }
         set net [$load getNet]
@@ -145,11 +201,204 @@ proc repeat_violating_loads {} {
         set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
         set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins $name] \
                         -location [list $x $y] -buffer_name slew_rep]
+        set inst [$block findInst [get_full_name $buffer]]
+        if {[catch {place_free $inst $x $y} left]} {
+            puts "  $name: repeater [get_full_name $buffer] left to the legaliser: $left"
+            set left 0.0
+        }
         incr count
-        puts [format "  %-40s repeater %s at (%.2f, %.2f) um" $name [get_full_name $buffer] $x $y]
+        puts [format "  %-40s repeater %s %.1f um from (%.2f, %.2f) um" $name [get_full_name $buffer] $left $x $y]
     }
     puts "Repeaters on slew misses: $count"
     return $count
+}
+
+# Delay cells far from their nets
+# On run t23 the routed ECO left noc_rdata[162] 296 ps short of setup at SS,
+# 274 ps more than any other endpoint: a delay cell of the earlier hold
+# repair on that output (hold32672) stood at (847.6, 82.4) um, some 60 um
+# from its driver and its load, which lie near (888, 139.6) um, so the chain
+# drove two long wires at 283 and 310 ps of slew; four rounds of repair and
+# sizing left it. On trials t23a to t23e (run record t23) the closing
+# rounds moved such cells onto their nets, and the chain's cells and
+# repeaters went back and forth between the two places from round to round
+# (t23e: setup -274.3, -31.1, -223.0, -377.2 ps). A delay cell on a path
+# short of setup whose centre stands more than the given distance from the
+# centre of the other pins on its nets is taken out instead, and the hold repair of the same round puts
+# in what hold then needs, at the pins it serves. Cells held against repair
+# (the write lanes' pads) stay.
+proc remove_stray_delay_cells {distance} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set names {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 500 \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq "" || [get_property $cell is_hierarchical]} {
+                continue
+            }
+            if {[string match HB* [get_name [get_lib_cells -of_objects $cell]]]} {
+                lappend names [get_full_name $cell]
+            }
+        }
+    }
+    set strays {}
+    foreach name [lsort -unique $names] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst isFixed] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set x 0.0
+        set y 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst} {
+                    lassign [$other getAvgXY] found other_x other_y
+                    set x [expr {$x + $other_x}]
+                    set y [expr {$y + $other_y}]
+                    incr count
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                lassign [$bterm getFirstPinLocation] found other_x other_y
+                set x [expr {$x + $other_x}]
+                set y [expr {$y + $other_y}]
+                incr count
+            }
+        }
+        if {$count == 0} {
+            continue
+        }
+        set x [expr {$x / $count / $dbu}]
+        set y [expr {$y / $count / $dbu}]
+        lassign [inst_centre $inst] inst_x inst_y
+        set offset [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+        if {$offset > $distance} {
+            lappend strays $name
+            puts [format "  %-40s at (%.2f, %.2f) um, %.1f um from its nets' centre (%.2f, %.2f) um: taken out" \
+                      $name $inst_x $inst_y $offset $x $y]
+        }
+    }
+    # remove_buffers with no instance strips every buffer, so it is called
+    # only with names.
+    if {[llength $strays] > 0} {
+        remove_buffers {*}$strays
+    }
+    puts "Stray delay cells taken out: [llength $strays]"
+    return [llength $strays]
+}
+
+# Placement of the changes alone
+# On the routed layout the legaliser moves whatever it needs to, and it
+# takes as free only the places that the routing leaves open: on trials
+# t23a and t23b the closing rounds moved a slew repeater 99.8 um and clock
+# leaf buffers 102.1 and 52.3 um, and setup swung from -274.3 to -436.1 ps;
+# in a trial on the shift session's database, a cell put into a free
+# stretch of a row that check_placement passed went 28 to 75 um away. Each round
+# therefore records every placed cell's master and place before its edits.
+# The unchanged cells stay where they are, each new or changed cell goes
+# into the free stretch of a row nearest its own place, and check_placement
+# judges the result; the detailed router then routes round the new cells.
+proc placement_key {inst} {
+    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+proc placement_snapshot {} {
+    set snapshot [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set snapshot [$inst getName] [placement_key $inst]
+        }
+    }
+    return $snapshot
+}
+proc inside_region {inst} {
+    set box [$inst getBBox]
+    foreach region_box [[$inst getRegion] getBoundaries] {
+        if {[$box xMin] >= [$region_box xMin] && [$box xMax] <= [$region_box xMax] &&
+            [$box yMin] >= [$region_box yMin] && [$box yMax] <= [$region_box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc place_changes {snapshot} {
+    set changed {}
+    set fenced {}
+    set changed_fenced {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set name [$inst getName]
+        if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [placement_key $inst]} {
+            if {[$inst getRegion] ne "NULL"} {
+                lappend fenced $inst
+            } else {
+                lappend changed $inst
+            }
+        }
+    }
+    # A fenced cell takes the nearest free stretch too, when that lies in
+    # its fence; otherwise the legaliser places it. On trial t23d the
+    # legaliser took a repeater of a fenced chain (slew_rep61033)
+    # from (888.7, 139.6) to (847.4, 82.5) um, and setup fell from +1.1 to
+    # -122.0 ps.
+    set legalise {}
+    foreach inst $fenced {
+        lassign [inst_centre $inst] x y
+        set old_location [$inst getLocation]
+        set old_orient [$inst getOrient]
+        if {![catch {place_free $inst $x $y} left] && [inside_region $inst]} {
+            lappend changed_fenced $inst
+            if {$left > 5.0} {
+                puts [format "  %-40s placed %.1f um from (%.2f, %.2f) um in its fence" [$inst getName] $left $x $y]
+            }
+            continue
+        }
+        $inst setOrient $old_orient
+        $inst setLocation {*}$old_location
+        lappend legalise $inst
+    }
+    set fenced $legalise
+    set far 0
+    set worst 0.0
+    foreach inst $changed {
+        lassign [inst_centre $inst] x y
+        set left [place_free $inst $x $y]
+        set worst [expr {max($worst, $left)}]
+        if {$left > 5.0} {
+            incr far
+            puts [format "  %-40s placed %.1f um from (%.2f, %.2f) um" [$inst getName] $left $x $y]
+        }
+    }
+    # Fenced cells with no free stretch in their fence are left to the
+    # legaliser, which keeps them in it, with every other cell held.
+    if {[llength $fenced] > 0} {
+        set held {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $fenced $inst] < 0} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        }
+        detailed_placement
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement
+    puts [format "Placement: %d new or changed cells put into free stretches, %d of them over 5 um from their place (worst %.1f um); %d fenced ones in free stretches of their fences, %d legalised" \
+              [llength $changed] $far $worst [llength $changed_fenced] [llength $fenced]]
 }
 
 # Forwarded clock centring
@@ -214,12 +463,28 @@ proc centre_forward_clocks {} {
         # than the shortest pad moves it, a pad after the partition pin
         # moves the forwarded clock later, and the port buffer is chosen
         # again behind it.
+        # On trial t23f channel 6 kept setup 1.0 ps and hold 22.1 ps with the
+        # port buffer alone, under the closing rounds' setup margin, while an
+        # imbalance of 25 ps was asked for a pad; 15 ps is asked now, and a
+        # pad that leaves the window's worse side no better is taken out
+        # again, with the port buffer chosen before it.
         set pad ""
-        if {$new_hold - $new_setup > 25.0} {
+        if {$new_hold - $new_setup > 15.0} {
+            set unpadded [expr {min($new_setup, $new_hold)}]
             set pad [pad_lane $forward [lindex $write_pad_masters 0]]
             set pad_master [best_master $pad $write_pad_masters $channel]
-            set chosen [best_master $buffer $candidates $channel]
-            set pad "$pad $pad_master, "
+            set padded_buffer [best_master $buffer $candidates $channel]
+            lassign [window_slacks $channel] pad_setup pad_hold
+            if {min($pad_setup, $pad_hold) > $unpadded + 0.2} {
+                set chosen $padded_buffer
+                set pad "$pad $pad_master, "
+            } else {
+                remove_buffers $pad
+                replace_cell [get_cells $buffer] [lindex [get_lib_cells */$chosen] 0]
+                puts [format "Forwarded clock %d: a pad gave setup %.1f ps, hold %.1f ps, and was taken out" \
+                          $channel $pad_setup $pad_hold]
+                set pad ""
+            }
         }
         lassign [window_slacks $channel] new_setup new_hold
         puts [format "Forwarded clock %d: setup %.1f ps, hold %.1f ps with %s; %s%s: setup %.1f ps, hold %.1f ps" \
@@ -232,6 +497,12 @@ proc centre_forward_clocks {} {
 }
 set pad_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $pad_cells
+# The pads and resized port buffers are left to the legaliser, which puts
+# them where the routing leaves room. Put into the nearest free stretch of a
+# row instead (trials t23g and t23h), they came out of routing 5 to 12 ps
+# later than they were timed (channel 6: setup 21.8 ps, hold -2.1 ps, where
+# the choice had read 9.7 ps and 11.2 ps); the legaliser's place for
+# channel 7's pad (trial t23f) kept its choice within 0.3 ps.
 global_route -start_incremental
 set centred [centre_forward_clocks]
 set_dont_use $pad_cells
@@ -266,6 +537,7 @@ set close_setup_margin 3.0
 for {set round 1} {$round <= $close_rounds} {incr round} {
     lassign [worst_slacks] setup hold
     set misses [design_rule_misses]
+    set extracted_slews [free_test_nets slew_violators]
     puts [format "Closing round %d: setup %.1f ps, hold %.1f ps, %d slew or load misses" \
               $round $setup $hold $misses]
     if {$misses == 0 && $setup >= $close_setup_margin && $hold >= 0.0} {
@@ -275,20 +547,21 @@ for {set round 1} {$round <= $close_rounds} {incr round} {
         break
     }
     global_route -start_incremental
+    set snapshot [placement_snapshot]
     if {$setup < $close_setup_margin} {
+        remove_stray_delay_cells 20.0
         repair_timing -setup -skip_buffering -setup_margin $close_setup_margin
         upsize_failing_paths [sta::worst_slack_cmd min] 500 10.0
     }
     if {$misses > 0} {
         free_test_nets strengthen_violating_drivers
-        free_test_nets move_delay_cells_to_loads
-        free_test_nets repeat_violating_loads
+        free_test_nets [list repeat_violating_loads $extracted_slews]
     }
     lassign [worst_slacks] setup hold
     if {$hold < 0.0} {
         repair_timing -hold -hold_margin 8 -hold_missed_only
     }
-    detailed_placement
+    place_changes $snapshot
     global_route -end_incremental
     detailed_route -output_drc $reports/7_eco_close_drc.rpt -verbose 1
     reroute_markers $reports/7_eco_close_drc.rpt 3
