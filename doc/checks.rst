@@ -316,3 +316,31 @@ Write lanes at SS, eight instances      -37.0 to +38.2 ps                       
 Write lanes at FF, eight instances      -21.1 to +22.9 ps                           PASS
 Read lanes at SS and FF                 setup 594.4 ps, hold 55.9 ps at the least   PASS
 ======================================  ==========================================  ======
+
+Run t23 is the top laid out again on the RTL of commit 21386a7 with the
+partition of run r12 (run record t23). ``make checks CHECK_THREADS=3`` and
+the floorplan check ran on both final layouts; ``make checks`` failed on
+its flat core_clk figures alone.
+
+======================================  ==========================================  ======
+Check                                   Figure, run t23 (partition r12)             Result
+======================================  ==========================================  ======
+Partition scan shift, 3 chains          8,602 flops                                 PASS
+Top scan shift, 25 chains               84,973 flops                                PASS
+SLVT share, partition                   5.1% of 20,625 cells                        PASS
+SLVT share, top                         7.8% of 72,563 cells                        PASS
+Four-state outputs (RTL)                27 outputs known in 807 samples             PASS
+Read return runs (RTL)                  rready (994 beats per kcycle),              PASS
+                                        return_wait (5 cycles, broadcast 6
+                                        cycles), reset_return
+``core_clk``, flat over both levels     766.3 ps insertion, 154.0 ps skew over      FAIL
+                                        62,061 flops
+``phyN_dfi_clk``, flat                  138.6 ps insertion, 6.1 ps skew             PASS
+``phyN_rd_clk``, flat                   166.9 ps insertion, 4.9 ps capture skew     PASS
+Write lanes at SS, eight instances      -35.9 to +37.8 ps                           PASS
+Write lanes at FF, eight instances      -19.2 to +22.9 ps                           PASS
+Read lanes at SS and FF                 every setup and hold margin at 0 or more    PASS
+Floorplan check, both levels            partition 59.6% at the start, north band    PASS
+                                        cut at 55.4% of its tracks, channels
+                                        11.66 um
+======================================  ==========================================  ======

@@ -68,8 +68,8 @@ again by the timer, so they name that register as ``-reference_pin`` and need
 no helper. Sign-off at FF can choose another register of the same tree.
 
 The last hand-off run (``make handoff HANDOFF_LAYOUTS=`` with two jobs,
-336 s) took both levels from the current layouts, the partition of run r11
-and the top of run t21. Every view was built and read back, as the next
+427 s) took both levels from the current layouts, the partition of run r12
+and the top of run t23. Every view was built and read back, as the next
 table shows.
 
 =================  ===================================  ===================================
@@ -81,8 +81,8 @@ LEF abstract       1,269 signal pins, VDD and VSS,      5,737 signal pins, VDD a
                    obstructions M1 to M6                obstructions M1 to M9
 Liberty, func      3 built and read back, 3 clocks      3 built and read back, 17 clocks
 Liberty, shift     3 built and read back, scan_clk      3 built and read back, scan_clk
-Netlist, SPEF,     read back, worst setup +14.3 ps      read back, worst setup +3.1 ps
-SDC (func)         and hold +18.4 ps at SS              and hold +2.6 ps at SS
+Netlist, SPEF,     read back, worst setup +19.2 ps      read back, worst setup +6.7 ps
+SDC (func)         and hold +11.1 ps at SS              and hold +7.1 ps at SS
 Netlist, SPEF,     read back                            read back
 SDC (shift)
 =================  ===================================  ===================================
@@ -92,18 +92,14 @@ The read-back times the views with the timer but is no sign-off.
 2.2 Sign-off State
 ------------------
 
-The partition passes its whole sign-off on the RTL of commit 6e894d5 (run
-r11, SIGNOFF PASS, recorded with ``--record``): setup and hold in both modes
+The partition passes its whole sign-off on the RTL of commit 21386a7 (run
+r12, SIGNOFF PASS, recorded with ``--record``): setup and hold in both modes
 at every corner, electrical limits, clocks, LVS, DRC, routing, the power
 grid, IR drop, power, the constraint checks and the function and logic
-checks. The top's layout on that RTL (run t21) failed its whole sign-off on
-the electrical check, three pins over the slew limit behind hold cells of
-the clock ECO stage, and on the levels check, because the partition's RTL
-changed while it ran. The same layout with that stage mended (run
-t22) passes the slack, clocks and electrical checks, the only ones run
-on it. The top's last passing whole sign-off is run t18, on the RTL before
-commit 6e894d5. The command queue's mend of commit 21386a7 has not been
-laid out at either level. Section 9 lists these items and the targets that
+checks. The top was laid out on that RTL with r12's views in run t23. Its
+whole sign-off was running when this was written; run record t23 gives its
+verdict. The top's last whole sign-off that passed is run t18, on the RTL
+before commit 6e894d5. Section 9 lists the open items and the targets that
 are still missed, which ``signoff/pending`` also lists. The open items of
 the design are listed in the Design Review.
 
@@ -113,13 +109,14 @@ the design are listed in the Design Review.
 3.1 Outline
 -----------
 
-The partition's outline follows its netlist at 24 queue entries. The
-floorplan script sizes the core for 58% utilization at 2:1 and adds two rows
-of margin. A netlist that has grown since the freeze is placed denser, up to
-60%, so that the die stays within the outline goal of 5,700 um2. Run r11
-starts at 60.0% and so misses the specification's starting utilization of
-58%: its cell area of 3,291.8 um2 would need a die of about 5,850 um2 at
-58%. The top is a rectangle near 9:1, and its height is the partition
+The partition's outline is the slot that the top's floorplan gives each of
+its eight partitions, 105.84 x 53.46 um, within the outline goal of 5,700
+um2; the top was laid out around it. The floorplan script keeps that die,
+takes the core one row in from each edge and places the pins and straps at
+fixed offsets from the die's corner, so that a new netlist fills the same
+outline. Run r12 starts at 59.6% and so misses the specification's starting
+utilization of 58%: its cell area of 3,323.0 um2 would need a die of about
+5,820 um2 at 58%. The top is a rectangle near 9:1, and its height is the partition
 height plus the north band that carries the top's horizontal wiring. Both
 outlines are given below.
 
@@ -130,7 +127,7 @@ Level                  Outline                      Area           Basis
 ``psb_top``            1,665.684 x 185.22 um        308,518 um2    Design Plan, section 7.5
 =====================  ===========================  =============  ==============================
 
-In the layout of run t21 (placed in run t19) the partition row spans 928.4 um of the top's south
+In the layout of run t23 the partition row spans 928.4 um of the top's south
 edge, nearly centred, with 368.5 um of die west of ``u_ch0`` and 368.8 um
 east of ``u_ch7``. The PHY abuts the partition row, and the ends of the south
 edge carry no pin.
@@ -214,13 +211,14 @@ from that power. The figures are the following.
 =================  ==========  ====================  ============================
 Level              Power       IR drop, worst rail   Run
 =================  ==========  ====================  ============================
-``psb_channel``    7.37 mW     0.32%                 r11, whole sign-off
+``psb_channel``    7.38 mW     0.33%                 r12, whole sign-off
 ``psb_top``        204.0 mW    1.23% (VSS)           t21, whole sign-off (failed
                                                      its electrical check)
 =================  ==========  ====================  ============================
 
-The top's power counts the eight partitions at r11's figure (7.368 mW
-each). The SRAMs count only with what their typical Liberty view gives, so
+The top's figures are t21's, whose power counts the eight partitions at
+r11's figure (7.368 mW each); t23's whole sign-off had not ended when this
+was written. The SRAMs count only with what their typical Liberty view gives, so
 the top's power and IR drop are estimates. The top's VDD drop is 1.22%.
 
 5. Clocks, Resets and Modes
@@ -253,9 +251,9 @@ table, taken from flat timing of both levels at SS (``make clock-report``).
 ====================  ==============  ==============  ================================
 Clock                 Insertion       Skew            Layout
 ====================  ==============  ==============  ================================
-``core_clk``          802.9 ps        187.5 ps        run t21
-``phyN_dfi_clk``      139.8 ps        7.1 ps          run t21
-``phyN_rd_clk``       165.8 ps        5.5 ps          run t21, capture flops
+``core_clk``          766.3 ps        154.0 ps        run t23
+``phyN_dfi_clk``      138.6 ps        6.1 ps          run t23
+``phyN_rd_clk``       166.9 ps        4.9 ps          run t23, capture flops
 ====================  ==============  ==============  ================================
 
 The PHY clock rows give the worst of the eight channels. The core_clk
@@ -346,16 +344,16 @@ as listed below.
 Chain        Domain                       Length
 ===========  ===========================  ==========================
 0            top, core_clk                16,157 flops
-3N + 1       channel N, core_clk          5,712 flops
+3N + 1       channel N, core_clk          5,736 flops
 3N + 2       channel N, dfi_clk           816 flops
 3N + 3       channel N, rd_clk            2,050 flops
 ===========  ===========================  ==========================
 
-The lengths are those of the layouts of run t21 (top) and run r11
+The lengths are those of the layouts of run t23 (top) and run r12
 (partition, 24 queue entries). ``make scan-psb_top`` shifted every chain
-through at those lengths on the netlist of run t21, and
+through at those lengths on the netlist of run t23, and
 ``make scan-psb_channel`` shifted the partition's three chains on the
-netlist of run r11. The chains are stitched in the layout by location after
+netlist of run r12. The chains are stitched in the layout by location after
 global placement, so ``scan_out`` is 0 in RTL simulation. At 100 MHz the
 top's chain takes about 161 us to load, and the longest partition chain
 about 57 us.
@@ -401,8 +399,8 @@ traffic behind it are given in the Interface Specification, section 10.4.
 --------------
 
 The table below gives each lane of the eight placed channels, from flat
-timing of both levels (``make lane-skew``) on the layouts of run t21 (top)
-and run r11 (partition). A write lane's figures are the earliest and latest
+timing of both levels (``make lane-skew``) on the layouts of run t23 (top)
+and run r12 (partition). A write lane's figures are the earliest and latest
 switching of its 36 pins against the forwarded clock edge, in ps, which
 must lie within -62 to +62. A read lane's figures are the setup and hold slack of its capture
 flops, in ps, for data that changes 100 to 550 ps after ``phyN_rd_clk``, and
@@ -413,86 +411,86 @@ the two ``phyN_rvalid`` pins. The table was written by
 =======  =====  =============  ============  =============  ============  ======
 Channel  Lane   SS write       SS read       FF write       FF read       Result
 =======  =====  =============  ============  =============  ============  ======
-0        0      -32.0 to 29.0  608.9 / 73.5  -18.9 to 16.4  647.7 / 62.7  PASS
-0        1      -32.2 to 24.1  607.7 / 72.9  -18.9 to 13.8  646.7 / 63.6  PASS
-0        2      -32.9 to 23.6  605.7 / 58.1  -20.0 to 13.3  645.5 / 59.5  PASS
-0        3      -34.4 to 36.1  605.9 / 56.4  -20.3 to 21.2  645.6 / 57.9  PASS
-0        4      -34.1 to 37.1  607.0 / 56.2  -20.1 to 21.8  645.3 / 58.4  PASS
-0        5      -33.3 to 34.2  594.6 / 57.6  -20.1 to 20.6  639.6 / 58.3  PASS
-0        6      -32.5 to 24.0  603.4 / 61.6  -19.6 to 13.7  643.9 / 60.8  PASS
-0        7      -35.0 to 25.5  601.4 / 58.3  -19.6 to 14.1  644.0 / 58.6  PASS
-0        cmd    -33.9 to 36.6  -             -20.2 to 22.1  -             PASS
-0        valid  -              621.4 / 60.3  -              651.4 / 59.5  PASS
-1        0      -36.0 to 25.8  608.8 / 73.7  -20.3 to 15.3  647.7 / 62.8  PASS
-1        1      -36.2 to 20.5  607.3 / 73.2  -20.3 to 12.5  646.5 / 63.6  PASS
-1        2      -36.5 to 21.2  605.5 / 58.1  -20.6 to 12.1  645.4 / 59.6  PASS
-1        3      -36.3 to 32.4  605.8 / 56.7  -21.0 to 20.3  645.6 / 58.0  PASS
-1        4      -35.8 to 33.9  607.3 / 56.4  -20.7 to 20.8  645.5 / 58.5  PASS
-1        5      -36.4 to 30.7  594.6 / 57.7  -20.7 to 19.4  639.6 / 58.4  PASS
-1        6      -36.3 to 20.5  603.2 / 61.8  -20.7 to 12.5  643.9 / 61.0  PASS
-1        7      -36.1 to 30.0  601.1 / 58.3  -20.3 to 18.6  643.9 / 58.6  PASS
-1        cmd    -35.9 to 33.3  -             -20.7 to 21.0  -             PASS
-1        valid  -              621.4 / 60.4  -              651.4 / 59.6  PASS
-2        0      -35.5 to 29.9  608.9 / 73.6  -15.2 to 17.5  647.7 / 62.7  PASS
-2        1      -24.1 to 28.6  607.6 / 73.1  -13.1 to 16.5  646.6 / 63.7  PASS
-2        2      -24.8 to 28.5  605.6 / 58.2  -14.2 to 16.2  645.4 / 59.5  PASS
-2        3      -27.1 to 35.4  605.8 / 57.0  -14.6 to 22.1  645.5 / 58.2  PASS
-2        4      -29.4 to 37.1  607.6 / 56.0  -14.3 to 22.9  645.6 / 58.3  PASS
-2        5      -25.3 to 34.2  594.6 / 57.7  -14.4 to 21.6  639.6 / 58.4  PASS
-2        6      -24.5 to 28.9  603.2 / 62.2  -14.0 to 16.7  643.9 / 61.2  PASS
-2        7      -24.6 to 32.0  601.2 / 58.4  -13.8 to 21.9  643.9 / 58.7  PASS
-2        cmd    -25.9 to 36.4  -             -14.5 to 22.9  -             PASS
-2        valid  -              621.6 / 60.3  -              651.4 / 59.5  PASS
-3        0      -34.2 to 30.9  608.9 / 73.5  -17.0 to 15.8  647.7 / 62.7  PASS
-3        1      -22.8 to 29.7  607.6 / 73.1  -14.9 to 14.9  646.7 / 63.7  PASS
-3        2      -23.5 to 29.6  605.6 / 58.3  -15.9 to 14.6  645.4 / 59.5  PASS
-3        3      -25.8 to 36.4  605.7 / 56.7  -16.4 to 20.5  645.5 / 58.1  PASS
-3        4      -28.2 to 38.1  607.5 / 56.1  -16.0 to 21.2  645.6 / 58.6  PASS
-3        5      -24.0 to 35.2  594.4 / 57.8  -16.1 to 20.0  639.5 / 58.4  PASS
-3        6      -23.3 to 30.0  603.3 / 61.8  -15.7 to 15.0  643.9 / 61.0  PASS
-3        7      -37.0 to 30.2  601.0 / 58.3  -18.9 to 15.1  643.9 / 58.6  PASS
-3        cmd    -24.5 to 37.4  -             -16.2 to 21.3  -             PASS
-3        valid  -              621.3 / 60.2  -              651.4 / 59.5  PASS
-4        0      -34.1 to 31.0  608.7 / 73.7  -16.9 to 15.9  647.7 / 62.8  PASS
-4        1      -22.7 to 29.8  607.2 / 73.1  -14.8 to 15.0  646.5 / 63.6  PASS
-4        2      -23.4 to 29.7  605.4 / 58.3  -15.9 to 14.6  645.4 / 59.6  PASS
-4        3      -25.8 to 36.4  605.7 / 56.6  -16.3 to 20.6  645.5 / 58.0  PASS
-4        4      -28.1 to 38.2  607.3 / 56.0  -15.9 to 21.3  645.5 / 58.4  PASS
-4        5      -23.8 to 35.4  594.4 / 57.8  -16.0 to 20.2  639.5 / 58.4  PASS
-4        6      -23.2 to 30.0  603.2 / 61.8  -15.6 to 15.1  643.9 / 61.0  PASS
-4        7      -36.9 to 30.4  601.2 / 58.5  -18.8 to 15.2  643.9 / 58.7  PASS
-4        cmd    -24.5 to 37.5  -             -16.2 to 21.4  -             PASS
-4        valid  -              621.2 / 60.5  -              651.3 / 59.6  PASS
-5        0      -27.4 to 32.6  609.0 / 73.4  -17.3 to 20.8  647.7 / 62.6  PASS
-5        1      -27.6 to 25.9  607.6 / 73.2  -17.3 to 13.0  646.7 / 63.6  PASS
-5        2      -28.2 to 25.8  605.7 / 58.1  -18.3 to 12.6  645.5 / 59.4  PASS
-5        3      -30.5 to 32.6  605.9 / 56.4  -18.8 to 18.6  645.6 / 57.9  PASS
-5        4      -33.0 to 34.3  607.3 / 55.9  -18.4 to 19.3  645.5 / 58.3  PASS
-5        5      -28.7 to 31.4  594.7 / 57.5  -18.6 to 18.1  639.7 / 58.3  PASS
-5        6      -28.1 to 26.0  603.5 / 61.7  -18.1 to 13.1  644.0 / 60.9  PASS
-5        7      -28.0 to 29.3  601.3 / 58.2  -17.9 to 18.4  644.0 / 58.5  PASS
-5        cmd    -29.3 to 33.5  -             -18.7 to 19.3  -             PASS
-5        valid  -              621.7 / 60.1  -              651.5 / 59.4  PASS
-6        0      -32.4 to 28.5  608.8 / 73.5  -19.1 to 16.1  647.7 / 62.7  PASS
-6        1      -32.5 to 23.5  607.4 / 73.2  -19.1 to 13.5  646.5 / 63.7  PASS
-6        2      -33.0 to 23.5  605.3 / 58.2  -20.0 to 13.2  645.3 / 59.6  PASS
-6        3      -34.6 to 35.5  605.7 / 56.9  -20.6 to 21.1  645.5 / 58.2  PASS
-6        4      -36.8 to 36.7  607.0 / 56.0  -20.1 to 21.6  645.3 / 58.4  PASS
-6        5      -33.6 to 33.9  594.6 / 57.6  -20.3 to 20.5  639.6 / 58.4  PASS
-6        6      -33.0 to 23.8  603.4 / 61.7  -19.9 to 13.6  643.9 / 60.9  PASS
-6        7      -35.4 to 25.2  601.0 / 58.6  -19.7 to 13.7  643.9 / 58.8  PASS
-6        cmd    -34.3 to 36.1  -             -20.5 to 21.9  -             PASS
-6        valid  -              621.4 / 60.2  -              651.4 / 59.5  PASS
-7        0      -35.0 to 28.7  608.9 / 73.6  -20.0 to 19.4  647.7 / 62.8  PASS
-7        1      -34.6 to 25.6  607.5 / 73.2  -20.0 to 13.8  646.6 / 63.6  PASS
-7        2      -35.2 to 25.3  605.5 / 58.1  -21.1 to 13.4  645.4 / 59.5  PASS
-7        3      -36.5 to 33.5  605.7 / 56.7  -21.1 to 19.6  645.5 / 58.1  PASS
-7        4      -36.5 to 33.1  607.3 / 56.0  -20.6 to 19.6  645.4 / 58.6  PASS
-7        5      -35.7 to 30.9  594.5 / 57.7  -21.1 to 19.1  639.6 / 58.5  PASS
-7        6      -35.3 to 25.8  603.2 / 61.9  -20.9 to 13.9  643.9 / 61.0  PASS
-7        7      -35.1 to 36.5  601.1 / 58.3  -20.7 to 20.3  643.9 / 58.6  PASS
-7        cmd    -36.4 to 33.8  -             -21.0 to 20.0  -             PASS
-7        valid  -              621.2 / 60.4  -              651.4 / 59.6  PASS
+0        0      -34.1 to 32.6  595.6 / 60.6  -17.5 to 21.8  641.8 / 59.8  PASS
+0        1      -30.1 to 32.1  599.8 / 76.6  -14.0 to 20.4  643.5 / 65.5  PASS
+0        2      -31.3 to 32.9  598.1 / 57.4  -15.5 to 21.2  641.7 / 58.8  PASS
+0        3      -31.1 to 32.7  599.6 / 54.7  -15.3 to 20.8  642.7 / 57.3  PASS
+0        4      -31.9 to 33.9  602.1 / 54.6  -16.1 to 21.2  643.5 / 56.7  PASS
+0        5      -31.5 to 31.6  605.5 / 53.7  -15.5 to 20.4  645.2 / 55.9  PASS
+0        6      -33.4 to 32.0  601.3 / 54.7  -17.2 to 20.5  644.4 / 55.3  PASS
+0        7      -33.9 to 32.5  603.1 / 56.1  -17.6 to 21.3  645.4 / 56.7  PASS
+0        cmd    -31.8 to 31.8  -             -15.8 to 19.0  -             PASS
+0        valid  -              630.3 / 55.4  -              654.8 / 57.3  PASS
+1        0      -33.5 to 32.5  595.4 / 60.7  -17.1 to 21.8  641.7 / 59.8  PASS
+1        1      -30.1 to 32.2  599.8 / 76.8  -14.0 to 20.4  643.5 / 65.6  PASS
+1        2      -31.2 to 32.9  598.4 / 57.6  -15.5 to 21.2  641.8 / 58.8  PASS
+1        3      -31.0 to 32.7  599.5 / 54.8  -15.3 to 20.8  642.6 / 57.4  PASS
+1        4      -31.5 to 33.9  601.8 / 54.8  -16.0 to 21.2  643.4 / 56.9  PASS
+1        5      -31.6 to 31.6  605.4 / 53.7  -15.6 to 20.4  645.2 / 56.1  PASS
+1        6      -33.3 to 32.1  601.2 / 55.1  -17.2 to 20.5  644.3 / 55.5  PASS
+1        7      -31.2 to 32.5  603.0 / 56.3  -15.1 to 21.3  645.4 / 56.8  PASS
+1        cmd    -31.8 to 31.8  -             -15.8 to 19.1  -             PASS
+1        valid  -              630.3 / 55.6  -              654.8 / 57.4  PASS
+2        0      -34.0 to 32.5  595.5 / 60.9  -17.3 to 21.8  641.7 / 59.9  PASS
+2        1      -30.2 to 32.2  599.8 / 76.8  -14.0 to 20.4  643.5 / 65.6  PASS
+2        2      -31.3 to 32.9  598.3 / 57.6  -15.5 to 21.1  641.8 / 58.9  PASS
+2        3      -31.1 to 32.6  599.3 / 54.9  -15.3 to 20.8  642.6 / 57.4  PASS
+2        4      -31.6 to 33.9  601.9 / 54.8  -16.1 to 21.2  643.4 / 56.9  PASS
+2        5      -31.6 to 31.5  605.4 / 53.7  -15.6 to 20.4  645.2 / 56.1  PASS
+2        6      -33.5 to 32.1  601.1 / 55.3  -17.2 to 20.5  644.3 / 55.6  PASS
+2        7      -34.0 to 32.5  602.9 / 56.4  -17.6 to 21.4  645.3 / 56.8  PASS
+2        cmd    -31.9 to 31.7  -             -15.8 to 19.0  -             PASS
+2        valid  -              630.1 / 55.6  -              654.7 / 57.4  PASS
+3        0      -33.9 to 32.6  595.4 / 60.8  -17.3 to 21.8  641.7 / 59.9  PASS
+3        1      -30.1 to 32.1  599.7 / 76.7  -14.0 to 20.4  643.4 / 65.6  PASS
+3        2      -31.2 to 32.9  598.3 / 57.6  -15.5 to 21.2  641.8 / 58.9  PASS
+3        3      -31.0 to 32.7  599.6 / 54.9  -15.2 to 20.8  642.7 / 57.4  PASS
+3        4      -31.9 to 34.0  602.0 / 55.0  -16.1 to 21.2  643.5 / 57.0  PASS
+3        5      -31.5 to 31.6  605.4 / 53.7  -15.5 to 20.4  645.2 / 56.0  PASS
+3        6      -33.3 to 32.0  601.3 / 54.9  -17.1 to 20.5  644.4 / 55.5  PASS
+3        7      -33.8 to 32.6  602.9 / 56.3  -17.5 to 21.4  645.3 / 56.8  PASS
+3        cmd    -31.8 to 31.7  -             -16.1 to 19.0  -             PASS
+3        valid  -              630.2 / 55.7  -              654.7 / 57.4  PASS
+4        0      -33.6 to 32.5  595.4 / 60.8  -17.2 to 21.8  641.6 / 59.9  PASS
+4        1      -30.2 to 32.2  599.8 / 76.8  -14.0 to 20.4  643.5 / 65.6  PASS
+4        2      -31.3 to 32.9  598.2 / 57.7  -15.5 to 21.1  641.8 / 58.9  PASS
+4        3      -31.1 to 32.6  599.5 / 54.9  -15.3 to 20.8  642.6 / 57.4  PASS
+4        4      -31.5 to 33.9  601.9 / 54.7  -16.0 to 21.2  643.4 / 56.8  PASS
+4        5      -31.6 to 31.5  605.5 / 53.7  -15.6 to 20.4  645.2 / 56.1  PASS
+4        6      -33.4 to 32.0  601.3 / 54.9  -17.2 to 20.5  644.4 / 55.5  PASS
+4        7      -33.9 to 32.5  602.9 / 56.4  -17.8 to 21.3  645.3 / 56.9  PASS
+4        cmd    -31.8 to 31.7  -             -16.1 to 19.0  -             PASS
+4        valid  -              630.0 / 55.6  -              654.7 / 57.4  PASS
+5        0      -33.9 to 32.5  595.6 / 60.7  -17.3 to 21.8  641.7 / 59.8  PASS
+5        1      -30.2 to 32.0  600.0 / 76.5  -14.0 to 20.4  643.4 / 65.5  PASS
+5        2      -31.3 to 32.9  598.4 / 57.5  -15.5 to 21.2  641.9 / 58.8  PASS
+5        3      -31.1 to 32.6  599.6 / 54.7  -15.3 to 20.8  642.7 / 57.2  PASS
+5        4      -31.9 to 33.9  602.0 / 54.7  -16.1 to 21.2  643.5 / 56.8  PASS
+5        5      -31.6 to 31.5  605.5 / 53.6  -15.6 to 20.4  645.3 / 56.0  PASS
+5        6      -33.4 to 32.0  601.4 / 54.8  -17.2 to 20.5  644.4 / 55.4  PASS
+5        7      -31.2 to 32.6  603.1 / 56.5  -15.1 to 21.4  645.4 / 56.7  PASS
+5        cmd    -31.8 to 31.7  -             -16.1 to 19.0  -             PASS
+5        valid  -              630.4 / 55.4  -              654.9 / 57.3  PASS
+6        0      -35.9 to 35.6  595.4 / 60.9  -18.8 to 22.9  641.7 / 59.9  PASS
+6        1      -35.2 to 34.2  599.7 / 76.7  -17.2 to 21.6  643.5 / 65.6  PASS
+6        2      -35.9 to 36.3  598.3 / 57.7  -17.4 to 22.5  641.8 / 58.9  PASS
+6        3      -34.2 to 35.7  599.6 / 55.0  -16.9 to 21.9  642.7 / 57.4  PASS
+6        4      -35.3 to 37.1  601.7 / 54.9  -18.0 to 22.3  643.3 / 56.9  PASS
+6        5      -34.5 to 34.5  605.4 / 53.7  -17.1 to 21.4  645.2 / 56.1  PASS
+6        6      -35.1 to 34.7  601.2 / 55.0  -18.5 to 21.6  644.3 / 55.5  PASS
+6        7      -35.6 to 35.8  602.8 / 56.5  -19.2 to 22.6  645.3 / 56.9  PASS
+6        cmd    -35.2 to 35.0  -             -17.9 to 20.3  -             PASS
+6        valid  -              630.2 / 55.6  -              654.8 / 57.4  PASS
+7        0      -34.3 to 37.8  595.4 / 60.7  -17.3 to 21.7  641.7 / 59.8  PASS
+7        1      -33.8 to 37.6  599.7 / 76.9  -17.5 to 21.0  643.5 / 65.6  PASS
+7        2      -34.8 to 37.7  598.3 / 57.7  -17.7 to 20.8  641.8 / 58.9  PASS
+7        3      -34.6 to 37.8  599.6 / 55.0  -18.1 to 20.6  642.7 / 57.4  PASS
+7        4      -34.5 to 37.4  601.5 / 54.8  -18.3 to 20.3  643.2 / 56.9  PASS
+7        5      -34.5 to 37.7  605.3 / 53.8  -17.8 to 20.5  645.2 / 56.0  PASS
+7        6      -34.4 to 37.7  601.2 / 54.8  -17.2 to 20.8  644.3 / 55.4  PASS
+7        7      -34.7 to 37.5  602.9 / 56.3  -17.7 to 20.9  645.3 / 56.8  PASS
+7        cmd    -34.2 to 36.3  -             -18.1 to 19.0  -             PASS
+7        valid  -              630.3 / 55.6  -              654.8 / 57.4  PASS
 =======  =====  =============  ============  =============  ============  ======
 
 80 of 80 rows pass at both corners (SS report PASS, FF report PASS).
@@ -567,21 +565,18 @@ The integrator must meet the following rules.
 9. Open Items
 =============
 
-Neither level is signed off on the current RTL. The partition passes its
-whole sign-off on the RTL of commit 6e894d5 (run r11). The top's layout on
-that RTL (run t21) fails the electrical check of its whole sign-off, and
-the mended layout (run t22) passed only the checks that were run on it.
-The command queue's mend of commit 21386a7 has no layout yet. Two targets
-of the specification are missed, and ``signoff/pending`` holds them: flat
-core_clk insertion and skew, which three attempts have missed, and the
-partition's starting utilization. The table lists them.
+The partition passes its whole sign-off on the current RTL (run r12). The
+top's layout on that RTL (run t23) was in its whole sign-off when this was
+written. Two targets of the specification are missed, and
+``signoff/pending`` holds them: flat core_clk insertion and skew, which
+three attempts have missed, and the partition's starting utilization. The
+table lists them.
 
 ===========================  ==========================================  ==========
 Item                         Figure                                      Run
 ===========================  ==========================================  ==========
-Flat core_clk insertion      802.9 ps, limit 595 ps                      t21
-Flat core_clk skew           187.5 ps, limit 100 ps                      t21
-Partition utilization        60.0% at the start, target 58%              r11
-Slew behind hold cells       537.7 ps at SS, limit 320 ps (3 pins)       t21
-Whole sign-off of the top    not run on t22                              t22
+Flat core_clk insertion      766.3 ps, limit 595 ps                      t23
+Flat core_clk skew           154.0 ps, limit 100 ps                      t23
+Partition utilization        59.6% at the start, target 58%              r12
+Whole sign-off of the top    running when this was written               t23
 ===========================  ==========================================  ==========

@@ -511,7 +511,10 @@ utilization of 58% the partition needs 4,300 / 0.58 = 7,414 um². A 2:1 outline
 of that area has a height of sqrt(7,414 / 2) = 60.9 um, so the partition is
 planned at 122 x 61 um (7,442 um², 57.8%). The floorplan script sizes the
 outline in the same way from the synthesized cell area. The netlist with 24
-queue entries (15,679 cells) gives 105.462 x 53.46 um at 58.0%.
+queue entries (15,679 cells) gives 105.462 x 53.46 um at 58.0%. Since
+commit 8c92366 the outline stays at 105.84 x 53.46 um, the slot that the
+top's floorplan gives each partition, with the core one row in from each
+edge; the netlist of run r12 starts there at 59.6% (section 14).
 
 Inside the partition, the write output flops and read capture flops lie in a
 south band beside their pins, the FIFOs in a middle band, and the queue,
@@ -1116,13 +1119,16 @@ gave no ``st_error``, and some refresh settings stopped every stream. Sections
 6.1, 9.2, 9.5, 10.3 and 12.1 of the Interface Specification give the rules
 that the mended RTL keeps. The sequencer sends the ALIGN command of section
 9.2, and the configuration unit refuses a TIMING packet below the bound of
-section 6.1. The partition's outline is sized from its cell area, so it grew
-with the mends.
+section 6.1. The partition's outline was sized from its cell area, so it
+grew with those mends to 105.84 x 53.46 um. Since commit 8c92366 the outline
+stays there, the slot that the top's floorplan gives each partition, and the
+command queue's per-entry flags of commit 21386a7 fill it denser.
 
-The outlines frozen with the RTL and those of the current layouts (runs r11
-and t18) are listed below. The partition of r11 starts at 60.0% utilization,
-because its floorplan keeps the die within the outline goal of 5,700 um2 as
-the netlist grows, and so misses the starting utilization of 58%.
+The outlines frozen with the RTL and those of the current layouts (runs r12
+and t23) are listed below. The partition of r12 starts at 59.6% utilization,
+with its core one row in from each edge of that outline, and so misses the
+starting utilization of 58%, at which its netlist would need a die of about
+5,820 um2, over the outline goal of 5,700 um2.
 
 ===============  =====================  =====================  ============
 Level            Frozen die             Current die            Current area
