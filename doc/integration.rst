@@ -96,11 +96,11 @@ The partition passes its whole sign-off on the RTL of commit 21386a7 (run
 r12, SIGNOFF PASS, recorded with ``--record``): setup and hold in both modes
 at every corner, electrical limits, clocks, LVS, DRC, routing, the power
 grid, IR drop, power, the constraint checks and the function and logic
-checks. The top was laid out on that RTL with r12's views in run t23. Its
-whole sign-off was running when this was written; run record t23 gives its
-verdict. The top's last whole sign-off that passed is run t18, on the RTL
-before commit 6e894d5. Section 9 lists the open items and the targets that
-are still missed, which ``signoff/pending`` also lists. The open items of
+checks. The top, laid out on that RTL with r12's views in run t23, passes
+its whole sign-off on the same checks (SIGNOFF PASS, recorded with
+``--record``): setup +9.9 ps at SS and hold +5.95 ps. Section 9 lists the
+open items and the targets that are still missed, which ``signoff/pending``
+also lists. The open items of
 the design are listed in the Design Review.
 
 3. Outline and Pins
@@ -212,14 +212,12 @@ from that power. The figures are the following.
 Level              Power       IR drop, worst rail   Run
 =================  ==========  ====================  ============================
 ``psb_channel``    7.38 mW     0.33%                 r12, whole sign-off
-``psb_top``        204.0 mW    1.23% (VSS)           t21, whole sign-off (failed
-                                                     its electrical check)
+``psb_top``        203.7 mW    1.23% (VSS)           t23, whole sign-off
 =================  ==========  ====================  ============================
 
-The top's figures are t21's, whose power counts the eight partitions at
-r11's figure (7.368 mW each); t23's whole sign-off had not ended when this
-was written. The SRAMs count only with what their typical Liberty view gives, so
-the top's power and IR drop are estimates. The top's VDD drop is 1.22%.
+The top's power counts the eight partitions at r12's figure (7.376 mW
+each). The SRAMs count only with what their typical Liberty view gives, so
+the top's power and IR drop are estimates. The top's VDD drop is 1.23%.
 
 5. Clocks, Resets and Modes
 ===========================
@@ -565,9 +563,8 @@ The integrator must meet the following rules.
 9. Open Items
 =============
 
-The partition passes its whole sign-off on the current RTL (run r12). The
-top's layout on that RTL (run t23) was in its whole sign-off when this was
-written. Two targets of the specification are missed, and
+Both levels pass their whole sign-off on the current RTL (runs r12 and
+t23). Two targets of the specification are missed, and
 ``signoff/pending`` holds them: flat core_clk insertion and skew, which
 three attempts have missed, and the partition's starting utilization. The
 table lists them.
@@ -578,5 +575,4 @@ Item                         Figure                                      Run
 Flat core_clk insertion      766.3 ps, limit 595 ps                      t23
 Flat core_clk skew           154.0 ps, limit 100 ps                      t23
 Partition utilization        59.6% at the start, target 58%              r12
-Whole sign-off of the top    running when this was written               t23
 ===========================  ==========================================  ==========

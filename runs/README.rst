@@ -31,7 +31,7 @@ heights (run record t10, section 1); t10c's WNS is the flow's own figure
 at global route, with the first version of the trunk.
 Run t11 ran only part of sign-off (slack, electrical, clocks, IR drop, LVS
 and routing): its WNS and hold are sign-off's over both modes and all six
-corners, and no setup endpoint failed. Run t12 gives the slack of its whole sign-off, which was stopped before its clocks and routing checks ended, and its DRC counts the flow's 42 router markers and the deck's four. Trial t13 (run record t12, section 5) gives the slack of a sign-off run with ``--only slack,electrical,routing``. Trials t14a and t14 and run t15 (run record t15) were stopped in the routed ECO and had no sign-off run: their WNS and hold are the flow's own worst figures over its scenes after the last ECO round reached, SS setup and FF hold, and t15's overflow is that of its global route. Trial t16a (run record t16) ran t15's placement with the new trunk and estimates to detailed routing: its WNS and TNS are the flow's at global route. Run t16 ran to GDS and through sign-off groups (``--only``): WNS and TNS are sign-off's slack check over both modes and six corners, which found no hold miss, DRC counts sign-off's routing check (none; the decks had not ended), and area is the flow's design area. Run t17 ran to GDS and into a whole sign-off that had not ended when the session landed: WNS and hold are the worst of its timing reports over both modes and six corners, overflow is that of its global route stage, DRC counts the markers that the flow's route check left (sign-off's DRC deck found none in the 635 windows it drew), and area is the flow's design area. Run t18 reran t17's closing and routing stages, and was rebuilt whole from the committed files after a shutdown took its first sign-off: WNS and hold are those of its whole sign-off over both modes and six corners, overflow is t17's, DRC counts the markers that the flow's route mend stage left (sign-off's routing and DRC checks found none), and area is the flow's design area. Run t19 (run record t19) was stopped in its closing session: its WNS, TNS and hold are the flow's own figures of its third closing round, setup at SS and hold at FF. The trials t20a to t20c (run record t20) ran t19's routed ECO database through new shift and closing sessions; their WNS and hold are the flow's own figures of their last closing round reached, setup at SS and hold at FF. Run t20 ran to GDS and through a whole sign-off that failed its clocks check only: WNS and hold are those of that sign-off over both modes and six corners, overflow is that of t19's global route stage, DRC counts the markers that the flow's route mend stage left (sign-off's routing and DRC checks: see run record t20), and area is the flow's design area. The trials t21a and t21b (run record t21) were stopped in the clock ECO stage before it timed a routed result. Run t21 is t20's routed top with the clock ECO and clock mend stages, to GDS and through a whole sign-off that failed its electrical check, and its levels check once the partition's RTL changed during the run; run t22 is t21 with the clock ECO's slew repair, to GDS and through the slack, clocks and electrical checks alone. Their WNS and hold are those of their sign-off runs over both modes and six corners, overflow is that of t19's global route stage, DRC counts the markers that the clock mend stage left, and area is the flow's design area. Run r12 is the partition on the command queue's mend, through a whole sign-off. The trials t23a to t23h (run record t23) ran the top on r12's views from its floorplan and were stopped in the closing session or, for t23f, in the route fix stage after it: their WNS and hold are the flow's own figures of their last closing round reached, setup at SS and hold at FF. Run t23 is that top to GDS; its whole sign-off was running when this table was written, so it has no WNS or hold here yet (the flow's own figures are in its record). Overflow is that of its global route stage, DRC counts the markers that the clock mend stage left, and area is the flow's design area.
+corners, and no setup endpoint failed. Run t12 gives the slack of its whole sign-off, which was stopped before its clocks and routing checks ended, and its DRC counts the flow's 42 router markers and the deck's four. Trial t13 (run record t12, section 5) gives the slack of a sign-off run with ``--only slack,electrical,routing``. Trials t14a and t14 and run t15 (run record t15) were stopped in the routed ECO and had no sign-off run: their WNS and hold are the flow's own worst figures over its scenes after the last ECO round reached, SS setup and FF hold, and t15's overflow is that of its global route. Trial t16a (run record t16) ran t15's placement with the new trunk and estimates to detailed routing: its WNS and TNS are the flow's at global route. Run t16 ran to GDS and through sign-off groups (``--only``): WNS and TNS are sign-off's slack check over both modes and six corners, which found no hold miss, DRC counts sign-off's routing check (none; the decks had not ended), and area is the flow's design area. Run t17 ran to GDS and into a whole sign-off that had not ended when the session landed: WNS and hold are the worst of its timing reports over both modes and six corners, overflow is that of its global route stage, DRC counts the markers that the flow's route check left (sign-off's DRC deck found none in the 635 windows it drew), and area is the flow's design area. Run t18 reran t17's closing and routing stages, and was rebuilt whole from the committed files after a shutdown took its first sign-off: WNS and hold are those of its whole sign-off over both modes and six corners, overflow is t17's, DRC counts the markers that the flow's route mend stage left (sign-off's routing and DRC checks found none), and area is the flow's design area. Run t19 (run record t19) was stopped in its closing session: its WNS, TNS and hold are the flow's own figures of its third closing round, setup at SS and hold at FF. The trials t20a to t20c (run record t20) ran t19's routed ECO database through new shift and closing sessions; their WNS and hold are the flow's own figures of their last closing round reached, setup at SS and hold at FF. Run t20 ran to GDS and through a whole sign-off that failed its clocks check only: WNS and hold are those of that sign-off over both modes and six corners, overflow is that of t19's global route stage, DRC counts the markers that the flow's route mend stage left (sign-off's routing and DRC checks: see run record t20), and area is the flow's design area. The trials t21a and t21b (run record t21) were stopped in the clock ECO stage before it timed a routed result. Run t21 is t20's routed top with the clock ECO and clock mend stages, to GDS and through a whole sign-off that failed its electrical check, and its levels check once the partition's RTL changed during the run; run t22 is t21 with the clock ECO's slew repair, to GDS and through the slack, clocks and electrical checks alone. Their WNS and hold are those of their sign-off runs over both modes and six corners, overflow is that of t19's global route stage, DRC counts the markers that the clock mend stage left, and area is the flow's design area. Run r12 is the partition on the command queue's mend, through a whole sign-off. The trials t23a to t23h (run record t23) ran the top on r12's views from its floorplan and were stopped in the closing session or, for t23f, in the route fix stage after it: their WNS and hold are the flow's own figures of their last closing round reached, setup at SS and hold at FF. Run t23 is that top to GDS and through a whole sign-off that passes: WNS and hold are those of the sign-off over both modes and six corners, overflow is that of its global route stage, DRC counts the markers that the clock mend stage left (sign-off's routing and DRC checks found none), and area is the flow's design area.
 
 The following table lists the runs.
 
@@ -132,8 +132,8 @@ t23g  2026-12-26 psb_top     closing session,   -274.3    --        -2.1      --
                              trial, stopped
 t23h  2026-12-26 psb_top     closing session,   -274.3    --        +2.3      --         --    --
                              trial, stopped
-t23   2026-12-26 psb_top     GDS, whole         --        --        --        13         0     67,993
-                             sign-off running
+t23   2026-12-26 psb_top     whole sign-off,    +9.9      0         +5.95     13         0     67,993
+                             passes
 ===== ========== =========== ================== ========= ========= ========= ========== ===== ===========
 
 2. Records

@@ -25,17 +25,17 @@ psb_top,bench_read_beats_per_kcycle,975
 psb_top,bench_replay_beats_per_kcycle,800
 psb_top,bench_stream_first_ns,245
 psb_top,bench_stream_last_ns,2806
-psb_top,cell_area_um2,10745.9
+psb_top,cell_area_um2,10921.3
 psb_top,core_area_um2,304525
 psb_top,die_area_um2,308518
 psb_top,excepted_endpoints,9970
 psb_top,exceptions,11
-psb_top,hold_slack_ns,0.001917
+psb_top,hold_slack_ns,0.00595
 psb_top,max_delays_ns,11
 psb_top,multicycles,-1
 psb_top,period_ns,1
-psb_top,power_mw,197.035
-psb_top,setup_slack_ns,0.001272
-psb_top,synth_cells,37074
-psb_top,timed_endpoints,83124
-psb_top,wire_length_um,1.7565e+06
+psb_top,power_mw,203.657
+psb_top,setup_slack_ns,0.009938
+psb_top,synth_cells,36700
+psb_top,timed_endpoints,83202
+psb_top,wire_length_um,1.75645e+06

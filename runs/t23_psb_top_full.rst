@@ -125,23 +125,46 @@ no sizing mends a delay cell's slew.
 ===========
 
 The whole sign-off (``signoff run signoff/psb_top.toml -j 12 --record``)
-started at 11:46 on the routed top and r12's sign-off, with no change to
-the RTL in the working tree during the run. When this record was written it
-had passed these checks, and the others were still running::
+ran from 11:46 to 15:08 (201.7 minutes) on the routed top and r12's
+sign-off, with no change to the RTL in the working tree during the run. Its
+verdict is SIGNOFF PASS: 29 checks passed, and frozen, antenna, rebuilt,
+faults and record had nothing to judge. Excerpts of its report::
 
-    PASS  size         2 of 2 items passed, 62 s
-    PASS  structure    7 of 7 items passed, 64 s
-    PASS  equiv        6 of 6 items passed, 97 s
-    PASS  design       14 of 14 items passed, 105 s
-    PASS  bench        32 of 32 items passed, 112 s
-    PASS  rtl          6 of 6 items passed, 167 s
-    PASS  coverage     3 of 3 items passed, 170 s
-    PASS  placement    4 of 4 items passed, 276 s
-    PASS  gatesim      24 of 24 items passed, 384 s
     PASS  mutants      2 of 2 items passed, 614 s
+    PASS  lvs          7 of 7 items passed, 1868 s
+    PASS  drc          3 of 3 items passed, 3226 s
+    PASS  electrical   13 of 13 items passed, 3380 s
+    PASS  slack        36 of 36 items passed, 3383 s
+    PASS  clocks       10 of 10 items passed, 10528 s
+    PASS  ir           2 of 2 items passed, 11598 s
+    PASS  routing      6 of 6 items passed, 12088 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS psb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+    port_skew/func/SS/core_clk 0.042402 ns (at most 0.05) ... 0 of 1043 port registers over
+    port_skew/func/FF/core_clk 0.046041 ns (at most 0.05) ... 0 of 1043 port registers over
+    slew/func/TT 54.562 ps (at most 60), g_tap[3].u_tap.out_data[246]$_DFF_P_/CLK; 0 of 16157 pins over
+    drop/VDD 1.2329 % (at most 1.5), 8.63 mV at clkbuf_0_clock_local_ports_net (832.788, 138.51)
+    drop/VSS 1.2343 % (at most 1.5), 8.64 mV at u_ch3 (773.928, 28.62)
+
+=========================  ===================  ===================
+Figure                     t21 (failed)         t23
+=========================  ===================  ===================
+Setup slack                +3.1 ps (SS)         +9.9 ps (SS)
+Hold slack                 +3.1 ps              +5.95 ps (func FF,
+                                                shift BC)
+Port skew, worst corner    42.4 ps              46.0 ps (FF)
+Flop clock-pin slew, TT    57.5 ps              54.6 ps
+IR drop, worst rail        1.23%                1.23%
+Power (workload)           204.0 mW             203.7 mW
+Placed cells               72,972               72,563
+Mutants, all / control     26 of 30, 18 of 20   26 of 30, 19 of 20
+=========================  ===================  ===================
 
 The mutant survivors are the top's of the function checks on this RTL: 2,
-17, 24, 27 (all) and 97 (control).
+17, 24, 27 (all) and 97 (control). The run was recorded with ``--record``,
+so runs/signoff.csv holds t23's figures.
 
 4. Project Checks
 =================
