@@ -14,7 +14,11 @@ stage were mended during the run (section 2), and every stage from the
 closing session on ran with the scripts of commit d242045, in which some
 comments of the closing session were edited after it ran (its code is the
 same). The flow took 95 minutes from the closing session to GDS, and 28
-minutes from the floorplan to the shift session.
+minutes from the floorplan to the shift session. The make timestamps of
+``7_eco.odb`` and ``7_eco_shift.odb`` were touched after ``upsize.tcl`` lost
+the slew mover of delay cells, which those two stages do not call, and that
+of ``7_eco_close.odb`` after the comment edits above, so that make did not
+run them again; a build from the committed files runs every stage.
 
 .. image:: t23_psb_top_full.png
 
